@@ -1,0 +1,501 @@
+Bioko-DCE interface
+===================
+
+Bioko-DCE takes chunk pairs on the ingest port, sends two super-features for
+every sub-chunk on the sketch port, and sends the delta of every buffered
+target chunk on the records port as copy and insert records. Thresholds and
+counters are reached through the register port. The power manager switches
+VDD_DE through the sleep handshake. This page gives everything that is seen at
+the ports and registers, and is the reference for the testbench and the
+reference model.
+
+All signals except the register port and ``pm_sleep_req`` are synchronous to
+the rising edge of ``clk``. Bit 0 of a byte vector is the byte with the lowest
+chunk offset.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - function
+   * - ``clk``
+     - 1
+     - in
+     -
+     - core clock, 1.06 GHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - core reset, low active
+   * - ``in_tdata``
+     - 128
+     - in
+     - clk
+     - ingest bytes, byte k in bits 8k+7 to 8k
+   * - ``in_tkeep``
+     - 16
+     - in
+     - clk
+     - valid bytes of the beat
+   * - ``in_tuser``
+     - 1
+     - in
+     - clk
+     - high on every beat of a reference chunk
+   * - ``in_tlast``
+     - 1
+     - in
+     - clk
+     - last beat of a chunk
+   * - ``in_tvalid``
+     - 1
+     - in
+     - clk
+     - beat offered
+   * - ``in_tready``
+     - 1
+     - out
+     - clk
+     - beat accepted
+   * - ``rec_tdata``
+     - 128
+     - out
+     - clk
+     - record beat
+   * - ``rec_tkeep``
+     - 16
+     - out
+     - clk
+     - valid bytes of a literal beat, all ones on other beats
+   * - ``rec_tlast``
+     - 1
+     - out
+     - clk
+     - last beat of a target's records
+   * - ``rec_tvalid``
+     - 1
+     - out
+     - clk
+     - record beat offered
+   * - ``rec_tready``
+     - 1
+     - in
+     - clk
+     - record beat taken
+   * - ``sk_data``
+     - 64
+     - out
+     - clk
+     - super-features of one sub-chunk
+   * - ``sk_valid``
+     - 1
+     - out
+     - clk
+     - sketch word offered
+   * - ``sk_ready``
+     - 1
+     - in
+     - clk
+     - sketch word taken
+   * - ``reg_clk``
+     - 1
+     - in
+     -
+     - register port clock, 200 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - 1
+     - in
+     - async
+     - register port reset, low active
+   * - ``reg_req``
+     - 1
+     - in
+     - reg_clk
+     - access request
+   * - ``reg_ack``
+     - 1
+     - out
+     - reg_clk
+     - access acknowledge
+   * - ``reg_wr``
+     - 1
+     - in
+     - reg_clk
+     - high for a write
+   * - ``reg_addr``
+     - 4
+     - in
+     - reg_clk
+     - register address
+   * - ``reg_wdata``
+     - 32
+     - in
+     - reg_clk
+     - write data
+   * - ``reg_rdata``
+     - 32
+     - out
+     - reg_clk
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``pm_sleep_req``
+     - 1
+     - in
+     - async
+     - power manager asks to switch VDD_DE off
+   * - ``pm_sleep_ack``
+     - 1
+     - out
+     - clk
+     - partition isolated and in reset, VDD_DE may be off
+   * - ``scan_mode``
+     - 1
+     - in
+     - static
+     - test mode
+   * - ``scan_en``
+     - 1
+     - in
+     - clk
+     - scan shift enable
+   * - ``scan_in``
+     - SCAN_CHAINS
+     - in
+     - clk, reg_clk
+     - chain inputs
+   * - ``scan_out``
+     - SCAN_CHAINS
+     - out
+     - clk, reg_clk
+     - chain outputs
+
+SCAN_CHAINS is SCAN_TOP + 1 + SCAN_DE (``bioko_pkg``). Chains 0 to SCAN_TOP-1
+hold the always-on ``clk`` flops, chain SCAN_TOP the ``reg_clk`` flops, and
+the last SCAN_DE chains the partition's flops.
+
+Ingest
+------
+
+The ingest port is an AXI4-Stream slave. A beat is transferred in a cycle where
+``in_tvalid`` and ``in_tready`` are both high. A chunk is a sequence of beats
+ending with ``in_tlast``. Every beat of a chunk except the last carries 16
+bytes (``in_tkeep`` all ones). The last beat carries 1 to 16 bytes, with
+``in_tkeep`` ones from bit 0 upwards. Any other ``in_tkeep`` is a protocol
+error, after which the records are unspecified, but the engine keeps running.
+``in_tuser`` is high on every beat of a reference chunk and low on every beat
+of a target chunk, and is constant within a chunk.
+
+A chunk that reaches 8,192 bytes without ``in_tlast`` is closed after its
+512th beat, and the following beats form a new chunk of the same role. The
+SPLITS counter counts such closes.
+
+At LANES = 8 the engine accepts one full beat every second cycle. A last beat
+of at most eight bytes takes one cycle, and the first beat of the next chunk can
+be accepted in the cycle after ``in_tlast``. ``in_tready`` is also held low:
+
+* while ``rst_n`` is asserted and for the two cycles of its synchronizer,
+* at the first beat of a chunk that must claim a buffer side whose previous
+  pair has not yet left the records port (see Buffering),
+* while the sketch port's queue has no room for the results of the groups
+  already accepted (a long ``sk_ready`` stall).
+
+Chunking and sketch
+-------------------
+
+Every chunk is cut into sub-chunks, whatever the power state. The gear hash
+``h`` is 32 bits and is zero before a chunk's first byte. For each byte ``b``
+in order, ``h = (h << 1) + G[b]`` modulo 2^32, where ``G`` is the gear table of
+``bioko_gear_pkg`` (generated by ``model/gen_gear.py``). A sub-chunk ends at
+the byte at chunk offset ``p``, with length ``L`` counted from the sub-chunk's
+first byte, when the first of these holds:
+
+#. ``p`` is the chunk's last byte,
+#. ``L`` is 1,024,
+#. ``L`` is at least 128 and ``h & CUT_MASK`` is zero after byte ``p``.
+
+The hash runs on across sub-chunk ends within a chunk. CUT_MASK is sampled at
+a chunk's first byte, so a register write changes the next chunk.
+
+Each byte position gives eight transformed values
+``T_i = rotl32(h, 4 i) ^ K_i`` for i = 0 to 7, with the constants ``K_i`` of
+``bioko_gear_pkg``. Feature ``F_i`` of a sub-chunk is the unsigned maximum of
+``T_i`` over the sub-chunk's bytes. The super-features are
+``SF0 = fold(F0 ^ F1 ^ F2 ^ F3)`` and ``SF1 = fold(F4 ^ F5 ^ F6 ^ F7)`` with
+``fold(x) = x[31:16] ^ x[15:0]``.
+
+Each sub-chunk gives one word on the sketch port, in input order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - SF0
+   * - 31:16
+     - SF1
+   * - 44:32
+     - offset of the sub-chunk's first byte in its chunk
+   * - 55:45
+     - length, 1 to 1,024
+   * - 56
+     - reference chunk
+   * - 57
+     - last sub-chunk of its chunk
+   * - 63:58
+     - number of the sub-chunk in its chunk, from 0
+
+``sk_data`` stays constant while ``sk_valid`` is high and ``sk_ready`` low.
+With ``sk_ready`` high, the word of a sub-chunk is offered at most 10 cycles
+after the beat that holds its last byte is accepted (the handshake cycle is
+cycle 0). The sketch port runs in every power state.
+
+Buffering and pairing
+---------------------
+
+The partition holds two buffer sides. Each side holds one reference chunk and
+one target chunk of up to 8,192 bytes each. A side is busy from its claim
+until the last beat of its pair's records has been taken on the records port.
+
+A chunk is buffered only while the engine is awake (``pm_sleep_ack`` low, no
+sleep request pending) and aligned. The engine is not aligned after ``rst_n``
+until it has accepted a beat with ``in_tlast``. The front end must resend a
+chunk that a reset interrupted, from its first byte. At the first beat of a
+chunk the engine decides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chunk
+     - previous chunk
+     - action
+   * - reference
+     - a buffered reference
+     - reuse that side, the earlier reference is dropped
+   * - reference
+     - anything else
+     - claim the next side, waiting while it is busy
+   * - target
+     - a buffered reference
+     - buffer on the reference's side, paired with it
+   * - target
+     - anything else
+     - claim the next side, waiting while it is busy; no reference
+
+Sides are claimed alternately, starting with side 0 after ``rst_n``. A chunk
+that is not buffered is still sketched. A target is paired only with the
+buffered reference immediately before it. When a sleep request arrives, a
+buffered reference whose target has not started is dropped and its side freed.
+
+The index unit files every sub-chunk of a buffered reference and looks up
+every sub-chunk of a paired target. Both bucket tables have 128 rows of three
+ways. A super-feature selects row ``SF[6:0]`` and compares tag ``SF[15:7]``.
+A reference's first sub-chunk empties both tables. A filing takes the lowest
+free way of its row, and is dropped if the row is full. Descriptor number
+``d`` is the sub-chunk's number in the reference. A lookup sees every filing
+of the reference before it. It takes the matching way of the lowest number in
+the SF0 table, or failing that in the SF1 table, and pairs the target
+sub-chunk's offset with reference sub-chunk ``d``'s offset. A target
+sub-chunk that finds no match has no pairing.
+
+Compare and extend
+------------------
+
+The pairings of a target are taken in target order, with ``end`` the end of
+the last copy (0 at first). A pairing (``t``, ``r``) with ``t < end`` is
+dropped. Otherwise the engine counts ``back``, the largest ``k`` up to
+``min(t - end, r)`` with the ``k`` bytes before ``t`` and ``r`` equal, and
+``fwd``, the largest ``k`` up to ``min(TL - t, RL - r)`` with the ``k`` bytes
+from ``t`` and ``r`` equal, where TL and RL are the chunk lengths. If
+``back + fwd`` is at least MIN_COPY (taken as 1 when it is 0), the copy
+covers target bytes ``t - back`` to ``t + fwd - 1`` from reference offset
+``r - back``, and ``end`` becomes ``t + fwd``. MIN_COPY is sampled when a
+pair starts compare.
+
+Records
+-------
+
+Each buffered target gives one packet on the records port, in the order the
+targets arrived: a pair header, then copy and insert records that cover the
+target exactly, in offset order, with an insert for every gap between copies.
+``rec_tlast`` marks the packet's last beat. Header beats have ``rec_tkeep``
+all ones, and bits not listed are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - bits 127:124
+     - fields
+   * - pair header
+     - 1
+     - 13:0 target length, 29:16 reference length (0 if none), 30 reference
+       present, 47:32 target number
+   * - copy
+     - 2
+     - 13:0 length, 28:16 target offset, 44:32 reference offset
+   * - insert
+     - 3
+     - 13:0 length, 28:16 target offset
+
+An insert of length ``L`` at offset ``t`` is followed by the target's 16-byte
+words ``t >> 4`` to ``(t + L - 1) >> 4``, as stored. ``rec_tkeep`` marks the
+bytes of each word that lie in the insert, and the other bytes are zero. The
+target number counts every target chunk accepted since ``rst_n`` (split
+remainders and unbuffered ones too), modulo 2^16, from 0.
+
+The records port holds ``rec_tdata``, ``rec_tkeep`` and ``rec_tlast`` while
+``rec_tvalid`` is high and ``rec_tready`` low. A long stall holds back the
+buffer sides, and ingest then waits at a claim.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``reg_clk``. The host sets ``reg_wr``,
+``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds them until
+``reg_ack`` is high. The engine captures the request when it accepts it,
+performs it in the ``clk`` domain and raises ``reg_ack``, with ``reg_rdata``
+valid for a read. The host then drops ``reg_req``, and the engine drops
+``reg_ack``. The host raises ``reg_req`` again only after ``reg_ack`` is low.
+An access takes about five ``reg_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0
+     - ID
+     - read
+     - 0xB10CDCE1
+     - block identifier
+   * - 1
+     - CUT_MASK
+     - read, write
+     - 0xF0F00000
+     - gear hash cut mask
+   * - 2
+     - MIN_COPY
+     - read, write
+     - 32
+     - bits 13:0, shortest copy in bytes
+   * - 3
+     - STATUS
+     - read
+     - 0x1
+     - bit 0 ``pm_sleep_ack``, bit 1 side 0 busy, bit 2 side 1 busy,
+       bit 3 aligned
+   * - 4
+     - CHUNKS
+     - read
+     - 0
+     - chunks accepted, split remainders included
+   * - 5
+     - SPLITS
+     - read
+     - 0
+     - chunks closed at 8,192 bytes
+   * - 6
+     - SUBCHUNKS
+     - read
+     - 0
+     - words taken on the sketch port
+   * - 7
+     - PAIRS
+     - read
+     - 0
+     - packets completed on the records port
+   * - 8
+     - CLEAR
+     - write
+     -
+     - any write sets counters 4 to 7 to zero; reads 0
+
+Other addresses read 0 and ignore writes. Counters are 32 bits and wrap. A
+write to CLEAR in the same ``clk`` cycle as a counted event clears the counter
+and the event is lost. A write to CUT_MASK or MIN_COPY while a chunk or pair is
+in progress applies from the next one.
+
+Power handshake
+---------------
+
+``pm_sleep_req`` and ``pm_sleep_ack`` form a four-phase handshake. The power
+manager raises ``pm_sleep_req`` only while ``pm_sleep_ack`` is low and drops
+it only while ``pm_sleep_ack`` is high. On a request the engine stops
+buffering new chunks, finishes a target in progress, drops a reference whose
+target has not started, waits until both sides are free and the records port
+is empty, then turns isolation on, asserts the partition's reset, stops its
+clock and raises ``pm_sleep_ack``. VDD_DE may then be switched off.
+
+When ``pm_sleep_req`` falls, VDD_DE must be up and stable. The engine runs the
+partition's clock with its reset held for 16 cycles, releases the reset, then
+releases isolation and drops ``pm_sleep_ack``. If ``pm_sleep_req`` is seen
+high again before ``pm_sleep_ack`` falls, the engine returns to sleep with
+isolation still on. While asleep, chunks are sketched and not buffered, and no
+records are sent. Pairing resumes at the first reference that starts after
+``pm_sleep_ack`` falls.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` assert asynchronously and release through
+two-flop synchronizers. No port accepts a transfer while the logic behind it
+is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - clears the ``clk`` domain: the chunker, sketch and index pipelines,
+       both sides, counters and thresholds. A records packet in progress
+       ends without its last beat, and the receiver drops it. The power
+       controller enters the sleep state (``pm_sleep_ack`` high, isolation
+       on), so the engine always leaves reset asleep and wakes only by the
+       handshake. A register access in progress is completed after the reset,
+       from its captured copy.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - clears the register port's handshake. A write already passed to the
+       ``clk`` domain is done completely or not at all, never in part. The
+       host must start the access again.
+   * - partition reset
+     - 16 ``clk`` cycles
+     - driven by the power controller only; held while asleep.
+
+The captured request and the read data have no reset, and change only when a
+new access is accepted or performed, so a reset of the other domain never
+changes data that is being sampled.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - lookup and pending filing at a bucket table
+     - the lookup goes first and sees the filing by bypass
+   * - compare and literal read at a target bank
+     - compare goes first, the literal read waits
+   * - register write and counter update in one cycle
+     - CLEAR wins over an increment; a threshold write applies from the next
+       chunk or pair
+   * - sleep request and a pair in progress
+     - the target in progress is finished and sent, a reference without a
+       target is dropped
+   * - reference or unpaired target and a busy side
+     - ingest waits at the chunk's first beat until the side is free
