@@ -357,3 +357,110 @@ Every macro reads one cycle after its address, has no write mask, and is
 single-ported. Word ``w`` of a chunk is held in the even bank (``w`` even) or
 odd bank at row ``w >> 1``. A 16-byte window at any byte offset reads the two
 banks in one cycle and is aligned by a 32-to-16 byte rotator.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``clk``
+     - port ``clk``
+     - 0.943 ns (1.06 GHz); 10 ns in shift
+     - everything but the register port's interface side
+   * - ``reg_clk``
+     - port ``reg_clk``
+     - 5.0 ns (200 MHz), asynchronous to ``clk``; 10 ns in shift
+     - register port interface side
+
+The partition runs on ``clk`` through the clock gate ``u_de_clock_gate`` in
+the always-on area, so its registers are in the ``clk`` domain. Two signals
+cross between the clocks, the register request and its acknowledge, each
+through a ``bioko_sync``. The captured request (``reg_wr``, ``reg_addr``,
+``reg_wdata``) and the read data are held stable while the level that
+qualifies them crosses, so they need no synchronizer. ``pm_sleep_req`` enters
+through a ``bioko_sync`` whose reset value is 1. ``clk`` must run at least
+2.5 times as fast as ``reg_clk``, so that a falling request has passed the
+``clk`` synchronizer before the ``reg_clk`` side can accept the next access.
+
+``rst_n`` and ``reg_rst_n`` each pass a ``bioko_reset_sync``. The partition's
+reset is a flop output of the power controller. In ``scan_mode`` every
+asynchronous reset comes straight from its port.
+
+Power states
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - isolation
+     - partition reset
+     - partition clock
+     - ``pm_sleep_ack``
+   * - sleep (after ``rst_n``)
+     - on
+     - asserted
+     - stopped
+     - high
+   * - wake, 16 cycles
+     - on
+     - asserted
+     - running
+     - high
+   * - wake, release
+     - on
+     - released
+     - running
+     - high
+   * - awake
+     - off
+     - released
+     - running
+     - low
+   * - drain
+     - off
+     - released
+     - running
+     - low
+
+A request in the awake state moves to drain. When ingest reports no busy side
+and no buffered chunk in progress and the records slice is empty, isolation
+goes on, then the reset is asserted, then the clock stops, and
+``pm_sleep_ack`` rises. A request seen during wake returns to sleep. In
+``scan_mode`` isolation is off, the partition's reset follows ``rst_n`` and its
+clock gate is enabled, whatever the state.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - name
+     - conditions
+   * - functional
+     - ``func``
+     - VDD_DE on, both clocks at speed, ``scan_en`` and ``scan_mode`` low
+   * - sketch-only
+     - ``sketch``
+     - VDD_DE off and isolated, partition clock stopped, records port idle,
+       sketch port at full rate
+   * - scan shift
+     - ``shift``
+     - ``scan_mode`` and ``scan_en`` high, both clocks at 100 MHz, VDD_DE on
+
+Test
+----
+
+Every flop is on a scan chain with a mux-D scan flop, or with a scan mux in
+front where it has an asynchronous reset. Clock gates are the kit's ICG with
+the test enable on ``scan_en``. A chain stays within one power domain and one
+clock: the top's ``clk`` flops on chains 0 to SCAN_TOP-1, the ``reg_clk``
+flops on chain SCAN_TOP, and the partition's flops on its own scan ports,
+which leave the partition through the isolation clamps.

@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed twice before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+faults they could show. Each row gives the failing case, its severity, the fix
+now in the specification or the reason for none, and the test or run that
+covers it. The testbench runs are named as in ``design.json``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An 8 KB all-literal pair followed by two 16-byte pairs writes the third
+       reference into the side whose literals are still being read; a long
+       ``rec_tready`` stall does the same.
+     - serious
+     - A busy flag per side, set at the claim and cleared when the pair's
+       last record beat is taken. Ingest waits at a claim while the side is
+       busy.
+     - ``test=stalls`` (2,500-cycle ``rec_tready`` stall), ``test=tiny``
+   * - R2
+     - ``rec_tready`` low for 2,000 cycles: 64 pairings of pair N are still
+       queued when pair N+1's first pairing arrives.
+     - serious
+     - The pairing queue has a 64-entry half per side. A side's half is
+       written only after the side was claimed, so after its previous pair
+       left.
+     - ``test=stalls``; overflow assertion in ``bioko_de_queue``
+   * - R3
+     - A 141-byte chunk with a content cut at byte 138 closes two sub-chunks
+       in one lane group; the second result leaves at cycle 11.
+     - serious
+     - Two result slots per lane group, a beat accepted only when no earlier
+       byte waits, and a stage budget of 9 cycles plus 1 for the second
+       result.
+     - ``test=tiny``; the bench's 10-cycle check on every sketch word
+   * - R4
+     - An 8 KB reference, then a 300-byte reference: a target hits a way left
+       by the first, descriptor 40, offset 5,120.
+     - serious
+     - A row-valid vector per bucket table, cleared by the reference's first
+       sub-chunk; descriptor numbers checked against the reference's count;
+       extension bounded by both chunk lengths.
+     - ``test=shrink``; the bench rejects a copy outside its reference
+   * - R5
+     - A target identical to its reference pairs 64 times, and each pairing
+       extends over the whole chunk: 32,768 cycles.
+     - serious
+     - Pairings inside the last copy are dropped and backward extension stops
+       at its end, so compare takes at most about 640 cycles a pair.
+     - ``test=extremes``, ``test=workload`` (``FIGURE pair_cycles``)
+   * - R6
+     - ``rst_n`` alone during a target chunk swaps every later pair; pairing
+       resumes at an unknown chunk after a wake-up.
+     - serious
+     - ``in_tuser`` marks references, pairing restarts at the next reference,
+       and a target without a buffered reference is sent as inserts.
+     - ``test=reset_core``, ``test=sleep``
+   * - R7
+     - With VDD_DE off, a pulse on ``rst_n`` resets the power controller to
+       the functional state, so isolation drops and unknowns reach
+       ``rec_tdata``.
+     - serious
+     - ``rst_n`` puts the power controller into the sleep state with its
+       request synchronizer at the requesting value; the engine wakes only
+       through the handshake.
+     - ``test=sleep``; the power-cycle netlist simulation
+   * - R8
+     - Shift data passes through the isolation-enable and partition-reset
+       flops, so the clamps zero the partition's scan outputs and its reset
+       clears its chains.
+     - serious
+     - In ``scan_mode`` isolation is forced off, the partition's reset comes
+       from the port and its clock gate is enabled.
+     - scan shift simulation through every chain
+   * - R9
+     - At LANES = 12 a lane group spans two beats, and a cut in it waits for
+       the next beat however late.
+     - serious
+     - The chunker takes up to LANES bytes a cycle and processes partial
+       groups under a lane count.
+     - ``test=gaps``; the 10-cycle check
+   * - R10
+     - The SRAM budgets alone put 2 W/mm2 on the partition, which uses up a
+       1.6% top share of the IR drop.
+     - serious
+     - Split changed to 2.0% at the top and 0.4% in the partition, fed on
+       each bump's full pad, over the window where compare is busy every
+       cycle.
+     - sign-off ``ir`` at both levels on the workload's busy window
+   * - R11
+     - The locked cell ceiling allows three times the estimate.
+     - minor
+     - None. The ceiling is deliberate because synthesis settings alone move
+       the count by half; the count at the first synthesis is held to 48,000
+       through LANES.
+     - cell count table of the first synthesis
+   * - R12
+     - A clock pin at the partition's south-west corner meets the first
+       macro, so the tree runs 84 um before its first buffer.
+     - minor
+     - Clock pin on the partition's west edge above the macros, at about
+       y = 95 um.
+     - flat insertion delay and skew script after the clock tree
+   * - R13
+     - After a 130-byte reference, an 8-byte target's lookup waits behind two
+       read-modify-writes and reaches the queue after 8 cycles.
+     - minor
+     - Lookups take priority at the bucket tables and see pending filings by
+       bypass.
+     - ``test=shrink``; the 5-cycle assertion in ``bioko_index``
+   * - R14
+     - ``reg_rst_n`` just after ``reg_req`` rises lets the ``clk`` side
+       sample address and data after they were cleared.
+     - minor
+     - The request is captured in ``reg_clk`` flops when accepted, and the
+       ``clk`` side reads that copy.
+     - ``test=reset_reg``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A reference and a 10,000-byte target: the target's remainder is a new
+       target that claims no side, so it overwrites the first part while its
+       literals are read, or overwrites the previous pair.
+     - serious
+     - A target that does not complete an open pair claims the next side
+       under the same busy check and is sent without a reference.
+     - ``test=tiny`` (10,000-byte target)
+   * - S2
+     - A 10,000-byte reference: its remainder is a second reference, and the
+       first part's side stays busy forever; a sleep request after a lone
+       reference waits for a target that never comes.
+     - serious
+     - A reference that follows a buffered reference reuses its side; a
+       sleep request drops a reference whose target has not started.
+     - ``test=tiny`` (10,000-byte reference, two references), ``test=sleep``
+   * - S3
+     - Back-to-back pairs: the next reference clears the index before the
+       target's last sub-chunk is looked up, so compression depends on gaps
+       between pairs.
+     - serious
+     - The row-valid vectors are cleared by the reference's first sub-chunk
+       as it reaches the index unit, in stream order, not by ingest.
+     - ``test=workload`` and ``test=shrink`` exact compare, with no gaps
+   * - S4
+     - ``rst_n`` in mid-reference, then the rest of that reference is taken
+       as a new reference, and copies carry wrong offsets.
+     - serious
+     - After ``rst_n`` no chunk is buffered until a beat with ``in_tlast``
+       has been accepted, and the front end must resend an interrupted chunk
+       from its first byte.
+     - ``test=reset_core``
+   * - S5
+     - ``rst_n`` raises ``pm_sleep_ack`` without a request; the power manager
+       then asks for sleep during the wake sequence and cuts VDD_DE while
+       isolation is being released.
+     - serious
+     - ``pm_sleep_req`` may rise only while ``pm_sleep_ack`` is low; a
+       request seen during the wake sequence returns the engine to sleep
+       with isolation still on.
+     - ``test=sleep``
+   * - S6
+     - ``reg_rst_n`` clears the captured request while the ``clk`` side
+       samples it; ``rst_n`` clears read data still crossing back.
+     - serious
+     - The captured request and the read data have no reset and change only
+       with a new access; each reset's minimum length is specified.
+     - ``test=reset_reg``
