@@ -188,12 +188,16 @@ ending with ``in_tlast``. Every beat of a chunk except the last carries 16
 bytes (``in_tkeep`` all ones). The last beat carries 1 to 16 bytes, with
 ``in_tkeep`` ones from bit 0 upwards. Any other ``in_tkeep`` is a protocol
 error, after which the records are unspecified, but the engine keeps running.
+Bytes of a last beat above its ``in_tkeep`` are ignored by the hash and never
+reach the records.
 ``in_tuser`` is high on every beat of a reference chunk and low on every beat
 of a target chunk, and is constant within a chunk.
 
 A chunk that reaches 8,192 bytes without ``in_tlast`` is closed after its
 512th beat, and the following beats form a new chunk of the same role. The
-SPLITS counter counts such closes.
+SPLITS counter counts such closes. Each piece is a chunk of its own for
+buffering, pairing and numbering, and its sub-chunk numbers and offsets start
+again at 0. A close at 8,192 bytes is not an ``in_tlast`` for alignment.
 
 At LANES = 8 the engine accepts one full beat every second cycle. A last beat
 of at most eight bytes takes one cycle, and the first beat of the next chunk can
@@ -297,7 +301,8 @@ The index unit files every sub-chunk of a buffered reference and looks up
 every sub-chunk of a paired target. Both bucket tables have 128 rows of three
 ways. A super-feature selects row ``SF[6:0]`` and compares tag ``SF[15:7]``.
 A reference's first sub-chunk empties both tables. A filing takes the lowest
-free way of its row, and is dropped if the row is full. Descriptor number
+free way of its row, and is dropped if the row is full. Each table files on
+its own, so a filing can be dropped in one table and kept in the other. Descriptor number
 ``d`` is the sub-chunk's number in the reference. A lookup sees every filing
 of the reference before it. It takes the matching way of the lowest number in
 the SF0 table, or failing that in the SF1 table, and pairs the target
@@ -315,15 +320,18 @@ dropped. Otherwise the engine counts ``back``, the largest ``k`` up to
 from ``t`` and ``r`` equal, where TL and RL are the chunk lengths. If
 ``back + fwd`` is at least MIN_COPY (taken as 1 when it is 0), the copy
 covers target bytes ``t - back`` to ``t + fwd - 1`` from reference offset
-``r - back``, and ``end`` becomes ``t + fwd``. MIN_COPY is sampled when a
-pair starts compare.
+``r - back``, and ``end`` becomes ``t + fwd``. A copy can have ``fwd`` of 0
+when ``back`` alone reaches MIN_COPY. MIN_COPY is sampled when a pair starts
+compare.
 
 Records
 -------
 
 Each buffered target gives one packet on the records port, in the order the
 targets arrived: a pair header, then copy and insert records that cover the
-target exactly, in offset order, with an insert for every gap between copies.
+target exactly, in offset order, with one insert for every gap between copies,
+of any length. Copies are never merged. A target without a reference gives a
+header and one insert of the whole chunk.
 ``rec_tlast`` marks the packet's last beat. Header beats have ``rec_tkeep``
 all ones, and bits not listed are zero.
 
