@@ -1,0 +1,9 @@
+set clk_period 943
+
+# test ports held functional
+# scan_mode is static and low outside test
+set_case_analysis 0 [get_ports scan_mode]
+# scan_en is low outside shift
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] bioko_de.sdc]

@@ -1,0 +1,89 @@
+include = "signoff/bioko_dce.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/bioko_dce/1_synth.v"
+def = "build/bioko_dce/final.def"
+gds = "build/bioko_dce/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bioko_dce.func.sdc"]
+
+[[mode]]
+name = "sketch"
+sdc = ["constraints/bioko_dce.sketch.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bioko_dce.shift.sdc"]
+
+# partition views, one timing view per corner
+[[macro]]
+name = "bioko_de"
+lef = "build/bioko_de/abstract/bioko_de.lef"
+gds = "build/bioko_de/final.gds"
+lib = { slow = "build/bioko_de/abstract/bioko_de_slow.lib", typical = "build/bioko_de/abstract/bioko_de_typical.lib", fast = "build/bioko_de/abstract/bioko_de_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.u_host.request"]
+reason = "register request level from reg_clk, into u_regport.u_regs.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.u_regs.done"]
+reason = "register acknowledge level from clk, into u_regport.u_host.u_done_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.u_host.request_wr", "u_regport.u_host.request_addr", "u_regport.u_host.request_wdata"]
+reason = "captured request, held from acceptance until the acknowledge, read only after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.u_regs.done_rdata"]
+reason = "read data, held until the next read, taken only after the acknowledge synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pm_sleep_req"]
+reason = "the power manager's request is asynchronous, into u_power.u_request_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in scan_mode the resets bypass their synchronizers and reach every flop, driven by the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "sketch"]
+reason = "asynchronous assertion, release through bioko_reset_sync"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"

@@ -1,0 +1,41 @@
+include = "signoff/bioko_de.limits.toml"
+design = "designs/bioko_de.json"
+
+[files]
+synth = "build/bioko_de/1_synth.v"
+def = "build/bioko_de/final.def"
+gds = "build/bioko_de/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bioko_de.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bioko_de.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# port budgets, derived from the top's timing in the partition's SDC
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
