@@ -1,0 +1,53 @@
+# Commands of the synthesis, layout and equivalence tools, for the project's Makefile.
+GATESYN := gatesyn
+LAYPNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
+EQCHECK := eqcheck
+
+SCAN_TOP = $(shell sed -n 's/.*localparam int SCAN_TOP *= *\([0-9]*\).*/\1/p' rtl/bioko_pkg.sv)
+SCAN_DE = $(shell sed -n 's/.*localparam int SCAN_DE *= *\([0-9]*\).*/\1/p' rtl/bioko_pkg.sv)
+
+DE_ABSTRACT = $(BUILD)/bioko_de/abstract/bioko_de.lef $(BUILD)/bioko_de/abstract/bioko_de_ss.lib
+
+# settings that every layout step of a level reads
+layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+  MACRO_LEFS="$(call macro_lefs,$(1)) $(if $(filter bioko_dce,$(1)),$(BUILD)/bioko_de/abstract/bioko_de.lef)" \
+  LIBS="$(SS_LIBS) $(call macro_libs,$(1)) $(if $(filter bioko_dce,$(1)),$(BUILD)/bioko_de/abstract/bioko_de_ss.lib)" \
+  SDC_FILE=$(SDC_$(1)) DONT_USE="$(DONT_USE)" SCAN_TOP=$(SCAN_TOP) SCAN_DE=$(SCAN_DE) \
+  SYNTH_JSON_DE=$(BUILD)/bioko_de/1_synth.json SYNTH_JSON_TOP=$(BUILD)/bioko_dce/1_synth.json
+
+run_layout = $(call layout_env,$(1)) $(2) $(LAYPNR) -log $(BUILD)/$(1)/$(3).log $(4) > /dev/null 2>&1 \
+  || (tail -40 $(BUILD)/$(1)/$(3).log; exit 1)
+
+# synthesis
+# the top sees the partition as a black box
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
+	mkdir -p $(@D)
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_LIBS="$(SS_LIBS) $(call macro_libs,$*)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_BLACKBOX="$(if $(filter bioko_dce,$*),bioko_de)" \
+	  SYNTH_SDC=$(SDC_$*) SYNTH_SOURCES="$(RTL_FILES_$*)" THREADS=$(THREADS) \
+	  $(GATESYN) tools/synth.tcl > $(@D)/1_synth.log 2>&1 || (tail -40 $(@D)/1_synth.log; exit 1)
+	grep -E 'FLOW-04[0-6]|PROOF-001|SEQ-011' $(@D)/1_synth.log || true
+
+# layout stages
+$(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def &: $(BUILD)/%/2_floorplan.stamp
+	$(call run_layout,$*,NETLIST=$(BUILD)/$*/1_synth.v,2_floorplan,flow/$*/floorplan.tcl)
+	grep -E '^(outline|scan|floorplan):' $(BUILD)/$*/2_floorplan.log || true
+
+$(BUILD)/%/3_1_global.odb $(BUILD)/%/3_1_global.def &: $(BUILD)/%/3_1_global.stamp
+	$(call run_layout,$*,IN_DB=$(BUILD)/$*/2_floorplan.odb,3_1_global,flow/$*/global_place.tcl)
+	grep -E '^(scan|chain)' $(BUILD)/$*/3_1_global.log || true
+
+$(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def &: $(BUILD)/%/3_place.stamp
+	$(call run_layout,$*,IN_DB=$(BUILD)/$*/3_1_global.odb,3_place,flow/$*/place.tcl)
+	grep -E '^(place|wns|tns|worst)' $(BUILD)/$*/3_place.log || true
+
+# partition abstract
+# one session a corner, so that no view takes another corner's delays
+$(BUILD)/bioko_de/abstract.stamp: $(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb FORCE
+	@$(STAMP) $@ $< $(call sdc_files,bioko_de) flow/bioko_de/abstract.tcl flow/common/setup.tcl -- "$(VT)"
+
+$(DE_ABSTRACT) $(BUILD)/bioko_de/abstract/bioko_de_ff.lib &: $(BUILD)/bioko_de/abstract.stamp
+	mkdir -p $(BUILD)/bioko_de/abstract
+	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb CORNER=ss,abstract/ss,flow/bioko_de/abstract.tcl)
+	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb CORNER=ff LIBS="$(FF_LIBS) $(call macro_libs,bioko_de)",abstract/ff,flow/bioko_de/abstract.tcl)
