@@ -1,0 +1,111 @@
+THREADS ?= 8
+BUILD := build
+
+# build/ is a link to a cache on the development machines and a plain folder in CI
+$(shell test -d $(BUILD)/. || mkdir -p "$$(readlink -m $(BUILD))")
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# libraries
+# RVT and LVT only at first: SLVT leaks several times more and is kept for paths that miss
+VT ?= RVT LVT
+vt_tag = $(patsubst %VT,%,$(1))
+corner_libs = $(foreach vt,$(VT),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SS_LIBS := $(call corner_libs,SS)
+FF_LIBS := $(call corner_libs,FF)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+MACROS_bioko_de := fakeram_256x128
+MACROS_bioko_dce := fakeram7_128x64 fakeram7_64x28
+macro_libs = $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
+macro_lefs = $(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef)
+
+# cells that synthesis and repair must not pick
+# flops without a scan twin, scan flops (put in by the scan step), all clock gates
+# but the one that gating uses, and the platform's congestion set
+CLOCK_GATE := ICGx1_ASAP7_75t_R
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* \
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* $(foreach vt,$(filter-out RVT,$(VT)),ICGx1_ASAP7_75t_$(call vt_tag,$(vt)))
+SYNTH_DONT_USE := $(DONT_USE) SDF*
+
+# rtl
+# the file order of design.json once it exists, else the packages first
+RTL_FILES := $(shell python3 scripts/rtl_files.py 2>/dev/null)
+ifeq ($(RTL_FILES),)
+RTL_FILES := rtl/bioko_pkg.sv rtl/bioko_gear_pkg.sv \
+  $(filter-out rtl/bioko_pkg.sv rtl/bioko_gear_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+RTL_FILES := $(foreach file,$(RTL_FILES),$(wildcard $(file)))
+RTL_FILES_bioko_de := $(RTL_FILES)
+RTL_FILES_bioko_dce := $(RTL_FILES)
+
+# constraints
+# the functional mode drives the flow; the shared file it sources is hashed with it
+SDC_bioko_de := constraints/bioko_de.func.sdc
+SDC_bioko_dce := constraints/bioko_dce.func.sdc
+sdc_files = $(SDC_$(1)) $(wildcard constraints/$(1).sdc)
+
+LEVELS := bioko_de bioko_dce
+# the stage of the partition that the top takes its abstract from
+DE_ABSTRACT_STAGE ?= 3_place
+
+.SECONDARY:
+.PHONY: all synth floorplan place abstract pictures ci signoff clean FORCE
+all: place
+
+include tools/flow.mk
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v $(BUILD)/$(level)/cell_table.txt)
+floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb)
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
+abstract: $(BUILD)/bioko_de/abstract/bioko_de.lef
+
+# stage stamps
+# a stamp holds the hash of a stage's inputs and changes only when their content does
+STAMP = python3 scripts/stamp.py
+
+$(BUILD)/%/1_synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL_FILES_$*) $(call sdc_files,$*) tools/synth.tcl -- "$(VT)" "$(SYNTH_DONT_USE)" "$(CLOCK_GATE)"
+
+$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v $(BUILD)/bioko_de/1_synth.json $(BUILD)/bioko_dce/1_synth.json FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(call sdc_files,$*) flow/common/*.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl \
+	  -- "$(VT)" "$(DONT_USE)"
+
+# the top's floorplan holds the partition's abstract
+$(BUILD)/bioko_dce/2_floorplan.stamp: $(DE_ABSTRACT)
+
+$(BUILD)/%/3_1_global.stamp: $(BUILD)/%/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(call sdc_files,$*) flow/common/*.tcl flow/$*/global_place.tcl -- "$(DONT_USE)"
+
+$(BUILD)/%/3_place.stamp: $(BUILD)/%/3_1_global.odb FORCE
+	@$(STAMP) $@ $< $(call sdc_files,$*) flow/common/*.tcl flow/$*/place.tcl -- "$(DONT_USE)"
+
+$(BUILD)/%/1_synth.json $(BUILD)/%/cell_table.txt: $(BUILD)/%/1_synth.v scripts/cell_table.py
+	python3 scripts/cell_table.py --top $* --netlist $< $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,$*)) \
+	  $(if $(filter bioko_dce,$*),--blackbox bioko_de) \
+	  --json $(BUILD)/$*/1_synth.json > $(BUILD)/$*/cell_table.txt
+	cat $(BUILD)/$*/cell_table.txt
+
+# pictures
+# openroad draws from the DEF, since it can't read the router's database
+PICTURES := $(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_place,$(BUILD)/$(level)/$(stage).png))
+pictures: $(PICTURES)
+$(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,bioko_de) \
+	  $(call macro_lefs,bioko_dce) $(wildcard $(BUILD)/bioko_de/abstract/bioko_de.lef)" \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+signoff: place
+	@echo "make signoff: the flow stops after placement; clock tree, routing and the sign-off runs are not written yet" >&2
+	@exit 1
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -1,0 +1,80 @@
+source flow/common/setup.tcl
+source flow/common/outline.tcl
+
+# outline
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+proc find_block {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] blocks match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+# partition
+# along the south edge, from the west strip to the east edge
+set partition [find_block u_de]
+place_macro -macro_name [$partition getName] -location [list $de_x $de_y] -orientation R0 -exact
+
+# index memories
+# in the north band above the partition's pairing-record pins, pins to the west
+set index_x [expr {$de_x + 0.40 * $de_width}]
+set index_y [expr {$de_height + 2 * $macro_halo}]
+set index_gap 8.0
+foreach name {u_index/u_bucket0/u_macro u_index/u_bucket1/u_macro u_index/u_descriptor/u_macro} {
+  set inst [find_block $name]
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  place_macro -macro_name $name -location [list [expr {$index_x + $index_gap}] $index_y] -orientation R0 -exact
+  set index_x [expr {$index_x + $index_gap + $width}]
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    set halo [ord::microns_to_dbu $macro_halo]
+    odb::dbBox_create $inst [expr {-$halo}] [expr {-$halo}] $halo $halo
+  }
+}
+
+# pins
+# ingest west in the north band, records east above the partition, sketch
+# north and west of the middle; register port, clock, reset and power manager
+# at the south-west corner, scan on the south edge west of the partition
+set north_band_y0 [expr {$de_height + $macro_halo}]
+proc ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_name $port]
+    }
+  }
+  return $names
+}
+place_pin -pin_name clk -layer M4 -location [list 0 2.0] -pin_size {0.024 0.024}
+set_io_pin_constraint -region left:$north_band_y0-$core_height -pin_names [ports {in_*}]
+set_io_pin_constraint -region right:$north_band_y0-$core_height -pin_names [ports {rec_*}]
+set_io_pin_constraint -region top:[expr {0.10 * $core_width}]-[expr {0.50 * $core_width}] -pin_names [ports {sk_*}]
+set_io_pin_constraint -region left:3-$de_height -pin_names [ports {reg_* rst_n pm_*}]
+set_io_pin_constraint -region bottom:0-$de_x -pin_names [ports {scan_*}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# scan flops
+source flow/common/scan_insert.tcl
+
+# power grid
+source flow/bioko_dce/pdn.tcl
+
+report_design_area
+save_stage 2_floorplan

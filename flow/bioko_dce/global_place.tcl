@@ -1,0 +1,17 @@
+source flow/common/setup.tcl
+source flow/common/scan_stitch.tcl
+
+# a rough placement first, so that the chains follow the cells
+global_placement -skip_nesterov_place -density 0.60
+
+# the clk flops on the first chains, the register port's on the next; the
+# partition's chains pass through it on its own scan ports
+set report [open $build/scan_chains.tsv w]
+puts $report "chain\tflops\tclock\tfirst\tlast"
+stitch clk 0 $::env(SCAN_TOP) $report
+stitch reg_clk $::env(SCAN_TOP) 1 $report
+close $report
+
+global_placement -timing_driven -density 0.60
+
+save_stage 3_1_global

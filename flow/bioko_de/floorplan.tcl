@@ -1,0 +1,82 @@
+source flow/common/setup.tcl
+source flow/common/outline.tcl
+
+# outline
+# the block is the partition's rectangle of the top, with rows to its edges
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $de_width $de_height] \
+  -core_area [list 0 0 $de_width $de_height]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# buffer macros
+# four pairs from west to east: reference even, reference odd, target even,
+# target odd; the ping bank (side 0) west and mirrored, so that both pin
+# edges face the pair's channel
+set pairs {
+  {u_ref_even0 u_ref_even1}
+  {u_ref_odd0 u_ref_odd1}
+  {u_tgt_even0 u_tgt_even1}
+  {u_tgt_odd0 u_tgt_odd1}
+}
+proc find_macro {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "*/$name/u_macro" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] macros match $name"
+  }
+  return [lindex $found 0]
+}
+set x $macro_halo
+foreach pair $pairs {
+  lassign $pair ping pong
+  place_macro -macro_name [[find_macro $ping] getName] -location [list $x $macro_halo] -orientation MY -exact
+  set x [expr {$x + $bank_width + $pin_channel}]
+  place_macro -macro_name [[find_macro $pong] getName] -location [list $x $macro_halo] -orientation R0 -exact
+  set x [expr {$x + $bank_width + 2 * $macro_halo}]
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# keep-outs round the macros
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [ord::microns_to_dbu $macro_halo]
+    odb::dbBox_create $inst [expr {-$halo}] [expr {-$halo}] $halo $halo
+  }
+}
+
+# pins
+# every pin faces the always-on area: control, reset and scan on the west
+# edge above the macros, buffer writes at the north-west, pairings under the
+# index unit, records towards the top's records port
+set north_x0 0
+set north_x1 $de_width
+set west_y0 [expr {$bank_height + 2 * $macro_halo}]
+set west_y1 $de_height
+place_pin -pin_name clk -layer M4 -location [list 0 $de_clock_y] -pin_size {0.024 0.024}
+set_io_pin_constraint -region left:$west_y0-$west_y1 -pin_names {rst_n scan_mode scan_en scan_in* scan_out* min_copy*}
+set_io_pin_constraint -region top:0-[expr {0.40 * $de_width}] -pin_names {wr_* pair_*}
+set_io_pin_constraint -region top:[expr {0.40 * $de_width}]-[expr {0.70 * $de_width}] -pin_names {pr_*}
+set_io_pin_constraint -region top:[expr {0.70 * $de_width}]-$de_width -pin_names {rec_* side_done*}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# scan flops
+source flow/common/scan_insert.tcl
+
+# power grid
+source flow/bioko_de/pdn.tcl
+
+report_design_area
+save_stage 2_floorplan

@@ -1,0 +1,28 @@
+# supplies
+# the partition's cells sit on the switched rail; ground is shared with the top
+add_global_connection -net VDD_DE -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD_DE -ground VSS
+
+# standard cell grid
+# M7 straps are the block's supply pins, met from above by the top's M8
+define_pdn_grid -name de_core -voltage_domains Core -pins M7
+add_pdn_stripe -grid de_core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid de_core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid de_core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid de_core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid de_core -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid de_core -layers {M1 M2}
+add_pdn_connect -grid de_core -layers {M2 M5}
+add_pdn_connect -grid de_core -layers {M5 M6}
+# default via arrays between M6 and M7 break the deck's cut spacing
+add_pdn_connect -grid de_core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# macro grid
+# the banks' M4 rails meet the M5 straps over them
+define_pdn_grid -name de_banks -voltage_domains Core -macro -cells fakeram_256x128 \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid de_banks -layers {M4 M5}
+
+pdngen

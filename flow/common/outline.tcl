@@ -1,0 +1,50 @@
+# outline of both levels, from the synthesized areas of the two netlists
+proc read_figures {path} {
+  set text [read [set channel [open $path]]]
+  close $channel
+  set figures {}
+  foreach {- key value} [regexp -all -inline {"(\w+)":\s*"?([\w.]+)"?} $text] {
+    dict set figures $key $value
+  }
+  return $figures
+}
+set de_synth [read_figures $::env(SYNTH_JSON_DE)]
+set top_synth [read_figures $::env(SYNTH_JSON_TOP)]
+
+set site_width 0.054
+set row_height 0.270
+proc snap {value grid} {
+  expr {round(ceil($value / $grid - 1e-6)) * $grid}
+}
+
+# core of the top: 1.4:1 at 53% of cells, macros and the partition's contents
+set utilization 0.53
+set aspect 1.4
+set contents [expr {[dict get $de_synth cell_area_um2] + [dict get $de_synth macro_area_um2] \
+  + [dict get $top_synth cell_area_um2] + [dict get $top_synth macro_area_um2]}]
+set core_area [expr {$contents / $utilization}]
+set core_width [snap [expr {sqrt($aspect * $core_area)}] [expr {4 * $site_width}]]
+set core_height [snap [expr {$core_width / $aspect}] $row_height]
+
+# partition width: its row of four macro pairs, each pair mirrored round a
+# shared pin channel, pairs back to back with a halo on each side
+set bank_width 16.720
+set bank_height 84.000
+set macro_halo 2.0
+set pin_channel 12.0
+set pair_width [expr {2 * $bank_width + $pin_channel}]
+set de_width [snap [expr {4 * $pair_width + 3 * 2 * $macro_halo + 2 * $macro_halo}] [expr {4 * $site_width}]]
+
+# partition height: the macro row and its halo, then a band that holds the
+# partition's cells at the top's utilization
+set band_height [expr {[dict get $de_synth cell_area_um2] / ($utilization * $de_width)}]
+set de_height [snap [expr {$bank_height + 2 * $macro_halo + $band_height}] $row_height]
+
+set de_x [expr {$core_width - $de_width}]
+set de_y 0.0
+
+# partition clock pin on its west edge just above the macro row
+set de_clock_y [expr {$bank_height + 2 * $macro_halo + 1.0}]
+
+puts [format "outline: core %.3f x %.3f um (%.0f um2 for %.0f um2 of contents), partition %.3f x %.3f um at x %.3f, band %.1f um" \
+  $core_width $core_height [expr {$core_width * $core_height}] $contents $de_width $de_height $de_x $band_height]

@@ -1,0 +1,34 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+
+if {[info exists ::env(IN_DB)]} {
+  read_db $::env(IN_DB)
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design $level
+}
+
+read_sdc $::env(SDC_FILE)
+
+# wire values
+source $::env(PLATFORM_DIR)/setRC.tcl
+# the platform leaves M8 and M9 without resistance, which stops grid analysis
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
+
+set_dont_use $::env(DONT_USE)
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+  write_verilog $build/$name.v
+}
