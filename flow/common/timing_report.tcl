@@ -13,17 +13,33 @@ proc timing_report {stage} {
   set out [open $build/$stage.worst.tsv w]
   puts $out "slack_ps\tdepth\tstart\tend"
   foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
+    # from the launching register's clock pin, or the input port, to the end
+    set pins [lreverse [[$path_end path] pins]]
+    set start [lindex $pins 0]
     set depth 0
     set last ""
-    foreach pin [[$path_end path] pins] {
+    set counting 0
+    foreach pin $pins {
       set inst [$pin instance]
+      if {!$counting} {
+        if {$inst eq "NULL" || $inst eq ""} {
+          if {![sta::is_clock_src $pin]} {
+            set start $pin
+            set counting 1
+          }
+        } elseif {[get_property $pin is_register_clock]} {
+          set start $pin
+          set counting 1
+          set last [get_full_name $inst]
+        }
+        continue
+      }
       if {$inst ne "NULL" && $inst ne "" && [get_full_name $inst] ne $last} {
         set last [get_full_name $inst]
         incr depth
       }
     }
-    set start [lindex [[$path_end path] pins] end]
-    set line [format "%.1f\t%d\t%s\t%s" [sta::time_sta_ui [$path_end slack]] [expr {max($depth - 2, 0)}] \
+    set line [format "%.1f\t%d\t%s\t%s" [sta::time_sta_ui [$path_end slack]] [expr {max($depth - 1, 0)}] \
       [get_full_name $start] [get_full_name [$path_end pin]]]
     puts $out $line
   }
