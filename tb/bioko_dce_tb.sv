@@ -121,6 +121,7 @@ module bioko_dce_tb;
   int check_count = 0;
   bit run_finished = 1'b0;
   int words_taken = 0;
+  int packet_state = 0;
   int packets_done = 0;
   int max_latency = 0;
 
@@ -286,6 +287,15 @@ module bioko_dce_tb;
   int cycles_since_release = 0;
   int core_resets = 0;
 
+  // sub-chunks of every chunk, for the index and compare model
+  localparam int SUB_SPACE = 1 << 17;
+  logic [15:0] sub_sf0 [SUB_SPACE];
+  logic [15:0] sub_sf1 [SUB_SPACE];
+  int sub_offset [SUB_SPACE];
+  int sub_total = 0;
+  int sub_first [CHUNK_SPACE];
+  int sub_count [CHUNK_SPACE];
+
   // counter models, cleared by rst_n and CLEAR
   int chunks_counted = 0;
   int splits_counted = 0;
@@ -343,6 +353,15 @@ module bioko_dce_tb;
       entry.cycle = cycle;
       entry.chunk = open_chunk;
       sketch_queue.push_back(entry);
+      if (sub_total < SUB_SPACE) begin
+        sub_sf0[sub_total] = sf0;
+        sub_sf1[sub_total] = sf1;
+        sub_offset[sub_total] = model_start;
+        sub_total++;
+        sub_count[open_chunk]++;
+      end else begin
+        report_error("bench sub-chunk store full");
+      end
       model_start = offset + 1;
       model_index++;
       for (int i = 0; i < 8; i++) begin
@@ -379,6 +398,8 @@ module bioko_dce_tb;
     chunks[id].ref_present = 1'b0;
     chunks[id].side = -1;
     first_copy_time[id] = -1.0;
+    sub_first[id] = sub_total;
+    sub_count[id] = 0;
     if (previous >= 0 && chunks[previous].uncertain) begin
       chunks[id].uncertain = 1'b1;
     end
@@ -411,6 +432,175 @@ module bioko_dce_tb;
     end
   endfunction
 
+  // expected packets of targets whose buffering is certain, built as the
+  // interface describes: filing, lookup, compare and extend, records
+  typedef struct {
+    logic [144:0] beat;
+    int chunk;
+  } model_beat_t;
+
+  model_beat_t model_beats [$];
+  logic [8:0] table_tag [2][128][3];
+  logic [5:0] table_descriptor [2][128][3];
+  bit table_valid [2][128][3];
+  int pair_target [64];
+  int pair_reference [64];
+  int copy_target [64];
+  int copy_reference [64];
+  int copy_length [64];
+
+  function automatic void push_model_beat(input int id, input logic [127:0] data, input logic [15:0] keep,
+                                          input logic last);
+    model_beat_t entry;
+    entry.beat = {last, keep, data};
+    entry.chunk = id;
+    model_beats.push_back(entry);
+  endfunction
+
+  function automatic void push_model_insert(input int id, input int offset, input int length,
+                                            input bit last);
+    logic [127:0] data;
+    logic [15:0] keep;
+    int position;
+    data = '0;
+    data[127:124] = REC_INSERT;
+    data[13:0] = 14'(length);
+    data[28:16] = 13'(offset);
+    push_model_beat(id, data, 16'hffff, 1'b0);
+    for (int word = offset >> 4; word <= (offset + length - 1) >> 4; word++) begin
+      data = '0;
+      keep = '0;
+      for (int lane = 0; lane < 16; lane++) begin
+        position = word * 16 + lane;
+        if (position >= offset && position < offset + length) begin
+          keep[lane] = 1'b1;
+          data[8 * lane +: 8] = stream[chunks[id].start + position];
+        end
+      end
+      push_model_beat(id, data, keep, last && word == (offset + length - 1) >> 4);
+    end
+  endfunction
+
+  function automatic int table_lookup(input int which, input logic [15:0] feature);
+    for (int way = 0; way < 3; way++) begin
+      if (table_valid[which][feature[6:0]][way] && table_tag[which][feature[6:0]][way] == feature[15:7]) begin
+        return int'(table_descriptor[which][feature[6:0]][way]);
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void table_file(input int which, input logic [15:0] feature, input int descriptor);
+    for (int way = 0; way < 3; way++) begin
+      if (!table_valid[which][feature[6:0]][way]) begin
+        table_valid[which][feature[6:0]][way] = 1'b1;
+        table_tag[which][feature[6:0]][way] = feature[15:7];
+        table_descriptor[which][feature[6:0]][way] = 6'(descriptor);
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void model_packet(input int id);
+    logic [127:0] data;
+    int reference;
+    int pairs;
+    int copies;
+    int descriptor;
+    int finish;
+    int back;
+    int forward;
+    int back_limit;
+    int forward_limit;
+    int threshold;
+    int target_base;
+    int reference_base;
+    int target_length;
+    int reference_length;
+    int position;
+    reference = chunks[id].ref_present ? chunks[id].previous : -1;
+    target_length = chunks[id].length;
+    reference_length = reference >= 0 ? chunks[reference].length : 0;
+    pairs = 0;
+    copies = 0;
+    if (reference >= 0) begin
+      for (int w = 0; w < 2; w++) begin
+        for (int row = 0; row < 128; row++) begin
+          for (int way = 0; way < 3; way++) begin
+            table_valid[w][row][way] = 1'b0;
+          end
+        end
+      end
+      for (int k = 0; k < sub_count[reference]; k++) begin
+        table_file(0, sub_sf0[sub_first[reference] + k], k);
+        table_file(1, sub_sf1[sub_first[reference] + k], k);
+      end
+      for (int k = 0; k < sub_count[id]; k++) begin
+        descriptor = table_lookup(0, sub_sf0[sub_first[id] + k]);
+        if (descriptor < 0) begin
+          descriptor = table_lookup(1, sub_sf1[sub_first[id] + k]);
+        end
+        if (descriptor >= 0 && descriptor < sub_count[reference]) begin
+          pair_target[pairs] = sub_offset[sub_first[id] + k];
+          pair_reference[pairs] = sub_offset[sub_first[reference] + descriptor];
+          pairs++;
+        end
+      end
+      threshold = min_copy_model == 0 ? 1 : int'(min_copy_model);
+      target_base = chunks[id].start;
+      reference_base = chunks[reference].start;
+      finish = 0;
+      for (int p = 0; p < pairs; p++) begin
+        if (pair_target[p] < finish) begin
+          continue;
+        end
+        back_limit = pair_target[p] - finish < pair_reference[p] ? pair_target[p] - finish : pair_reference[p];
+        back = 0;
+        while (back < back_limit && stream[target_base + pair_target[p] - back - 1]
+                                    == stream[reference_base + pair_reference[p] - back - 1]) begin
+          back++;
+        end
+        forward_limit = target_length - pair_target[p] < reference_length - pair_reference[p]
+                        ? target_length - pair_target[p] : reference_length - pair_reference[p];
+        forward = 0;
+        while (forward < forward_limit && stream[target_base + pair_target[p] + forward]
+                                          == stream[reference_base + pair_reference[p] + forward]) begin
+          forward++;
+        end
+        if (back + forward >= threshold) begin
+          copy_target[copies] = pair_target[p] - back;
+          copy_reference[copies] = pair_reference[p] - back;
+          copy_length[copies] = back + forward;
+          copies++;
+          finish = pair_target[p] + forward;
+        end
+      end
+    end
+    data = '0;
+    data[127:124] = REC_PAIR;
+    data[13:0] = 14'(target_length);
+    data[29:16] = 14'(reference_length);
+    data[30] = reference >= 0;
+    data[47:32] = 16'(chunks[id].target_number);
+    push_model_beat(id, data, 16'hffff, 1'b0);
+    position = 0;
+    for (int c = 0; c < copies; c++) begin
+      if (copy_target[c] > position) begin
+        push_model_insert(id, position, copy_target[c] - position, 1'b0);
+      end
+      data = '0;
+      data[127:124] = REC_COPY;
+      data[13:0] = 14'(copy_length[c]);
+      data[28:16] = 13'(copy_target[c]);
+      data[44:32] = 13'(copy_reference[c]);
+      position = copy_target[c] + copy_length[c];
+      push_model_beat(id, data, 16'hffff, position == target_length);
+    end
+    if (position < target_length) begin
+      push_model_insert(id, position, target_length - position, 1'b1);
+    end
+  endfunction
+
   function automatic void close_chunk(input bit last);
     chunks[open_chunk].complete = 1'b1;
     chunks[open_chunk].last_cycle = cycle;
@@ -419,6 +609,9 @@ module bioko_dce_tb;
       aligned = 1'b1;
     end else begin
       splits_counted++;
+    end
+    if (!chunks[open_chunk].reference && chunks[open_chunk].buffered && !chunks[open_chunk].uncertain) begin
+      model_packet(open_chunk);
     end
     last_chunk = open_chunk;
     open_chunk = -1;
@@ -468,6 +661,7 @@ module bioko_dce_tb;
     target_counter = 0;
     target_map.delete();
     expected_packets.delete();
+    model_beats.delete();
     sketch_queue.delete();
     claims = 0;
     cut_mask_model = CUT_MASK_RESET;
@@ -603,7 +797,6 @@ module bioko_dce_tb;
   logic [159:0] record_file [FILE_SPACE];
   int record_file_count = 0;
   int record_file_index = 0;
-  int packet_state = 0;
   int packet_chunk;
   int packet_reference;
   int packet_cover;
@@ -863,6 +1056,67 @@ module bioko_dce_tb;
     end
   endfunction
 
+  int model_chunk = -1;
+  int model_beat_index = 0;
+  bit model_faulted = 1'b0;
+
+  function automatic void model_compare(input logic [127:0] data, input logic [15:0] keep,
+                                        input logic last);
+    model_beat_t entry;
+    int number;
+    if (packet_state == 0) begin
+      model_chunk = -1;
+      model_beat_index = 0;
+      model_faulted = 1'b0;
+      number = int'(data[47:32]);
+      if (data[127:124] != REC_PAIR || !target_map.exists(number)) begin
+        return;
+      end
+      model_chunk = target_map[number];
+      // packets of uncertain targets have no model; drop models of targets skipped over
+      while (model_beats.size() > 0 && model_beats[0].chunk != model_chunk
+             && model_beats[0].chunk < model_chunk) begin
+        void'(model_beats.pop_front());
+      end
+      if (model_beats.size() == 0 || model_beats[0].chunk != model_chunk) begin
+        model_chunk = -1;
+        return;
+      end
+    end
+    if (model_chunk < 0) begin
+      return;
+    end
+    if (model_beats.size() == 0 || model_beats[0].chunk != model_chunk) begin
+      if (!model_faulted) begin
+        report_error($sformatf("target number %0d: record beat %0d beyond the model's packet: %s",
+                               chunks[model_chunk].target_number, model_beat_index,
+                               record_fields(data, keep, last)));
+      end
+      model_faulted = 1'b1;
+    end else begin
+      entry = model_beats.pop_front();
+      count_check();
+      if (entry.beat !== {last, keep, data} && !model_faulted) begin
+        report_error($sformatf("target number %0d: record beat %0d differs from the model: expected %s, got %s",
+                               chunks[model_chunk].target_number, model_beat_index,
+                               record_fields(entry.beat[127:0], entry.beat[143:128], entry.beat[144]),
+                               record_fields(data, keep, last)));
+        model_faulted = 1'b1;
+      end
+    end
+    model_beat_index++;
+    if (last) begin
+      if (model_beats.size() > 0 && model_beats[0].chunk == model_chunk && !model_faulted) begin
+        report_error($sformatf("target number %0d: packet ended %0d beats before the model's",
+                               chunks[model_chunk].target_number, model_beats.size()));
+      end
+      while (model_beats.size() > 0 && model_beats[0].chunk == model_chunk) begin
+        void'(model_beats.pop_front());
+      end
+      model_chunk = -1;
+    end
+  endfunction
+
   function automatic void take_record(input logic [127:0] data, input logic [15:0] keep,
                                       input logic last);
     logic [159:0] expected;
@@ -879,6 +1133,7 @@ module bioko_dce_tb;
       record_file_index++;
       count_check();
     end
+    model_compare(data, keep, last);
     case (packet_state)
       0: header_beat(data, keep, last);
       1: record_beat(data, keep, last);
