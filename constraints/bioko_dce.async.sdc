@@ -1,6 +1,7 @@
 # asynchronous inputs of the functional modes
-# The zero input delay that each gets in the shared file only gives its
-# bound a clock to start from.
+# The zero input delay of each only gives its bound a clock to start from.
+set_input_delay 0 -clock clk [get_ports {pm_sleep_req rst_n}]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 
 # power manager
 # pm_sleep_req has no clock and enters through u_power.u_request_sync, so its

@@ -4,7 +4,7 @@ set ingest_delay 425
 set records_delay 470
 set sketch_delay 400
 set register_delay 2000
-set other_delay 0
+set other_delay 400
 
 # test ports held functional
 # scan_mode is static and low outside test

@@ -1,6 +1,6 @@
 # shared by the three modes of bioko_dce; the mode file sets the periods, the
 # port delays and the case analysis, then sources this file. Ports with no
-# budget of their own (power manager, resets, scan) get other_delay.
+# budget of their own (pm_sleep_ack, scan) get other_delay.
 
 # clocks
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -55,12 +55,7 @@ bioko_input $register_clock $register_delay [get_ports {reg_req reg_wr reg_addr*
 bioko_output $register_clock $register_delay [get_ports {reg_ack reg_rdata*}]
 
 # power manager
-bioko_input $core_clock $other_delay [get_ports pm_sleep_req]
 bioko_output $core_clock $other_delay [get_ports pm_sleep_ack]
-
-# resets
-bioko_input $core_clock $other_delay [get_ports rst_n]
-bioko_input $register_clock $other_delay [get_ports reg_rst_n]
 
 # scan chains
 # chain SCAN_TOP (8) holds the reg_clk flops, the others are on clk

@@ -14,5 +14,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] bioko_dce.sdc]
 
-# test ports
-bioko_input $core_clock 4000 [get_ports {scan_mode scan_en}]
+# power manager, resets and test ports
+# the tester drives them against the shift clocks; in scan_mode rst_n and
+# reg_rst_n reach every flop of their domain past the synchronizers
+bioko_input $core_clock 4000 [get_ports {pm_sleep_req rst_n scan_mode scan_en}]
+bioko_input $register_clock 4000 [get_ports reg_rst_n]

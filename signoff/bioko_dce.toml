@@ -23,7 +23,7 @@ sdc = ["constraints/bioko_dce.shift.sdc"]
 name = "bioko_de"
 lef = "build/bioko_de/abstract/bioko_de.lef"
 gds = "build/bioko_de/final.gds"
-lib = { slow = "build/bioko_de/abstract/bioko_de_slow.lib", typical = "build/bioko_de/abstract/bioko_de_typical.lib", fast = "build/bioko_de/abstract/bioko_de_fast.lib" }
+lib = { slow = "build/bioko_de/abstract/bioko_de_ss.lib", typical = "build/bioko_de/abstract/bioko_de_tt.lib", fast = "build/bioko_de/abstract/bioko_de_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -36,6 +36,17 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
+
+# ports that the specification gives no budget in the functional modes take
+# the tightest of its clk budgets (sketch): the chains are only shifted in
+# shift, and the power manager synchronizes pm_sleep_ack
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "pm_sleep_ack"]
+modes = ["func", "sketch"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
 
 # crossings
 [[crossing]]
