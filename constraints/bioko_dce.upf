@@ -34,14 +34,32 @@ set_level_shifter no_shifters -domain PD_DE -applies_to both -no_shift
 # Every partition output is clamped to 0 by an AND gate of a bioko_clamp_and
 # at the top, in the always-on area next to the partition's pin, and the power
 # controller's iso_en closes them. The gates are written in the RTL, so the
-# strategy stands at the parent and names their cell. UPF can only tie a
-# strategy to gates that already exist by an {instance port} pair for each
-# output bit (-instance); until those are listed, a tool that reads this file
-# may add clamps of its own beside them.
+# strategy stands at the parent and lists each of them with the partition
+# port that it isolates (-instance), so that no tool adds clamps of its own.
+# SCAN_DE is 8.
+set clamped {
+  u_clamp_rec_tdata  rec_tdata  128
+  u_clamp_rec_tkeep  rec_tkeep  16
+  u_clamp_rec_tlast  rec_tlast  1
+  u_clamp_rec_tvalid rec_tvalid 1
+  u_clamp_side_done  side_done  2
+  u_clamp_scan_out   scan_out   8
+}
+set clamp_cells {}
+foreach {wrapper port width} $clamped {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    if {$width > 1} {
+      set isolated "u_de/$port\[$bit\]"
+    } else {
+      set isolated "u_de/$port"
+    }
+    lappend clamp_cells [list "$wrapper/g_bit\[$bit\]/u_clamp" $isolated]
+  }
+}
 set_isolation iso_de_outputs -domain PD_DE -applies_to outputs \
   -clamp_value 0 -isolation_supply SS_TOP \
   -isolation_signal u_power/iso_en -isolation_sense high \
-  -location parent
+  -location parent -instance $clamp_cells
 use_interface_cell iso_de_clamps -strategy iso_de_outputs -domain PD_DE \
   -lib_cells {AND2x2_ASAP7_75t_R}
 
