@@ -58,6 +58,7 @@ LEVELS := bioko_de bioko_dce
 DE_ABSTRACT_STAGE ?= 3_place
 
 .SECONDARY:
+.DELETE_ON_ERROR:
 .PHONY: all synth floorplan place abstract pictures ci signoff clean FORCE
 all: place
 

@@ -28,7 +28,8 @@ place_macro -macro_name [$partition getName] -location [list $de_x $de_y] -orien
 # index memories
 # in the north band above the partition's pairing-record pins, pins to the west
 set index_x [expr {$de_x + 0.40 * $de_width}]
-set index_y [expr {$de_height + 2 * $macro_halo}]
+# on a multiple of the M4 pitch, so that the pins are on track
+set index_y [snap [expr {$de_height + 2 * $macro_halo}] $m4_pitch]
 set index_gap 8.0
 foreach name {u_index/u_bucket0/u_macro u_index/u_bucket1/u_macro u_index/u_descriptor/u_macro} {
   set inst [find_block $name]

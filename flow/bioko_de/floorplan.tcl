@@ -30,12 +30,15 @@ proc find_macro {name} {
   }
   return [lindex $found 0]
 }
+# the banks' M4 pins sit 0.060 um above their origin, so an origin on a
+# multiple of the M4 pitch puts every pin on a track
+set macro_y [snap $macro_halo $m4_pitch]
 set x $macro_halo
 foreach pair $pairs {
   lassign $pair ping pong
-  place_macro -macro_name [[find_macro $ping] getName] -location [list $x $macro_halo] -orientation MY -exact
+  place_macro -macro_name [[find_macro $ping] getName] -location [list $x $macro_y] -orientation MY -exact
   set x [expr {$x + $bank_width + $pin_channel}]
-  place_macro -macro_name [[find_macro $pong] getName] -location [list $x $macro_halo] -orientation R0 -exact
+  place_macro -macro_name [[find_macro $pong] getName] -location [list $x $macro_y] -orientation R0 -exact
   set x [expr {$x + $bank_width + 2 * $macro_halo}]
 }
 foreach inst [[ord::get_db_block] getInsts] {

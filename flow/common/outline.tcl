@@ -13,6 +13,10 @@ set top_synth [read_figures $::env(SYNTH_JSON_TOP)]
 
 set site_width 0.054
 set row_height 0.270
+set m4_pitch 0.048
+# widths on 0.432 um, a multiple of both the site and the M5 pitch, so that
+# the partition's origin keeps its north pins on the top's M5 tracks
+set width_grid 0.432
 proc snap {value grid} {
   expr {round(ceil($value / $grid - 1e-6)) * $grid}
 }
@@ -23,7 +27,7 @@ set aspect 1.4
 set contents [expr {[dict get $de_synth cell_area_um2] + [dict get $de_synth macro_area_um2] \
   + [dict get $top_synth cell_area_um2] + [dict get $top_synth macro_area_um2]}]
 set core_area [expr {$contents / $utilization}]
-set core_width [snap [expr {sqrt($aspect * $core_area)}] [expr {4 * $site_width}]]
+set core_width [snap [expr {sqrt($aspect * $core_area)}] $width_grid]
 set core_height [snap [expr {$core_width / $aspect}] $row_height]
 
 # partition width: its row of four macro pairs, each pair mirrored round a
@@ -33,12 +37,12 @@ set bank_height 84.000
 set macro_halo 2.0
 set pin_channel 12.0
 set pair_width [expr {2 * $bank_width + $pin_channel}]
-set de_width [snap [expr {4 * $pair_width + 3 * 2 * $macro_halo + 2 * $macro_halo}] [expr {4 * $site_width}]]
+set de_width [snap [expr {4 * $pair_width + 3 * 2 * $macro_halo + 2 * $macro_halo}] $width_grid]
 
 # partition height: the macro row and its halo, then a band that holds the
 # partition's cells at the top's utilization
 set band_height [expr {[dict get $de_synth cell_area_um2] / ($utilization * $de_width)}]
-set de_height [snap [expr {$bank_height + 2 * $macro_halo + $band_height}] $row_height]
+set de_height [snap [expr {[snap $macro_halo $m4_pitch] + $bank_height + $macro_halo + $band_height}] $row_height]
 
 set de_x [expr {$core_width - $de_width}]
 set de_y 0.0

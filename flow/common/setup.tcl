@@ -16,7 +16,16 @@ if {[info exists ::env(IN_DB)]} {
   link_design $level
 }
 
-read_sdc $::env(SDC_FILE)
+# constraints
+# any message while the SDC is read, such as a pattern that matches nothing
+# or an unknown clock, stops the stage
+sta::redirect_string_begin
+set sdc_failed [catch {read_sdc $::env(SDC_FILE)} sdc_error]
+set sdc_messages [string trim [sta::redirect_string_end]]
+if {$sdc_failed || $sdc_messages ne ""} {
+  puts $sdc_messages
+  error "constraints: $::env(SDC_FILE) does not read cleanly[expr {$sdc_failed ? ": $sdc_error" : ""}]"
+}
 
 # wire values
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -30,5 +39,6 @@ proc save_stage {name} {
   global build
   write_db $build/$name.odb
   write_def $build/$name.def
-  write_verilog $build/$name.v
+  # physical-only cells have no function and no Liberty view
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/$name.v
 }
