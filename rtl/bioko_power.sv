@@ -46,6 +46,7 @@ module bioko_power
   logic                  isolate;
   logic                  partition_rst_n;
   logic                  clock_on;
+  logic                  drain_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,7 +58,9 @@ module bioko_power
       pm_sleep_ack <= 1'b1;
       pwr_awake <= 1'b0;
       pwr_drain <= 1'b0;
+      drain_seen <= 1'b0;
     end else begin
+      drain_seen <= (state == DRAIN);
       case (state)
         SLEEP: begin
           if (!request) begin
@@ -102,8 +105,10 @@ module bioko_power
           end
         end
 
+        // ingest registers pwr_awake and may still claim a side in the
+        // first drain cycle, so its idle flag is read from the second on
         DRAIN: begin
-          if (ingest_idle && out_idle) begin
+          if (drain_seen && ingest_idle && out_idle) begin
             isolate <= 1'b1;
             pwr_drain <= 1'b0;
             state <= ISOLATED;
