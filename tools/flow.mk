@@ -51,3 +51,17 @@ $(DE_ABSTRACT) $(BUILD)/bioko_de/abstract/bioko_de_ff.lib &: $(BUILD)/bioko_de/a
 	mkdir -p $(BUILD)/bioko_de/abstract
 	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb CORNER=ss,abstract/ss,flow/bioko_de/abstract.tcl)
 	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb CORNER=ff LIBS="$(FF_LIBS) $(call macro_libs,bioko_de)",abstract/ff,flow/bioko_de/abstract.tcl)
+
+# equivalence of a level's last layout netlist with its RTL
+# scan_en is held low and the scan outputs, tied low in the RTL, are taken
+# off both sides; the top lists both of its clocks
+EQUIVALENCE_STAGE ?= 3_place
+EQUIVALENCE_BUDGET_S ?= 900
+$(BUILD)/%/equivalence.pass: $(BUILD)/%/$(EQUIVALENCE_STAGE).v $(BUILD)/%/1_synth.v tools/equivalence.py
+	rm -f $@
+	python3 tools/equivalence.py --top $* --netlist $< --stages $(BUILD)/$*/stages --out $(BUILD)/$*/equivalence \
+	  $(addprefix --lib ,$(SS_LIBS) $(call macro_libs,$*)) --clock clk \
+	  $(if $(filter bioko_dce,$*),--blackbox bioko_de --clock reg_clk) \
+	  --remove-port scan_out --constant scan_en=0 --threads $(THREADS) --budget $(EQUIVALENCE_BUDGET_S) \
+	  $(RTL_FILES_$*)
+	echo "$(EQUIVALENCE_STAGE)" > $@
