@@ -2,10 +2,16 @@ Bioko-DCE specification
 =======================
 
 Bioko-DCE is the content-defined delta compression engine of the storage
-controller. What is seen at its ports and registers is given in the interface
-document. This document gives the structure behind it: levels, units and
-their connections, pipelines, memories, clocks, power, test, floorplan and
-the budgets derived for them.
+controller. Chunk pairs arrive on the ingest port, reference first. The
+chunker cuts every chunk into sub-chunks with a gear hash, and the sketch unit
+folds each sub-chunk into two super-features, which go to the similarity index
+on the sketch port and to the index unit. The index unit files the sub-chunks
+of a reference and pairs each sub-chunk of the following target with a similar
+one. In the VDD_DE partition the buffer banks hold both chunks, the
+compare-extend engine grows every pairing into a copy, and the emitter sends
+copy and insert records on the records port. The behaviour at the ports and
+registers is given in the Bioko-DCE interface. Figures in this document are
+those of LANES = 8 unless noted.
 
 Levels
 ------
@@ -27,9 +33,17 @@ Levels
      - VDD_DE
      - buffer banks, pairing queue, compare-extend engine, emitter
 
-Parameters stand in ``bioko_pkg``: LANES (8), SCAN_TOP, SCAN_DE and the reset
-values of the registers. The gear table and the feature constants stand in
-``bioko_gear_pkg``, which ``model/gen_gear.py`` writes.
+The partition is hardened as a block of its own, so that VDD_DE has its own
+region and grid and no always-on cell can be placed inside it. Its outputs are
+clamped at the top, and its inputs need no clamp.
+
+Parameters stand in ``bioko_pkg``: LANES, SCAN_TOP, SCAN_DE, the sub-chunk
+and chunk sizes, the register addresses and reset values, the record kinds and
+WAKE_RESET_CYCLES. The gear table and the feature constants stand in
+``bioko_gear_pkg``, which ``model/gen_gear.py`` writes. LANES is the sizing
+parameter and lies between 8 and 12. Below 8 lanes neither the pair time of
+the requirements nor the 10-cycle sketch bound holds (the bound would be 11
+cycles).
 
 Module names
 ------------
@@ -42,20 +56,41 @@ Module names
      - function
    * - ``bioko_ingest``
      - ``u_ingest``
-     - beat register, byte queue, lane groups, chunk roles, side claims,
-       buffer writes, pair events
+     - beat acceptance, chunk roles, side claims, buffer writes, pair events
+   * - ``bioko_ingest_queue``
+     - ``u_ingest/u_queue``
+     - beat stages and lane select
    * - ``bioko_chunker``
      - ``u_chunker``
-     - gear tables, prefix sums, cut detection
+     - gear tables, prefix sums, running hash, cut detection
    * - ``bioko_sketch``
      - ``u_sketch``
-     - features, super-features, result queue, sketch port
+     - features, super-features, result slots, credits
+   * - ``bioko_sketch_max``
+     - ``u_sketch/g_close[k]/u_max_a``, ``u_max_rest``
+     - maximum of a few 32-bit values
+   * - ``bioko_sketch_queue``
+     - ``u_sketch/u_queue``
+     - sketch port register and its 16-entry queue
    * - ``bioko_index``
      - ``u_index``
-     - bucket tables, descriptor table, row-valid vectors, pairings
+     - bucket tables, descriptor table, row-valid vectors, pending filings,
+       pairings
+   * - ``bioko_index_insert``
+     - ``u_index/u_insert0``, ``u_insert1``
+     - new row of a filing
+   * - ``bioko_index_match``
+     - ``u_index/u_match0``, ``u_match1``
+     - way match of a lookup, with the pending filings
    * - ``bioko_regport``
      - ``u_regport``
-     - register port, both clock sides
+     - register port
+   * - ``bioko_regport_host``
+     - ``u_regport/u_host``
+     - ``reg_clk`` side: handshake, captured request, read data
+   * - ``bioko_regport_regs``
+     - ``u_regport/u_regs``
+     - ``clk`` side: registers and counters
    * - ``bioko_power``
      - ``u_power``
      - sleep handshake, isolation, partition reset and clock enable
@@ -64,30 +99,35 @@ Module names
      - two-entry register slice of the records port
    * - ``bioko_de``
      - ``u_de``
-     - the partition
+     - the partition, with its input registers
    * - ``bioko_de_banks``
-     - ``u_banks``
+     - ``u_de/u_banks``
      - eight buffer macros, write and read ports, side select
    * - ``bioko_de_queue``
-     - ``u_queue``
-     - pairing queue halves and pair descriptors
+     - ``u_de/u_queue``
+     - pairing queue halves, pair descriptors, pair order
    * - ``bioko_de_compare``
-     - ``u_compare``
-     - rotators, 16-byte compare, extension control
+     - ``u_de/u_compare``
+     - rotators, 16-byte compare, extension control, item queue
    * - ``bioko_de_emit``
-     - ``u_emit``
-     - record packing and literal reads
+     - ``u_de/u_emit``
+     - record packing, literal reads, output queue
 
 Wrappers, each around one kit cell or macro: ``bioko_sram_256x128``,
-``bioko_sram_128x64``, ``bioko_sram_64x28``, ``bioko_clock_gate`` (ICG),
-``bioko_clamp_and`` and ``bioko_clamp_or`` (isolation), ``bioko_sync``
-(two-flop synchronizer) and ``bioko_reset_sync`` (asynchronous assert,
-synchronous release, bypassed in ``scan_mode``).
+``bioko_sram_128x64``, ``bioko_sram_64x28``, ``bioko_clock_gate`` (ICG,
+instance ``u_de_clock_gate``), ``bioko_clamp_and`` (isolation to 0, instances
+``u_clamp_*``), ``bioko_sync`` (two-flop synchronizer with a reset value) and
+``bioko_reset_sync`` (asynchronous assert, synchronous release, bypassed in
+``scan_mode``, instances ``u_reset_sync`` and ``u_reg_reset_sync``). Every
+partition output clamps to 0, so ``bioko_clamp_or`` is not instantiated.
 
 Internal interfaces
 -------------------
 
-All are on ``clk`` and are registered at the sender unless noted.
+All are on ``clk`` and are driven from registers of the sender, except the
+lane groups, which leave the ingest queue through its lane select. The
+partition registers every data input on entry except ``rec_tready`` (see
+Partition).
 
 Ingest to chunker, one lane group a cycle:
 
@@ -128,10 +168,10 @@ Ingest to chunker, one lane group a cycle:
      - 1
      - reference: it is filed; target: it is looked up
 
-The chunker passes the group, per-lane hashes, the cut positions and the tag
-bits to the sketch unit on a pipeline of its own. The sketch unit gives each
-result twice: to the index unit at once, and to the sketch port through a
-queue.
+Chunker to sketch unit (``chk_*``): the issue of a group, the lane hashes, and
+for each group its cut results (lane masks up to and after the first cut,
+close, second result, offset, length, number and last flag of the first
+result, offset and length of the second) with the tag bits.
 
 Sketch unit to index unit:
 
@@ -239,7 +279,7 @@ Partition to top, through the isolation clamps:
    * - ``side_done``
      - 2
      - 0
-     - one-cycle pulse when a side's last record beat is taken
+     - one-cycle pulse when ``u_rec_out`` takes a side's last record beat
    * - ``scan_out``
      - SCAN_DE
      - 0
@@ -248,7 +288,7 @@ Partition to top, through the isolation clamps:
 ``rec_tready`` into the partition comes from ``u_rec_out``. The partition's
 other inputs are ``min_copy`` (14 bits, from the register port), ``clk``
 (gated), ``rst_n`` (partition reset), ``scan_mode``, ``scan_en`` and
-``scan_in``. The partition registers every input on entry.
+``scan_in``.
 
 Power controller signals:
 
@@ -282,44 +322,426 @@ Power controller signals:
 
 Register port to the engine: ``cfg_cut_mask`` (32), ``cfg_min_copy`` (14),
 and event pulses ``ev_chunk``, ``ev_split`` (ingest), ``ev_subchunk`` (sketch
-port handshake), ``ev_pair`` (records port last-beat handshake).
+port handshake), ``ev_pair`` (records port last-beat handshake). Status comes
+back as ``side_busy``, ``aligned`` and ``pm_sleep_ack``.
 
-Pipelines
----------
+Sketch path
+-----------
 
-Sketch latency, in cycles after the handshake of the beat that holds a
-sub-chunk's last byte, at LANES = 8:
+The chunker and the sketch unit form one pipeline. Cycle numbers count from
+the handshake of the beat that holds a sub-chunk's last byte (cycle 0), for a
+byte in the upper half of the beat. A byte in the lower half is one cycle
+earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - stage
+   * - 1
+     - ingest
+     - beat register; the lower half is offered as a lane group
+   * - 2
+     - ingest, chunker
+     - the upper half is offered; gear look-up per lane
+   * - 3
+     - chunker
+     - carry-save prefix sums of the shifted gear values
+   * - 4
+     - chunker
+     - running hash in carry-save form, and the hash after every lane by a
+       32-bit add per lane
+   * - 5
+     - chunker, sketch unit
+     - cut test per lane, first cut lane, lane masks, length, offset and
+       number updates; in parallel the sketch unit orders the lane pairs of
+       each block of up to 4 lanes for the 8 features
+   * - 6
+     - sketch unit
+     - block maxima up to the first cut and after it
+   * - 7
+     - sketch unit
+     - merge with the running maxima, close of the sub-chunk
+   * - 8
+     - sketch unit
+     - fold to super-features; one result a cycle to ``res_*`` and to the
+       sketch port register
+   * - 9
+     - sketch port
+     - ``sk_valid`` of the group's first result (slot A)
+   * - 10
+     - sketch port
+     - the group's second result (slot B), or a slot A delayed behind the
+       slot B of the group before
+
+Ingest
+------
+
+``bioko_ingest`` accepts beats, tracks chunk roles and buffer sides, writes
+buffered chunks into the partition and announces every completed target. Its
+queue, ``bioko_ingest_queue``, holds two beat stages (three above 8 lanes,
+where a full-rate group can span two beats) and offers one lane group a cycle
+from a 32-byte window over the two oldest beats. Group offsets within a chunk
+are multiples of the largest power of two that divides LANES.
+
+``in_tready`` is a register. Its next value is formed for both outcomes of the
+current cycle, and the late ``in_tvalid`` only selects between them. A beat is
+accepted only when every earlier byte enters the lanes by the next cycle, so no
+byte waits behind another beat, and a beat of a new chunk never shares a
+stage with the last beat of the previous one, so a group never mixes two
+chunks. At 8 lanes a full beat takes two cycles, and a last beat of at most
+eight bytes takes one.
+
+At a chunk's first beat ingest decides its role and side as the Bioko-DCE
+interface gives in section Buffering and pairing. The state behind the
+decision is the held reference (``ref_held``, ``ref_side``, its length), the
+next side to claim, a busy flag per side, ``aligned`` and the power state.
+``in_tready`` stays low at the first beat of a chunk whose side is busy. A
+side's busy flag is set at its claim and cleared by ``side_done``. While
+``pwr_drain`` is high, a held reference whose target has not started is
+dropped and its side freed, and a target in progress is finished.
+
+A buffered beat is written into the partition in the cycle after its
+acceptance (``wr_*``), at its word number in the chunk. At the close of a
+buffered target, ingest sends the pair event with both lengths, whether the
+reference is present, and the target number. A chunk closes at ``in_tlast`` or
+at its 512th beat, after which the next beats form a new chunk of the same
+role (``ev_split``). ``ingest_idle`` is high when no side is busy and no
+buffered chunk is being written.
+
+Chunker
+-------
+
+``bioko_chunker`` runs the 32-bit gear hash over LANES byte lanes and finds the
+cuts. Each lane holds its own 256 x 32 gear table as logic, taken from
+``bioko_gear_pkg``. The tables are most of the chunker's cells.
+
+In cycle 3 a parallel-prefix network of 4:2 compressors, in clog2(LANES) - 1
+levels, leaves in each lane the sum of the gear values up to it, each shifted
+by its distance, and the group's total at its last valid lane, all in
+carry-save form. In cycle 4 the running hash is updated as the previous hash
+shifted by the group's byte count plus the group's total. It stays in
+carry-save form, so its one-cycle loop is a shift and one 4:2 compressor with
+no carry propagation. The hash after each lane is formed from the same
+previous hash and the lane's prefix sum, and only this value passes a 32-bit
+carry-propagate add.
+
+In cycle 5 every lane tests the cut condition of the Bioko-DCE interface
+(section Chunking and sketch) against the sub-chunk length so far. The first
+lane that passes ends the first result. Because a sub-chunk has at least 128
+bytes, a group holds at most one content or length cut, plus the chunk's end
+when the group is the chunk's last. A group therefore gives up to two results:
+result A (up to the first cut, or the chunk end) and result B (from the cut to
+the chunk end). The chunker passes two lane masks (lanes up to and including
+the first cut, and lanes after it), the lengths, offsets and numbers, and it
+keeps the current length, group offset, start offset, sub-chunk number and
+mask. ``cfg_cut_mask`` is sampled when a chunk's first group is offered and
+held for the chunk.
+
+Sketch unit
+-----------
+
+``bioko_sketch`` keeps eight running-maximum features per sub-chunk and folds
+them into the two super-features. The lanes are split into blocks of up to
+four (two blocks at 8 lanes). In cycle 5, for each feature and each block,
+every pair of lanes is ordered by the feature's transformed value (96
+comparators at 8 lanes). In cycle 6 each block picks, from those order bits
+and the lane masks, its maximum up to the first cut and its maximum after it.
+In cycle 7 the block maxima up to the cut merge with the running maximum of
+the open sub-chunk. At a close the running maximum restarts from the maxima
+after the cut. This merge is a one-cycle loop. A value of zero never wins, so
+it stands for an empty segment. In cycle 8 the features are folded, and result
+A leaves to ``res_*`` and the sketch port. A result B waits one cycle in a hold
+register. A result A that meets a held B leaves one cycle later, and a group
+with two results never meets a held one, since at least 128 bytes lie between
+two such groups.
+
+The sketch port is the ``sk_data`` register and a 16-entry queue behind it.
+A result goes straight into ``sk_data`` when the queue is empty and the port is
+free. The queue slot at the write pointer is written whenever a result
+arrives, without waiting for ``sk_ready``, and the queue state, the credits and
+``grp_ready`` are formed for both values of ``sk_ready``, which arrives late
+and only selects between them.
+
+Credits keep the port from overflowing. Each group reserves two slots when it
+is issued, returns the unused ones at cycle 6 when its cut results are known,
+and a word taken on the port returns one. ``grp_ready`` is high only when the
+reserved slots plus two for a group that may be offered in this cycle plus
+two for the next fit the 17 slots. It also stays low while the queue holds
+words left from an ``sk_ready`` stall, so a group accepted with ``sk_ready``
+high never queues behind older words and meets the 10-cycle bound.
+``ev_subchunk`` pulses on every sketch port handshake.
+
+Index unit
+----------
+
+``bioko_index`` files every sub-chunk of a buffered reference into two bucket
+tables, one per super-feature, and the descriptor table, and looks up every
+sub-chunk of a paired target. A bucket row holds three ways of 16 bits
+(valid, 9-bit tag ``SF[15:7]``, 6-bit descriptor number) in bits 47:0 of a
+128x64 macro, and the row is ``SF[6:0]``. The descriptor table holds offset and
+length of each reference sub-chunk at its number. Two 128-bit row-valid
+vectors in flops mark the rows filed since the last clear, and a counter holds
+the current reference's sub-chunk count.
+
+Pairing path, in cycles after ``res_valid`` of a target sub-chunk:
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
      - stage
+   * - 0
+     - both bucket rows addressed; the pending filings compared with the
+       lookup's rows and tags
    * - 1
-     - beat register, lower half as a lane group
+     - rows read and registered with their row-valid bits
    * - 2
-     - upper half as a lane group
+     - tag compare of three ways in each table, with the pending filings by
+       bypass; descriptor addressed
    * - 3
-     - gear table look-up per lane
-   * - 4, 5
-     - parallel-prefix sums of the shifted gear values
+     - descriptor read, pairing register
+   * - 4
+     - ``pr_valid`` at the partition's pins
+   * - 5
+     - an end mark that waits behind its sub-chunk's pairing
    * - 6
-     - cut test per lane, first candidate lane
+     - partition input register
    * - 7
-     - segmented maxima, close of the sub-chunk
-   * - 8
-     - fold to super-features
-   * - 9
-     - output register, ``sk_valid``
-   * - 10
-     - second result of the same group
+     - the entry stands in its queue half
 
-Pairing latency, in cycles after ``res_valid`` of a target sub-chunk: bucket
-read 1, tag compare 1, descriptor read 1, pairing register 1, partition input
-register 1, queue write 1, spare 1 (7 in all). Lookups have priority over
-filings at the bucket tables and compare against pending filings. An
-assertion in ``bioko_index`` holds every pairing or end mark of a target
-sub-chunk to 5 cycles after its ``res_valid``, and the partition adds two.
+Filings wait in a list of two pending entries and are written by a
+read-modify-write engine. The engine reads a row in a cycle with no lookup.
+From two cycles later it writes the merged row in the first cycle with no
+lookup, as long as the row register still holds its row, and reads again once
+a lookup's row has replaced it. Lookups have priority at the bucket tables, and a lookup compares the pending
+filings of its row as if they had taken the free ways in order, which is what
+the engine will write. A lookup therefore sees every filing of its reference,
+however late the engine is.
+
+A reference's first sub-chunk clears both row-valid vectors and restarts the
+count and the pending list with itself. A row not filed since the clear reads
+as empty, and the first filing into it writes its other ways invalid. A way is
+taken only when its descriptor number is below the count. The lowest matching
+way of the SF0 table wins, or failing that of the SF1 table. A filing writes
+its descriptor at cycle 2, the stage at which lookups read, so a later
+reference never overwrites an entry that an earlier lookup still needs.
+
+The end mark of a target leaves with its last sub-chunk's lookup result, one
+cycle behind that sub-chunk's pairing when it has one. One assertion holds
+every pairing and end mark to 5 cycles after its ``res_valid``, and another
+checks that the pending list never overflows.
+
+Register port
+-------------
+
+``bioko_regport`` carries the four-phase access of the Bioko-DCE interface
+across the clocks. On the ``reg_clk`` side, ``u_host`` accepts a request only
+when no access is in progress, ``reg_ack`` is low and the ``clk`` side is seen
+idle, and captures ``reg_wr``, ``reg_addr`` and ``reg_wdata`` in flops without
+reset. The captured level ``request`` crosses into ``clk`` through a
+``bioko_sync`` that resets to 0. On the ``clk`` side, ``u_regs`` performs the
+access once per rising request, from the captured copy, and raises ``done``,
+which crosses back through a ``bioko_sync`` that resets to 1. ``reg_ack``
+rises when ``done`` is seen, and for a read ``reg_rdata`` takes the read data
+at the same edge.
+
+The read data is held in flops without reset on both sides (``done_rdata`` and
+``reg_rdata``), and changes only when a new read is performed. The captured
+request changes only when a new access is accepted. A reset of one domain
+therefore never changes data that the other is sampling. Because ``done``
+resets to 1 on the ``reg_clk`` side, no access is accepted after
+``reg_rst_n`` until the ``clk`` side is idle. After ``rst_n`` alone a request
+still high is performed from its captured copy. The registers, counters and
+CLEAR rule are those of the interface. An access takes about five ``reg_clk``
+cycles.
+
+Power controller
+----------------
+
+``bioko_power`` runs the sleep handshake and drives isolation, the partition
+reset and the partition clock enable, all from flops. ``pm_sleep_req`` enters
+through a ``bioko_sync`` that resets to the requesting value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - isolation
+     - partition reset
+     - partition clock
+     - ``pm_sleep_ack``
+     - leaves when
+   * - SLEEP (after ``rst_n``)
+     - on
+     - asserted
+     - stopped
+     - high
+     - request low
+   * - WAKE
+     - on
+     - asserted
+     - running
+     - high
+     - after WAKE_RESET_CYCLES (16), or a request
+   * - RELEASED
+     - on
+     - released
+     - running
+     - high
+     - next cycle
+   * - AWAKE
+     - off
+     - released
+     - running
+     - low
+     - request high
+   * - DRAIN
+     - off
+     - released
+     - running
+     - low
+     - ``ingest_idle`` and ``out_idle``, read from its second cycle
+   * - ISOLATED
+     - on
+     - released
+     - running
+     - low
+     - next cycle
+   * - RESET_ON
+     - on
+     - asserted
+     - running
+     - low
+     - next cycle
+   * - CLOCK_OFF
+     - on
+     - asserted
+     - stopped
+     - low
+     - next cycle, to SLEEP
+
+Isolation and ``pm_sleep_ack`` drop in the same cycle, so a request seen before
+the acknowledge falls always finds isolation on. A request seen in WAKE stops
+the clock and returns to SLEEP. A request seen in RELEASED asserts the reset
+again and returns to SLEEP through RESET_ON and CLOCK_OFF. ``pwr_awake`` is
+high in AWAKE and ``pwr_drain`` in DRAIN. Ingest registers ``pwr_awake`` and
+can still claim a side in the first DRAIN cycle, so the idle flags are read
+from the second cycle on. In ``scan_mode`` isolation is off, the partition's
+reset follows ``rst_n`` and its clock gate is enabled, whatever the state.
+
+Records output stage and clamps
+-------------------------------
+
+The partition's outputs pass 156 AND2 gates in six ``bioko_clamp_and``
+instances, closed by ``iso_en``. ``bioko_rec_out`` is a two-entry register
+slice: the output register on the records port and a skid entry. Its
+``de_tready`` into the partition is the inverse of the skid entry's valid
+flag, so it comes from a flop. ``out_idle`` is high when the output register
+is empty, and ``ev_pair`` pulses on the handshake of a last beat.
+
+Partition
+---------
+
+``bioko_de`` registers every data input on entry except ``rec_tready``, which
+the emitter uses unregistered, because the AXI handshake needs the ready of the
+same cycle. It only selects between values prepared in flops. Assertions check the
+top's guarantees: no write to a busy side, no pair event for a busy side and no
+pairing after its side's end mark.
+
+Buffer banks
+~~~~~~~~~~~~
+
+``bioko_de_banks`` holds the eight 256x128 macros. Word ``w`` of a chunk is in
+the even bank (``w`` even) or the odd bank at row ``w >> 1``. A window read at
+word ``w`` reads the odd bank at row ``w >> 1`` and the even bank at row
+``(w >> 1) + (w & 1)`` of the side's reference and target banks, so any 32
+consecutive bytes are read in one cycle. The macro outputs are registered with
+the side select and the even/odd swap, as 256-bit windows for the rotators,
+and a literal read is registered as one 128-bit word.
+
+A bank port serves, in order, a write, a compare read of its side and a
+literal read. A write goes only to the side being filled, which is not read
+before its pair event and end mark have arrived. Literal reads are blocked only by compare reads of the same side.
+
+Pairing queue
+~~~~~~~~~~~~~
+
+``bioko_de_queue`` holds two halves of 64 entries, one per side, each entry a
+target and a reference offset (26 bits) in flops, with the oldest entry of
+each half in a registered head. It also holds the pair descriptor of each side
+(reference present, both lengths, target number) and whether its end mark has
+arrived. Pairs go to the compare engine in pair-event order through a
+two-entry order queue, once both the pair event and the end mark of the side
+are in. The half of a side is written only after the side was claimed, so
+after its previous pair left. An assertion checks that no half overflows.
+
+Compare-extend engine
+~~~~~~~~~~~~~~~~~~~~~
+
+``bioko_de_compare`` takes a pair, samples MIN_COPY (0 taken as 1), and
+processes the side's pairings in target order as the interface gives in
+section Compare and extend. Its states are IDLE, NEXT, BACK, FWD and SUM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - accept
+     - one cycle in NEXT: the head pairing is dropped (no reference, or
+       target offset inside the last copy) or accepted
+   * - issue
+     - window reads at both offsets, one a cycle, back to back, backward
+       from the word before the offsets, then forward from the offsets
+   * - macro
+     - the four macros of the side are read
+   * - window
+     - side select and even/odd swap, registered in the banks
+   * - compare
+     - both 32-to-16 byte rotators and the 16-byte compare, registered;
+       backward windows are counted from their top byte
+   * - decision
+     - run of equal bytes, limit reached or not, stop of the direction
+
+Backward extension is limited to ``min(t - end, r)`` and forward extension to
+``min(TL - t, RL - r)``. Reads issued after a stop are discarded. SUM decides
+whether ``back + fwd`` reaches MIN_COPY and forms the copy. One pairing
+therefore takes its backward windows plus its forward windows plus 8 cycles,
+at least one window each way. Start, copy and end items go to the emitter
+through a queue of four items, the oldest in a registered head.
+
+Emitter
+~~~~~~~
+
+``bioko_de_emit`` turns the items into records. A start item gives the pair
+header. A copy item gives an insert record for the gap before it with the gap's
+literal words, then the copy record. The end item gives an insert for the tail.
+Its states are FETCH, HEADER, CHECK, LITERAL and COPY. A literal word takes two
+cycles (macro and literal register), and record beats pass a matching two-stage
+delay, so beats stay in order. Beats go through a four-beat queue into the
+output register. A beat is issued only while fewer than four beats are issued
+and not yet in the output register, so the queue never overflows. The output
+register is reset asynchronously, so no unknown reaches the clamps after a
+wake-up. ``side_done`` pulses when ``u_rec_out`` takes a side's last beat.
+
+Measured in a simulation of the partition alone, from the pair event to
+``side_done`` of 8 KB pairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - cycles
+   * - identical target
+     - 532
+   * - all different
+     - 1,163
+   * - dense, 64 copies
+     - 1,130
+   * - dense, ``rec_tready`` high 70% of cycles
+     - 1,348
 
 Memories
 --------
@@ -329,34 +751,38 @@ Memories
 
    * - use
      - macro
+     - size (um)
      - count
      - level
      - organization
    * - reference buffers
      - fakeram_256x128
+     - 16.72 x 84
      - 4
      - partition
      - side 0 and 1, even and odd words
    * - target buffers
      - fakeram_256x128
+     - 16.72 x 84
      - 4
      - partition
      - as the reference buffers
    * - bucket tables
      - fakeram7_128x64
+     - 16.72 x 21.6
      - 2
      - top
      - one per super-feature, 128 rows of three ways
    * - descriptor table
      - fakeram7_64x28
+     - 14.63 x 6
      - 1
      - top
      - offset (13 bits) and length (11 bits) of each reference sub-chunk
 
 Every macro reads one cycle after its address, has no write mask, and is
-single-ported. Word ``w`` of a chunk is held in the even bank (``w`` even) or
-odd bank at row ``w >> 1``. A 16-byte window at any byte offset reads the two
-banks in one cycle and is aligned by a 32-to-16 byte rotator.
+single-ported. Their Liberty views are typical only, so the constraints
+derate them by 10%, and their power is the requirements' budget.
 
 Clocks and resets
 -----------------
@@ -380,60 +806,18 @@ Clocks and resets
 The partition runs on ``clk`` through the clock gate ``u_de_clock_gate`` in
 the always-on area, so its registers are in the ``clk`` domain. Two signals
 cross between the clocks, the register request and its acknowledge, each
-through a ``bioko_sync``. The captured request (``reg_wr``, ``reg_addr``,
-``reg_wdata``) and the read data are held stable while the level that
-qualifies them crosses, so they need no synchronizer. ``pm_sleep_req`` enters
-through a ``bioko_sync`` whose reset value is 1. ``clk`` must run at least
-2.5 times as fast as ``reg_clk``, so that a falling request has passed the
-``clk`` synchronizer before the ``reg_clk`` side can accept the next access.
+through a ``bioko_sync``. The captured request and the read data are held
+stable while the level that qualifies them crosses, so they need no
+synchronizer, and the constraints bound every path between the clocks to one
+``clk`` period. ``pm_sleep_req`` enters through a ``bioko_sync`` whose reset
+value is 1. ``clk`` must run at least 2.5 times as fast as ``reg_clk``, so
+that a falling request has passed the ``clk`` synchronizer before the
+``reg_clk`` side can accept the next access.
 
 ``rst_n`` and ``reg_rst_n`` each pass a ``bioko_reset_sync``. The partition's
 reset is a flop output of the power controller. In ``scan_mode`` every
-asynchronous reset comes straight from its port.
-
-Power states
-------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - state
-     - isolation
-     - partition reset
-     - partition clock
-     - ``pm_sleep_ack``
-   * - sleep (after ``rst_n``)
-     - on
-     - asserted
-     - stopped
-     - high
-   * - wake, 16 cycles
-     - on
-     - asserted
-     - running
-     - high
-   * - wake, release
-     - on
-     - released
-     - running
-     - high
-   * - awake
-     - off
-     - released
-     - running
-     - low
-   * - drain
-     - off
-     - released
-     - running
-     - low
-
-A request in the awake state moves to drain. When ingest reports no busy side
-and no buffered chunk in progress and the records slice is empty, isolation
-goes on, then the reset is asserted, then the clock stops, and
-``pm_sleep_ack`` rises. A request seen during wake returns to sleep. In
-``scan_mode`` isolation is off, the partition's reset follows ``rst_n`` and its
-clock gate is enabled, whatever the state.
+asynchronous reset comes straight from its port. The minimum reset lengths are
+those of the Bioko-DCE interface, section Resets.
 
 Modes
 -----
@@ -455,12 +839,312 @@ Modes
      - ``shift``
      - ``scan_mode`` and ``scan_en`` high, both clocks at 100 MHz, VDD_DE on
 
+The partition has the ``func`` and ``shift`` modes. In the ``sketch``
+constraints the clamp enables and the partition's clock gate are held at 0.
+
 Test
 ----
 
-Every flop is on a scan chain with a mux-D scan flop, or with a scan mux in
-front where it has an asynchronous reset. Clock gates are the kit's ICG with
-the test enable on ``scan_en``. A chain stays within one power domain and one
-clock: the top's ``clk`` flops on chains 0 to SCAN_TOP-1, the ``reg_clk``
-flops on chain SCAN_TOP, and the partition's flops on its own scan ports,
-which leave the partition through the isolation clamps.
+Every flop is on a scan chain. A flop with a scan twin in the kit is swapped
+for it, and a flop with an asynchronous reset keeps its cell behind an AO22
+scan multiplexer, since no scan flop of the kit has a reset. Clock gates are
+the kit's ICG with the test enable on ``scan_en``. A chain stays within one
+power domain and one clock: the top's ``clk`` flops on chains 0 to
+SCAN_TOP-1, the ``reg_clk`` flops on chain SCAN_TOP, and the partition's flops
+on its own scan ports, which leave the partition through the isolation
+clamps. The clamps pass in ``scan_mode``.
+
+Chains are stitched after a first rough placement. The flops of one clock are
+cut into bands of equal count across the die, ordered as a snake through each
+band, and no chain ends on the first stage of a synchronizer. Each chain ends
+in a buffer at its scan output.
+
+Budgets
+-------
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The partition's count is its first synthesis at LANES = 8. The chunker and the
+sketch unit are trial syntheses of the unit alone. The other top units keep
+their planned estimates until the full top is synthesized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - planned cells
+     - synthesized cells
+     - cell area (um2)
+   * - partition
+     - ``u_queue``
+     - 5,000
+     - 5,771
+     - 1,354
+   * - partition
+     - ``u_compare``
+     - 4,500
+     - 3,147
+     - 459
+   * - partition
+     - ``u_emit``
+     - 3,000
+     - 2,251
+     - 452
+   * - partition
+     - ``u_banks``
+     - 1,500
+     - 2,198
+     - 365
+   * - partition
+     - input registers and glue
+     -
+     - 605
+     - 92
+   * - partition
+     - total (5,979 flops, 408 clock gates)
+     - 14,000
+     - 13,972
+     - 2,724
+   * - top
+     - ``u_chunker`` (trial)
+     - 20,000
+     - 14,037
+     - 1,735
+   * - top
+     - ``u_sketch`` (trial)
+     - 7,500
+     - 15,850
+     - 2,364
+   * - top
+     - ingest, index unit, register port, power controller, records stage
+     - 6,700
+     -
+     -
+   * - top
+     - **total: to be filled from** ``build/bioko_dce/cell_table.txt``
+       **after the first synthesis of the full top**
+     - 34,200
+     - pending
+     - pending
+
+The partition, the chunker and the sketch unit alone come to 43,859 cells,
+and with the planned 6,700 of the other top units to about 50,600, 5% above
+the 48,000 of the requirements. LANES is already at its smallest value of 8,
+so it stays there and the planned size is corrected to the count of the first
+full synthesis. The sign-off cell ceilings are twice each level's planned
+count (68,000 at the top, 28,000 in the partition).
+
+The macros take 11,235.8 um2 in the partition (eight of 16.72 x 84 um) and
+810.1 um2 at the top (two of 16.72 x 21.6 um and one of 14.63 x 6 um).
+
+Outline
+~~~~~~~
+
+The flow derives the outline from the two synthesized netlists
+(``flow/common/outline.tcl``). The contents are the cell and macro areas of
+both levels. The core area is the contents over 0.53. The width is
+``sqrt(1.4 x area)`` rounded up to 0.432 um (a multiple of the site and of the
+M5 pitch), the height is the width over 1.4 rounded up to the 0.27 um row, and
+the die equals the core.
+
+The last floorplan printed ``core 206.496 x 147.690 um (30497 um2 for 16122
+um2 of contents), partition 197.856 x 114.210 um at x 8.640``. Its top netlist
+is an earlier stand-in with 1,352 um2 of cells, not the full top. With the
+trial figures above (about 5,400 um2 of top cells) the contents are about
+20,200 um2, and the core becomes about 231 x 165 um with the partition at about
+x = 33 um. The outline is recomputed at every synthesis.
+
+Partition region
+~~~~~~~~~~~~~~~~
+
+The partition's width follows from its macro row: four pairs of two 16.72 um
+banks facing a 12 um channel, a 2 um halo on each side of every pair, so
+``4 x (2 x 16.72 + 12) + 8 x 2 = 197.76`` um, or 197.856 um on the 0.432 um
+grid. Its height is the 2 um halo below the row, the 84 um macro, the 2 um
+halo above it, and a band that holds the partition's 2,724 um2 of cells at 53%,
+``2,724 / (0.53 x 197.856) = 26.0`` um. That is 114.0 um, or 114.21 um on the
+row grid. The partition is 197.856 x 114.21 um.
+
+Latency
+~~~~~~~
+
+The sketch bound is 10 cycles (see Sketch path). A lone result leaves at cycle
+9, or 8 from the lower half of a beat. The worst legal case is a group with two
+results in the upper half of a beat, followed one cycle later by a 1-byte chunk.
+The group's results take cycles 9 and 10, and the next chunk's result, ready at
+its own cycle 9, leaves one cycle later at its cycle 10. The bound holds with
+``sk_ready`` high from the group's issue, and the testbench checks it on every
+sketch word. At fewer than 8 lanes a full beat would take three groups, and
+the bound would be 11 cycles.
+
+The pairing bound is 7 cycles from ``res_valid``, which rises in the same
+cycle as ``sk_valid`` of the sub-chunk when ``sk_ready`` is high. The index
+unit sends its pairings at cycle 4 and an end mark at cycle 5 at the latest
+(the ``bioko_index`` assertion), and the partition's input register and queue
+write add two.
+
+Throughput
+~~~~~~~~~~
+
+At 8 lanes an 8 KB pair takes ``16,384 / 8 = 2,048`` cycles of ingest, and the
+first beat of each chunk is accepted in the cycle after the previous
+``in_tlast``. Against the pair time of 2,150 cycles this leaves 102 cycles for
+chunk boundaries. Compare and emission of pair N run while pair N+1 is
+ingested, and pair N+2's reference needs pair N's side only after those 2,048
+cycles. The slowest measured pair with ``rec_tready`` high (all different,
+1,163 cycles) frees its side about 880 cycles before that.
+
+The compare bound follows from the cost per pairing. A target has at most 64
+pairings, and the accepted copies cover each of its 512 words about once. Each
+pairing costs at least one window each way plus 8 cycles, 5 cycles for each of
+its 128 directions, so compare takes about ``512 + 128 x 5 = 1,150`` cycles a
+pair at worst. This holds for MIN_COPY up to about 48, where a rejected pairing
+reads only a few windows.
+
+IR drop
+~~~~~~~
+
+Static IR drop is limited to 3% per rail at 1.25 times the peak power, the
+window in which compare is busy every cycle. Static drop scales with current,
+so the limit is 2.4% at the peak itself. The drops of the two levels add, so
+the limit is shared: 2.0% at the top (bumps to the partition's pins and to the
+always-on cells) and 0.4% in the partition (its M7 pins to its cells). The
+eight buffer macros alone draw 40 mW at their budget of 5 mW each, about
+1.8 W/mm2 over the partition, which gives the top the larger share. The index
+macros draw 5 mW (2 mW per 128x64, 1 mW for the 64x28). Because the SRAM
+power is a budget and not a model, every IR figure is an estimate.
+
+Clock tree
+~~~~~~~~~~
+
+Insertion delay is at most 350 ps and skew at most 80 ps, measured flat across
+both levels, so that the engine balances with the front end. The insertion is
+split as 100 ps from the ``clk`` port to the partition's clock pin (about
+120 um at the outline above) and 220 ps inside the partition (about 200 um to
+its farthest registers), leaving 30 ps. The top's registers are balanced to
+the partition's mean arrival. The SRAM clock pins hang on the register tree.
+The top's tree runs from the south-west corner up the west strip and across
+the north band. The partition's clock pin is on its west edge above the macro
+row, where the first buffers of its tree can stand. The flow has no clock tree
+stage yet, so these figures are budgets only.
+
+Scan chains
+~~~~~~~~~~~
+
+No chain is longer than about 800 flops, and each stays within one domain and
+one clock. The partition's 5,979 flops are on SCAN_DE = 8 chains of 747 and
+748. The top has SCAN_TOP ``clk`` chains and one ``reg_clk`` chain, and its
+counts are those of ``build/bioko_dce/scan_chains.tsv`` once the full top is
+placed. The chunker and the sketch unit alone hold 4,973 flops in trial
+synthesis, so the top's ``clk`` flops will be near 6,500. SCAN_TOP is set to
+the ``clk`` flop count over 800, rounded up.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis and repair use RVT and LVT cells. SLVT cells are at most 28% of all
+cells of both levels, and are added only for paths that miss with RVT and LVT,
+since they leak several times more.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The partition lies in the south-east corner, along the south edge and against
+the east edge, at ``x = core width - 197.856`` um. The always-on area is an L: the
+strip west of the partition and the band across the north above it. Ingest
+and the chunker with its gear tables take the north-west and the upper west
+strip, the sketch unit the north band west of the middle, the index unit the
+north band above the partition's pairing pins, and the records clamps, slice
+and pins the north-east. The register port, clock and reset entry and the
+power controller are at the south-west corner. No always-on net crosses the
+partition.
+
+The three index macros stand in one row in the north band, upright, 4 um
+above the partition, from 40% of the partition's width plus 8 um eastward with
+8 um between them. Every macro has a 2 um keep-out, and tap cells stand every
+25 um. No region is fenced for a unit at either level. The placer draws the
+units to the places above by their pins and macros.
+
+Partition
+~~~~~~~~~
+
+The eight buffer macros stand upright in one row along the partition's south
+edge, as four pairs. Each pair holds the side-0 bank (west, mirrored MY) and
+the side-1 bank (east, upright R0) of one word stream, so that both pin edges
+face the pair's 12 um channel, where the side select sits. From west to east
+the pairs are reference even, reference odd, target even and target odd. The
+rotators and the compare engine lie in the band above the macros, the emitter
+towards the north-east where the records pins are, and the pairing queue at
+the north edge under the index unit.
+
+Pins
+~~~~
+
+Pins are on M4 along the west and east edges and on M5 along the north and
+south edges, at least 0.096 um apart. Every macro pin is on a track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pins
+     - edge and span
+   * - top
+     - ``clk``
+     - west edge, 2 um above the south-west corner
+   * - top
+     - ``reg_*``, ``rst_n``, ``pm_*``
+     - west edge, from 3 um up to the partition's height
+   * - top
+     - ``in_*``
+     - west edge, in the north band
+   * - top
+     - ``rec_*``
+     - east edge, in the north band
+   * - top
+     - ``sk_*``
+     - north edge, from 10% to 50% of the width
+   * - top
+     - ``scan_*``
+     - south edge, west of the partition
+   * - partition
+     - ``clk``
+     - west edge, 1 um above the macro row's halo (y = 89 um)
+   * - partition
+     - ``rst_n``, ``scan_*``, ``min_copy``
+     - west edge, above the macro row
+   * - partition
+     - ``wr_*``, ``pair_*``
+     - north edge, from 0 to 40% of the width
+   * - partition
+     - ``pr_*``
+     - north edge, from 40% to 70%
+   * - partition
+     - ``rec_*``, ``side_done``
+     - north edge, from 70% to the east end
+
+Power grid
+~~~~~~~~~~
+
+The top's grid runs up to M9. It has M1 and M2 rails, M5, M6 and M7 straps
+at a 5.4 um pitch, and M8 and M9 straps of 1.6 um at a 10.8 um pitch. The
+partition's outline is a voltage domain of its own at the top, so the VDD straps stop at
+it. Over the partition the top lays VDD_DE and VSS straps on M8 and M9, which
+meet the partition's M7 straps from above. Those M7 straps are the
+partition's supply pins. The VSS straps over the partition are bridged to the
+top's VSS straps where they meet end to end at its edges. The partition's own
+grid has M1 and M2 rails and M5, M6 and M7 straps at 5.4 um, and the buffer
+macros' M4 rails join its M5 straps. The index macros join the top's M5
+straps in the same way. Signals use M1 to M7.
+
+Bumps stand on a 50 um pitch over the whole die, from 25 um off the
+south-west corner, with power and ground alternating. A power bump over the
+partition carries VDD_DE, elsewhere VDD. Each bump feeds the M9 straps of its
+net under its 16 um pad, and the flow lists these feed points for the
+sign-off grid analysis (``bumps.tsv`` and ``power_sources.toml`` in the top's
+build folder).
