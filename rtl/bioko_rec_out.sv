@@ -18,13 +18,17 @@ module bioko_rec_out (
   localparam int BEAT_BITS = 128 + 16 + 1;
 
   logic [BEAT_BITS-1:0] in_beat;
-  logic [BEAT_BITS-1:0] out_beat;
+  logic [BEAT_BITS-2:0] out_beat;
   logic [BEAT_BITS-1:0] skid_beat;
+  logic [BEAT_BITS-1:0] next_beat;
   logic                 skid_valid;
   logic                 out_load;
+  logic                 out_take;
 
   assign in_beat = {de_tlast, de_tkeep, de_tdata};
+  assign next_beat = skid_valid ? skid_beat : in_beat;
   assign out_load = !rec_tvalid || rec_tready;
+  assign out_take = out_load && (skid_valid || de_tvalid);
   assign de_tready = !skid_valid;
 
   // a beat that meets a stalled output waits in the skid entry
@@ -40,16 +44,25 @@ module bioko_rec_out (
     end
   end
 
+  // rec_tlast is reset so that no control output is unknown after rst_n
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_tlast <= 1'b0;
+    end else if (out_take) begin
+      rec_tlast <= next_beat[BEAT_BITS-1];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (out_load && (skid_valid || de_tvalid)) begin
-      out_beat <= skid_valid ? skid_beat : in_beat;
+    if (out_take) begin
+      out_beat <= next_beat[BEAT_BITS-2:0];
     end
     if (!out_load && !skid_valid && de_tvalid) begin
       skid_beat <= in_beat;
     end
   end
 
-  assign {rec_tlast, rec_tkeep, rec_tdata} = out_beat;
+  assign {rec_tkeep, rec_tdata} = out_beat;
   assign out_idle = !rec_tvalid;
 
   // packet count event
