@@ -47,10 +47,11 @@ $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def &: $(BUILD)/%/3_place.stamp
 $(BUILD)/bioko_de/abstract.stamp: $(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb FORCE
 	@$(STAMP) $@ $< $(call sdc_files,bioko_de) flow/bioko_de/abstract.tcl flow/common/setup.tcl -- "$(VT)"
 
-$(DE_ABSTRACT) $(BUILD)/bioko_de/abstract/bioko_de_ff.lib &: $(BUILD)/bioko_de/abstract.stamp
+$(DE_ABSTRACT) $(BUILD)/bioko_de/abstract/bioko_de_ff.lib $(BUILD)/bioko_de/abstract/bioko_de_tt.lib &: $(BUILD)/bioko_de/abstract.stamp
 	mkdir -p $(BUILD)/bioko_de/abstract
 	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb CORNER=ss,abstract/ss,flow/bioko_de/abstract.tcl)
 	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb CORNER=ff LIBS="$(FF_LIBS) $(call macro_libs,bioko_de)",abstract/ff,flow/bioko_de/abstract.tcl)
+	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb CORNER=tt LIBS="$(TT_LIBS) $(call macro_libs,bioko_de)",abstract/tt,flow/bioko_de/abstract.tcl)
 
 # equivalence of a level's last layout netlist with its RTL
 # scan_en is held low and the scan outputs, tied low in the RTL, are taken
