@@ -20,6 +20,7 @@ corner_libs = $(foreach vt,$(VT),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SS_LIBS := $(call corner_libs,SS)
 FF_LIBS := $(call corner_libs,FF)
+TT_LIBS := $(call corner_libs,TT)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 
@@ -59,7 +60,7 @@ DE_ABSTRACT_STAGE ?= 3_place
 
 .SECONDARY:
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place abstract pictures ci signoff clean FORCE
+.PHONY: all synth floorplan place abstract pictures ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan signoff clean FORCE
 all: place
 
 include tools/flow.mk
@@ -103,6 +104,47 @@ $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,bioko_de) \
 	  $(call macro_lefs,bioko_dce) $(wildcard $(BUILD)/bioko_de/abstract/bioko_de.lef)" \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+# continuous integration
+# every part runs, and the target fails at the end if any part failed. The
+# bench checks are a variable, so that mutants and coverage can join them.
+CI_CHECKS ?= lock,design,bench
+CI_JOBS ?= 1
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_OUT := $(BUILD)/signoff
+
+ci:
+	$(MAKE) -k -j$(CI_JOBS) ci-bench ci-flow ci-equivalence ci-early ci-floorplan
+
+ci-bench:
+	signoff run signoff/bioko_dce.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_bench
+	test -s $(SIGNOFF_OUT)/ci_bench/report.json
+
+# each level placed, with the placement checks of the flow; the top takes the
+# partition's abstract from its placement, whose scan outputs have timing arcs
+ci-flow: place
+
+ci-equivalence: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equivalence.pass)
+
+ci-early: $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/early_$(level).pass)
+
+# the pass mark is apart from the run's folder, which keeps its report on a failure
+$(SIGNOFF_OUT)/early_%.pass: $(BUILD)/%/3_place.def FORCE
+	rm -f $@
+	signoff run signoff/$*.toml --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_$*
+	test -s $(SIGNOFF_OUT)/early_$*/report.json
+	touch $@
+
+# floorplan and scan targets, then the same check on inputs with one fault each
+FLOORPLAN_CHECK_ARGS = --top-def $(BUILD)/bioko_dce/3_place.def --partition-def $(BUILD)/bioko_de/3_place.def \
+  $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,bioko_de) $(call macro_lefs,bioko_dce) $(BUILD)/bioko_de/abstract/bioko_de.lef) \
+  --synth-json $(BUILD)/bioko_de/1_synth.json --synth-json $(BUILD)/bioko_dce/1_synth.json \
+  --top-chains $(BUILD)/bioko_dce/scan_chains.tsv --partition-chains $(BUILD)/bioko_de/scan_chains.tsv \
+  --scan-top $(SCAN_TOP) --scan-de $(SCAN_DE)
+
+ci-floorplan: place
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS)
+	python3 tests/floorplan/test_bad_floorplan.py $(BUILD)/floorplan_test -- $(FLOORPLAN_CHECK_ARGS)
 
 signoff: place
 	@echo "make signoff: the flow stops after placement; clock tree, routing and the sign-off runs are not written yet" >&2

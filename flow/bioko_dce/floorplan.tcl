@@ -26,14 +26,30 @@ set partition [find_block u_de]
 place_macro -macro_name [$partition getName] -location [list $de_x $de_y] -orientation R0 -exact
 
 # index memories
-# in the north band above the partition's pairing-record pins, pins to the west
-set index_x [expr {$de_x + 0.40 * $de_width}]
+# a row in the north band centred over the partition's pairing-record pins,
+# each memory's pins to the west in the gap before it
+set pairing_x {}
+foreach iterm [$partition getITerms] {
+  if {[string match "pr_*" [[$iterm getMTerm] getName]]} {
+    set pin_box [$iterm getBBox]
+    lappend pairing_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  }
+}
+if {![llength $pairing_x]} {
+  error "floorplan: the partition has no pr_ pins"
+}
+set pairing_centre [expr {([tcl::mathfunc::min {*}$pairing_x] + [tcl::mathfunc::max {*}$pairing_x]) / 2}]
+set index_names {u_index/u_bucket0/u_macro u_index/u_bucket1/u_macro u_index/u_descriptor/u_macro}
+set index_gap 8.0
+set row_width 0.0
+foreach name $index_names {
+  set row_width [expr {$row_width + $index_gap + [ord::dbu_to_microns [[[find_block $name] getMaster] getWidth]]}]
+}
+set index_x [snap [expr {$pairing_centre - $row_width / 2}] $site_width]
 # on a multiple of the M4 pitch, so that the pins are on track
 set index_y [snap [expr {$de_height + 2 * $macro_halo}] $m4_pitch]
-set index_gap 8.0
-foreach name {u_index/u_bucket0/u_macro u_index/u_bucket1/u_macro u_index/u_descriptor/u_macro} {
-  set inst [find_block $name]
-  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+foreach name $index_names {
+  set width [ord::dbu_to_microns [[[find_block $name] getMaster] getWidth]]
   place_macro -macro_name $name -location [list [expr {$index_x + $index_gap}] $index_y] -orientation R0 -exact
   set index_x [expr {$index_x + $index_gap + $width}]
 }
