@@ -24,8 +24,8 @@ TT_LIBS := $(call corner_libs,TT)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 
-MACROS_bioko_de := fakeram_256x128
-MACROS_bioko_dce := fakeram7_128x64 fakeram7_64x28
+# per-level settings: macros, constraints, the partition's abstract
+include flow/bioko_de/config.mk flow/bioko_dce/config.mk
 macro_libs = $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
 macro_lefs = $(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef)
 
@@ -49,14 +49,10 @@ RTL_FILES_bioko_de := $(RTL_FILES)
 RTL_FILES_bioko_dce := $(RTL_FILES)
 
 # constraints
-# the functional mode drives the flow; the shared file it sources is hashed with it
-SDC_bioko_de := constraints/bioko_de.func.sdc
-SDC_bioko_dce := constraints/bioko_dce.func.sdc
+# the shared file that a mode's SDC sources is hashed with it
 sdc_files = $(SDC_$(1)) $(wildcard constraints/$(1).sdc)
 
 LEVELS := bioko_de bioko_dce
-# the stage of the partition that the top takes its abstract from
-DE_ABSTRACT_STAGE ?= 3_place
 
 .SECONDARY:
 .DELETE_ON_ERROR:

@@ -1,0 +1,4 @@
+# partition settings for the Makefile
+MACROS_bioko_de := fakeram_256x128
+# the functional mode drives the flow
+SDC_bioko_de := constraints/bioko_de.func.sdc
