@@ -40,6 +40,7 @@ $(BUILD)/%/3_1_global.odb $(BUILD)/%/3_1_global.def &: $(BUILD)/%/3_1_global.sta
 
 $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def &: $(BUILD)/%/3_place.stamp
 	$(call run_layout,$*,IN_DB=$(BUILD)/$*/3_1_global.odb,3_place,flow/$*/place.tcl)
+	test -s $(BUILD)/$*/3_place.checks.tsv && ! grep -P '\tfail\t' $(BUILD)/$*/3_place.checks.tsv
 	grep -E '^(place|wns|tns|worst)' $(BUILD)/$*/3_place.log || true
 
 # partition abstract
