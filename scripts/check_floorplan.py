@@ -532,6 +532,8 @@ def check_layers(report, top, partition, flow_files):
                     for layer in re.findall(r"M\d+", value):
                         if level(layer) > TOP_SIGNAL_LAYER:
                             faults.append(f"{path}:{number}: {option} {value}")
+    if not any(re.search(r"set_routing_layers\s.*-signal", open(path).read()) for path in flow_files):
+        faults.append("the flow sets no signal layers")
     report.check("signal_layers", not faults,
                  "; ".join(faults[:5]) if faults else f"pins, wiring and {settings} signal layer settings of the flow on M{TOP_SIGNAL_LAYER} or below")
 

@@ -6,6 +6,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
 
 proc find_block {pattern} {
   set found {}

@@ -7,6 +7,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $de_width $de_height] \
   -core_area [list 0 0 $de_width $de_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
 
 # buffer macros
 # four pairs from west to east: reference even, reference odd, target even,

@@ -35,6 +35,12 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 
 set_dont_use $::env(DONT_USE)
 
+# signals and clocks stay on M2 to M7; M8 and M9 carry the grid. A new
+# floorplan sets this once its tracks exist.
+if {[info exists ::env(IN_DB)]} {
+  set_routing_layers -signal M2-M7 -clock M2-M7
+}
+
 proc save_stage {name} {
   global build
   write_db $build/$name.odb
