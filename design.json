@@ -63,6 +63,7 @@
   "spec": "doc/spec.rst",
   "model": "model/bioko_model.py",
   "macros": [
+    {"name": "bioko_de", "model": null},
     {"name": "fakeram_256x128", "model": ["tb/models/fakeram_256x128.sv"]},
     {"name": "fakeram7_128x64", "model": ["tb/models/fakeram7_128x64.sv"]},
     {"name": "fakeram7_64x28", "model": ["tb/models/fakeram7_64x28.sv"]}

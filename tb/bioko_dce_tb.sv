@@ -248,6 +248,7 @@ module bioko_dce_tb;
     bit aligned;
     bit buffered;
     bit uncertain;
+    bit ref_uncertain;
     bit ref_present;
     bit complete;
     bit aborted;
@@ -400,9 +401,7 @@ module bioko_dce_tb;
     first_copy_time[id] = -1.0;
     sub_first[id] = sub_total;
     sub_count[id] = 0;
-    if (previous >= 0 && chunks[previous].uncertain) begin
-      chunks[id].uncertain = 1'b1;
-    end
+    chunks[id].ref_uncertain = previous >= 0 && chunks[previous].uncertain;
     if (chunks[id].buffered) begin
       if (previous >= 0 && chunks[previous].buffered && chunks[previous].reference
           && chunks[previous].sleep_epoch == sleep_epoch) begin
@@ -610,7 +609,8 @@ module bioko_dce_tb;
     end else begin
       splits_counted++;
     end
-    if (!chunks[open_chunk].reference && chunks[open_chunk].buffered && !chunks[open_chunk].uncertain) begin
+    if (!chunks[open_chunk].reference && chunks[open_chunk].buffered && !chunks[open_chunk].uncertain
+        && !chunks[open_chunk].ref_uncertain) begin
       model_packet(open_chunk);
     end
     last_chunk = open_chunk;
@@ -889,7 +889,7 @@ module bioko_dce_tb;
       report_error($sformatf("pair header of target number %0d: target length %0d, expected %0d",
                              number, target_length, chunks[id].length));
     end
-    if (!chunks[id].uncertain && present != chunks[id].ref_present) begin
+    if (!chunks[id].uncertain && !chunks[id].ref_uncertain && present != chunks[id].ref_present) begin
       report_error($sformatf("pair header of target number %0d: reference present %b, expected %b",
                              number, present, chunks[id].ref_present));
     end
@@ -1371,17 +1371,25 @@ module bioko_dce_tb;
     rst_n = 1'b1;
   endtask
 
+  // both resets from the start, each at its minimum length
   task automatic reset_both();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     reg_abort = 1'b1;
     reg_req = 1'b0;
-    #(REG_RESET_CYCLES * REG_PERIOD_NS);
-    repeat (CORE_RESET_CYCLES) @(negedge clk);
-    checks_armed = 1'b1;
-    reg_armed = 1'b1;
-    reg_rst_n = 1'b1;
-    rst_n = 1'b1;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        @(negedge clk);
+        checks_armed = 1'b1;
+        rst_n = 1'b1;
+      end
+      begin
+        #(REG_RESET_CYCLES * REG_PERIOD_NS);
+        reg_armed = 1'b1;
+        reg_rst_n = 1'b1;
+      end
+    join
     reg_abort = 1'b0;
   endtask
 
@@ -1991,7 +1999,7 @@ module bioko_dce_tb;
     @(negedge clk);
     pm_sleep_req = 1'b0;
     wait_awake();
-    wait_cycles(4);
+    wait_cycles(16);
     packets_before = packets_with_reference;
     push_lone(900, 1'b0, 0);
     push_pair(2200, 3, 0);
@@ -2019,7 +2027,7 @@ module bioko_dce_tb;
     @(negedge clk);
     pm_sleep_req = 1'b0;
     wait_awake();
-    wait_cycles(4);
+    wait_cycles(16);
     push_pair(2500, 4, 0);
     wait_quiet(100000);
     check_counters();
@@ -2059,6 +2067,10 @@ module bioko_dce_tb;
     end
   endtask
 
+  // counts of read-backs that gave the first and the second allowed value
+  int outcome_first = 0;
+  int outcome_second = 0;
+
   task automatic check_outcome(input logic [3:0] address, input logic [31:0] allowed_a,
                                input logic [31:0] allowed_b, input string what, input int step);
     logic [31:0] first;
@@ -2069,6 +2081,10 @@ module bioko_dce_tb;
     if (first !== allowed_a && first !== allowed_b) begin
       report_error($sformatf("%s at step %0d: register %0d reads %h, expected %h or %h", what, step,
                              address, first, allowed_a, allowed_b));
+    end else if (first === allowed_a) begin
+      outcome_first++;
+    end else begin
+      outcome_second++;
     end
     wait_cycles(40);
     reg_read(address, again);
@@ -2085,6 +2101,22 @@ module bioko_dce_tb;
     end
   endtask
 
+  // the sweep must reach both sides of the point where the write takes effect
+  function automatic void sweep_covered(input string what, input string first_name, input string second_name);
+    $display("%s: %0d read-backs gave the %s, %0d the %s", what, outcome_first, first_name, outcome_second,
+             second_name);
+    count_check();
+    if (outcome_first == 0 || outcome_second == 0) begin
+      report_error($sformatf("%s: the sweep did not cross the point where the write takes effect", what));
+    end
+    outcome_first = 0;
+    outcome_second = 0;
+  endfunction
+
+  // resets start from half a reg_clk cycle before the request rises, in steps
+  // of half a clk cycle, until after the acknowledge has fallen
+  localparam int SWEEP_STEPS = 64;
+
   task automatic run_reset_reg();
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -2096,15 +2128,15 @@ module bioko_dce_tb;
     cut_mask_now = CUT_MASK_RESET;
     min_copy_now = 32'(MIN_COPY_RESET);
     // reg_rst_n alone during a write
-    for (int step = 0; step < 48; step++) begin
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
       address = step % 2 == 0 ? REG_CUT_MASK : REG_MIN_COPY;
       old_value = register_now(address);
       new_value = fresh_value(address, old_value, register_reset(address));
-      offset = step * period_ns;
+      offset = step * period_ns / 2.0;
+      @(posedge reg_clk);
       fork
         reg_access(1'b1, address, new_value, result, done);
         begin
-          @(posedge reg_clk);
           #(offset + 0.1);
           reg_abort = 1'b1;
           reg_rst_n = 1'b0;
@@ -2116,14 +2148,15 @@ module bioko_dce_tb;
       reg_abort = 1'b0;
       check_outcome(address, old_value, new_value, "reg_rst_n during a write", step);
     end
+    sweep_covered("reg_rst_n during a write", "old value", "new value");
     // reg_rst_n alone during a read
-    for (int step = 0; step < 48; step++) begin
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
       address = step % 2 == 0 ? REG_CUT_MASK : REG_MIN_COPY;
-      offset = step * period_ns;
+      offset = step * period_ns / 2.0;
+      @(posedge reg_clk);
       fork
         reg_access(1'b0, address, '0, result, done);
         begin
-          @(posedge reg_clk);
           #(offset + 0.1);
           reg_abort = 1'b1;
           reg_rst_n = 1'b0;
@@ -2139,19 +2172,21 @@ module bioko_dce_tb;
       end
       check_outcome(address, register_now(address), register_now(address), "reg_rst_n during a read", step);
     end
+    outcome_first = 0;
+    outcome_second = 0;
     // rst_n alone during a write: the host holds the request, which completes after the reset
-    for (int step = 0; step < 48; step++) begin
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
       address = step % 2 == 0 ? REG_CUT_MASK : REG_MIN_COPY;
       if (register_now(address) == register_reset(address)) begin
         set_register(address, fresh_value(address, register_reset(address), register_reset(address)));
       end
       new_value = fresh_value(address, register_now(address), register_reset(address));
-      offset = step * period_ns;
+      offset = step * period_ns / 2.0;
       reset_time = 0.0;
+      @(posedge reg_clk);
       fork
         reg_access(1'b1, address, new_value, result, done);
         begin
-          @(posedge reg_clk);
           #(offset + 0.1);
           rst_n = 1'b0;
           reset_time = $realtime;
@@ -2171,22 +2206,25 @@ module bioko_dce_tb;
       if (done && reg_ack_time < reset_time) begin
         check_outcome(address, register_reset(address), register_reset(address),
                       "rst_n after an acknowledged write", step);
+        outcome_first--;
+        outcome_second++;
       end else begin
         check_outcome(address, new_value, register_reset(address), "rst_n during a write", step);
       end
     end
+    sweep_covered("rst_n during a write", "new value", "reset value");
     // both resets together, each at its minimum length
-    for (int step = 0; step < 48; step++) begin
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
       address = step % 2 == 0 ? REG_CUT_MASK : REG_MIN_COPY;
       if (register_now(address) == register_reset(address)) begin
         set_register(address, fresh_value(address, register_reset(address), register_reset(address)));
       end
       new_value = fresh_value(address, register_now(address), register_reset(address));
-      offset = step * period_ns;
+      offset = step * period_ns / 2.0;
+      @(posedge reg_clk);
       fork
         reg_access(1'b1, address, new_value, result, done);
         begin
-          @(posedge reg_clk);
           #(offset + 0.1);
           reg_abort = 1'b1;
           reg_rst_n = 1'b0;
@@ -2226,7 +2264,7 @@ module bioko_dce_tb;
     int choice;
     bit done;
     logic [31:0] value;
-    rounds = 10;
+    rounds = 24;
     for (int round = 0; round < rounds; round++) begin
       choice = random_below(6);
       if (ingest_empty() && random_below(3) == 0) begin
@@ -2305,7 +2343,7 @@ module bioko_dce_tb;
       endcase
       if (choice <= 2) begin
         wait_awake();
-        wait_cycles(4);
+        wait_cycles(16);
         push_lone(1 + random_below(16), 1'b0, 0);
       end
     end
@@ -2345,7 +2383,7 @@ module bioko_dce_tb;
     reset_both();
     if (test_name != "regs") begin
       wait_awake();
-      wait_cycles(4);
+      wait_cycles(16);
     end
     case (test_name)
       "workload": run_workload();
