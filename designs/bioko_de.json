@@ -39,12 +39,27 @@
       "rtl/bioko_power.sv",
       "rtl/bioko_rec_out.sv",
       "rtl/bioko_dce.sv",
+      "tb/models/fakeram7_128x64.sv",
+      "tb/models/fakeram7_64x28.sv",
       "tb/bioko_dce_tb.sv"
     ],
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=extremes",
+      "+test=tiny",
+      "+test=shrink",
+      "+test=mask",
+      "+test=stalls",
+      "+test=gaps +seed=5",
+      "+test=reset_core",
+      "+test=reset_reg +seed=2",
+      "+test=sleep",
+      "+test=regs",
+      "+test=random +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/bioko_model.py",
