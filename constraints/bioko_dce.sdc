@@ -58,8 +58,8 @@ bioko_output $register_clock $register_delay [get_ports {reg_ack reg_rdata*}]
 bioko_output $core_clock $other_delay [get_ports pm_sleep_ack]
 
 # scan chains
-# chain SCAN_TOP (8) holds the reg_clk flops, the others are on clk
-set register_chain 8
+# chain SCAN_TOP (9, from bioko_pkg) holds the reg_clk flops, the others are on clk
+set register_chain 9
 set core_scan_in {}
 set core_scan_out {}
 foreach port [get_ports scan_in*] {

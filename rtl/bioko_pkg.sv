@@ -5,7 +5,7 @@ package bioko_pkg;
   localparam int LANE_COUNT_BITS = $clog2(LANES + 1);
 
   // scan chains
-  localparam int SCAN_TOP = 8;
+  localparam int SCAN_TOP = 9;
   localparam int SCAN_DE = 8;
   localparam int SCAN_CHAINS = SCAN_TOP + 1 + SCAN_DE;
 
