@@ -60,6 +60,7 @@ LEVELS := bioko_de bioko_dce
 all: place
 
 include tools/flow.mk
+include tools/sim.mk
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v $(BUILD)/$(level)/cell_table.txt)
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb)
