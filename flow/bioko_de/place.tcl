@@ -4,6 +4,9 @@ source flow/common/checks.tcl
 
 estimate_parasitics -placement
 repair_design
+
+# setup repair on placement parasitics, clocks still ideal
+repair_timing -setup -setup_margin 0
 # buffers from repair take their supplies here
 global_connect
 detailed_placement
