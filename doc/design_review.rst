@@ -57,7 +57,10 @@ First review
        extends over the whole chunk: 32,768 cycles.
      - serious
      - Pairings inside the last copy are dropped and backward extension stops
-       at its end, so compare takes at most about 640 cycles a pair.
+       at its end. As built, compare costs the windows read plus 8 cycles a
+       pairing, at most about 1,150 cycles a pair, and a whole pair leaves
+       the partition within 1,163 cycles of its pair event in the worst
+       measured case, inside the next pair's 2,048 cycles of ingest.
      - ``test=extremes``, ``test=workload`` (``FIGURE pair_cycles``)
    * - R6
      - ``rst_n`` alone during a target chunk swaps every later pair; pairing

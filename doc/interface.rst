@@ -206,8 +206,8 @@ be accepted in the cycle after ``in_tlast``. ``in_tready`` is also held low:
 * while ``rst_n`` is asserted and for the two cycles of its synchronizer,
 * at the first beat of a chunk that must claim a buffer side whose previous
   pair has not yet left the records port (see Buffering),
-* while the sketch port's queue has no room for the results of the groups
-  already accepted (a long ``sk_ready`` stall).
+* while the sketch port's queue holds words left by an ``sk_ready`` stall, or
+  has no room for the results of the groups already accepted.
 
 Chunking and sketch
 -------------------
@@ -265,7 +265,8 @@ Buffering and pairing
 
 The partition holds two buffer sides. Each side holds one reference chunk and
 one target chunk of up to 8,192 bytes each. A side is busy from its claim
-until the last beat of its pair's records has been taken on the records port.
+until the last beat of its pair's records has left the partition for the
+records port's two-entry output register.
 
 A chunk is buffered only while the engine is awake (``pm_sleep_ack`` low, no
 sleep request pending) and aligned. The engine is not aligned after ``rst_n``
