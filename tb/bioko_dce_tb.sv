@@ -124,6 +124,7 @@ module bioko_dce_tb;
   int packet_state = 0;
   int packets_done = 0;
   int max_latency = 0;
+  int rate_checked = 0;
 
   function automatic void report_error(input string text);
     error_count++;
@@ -155,8 +156,8 @@ module bioko_dce_tb;
       return;
     end
     run_finished = 1'b1;
-    $display("RESULT test=%s checks=%0d errors=%0d sketch_words=%0d packets=%0d max_latency=%0d",
-             test_name, check_count, error_count, words_taken, packets_done, max_latency);
+    $display("RESULT test=%s checks=%0d errors=%0d sketch_words=%0d packets=%0d max_latency=%0d rate_checked=%0d",
+             test_name, check_count, error_count, words_taken, packets_done, max_latency, rate_checked);
     if (check_count == 0) begin
       $display("ERROR: the run compared nothing");
     end
@@ -254,8 +255,10 @@ module bioko_dce_tb;
     bit aborted;
     int previous;
     int target_number;
+    int min_copy;
     int sleep_epoch;
     int side;
+    int claim;
     longint first_cycle;
     longint last_cycle;
   } chunk_t;
@@ -296,6 +299,19 @@ module bioko_dce_tb;
   int sub_total = 0;
   int sub_first [CHUNK_SPACE];
   int sub_count [CHUNK_SPACE];
+
+  // buffer sides as seen at the ports: busy from the claim to the last record beat
+  bit side_busy [2];
+  int side_claim [2];
+  longint side_free_cycle [2];
+  bit claim_may_wait = 1'b0;
+
+  // ingest rate: beats offered back to back must be taken at the stated rate
+  longint last_handshake_cycle = -1;
+  int last_handshake_bytes = 0;
+  bit last_handshake_closed = 1'b0;
+  longint offer_start_cycle = -1;
+  bit rate_check = 1'b1;
 
   // counter models, cleared by rst_n and CLEAR
   int chunks_counted = 0;
@@ -398,6 +414,7 @@ module bioko_dce_tb;
     chunks[id].first_cycle = cycle;
     chunks[id].ref_present = 1'b0;
     chunks[id].side = -1;
+    chunks[id].claim = -1;
     first_copy_time[id] = -1.0;
     sub_first[id] = sub_total;
     sub_count[id] = 0;
@@ -406,10 +423,15 @@ module bioko_dce_tb;
       if (previous >= 0 && chunks[previous].buffered && chunks[previous].reference
           && chunks[previous].sleep_epoch == sleep_epoch) begin
         chunks[id].side = chunks[previous].side;
+        chunks[id].claim = chunks[previous].claim;
         chunks[id].ref_present = !reference;
       end else begin
         chunks[id].side = claims % 2;
+        chunks[id].claim = claims;
+        side_claim[claims % 2] = claims;
         claims++;
+        claim_may_wait = side_busy[chunks[id].side] || cycle - side_free_cycle[chunks[id].side] < 8;
+        side_busy[chunks[id].side] = 1'b1;
       end
     end
     if (!reference) begin
@@ -545,7 +567,7 @@ module bioko_dce_tb;
           pairs++;
         end
       end
-      threshold = min_copy_model == 0 ? 1 : int'(min_copy_model);
+      threshold = chunks[id].min_copy;
       target_base = chunks[id].start;
       reference_base = chunks[reference].start;
       finish = 0;
@@ -602,6 +624,7 @@ module bioko_dce_tb;
 
   function automatic void close_chunk(input bit last);
     chunks[open_chunk].complete = 1'b1;
+    chunks[open_chunk].min_copy = min_copy_model == 0 ? 1 : int'(min_copy_model);
     chunks[open_chunk].last_cycle = cycle;
     chunk_last_time[open_chunk] = $realtime;
     if (last) begin
@@ -617,6 +640,31 @@ module bioko_dce_tb;
     open_chunk = -1;
   endfunction
 
+  // One full beat every second cycle; a last beat of at most eight bytes
+  // takes one cycle. Only beats offered in the cycle after the previous
+  // handshake are held to it, and not while a claim may wait for a side or
+  // the sketch queue may be full.
+  function automatic void check_rate(input int count);
+    int latency;
+    int bound;
+    if (last_handshake_cycle >= 0 && offer_start_cycle == last_handshake_cycle + 1 && rate_check
+        && !claim_may_wait && cycle - last_sk_stall > 64 && cycle - pm_change_cycle > 8
+        && cycles_since_release > 8) begin
+      latency = int'(cycle - last_handshake_cycle);
+      bound = last_handshake_closed && last_handshake_bytes <= LANES ? 1 : 2;
+      rate_checked++;
+      count_check();
+      if (latency > bound) begin
+        report_error($sformatf("beat taken %0d cycles after the previous one (%0d bytes%s), expected at most %0d",
+                               latency, last_handshake_bytes, last_handshake_closed ? ", chunk end" : "",
+                               bound));
+      end
+    end
+    last_handshake_cycle = cycle;
+    last_handshake_bytes = count;
+    last_handshake_closed = in_tlast || (chunks[open_chunk].length + count == MAX_CHUNK);
+  endfunction
+
   function automatic void ingest_beat();
     int count;
     bit chunk_last;
@@ -627,9 +675,14 @@ module bioko_dce_tb;
     if (count == 0 || (in_tkeep >> count) != 16'd0 || (!in_tlast && count != 16)) begin
       report_error($sformatf("bench offered an illegal in_tkeep %h", in_tkeep));
     end
+    claim_may_wait = 1'b0;
     if (open_chunk < 0) begin
       start_chunk(in_tuser);
+      if (chunks[open_chunk].uncertain || chunks[open_chunk].ref_uncertain) begin
+        claim_may_wait = 1'b1;
+      end
     end
+    check_rate(count);
     for (int b = 0; b < count; b++) begin
       if (stream_count < BYTE_SPACE) begin
         stream[stream_count] = in_tdata[8 * b +: 8];
@@ -657,6 +710,11 @@ module bioko_dce_tb;
       open_chunk = -1;
     end
     last_chunk = -1;
+    last_handshake_cycle = -1;
+    for (int side = 0; side < 2; side++) begin
+      side_busy[side] = 1'b0;
+      side_free_cycle[side] = cycle;
+    end
     aligned = 1'b0;
     target_counter = 0;
     target_map.delete();
@@ -692,6 +750,9 @@ module bioko_dce_tb;
           report_error($sformatf("in_tready high %0d cycles after rst_n release, inside the reset synchronizer",
                                  cycles_since_release));
         end
+      end
+      if (in_tvalid === 1'b1 && offer_start_cycle <= last_handshake_cycle) begin
+        offer_start_cycle = cycle;
       end
       if (in_tvalid && in_tready === 1'b1) begin
         ingest_beat();
@@ -833,6 +894,10 @@ module bioko_dce_tb;
                              chunks[packet_chunk].target_number));
       packet_state = 3;
     end else if (last) begin
+      if (chunks[packet_chunk].side >= 0 && chunks[packet_chunk].claim == side_claim[chunks[packet_chunk].side]) begin
+        side_busy[chunks[packet_chunk].side] = 1'b0;
+        side_free_cycle[chunks[packet_chunk].side] = cycle;
+      end
       packet_state = 0;
       packets_done++;
       pairs_counted++;
@@ -958,7 +1023,7 @@ module bioko_dce_tb;
           report_error($sformatf("copy record with nonzero reserved bits: %s",
                                  record_fields(data, keep, last)));
         end
-        threshold = min_copy_model == 0 ? 1 : int'(min_copy_model);
+        threshold = chunks[packet_chunk].min_copy;
         if (length < threshold) begin
           report_error($sformatf("target number %0d: copy of %0d bytes, shorter than MIN_COPY %0d",
                                  chunks[packet_chunk].target_number, length, threshold));
@@ -1186,6 +1251,7 @@ module bioko_dce_tb;
   logic pm_previous_ack = 1'b1;
   logic pm_previous_req = 1'b0;
   int pm_reset_cycles = 0;
+  int pm_request_cycles = 0;
 
   always @(posedge clk) begin
     if (pm_sleep_req !== pm_previous_req || pm_sleep_ack !== pm_previous_ack) begin
@@ -1210,8 +1276,16 @@ module bioko_dce_tb;
           if (pm_sleep_ack && !pm_previous_ack && pm_sleep_req !== 1'b1) begin
             report_error("pm_sleep_ack rose without pm_sleep_req");
           end
-          if (!pm_sleep_ack && pm_previous_ack && pm_sleep_req !== 1'b0) begin
-            report_error("pm_sleep_ack fell while pm_sleep_req is high");
+          if (pm_sleep_ack && !pm_previous_ack) begin
+            for (int side = 0; side < 2; side++) begin
+              side_busy[side] = 1'b0;
+              side_free_cycle[side] = cycle;
+            end
+          end
+          // a request raised within its synchronizer's delay may still meet a falling ack
+          if (!pm_sleep_ack && pm_previous_ack && pm_sleep_req !== 1'b0 && pm_request_cycles > 4) begin
+            report_error($sformatf("pm_sleep_ack fell while pm_sleep_req has been high for %0d cycles",
+                                   pm_request_cycles));
           end
           if (pm_sleep_ack && rec_tvalid !== 1'b0) begin
             report_error("rec_tvalid high while pm_sleep_ack is high (isolation)");
@@ -1221,6 +1295,7 @@ module bioko_dce_tb;
       pm_previous_ack = pm_sleep_ack;
     end
     pm_previous_req = pm_sleep_req;
+    pm_request_cycles = pm_sleep_req === 1'b1 ? pm_request_cycles + 1 : 0;
   end
 
   // register port driver and monitor
@@ -1704,7 +1779,7 @@ module bioko_dce_tb;
 
   // An identical 8 KB pair is one copy found by forward extension over the
   // whole chunk, 512 cycles at 16 bytes a cycle. Compare cannot start before
-  // the target's last beat, and its last pairing reaches the engine in_insert
+  // the target's last beat, and its last pairing reaches the engine within
   // 10 + 7 cycles of that beat, so it is running 24 cycles after it. Its
   // copy record leaves after the extension ends, so compare is still busy
   // 16 cycles before that record is first offered.
@@ -1937,6 +2012,61 @@ module bioko_dce_tb;
     wait_quiet(100000);
     reg_expect(REG_STATUS, 32'h8, "STATUS after the pair left");
     check_counters();
+    // thresholds written in the middle of a target: CUT_MASK applies from the
+    // next chunk, MIN_COPY from this pair, whose compare has not started
+    make_reference(6000, 0);
+    make_target(6, 8192);
+    push_bytes(1'b0, build_reference_length, 1'b1, 0);
+    push_bytes(1'b1, build_target_length, 1'b0, 0);
+    wait_chunk_beats(1'b0, 60, 100000);
+    reg_write(REG_CUT_MASK, 32'h0f0f_0000);
+    reg_write(REG_MIN_COPY, 32'd200);
+    count_check();
+    if (open_chunk < 0 || chunks[open_chunk].reference) begin
+      report_error("the threshold writes did not complete within the target");
+    end
+    push_pair(5000, 5, 0);
+    wait_quiet(100000);
+    reg_write(REG_CUT_MASK, CUT_MASK_RESET);
+    reg_write(REG_MIN_COPY, 32'(MIN_COPY_RESET));
+    push_pair(3000, 5, 0);
+    wait_quiet(100000);
+    check_counters();
+  endtask
+
+  // The request comes back at every cycle of the wake sequence. Before
+  // pm_sleep_ack falls the engine must stay asleep; after it, a normal
+  // request takes it back to sleep. Both must be seen.
+  task automatic wake_sweep();
+    int stayed;
+    int woke;
+    bit fell;
+    stayed = 0;
+    woke = 0;
+    for (int delay = 0; delay < 32; delay++) begin
+      @(negedge clk);
+      pm_sleep_req = 1'b0;
+      repeat (delay) @(negedge clk);
+      pm_sleep_req = 1'b1;
+      fell = pm_sleep_ack !== 1'b1;
+      for (int i = 0; i < 40; i++) begin
+        @(posedge clk);
+        if (pm_sleep_ack !== 1'b1) begin
+          fell = 1'b1;
+        end
+      end
+      wait_asleep(2000);
+      if (fell) begin
+        woke++;
+      end else begin
+        stayed++;
+      end
+    end
+    $display("wake sweep: %0d requests kept the engine asleep, %0d came after the wake-up", stayed, woke);
+    count_check();
+    if (stayed == 0 || woke == 0) begin
+      report_error("the wake sweep did not cross the fall of pm_sleep_ack");
+    end
   endtask
 
   task automatic run_sleep();
@@ -1982,7 +2112,7 @@ module bioko_dce_tb;
     @(negedge clk);
     count_check();
     if (pm_sleep_ack !== 1'b1) begin
-      report_error("pm_sleep_ack fell in_insert 6 cycles of the wake request, before the partition reset ran");
+      report_error("pm_sleep_ack fell within 6 cycles of the wake request, before the partition reset ran");
     end
     pm_sleep_req = 1'b1;
     fell = 1'b0;
@@ -1995,6 +2125,7 @@ module bioko_dce_tb;
     if (fell) begin
       report_error("pm_sleep_ack fell although the request came back during the wake-up");
     end
+    wake_sweep();
     // wake: a lone target has no reference, then pairing resumes
     @(negedge clk);
     pm_sleep_req = 1'b0;
@@ -2259,12 +2390,210 @@ module bioko_dce_tb;
     wait_quiet(100000);
   endtask
 
+  // sub-chunks of build_reference, as the engine will cut it
+  int plan_count;
+  int plan_start [64];
+  int plan_length [64];
+  logic [15:0] plan_sf0 [64];
+  logic [15:0] plan_sf1 [64];
+
+  function automatic void plan_reference(input int length, input logic [31:0] mask);
+    logic [31:0] hash;
+    logic [31:0] features [8];
+    logic [31:0] transformed;
+    int start;
+    hash = '0;
+    start = 0;
+    plan_count = 0;
+    for (int i = 0; i < 8; i++) begin
+      features[i] = '0;
+    end
+    for (int p = 0; p < length; p++) begin
+      hash = (hash << 1) + gear(build_reference[p]);
+      for (int i = 0; i < 8; i++) begin
+        transformed = rotate_left(hash, 4 * i) ^ feature_key(i);
+        if (transformed > features[i]) begin
+          features[i] = transformed;
+        end
+      end
+      if (p == length - 1 || p - start + 1 == MAX_SUBCHUNK
+          || (p - start + 1 >= MIN_SUBCHUNK && (hash & mask) == 32'd0)) begin
+        plan_start[plan_count] = start;
+        plan_length[plan_count] = p - start + 1;
+        plan_sf0[plan_count] = fold(features[0] ^ features[1] ^ features[2] ^ features[3]);
+        plan_sf1[plan_count] = fold(features[4] ^ features[5] ^ features[6] ^ features[7]);
+        plan_count++;
+        start = p + 1;
+        for (int i = 0; i < 8; i++) begin
+          features[i] = '0;
+        end
+      end
+    end
+  endfunction
+
+  // a four-byte target whose first byte is reference byte first_byte and whose
+  // super-feature equals the wanted one, found by search
+  function automatic bit find_collision(input logic [7:0] first_byte, input logic [15:0] wanted,
+                                        input bit second);
+    logic [31:0] hash;
+    logic [31:0] features [8];
+    logic [31:0] transformed;
+    logic [7:0] candidate [4];
+    logic [15:0] feature;
+    for (int attempt = 0; attempt < 1 << 20; attempt++) begin
+      candidate[0] = first_byte;
+      candidate[1] = 8'(attempt);
+      candidate[2] = 8'(attempt >> 8);
+      candidate[3] = 8'(attempt >> 16);
+      hash = '0;
+      for (int i = 0; i < 8; i++) begin
+        features[i] = '0;
+      end
+      for (int p = 0; p < 4; p++) begin
+        hash = (hash << 1) + gear(candidate[p]);
+        for (int i = 0; i < 8; i++) begin
+          transformed = rotate_left(hash, 4 * i) ^ feature_key(i);
+          if (transformed > features[i]) begin
+            features[i] = transformed;
+          end
+        end
+      end
+      if (second) begin
+        feature = fold(features[4] ^ features[5] ^ features[6] ^ features[7]);
+      end else begin
+        feature = fold(features[0] ^ features[1] ^ features[2] ^ features[3]);
+      end
+      if (feature == wanted) begin
+        for (int p = 0; p < 4; p++) begin
+          build_target[p] = candidate[p];
+        end
+        build_target_length = 4;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A one-beat target right after its reference is looked up while the
+  // reference's last filings are still pending. Its super-feature equals that
+  // of one of those sub-chunks, and its first byte that sub-chunk's first
+  // byte, so with MIN_COPY 1 a copy appears only if the lookup sees the filing.
+  task automatic push_pending_case(input int length, input int back, input bit second);
+    int index;
+    do begin
+      make_reference(length + random_below(200), 0);
+      plan_reference(build_reference_length, cut_mask_model);
+    end while (plan_count < back + 1);
+    index = plan_count - 1 - back;
+    if (!find_collision(build_reference[plan_start[index]], second ? plan_sf1[index] : plan_sf0[index], second)) begin
+      report_error("no colliding target found for the pending-filing case");
+      return;
+    end
+    push_bytes(1'b0, build_reference_length, 1'b1, 0);
+    push_bytes(1'b1, build_target_length, 1'b0, 0);
+  endtask
+
+  // A reference with a repeated block, and a target of its blocks in another
+  // order with one repeated, so lookups reach several ways and descriptors
+  // and the same descriptor twice.
+  task automatic push_block_pair();
+    int block_start [6];
+    int block_length [6];
+    int length;
+    int order;
+    length = 0;
+    for (int b = 0; b < 5; b++) begin
+      block_start[b] = length;
+      block_length[b] = 200 + random_below(1000);
+      if (b == 3) begin
+        for (int i = 0; i < block_length[1]; i++) begin
+          build_reference[length + i] = build_reference[block_start[1] + i];
+        end
+        block_length[b] = block_length[1];
+      end else begin
+        for (int i = 0; i < block_length[b]; i++) begin
+          build_reference[length + i] = 8'(next_random());
+        end
+      end
+      length += block_length[b];
+    end
+    build_reference_length = length;
+    length = 0;
+    for (int b = 0; b < 6; b++) begin
+      order = (b * 3 + 2) % 5;
+      if (b == 5) begin
+        order = 2;
+      end
+      if (length + block_length[order] > MAX_CHUNK) begin
+        break;
+      end
+      for (int i = 0; i < block_length[order]; i++) begin
+        build_target[length + i] = build_reference[block_start[order] + i];
+      end
+      length += block_length[order];
+    end
+    build_target_length = length;
+    push_bytes(1'b0, build_reference_length, 1'b1, 0);
+    push_bytes(1'b1, build_target_length, 1'b0, 0);
+  endtask
+
+  // The target repeats the first sub-chunk of a large reference, but follows a
+  // small reference that starts with the same bytes; entries left from the
+  // large reference must not be found.
+  task automatic push_stale_case();
+    int first_length;
+    make_reference(4000 + random_below(3000), 0);
+    plan_reference(build_reference_length, cut_mask_model);
+    first_length = plan_length[0];
+    for (int i = 0; i < first_length; i++) begin
+      build_target[i] = build_reference[i];
+    end
+    push_bytes(1'b0, build_reference_length, 1'b1, 0);
+    make_target(3, 8192);
+    push_bytes(1'b1, build_target_length, 1'b0, 0);
+    for (int i = 0; i < first_length; i++) begin
+      build_target[i] = build_reference[i];
+    end
+    for (int i = 100; i < 300; i++) begin
+      build_reference[i] = 8'(next_random());
+    end
+    push_bytes(1'b0, 300, 1'b1, 0);
+    push_bytes(1'b1, first_length, 1'b0, 0);
+  endtask
+
+  task automatic run_index_cases();
+    int copies_before;
+    push_lone(16, 1'b0, 0);
+    for (int i = 0; i < 3; i++) begin
+      push_block_pair();
+    end
+    push_stale_case();
+    push_stale_case();
+    wait_quiet(200000);
+    reg_write(REG_MIN_COPY, 32'd1);
+    copies_before = copies_seen;
+    push_pending_case(300, 0, 1'b0);
+    push_pending_case(300, 1, 1'b0);
+    push_pending_case(300, 0, 1'b1);
+    push_pending_case(600, 1, 1'b1);
+    push_pending_case(140, 0, 1'b0);
+    wait_quiet(200000);
+    // the stimulus itself: each of the five targets must pair
+    count_check();
+    if (copies_seen - copies_before < 5) begin
+      report_error($sformatf("the pending-filing targets gave %0d copies, expected at least 5",
+                             copies_seen - copies_before));
+    end
+    reg_write(REG_MIN_COPY, 32'(MIN_COPY_RESET));
+  endtask
+
   task automatic run_random();
     int rounds;
     int choice;
     bit done;
     logic [31:0] value;
     rounds = 24;
+    run_index_cases();
     for (int round = 0; round < rounds; round++) begin
       choice = random_below(6);
       if (ingest_empty() && random_below(3) == 0) begin
@@ -2322,6 +2651,13 @@ module bioko_dce_tb;
         end
         3: begin
           wait_quiet(200000);
+          if (random_below(2) == 0) begin
+            push_lone(200 + random_below(3000), 1'b1, 0);
+            while (!(ingest_empty() && open_chunk < 0)) begin
+              @(posedge clk);
+            end
+            wait_cycles(random_below(40));
+          end
           @(negedge clk);
           pm_sleep_req = 1'b1;
           wait_asleep(40000);
@@ -2362,7 +2698,7 @@ module bioko_dce_tb;
     while (cycle < limit) begin
       #1000;
     end
-    report_error($sformatf("watchdog: the run did not end in_insert %0d cycles", limit));
+    report_error($sformatf("watchdog: the run did not end within %0d cycles", limit));
     finish_run();
   end
 
