@@ -94,7 +94,7 @@ module bioko_chunker
       s1_first <= grp_first;
       s1_last <= grp_last;
       s1_tags <= {grp_target, grp_side, grp_buffered, grp_pair_ok};
-      s1_mask <= cfg_cut_mask;
+      s1_mask <= grp_first ? cfg_cut_mask : s1_mask;
     end
   end
 
@@ -166,6 +166,8 @@ module bioko_chunker
   logic                       s2_last;
   logic [3:0]                 s2_tags;
   logic [31:0]                s2_mask;
+  logic [12:0]                s2_offset;
+  logic [12:0]                next_offset_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -188,12 +190,16 @@ module bioko_chunker
       s2_last <= s1_last;
       s2_tags <= s1_tags;
       s2_mask <= s1_mask;
+      s2_offset <= s1_first ? '0 : next_offset_q;
+      next_offset_q <= (s1_first ? '0 : next_offset_q) + 13'(s1_count);
     end
   end
 
   // stage 3: running hash and the hash after every lane
   // the running hash stays in carry-save form, so its one-cycle loop is a
-  // shift and a 4:2 row with no carry propagation
+  // shift and a 4:2 row with no carry propagation; it is cleared after a
+  // chunk's last group and after reset, so that a first group finds it zero
+  // with no select in front of the lane adders
 
   logic [31:0] hash_sum_q;
   logic [31:0] hash_carry_q;
@@ -205,8 +211,8 @@ module bioko_chunker
   logic [31:0] next_hash_carry;
   lane_words_t lane_hash;
 
-  assign prior_sum = s2_first ? '0 : hash_sum_q;
-  assign prior_carry = s2_first ? '0 : hash_carry_q;
+  assign prior_sum = hash_sum_q;
+  assign prior_carry = hash_carry_q;
 
   always_comb begin
     shifted_sum = '0;
@@ -228,6 +234,12 @@ module bioko_chunker
     end
   end
 
+  // the offset after each lane is added here, in low bits with a carry into
+  // the upper part, so that the cut loop of stage 4 only selects it
+  localparam int OFFSET_SPLIT = LANE_COUNT_BITS;
+
+  typedef logic [OFFSET_SPLIT:0] offset_low_t;
+
   logic                       s3_valid;
   lane_words_t                s3_hash;
   logic [LANES-1:0]           s3_count_hot;
@@ -237,6 +249,9 @@ module bioko_chunker
   logic                       s3_last;
   logic [3:0]                 s3_tags;
   logic [31:0]                s3_mask;
+  logic [12:0]                s3_offset;
+  logic [12:OFFSET_SPLIT]     s3_offset_up;
+  offset_low_t [LANES-1:0]    s3_end_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -246,10 +261,29 @@ module bioko_chunker
     end
   end
 
+  // no chunk open at the running hash
+  logic hash_idle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hash_idle_q <= 1'b1;
+    end else if (s2_valid) begin
+      hash_idle_q <= s2_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (s2_valid) begin
-      hash_sum_q <= next_hash_sum;
-      hash_carry_q <= next_hash_carry;
+      hash_sum_q <= s2_last ? '0 : next_hash_sum;
+      hash_carry_q <= s2_last ? '0 : next_hash_carry;
+    end else if (hash_idle_q) begin
+      hash_sum_q <= '0;
+      hash_carry_q <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
       s3_hash <= lane_hash;
       s3_count_hot <= s2_count_hot;
       s3_lane_valid <= s2_lane_valid;
@@ -258,6 +292,11 @@ module bioko_chunker
       s3_last <= s2_last;
       s3_tags <= s2_tags;
       s3_mask <= s2_mask;
+      s3_offset <= s2_offset;
+      s3_offset_up <= s2_offset[12:OFFSET_SPLIT] + 1'b1;
+      for (int i = 0; i < LANES; i++) begin
+        s3_end_low[i] <= {1'b0, s2_offset[OFFSET_SPLIT-1:0]} + (OFFSET_SPLIT+1)'(i + 1);
+      end
     end
   end
 
@@ -266,42 +305,82 @@ module bioko_chunker
   assign chk_hash = s3_hash;
 
   // stage 4: cut test per lane, first cut lane, sub-chunk bookkeeping
+  // the loop through the previous group's cut is kept to the hash test, a
+  // priority pick and a register: the length tests per lane are flags set by
+  // the group before, and every result is formed per lane ahead of the pick
 
-  logic [10:0] length_q;
-  logic [12:0] group_offset_q;
-  logic [12:0] start_offset_q;
-  logic [5:0]  index_q;
-  logic [31:0] mask_q;
+  localparam int PICK_LEVELS = $clog2(LANES);
+  localparam int PICK_WIDTH = 1 << PICK_LEVELS;
+
+  typedef struct packed {
+    offset_low_t                offset_b;
+    logic [10:0]                length_a;
+    logic [LANE_COUNT_BITS-1:0] length_b;
+  } lane_result_t;
+
+  logic [10:0]      length_q;
+  logic [LANES-1:0] long_q;
+  logic [LANES-1:0] limit_q;
+  logic [12:0]      start_offset_q;
+  logic [5:0]       index_q;
 
   logic [10:0] length_now;
-  logic [12:0] group_offset;
   logic [12:0] start_offset;
   logic [5:0]  index_now;
-  logic [31:0] mask_now;
 
+  // a chunk's first group continues no sub-chunk, so it cuts only at its end
   assign length_now = s3_first ? '0 : length_q;
-  assign group_offset = s3_first ? '0 : group_offset_q;
   assign start_offset = s3_first ? '0 : start_offset_q;
   assign index_now = s3_first ? '0 : index_q;
-  assign mask_now = s3_first ? s3_mask : mask_q;
 
+  // candidates as if the sub-chunk continues
   logic [LANES-1:0] candidate;
-  logic [LANES-1:0] cut_before;
-  logic [LANES-1:0] first_cut;
-  logic [LANES-1:0] end_a;
-  logic             cut_any;
+  lane_result_t [LANES-1:0] lane_result;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       logic masked_zero;
-      logic long_enough;
-      logic at_limit;
-      masked_zero = ~|(s3_hash[i] & mask_now);
-      long_enough = (length_now >= 11'(MIN_SUBCHUNK - 1 - i));
-      at_limit = (length_now == 11'(MAX_SUBCHUNK - 1 - i));
-      candidate[i] = s3_lane_valid[i] & ((long_enough & masked_zero) | at_limit);
+      masked_zero = ~|(s3_hash[i] & s3_mask);
+      candidate[i] = s3_lane_valid[i] & ((long_q[i] & masked_zero) | limit_q[i]);
+      lane_result[i].offset_b = s3_end_low[i];
+      lane_result[i].length_a = length_q + 11'(i + 1);
+      lane_result[i].length_b = s3_count - LANE_COUNT_BITS'(i + 1);
     end
   end
+
+  // priority pick of the first candidate, a tree of two-way selects
+  for (genvar level = 0; level <= PICK_LEVELS; level++) begin : g_pick
+    localparam int NODES = PICK_WIDTH >> level;
+    logic [NODES-1:0] any;
+    lane_result_t [NODES-1:0] result;
+    if (level == 0) begin : g_leaf
+      for (genvar i = 0; i < NODES; i++) begin : g_lane
+        if (i < LANES) begin : g_used
+          assign any[i] = candidate[i];
+          assign result[i] = lane_result[i];
+        end else begin : g_pad
+          assign any[i] = 1'b0;
+          assign result[i] = '0;
+        end
+      end
+    end else begin : g_node
+      for (genvar i = 0; i < NODES; i++) begin : g_pair
+        assign any[i] = g_pick[level-1].any[2*i] | g_pick[level-1].any[2*i+1];
+        assign result[i] = g_pick[level-1].any[2*i] ? g_pick[level-1].result[2*i] : g_pick[level-1].result[2*i+1];
+      end
+    end
+  end
+
+  logic cut_any;
+  lane_result_t first_result;
+  logic [12:0] offset_b;
+
+  assign cut_any = !s3_first && g_pick[PICK_LEVELS].any[0];
+  assign first_result = g_pick[PICK_LEVELS].result[0];
+  assign offset_b[12:OFFSET_SPLIT] = first_result.offset_b[OFFSET_SPLIT] ? s3_offset_up : s3_offset[12:OFFSET_SPLIT];
+  assign offset_b[OFFSET_SPLIT-1:0] = first_result.offset_b[OFFSET_SPLIT-1:0];
+
+  logic [LANES-1:0] cut_before;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -309,40 +388,54 @@ module bioko_chunker
       for (int j = 0; j < i; j++) begin
         cut_before[i] = cut_before[i] | candidate[j];
       end
+      cut_before[i] = cut_before[i] & !s3_first;
     end
   end
 
-  assign first_cut = candidate & ~cut_before;
-  assign cut_any = |candidate;
-  assign end_a = first_cut | (cut_any ? '0 : s3_count_hot);
+  // the group without a cut
+  logic [10:0] length_on;
+  logic [12:0] offset_end;
+
+  assign length_on = length_now + 11'(s3_count);
+  assign offset_end = s3_offset + 13'(s3_count);
+
+  // length tests of the next group, as tests of length_q a group's count
+  // further on, so that no add comes before the compare
+  logic [2*LANES-1:0] long_reach;
+  logic [2*LANES-1:0] limit_reach;
+  logic [LANES-1:0]   long_on;
+  logic [LANES-1:0]   limit_on;
+
+  always_comb begin
+    for (int m = 0; m < 2 * LANES; m++) begin
+      long_reach[m] = (length_q >= 11'(MIN_SUBCHUNK - 1 - m));
+      limit_reach[m] = (length_q == 11'(MAX_SUBCHUNK - 1 - m));
+    end
+    for (int i = 0; i < LANES; i++) begin
+      long_on[i] = 1'b0;
+      limit_on[i] = 1'b0;
+      for (int c = 1; c <= LANES; c++) begin
+        long_on[i] = long_on[i] | (s3_count_hot[c-1] & long_reach[i+c]);
+        limit_on[i] = limit_on[i] | (s3_count_hot[c-1] & limit_reach[i+c]);
+      end
+    end
+  end
 
   logic close;
   logic second;
-  logic [10:0] length_a;
-  logic [12:0] offset_b;
-  logic [LANE_COUNT_BITS-1:0] length_b;
+  logic [10:0] length_next;
 
   assign close = cut_any | s3_last;
-  assign second = cut_any & s3_last & ~|(first_cut & s3_count_hot);
-
-  always_comb begin
-    length_a = '0;
-    offset_b = '0;
-    length_b = '0;
-    for (int i = 0; i < LANES; i++) begin
-      length_a = length_a | (end_a[i] ? length_now + 11'(i + 1) : '0);
-      offset_b = offset_b | (end_a[i] ? group_offset + 13'(i + 1) : '0);
-      length_b = length_b | (end_a[i] ? s3_count - LANE_COUNT_BITS'(i + 1) : '0);
-    end
-  end
+  assign second = s3_last & |(s3_lane_valid & cut_before);
+  assign length_next = cut_any ? 11'(first_result.length_b) : length_on;
 
   always_ff @(posedge clk) begin
     if (s3_valid) begin
-      length_q <= close ? 11'(length_b) : length_now + 11'(s3_count);
-      group_offset_q <= group_offset + 13'(s3_count);
-      start_offset_q <= close ? offset_b : start_offset;
+      length_q <= length_next;
+      start_offset_q <= cut_any ? offset_b : start_offset;
       index_q <= close ? index_now + 6'd1 : index_now;
-      mask_q <= mask_now;
+      long_q <= (cut_any || s3_first) ? '0 : long_on;
+      limit_q <= (cut_any || s3_first) ? '0 : limit_on;
     end
   end
 
@@ -362,11 +455,11 @@ module bioko_chunker
       chk_close <= close;
       chk_second <= second;
       chk_a_offset <= start_offset;
-      chk_a_length <= length_a;
+      chk_a_length <= cut_any ? first_result.length_a : length_on;
       chk_a_index <= index_now;
       chk_a_last <= s3_last & ~second;
-      chk_b_offset <= offset_b;
-      chk_b_length <= length_b;
+      chk_b_offset <= cut_any ? offset_b : offset_end;
+      chk_b_length <= cut_any ? first_result.length_b : '0;
       {chk_target, chk_side, chk_buffered, chk_pair_ok} <= s3_tags;
     end
   end
@@ -389,7 +482,14 @@ module bioko_chunker
   assert property (@(posedge clk) disable iff (!rst_n)
     grp_valid |-> (grp_count != '0) && (grp_count <= LANE_COUNT_BITS'(LANES)));
   assert property (@(posedge clk) disable iff (!rst_n)
-    s3_valid |-> 14'(group_offset) + 14'(s3_count) <= 14'(MAX_CHUNK));
+    s3_valid |-> 14'(s3_offset) + 14'(s3_count) <= 14'(MAX_CHUNK));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    s2_valid && s2_first |-> hash_idle_q && (hash_sum_q == '0) && (hash_carry_q == '0));
+
+  // a sub-chunk that starts in a group cannot reach a cut in the next, so the
+  // length flags are cleared there
+  assert property (@(posedge clk) disable iff (!rst_n)
+    s3_valid && (cut_any || s3_first) |-> length_next < 11'(MIN_SUBCHUNK - LANES));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
