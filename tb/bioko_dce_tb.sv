@@ -2478,12 +2478,28 @@ module bioko_dce_tb;
   // reference's last filings are still pending. Its super-feature equals that
   // of one of those sub-chunks, and its first byte that sub-chunk's first
   // byte, so with MIN_COPY 1 a copy appears only if the lookup sees the filing.
-  task automatic push_pending_case(input int length, input int back, input bit second);
+  // With paired, the reference ends a few bytes after a content cut, in the
+  // same lane group, so its last two filings are pending together.
+  task automatic push_pending_case(input int length, input int back, input bit second, input bit paired);
     int index;
+    int cut;
+    bit found;
     do begin
       make_reference(length + random_below(200), 0);
       plan_reference(build_reference_length, cut_mask_model);
-    end while (plan_count < back + 1);
+      found = plan_count >= back + 1;
+      if (paired) begin
+        found = 1'b0;
+        for (int k = 0; k + 1 < plan_count && !found; k++) begin
+          cut = plan_start[k] + plan_length[k] - 1;
+          if (plan_length[k] < MAX_SUBCHUNK && cut % 8 != 7) begin
+            build_reference_length = cut + 2 + random_below(7 - cut % 8);
+            plan_reference(build_reference_length, cut_mask_model);
+            found = plan_count >= 2;
+          end
+        end
+      end
+    end while (!found);
     index = plan_count - 1 - back;
     if (!find_collision(build_reference[plan_start[index]], second ? plan_sf1[index] : plan_sf0[index], second)) begin
       report_error("no colliding target found for the pending-filing case");
@@ -2572,19 +2588,50 @@ module bioko_dce_tb;
     wait_quiet(200000);
     reg_write(REG_MIN_COPY, 32'd1);
     copies_before = copies_seen;
-    push_pending_case(300, 0, 1'b0);
-    push_pending_case(300, 1, 1'b0);
-    push_pending_case(300, 0, 1'b1);
-    push_pending_case(600, 1, 1'b1);
-    push_pending_case(140, 0, 1'b0);
+    push_pending_case(300, 0, 1'b0, 1'b0);
+    push_pending_case(300, 1, 1'b0, 1'b0);
+    push_pending_case(300, 0, 1'b1, 1'b0);
+    push_pending_case(600, 1, 1'b1, 1'b0);
+    push_pending_case(140, 0, 1'b0, 1'b0);
+    push_pending_case(1500, 0, 1'b0, 1'b1);
+    push_pending_case(1500, 1, 1'b0, 1'b1);
+    push_pending_case(1500, 0, 1'b1, 1'b1);
+    push_pending_case(1500, 1, 1'b1, 1'b1);
     wait_quiet(200000);
-    // the stimulus itself: each of the five targets must pair
+    // the stimulus itself: each of the nine targets must pair
     count_check();
-    if (copies_seen - copies_before < 5) begin
-      report_error($sformatf("the pending-filing targets gave %0d copies, expected at least 5",
+    if (copies_seen - copies_before < 9) begin
+      report_error($sformatf("the pending-filing targets gave %0d copies, expected at least 9",
                              copies_seen - copies_before));
     end
     reg_write(REG_MIN_COPY, 32'(MIN_COPY_RESET));
+    // a reference dropped by a sleep request, so that two pairs in a row use
+    // one side, with the records held back while they queue
+    for (int round = 0; round < 2; round++) begin
+      rec_ready_mode = 2;
+      push_pair(1500 + random_below(1000), 3, 0);
+      push_lone(600, 1'b1, 0);
+      while (!(ingest_empty() && open_chunk < 0)) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+      pm_sleep_req = 1'b1;
+      wait_cycles(300);
+      rec_ready_mode = 0;
+      wait_asleep(20000);
+      @(negedge clk);
+      pm_sleep_req = 1'b0;
+      wait_awake();
+      wait_cycles(16);
+      rec_ready_mode = 2;
+      push_pair(900 + random_below(900), 3, 0);
+      push_lone(700, 1'b0, 0);
+      push_pair(400 + random_below(900), 3, 0);
+      wait_cycles(3000);
+      rec_ready_mode = 1;
+      wait_quiet(200000);
+      rec_ready_mode = 0;
+    end
   endtask
 
   task automatic run_random();
