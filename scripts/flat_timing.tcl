@@ -1,0 +1,81 @@
+# flat timing of the top with the partition linked in, one mode and corner a
+# session; the worst slacks, the worst paths and, in the functional mode, the
+# clock arrival at every register and SRAM clock pin are written to OUT_PREFIX.*
+set out $::env(OUT_PREFIX)
+
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(DE_NETLIST)
+link_design bioko_dce
+
+# parasitics
+# the SDC's port budgets measure the tree, so the wires are read first; the
+# SPEFs are read again after the SDC, since set_load changes the loads
+proc read_parasitics {} {
+  read_spef $::env(TOP_SPEF)
+  read_spef -path u_de $::env(DE_SPEF)
+}
+read_parasitics
+
+set ::clock_tree_built $::env(CLOCK_TREE)
+read_sdc $::env(SDC_FILE)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+# the top's SDC derates only its own SRAMs; the partition's have a typical
+# view only as well, and carry the same 10% as in the partition's SDC
+set partition_srams [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
+set_timing_derate -early 0.90 -cell_delay $partition_srams
+set_timing_derate -late 1.10 -cell_delay $partition_srams
+read_parasitics
+
+# slack
+set summary [open $out.summary w]
+puts $summary "parasitics $::env(PARASITICS)"
+puts $summary "clock_tree $::clock_tree_built"
+foreach {side name} {max setup min hold} {
+  with_output_to_variable text { report_worst_slack -$side -digits 2 }
+  if {![regexp {worst slack \S+ (-?[0-9.]+)} $text - slack]} {
+    error "flat timing: unread worst $name slack: $text"
+  }
+  puts $summary "${name}_slack $slack"
+  with_output_to_variable text { report_tns -$side -digits 2 }
+  if {[regexp {tns \S+ (-?[0-9.]+)} $text - total]} {
+    puts $summary "${name}_tns $total"
+  }
+  report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+    -digits 2 > $out.$name.rpt
+}
+with_output_to_variable text { report_parasitic_annotation }
+if {[regexp {Found (\d+) unannotated drivers} $text - count]} {
+  puts $summary "unannotated_drivers $count"
+}
+close $summary
+
+# clock arrival at the sinks of clk
+# early and late rise arrival at each register clock pin and SRAM clock pin,
+# with the fanout of the net that drives it
+if {$::env(CLOCK_SINKS)} {
+  set sinks [open $out.clock.tsv w]
+  puts $sinks "pin\tearly\tlate\tfanout"
+  set pins {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+    set pin [get_pins -of_objects $macro -filter "name == clk"]
+    dict set pins [get_full_name $pin] $pin
+  }
+  dict for {name pin} $pins {
+    with_output_to_variable text { report_arrival $pin }
+    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text - early late]} {
+      error "flat timing: no rising clk arrival at [get_full_name $pin]: $text"
+    }
+    set net [get_nets -of_objects $pin]
+    set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
+    puts $sinks "$name\t$early\t$late\t$fanout"
+  }
+  close $sinks
+}
