@@ -61,6 +61,7 @@ all: place
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/checks.mk
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v $(BUILD)/$(level)/cell_table.txt)
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb)
