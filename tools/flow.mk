@@ -43,16 +43,37 @@ $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def &: $(BUILD)/%/3_place.stamp
 	test -s $(BUILD)/$*/3_place.checks.tsv && ! grep -P '\tfail\t' $(BUILD)/$*/3_place.checks.tsv
 	grep -E '^(place|wns|tns|worst)' $(BUILD)/$*/3_place.log || true
 
+# clock tree and routing
+# these stages repair at SS and FF together; the top times the partition by
+# its views at both corners
+fast_libs = $(FF_LIBS) $(call macro_libs,$(1)) $(if $(filter bioko_dce,$(1)),$(BUILD)/bioko_de/abstract/bioko_de_ff.lib)
+run_corners = $(call run_layout,$(1),FAST_LIBS="$(call fast_libs,$(1))" $(2),$(3),$(4))
+
+$(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.def &: $(BUILD)/%/4_cts.stamp
+	$(call run_corners,$*,IN_DB=$(BUILD)/$*/3_place.odb,4_cts,flow/$*/cts.tcl)
+	test -s $(BUILD)/$*/4_cts.checks.tsv && ! grep -P '\tfail\t' $(BUILD)/$*/4_cts.checks.tsv
+	grep -E '^(clock|insertion|wns|tns|hold)' $(BUILD)/$*/4_cts.log || true
+
+$(BUILD)/%/5_1_global_route.odb $(BUILD)/%/5_1_global_route.def &: $(BUILD)/%/5_1_global_route.stamp
+	$(call run_corners,$*,IN_DB=$(BUILD)/$*/4_cts.odb,5_1_global_route,flow/$*/global_route.tcl)
+	test -s $(BUILD)/$*/5_1_global_route.checks.tsv && ! grep -P '\tfail\t' $(BUILD)/$*/5_1_global_route.checks.tsv
+	grep -E '^(route|insertion|wns|tns|hold)' $(BUILD)/$*/5_1_global_route.log || true
+
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v &: $(BUILD)/%/final.stamp
+	$(call run_corners,$*,IN_DB=$(BUILD)/$*/5_1_global_route.odb,final,flow/$*/route.tcl)
+	test -s $(BUILD)/$*/final.checks.tsv && ! grep -P '\tfail\t' $(BUILD)/$*/final.checks.tsv
+	grep -E '^(route|insertion|wns|tns|hold)' $(BUILD)/$*/final.log || true
+
 # partition abstract
 # one session a corner, so that no view takes another corner's delays
 $(BUILD)/bioko_de/abstract.stamp: $(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb FORCE
-	@$(STAMP) $@ $< $(call sdc_files,bioko_de) flow/bioko_de/abstract.tcl flow/common/setup.tcl -- "$(VT)"
+	@$(STAMP) $@ $< $(call sdc_files,bioko_de) flow/bioko_de/abstract.tcl flow/common/setup.tcl -- "$(VT)" "$(DE_ABSTRACT_STAGE)"
 
 $(DE_ABSTRACT) $(BUILD)/bioko_de/abstract/bioko_de_ff.lib $(BUILD)/bioko_de/abstract/bioko_de_tt.lib &: $(BUILD)/bioko_de/abstract.stamp
 	mkdir -p $(BUILD)/bioko_de/abstract
-	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb CORNER=ss,abstract/ss,flow/bioko_de/abstract.tcl)
-	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb CORNER=ff LIBS="$(FF_LIBS) $(call macro_libs,bioko_de)",abstract/ff,flow/bioko_de/abstract.tcl)
-	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb CORNER=tt LIBS="$(TT_LIBS) $(call macro_libs,bioko_de)",abstract/tt,flow/bioko_de/abstract.tcl)
+	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=ss,abstract/ss,flow/bioko_de/abstract.tcl)
+	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=ff LIBS="$(FF_LIBS) $(call macro_libs,bioko_de)",abstract/ff,flow/bioko_de/abstract.tcl)
+	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=tt LIBS="$(TT_LIBS) $(call macro_libs,bioko_de)",abstract/tt,flow/bioko_de/abstract.tcl)
 
 # equivalence of a level's last layout netlist with its RTL
 # scan_en is held low and the scan outputs, tied low in the RTL, are taken
