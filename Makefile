@@ -88,15 +88,40 @@ $(BUILD)/%/3_1_global.stamp: $(BUILD)/%/2_floorplan.odb FORCE
 $(BUILD)/%/3_place.stamp: $(BUILD)/%/3_1_global.odb FORCE
 	@$(STAMP) $@ $< $(call sdc_files,$*) flow/common/*.tcl flow/$*/place.tcl -- "$(DONT_USE)"
 
+$(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.odb FORCE
+	@$(STAMP) $@ $< $(call sdc_files,$*) flow/common/*.tcl flow/$*/cts.tcl -- "$(DONT_USE)" "$(VT)"
+
+$(BUILD)/%/5_1_global_route.stamp: $(BUILD)/%/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(call sdc_files,$*) flow/common/*.tcl flow/$*/global_route.tcl -- "$(DONT_USE)" "$(VT)"
+
+$(BUILD)/%/final.stamp: $(BUILD)/%/5_1_global_route.odb FORCE
+	@$(STAMP) $@ $< $(call sdc_files,$*) flow/common/*.tcl flow/$*/route.tcl -- "$(DONT_USE)" "$(VT)"
+
+# the top's later stages also time the partition by its fast view
+$(BUILD)/bioko_dce/4_cts.stamp $(BUILD)/bioko_dce/5_1_global_route.stamp $(BUILD)/bioko_dce/final.stamp: \
+  $(BUILD)/bioko_de/abstract/bioko_de_ff.lib
+
 $(BUILD)/%/1_synth.json $(BUILD)/%/cell_table.txt: $(BUILD)/%/1_synth.v scripts/cell_table.py
 	python3 scripts/cell_table.py --top $* --netlist $< $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,$*)) \
 	  $(if $(filter bioko_dce,$*),--blackbox bioko_de) \
 	  --json $(BUILD)/$*/1_synth.json > $(BUILD)/$*/cell_table.txt
 	cat $(BUILD)/$*/cell_table.txt
 
+# layout stream
+# the cells' layouts from the platform; the SRAMs have none and stay empty,
+# and the top takes in the partition's stream
+PYTHON_EXE ?= python3
+CELL_GDS := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/common/gds.py
+	$(PYTHON_EXE) flow/common/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$*)) $(addprefix --gds ,$(CELL_GDS)) \
+	  $(if $(filter bioko_dce,$*),--lef $(BUILD)/bioko_de/abstract/bioko_de.lef --block bioko_de=$(BUILD)/bioko_de/final.gds) \
+	  --allow-empty 'fakeram' --out $@
+$(BUILD)/bioko_dce/final.gds: $(BUILD)/bioko_de/final.gds $(BUILD)/bioko_de/abstract/bioko_de.lef
+
 # pictures
 # openroad draws from the DEF, since it can't read the router's database
-PICTURES := $(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_place,$(BUILD)/$(level)/$(stage).png))
+PICTURES := $(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_place final,$(BUILD)/$(level)/$(stage).png))
 pictures: $(PICTURES)
 $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,bioko_de) \
@@ -112,7 +137,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_OUT := $(BUILD)/signoff
 
 ci:
-	$(MAKE) -k -j$(CI_JOBS) ci-bench ci-flow ci-equivalence ci-early ci-floorplan
+	$(MAKE) -k -j$(CI_JOBS) ci-bench ci-flow ci-equivalence ci-early ci-floorplan DE_ABSTRACT_STAGE=3_place
 
 ci-bench:
 	signoff run signoff/bioko_dce.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_bench

@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/outline.tcl
+source flow/common/pins.tcl
 
 # outline
 initialize_floorplan -site asap7sc7p5t \
@@ -76,13 +77,12 @@ proc ports {patterns} {
   }
   return $names
 }
-place_pin -pin_name clk -layer M4 -location [list 0 2.0] -pin_size {0.024 0.024}
+place_pin -pin_name clk -layer M4 -location [list 0 [m4_track 2.0]] -pin_size {0.024 0.024}
 set_io_pin_constraint -region left:$north_band_y0-$core_height -pin_names [ports {in_*}]
 set_io_pin_constraint -region right:$north_band_y0-$core_height -pin_names [ports {rec_*}]
 set_io_pin_constraint -region top:[expr {0.10 * $core_width}]-[expr {0.50 * $core_width}] -pin_names [ports {sk_*}]
 set_io_pin_constraint -region left:3-$de_height -pin_names [ports {reg_* rst_n pm_*}]
 set_io_pin_constraint -region bottom:0-$de_x -pin_names [ports {scan_*}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
 
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -93,6 +93,9 @@ source flow/common/scan_insert.tcl
 
 # power grid
 source flow/bioko_dce/pdn.tcl
+
+# pins, once the straps stand
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 {*}[north_strap_exclusions 0.3]
 
 report_design_area
 save_stage 2_floorplan

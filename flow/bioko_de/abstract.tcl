@@ -1,18 +1,18 @@
 # views of the partition for the top, one corner a session
 # without the clock port's driving cell, which the model would count into every arc
 set ::partition_views 1
+# behind the tree, clocks are propagated and port budgets count from it
+set stage $::env(ABSTRACT_STAGE)
+if {![string match {[23]_*} $stage]} {
+  set ::clock_tree_built 1
+}
 source flow/common/setup.tcl
 
 set corner $::env(CORNER)
-# wires count once the cells are placed; a view from the floorplan has none
-set placed 1
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock] && ![$inst isPlaced]} {
-    set placed 0
-    break
-  }
-}
-if {$placed} {
+# wires as routed, or as placed; a view from the floorplan has none
+if {$stage eq "final"} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} elseif {![string match {2_*} $stage]} {
   estimate_parasitics -placement
 }
 if {$corner eq "ss"} {

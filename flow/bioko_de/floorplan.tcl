@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/outline.tcl
+source flow/common/pins.tcl
 
 # outline
 # the block is the partition's rectangle of the top, with rows to its edges
@@ -70,7 +71,6 @@ set_io_pin_constraint -region left:$west_y0-$west_y1 -pin_names {rst_n scan_mode
 set_io_pin_constraint -region top:0-[expr {0.40 * $de_width}] -pin_names {wr_* pair_*}
 set_io_pin_constraint -region top:[expr {0.40 * $de_width}]-[expr {0.70 * $de_width}] -pin_names {pr_*}
 set_io_pin_constraint -region top:[expr {0.70 * $de_width}]-$de_width -pin_names {rec_* side_done*}
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
 
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -81,6 +81,9 @@ source flow/common/scan_insert.tcl
 
 # power grid
 source flow/bioko_de/pdn.tcl
+
+# pins, once the straps stand
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 {*}[north_strap_exclusions 0.3]
 
 report_design_area
 save_stage 2_floorplan

@@ -47,8 +47,15 @@ set de_height [snap [expr {[snap $macro_halo $m4_pitch] + $bank_height + $macro_
 set de_x [expr {$core_width - $de_width}]
 set de_y 0.0
 
-# partition clock pin on its west edge just above the macro row
-set de_clock_y [expr {$bank_height + 2 * $macro_halo + 1.0}]
+# clock pins
+# on M4 tracks (0.012 um plus a multiple of the pitch), or the router finds
+# no access to them
+proc m4_track {value} {
+  global m4_pitch
+  expr {0.012 + round(($value - 0.012) / $m4_pitch) * $m4_pitch}
+}
+# the partition's on its west edge just above the macro row
+set de_clock_y [m4_track [expr {$bank_height + 2 * $macro_halo + 1.0}]]
 
 puts [format "outline: core %.3f x %.3f um (%.0f um2 for %.0f um2 of contents), partition %.3f x %.3f um at x %.3f, band %.1f um" \
   $core_width $core_height [expr {$core_width * $core_height}] $contents $de_width $de_height $de_x $band_height]

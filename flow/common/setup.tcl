@@ -1,8 +1,20 @@
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 
-foreach lib $::env(LIBS) {
-  read_liberty $lib
+# corners
+# from the clock tree on, setup and hold are repaired at SS and FF together
+if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
+  define_corners slow fast
+  foreach lib $::env(LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
 }
 
 if {[info exists ::env(IN_DB)]} {
@@ -19,13 +31,18 @@ if {[info exists ::env(IN_DB)]} {
 # constraints
 # any message while the SDC is read, such as a pattern that matches nothing
 # or an unknown clock, stops the stage
-sta::redirect_string_begin
-set sdc_failed [catch {read_sdc $::env(SDC_FILE)} sdc_error]
-set sdc_messages [string trim [sta::redirect_string_end]]
-if {$sdc_failed || $sdc_messages ne ""} {
-  puts $sdc_messages
-  error "constraints: $::env(SDC_FILE) does not read cleanly[expr {$sdc_failed ? ": $sdc_error" : ""}]"
+proc read_constraints {} {
+  sta::redirect_string_begin
+  set sdc_failed [catch {read_sdc $::env(SDC_FILE)} sdc_error]
+  # the fast libraries lack a few arcs (STA-1122), which the first timing
+  # update reports; behind a tree that update runs within the SDC
+  set sdc_messages [string trim [join [lsearch -all -inline -not [split [sta::redirect_string_end] "\n"] {*STA-1122*}] "\n"]]
+  if {$sdc_failed || $sdc_messages ne ""} {
+    puts $sdc_messages
+    error "constraints: $::env(SDC_FILE) does not read cleanly[expr {$sdc_failed ? ": $sdc_error" : ""}]"
+  }
 }
+read_constraints
 
 # wire values
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -46,5 +63,5 @@ proc save_stage {name} {
   write_db $build/$name.odb
   write_def $build/$name.def
   # physical-only cells have no function and no Liberty view
-  write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/$name.v
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/$name.v
 }

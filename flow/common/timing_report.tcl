@@ -1,7 +1,10 @@
 # setup report at the slow corner: worst paths with their logic depth
-proc timing_report {stage} {
+# parasitics from the placement unless the caller has set them (none)
+proc timing_report {stage {parasitics placement}} {
   global build
-  estimate_parasitics -placement
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  }
   set wns [sta::worst_slack -max]
   set tns [sta::total_negative_slack -max]
   puts [format "wns %s: %.1f ps" $stage $wns]
