@@ -108,6 +108,8 @@ module bioko_index (
   // state of the current reference
   logic [127:0] row_valid0;
   logic [127:0] row_valid1;
+  logic         clear_q;
+  logic         write_q;
   logic [6:0]   count;
 
   // pending filings, oldest in entry 0
@@ -162,10 +164,8 @@ module bioko_index (
   // row read pipeline, shared by lookups and the engine
   logic        read_q;
   logic        read_engine_q;
-  logic        lookup_row_valid0;
-  logic        lookup_row_valid1;
-  logic        filing_row_valid0;
-  logic        filing_row_valid1;
+  logic [6:0]  access_row0;
+  logic [6:0]  access_row1;
   logic [47:0] row_data0;
   logic [47:0] row_data1;
   logic        row_row_valid0;
@@ -187,18 +187,18 @@ module bioko_index (
     end
   end
 
+  // the row-valid bit is selected a cycle after the access, from the registered
+  // row, which keeps the 128:1 select off the late res_* inputs. The vectors
+  // take every change a cycle late as well, so the bit is the one of the access
+  // cycle.
   always_ff @(posedge clk) begin
-    // both rows are looked up in the vectors, so that the late lookup flag
-    // selects between them only a cycle later
-    lookup_row_valid0 <= row_valid0[res_sf0[6:0]];
-    lookup_row_valid1 <= row_valid1[res_sf1[6:0]];
-    filing_row_valid0 <= row_valid0[pending_sf0[0][6:0]];
-    filing_row_valid1 <= row_valid1[pending_sf1[0][6:0]];
+    access_row0 <= bucket_addr0;
+    access_row1 <= bucket_addr1;
     if (read_q) begin
       row_data0 <= bucket_rdata0[47:0];
       row_data1 <= bucket_rdata1[47:0];
-      row_row_valid0 <= read_engine_q ? filing_row_valid0 : lookup_row_valid0;
-      row_row_valid1 <= read_engine_q ? filing_row_valid1 : lookup_row_valid1;
+      row_row_valid0 <= row_valid0[access_row0];
+      row_row_valid1 <= row_valid1[access_row1];
     end
   end
 
@@ -275,23 +275,31 @@ module bioko_index (
     if (!rst_n) begin
       pending_valid <= '0;
       count <= '0;
-      row_valid0 <= '0;
-      row_valid1 <= '0;
+      clear_q <= 1'b0;
+      write_q <= 1'b0;
     end else begin
       pending_valid <= pending_valid_next;
+      clear_q <= clear;
+      write_q <= engine_write;
       if (clear) begin
         count <= 7'd1;
-        row_valid0 <= '0;
-        row_valid1 <= '0;
-      end else begin
-        if (filing) begin
-          count <= count + 7'd1;
-        end
-        if (engine_write) begin
-          row_valid0[bucket_addr0] <= 1'b1;
-          row_valid1[bucket_addr1] <= 1'b1;
-        end
+      end else if (filing) begin
+        count <= count + 7'd1;
       end
+    end
+  end
+
+  // row-valid vectors, a cycle behind the clear and the write
+  // they have no reset, since nothing reads them after rst_n before the first
+  // clear: filings start at a reference's first sub-chunk, and a lookup needs
+  // its reference buffered first (checked by cleared_before_use)
+  always_ff @(posedge clk) begin
+    if (clear_q) begin
+      row_valid0 <= '0;
+      row_valid1 <= '0;
+    end else if (write_q) begin
+      row_valid0[access_row0] <= 1'b1;
+      row_valid1[access_row1] <= 1'b1;
     end
   end
 
@@ -493,6 +501,17 @@ module bioko_index (
   assign ends_owed_next = ends_owed + 4'(end_due[4]) - 4'(pr_valid && pr_end);
   assign pairings_owed_next = pairings_owed + 4'(pairing_due[2]) - 4'(pr_valid && !pr_end);
 
+  // first clear since rst_n
+  logic cleared;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cleared <= 1'b0;
+    end else if (clear) begin
+      cleared <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_due <= '0;
@@ -510,6 +529,7 @@ module bioko_index (
   end_mark_in_time: assert property (@(posedge clk) disable iff (!rst_n) ends_owed_next <= 0);
   pairing_in_time: assert property (@(posedge clk) disable iff (!rst_n) pairings_owed_next <= 0);
   pairing_behind_end: assert property (@(posedge clk) disable iff (!rst_n) !(end_waiting && stage3_pairing));
+  cleared_before_use: assert property (@(posedge clk) disable iff (!rst_n) (lookup || filing) |-> (cleared || clear));
   pending_room: assert property (@(posedge clk) disable iff (!rst_n) !pending_overflow);
   pending_of_reference0: assert property (@(posedge clk) disable iff (!rst_n)
     !pending_valid[0] || ({1'b0, pending_index[0]} < count));
