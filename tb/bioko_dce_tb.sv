@@ -273,6 +273,7 @@ module bioko_dce_tb;
   int stream_count = 0;
   chunk_t chunks [CHUNK_SPACE];
   real chunk_last_time [CHUNK_SPACE];
+  real first_copy_time [CHUNK_SPACE];
   int chunk_count = 0;
   int open_chunk = -1;
   int last_chunk = -1;
@@ -877,7 +878,6 @@ module bioko_dce_tb;
 
   // identical pair for the busy window
   int busy_chunk = -1;
-  real first_copy_time [CHUNK_SPACE];
 
   function automatic string record_fields(input logic [127:0] data, input logic [15:0] keep,
                                           input logic last);
