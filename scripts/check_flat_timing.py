@@ -7,7 +7,8 @@ import re
 import sys
 
 PATHS_SHOWN = 3
-KEYS = ("parasitics", "clock_tree", "setup_slack", "hold_slack")
+KEYS = ("parasitics_top", "parasitics_partition", "clock_tree", "setup_slack", "hold_slack", "unannotated_loads",
+        "unannotated_first")
 
 
 def read_summary(path):
@@ -59,10 +60,13 @@ def main():
             except (OSError, ValueError) as error:
                 errors.append(f"{mode} {corner}: the session gave no result ({error}); see {prefix}.log")
                 continue
-            parasitics.add(values["parasitics"])
+            parasitics.add(f"top {values['parasitics_top']}, partition {values['parasitics_partition']}")
             trees.add(values["clock_tree"])
             rows.append((mode, corner, values["setup_slack"], values.get("setup_tns", "-"),
                          values["hold_slack"], values.get("hold_tns", "-"), values.get("unannotated_drivers", "-")))
+            if values["unannotated_loads"] != "0":
+                errors.append(f"{mode} {corner}: {values['unannotated_loads']} loaded drivers have no wires, such as "
+                              f"{values['unannotated_first']}, so a SPEF does not match its netlist")
             for check in ("setup", "hold"):
                 if values[f"{check}_slack"] < 0:
                     failing.append((mode, corner, check, f"{prefix}.{check}.rpt"))
@@ -70,11 +74,13 @@ def main():
     print(f"{'mode':<8}{'corner':<8}{'setup ps':>10}{'setup tns':>13}{'hold ps':>10}{'hold tns':>12}{'unannotated':>13}")
     for row in rows:
         print(f"{row[0]:<8}{row[1]:<8}{row[2]:>10.2f}{row[3]:>13}{row[4]:>10.2f}{row[5]:>12}{row[6]:>13}")
-    if "estimated" in parasitics:
-        print("flat timing: note: wires are placement estimates, since no routed layout was read")
+    for wires in sorted(parasitics):
+        print(f"flat timing: wires {wires}")
+    if any("estimated" in wires for wires in parasitics):
+        print("flat timing: note: estimated wires are placement estimates of a level with no routed layout yet")
     if "0" in trees:
         print("flat timing: note: clocks are ideal, since the layout has no clock tree yet")
-    print("flat timing: unannotated drivers are pins whose net has no wire in the SPEF (tie cells and unloaded outputs)")
+    print("flat timing: unannotated drivers have no wires in the SPEF; only tie cells and unloaded outputs may")
 
     for mode, corner, check, report in failing:
         errors.append(f"{mode} {corner}: negative {check} slack")

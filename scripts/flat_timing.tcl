@@ -33,7 +33,9 @@ read_parasitics
 
 # slack
 set summary [open $out.summary w]
-puts $summary "parasitics $::env(PARASITICS)"
+lassign $::env(PARASITICS) top_wires partition_wires
+puts $summary "parasitics_top $top_wires"
+puts $summary "parasitics_partition $partition_wires"
 puts $summary "clock_tree $::clock_tree_built"
 foreach {side name} {max setup min hold} {
   with_output_to_variable text { report_worst_slack -$side -digits 2 }
@@ -48,10 +50,32 @@ foreach {side name} {max setup min hold} {
   report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
     -digits 2 > $out.$name.rpt
 }
-with_output_to_variable text { report_parasitic_annotation }
-if {[regexp {Found (\d+) unannotated drivers} $text - count]} {
-  puts $summary "unannotated_drivers $count"
+# drivers with loads but no wires mean a SPEF of another netlist; tie cells
+# drive constants and carry no wire in a placement estimate
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $text - count]} {
+  error "flat timing: unread annotation report"
 }
+puts $summary "unannotated_drivers $count"
+set missing {}
+foreach line [split $text "\n"] {
+  if {![regexp {^ (\S+)$} $line - name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend missing $name
+  }
+}
+puts $summary "unannotated_loads [llength $missing]"
+puts $summary "unannotated_first [lindex [concat $missing -] 0]"
 close $summary
 
 # clock arrival at the sinks of clk

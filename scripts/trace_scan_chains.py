@@ -111,13 +111,24 @@ class Level:
                 if pin == "scan_out":
                     return None, (inst, bit), flops, inversions
                 raise ChainError(f"{self.module.name}: shift path reaches {cell} {inst} at {pin}")
-            if re.match(r"(BUF|HB)", base):
+            if re.match(r"(BUF|HB|CKBUF)", base):
                 net = self.pin_net(inst, "A")
-            elif base.startswith("INV"):
+            elif re.match(r"(INV|CKINV)", base):
                 inversions += 1
                 net = self.pin_net(inst, "A")
-            elif base.startswith("AND2") and re.search(r"(^|[/.])u_clamp$", inst):
-                net = self.pin_net(inst, "A")
+            elif re.match(r"(AND2|OR2|NAND2|NOR2)x", base):
+                # a clamp: the shift path is the input that leads back to a chain,
+                # the other one is the clamp's enable
+                found = []
+                for data in ("A", "B"):
+                    try:
+                        found.append(self.back(self.pin_net(inst, data)))
+                    except ChainError:
+                        pass
+                if len(found) != 1:
+                    raise ChainError(f"{self.module.name}: {len(found)} inputs of {cell} {inst} lead to a chain")
+                port, block, more_flops, more_inversions = found[0]
+                return port, block, flops + more_flops, inversions + more_inversions + base.startswith("N")
             elif base.startswith("SDF") and pin == "QN":
                 flops.append(inst)
                 inversions += 1

@@ -87,7 +87,7 @@ def main():
     outcome.expect_failure("missing netlist", make + [
         "check-scan", f"SCAN_DIR={args.work}/missing", f"CHECK_TOP_NETLIST={args.top_netlist}",
         f"CHECK_DE_NETLIST={args.work}/no_such_netlist.v"] + chains,
-        [r"scan trace: FAIL, .*no_such_netlist", r"scan shift: FAIL"])
+        [r"cannot stat .*no_such_netlist", r"scan trace: FAIL, .*de\.v", r"scan shift: FAIL"])
     outcome.finish("bad scan inputs")
 
 
