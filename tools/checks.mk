@@ -20,7 +20,8 @@ CHECK_DE_CHAINS ?= $(BUILD)/bioko_de/scan_chains.tsv
 # scan shift
 # the trace gives each chain's length and polarity from the netlist; the
 # simulator then shifts 2,048 bits through every chain at once, at the top
-# (the partition's chains through the clamps) and in the partition alone
+# (the partition's chains through the clamps) and in the partition alone.
+# Copies of the inputs are read, so that a rebuild meanwhile cannot mix them.
 SCAN_DIR ?= $(CHECKS_BUILD)/scan
 SCAN_LEFS = $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(call macro_lefs,bioko_de) $(call macro_lefs,bioko_dce)
 SCAN_TIME_LIMIT ?= 3600
@@ -32,27 +33,32 @@ scan_sim = printf '%s\n' rtl/bioko_pkg.sv $(2) $(STDCELL_MODELS) $(SIM_BUILD)/ce
 
 check-scan: $(SIM_BUILD)/cells/asap7_L.v $(SIM_BUILD)/cells/asap7_SL.v
 	@mkdir -p $(SCAN_DIR)
-	@rm -f $(SCAN_DIR)/*.stream $(SCAN_DIR)/chains.tsv
+	@rm -f $(SCAN_DIR)/*.stream $(SCAN_DIR)/*.tsv $(SCAN_DIR)/*.v
 	@echo "check-scan: $(CHECK_TOP_NETLIST) with $(CHECK_DE_NETLIST)"
-	status=0; \
-	python3 scripts/trace_scan_chains.py --top-netlist $(CHECK_TOP_NETLIST) --partition-netlist $(CHECK_DE_NETLIST) \
-	  --top-chains $(CHECK_TOP_CHAINS) --partition-chains $(CHECK_DE_CHAINS) $(addprefix --lef ,$(SCAN_LEFS)) \
+	@cp $(CHECK_TOP_NETLIST) $(SCAN_DIR)/top.v; cp $(CHECK_DE_NETLIST) $(SCAN_DIR)/de.v; \
+	  cp $(CHECK_TOP_CHAINS) $(SCAN_DIR)/top_chains.tsv; cp $(CHECK_DE_CHAINS) $(SCAN_DIR)/de_chains.tsv; true
+	@status=0; \
+	python3 scripts/trace_scan_chains.py --top-netlist $(SCAN_DIR)/top.v --partition-netlist $(SCAN_DIR)/de.v \
+	  --top-chains $(SCAN_DIR)/top_chains.tsv --partition-chains $(SCAN_DIR)/de_chains.tsv $(addprefix --lef ,$(SCAN_LEFS)) \
 	  --out $(SCAN_DIR)/chains.tsv || status=1; \
-	$(call scan_sim,top,$(CHECK_TOP_NETLIST) $(CHECK_DE_NETLIST),); \
+	$(call scan_sim,top,$(SCAN_DIR)/top.v $(SCAN_DIR)/de.v,); \
 	python3 scripts/check_scan_shift.py --stream $(SCAN_DIR)/top.stream --level bioko_dce --trace $(SCAN_DIR)/chains.tsv \
-	  --report $(CHECK_TOP_CHAINS) --report $(CHECK_DE_CHAINS) || status=1; \
-	$(call scan_sim,partition,$(CHECK_DE_NETLIST),+define+SCAN_PARTITION); \
+	  --report $(SCAN_DIR)/top_chains.tsv --report $(SCAN_DIR)/de_chains.tsv || status=1; \
+	$(call scan_sim,partition,$(SCAN_DIR)/de.v,+define+SCAN_PARTITION); \
 	python3 scripts/check_scan_shift.py --stream $(SCAN_DIR)/partition.stream --level bioko_de --trace $(SCAN_DIR)/chains.tsv \
-	  --report $(CHECK_DE_CHAINS) || status=1; \
+	  --report $(SCAN_DIR)/de_chains.tsv || status=1; \
 	exit $$status
 
 # flat timing
-# each level's wires are extracted from its routed layout, or estimated from
-# its placement before routing; then one session a mode and corner
+# each level's wires are extracted from its routed layout (final), or
+# estimated from its placement before routing; then one session a mode and
+# corner
 FLAT_DIR ?= $(CHECKS_BUILD)/flat
 FLAT_MODES := func sketch shift
 FLAT_CORNERS := ss tt ff
-FLAT_PARASITICS ?= $(if $(filter final,$(CHECK_STAGE)),extracted,estimated)
+flat_parasitics = $(if $(filter final.odb,$(notdir $(1))),extracted,estimated)
+FLAT_TOP_PARASITICS ?= $(call flat_parasitics,$(CHECK_TOP_DB))
+FLAT_DE_PARASITICS ?= $(call flat_parasitics,$(CHECK_DE_DB))
 FLAT_CLOCK_TREE ?= $(if $(filter 3_place,$(CHECK_STAGE)),0,1)
 FLAT_SDC_DIR ?= constraints
 # every flavour is read, since repair may bring in SLVT cells
@@ -61,7 +67,8 @@ FLAT_LAYPNR := laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
 # the layouts are read as they stand and never rebuilt from here, so the run
 # is a phony step that both checks share within one make call; FLAT_REUSE=1
-# reads the last run again
+# reads the last run again. The inputs are copied first, so that a stage
+# rewritten during the run cannot mix two layouts.
 .PHONY: flat-run
 ifneq ($(FLAT_REUSE),)
 flat-run:
@@ -70,20 +77,24 @@ flat-run:
 else
 flat-run:
 	@mkdir -p $(FLAT_DIR)
-	@rm -f $(FLAT_DIR)/*.summary $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.tsv $(FLAT_DIR)/*.spef $(FLAT_DIR)/*.log
-	@echo "flat timing: stage $(CHECK_STAGE), parasitics $(FLAT_PARASITICS), clock tree $(FLAT_CLOCK_TREE), \
-	  $(CHECK_TOP_NETLIST) with $(CHECK_DE_NETLIST)" | tee $(FLAT_DIR)/inputs
+	@rm -f $(FLAT_DIR)/*.summary $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.tsv $(FLAT_DIR)/*.spef $(FLAT_DIR)/*.log \
+	  $(FLAT_DIR)/*.v $(FLAT_DIR)/*.odb
+	@echo "flat timing: $(CHECK_TOP_NETLIST) with $(CHECK_DE_NETLIST), wires $(FLAT_TOP_PARASITICS) and \
+	  $(FLAT_DE_PARASITICS), clock tree $(FLAT_CLOCK_TREE)" | tee $(FLAT_DIR)/inputs
+	@cp $(CHECK_TOP_NETLIST) $(FLAT_DIR)/top.v && cp $(CHECK_DE_NETLIST) $(FLAT_DIR)/de.v \
+	  && cp $(CHECK_TOP_DB) $(FLAT_DIR)/top.odb && cp $(CHECK_DE_DB) $(FLAT_DIR)/de.odb \
+	  || echo "flat timing: an input is missing, and the checks fail below"
 	@status=0; \
-	for level in top:$(CHECK_TOP_DB) de:$(CHECK_DE_DB); do \
-	  name=$${level%%:*}; \
-	  LIBS="$(call flat_libs,SS)" LEVEL_DB=$${level#*:} PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(FLAT_PARASITICS) \
+	for level in top:$(FLAT_DIR)/top.odb:$(FLAT_TOP_PARASITICS) de:$(FLAT_DIR)/de.odb:$(FLAT_DE_PARASITICS); do \
+	  name=$${level%%:*}; db=$${level#*:}; db=$${db%:*}; \
+	  LIBS="$(call flat_libs,SS)" LEVEL_DB=$$db PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$${level##*:} \
 	    SPEF_OUT=$(FLAT_DIR)/$$name.spef $(FLAT_LAYPNR) -log $(FLAT_DIR)/$$name.spef.log scripts/level_parasitics.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(FLAT_DIR)/$$name.spef.log; status=1; }; \
 	done; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  case $$corner in ss) libs="$(call flat_libs,SS)";; tt) libs="$(call flat_libs,TT)";; ff) libs="$(call flat_libs,FF)";; esac; \
-	  LIBS="$$libs" TOP_NETLIST=$(CHECK_TOP_NETLIST) DE_NETLIST=$(CHECK_DE_NETLIST) \
-	    TOP_SPEF=$(FLAT_DIR)/top.spef DE_SPEF=$(FLAT_DIR)/de.spef PARASITICS=$(FLAT_PARASITICS) \
+	  LIBS="$$libs" TOP_NETLIST=$(FLAT_DIR)/top.v DE_NETLIST=$(FLAT_DIR)/de.v \
+	    TOP_SPEF=$(FLAT_DIR)/top.spef DE_SPEF=$(FLAT_DIR)/de.spef PARASITICS="$(FLAT_TOP_PARASITICS) $(FLAT_DE_PARASITICS)" \
 	    CLOCK_TREE=$(FLAT_CLOCK_TREE) SDC_FILE=$(FLAT_SDC_DIR)/bioko_dce.$$mode.sdc \
 	    CLOCK_SINKS=$$(test $$mode = func && echo 1 || echo 0) OUT_PREFIX=$(FLAT_DIR)/$${mode}_$$corner \
 	    $(FLAT_LAYPNR) -log $(FLAT_DIR)/$${mode}_$$corner.log scripts/flat_timing.tcl > /dev/null 2>&1 \
