@@ -56,7 +56,7 @@ LEVELS := bioko_de bioko_dce
 
 .SECONDARY:
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place abstract pictures ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan signoff clean FORCE
+.PHONY: all synth floorplan place cts route final abstract pictures ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan signoff clean FORCE
 all: place
 
 include tools/flow.mk
@@ -67,6 +67,11 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v $(BUILD)/$(level)/c
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
 abstract: $(BUILD)/bioko_de/abstract/bioko_de.lef
+cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_cts.odb)
+route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+# streams, pictures and the partition's views at SS, TT and FF
+final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.png) \
+  $(BUILD)/bioko_de/abstract/bioko_de.lef $(BUILD)/bioko_de/abstract/bioko_de_tt.lib
 
 # stage stamps
 # a stamp holds the hash of a stage's inputs and changes only when their content does
@@ -169,9 +174,11 @@ ci-floorplan: place
 	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS)
 	python3 tests/floorplan/test_bad_floorplan.py $(BUILD)/floorplan_test -- $(FLOORPLAN_CHECK_ARGS)
 
-signoff: place
-	@echo "make signoff: the flow stops after placement; clock tree, routing and the sign-off runs are not written yet" >&2
-	@exit 1
+# every level to its stream, then one sign-off run at a time, the partition
+# first, since the top's run reads its result
+signoff: final
+	signoff run signoff/bioko_de.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_de
+	signoff run signoff/bioko_dce.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_dce
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -16,6 +16,10 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $build/abstract/bioko_de.lef
+  # the shapes within 1 um of the edge as they are, so that the top reaches
+  # the pins, and the rest closed. A view closed to the edge put every pin
+  # under an obstruction, and shapes grown by the default factor still
+  # merged round the north pins.
+  write_abstract_lef -bloat_factor 1 -edge_detail 1.0 $build/abstract/bioko_de.lef
 }
 write_timing_model -library_name bioko_de_$corner $build/abstract/bioko_de_$corner.lib

@@ -13,8 +13,9 @@ set_wire_rc -clock -layer M5
 # from the clock pin on the west edge above the macro row; the banks' clock
 # pins join the register leaves once the tree stands
 set macro_clocks [detach_macro_clocks fakeram_*]
-# strong LVT buffers and small leaf clusters give the shortest tree here:
-# 251 ps mean at SS, against 253 to 344 ps with weaker cells or the defaults
+# strong LVT buffers and small leaf clusters gave the shortest tree: 251 ps
+# mean at SS on placement wires, against 253 to 344 ps with weaker cells or
+# the defaults
 clock_tree_synthesis -max_skew 40 -sink_clustering_size 20 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 attach_macro_clocks $macro_clocks BUFx12f_ASAP7_75t_L
 buffer_bare_clock_nets BUFx4_ASAP7_75t_L

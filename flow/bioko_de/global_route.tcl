@@ -7,7 +7,10 @@ source flow/common/clock.tcl
 
 # global route
 # signals and clocks on M2 to M7, a quarter of each layer kept back for
-# what detailed routing needs around pins and vias
+# what detailed routing needs around pins and vias. The trunks of the clock
+# tree keep to M5 to M7: on M2 and M3 the top's 120 um from the clk port to
+# the partition's gate took 70 ps.
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $build/5_1_global_route.congestion.rpt -verbose
 

@@ -7,6 +7,8 @@ source flow/common/finish.tcl
 
 # detailed route
 detailed_route -output_drc $build/final.route_drc.rpt -verbose 1
+# markers the rounds leave, such as spacing to the partition's edge shapes
+puts "route: [finish_route] markers left after mending"
 
 # extracted timing, with one round of repair where it misses
 extract_routed 5_2_route

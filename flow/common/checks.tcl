@@ -43,9 +43,24 @@ proc check_constraints {stage} {
   # a timing update first, so that messages of the update stay out of the report
   sta::worst_slack -max
   check_setup -verbose > $report
-  set lines [file_lines $report]
-  check_record $stage constraints [expr {[llength $lines] == 0}] \
-    [expr {[llength $lines] ? "[lindex $lines 0] (see $report)" : "no unconstrained endpoint, missing delay or unclocked register"}]
+  # Behind the tree an input port that drives nothing is listed as an
+  # unconstrained endpoint once its delay counts from a reference pin,
+  # though it starts no path: such ports are named, not failed.
+  set idle {}
+  set lines {}
+  foreach line [file_lines $report] {
+    set port [get_ports -quiet [string trim $line]]
+    if {[llength $port] && [get_property $port direction] eq "input" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+      lappend idle [get_full_name $port]
+    } elseif {![regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $line]} {
+      lappend lines $line
+    }
+  }
+  set detail [expr {[llength $lines] ? "[lindex $lines 0] (see $report)" : "no unconstrained endpoint, missing delay or unclocked register"}]
+  if {[llength $idle]} {
+    append detail "; inputs that drive nothing: [join $idle {, }]"
+  }
+  check_record $stage constraints [expr {[llength $lines] == 0}] $detail
 }
 
 # placement

@@ -213,3 +213,14 @@ proc report_corners {stage} {
   }
   close $out
 }
+
+# clock arrival at one pin at each corner, midway between early and late,
+# such as a hardened block's clock pin
+proc report_pin_arrival {pin_name stage} {
+  foreach scene [sta::scenes] {
+    with_output_to_variable text [list report_arrival -scene [$scene name] -digits 3 [get_pins $pin_name]]
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text - early late]} {
+      puts [format "arrival %s %s: %s %.1f ps" $stage $pin_name [$scene name] [expr {($early + $late) / 2.0}]]
+    }
+  }
+}

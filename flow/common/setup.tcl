@@ -34,9 +34,10 @@ if {[info exists ::env(IN_DB)]} {
 proc read_constraints {} {
   sta::redirect_string_begin
   set sdc_failed [catch {read_sdc $::env(SDC_FILE)} sdc_error]
-  # the fast libraries lack a few arcs (STA-1122), which the first timing
-  # update reports; behind a tree that update runs within the SDC
-  set sdc_messages [string trim [join [lsearch -all -inline -not [split [sta::redirect_string_end] "\n"] {*STA-1122*}] "\n"]]
+  # Behind a tree the first timing update runs within the SDC, and it tells
+  # of arcs that the fast libraries lack (STA-1122) and of pins of the
+  # partition's model that switch together (STA-3792): those are no SDC faults.
+  set sdc_messages [string trim [join [lsearch -all -inline -not -regexp [split [sta::redirect_string_end] "\n"] {STA-(1122|3792)}] "\n"]]
   if {$sdc_failed || $sdc_messages ne ""} {
     puts $sdc_messages
     error "constraints: $::env(SDC_FILE) does not read cleanly[expr {$sdc_failed ? ": $sdc_error" : ""}]"

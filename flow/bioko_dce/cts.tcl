@@ -1,0 +1,49 @@
+source flow/common/setup.tcl
+source flow/common/timing_report.tcl
+source flow/common/checks.tcl
+source flow/common/clock.tcl
+
+estimate_parasitics -placement
+
+# clock wires
+# the tree is routed on M5 and above, far below the platform's 51 ohm/um
+set_wire_rc -clock -layer M5
+
+# tree
+# from the clk port at the south-west corner up the west strip and across
+# the north band; the partition's clock pin is a sink whose own latency, from
+# its timing view, the top's registers are balanced against. The index
+# memories' clock pins join the register tree once it stands.
+set macro_clocks [detach_macro_clocks fakeram7_*]
+clock_tree_synthesis -max_skew 40 -sink_clustering_size 20 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+attach_macro_clocks $macro_clocks BUFx12f_ASAP7_75t_L
+buffer_bare_clock_nets BUFx4_ASAP7_75t_L
+report_cts -out_file $build/4_cts.cts.txt
+
+# constraints again
+# port budgets now count from the mean arrival at the registers
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# repair
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 15
+global_connect
+detailed_placement
+optimize_mirroring
+
+report_insertion clk 4_cts
+report_insertion reg_clk 4_cts
+report_pin_arrival u_de/clk 4_cts
+report_corners 4_cts
+timing_report 4_cts
+
+check_begin 4_cts
+check_constraints 4_cts
+check_legal_placement 4_cts
+check_supplies 4_cts {VDD VDD_DE VSS}
+report_design_area
+save_stage 4_cts
+check_end 4_cts

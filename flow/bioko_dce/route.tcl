@@ -1,0 +1,38 @@
+set ::clock_tree_built 1
+source flow/common/setup.tcl
+source flow/common/timing_report.tcl
+source flow/common/checks.tcl
+source flow/common/clock.tcl
+source flow/common/finish.tcl
+
+# detailed route
+detailed_route -output_drc $build/final.route_drc.rpt -verbose 1
+# markers the rounds leave, such as spacing to the partition's edge shapes
+puts "route: [finish_route] markers left after mending"
+
+# extracted timing, with one round of repair where it misses
+extract_routed 5_2_route
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+  repair_routed_timing -rounds 2 -hold_margin 5 -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+  extract_routed 5_3_repair
+}
+
+# filler
+# plain filler only: decap cells laid after routing can break spacing to wires
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+
+report_insertion clk final
+report_insertion reg_clk final
+report_pin_arrival u_de/clk final
+report_corners final
+timing_report final none
+
+check_begin final
+check_constraints final
+check_legal_placement final
+check_supplies final {VDD VDD_DE VSS}
+check_routing final
+report_design_area
+save_stage final
+check_end final
