@@ -3,3 +3,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 01,2026-12-22,08bd8db,bioko_dce,3_place,-219.8,-1965,,,,,"first placement of the real RTL; ideal clocks, SS; area not recorded"
 02,2026-12-22,461885a,bioko_de,3_place,65.4,0,,,,14655,"setup repair on placement parasitics"
 02,2026-12-22,461885a,bioko_dce,3_place,24.5,0,,,,29956,"setup repair on placement parasitics; area includes the partition's outline"
+03,2026-12-22,78238e5,bioko_de,4_cts,36.1,0,14.7,,,14985,"first clock tree: bank clock pins hung on leaf nets made them 100 ps late (skew 107.5 ps); own buffer per bank: skew 32 ps at SS; estimated wires"
+04,2026-12-22,78238e5,bioko_de,final,52.4,0,9.9,0,0,15007,"first route: 87 markers at the north edge and no access to the off-track clock pin; pins on M4 tracks and clear of the strap vias: 0 markers; extracted, hold at FF"
+05,2026-12-22,e831b9d,bioko_dce,5_1_global_route,-10.1,-53.4,9.2,0,,,"clock trunks on M2 to M7: 70 ps on 120 um to the partition's gate, top registers 368 ps mean at SS; overflow only over the adjusted capacity"
+05,2026-12-22,e831b9d,bioko_dce,final,25.9,0,13.9,0,4,30501,"trunks on M5 to M7, abstract open at its edge: top registers 300 to 312 ps, partition pin 93 ps at SS; 4 router markers beside the partition's north pins; area includes the partition's outline"
+05,2026-12-22,e831b9d,bioko_de,final,90.7,0,11.7,0,0,15103,"same flow on the partition RTL of the working tree at that time; insertion 221 to 249 ps at SS"
