@@ -157,22 +157,29 @@ module bioko_de_compare (
 
   // decision on the oldest window
   logic        stop;
+  logic [15:0] in_limit;
   logic [4:0]  run;
-  logic [4:0]  step;
   logic [13:0] dir_len;
+
+  // bytes past the limit can come from words never written, so they end the
+  // run before the pick instead of being clipped after it
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      in_limit[i] = !remaining_le16 || (5'(i) < remaining[4:0]);
+    end
+  end
 
   always_comb begin
     run = 5'd16;
     for (int i = 15; i >= 0; i--) begin
-      if (!equal_q[i]) begin
+      if (!(equal_q[i] && in_limit[i])) begin
         run = 5'(i);
       end
     end
   end
 
   assign stop = tag_count && (!(&equal_q) || remaining_le16);
-  assign step = (remaining_le16 && (remaining[4:0] < run)) ? remaining[4:0] : run;
-  assign dir_len = {windows + {9'd0, step[4]}, step[3:0]};
+  assign dir_len = {windows + {9'd0, run[4]}, run[3:0]};
 
   // back limit min(t - end, r), forward limit min(TL - t, RL - r)
   logic [13:0] back_limit;
