@@ -63,7 +63,8 @@ FLAT_CLOCK_TREE ?= $(if $(filter 3_place,$(CHECK_STAGE)),0,1)
 FLAT_SDC_DIR ?= constraints
 # every flavour is read, since repair may bring in SLVT cells
 flat_libs = $(foreach VT,RVT LVT SLVT,$(call corner_libs,$(1))) $(call macro_libs,bioko_de) $(call macro_libs,bioko_dce)
-FLAT_LAYPNR := laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit
+FLAT_TIME_LIMIT ?= 1800
+FLAT_LAYPNR := timeout $(FLAT_TIME_LIMIT) laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
 # the layouts are read as they stand and never rebuilt from here, so the run
 # is a phony step that both checks share within one make call; FLAT_REUSE=1
