@@ -11,11 +11,12 @@ set other_delay 4000
 set_case_analysis 1 [get_ports scan_mode]
 # scan_en is high through shift
 set_case_analysis 1 [get_ports scan_en]
+# the tester holds both resets inactive while it shifts, so their removal
+# against the slow shift clocks is not a shift-mode path
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 
 source [file join [file dirname [info script]] bioko_dce.sdc]
 
-# power manager, resets and test ports
-# the tester drives them against the shift clocks; in scan_mode rst_n and
-# reg_rst_n reach every flop of their domain past the synchronizers
-bioko_input $core_clock 4000 [get_ports {pm_sleep_req rst_n scan_mode scan_en}]
-bioko_input $register_clock 4000 [get_ports reg_rst_n]
+# power manager and test ports
+# the tester drives them against the shift clocks
+bioko_input $core_clock 4000 [get_ports {pm_sleep_req scan_mode scan_en}]
