@@ -15,7 +15,17 @@ set_wire_rc -clock -layer M5
 # its timing view, the top's registers are balanced against. The index
 # memories' clock pins join the register tree once it stands.
 set macro_clocks [detach_macro_clocks fakeram7_*]
-clock_tree_synthesis -max_skew 40 -sink_clustering_size 20 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# The partition's clock gate stands by the partition's clock pin, so that the
+# weak gate drives a short wire and the tree's trunk carries the distance
+# from the clk port. Placed by its enable at the south-west corner, it put
+# 35 ps of gate and wire between the port's tree and the pin.
+set gate [[ord::get_db_block] findInst u_de_clock_gate/u_icg]
+set pin_box [[[ord::get_db_block] findInst u_de] findITerm clk]
+set pin_box [$pin_box getBBox]
+$gate setLocation [expr {[$pin_box xMin] - [ord::microns_to_dbu 3.0]}] [$pin_box yMin]
+detailed_placement
+clock_tree_synthesis -max_skew 40 -sink_clustering_size 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 attach_macro_clocks $macro_clocks BUFx12f_ASAP7_75t_L
 buffer_bare_clock_nets BUFx4_ASAP7_75t_L
 report_cts -out_file $build/4_cts.cts.txt

@@ -83,7 +83,10 @@ source flow/common/scan_insert.tcl
 source flow/bioko_de/pdn.tcl
 
 # pins, once the straps stand
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 {*}[north_strap_exclusions 0.3]
+# Four tracks apart, so that the top's wire into a pin and the partition's
+# own via onto it keep clear of the neighbouring pins: at two tracks the
+# top's router left spacing faults beside the west pins.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192 {*}[north_strap_exclusions 0.3]
 
 report_design_area
 save_stage 2_floorplan
