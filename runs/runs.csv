@@ -8,3 +8,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 05,2026-12-22,e831b9d,bioko_dce,5_1_global_route,-10.1,-53.4,9.2,0,,,"clock trunks on M2 to M7: 70 ps on 120 um to the partition's gate, top registers 368 ps mean at SS; overflow only over the adjusted capacity"
 05,2026-12-22,e831b9d,bioko_dce,final,25.9,0,13.9,0,4,30501,"trunks on M5 to M7, abstract open at its edge: top registers 300 to 312 ps, partition pin 93 ps at SS; 4 router markers beside the partition's north pins; area includes the partition's outline"
 05,2026-12-22,e831b9d,bioko_de,final,90.7,0,11.7,0,0,15103,"same flow on the partition RTL of the working tree at that time; insertion 221 to 249 ps at SS"
+06,2026-12-23,1980d19,bioko_de,final,96.4,0,7.6,0,0,15064,"leaf clusters of 30 with BUFx24 allowed: insertion 221.7 to 253.8 ps at SS extracted; pins four tracks apart; RTL of the working tree at that time"
+06,2026-12-23,1980d19,bioko_dce,final,24.2,0,14.8,0,0,30489,"partition pins four tracks apart: router markers 4 to 0; partition gate beside its pin: u_de/clk 91.7 ps, top registers 297.8 to 311.1 ps at SS; flat estimate 313 to 346 ps, skew 48 ps"
