@@ -422,7 +422,7 @@ def next_in_chain(design, masters, net, end_port):
                 return ("flop", inst[:-len("__scan_mux")])
             if master == "bioko_de" and pin.startswith("scan_in"):
                 return ("block", f"{inst}/{pin}")
-            if re.match(r"^(BUF|HB|INV)", master) and pin == "A":
+            if re.match(r"^(BUF|HB|INV|CKINV)", master) and pin == "A":
                 output = design["net_of"].get((inst, "Y"))
                 if output:
                     frontier.append(output)
