@@ -56,11 +56,14 @@ LEVELS := bioko_de bioko_dce
 
 .SECONDARY:
 .DELETE_ON_ERROR:
+
+.PHONY: tools-present
 .PHONY: all synth floorplan place cts route final abstract pictures ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan signoff clean FORCE
 all: place
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/require.mk
 include tools/checks.mk
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v $(BUILD)/$(level)/cell_table.txt)
@@ -141,7 +144,7 @@ CI_JOBS ?= 1
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_OUT := $(BUILD)/signoff
 
-ci:
+ci: tools-present
 	$(MAKE) -k -j$(CI_JOBS) ci-bench ci-flow ci-equivalence ci-early ci-floorplan DE_ABSTRACT_STAGE=3_place
 
 ci-bench:
