@@ -3,6 +3,11 @@ source flow/common/timing_report.tcl
 source flow/common/checks.tcl
 source flow/common/clock.tcl
 
+# port buffers
+# every input that switches meets a buffer before any logic, as sign-off
+# asks; the placement left a few inputs (such as rec_tready) straight on gates
+buffer_ports -inputs
+detailed_placement
 estimate_parasitics -placement
 
 # clock wires
@@ -21,10 +26,15 @@ set macro_clocks [detach_macro_clocks fakeram7_*]
 # from the clk port. Placed by its enable at the south-west corner, it put
 # 35 ps of gate and wire between the port's tree and the pin.
 set gate [[ord::get_db_block] findInst u_de_clock_gate/u_icg]
-set pin_box [[[ord::get_db_block] findInst u_de] findITerm clk]
-set pin_box [$pin_box getBBox]
+set pin_box [[[[ord::get_db_block] findInst u_de] findITerm clk] getBBox]
 $gate setLocation [expr {[$pin_box xMin] - [ord::microns_to_dbu 3.0]}] [$pin_box yMin]
 detailed_placement
+
+# the gate drives the partition's pin itself: a tree buffer behind it added
+# 24 ps to every register of the partition
+set gated [[[[ord::get_db_block] findInst u_de] findITerm clk] getNet]
+set_cts_config -skip_nets [list [$gated getName]]
+
 clock_tree_synthesis -max_skew 40 -sink_clustering_size 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 attach_macro_clocks $macro_clocks BUFx12f_ASAP7_75t_L
 buffer_bare_clock_nets BUFx4_ASAP7_75t_L

@@ -3,6 +3,11 @@ source flow/common/timing_report.tcl
 source flow/common/checks.tcl
 source flow/common/clock.tcl
 
+# port buffers
+# every input that switches meets a buffer before any logic, as sign-off
+# asks; the placement left a few inputs (such as rec_tready) straight on gates
+buffer_ports -inputs
+detailed_placement
 estimate_parasitics -placement
 
 # clock wires
