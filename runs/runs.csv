@@ -10,3 +10,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 05,2026-12-22,e831b9d,bioko_de,final,90.7,0,11.7,0,0,15103,"same flow on the partition RTL of the working tree at that time; insertion 221 to 249 ps at SS"
 06,2026-12-23,1980d19,bioko_de,final,96.4,0,7.6,0,0,15064,"leaf clusters of 30 with BUFx24 allowed: insertion 221.7 to 253.8 ps at SS extracted; pins four tracks apart; RTL of the working tree at that time"
 06,2026-12-23,1980d19,bioko_dce,final,24.2,0,14.8,0,0,30489,"partition pins four tracks apart: router markers 4 to 0; partition gate beside its pin: u_de/clk 91.7 ps, top registers 297.8 to 311.1 ps at SS; flat estimate 313 to 346 ps, skew 48 ps"
+07,2026-12-23,4bda4d0,bioko_de,signoff,96.4,0,7.6,0,0,15064,"first sign-off run: slack, clocks, routing, drc, lvs, gatesim, equiv pass; port_buffers (4 inputs), scan_mode unread, IR 0.93% against 0.4% and stale pending rows remain"
+07,2026-12-23,38ae1a1,bioko_de,final,40.9,0,13.5,0,0,15027,"inputs buffered before the tree; insertion 230.2 to 257.7 ps at SS extracted"
+07,2026-12-23,38ae1a1,bioko_dce,final,29.5,0,11.1,0,0,30474,"inputs buffered; partition gate drives its pin with no tree buffer: u_de/clk 88.3 ps, top registers 292.9 to 316.8 ps; flat estimate at most 346.0 ps, skew 53 ps"
