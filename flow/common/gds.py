@@ -69,8 +69,8 @@ def merge_block(layout, top, name, gds_path, macros):
     options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     layout.read(staged, options)
     full = layout.cell(name)
-    for instance in list(abstract.each_parent_inst()):
-        instance.inst().cell_index = full.cell_index()
+    for parent in list(abstract.each_parent_inst()):
+        parent.child_inst().cell_index = full.cell_index()
     layout.delete_cell(abstract.cell_index())
     prune_orphans(layout, top)
 
@@ -107,6 +107,12 @@ def main():
         name, path = entry.split("=", 1)
         merge_block(layout, top, name, path, macros)
     label_pins(layout)
+
+    for entry in args.block:
+        name = entry.split("=", 1)[0]
+        block = layout.cell(name)
+        if block is None or block.is_empty() or not any(True for _ in block.each_parent_inst()):
+            sys.exit(f"gds: block {name} is not placed in {top.name}")
 
     empty = sorted(cell.name for cell in layout.each_cell()
                    if cell.name in macros and cell.is_empty() and not re.match(args.allow_empty, cell.name))
