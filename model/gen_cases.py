@@ -12,8 +12,8 @@ import sys
 import time
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from bioko_model import (CUT_MASK_RESET, MAX_CHUNK, MIN_COPY_RESET, Engine,  # noqa: E402
-                         Offer, input_beats, sketch_chunk)
+from bioko_model import (CUT_MASK_RESET, GEAR, KEYS, MASK32, MAX_CHUNK, MIN_COPY_RESET,  # noqa: E402
+                         Engine, Offer, gear_hashes, input_beats, sketch_chunk)
 from bioko_decode import check_run, split_packets  # noqa: E402
 
 ALIGN_BYTES = 16
@@ -111,6 +111,62 @@ def cut_at(rng, length, cut, cut_mask=CUT_MASK_RESET):
             return data
 
 
+def rotate_left(value, amount):
+    return ((value << amount) | (value >> (32 - amount))) & MASK32
+
+
+def rotate_right(value, amount):
+    return ((value >> amount) | (value << (32 - amount))) & MASK32
+
+
+def feature3(h):
+    return rotate_left(h, 12) ^ KEYS[3]
+
+
+def close_maxima(rng, cut_mask=CUT_MASK_RESET):
+    """136-byte chunk cut at byte 128, whose second sub-chunk (bytes 129 to
+    135, one lane group) has its feature 3 maximum at byte 135 in the upper
+    lane block, while the maximum of bytes 129 to 131 in the lower block lies
+    within 8 of it. Only a comparator that reads bit 3 right picks the larger.
+
+    The last four bytes are found by meeting in the middle: the hashes after
+    byte 133 reachable forward from byte 131, against those from which byte
+    135 reaches each wanted value."""
+    while True:
+        head = random_bytes(rng, 132)
+        hashes = gear_hashes(head)
+        if (hashes[127] & cut_mask) == 0 or (hashes[128] & cut_mask) != 0:
+            continue
+        lower = max(feature3(h) for h in hashes[129:132])
+        if lower < 0xF8000000:
+            continue
+        forward = {}
+        for first in range(256):
+            partial = ((hashes[131] << 1) + GEAR[first]) & MASK32
+            for second in range(256):
+                forward.setdefault(((partial << 1) + GEAR[second]) & MASK32, (first, second))
+        for upper in range(lower - 16, min(lower + 16, MASK32) + 1):
+            if upper == lower or (lower >= upper) == (lower >= (upper ^ 8)):
+                continue
+            last_hash = rotate_right(upper ^ KEYS[3], 12)
+            for fourth in range(256):
+                before = (last_hash - GEAR[fourth]) & MASK32
+                if before & 1:
+                    continue
+                for third_hash in (before >> 1, (before >> 1) | 0x80000000):
+                    for third in range(256):
+                        earlier = (third_hash - GEAR[third]) & MASK32
+                        if earlier & 1:
+                            continue
+                        for second_hash in (earlier >> 1, (earlier >> 1) | 0x80000000):
+                            if second_hash not in forward:
+                                continue
+                            data = head + bytes(forward[second_hash] + (third, fourth))
+                            tail = gear_hashes(data)[132:135]
+                            if max(feature3(h) for h in tail) < upper:
+                                return data
+
+
 def case_tiny():
     rng = random.Random(0x5703)
     case = Case("tiny",
@@ -123,8 +179,11 @@ def case_tiny():
                 "buffered reference) and a target built from its last 5,000 bytes; an "
                 "8,192-byte reference and a 10,000-byte versioned target (the 1,808-byte "
                 "remainder is a lone target); two references in succession and a target "
-                "that repeats parts of both, of which only the second can be copied. "
-                "Bytes of a last beat above in_tkeep carry random values.",
+                "that repeats parts of both, of which only the second can be copied; a "
+                "136-byte reference cut at byte 128 and its identical target, where the "
+                "second sub-chunk's feature 3 maxima of the two lane blocks differ by "
+                "less than 8, so their order decides the super-features. Bytes of a "
+                "last beat above in_tkeep carry random values.",
                 fill_seed=0x5713)
     case.offers.append(alignment(rng))
     for length in range(1, 17):
@@ -151,6 +210,9 @@ def case_tiny():
     case.add(True, first)
     case.add(True, second)
     case.add(False, edit(rng, first[:1500] + second[:1500] + first[1500:], 3))
+
+    chunk = close_maxima(random.Random(0x5723))
+    case.pair(chunk, chunk)
     return case
 
 
