@@ -1860,6 +1860,35 @@ module bioko_dce_tb;
     check_counters();
   endtask
 
+  // A tiny pair X, then a tiny pair Y on the other side whose target ends
+  // after an idle gap swept over the cycles around the take of X by
+  // compare, so that one gap puts Y's pair event in the cycle of that take.
+  // Each gap runs with X on both sides, so the pair before the coincidence
+  // had its sides the other way round.
+  task automatic pair_take_sweep();
+    int side;
+    for (int gap = 0; gap < 40; gap++) begin
+      for (int first_side = 0; first_side < 2; first_side++) begin
+        wait_quiet(20000);
+        side = claims % 2;
+        if (side != first_side) begin
+          push_lone(16, 1'b0, 0);
+          wait_quiet(20000);
+        end
+        make_reference(20, 0);
+        make_target(0, 8192);
+        push_bytes(1'b0, build_reference_length, 1'b1, 0);
+        push_bytes(1'b1, build_target_length, 1'b0, 0);
+        make_reference(8, 0);
+        make_target(1, 8);
+        push_bytes(1'b0, build_reference_length, 1'b1, 0);
+        push_bytes(1'b1, build_target_length, 1'b0, 0);
+        offers[offers.size() - 1][159:152] = 8'(gap);
+      end
+    end
+    wait_quiet(20000);
+  endtask
+
   task automatic run_gaps();
     int beats;
     start_case("gaps", beats);
@@ -1869,6 +1898,7 @@ module bioko_dce_tb;
     wait_quiet(400000);
     rec_ready_mode = 0;
     finish_case();
+    pair_take_sweep();
     check_counters();
   endtask
 
