@@ -2099,6 +2099,27 @@ module bioko_dce_tb;
     end
   endtask
 
+  // With the request low, pm_sleep_ack falls after the request synchronizer
+  // (two clk edges), one edge in SLEEP, WAKE_RESET_CYCLES in WAKE and one in
+  // RELEASED, counted from the fall of pm_sleep_req at a falling clk edge.
+  localparam int WAKE_ACK_CYCLES = 2 + 1 + WAKE_RESET_CYCLES + 1;
+
+  task automatic wake_exact();
+    int edges;
+    @(negedge clk);
+    pm_sleep_req = 1'b0;
+    edges = 0;
+    while (pm_sleep_ack !== 1'b0 && edges <= WAKE_TIMEOUT_CYCLES) begin
+      @(negedge clk);
+      edges++;
+    end
+    count_check();
+    if (edges != WAKE_ACK_CYCLES) begin
+      report_error($sformatf("pm_sleep_ack fell %0d clk edges after pm_sleep_req, expected %0d",
+                             edges, WAKE_ACK_CYCLES));
+    end
+  endtask
+
   task automatic run_sleep();
     int packets_before;
     bit fell;
@@ -2157,9 +2178,7 @@ module bioko_dce_tb;
     end
     wake_sweep();
     // wake: a lone target has no reference, then pairing resumes
-    @(negedge clk);
-    pm_sleep_req = 1'b0;
-    wait_awake();
+    wake_exact();
     wait_cycles(16);
     packets_before = packets_with_reference;
     push_lone(900, 1'b0, 0);
