@@ -76,9 +76,9 @@ reason = "the power manager's request is asynchronous, into u_power.u_request_sy
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in scan_mode the resets bypass their synchronizers and reach every flop, driven by the tester"
+from = ["rst_n"]
+modes = ["sketch"]
+reason = "with VDD_DE off the partition is unclocked and its clamps closed, and rst_n reaches the always-on flops through its unclocked flops only as far as the clamps; the always-on reset tree is the same as in func, where it is verified"
 
 [[crossing]]
 scheme = "reset"
@@ -87,6 +87,11 @@ modes = ["func", "sketch"]
 reason = "asynchronous assertion, release through bioko_reset_sync"
 
 # scan
+[[allow]]
+what = "unread_input"
+names = ["in_tkeep[0]"]
+reason = "every beat holds its byte 0, so the byte count of a last beat is its highest kept byte plus one; a beat with in_tkeep[0] low is a protocol error"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
