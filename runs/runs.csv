@@ -13,3 +13,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 07,2026-12-23,4bda4d0,bioko_de,signoff,96.4,0,7.6,0,0,15064,"first sign-off run: slack, clocks, routing, drc, lvs, gatesim, equiv pass; port_buffers (4 inputs), scan_mode unread, IR 0.93% against 0.4% and stale pending rows remain"
 07,2026-12-23,38ae1a1,bioko_de,final,40.9,0,13.5,0,0,15027,"inputs buffered before the tree; insertion 230.2 to 257.7 ps at SS extracted"
 07,2026-12-23,38ae1a1,bioko_dce,final,29.5,0,11.1,0,0,30474,"inputs buffered; partition gate drives its pin with no tree buffer: u_de/clk 88.3 ps, top registers 292.9 to 316.8 ps; flat estimate at most 346.0 ps, skew 53 ps"
+08,2026-12-23,42e9e76,bioko_dce,signoff,29.5,0,11.1,0,576,30474,"first sign-off of the top: slack, clocks, grid, lvs, drc, gatesim, equiv pass; routing check 576 end-of-line keep-out markers against the partition's abstract at its pins; IR without bump sources; stale pending rows"
