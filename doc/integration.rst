@@ -63,7 +63,7 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 1.06 GHz (0.943 ns) and ``reg_clk`` at 200 MHz, asynchronous
-to it. ``clk`` must run at least 2.5 times as fast as ``reg_clk``. In scan
+to it. ``clk`` must run at least 2.5 times as fast as ``reg_clk``, which covers an access cut short by ``reg_rst_n``. In scan
 shift both run at 100 MHz. The clock enters at the block's south-west corner.
 The engine's insertion delay is at most 350 ps and its skew at most 80 ps, so
 the front end's registers can be balanced to it. The register port is the only

@@ -483,7 +483,14 @@ sub-chunk of a paired target. A bucket row holds three ways of 16 bits
 128x64 macro, and the row is ``SF[6:0]``. The descriptor table holds offset and
 length of each reference sub-chunk at its number. Two 128-bit row-valid
 vectors in flops mark the rows filed since the last clear, and a counter holds
-the current reference's sub-chunk count.
+the current reference's sub-chunk count. The vectors have no reset: nothing
+reads them after ``rst_n`` before a reference's first sub-chunk has cleared
+them, because a lookup needs a buffered reference and a filing starts with
+that clear. An assertion checks this. Each clear and each filing's write
+reaches the vectors a cycle late, and the row-valid bit of an access is
+selected a cycle after the access from its registered row, so the bit is the
+same as a same-cycle select would give and the 128-to-1 select stays off the
+long path from the sketch unit.
 
 Pairing path, in cycles after ``res_valid`` of a target sub-chunk:
 
@@ -706,7 +713,11 @@ section Compare and extend. Its states are IDLE, NEXT, BACK, FWD and SUM.
      - run of equal bytes, limit reached or not, stop of the direction
 
 Backward extension is limited to ``min(t - end, r)`` and forward extension to
-``min(TL - t, RL - r)``. Reads issued after a stop are discarded. SUM decides
+``min(TL - t, RL - r)``. A byte past the limit ends the run like an unequal
+byte, before the first stop is picked, so the length never depends on bytes
+outside the limit. Those bytes can lie in words never written since the side
+was claimed, such as the word before offset 0. Reads issued after a stop are
+discarded. SUM decides
 whether ``back + fwd`` reaches MIN_COPY and forms the copy. One pairing
 therefore takes its backward windows plus its forward windows plus 8 cycles,
 at least one window each way. Start, copy and end items go to the emitter
@@ -810,9 +821,12 @@ through a ``bioko_sync``. The captured request and the read data are held
 stable while the level that qualifies them crosses, so they need no
 synchronizer, and the constraints bound every path between the clocks to one
 ``clk`` period. ``pm_sleep_req`` enters through a ``bioko_sync`` whose reset
-value is 1. ``clk`` must run at least 2.5 times as fast as ``reg_clk``, so
-that a falling request has passed the ``clk`` synchronizer before the
-``reg_clk`` side can accept the next access.
+value is 1. A normal access needs no ratio between the clocks, since each
+side waits for the other's level. Only an access cut short by ``reg_rst_n``
+needs ``clk`` to run at least about 2.3 times as fast as ``reg_clk``, so that
+the falling request has passed the ``clk`` synchronizer before the
+``reg_clk`` side can accept the next access. The specified 1.06 GHz and
+200 MHz give 5.3.
 
 ``rst_n`` and ``reg_rst_n`` each pass a ``bioko_reset_sync``. The partition's
 reset is a flop output of the power controller. In ``scan_mode`` every
