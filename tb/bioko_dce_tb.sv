@@ -1899,6 +1899,11 @@ module bioko_dce_tb;
     rec_ready_mode = 0;
     finish_case();
     pair_take_sweep();
+    // MIN_COPY 0 is taken as 1, so a pairing with one equal byte is a copy
+    reg_write(REG_MIN_COPY, 32'd0);
+    push_pair(3000, 40, 0);
+    push_pair(600, 12, 0);
+    wait_quiet(100000);
     check_counters();
   endtask
 
