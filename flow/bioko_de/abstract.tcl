@@ -19,7 +19,9 @@ if {$corner eq "ss"} {
   # the shapes within 1 um of the edge as they are, so that the top reaches
   # the pins, and the rest closed. A view closed to the edge put every pin
   # under an obstruction, and shapes grown by the default factor still
-  # merged round the north pins.
-  write_abstract_lef -bloat_factor 1 -edge_detail 1.0 $build/abstract/bioko_de.lef
+  # merged round the north pins. Shapes in that band that join a pin become
+  # part of it afterwards (abstract_pins.py), since the top sees an
+  # obstruction of no net there.
+  write_abstract_lef -bloat_factor 1 -edge_detail 1.0 $build/abstract/bioko_de_raw.lef
 }
 write_timing_model -library_name bioko_de_$corner $build/abstract/bioko_de_$corner.lib

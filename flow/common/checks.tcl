@@ -152,18 +152,22 @@ proc check_macros {stage} {
       if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
         continue
       }
+      # The pin's first shape is the one on the track. A partition's abstract
+      # adds its own wire at the pin after it, which may jog.
       set layer NULL
       foreach mpin [[$iterm getMTerm] getMPins] {
         foreach shape [$mpin getGeometry] {
-          if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getType] eq "ROUTING"} {
+          if {$layer eq "NULL" && [$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getType] eq "ROUTING"} {
             set layer [$shape getTechLayer]
+            set rect [odb::Rect]
+            $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            [$inst getTransform] apply $rect
           }
         }
       }
       if {$layer eq "NULL"} {
         continue
       }
-      set rect [$iterm getBBox]
       if {[$layer getDirection] eq "HORIZONTAL"} {
         set centre [expr {([$rect yMin] + [$rect yMax]) / 2}]
         set patterns [track_positions $layer y]
