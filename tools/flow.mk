@@ -67,11 +67,13 @@ $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v &: $(BUILD)/%/final
 # partition abstract
 # one session a corner, so that no view takes another corner's delays
 $(BUILD)/bioko_de/abstract.stamp: $(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb FORCE
-	@$(STAMP) $@ $< $(call sdc_files,bioko_de) flow/bioko_de/abstract.tcl flow/common/setup.tcl -- "$(VT)" "$(DE_ABSTRACT_STAGE)"
+	@$(STAMP) $@ $< $(call sdc_files,bioko_de) flow/bioko_de/abstract.tcl flow/bioko_de/abstract_pins.py flow/common/setup.tcl -- "$(VT)" "$(DE_ABSTRACT_STAGE)"
 
 $(DE_ABSTRACT) $(BUILD)/bioko_de/abstract/bioko_de_ff.lib $(BUILD)/bioko_de/abstract/bioko_de_tt.lib &: $(BUILD)/bioko_de/abstract.stamp
 	mkdir -p $(BUILD)/bioko_de/abstract
 	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=ss,abstract/ss,flow/bioko_de/abstract.tcl)
+	python3 flow/bioko_de/abstract_pins.py --lef $(BUILD)/bioko_de/abstract/bioko_de_raw.lef --band 1.0 \
+	  --out $(BUILD)/bioko_de/abstract/bioko_de.lef
 	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=ff LIBS="$(FF_LIBS) $(call macro_libs,bioko_de)",abstract/ff,flow/bioko_de/abstract.tcl)
 	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=tt LIBS="$(TT_LIBS) $(call macro_libs,bioko_de)",abstract/tt,flow/bioko_de/abstract.tcl)
 
