@@ -1,4 +1,4 @@
-include = "signoff/bioko_dce.limits.toml"
+include = ["signoff/bioko_dce.limits.toml", "signoff/bioko_dce.sources.toml"]
 design = "design.json"
 
 [files]
