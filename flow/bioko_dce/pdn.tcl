@@ -15,15 +15,19 @@ odb::dbBox_create $partition_region [$partition_box xMin] [$partition_box yMin] 
 set_voltage_domain -name DE -region de_supply_region -power VDD_DE -ground VSS
 
 # standard cell grid, up to M9 under the bumps
-set strap_pitch 10.8
+# M8 and M9 at their widest (2.0 um) and the wide-wire spacing. With 1.6 um
+# at 10.8 um the bumps' spreading resistance gave VDD 5.2% and VSS 8.3%.
+set strap_pitch 6.0
+set strap_width 2.0
+set strap_spacing 1.0
 define_pdn_grid -name top_core -voltage_domains Core
 add_pdn_stripe -grid top_core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top_core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top_core -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top_core -layer M8 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset 2.0
-add_pdn_stripe -grid top_core -layer M9 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset 2.0
+add_pdn_stripe -grid top_core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 2.0
+add_pdn_stripe -grid top_core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 2.0
 add_pdn_connect -grid top_core -layers {M1 M2}
 add_pdn_connect -grid top_core -layers {M2 M5}
 add_pdn_connect -grid top_core -layers {M5 M6}
@@ -36,12 +40,12 @@ add_pdn_connect -grid top_core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # VDD_DE and VSS straps over the partition meet its M7 pins from above. The
 # offsets put its VSS straps in line with the top's (VSS first there, VDD_DE
 # first here), so that the two can be joined across the partition's edges.
-set strap_step [expr {2 * 1.6}]
+set strap_step [expr {$strap_width + $strap_spacing}]
 set de_m9_offset [expr {fmod(fmod(2.0 - $strap_step - [ord::dbu_to_microns [$partition_box xMin]], $strap_pitch) + $strap_pitch, $strap_pitch)}]
 set de_m8_offset [expr {fmod(fmod(2.0 - $strap_step - [ord::dbu_to_microns [$partition_box yMin]], $strap_pitch) + $strap_pitch, $strap_pitch)}]
 define_pdn_grid -name de_supply -voltage_domains DE -macro -instances {^u_de$} -grid_over_boundary -halo {0 0 0 0}
-add_pdn_stripe -grid de_supply -layer M8 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset $de_m8_offset -nets {VDD_DE VSS}
-add_pdn_stripe -grid de_supply -layer M9 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset $de_m9_offset -nets {VDD_DE VSS}
+add_pdn_stripe -grid de_supply -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $de_m8_offset -nets {VDD_DE VSS}
+add_pdn_stripe -grid de_supply -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $de_m9_offset -nets {VDD_DE VSS}
 add_pdn_connect -grid de_supply -layers {M7 M8}
 add_pdn_connect -grid de_supply -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -76,7 +80,7 @@ foreach layer {M9 M8} {
     foreach b $boxes {
       lassign $a ax0 ay0 ax1 ay1
       lassign $b bx0 by0 bx1 by1
-      set gap_limit [ord::microns_to_dbu 6.0]
+      set gap_limit [ord::microns_to_dbu 12.0]
       if {$layer eq "M9" && $ax0 == $bx0 && $ax1 == $bx1 && $by0 > $ay1 && $by0 - $ay1 < $gap_limit} {
         odb::dbSBox_create $ground_wire $tech_layer $ax0 $ay1 $ax1 $by0 STRIPE
         incr joints
