@@ -74,7 +74,17 @@ cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_cts.odb)
 route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 # streams, pictures and the partition's views at SS, TT and FF
 final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.png) \
-  $(BUILD)/bioko_de/abstract/bioko_de.lef $(BUILD)/bioko_de/abstract/bioko_de_tt.lib
+  $(BUILD)/bioko_de/abstract/bioko_de.lef $(BUILD)/bioko_de/abstract/bioko_de_tt.lib $(BUILD)/bioko_dce/sources.pass
+
+# bump feed points
+# the top's floorplan writes them; sign-off reads the committed copy, which
+# must be the same
+POWER_SOURCES := signoff/bioko_dce.sources.toml
+$(BUILD)/bioko_dce/sources.pass: $(BUILD)/bioko_dce/2_floorplan.odb $(POWER_SOURCES)
+	rm -f $@
+	cmp -s $(BUILD)/bioko_dce/power_sources.toml $(POWER_SOURCES) || { diff $(BUILD)/bioko_dce/power_sources.toml $(POWER_SOURCES); \
+	  echo "power sources: $(POWER_SOURCES) differs from the floorplan's $(BUILD)/bioko_dce/power_sources.toml; copy and commit it"; exit 1; }
+	touch $@
 
 # stage stamps
 # a stamp holds the hash of a stage's inputs and changes only when their content does
@@ -178,10 +188,15 @@ ci-floorplan: place
 	python3 tests/floorplan/test_bad_floorplan.py $(BUILD)/floorplan_test -- $(FLOORPLAN_CHECK_ARGS)
 
 # every level to its stream, then one sign-off run at a time, the partition
-# first, since the top's run reads its result
+# first, since the top's run reads its result, then the own checks. Every
+# part runs, and the target fails if any part failed.
 signoff: final
-	signoff run signoff/bioko_de.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_de
-	signoff run signoff/bioko_dce.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_dce
+	@status=0; failed=""; \
+	signoff run signoff/bioko_de.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_de || { status=1; failed="$$failed bioko_de"; }; \
+	signoff run signoff/bioko_dce.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_dce || { status=1; failed="$$failed bioko_dce"; }; \
+	$(MAKE) --no-print-directory own-checks || { status=1; failed="$$failed own-checks"; }; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL:$$failed"; else echo "signoff: PASS"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
