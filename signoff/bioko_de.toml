@@ -28,11 +28,6 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 # scan
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the partition's chains and clock gates need only scan_en; its test-mode overrides of isolation, reset and clock are made at the top, and the port stands for the chains' interface"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

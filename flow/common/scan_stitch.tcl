@@ -127,9 +127,12 @@ proc snake_order {cells chains} {
   return $ordered
 }
 
+# Each chain leaves through an AND with scan_mode: the last flop has no reset,
+# so outside test its port would be unknown where the RTL ties it low.
 proc stitch {clock first_chain chains report} {
   set cells [scan_cells $clock]
-  set buffer_master [master BUFx2_ASAP7_75t_R]
+  set gate_master [master AND2x2_ASAP7_75t_R]
+  set scan_mode [port_net scan_mode]
   set index $first_chain
   foreach chain [snake_order $cells $chains] {
     set previous [port_net "scan_in\[$index\]"]
@@ -140,9 +143,10 @@ proc stitch {clock first_chain chains report} {
       set previous [output_net $inst]
     }
     set out_net [free_output "scan_out\[$index\]"]
-    set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master "scan_out_buffer_$index"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
+    set gate [odb::dbInst_create [ord::get_db_block] $gate_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_mode
+    [$gate findITerm Y] connect $out_net
     puts $report "$index\t[llength $chain]\t$clock\t[[lindex $chain 0] getName]\t[[lindex $chain end] getName]"
     puts "chain $index: [llength $chain] flops of $clock, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
     incr index
