@@ -426,7 +426,7 @@ def next_in_chain(design, masters, net, end_port):
                 output = design["net_of"].get((inst, "Y"))
                 if output:
                     frontier.append(output)
-            if inst.startswith("scan_out_buffer_") and pin == "A":
+            if inst.startswith("scan_out_gate_") and pin == "A":
                 output = design["net_of"].get((inst, "Y"))
                 if output:
                     frontier.append(output)

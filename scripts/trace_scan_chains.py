@@ -122,9 +122,12 @@ class Level:
                 found = []
                 for data in ("A", "B"):
                     try:
-                        found.append(self.back(self.pin_net(inst, data)))
+                        start = self.back(self.pin_net(inst, data))
                     except ChainError:
-                        pass
+                        continue
+                    # an enable straight from a port, such as scan_mode at a chain's end
+                    if start[1] is not None or start[0].startswith("scan_in"):
+                        found.append(start)
                 if len(found) != 1:
                     raise ChainError(f"{self.module.name}: {len(found)} inputs of {cell} {inst} lead to a chain")
                 port, block, more_flops, more_inversions = found[0]
