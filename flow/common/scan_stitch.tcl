@@ -128,10 +128,12 @@ proc snake_order {cells chains} {
 }
 
 # Each chain leaves through an AND with scan_mode: the last flop has no reset,
-# so outside test its port would be unknown where the RTL ties it low.
+# so outside test its port would be unknown where the RTL ties it low. A
+# buffer drives the port, as every output port has one.
 proc stitch {clock first_chain chains report} {
   set cells [scan_cells $clock]
   set gate_master [master AND2x2_ASAP7_75t_R]
+  set buffer_master [master BUFx2_ASAP7_75t_R]
   set scan_mode [port_net scan_mode]
   set index $first_chain
   foreach chain [snake_order $cells $chains] {
@@ -144,9 +146,13 @@ proc stitch {clock first_chain chains report} {
     }
     set out_net [free_output "scan_out\[$index\]"]
     set gate [odb::dbInst_create [ord::get_db_block] $gate_master "scan_out_gate_$index"]
+    set gated_net [odb::dbNet_create [ord::get_db_block] "scan_out_gated_$index"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_mode
-    [$gate findITerm Y] connect $out_net
+    [$gate findITerm Y] connect $gated_net
+    set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $out_net
     puts $report "$index\t[llength $chain]\t$clock\t[[lindex $chain 0] getName]\t[[lindex $chain end] getName]"
     puts "chain $index: [llength $chain] flops of $clock, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
     incr index
