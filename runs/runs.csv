@@ -14,3 +14,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 07,2026-12-23,38ae1a1,bioko_de,final,40.9,0,13.5,0,0,15027,"inputs buffered before the tree; insertion 230.2 to 257.7 ps at SS extracted"
 07,2026-12-23,38ae1a1,bioko_dce,final,29.5,0,11.1,0,0,30474,"inputs buffered; partition gate drives its pin with no tree buffer: u_de/clk 88.3 ps, top registers 292.9 to 316.8 ps; flat estimate at most 346.0 ps, skew 53 ps"
 08,2026-12-23,42e9e76,bioko_dce,signoff,29.5,0,11.1,0,576,30474,"first sign-off of the top: slack, clocks, grid, lvs, drc, gatesim, equiv pass; routing check 576 end-of-line keep-out markers against the partition's abstract at its pins; IR without bump sources; stale pending rows"
+09,2026-12-23,40665e1,bioko_de,signoff-ir,70.3,0,,0,0,,"M5 straps at 2.7 um: IR 0.93% to 0.30% (VDD_DE), 0.77% to 0.30% (VSS) against 0.4%; --only ir,power,grid"
+09,2026-12-23,c891288,bioko_dce,signoff-routing,34.1,0,,0,0,,"partition wires at its pins moved from the abstract's obstructions into the pins: 576 end-of-line markers to 0; with bump feed points IR VDD 5.2%, VSS 8.3% against 2.0%; --only ir,power,grid,routing"
+10,2026-12-23,639b056,bioko_de,final,19.3,0,13.4,0,0,15013,"scan chains end on AND2 with scan_mode and a port buffer; insertion 212.7 to 235.2 ps at SS extracted"
+10,2026-12-23,639b056,bioko_dce,final,29.8,0,12.3,0,0,30663,"M8 and M9 at 2.0 um on 6.0 um, 51 VSS joints; top registers 288.7 to 306.8 ps at SS; area includes the partition's outline"

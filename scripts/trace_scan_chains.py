@@ -113,6 +113,9 @@ class Level:
                 raise ChainError(f"{self.module.name}: shift path reaches {cell} {inst} at {pin}")
             if re.match(r"(BUF|HB|CKBUF)", base):
                 net = self.pin_net(inst, "A")
+            elif inst.startswith("scan_out_gate_"):
+                # a chain's end gate, whose other input is scan_mode
+                net = self.pin_net(inst, "A")
             elif re.match(r"(INV|CKINV)", base):
                 inversions += 1
                 net = self.pin_net(inst, "A")
@@ -122,12 +125,9 @@ class Level:
                 found = []
                 for data in ("A", "B"):
                     try:
-                        start = self.back(self.pin_net(inst, data))
+                        found.append(self.back(self.pin_net(inst, data)))
                     except ChainError:
-                        continue
-                    # an enable straight from a port, such as scan_mode at a chain's end
-                    if start[1] is not None or start[0].startswith("scan_in"):
-                        found.append(start)
+                        pass
                 if len(found) != 1:
                     raise ChainError(f"{self.module.name}: {len(found)} inputs of {cell} {inst} lead to a chain")
                 port, block, more_flops, more_inversions = found[0]

@@ -86,6 +86,13 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func", "sketch"]
 reason = "asynchronous assertion, release through bioko_reset_sync"
 
+[[crossing]]
+scheme = "static"
+from = ["u_de.scan_out"]
+to = ["scan_out"]
+modes = ["func", "sketch"]
+reason = "each partition chain ends on an AND with the partition's scan_mode, which is held low outside shift, so u_de.scan_out is constant low in func and sketch; the partition's view has only an arc from its unclocked scan_mode pin, and the four-state netlist runs check the low level"
+
 # scan
 [[allow]]
 what = "unread_input"
