@@ -71,70 +71,34 @@ def main():
         if pin is not None and stripped == "END":
             port_end[pin] = number
 
-    # Obstructions in the band and signal pin shapes, joined where they touch
-    # on one layer. A group with one pin is that pin's own wire. A group with
-    # several is the abstract's merge of their wires across the gaps between
-    # them: each pin takes the part of it on its own track, and the rest
-    # stays an obstruction.
-    nodes = [("obs", number, layer, rect) for number, layer, rect in obstructions
-             if in_band(rect, width, height, args.band)]
-    for name, shapes in pins.items():
-        if name not in supplies:
-            nodes += [("pin", name, layer, rect) for layer, rect in shapes]
-    parent = list(range(len(nodes)))
-
-    def root(index):
-        while parent[index] != index:
-            parent[index] = parent[parent[index]]
-            index = parent[index]
-        return index
-
-    for first in range(len(nodes)):
-        for second in range(first + 1, len(nodes)):
-            if nodes[first][2] == nodes[second][2] and touches(nodes[first][3], nodes[second][3]):
-                parent[root(first)] = root(second)
-    groups = {}
-    for index, node in enumerate(nodes):
-        groups.setdefault(root(index), []).append(node)
-
+    # Only obstructions in line with a pin, exactly as wide as the pin across
+    # the edge and joined to it end to end, are taken as the pin's own wire.
+    # The abstract merges neighbouring shapes across their gaps, so a wider
+    # shape can hold another net's via, and joining such shapes to a pin
+    # gave the top's router metal that was not the pin's (shorts in LVS).
     moved = {}
     by_pin = {}
     kept = {}
-    shared = 0
-    for members in groups.values():
-        names = sorted({node[1] for node in members if node[0] == "pin"})
-        if not names:
+    for name, shapes in pins.items():
+        if name in supplies:
             continue
-        parts = [node for node in members if node[0] == "obs"]
-        if len(names) == 1:
-            for _, number, layer, rect in parts:
-                moved[number] = names[0]
-                by_pin.setdefault(names[0], []).append((layer, rect))
-            continue
-        shared += len(parts)
-        for _, number, layer, rect in parts:
-            across_x = rect[2] <= args.band or rect[0] >= width - args.band
+        for pin_layer, shape in shapes:
+            across_x = shape[2] <= args.band or shape[0] >= width - args.band
             axis = 1 if across_x else 0
-            spans = []
-            for name in names:
-                own = [shape for pin_layer, shape in pins[name] if pin_layer == layer]
-                low = max(rect[axis], min(shape[axis] for shape in own))
-                high = min(rect[axis + 2], max(shape[axis + 2] for shape in own))
-                if low < high:
-                    piece = list(rect)
-                    piece[axis], piece[axis + 2] = low, high
-                    by_pin.setdefault(name, []).append((layer, tuple(piece)))
-                    spans.append((low, high))
-            rest = []
-            cursor = rect[axis]
-            for low, high in sorted(spans) + [(rect[axis + 2], rect[axis + 2])]:
-                if low > cursor:
-                    piece = list(rect)
-                    piece[axis], piece[axis + 2] = cursor, low
-                    rest.append(tuple(piece))
-                cursor = max(cursor, high)
-            moved[number] = None
-            kept[number] = [(layer, piece) for piece in rest]
+            reached = [shape]
+            grown = True
+            while grown:
+                grown = False
+                for number, layer, rect in obstructions:
+                    if number in moved or layer != pin_layer or not in_band(rect, width, height, args.band):
+                        continue
+                    if rect[axis] != shape[axis] or rect[axis + 2] != shape[axis + 2]:
+                        continue
+                    if any(touches(rect, other) for other in reached):
+                        moved[number] = name
+                        by_pin.setdefault(name, []).append((layer, rect))
+                        reached.append(rect)
+                        grown = True
 
     # the moved shapes go at the end of their pin's PORT
     final = []
@@ -154,7 +118,7 @@ def main():
                if not (LAYER.match(line) and index + 1 < len(final)
                        and (LAYER.match(final[index + 1]) or final[index + 1].strip() == "END"))]
     open(args.out, "w").write("\n".join(cleaned))
-    print(f"abstract pins: {len(moved)} edge shapes moved into {len(by_pin)} pins, {shared} of them split between pins")
+    print(f"abstract pins: {len(moved)} edge shapes in line with {len(by_pin)} pins moved into them")
 
 
 if __name__ == "__main__":
