@@ -18,3 +18,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09,2026-12-23,c891288,bioko_dce,signoff-routing,34.1,0,,0,0,,"partition wires at its pins moved from the abstract's obstructions into the pins: 576 end-of-line markers to 0; with bump feed points IR VDD 5.2%, VSS 8.3% against 2.0%; --only ir,power,grid,routing"
 10,2026-12-23,639b056,bioko_de,final,19.3,0,13.4,0,0,15013,"scan chains end on AND2 with scan_mode and a port buffer; insertion 212.7 to 235.2 ps at SS extracted"
 10,2026-12-23,639b056,bioko_dce,final,29.8,0,12.3,0,0,30663,"M8 and M9 at 2.0 um on 6.0 um, 51 VSS joints; top registers 288.7 to 306.8 ps at SS; area includes the partition's outline"
+10,2026-12-23,639b056,bioko_dce,signoff,29.8,0,12.3,0,0,30663,"whole run: IR VDD 2.72%, VSS 2.83% (2.0%); lvs 5 shorts at the partition's pins from split abstract shapes; scan_en slew 0.346 ns; reset crossing; partition OPEN on record only"
+11,2026-12-23,7a746b3,bioko_dce,final,19.9,0,13.8,0,0,,"abstract pins in line only: lvs clean, routing 0 markers, scan_en slew 0.340 ns on 66 pins; --only lvs,routing,crossings,electrical"
