@@ -38,3 +38,12 @@ these netlists: ``scan trace: PASS, 26 chains match the reports``, and every
 chain shifted cleanly over 2,048 cycles at the top (18 chains) and in the
 partition (8). ir, drc and the rest were not rerun on this layout; they
 passed or stood as in run 10, whose grid is unchanged.
+
+The own flat checks on the same layouts passed: ``flat timing: PASS, 9
+sessions with no negative slack`` (func SS setup 12.1 ps, hold at FF 13.4 ps,
+shift FF hold 2.3 ps), and ``clock: PASS``. Flat insertion at SS is 295.0 to
+330.8 ps with 35.8 ps of skew, against 313 to 346 ps before: the partition's
+tree (308.3 to 330.8 ps flat) came out shorter after its re-placement with
+the denser M5 grid, and no clock change was made for it. The four-state
+runs were not repeated on this netlist; run 10's passed, and the scan gates
+are the same.
