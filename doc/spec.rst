@@ -879,76 +879,118 @@ Budgets
 Cells and area
 ~~~~~~~~~~~~~~
 
-The partition's count is its first synthesis at LANES = 8. The chunker and the
-sketch unit are trial syntheses of the unit alone. The other top units keep
-their planned estimates until the full top is synthesized.
+The first synthesis of both levels at LANES = 8 (commit b6701bf) gave the
+counts below, and the frozen RTL (commit 2f1efa3) the last column. Cells are
+those of the synthesized netlist, clock gates and ties included, before scan
+and layout. The table is made by ``scripts/cell_table.py`` from each level's
+netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - unit
-     - planned cells
-     - synthesized cells
-     - cell area (um2)
+     - planned
+     - first synthesis
+     - frozen RTL
+     - cell area at freeze (um2)
+   * - top
+     - ``u_sketch``
+     - 7,500
+     - 19,184
+     - 19,103
+     - 2,671
+   * - top
+     - ``u_chunker``
+     - 20,000
+     - 16,516
+     - 16,263
+     - 2,004
+   * - top
+     - ``u_index``
+     - 3,000
+     - 2,689
+     - 2,492
+     - 361
+   * - top
+     - ``u_regport``
+     - 1,200
+     - 1,173
+     - 1,177
+     - 182
+   * - top
+     - ``u_ingest``
+     - 1,500
+     - 996
+     - 980
+     - 181
+   * - top
+     - ``u_rec_out`` and clamps
+     - 600
+     - 1,042
+     - 1,040
+     - 158
+   * - top
+     - ``u_power``, reset synchronizers, clock gate
+     - 400
+     - 78
+     - 77
+     - 13
+   * - top
+     - glue
+     -
+     - 988
+     - 979
+     - 47
+   * - top
+     - total (6,691 flops at freeze)
+     - 34,200
+     - 42,666
+     - 42,111
+     - 5,617
    * - partition
      - ``u_queue``
      - 5,000
      - 5,771
+     - 5,761
      - 1,354
    * - partition
      - ``u_compare``
      - 4,500
      - 3,147
-     - 459
+     - 3,152
+     - 460
    * - partition
      - ``u_emit``
      - 3,000
      - 2,251
-     - 452
+     - 2,261
+     - 453
    * - partition
      - ``u_banks``
      - 1,500
      - 2,198
+     - 2,192
      - 365
    * - partition
      - input registers and glue
      -
      - 605
-     - 92
+     - 616
+     - 93
    * - partition
      - total (5,979 flops, 408 clock gates)
      - 14,000
      - 13,972
-     - 2,724
-   * - top
-     - ``u_chunker`` (trial)
-     - 20,000
-     - 14,037
-     - 1,735
-   * - top
-     - ``u_sketch`` (trial)
-     - 7,500
-     - 15,850
-     - 2,364
-   * - top
-     - ingest, index unit, register port, power controller, records stage
-     - 6,700
-     -
-     -
-   * - top
-     - **total: to be filled from** ``build/bioko_dce/cell_table.txt``
-       **after the first synthesis of the full top**
-     - 34,200
-     - pending
-     - pending
+     - 13,982
+     - 2,725
 
-The partition, the chunker and the sketch unit alone come to 43,859 cells,
-and with the planned 6,700 of the other top units to about 50,600, 5% above
-the 48,000 of the requirements. LANES is already at its smallest value of 8,
-so it stays there and the planned size is corrected to the count of the first
-full synthesis. The sign-off cell ceilings are twice each level's planned
-count (68,000 at the top, 28,000 in the partition).
+The first synthesis came to 56,638 cells against the 48,000 of the
+requirements, 18% over, mainly because the sketch unit's segmented maxima of
+eight 32-bit features over eight lanes take 19,000 cells against a plan of
+7,500. LANES cannot go below 8 without missing the pair time, so it stays at
+8 and the planned size is corrected to the first synthesis. Both levels stay
+inside their sign-off ceilings (68,000 at the top, 28,000 in the partition).
 
 The macros take 11,235.8 um2 in the partition (eight of 16.72 x 84 um) and
 810.1 um2 at the top (two of 16.72 x 21.6 um and one of 14.63 x 6 um).
@@ -963,12 +1005,10 @@ both levels. The core area is the contents over 0.53. The width is
 M5 pitch), the height is the width over 1.4 rounded up to the 0.27 um row, and
 the die equals the core.
 
-The last floorplan printed ``core 206.496 x 147.690 um (30497 um2 for 16122
-um2 of contents), partition 197.856 x 114.210 um at x 8.640``. Its top netlist
-is an earlier stand-in with 1,352 um2 of cells, not the full top. With the
-trial figures above (about 5,400 um2 of top cells) the contents are about
-20,200 um2, and the core becomes about 231 x 165 um with the partition at about
-x = 33 um. The outline is recomputed at every synthesis.
+At the frozen RTL the flow printed ``core 232.416 x 166.050 um (38593 um2 for
+20387 um2 of contents), partition 197.856 x 114.210 um at x 34.560``. The
+aspect ratio is 1.400 and the contents fill 52.8% of the core; the rounding
+to the grids can only lower the utilization.
 
 Partition region
 ~~~~~~~~~~~~~~~~
