@@ -57,7 +57,7 @@ LEVELS := bioko_de bioko_dce
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-.PHONY: tools-present
+.PHONY: tools-present doc-pictures
 .PHONY: all synth floorplan place cts route final abstract pictures ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan signoff clean FORCE
 all: place
 
@@ -145,6 +145,15 @@ $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,bioko_de) \
 	  $(call macro_lefs,bioko_dce) $(wildcard $(BUILD)/bioko_de/abstract/bioko_de.lef)" \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+# the small pictures that the README and the documents show
+DOC_PICTURES := $(foreach level,$(LEVELS),doc/images/$(level)_final.png)
+doc-pictures: $(DOC_PICTURES)
+doc/images/%_final.png: $(BUILD)/%/final.def scripts/picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.3 PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,bioko_de) \
+	  $(call macro_lefs,bioko_dce) $(wildcard $(BUILD)/bioko_de/abstract/bioko_de.lef)" \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/$*_doc_picture.log 2>&1 || (tail -20 $(BUILD)/$*_doc_picture.log; exit 1)
 
 # continuous integration
 # every part runs, and the target fails at the end if any part failed. The
