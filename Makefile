@@ -158,7 +158,7 @@ doc/images/%_final.png: $(BUILD)/%/final.def scripts/picture.tcl
 # continuous integration
 # every part runs, and the target fails at the end if any part failed. The
 # bench checks are a variable, so that mutants and coverage can join them.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_JOBS ?= 1
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_OUT := $(BUILD)/signoff
