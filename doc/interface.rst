@@ -173,7 +173,7 @@ Ports
      - SCAN_CHAINS
      - out
      - clk, reg_clk
-     - chain outputs
+     - chain outputs, low while ``scan_mode`` is low
 
 SCAN_CHAINS is SCAN_TOP + 1 + SCAN_DE (``bioko_pkg``). Chains 0 to SCAN_TOP-1
 hold the always-on ``clk`` flops, chain SCAN_TOP the ``reg_clk`` flops, and
