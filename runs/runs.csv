@@ -21,3 +21,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 10,2026-12-23,639b056,bioko_dce,signoff,29.8,0,12.3,0,0,30663,"whole run: IR VDD 2.72%, VSS 2.83% (2.0%); lvs 5 shorts at the partition's pins from split abstract shapes; scan_en slew 0.346 ns; reset crossing; partition OPEN on record only"
 11,2026-12-23,7a746b3,bioko_dce,final,19.9,0,13.8,0,0,,"abstract pins in line only: lvs clean, routing 0 markers, scan_en slew 0.340 ns on 66 pins; --only lvs,routing,crossings,electrical"
 12,2026-12-23,d03585f,bioko_de,signoff,23.4,0,1.6,0,0,22597,"recorded whole run: every check passes but the stale record row"
+13,2026-12-23,d03585f,bioko_de,signoff,23.4,0,1.6,0,0,22597,"SIGNOFF PASS in func and shift"

@@ -23,7 +23,7 @@ recorded in [runs/](runs/runs.csv).
 | core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0.943 ns, slack at least 0 | top +19.9 ps, partition +19.3 ps (extracted); flat +12.1 ps | 10, 11 |
 | hold at FF, 8 ps uncertainty | slack at least 0 | top +13.8 ps, partition +13.4 ps; flat shift mode +2.3 ps | 10, 11 |
 | register port, scan shift | 200 MHz asynchronous, 100 MHz | constrained per mode; no negative slack in flat timing of func, sketch, shift | 11 |
-| modes signed off | func, sketch, shift | partition: every check passes but record (run 10); top: open, see Status | 10 |
+| modes signed off | func, sketch, shift | partition: SIGNOFF PASS in func and shift; top: open, see Status | 13 |
 | port budgets | ingest 425, records 470, sketch 400 ps, register 2.0 ns | in the SDC of every mode; slack and port skew pass at the top | 10 |
 | insertion delay, skew (flat) | at most 350 ps, 80 ps | 295.0 to 330.8 ps, 35.8 ps at SS | 11 |
 | SLVT share | at most 28% | 0% (RVT and LVT only) | 10 |
@@ -44,11 +44,14 @@ The design is not signed off. Both levels are routed to GDS with the
 partition as a hardened block, and `make signoff` runs the sign-off command
 on both and the project's own checks.
 
-Closed: function (bench, gate simulation, coverage, mutants), equivalence,
-structure, placement, routing, DRC and LVS as far as ASAP7 allows (the kit has
-no LVS deck and no fakeram layouts), slack in every mode and corner, clocks,
-and the partition's IR drop. The partition's last whole run (run 10) was open
-only on its record, which a recorded run closes.
+The partition `bioko_de` is signed off: its whole run on the layouts of
+commit d03585f (run 13) ends in `SIGNOFF PASS bioko_de: 28 passed`, in its
+modes func and shift at every corner, IR drop included.
+
+Closed at the top: function (bench, gate simulation, coverage, mutants),
+equivalence, structure, placement, routing, DRC and LVS as far as ASAP7 allows
+(the kit has no LVS deck and no fakeram layouts), slack in every mode and
+corner, and clocks.
 
 Open, each in `signoff/pending` with its figure:
 
@@ -58,8 +61,6 @@ Open, each in `signoff/pending` with its figure:
 - the top's reset crossing in func mode, where the checker finds `rst_n` and
   `reg_rst_n` reaching flops through the `scan_mode` bypass of the reset
   synchronizers;
-- the top's `levels` and `record` checks, which follow the partition's
-  recorded run.
 
 Known weaknesses: mutants drawn with `--seed 2` reach only 24 of 30 in the full
 draw; three survivors of the default draw (the clamp enable, the partition
