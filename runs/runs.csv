@@ -22,3 +22,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 11,2026-12-23,7a746b3,bioko_dce,final,19.9,0,13.8,0,0,,"abstract pins in line only: lvs clean, routing 0 markers, scan_en slew 0.340 ns on 66 pins; --only lvs,routing,crossings,electrical"
 12,2026-12-23,d03585f,bioko_de,signoff,23.4,0,1.6,0,0,22597,"recorded whole run: every check passes but the stale record row"
 13,2026-12-23,d03585f,bioko_de,signoff,23.4,0,1.6,0,0,22597,"SIGNOFF PASS in func and shift"
+14,2026-12-23,d03585f,bioko_dce,signoff,19.9,0,13.8,0,0,38593,"recorded whole run: levels passes on run 13; open IR 2.73%/2.83%, scan_en slew 0.340 ns, reset crossing"

@@ -1,4 +1,20 @@
 name,figure,value
+bioko_dce,bench_busy_end_ns,10279.2
+bioko_dce,bench_busy_start_ns,9802.04
+bioko_dce,bench_pair_cycles,2048
+bioko_dce,cell_area_um2,7168.97
+bioko_dce,core_area_um2,38592.7
+bioko_dce,die_area_um2,38592.7
+bioko_dce,excepted_endpoints,2414
+bioko_dce,exceptions,20
+bioko_dce,hold_slack_ns,0.012982
+bioko_dce,max_delays_ns,15.943
+bioko_dce,period_ns,0.943
+bioko_dce,power_mw,114.109
+bioko_dce,setup_slack_ns,0.02689
+bioko_dce,synth_cells,42111
+bioko_dce,timed_endpoints,41485
+bioko_dce,wire_length_um,447500
 bioko_de,bench_busy_end_ns,10279.2
 bioko_de,bench_busy_start_ns,9802.04
 bioko_de,bench_pair_cycles,2048

@@ -14,8 +14,8 @@ VDD_DE partition (`bioko_de`) inside the always-on top (`bioko_dce`).
 
 ## Targets and results
 
-Figures are from the layouts of commit 7a746b3 (run 11) unless the run
-column says otherwise; the RTL is frozen at commit 2f1efa3. Runs are
+Figures are from the layouts of commit 7a746b3 (run 11) and the whole
+sign-off runs 13 and 14 on commit d03585f, as the run column says; the RTL is frozen at commit 2f1efa3. Runs are
 recorded in [runs/](runs/runs.csv).
 
 | target | specification | measured | run |
@@ -29,7 +29,7 @@ recorded in [runs/](runs/runs.csv).
 | SLVT share | at most 28% | 0% (RVT and LVT only) | 10 |
 | outline | 1.4:1 at 53% | 232.416 x 166.050 um, 52.8% of contents | 10 |
 | pins, layers | ingest west, records east, sketch north, register and clock south-west; M1 to M7 | floorplan check passes; signals on M2 to M7 | 11 |
-| static IR at 1.25 x peak | 2.0% top, 0.4% partition | top VDD 2.72%, VSS 2.83% (open); partition 0.30%, 0.30% | 10 |
+| static IR at 1.25 x peak | 2.0% top, 0.4% partition | top VDD 2.73%, VSS 2.83% (open); partition passes (0.30%, 0.30% in run 09) | 14, 13 |
 | power-cycle simulation | no unknown into always-on logic, clean output after power-up | passes on the RTL and the final netlists | 10 |
 | pair time | at most 2,150 cycles per 8 KB pair | 2,048 (`FIGURE pair_cycles`) | bench |
 | sketch latency, pairing latency | 10 and 7 cycles | checked on every sub-chunk by the bench and an RTL assertion | bench |
@@ -40,7 +40,8 @@ recorded in [runs/](runs/runs.csv).
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS with the
+The design is not signed off. The top's last whole run (run 14) reads
+SIGNOFF OPEN on the three items below once its stale pending rows are gone. Both levels are routed to GDS with the
 partition as a hardened block, and `make signoff` runs the sign-off command
 on both and the project's own checks.
 
