@@ -40,8 +40,9 @@ recorded in [runs/](runs/runs.csv).
 
 ## Status
 
-The design is not signed off. The top's last whole run (run 14) reads
-SIGNOFF OPEN on the three items below once its stale pending rows are gone. Both levels are routed to GDS with the
+The design is not signed off. The top's last whole run (run 14) failed on
+two pending rows that its own recording made stale, which are now removed,
+and is open on the three items below; no whole run has been made since. Both levels are routed to GDS with the
 partition as a hardened block, and `make signoff` runs the sign-off command
 on both and the project's own checks.
 
