@@ -86,3 +86,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pair_cycles"   # from the workload's line 'FIGURE pair_cycles N'
 max = 2150
+
+[[goal]]
+figure = "die_area_um2"        # the outline at RTL freeze: 232.416 x 166.050 um, 1.4:1, contents at 52.8%
+max = 38600
