@@ -20,6 +20,7 @@
     "files": [
       "rtl/bioko_gear_pkg.sv",
       "rtl/bioko_sync.sv",
+      "rtl/bioko_reset_bypass.sv",
       "rtl/bioko_reset_sync.sv",
       "rtl/bioko_clock_gate.sv",
       "rtl/bioko_clamp_and.sv",

@@ -117,8 +117,10 @@ Wrappers, each around one kit cell or macro: ``bioko_sram_256x128``,
 ``bioko_sram_128x64``, ``bioko_sram_64x28``, ``bioko_clock_gate`` (ICG,
 instance ``u_de_clock_gate``), ``bioko_clamp_and`` (isolation to 0, instances
 ``u_clamp_*``), ``bioko_sync`` (two-flop synchronizer with a reset value) and
-``bioko_reset_sync`` (asynchronous assert, synchronous release, bypassed in
-``scan_mode``, instances ``u_reset_sync`` and ``u_reg_reset_sync``). Every
+``bioko_reset_sync`` (asynchronous assert, synchronous release, instances
+``u_reset_sync`` and ``u_reg_reset_sync``) and ``bioko_reset_bypass`` (the
+port's reset in ``scan_mode``, an inverter and an AO22 of the kit, in each
+reset synchronizer and for the partition's reset). Every
 partition output clamps to 0, so ``bioko_clamp_or`` is not instantiated.
 
 Internal interfaces

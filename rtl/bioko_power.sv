@@ -140,7 +140,14 @@ module bioko_power
 
   // scan_mode overrides, a static select
   assign iso_en = isolate && !scan_mode;
-  assign de_rst_n = scan_mode ? rst_n : partition_rst_n;
+
+  bioko_reset_bypass u_partition_reset (
+    .scan_mode  (scan_mode),
+    .port_rst_n (rst_n),
+    .sync_rst_n (partition_rst_n),
+    .rst_n_out  (de_rst_n)
+  );
+
   assign de_clk_en = clock_on || scan_mode;
 
 endmodule

@@ -20,6 +20,11 @@ module bioko_reset_sync (
     end
   end
 
-  assign rst_n_out = scan_mode ? rst_n_in : stage2;
+  bioko_reset_bypass u_bypass (
+    .scan_mode  (scan_mode),
+    .port_rst_n (rst_n_in),
+    .sync_rst_n (stage2),
+    .rst_n_out  (rst_n_out)
+  );
 
 endmodule

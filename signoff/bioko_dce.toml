@@ -126,13 +126,3 @@ reason = "state is only ever loaded with the five codes of state_t, starting fro
 module = "bioko_de_queue"
 text = ["if (order_count == 2'd1) begin"]
 reason = "the else arm needs a take and a pair event in one cycle with two pairs pending; each side holds at most one pending pair and a pair event needs a side whose previous pair has left the records port, so with both sides pending no pair event can arrive"
-
-[[coverage.exclude]]
-module = "bioko_power"
-text = ["assign de_rst_n = scan_mode ? rst_n : partition_rst_n;"]
-reason = "scan_mode is static and low in every functional run; the shift mode, where the partition reset follows rst_n, is exercised by the scan shift simulation through every chain"
-
-[[coverage.exclude]]
-module = "bioko_reset_sync"
-text = ["assign rst_n_out = scan_mode ? rst_n_in : stage2;"]
-reason = "scan_mode is static and low in every functional run; the shift mode, where each reset comes straight from its port, is exercised by the scan shift simulation through every chain"
