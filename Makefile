@@ -51,6 +51,7 @@ RTL_FILES_bioko_dce := $(RTL_FILES)
 # constraints
 # the shared file that a mode's SDC sources is hashed with it
 sdc_files = $(SDC_$(1)) $(wildcard constraints/$(1).sdc)
+layout_sdc_files = $(FLOW_SDC_$(1)) $(call sdc_files,$(1))
 
 LEVELS := bioko_de bioko_dce
 
@@ -94,26 +95,26 @@ $(BUILD)/%/1_synth.stamp: FORCE
 	@$(STAMP) $@ $(RTL_FILES_$*) $(call sdc_files,$*) tools/synth.tcl -- "$(VT)" "$(SYNTH_DONT_USE)" "$(CLOCK_GATE)"
 
 $(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v $(BUILD)/bioko_de/1_synth.json $(BUILD)/bioko_dce/1_synth.json FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(call sdc_files,$*) flow/common/*.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl \
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl \
 	  -- "$(VT)" "$(DONT_USE)"
 
 # the top's floorplan holds the partition's abstract
 $(BUILD)/bioko_dce/2_floorplan.stamp: $(DE_ABSTRACT)
 
 $(BUILD)/%/3_1_global.stamp: $(BUILD)/%/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(call sdc_files,$*) flow/common/*.tcl flow/$*/global_place.tcl -- "$(DONT_USE)"
+	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/global_place.tcl -- "$(DONT_USE)"
 
 $(BUILD)/%/3_place.stamp: $(BUILD)/%/3_1_global.odb FORCE
-	@$(STAMP) $@ $< $(call sdc_files,$*) flow/common/*.tcl flow/$*/place.tcl -- "$(DONT_USE)"
+	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/place.tcl -- "$(DONT_USE)"
 
 $(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.odb FORCE
-	@$(STAMP) $@ $< $(call sdc_files,$*) flow/common/*.tcl flow/$*/cts.tcl -- "$(DONT_USE)" "$(VT)"
+	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/cts.tcl -- "$(DONT_USE)" "$(VT)"
 
 $(BUILD)/%/5_1_global_route.stamp: $(BUILD)/%/4_cts.odb FORCE
-	@$(STAMP) $@ $< $(call sdc_files,$*) flow/common/*.tcl flow/$*/global_route.tcl -- "$(DONT_USE)" "$(VT)"
+	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/global_route.tcl -- "$(DONT_USE)" "$(VT)"
 
 $(BUILD)/%/final.stamp: $(BUILD)/%/5_1_global_route.odb FORCE
-	@$(STAMP) $@ $< $(call sdc_files,$*) flow/common/*.tcl flow/$*/route.tcl -- "$(DONT_USE)" "$(VT)"
+	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/route.tcl -- "$(DONT_USE)" "$(VT)"
 
 # the top's later stages also time the partition by its fast view
 $(BUILD)/bioko_dce/4_cts.stamp $(BUILD)/bioko_dce/5_1_global_route.stamp $(BUILD)/bioko_dce/final.stamp: \
