@@ -13,7 +13,7 @@ layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
   MACRO_LEFS="$(call macro_lefs,$(1)) $(if $(filter bioko_dce,$(1)),$(BUILD)/bioko_de/abstract/bioko_de.lef)" \
   LIBS="$(SS_LIBS) $(call macro_libs,$(1)) $(if $(filter bioko_dce,$(1)),$(BUILD)/bioko_de/abstract/bioko_de_ss.lib)" \
-  SDC_FILE=$(SDC_$(1)) DONT_USE="$(DONT_USE)" SCAN_TOP=$(SCAN_TOP) SCAN_DE=$(SCAN_DE) \
+  SDC_FILE=$(FLOW_SDC_$(1)) DONT_USE="$(DONT_USE)" SCAN_TOP=$(SCAN_TOP) SCAN_DE=$(SCAN_DE) \
   SYNTH_JSON_DE=$(BUILD)/bioko_de/1_synth.json SYNTH_JSON_TOP=$(BUILD)/bioko_dce/1_synth.json
 
 run_layout = $(call layout_env,$(1)) $(2) $(LAYPNR) -log $(BUILD)/$(1)/$(3).log $(4) > /dev/null 2>&1 \
@@ -65,17 +65,18 @@ $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v &: $(BUILD)/%/final
 	grep -E '^(route|insertion|wns|tns|hold)' $(BUILD)/$*/final.log || true
 
 # partition abstract
-# one session a corner, so that no view takes another corner's delays
+# one session a corner, so that no view takes another corner's delays, from
+# the functional constraints with scan_en held
 $(BUILD)/bioko_de/abstract.stamp: $(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb FORCE
 	@$(STAMP) $@ $< $(call sdc_files,bioko_de) flow/bioko_de/abstract.tcl flow/bioko_de/abstract_pins.py flow/common/setup.tcl -- "$(VT)" "$(DE_ABSTRACT_STAGE)"
 
 $(DE_ABSTRACT) $(BUILD)/bioko_de/abstract/bioko_de_ff.lib $(BUILD)/bioko_de/abstract/bioko_de_tt.lib &: $(BUILD)/bioko_de/abstract.stamp
 	mkdir -p $(BUILD)/bioko_de/abstract
-	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=ss,abstract/ss,flow/bioko_de/abstract.tcl)
+	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=ss SDC_FILE=$(SDC_bioko_de),abstract/ss,flow/bioko_de/abstract.tcl)
 	python3 flow/bioko_de/abstract_pins.py --lef $(BUILD)/bioko_de/abstract/bioko_de_raw.lef --band 1.0 \
 	  --out $(BUILD)/bioko_de/abstract/bioko_de.lef
-	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=ff LIBS="$(FF_LIBS) $(call macro_libs,bioko_de)",abstract/ff,flow/bioko_de/abstract.tcl)
-	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=tt LIBS="$(TT_LIBS) $(call macro_libs,bioko_de)",abstract/tt,flow/bioko_de/abstract.tcl)
+	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=ff SDC_FILE=$(SDC_bioko_de) LIBS="$(FF_LIBS) $(call macro_libs,bioko_de)",abstract/ff,flow/bioko_de/abstract.tcl)
+	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=tt SDC_FILE=$(SDC_bioko_de) LIBS="$(TT_LIBS) $(call macro_libs,bioko_de)",abstract/tt,flow/bioko_de/abstract.tcl)
 
 # equivalence of a level's last layout netlist with its RTL
 # scan_en is held low and the scan outputs, tied low in the RTL, are taken
