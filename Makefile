@@ -58,7 +58,7 @@ LEVELS := bioko_de bioko_dce
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-.PHONY: tools-present doc-pictures
+.PHONY: tools-present doc-pictures ir-pictures
 .PHONY: all synth floorplan place cts route final abstract pictures ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan signoff clean FORCE
 all: place
 
@@ -155,6 +155,16 @@ doc/images/%_final.png: $(BUILD)/%/final.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.3 PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,bioko_de) \
 	  $(call macro_lefs,bioko_dce) $(wildcard $(BUILD)/bioko_de/abstract/bioko_de.lef)" \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/$*_doc_picture.log 2>&1 || (tail -20 $(BUILD)/$*_doc_picture.log; exit 1)
+
+# static IR drop over the top, drawn from the last whole sign-off run of the
+# top; the limit is the top's share, 2.0% of 0.7 V
+IR_RUN ?= $(BUILD)/signoff/bioko_dce
+IR_PICTURES := $(foreach net,VDD VSS VDD_DE,doc/images/bioko_dce_ir_$(net).png)
+ir-pictures: $(IR_PICTURES)
+doc/images/bioko_dce_ir_%.png: $(IR_RUN)/ir/%.voltage.csv scripts/ir_map.py
+	@mkdir -p $(dir $@)
+	python3 scripts/ir_map.py --voltages $< --net $* --nominal $(if $(filter VSS,$*),0,0.7) --limit 2.0 \
+	  --def $(BUILD)/bioko_dce/final.def --bumps $(BUILD)/bioko_dce/bumps.tsv --out $@
 
 # continuous integration
 # every part runs, and the target fails at the end if any part failed. The

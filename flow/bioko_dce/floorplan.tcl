@@ -77,7 +77,8 @@ proc ports {patterns} {
   }
   return $names
 }
-place_pin -pin_name clk -layer M4 -location [list 0 [m4_track 2.0]] -pin_size {0.024 0.024}
+# the clock pin's shape lies inside the die, as the pin placer's do
+place_pin -pin_name clk -layer M4 -location [list 0.042 [m4_track 2.0]] -pin_size {0.084 0.024}
 set_io_pin_constraint -region left:$north_band_y0-$core_height -pin_names [ports {in_*}]
 set_io_pin_constraint -region right:$north_band_y0-$core_height -pin_names [ports {rec_*}]
 set_io_pin_constraint -region top:[expr {0.10 * $core_width}]-[expr {0.50 * $core_width}] -pin_names [ports {sk_*}]

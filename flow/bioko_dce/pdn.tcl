@@ -23,7 +23,9 @@ set strap_spacing 1.0
 define_pdn_grid -name top_core -voltage_domains Core
 add_pdn_stripe -grid top_core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top_core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 at 2.7 um, as in the partition: at 5.4 um the M5 to M6 vias of each
+# crossing carried a whole channel's current
+add_pdn_stripe -grid top_core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top_core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top_core -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top_core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 2.0
@@ -50,9 +52,18 @@ add_pdn_connect -grid de_supply -layers {M7 M8}
 add_pdn_connect -grid de_supply -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # index memories
+# Their M4 rails met two M5 straps of the core grid, and each of those one M6
+# strap, so that two V5 arrays carried a whole memory (run 14: 19.1 mV at the
+# descriptor table against 6.4 mV in the cells around it). Straps of their
+# own on M5 and M6 spread that over some fifty crossings. The M5 straps start
+# 2 um in, clear of the pin edge.
 define_pdn_grid -name index_memories -voltage_domains Core -macro -cells {fakeram7_128x64 fakeram7_64x28} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid index_memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 2.0
+add_pdn_stripe -grid index_memories -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid index_memories -layers {M4 M5}
+add_pdn_connect -grid index_memories -layers {M5 M6}
+add_pdn_connect -grid index_memories -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 

@@ -66,7 +66,8 @@ set north_x0 0
 set north_x1 $de_width
 set west_y0 [expr {$bank_height + 2 * $macro_halo}]
 set west_y1 $de_height
-place_pin -pin_name clk -layer M4 -location [list 0 $de_clock_y] -pin_size {0.024 0.024}
+# the clock pin's shape lies inside the die, as the pin placer's do
+place_pin -pin_name clk -layer M4 -location [list 0.042 $de_clock_y] -pin_size {0.084 0.024}
 set_io_pin_constraint -region left:$west_y0-$west_y1 -pin_names {rst_n scan_mode scan_en scan_in* scan_out* min_copy*}
 set_io_pin_constraint -region top:0-[expr {0.40 * $de_width}] -pin_names {wr_* pair_*}
 set_io_pin_constraint -region top:[expr {0.40 * $de_width}]-[expr {0.70 * $de_width}] -pin_names {pr_*}
