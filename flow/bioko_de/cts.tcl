@@ -21,20 +21,15 @@ set macro_clocks [detach_macro_clocks fakeram_*]
 # strong LVT buffers and leaf clusters of 30 gave the shortest tree: 250 ps
 # mean and 269 ps at most at SS on placement wires, against 255 to 344 ps
 # mean with weaker cells, other cluster sizes or the defaults
+# The tree is built with scan_en held, as in every signed-off mode. With it
+# free, the tree builder put its root 70 um inside instead of at the clock
+# pin, and the top's clock gate, an ICGx1, then drove that wire: 94 ps
+# against about 14 ps.
+set_case_analysis 0 [get_ports scan_en]
 clock_tree_synthesis -max_skew 40 -sink_clustering_size 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 attach_macro_clocks $macro_clocks BUFx12f_ASAP7_75t_L
+unset_case_analysis [get_ports scan_en]
 
-# The root buffer stands at the clock pin, so that the top's clock gate, an
-# ICGx1, drives a short wire into the partition. The tree builder once put it
-# 70 um inside, and the gate's delay rose from about 14 to 94 ps.
-set clock_port [[ord::get_db_block] findBTerm clk]
-set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-foreach iterm [[$clock_port getNet] getITerms] {
-  set root [$iterm getInst]
-  $root setLocation [expr {[$pin_box xMax] + [ord::microns_to_dbu 1.0]}] [$pin_box yMin]
-  puts "clock: [$root getName] moved beside the clock pin"
-}
-detailed_placement
 buffer_bare_clock_nets BUFx4_ASAP7_75t_L
 report_cts -out_file $build/4_cts.cts.txt
 

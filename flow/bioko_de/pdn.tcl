@@ -10,9 +10,15 @@ set_voltage_domain -name Core -power VDD_DE -ground VSS
 define_pdn_grid -name de_core -voltage_domains Core -pins M7
 add_pdn_stripe -grid de_core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid de_core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 at half the top's pitch. At 5.4 um a bank channel held one strap a rail,
-# and its M2 to M6 vias carried the whole channel: 6.5 mV against 2.8.
-add_pdn_stripe -grid de_core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# M5 on a 2.06 um pitch from 0.22 um, which puts a strap pair 0.1 um inside
+# the west end of each bank channel (the channels repeat every 49.44 um, 24
+# pitches). At 5.4 um a channel held one strap a rail, and its M2 to M6 vias
+# carried the whole channel: 6.5 mV against 2.8. At 2.7 um a row could end
+# 2.2 um past its last strap beside a macro's halo, and a clock buffer there
+# drew its current along the 18 nm M2 rail: 3.57 mV against 2.8 (the layouts
+# of commit 85e26cf). At 1.35 um the straps left too few pin slots on the
+# north edge.
+add_pdn_stripe -grid de_core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.06 -offset 0.22
 add_pdn_stripe -grid de_core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid de_core -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid de_core -layers {M1 M2}
