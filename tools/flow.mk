@@ -74,6 +74,7 @@ $(DE_ABSTRACT) $(BUILD)/bioko_de/abstract/bioko_de_ff.lib $(BUILD)/bioko_de/abst
 	mkdir -p $(BUILD)/bioko_de/abstract
 	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=ss SDC_FILE=$(SDC_bioko_de),abstract/ss,flow/bioko_de/abstract.tcl)
 	python3 flow/bioko_de/abstract_pins.py --lef $(BUILD)/bioko_de/abstract/bioko_de_raw.lef --band 1.0 \
+	  --def $(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).def \
 	  --out $(BUILD)/bioko_de/abstract/bioko_de.lef
 	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=ff SDC_FILE=$(SDC_bioko_de) LIBS="$(FF_LIBS) $(call macro_libs,bioko_de)",abstract/ff,flow/bioko_de/abstract.tcl)
 	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=tt SDC_FILE=$(SDC_bioko_de) LIBS="$(TT_LIBS) $(call macro_libs,bioko_de)",abstract/tt,flow/bioko_de/abstract.tcl)
