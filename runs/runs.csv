@@ -23,3 +23,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 12,2026-12-23,d03585f,bioko_de,signoff,23.4,0,1.6,0,0,22597,"recorded whole run: every check passes but the stale record row"
 13,2026-12-23,d03585f,bioko_de,signoff,23.4,0,1.6,0,0,22597,"SIGNOFF PASS in func and shift"
 14,2026-12-23,d03585f,bioko_dce,signoff,19.9,0,13.8,0,0,38593,"recorded whole run: levels passes on run 13; open IR 2.73%/2.83%, scan_en slew 0.340 ns, reset crossing"
+15,2026-12-23,85e26cf,bioko_de,signoff,63.3,0,10.9,0,0,22597,"scan_en free in the flow; fails IR 0.51%/0.43% at a bank channel end, and record"
+15,2026-12-23,85e26cf,bioko_dce,signoff,29.9,0,10.3,0,0,38593,"reset bypass, scan_en tree, index memory grid: IR 1.30%/1.16%; fails LVS (abstract pin short), levels, record"
