@@ -66,6 +66,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/require.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v $(BUILD)/$(level)/cell_table.txt)
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb)
@@ -172,6 +173,8 @@ doc/images/bioko_dce_ir_%.png: $(IR_RUN)/ir/%.voltage.csv scripts/ir_map.py
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_JOBS ?= 1
 SIGNOFF_JOBS ?= $(THREADS)
+# --release for a release, --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff
 
 ci: tools-present
@@ -208,13 +211,14 @@ ci-floorplan: place
 	python3 tests/floorplan/test_bad_floorplan.py $(BUILD)/floorplan_test -- $(FLOORPLAN_CHECK_ARGS)
 
 # every level to its stream, then one sign-off run at a time, the partition
-# first, since the top's run reads its result, then the own checks. Every
-# part runs, and the target fails if any part failed.
+# first, since the top's run reads its result, then the own checks and the
+# hand-off views. Every part runs, and the target fails if any part failed.
 signoff: final
 	@status=0; failed=""; \
-	signoff run signoff/bioko_de.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_de || { status=1; failed="$$failed bioko_de"; }; \
-	signoff run signoff/bioko_dce.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_dce || { status=1; failed="$$failed bioko_dce"; }; \
+	signoff run signoff/bioko_de.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_de || { status=1; failed="$$failed bioko_de"; }; \
+	signoff run signoff/bioko_dce.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_dce || { status=1; failed="$$failed bioko_dce"; }; \
 	$(MAKE) --no-print-directory own-checks || { status=1; failed="$$failed own-checks"; }; \
+	$(MAKE) --no-print-directory handoff || { status=1; failed="$$failed handoff"; }; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL:$$failed"; else echo "signoff: PASS"; fi; \
 	exit $$status
 
