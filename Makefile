@@ -148,14 +148,15 @@ $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
 	  $(call macro_lefs,bioko_dce) $(wildcard $(BUILD)/bioko_de/abstract/bioko_de.lef)" \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 
-# the small pictures that the README and the documents show
-DOC_PICTURES := $(foreach level,$(LEVELS),doc/images/$(level)_final.png)
+# the small picture that the README shows: the placed cells of both levels
+# and the macros, without wires or grid
+DOC_PICTURES := doc/images/bioko_dce_layout.png
 doc-pictures: $(DOC_PICTURES)
-doc/images/%_final.png: $(BUILD)/%/final.def scripts/picture.tcl
+doc/images/bioko_dce_layout.png: $(BUILD)/bioko_dce/final.def $(BUILD)/bioko_de/final.def scripts/layout_picture.py
 	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.3 PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,bioko_de) \
-	  $(call macro_lefs,bioko_dce) $(wildcard $(BUILD)/bioko_de/abstract/bioko_de.lef)" \
-	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/$*_doc_picture.log 2>&1 || (tail -20 $(BUILD)/$*_doc_picture.log; exit 1)
+	python3 scripts/layout_picture.py --top-def $(BUILD)/bioko_dce/final.def --partition-def $(BUILD)/bioko_de/final.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,bioko_de) $(call macro_lefs,bioko_dce) $(BUILD)/bioko_de/abstract/bioko_de.lef) \
+	  --scale 3.5 --out $@
 
 # static IR drop over the top, drawn from the last whole sign-off run of the
 # top; the limit is the top's share, 2.0% of 0.7 V

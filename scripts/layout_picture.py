@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+"""Draw the placed design as a PNG: standard cells by level, SRAM macros and
+the partition's outline, with no routing or supply grid.
+
+The top's DEF places the partition as a block; its own DEF is drawn into that
+block's place, so that the cells of both levels show. Cell sizes come from
+the LEFs. Each pixel takes the colour of the level whose cells cover most of
+it, dimmed where the cells are sparse.
+"""
+import argparse
+import re
+import struct
+import sys
+import zlib
+
+import numpy as np
+
+TOP = np.array([70, 130, 220], dtype=float)
+PARTITION = np.array([60, 170, 90], dtype=float)
+MACRO = np.array([150, 150, 150], dtype=float)
+OUTLINE = np.array([255, 255, 255], dtype=float)
+BACKGROUND = np.array([20, 20, 20], dtype=float)
+
+
+def read_sizes(paths):
+    sizes = {}
+    kinds = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif name and words[:1] == ["SIZE"]:
+                sizes[name] = (float(words[1]), float(words[3]))
+            elif name and words[:1] == ["CLASS"]:
+                kinds[name] = words[1]
+    return sizes, kinds
+
+
+def read_def(path):
+    units = 1000.0
+    die = None
+    components = []
+    in_components = False
+    entry = ""
+    for line in open(path):
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = float(words[3])
+        elif words[:1] == ["DIEAREA"]:
+            numbers = [float(word) for word in words if word.lstrip("-").isdigit()]
+            die = (numbers[2] - numbers[0]) / units, (numbers[3] - numbers[1]) / units
+        elif words[:1] == ["COMPONENTS"]:
+            in_components = True
+        elif words[:2] == ["END", "COMPONENTS"]:
+            in_components = False
+        elif in_components:
+            entry += " " + line.strip()
+            if entry.rstrip().endswith(";"):
+                match = re.search(r"-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+                if match:
+                    name, master, x, y, orient = match.groups()
+                    components.append((name, master, float(x) / units, float(y) / units, orient))
+                entry = ""
+    if die is None:
+        sys.exit(f"layout picture: no DIEAREA in {path}")
+    return die, components
+
+
+def write_png(path, image):
+    height, width, _ = image.shape
+    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--partition-def", required=True)
+    parser.add_argument("--partition", default="u_de", help="the partition's instance in the top")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--scale", type=float, default=3.0, help="pixels per um")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    sizes, kinds = read_sizes(args.lef)
+    (die_width, die_height), top_cells = read_def(args.top_def)
+    _, partition_cells = read_def(args.partition_def)
+    width, height = int(round(die_width * args.scale)), int(round(die_height * args.scale))
+    cover = {"top": np.zeros((height, width)), "partition": np.zeros((height, width))}
+    macros = []
+    outlines = []
+
+    def add(level, master, x, y, orient):
+        if master not in sizes:
+            sys.exit(f"layout picture: no LEF size for {master}")
+        cell_width, cell_height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            cell_width, cell_height = cell_height, cell_width
+        box = (x, y, x + cell_width, y + cell_height)
+        if kinds.get(master) == "BLOCK":
+            macros.append(box)
+            return None
+        # area of the cell in each pixel it covers, so that density shows
+        x0, x1 = box[0] * args.scale, box[2] * args.scale
+        y0, y1 = (die_height - box[3]) * args.scale, (die_height - box[1]) * args.scale
+        for row in range(max(int(y0), 0), min(int(np.ceil(y1)), height)):
+            span_y = min(y1, row + 1) - max(y0, row)
+            for column in range(max(int(x0), 0), min(int(np.ceil(x1)), width)):
+                cover[level][row, column] += span_y * (min(x1, column + 1) - max(x0, column))
+        return box
+
+    origin = None
+    for name, master, x, y, orient in top_cells:
+        if name == args.partition:
+            origin = (x, y)
+            partition_width, partition_height = sizes[master]
+            outlines.append((x, y, x + partition_width, y + partition_height))
+            continue
+        if kinds.get(master) in ("CORE", "BLOCK") and not master.startswith(("TAPCELL", "FILLER")):
+            add("top", master, x, y, orient)
+    if origin is None:
+        sys.exit(f"layout picture: no instance {args.partition} in {args.top_def}")
+    for name, master, x, y, orient in partition_cells:
+        if kinds.get(master) in ("CORE", "BLOCK") and not master.startswith(("TAPCELL", "FILLER")):
+            add("partition", master, origin[0] + x, origin[1] + y, orient)
+
+    image = np.tile(BACKGROUND, (height, width, 1))
+    for level, tone in (("top", TOP), ("partition", PARTITION)):
+        share = np.clip(cover[level], 0, 1)[..., None]
+        image = image * (1 - share) + tone * share
+    for box in macros:
+        x0, x1 = int(box[0] * args.scale), int(box[2] * args.scale)
+        y0, y1 = int((die_height - box[3]) * args.scale), int((die_height - box[1]) * args.scale)
+        image[max(y0, 0):y1, max(x0, 0):x1] = MACRO
+        image[max(y0, 0):y1, [max(x0, 0), min(x1, width) - 1]] = BACKGROUND
+        image[[max(y0, 0), min(y1, height) - 1], max(x0, 0):x1] = BACKGROUND
+    for box in outlines:
+        x0, x1 = int(box[0] * args.scale), min(int(box[2] * args.scale), width - 1)
+        y0, y1 = max(int((die_height - box[3]) * args.scale), 0), min(int((die_height - box[1]) * args.scale), height - 1)
+        image[y0:y1 + 1, [x0, x1]] = OUTLINE
+        image[[y0, y1], x0:x1 + 1] = OUTLINE
+    image[[0, height - 1], :] = OUTLINE
+    image[:, [0, width - 1]] = OUTLINE
+    write_png(args.out, image.astype(np.uint8))
+    print(f"layout picture: {len(top_cells)} top and {len(partition_cells)} partition components, "
+          f"{len(macros)} macros, wrote {args.out}")
+
+
+if __name__ == "__main__":
+    main()
