@@ -772,6 +772,8 @@ module bioko_dce_tb;
   longint sk_offer_cycle = 0;
   bit sk_hold = 1'b0;
   logic [63:0] sk_held;
+  bit log_words = 1'b0;
+  real word_taken_ns [$];
 
   function automatic string sketch_fields(input logic [63:0] word);
     return $sformatf("%h (sf0 %h sf1 %h offset %0d length %0d ref %b last %b index %0d)",
@@ -782,6 +784,9 @@ module bioko_dce_tb;
   function automatic void take_sketch_word(input logic [63:0] word, input longint offered);
     sketch_expect_t entry;
     int latency;
+    if (log_words) begin
+      word_taken_ns.push_back($realtime);
+    end
     words_taken++;
     words_counted++;
     if (file_mode) begin
@@ -1306,6 +1311,23 @@ module bioko_dce_tb;
   logic reg_previous_wr = 1'b0;
   logic [31:0] reg_previous_rdata;
   real reg_ack_time = 0.0;
+
+  // latest rising edges, for the timing of reg_ack
+  real clk_rise_ns = -1.0;
+  real reg_clk_rise_ns = -1.0;
+  real reg_ack_rise_ns = -1.0;
+
+  always @(posedge clk) begin
+    clk_rise_ns = $realtime;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_clk_rise_ns = $realtime;
+  end
+
+  always @(posedge reg_ack) begin
+    reg_ack_rise_ns = $realtime;
+  end
 
   task automatic reg_access(input bit write, input logic [3:0] address, input logic [31:0] value,
                             output logic [31:0] result, output bit done);
@@ -1836,8 +1858,24 @@ module bioko_dce_tb;
     check_counters();
   endtask
 
+  // With CUT_MASK 0 every 128 bytes are a sub-chunk, and the target changes
+  // one byte in every second one, so the pair gives 16 copies.
+  task automatic push_copies_pair();
+    make_reference(4096, 0);
+    for (int i = 0; i < 4096; i++) begin
+      build_target[i] = build_reference[i];
+    end
+    for (int k = 0; k < 16; k++) begin
+      build_target[256 * k + 200] = ~build_target[256 * k + 200];
+    end
+    build_target_length = 4096;
+    push_bytes(1'b0, 4096, 1'b1, 0);
+    push_bytes(1'b1, 4096, 1'b0, 0);
+  endtask
+
   task automatic run_stalls();
     int beats;
+    int copies;
     start_case("workload", beats);
     push_case(beats);
     wait_chunk_beats(1'b1, 100, 100000);
@@ -1857,6 +1895,31 @@ module bioko_dce_tb;
     rec_ready_mode = 0;
     wait_quiet(400000);
     finish_case();
+    check_counters();
+    // tiny chunks back to back while both ready inputs toggle at random
+    sk_ready_mode = 1;
+    rec_ready_mode = 1;
+    for (int i = 0; i < 400; i++) begin
+      push_lone(1 + random_below(8), random_below(2) == 1, 0);
+    end
+    wait_quiet(200000);
+    sk_ready_mode = 0;
+    rec_ready_mode = 0;
+    check_counters();
+    // the pair of 16 copies while the records are held back, so that the
+    // compare engine waits for room behind the emitter
+    reg_write(REG_CUT_MASK, 32'h0);
+    copies = copies_seen;
+    rec_ready_mode = 2;
+    push_copies_pair();
+    wait_cycles(6000);
+    rec_ready_mode = 0;
+    wait_quiet(200000);
+    reg_write(REG_CUT_MASK, CUT_MASK_RESET);
+    count_check();
+    if (copies_seen - copies < 16) begin
+      report_error($sformatf("the held-back pair gave %0d copies, expected 16", copies_seen - copies));
+    end
     check_counters();
   endtask
 
@@ -2066,6 +2129,78 @@ module bioko_dce_tb;
     reg_write(REG_MIN_COPY, 32'(MIN_COPY_RESET));
     push_pair(3000, 5, 0);
     wait_quiet(100000);
+    check_counters();
+    for (int round = 0; round < 3; round++) begin
+      clear_under_traffic();
+    end
+  endtask
+
+  // CLEAR under traffic. The write is performed in a clk cycle between the
+  // rise of reg_req and that of reg_ack, and the counters keep only the events
+  // after that cycle, so every event after reg_ack rose must be counted.
+  task automatic clear_under_traffic();
+    real requested;
+    real acknowledged;
+    int first_chunk;
+    int low;
+    int high;
+    logic [31:0] value;
+    logic [31:0] result;
+    bit done;
+    wait_quiet(100000);
+    first_chunk = chunk_count;
+    for (int i = 0; i < 300; i++) begin
+      push_lone(1 + random_below(8), 1'b1, 0);
+    end
+    wait_cycles(100 + random_below(40));
+    word_taken_ns.delete();
+    log_words = 1'b1;
+    reg_ack_rise_ns = -1.0;
+    requested = $realtime;
+    reg_access(1'b1, REG_CLEAR, 32'h1, result, done);
+    acknowledged = reg_ack_rise_ns;
+    if (!done) begin
+      report_error("CLEAR under traffic did not complete");
+    end
+    wait_quiet(100000);
+    log_words = 1'b0;
+    count_check();
+    if (open_chunk >= 0 || chunk_count - first_chunk < 300
+        || chunk_last_time[chunk_count - 1] < acknowledged + 20.0 * period_ns) begin
+      report_error("the chunks did not run on past the CLEAR access");
+    end
+    low = 0;
+    high = 0;
+    for (int id = first_chunk; id < chunk_count; id++) begin
+      if (chunk_last_time[id] > requested) begin
+        high++;
+      end
+      if (chunk_last_time[id] >= acknowledged) begin
+        low++;
+      end
+    end
+    reg_read(REG_CHUNKS, value);
+    count_check();
+    if (value < low || value > high) begin
+      report_error($sformatf("CHUNKS %0d after CLEAR under traffic, expected %0d to %0d", value, low, high));
+    end
+    chunks_counted = int'(value);
+    low = 0;
+    high = 0;
+    foreach (word_taken_ns[i]) begin
+      if (word_taken_ns[i] > requested) begin
+        high++;
+      end
+      if (word_taken_ns[i] >= acknowledged) begin
+        low++;
+      end
+    end
+    reg_read(REG_SUBCHUNKS, value);
+    count_check();
+    if (value < low || value > high) begin
+      report_error($sformatf("SUBCHUNKS %0d after CLEAR under traffic, expected %0d to %0d", value, low, high));
+    end
+    words_counted = int'(value);
     check_counters();
   endtask
 
@@ -2298,6 +2433,136 @@ module bioko_dce_tb;
     outcome_second = 0;
   endfunction
 
+  // reg_ack timing: the request passes the two flops of its clk synchronizer,
+  // the access is performed and done raised at the next clk edge, and done
+  // passes two reg_clk flops before reg_ack rises at the edge after them.
+  // After rst_n the clk side leaves reset at the second edge, through its own
+  // two-flop synchronizer, and only then takes in a request held across it.
+  localparam int ACK_CLK_EDGES = 3;
+  localparam int ACK_RESET_CLK_EDGES = 2 + ACK_CLK_EDGES;
+  localparam int ACK_REG_EDGES = 3;
+
+  int ack_timed = 0;
+
+  // waits for the count-th rising edge of clk or reg_clk; an edge within 10 ps
+  // of the start has no defined order, so it marks the result as too close
+  task automatic rising_edges(input bit register_side, input int count, output real at, inout bit too_close);
+    real start;
+    start = $realtime;
+    if (start - (register_side ? reg_clk_rise_ns : clk_rise_ns) < 0.01) begin
+      too_close = 1'b1;
+    end
+    for (int i = 0; i < count; i++) begin
+      if (register_side) begin
+        @(posedge reg_clk);
+      end else begin
+        @(posedge clk);
+      end
+      if (i == 0 && $realtime - start < 0.01) begin
+        too_close = 1'b1;
+      end
+    end
+    at = $realtime;
+  endtask
+
+  // a read of ID with reg_ack checked to the edge, either alone or raised
+  // while rst_n is held for reset_cycles
+  task automatic timed_read(input int reset_cycles, input int step);
+    real clk_edge;
+    real expected;
+    bit too_close;
+    int waited;
+    longint reset_cycle;
+    too_close = 1'b0;
+    reg_ack_rise_ns = -1.0;
+    reset_cycle = 0;
+    if (reset_cycles > 0) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      reset_cycle = cycle;
+    end
+    @(negedge reg_clk);
+    reg_wr = 1'b0;
+    reg_addr = REG_ID;
+    reg_req = 1'b1;
+    if (reset_cycles > 0) begin
+      while (cycle - reset_cycle < reset_cycles) begin
+        @(negedge clk);
+      end
+      rst_n = 1'b1;
+      rising_edges(1'b0, ACK_RESET_CLK_EDGES, clk_edge, too_close);
+    end else begin
+      @(posedge reg_clk);
+      rising_edges(1'b0, ACK_CLK_EDGES, clk_edge, too_close);
+    end
+    rising_edges(1'b1, ACK_REG_EDGES, expected, too_close);
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 40) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    @(negedge reg_clk);
+    count_check();
+    if (reg_ack !== 1'b1) begin
+      report_error($sformatf("no reg_ack for the timed read at step %0d", step));
+    end else if (reg_rdata !== ID_VALUE) begin
+      report_error($sformatf("timed read at step %0d returned %h", step, reg_rdata));
+    end
+    if (!too_close) begin
+      ack_timed++;
+      count_check();
+      if (reg_ack_rise_ns < expected - 0.005 || reg_ack_rise_ns > expected + 0.005) begin
+        report_error($sformatf("reg_ack rose at %0.3f ns, expected the reg_clk edge at %0.3f ns (%s, step %0d)",
+                               reg_ack_rise_ns, expected,
+                               reset_cycles > 0 ? "request held across rst_n" : "plain read", step));
+      end
+    end
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < 40) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    repeat (4) @(posedge reg_clk);
+  endtask
+
+  // the rise of rst_n walks over the reg_clk cycle by one clk period a step
+  task automatic ack_timing_sweep();
+    ack_timed = 0;
+    for (int step = 0; step < 24; step++) begin
+      timed_read(0, step);
+      timed_read(CORE_RESET_CYCLES + step, step);
+    end
+    $display("reg_ack timing: %0d of 48 reads checked to the edge", ack_timed);
+    count_check();
+    if (ack_timed < 36) begin
+      report_error($sformatf("only %0d reads had reg_clk and clk edges far enough apart to check", ack_timed));
+    end
+  endtask
+
+  // In scan_mode each reset comes straight from its port, so the register
+  // port works behind reg_rst_n alone, with the clk side out of reset. The
+  // mode changes while reg_rst_n is asserted and the engine is awake and idle.
+  task automatic scan_mode_reset(input logic mode);
+    @(negedge reg_clk);
+    reg_abort = 1'b1;
+    reg_rst_n = 1'b0;
+    scan_mode = mode;
+    #(REG_RESET_CYCLES * REG_PERIOD_NS);
+    reg_rst_n = 1'b1;
+    reg_abort = 1'b0;
+  endtask
+
+  task automatic scan_mode_access();
+    scan_mode_reset(1'b1);
+    reg_expect(REG_ID, ID_VALUE, "ID in scan_mode");
+    reg_write(REG_MIN_COPY, 32'd77);
+    reg_expect(REG_MIN_COPY, 32'd77, "MIN_COPY in scan_mode");
+    reg_write(REG_MIN_COPY, 32'(MIN_COPY_RESET));
+    scan_mode_reset(1'b0);
+    reg_expect(REG_ID, ID_VALUE, "ID after scan_mode");
+  endtask
+
   // resets start from half a reg_clk cycle before the request rises, in steps
   // of half a clk cycle, until after the acknowledge has fallen
   localparam int SWEEP_STEPS = 64;
@@ -2439,6 +2704,12 @@ module bioko_dce_tb;
     wait_awake();
     cut_mask_model = cut_mask_now;
     min_copy_model = min_copy_now[13:0];
+    push_lone(16, 1'b0, 0);
+    push_pair(1500, 2, 0);
+    wait_quiet(100000);
+    ack_timing_sweep();
+    wait_awake();
+    scan_mode_access();
     push_lone(16, 1'b0, 0);
     push_pair(1500, 2, 0);
     wait_quiet(100000);
@@ -2631,6 +2902,173 @@ module bioko_dce_tb;
     push_bytes(1'b1, first_length, 1'b0, 0);
   endtask
 
+  // A one-beat reference follows a longer one after a swept gap, so that its
+  // filing, which clears the tables, meets the writes of the longer one's last
+  // filings. Its target repeats it, so the copy needs that filing.
+  task automatic clear_write_sweep();
+    for (int gap = 0; gap < 12; gap++) begin
+      make_reference(200 + random_below(1800), 0);
+      push_bytes(1'b0, build_reference_length, 1'b1, 0);
+      for (int i = 0; i < 16; i++) begin
+        build_target[i] = 8'(next_random());
+      end
+      push_bytes(1'b1, 16, 1'b1, 0);
+      offers[offers.size() - 1][159:152] = 8'(gap);
+      push_bytes(1'b1, 16, 1'b0, 0);
+    end
+  endtask
+
+  // super-features of build_reference bytes start to start + length - 1 in
+  // their chunk; the hash keeps only the last 32 bytes, so it starts there
+  function automatic void block_features(input int start, input int length, output logic [15:0] sf0,
+                                         output logic [15:0] sf1);
+    logic [31:0] hash;
+    logic [31:0] features [8];
+    logic [31:0] transformed;
+    hash = '0;
+    for (int i = 0; i < 8; i++) begin
+      features[i] = '0;
+    end
+    for (int p = start < 32 ? 0 : start - 32; p < start + length; p++) begin
+      hash = (hash << 1) + gear(build_reference[p]);
+      if (p >= start) begin
+        for (int i = 0; i < 8; i++) begin
+          transformed = rotate_left(hash, 4 * i) ^ feature_key(i);
+          if (transformed > features[i]) begin
+            features[i] = transformed;
+          end
+        end
+      end
+    end
+    sf0 = fold(features[0] ^ features[1] ^ features[2] ^ features[3]);
+    sf1 = fold(features[4] ^ features[5] ^ features[6] ^ features[7]);
+  endfunction
+
+  // With CUT_MASK 0 a reference is cut every 128 bytes. Its blocks are drawn
+  // until first, middle and last share a row of one table with three tags, so
+  // last is filed in way 2, and no other block uses that row. A four-byte
+  // target then matches only that way.
+  task automatic push_way_case(input int blocks, input int first, input int middle, input int last,
+                               input bit second);
+    logic [15:0] sf0;
+    logic [15:0] sf1;
+    logic [15:0] feature [16];
+    logic [6:0] row;
+    bit wanted;
+    row = '0;
+    build_reference_length = blocks * 128;
+    for (int b = 0; b < blocks; b++) begin
+      do begin
+        for (int i = 0; i < 128; i++) begin
+          build_reference[b * 128 + i] = 8'(next_random());
+        end
+        block_features(b * 128, 128, sf0, sf1);
+        feature[b] = second ? sf1 : sf0;
+        wanted = 1'b1;
+        if (b == first) begin
+          for (int k = 0; k < b; k++) begin
+            wanted &= feature[k][6:0] != feature[b][6:0];
+          end
+        end else if (b == middle || b == last) begin
+          wanted = feature[b][6:0] == row && feature[b][15:7] != feature[first][15:7]
+                   && (b == middle || feature[b][15:7] != feature[middle][15:7]);
+        end else if (b > first) begin
+          wanted = feature[b][6:0] != row;
+        end
+      end while (!wanted);
+      if (b == first) begin
+        row = feature[b][6:0];
+      end
+    end
+    if (!find_collision(build_reference[last * 128], feature[last], second)) begin
+      report_error("no colliding target found for the way case");
+      return;
+    end
+    push_bytes(1'b0, build_reference_length, 1'b1, 0);
+    push_bytes(1'b1, build_target_length, 1'b0, 0);
+    offers[offers.size() - 1][159:152] = 8'd40;
+  endtask
+
+  // Three 128-byte blocks, the second filed in the row of the first with one
+  // address bit flipped; a four-byte target that matches only the first
+  // block's entry must still find it.
+  task automatic push_alias_case(input int address_bit, input bit second);
+    logic [15:0] sf0;
+    logic [15:0] sf1;
+    logic [15:0] feature [3];
+    bit wanted;
+    build_reference_length = 3 * 128;
+    for (int b = 0; b < 3; b++) begin
+      do begin
+        for (int i = 0; i < 128; i++) begin
+          build_reference[b * 128 + i] = 8'(next_random());
+        end
+        block_features(b * 128, 128, sf0, sf1);
+        feature[b] = second ? sf1 : sf0;
+        if (b == 1) begin
+          wanted = feature[1][6:0] == (feature[0][6:0] ^ (7'd1 << address_bit));
+        end else if (b == 2) begin
+          wanted = feature[2][6:0] != feature[0][6:0] && feature[2][6:0] != feature[1][6:0];
+        end else begin
+          wanted = 1'b1;
+        end
+      end while (!wanted);
+    end
+    if (!find_collision(build_reference[0], feature[0], second)) begin
+      report_error("no colliding target found for the alias case");
+      return;
+    end
+    push_bytes(1'b0, build_reference_length, 1'b1, 0);
+    push_bytes(1'b1, build_target_length, 1'b0, 0);
+    offers[offers.size() - 1][159:152] = 8'd40;
+  endtask
+
+  // Entries of an earlier reference stay in the bucket rows that the next
+  // reference does not file into. A target equal to the earlier reference
+  // looks up such a row with its blocks 0 and 2, and block 2 must not find its
+  // stale entry there; with it, a copy would start at the byte equal in both.
+  task automatic push_stale_row_case(input bit second);
+    logic [15:0] sf0;
+    logic [15:0] sf1;
+    logic [15:0] feature [3];
+    bit wanted;
+    build_reference_length = 3 * 128;
+    for (int b = 0; b < 3; b++) begin
+      do begin
+        for (int i = 0; i < 128; i++) begin
+          build_reference[b * 128 + i] = 8'(next_random());
+        end
+        block_features(b * 128, 128, sf0, sf1);
+        feature[b] = second ? sf1 : sf0;
+        if (b == 1) begin
+          wanted = feature[1][6:0] != feature[0][6:0];
+        end else if (b == 2) begin
+          wanted = feature[2][6:0] == feature[0][6:0] && feature[2][15:7] != feature[0][15:7];
+        end else begin
+          wanted = 1'b1;
+        end
+      end while (!wanted);
+    end
+    push_bytes(1'b0, build_reference_length, 1'b1, 0);
+    for (int i = 0; i < build_reference_length; i++) begin
+      build_target[i] = build_reference[i];
+    end
+    for (int b = 0; b < 3; b++) begin
+      do begin
+        for (int i = 0; i < 128; i++) begin
+          build_reference[b * 128 + i] = 8'(next_random());
+        end
+        if (b == 2) begin
+          build_reference[256] = build_target[256];
+        end
+        block_features(b * 128, 128, sf0, sf1);
+        wanted = (second ? sf1[6:0] : sf0[6:0]) != feature[0][6:0];
+      end while (!wanted);
+    end
+    push_bytes(1'b0, build_reference_length, 1'b1, 0);
+    push_bytes(1'b1, build_reference_length, 1'b0, 0);
+  endtask
+
   task automatic run_index_cases();
     int copies_before;
     push_lone(16, 1'b0, 0);
@@ -2658,6 +3096,32 @@ module bioko_dce_tb;
       report_error($sformatf("the pending-filing targets gave %0d copies, expected at least 9",
                              copies_seen - copies_before));
     end
+    copies_before = copies_seen;
+    clear_write_sweep();
+    wait_quiet(200000);
+    count_check();
+    if (copies_seen - copies_before < 12) begin
+      report_error($sformatf("the clear sweep gave %0d copies, expected at least 12",
+                             copies_seen - copies_before));
+    end
+    // ways and rows of both tables
+    reg_write(REG_CUT_MASK, 32'h0);
+    copies_before = copies_seen;
+    for (int second = 0; second < 2; second++) begin
+      push_way_case(6, 1, 3, 5, second == 1);
+      push_way_case(8, 0, 2, 7, second == 1);
+      for (int address_bit = 0; address_bit < 7; address_bit++) begin
+        push_alias_case(address_bit, second == 1);
+      end
+      push_stale_row_case(second == 1);
+    end
+    wait_quiet(200000);
+    count_check();
+    if (copies_seen - copies_before < 18) begin
+      report_error($sformatf("the way and row cases gave %0d copies, expected at least 18",
+                             copies_seen - copies_before));
+    end
+    reg_write(REG_CUT_MASK, CUT_MASK_RESET);
     reg_write(REG_MIN_COPY, 32'(MIN_COPY_RESET));
     // a reference dropped by a sleep request, so that two pairs in a row use
     // one side, with the records held back while they queue
