@@ -25,3 +25,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 14,2026-12-23,d03585f,bioko_dce,signoff,19.9,0,13.8,0,0,38593,"recorded whole run: levels passes on run 13; open IR 2.73%/2.83%, scan_en slew 0.340 ns, reset crossing"
 15,2026-12-23,85e26cf,bioko_de,signoff,63.3,0,10.9,0,0,22597,"scan_en free in the flow; fails IR 0.51%/0.43% at a bank channel end, and record"
 15,2026-12-23,85e26cf,bioko_dce,signoff,29.9,0,10.3,0,0,38593,"reset bypass, scan_en tree, index memory grid: IR 1.30%/1.16%; fails LVS (abstract pin short), levels, record"
+16,2026-12-23,d8412e6,bioko_de,signoff,44.5,0,11.6,0,0,22597,"M5 at 2.06 um from each bank channel, tree with scan_en held: IR 0.21%; fails only record"
+16,2026-12-23,d8412e6,bioko_dce,signoff,18.1,0,13.6,0,0,38593,"fails routing (1,715 end-of-line keep-outs at the partition abstract), DRC (V4 at the partition edge), levels, record; fixed in the abstract step"
