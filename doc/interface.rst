@@ -372,7 +372,12 @@ An access is a four-phase handshake on ``reg_clk``. The host sets ``reg_wr``,
 performs it in the ``clk`` domain and raises ``reg_ack``, with ``reg_rdata``
 valid for a read. The host then drops ``reg_req``, and the engine drops
 ``reg_ack``. The host raises ``reg_req`` again only after ``reg_ack`` is low.
-An access takes about five ``reg_clk`` cycles.
+An access takes about five ``reg_clk`` cycles, on fixed edges: the access is
+performed at the third rising ``clk`` edge after the ``reg_clk`` edge that
+accepts it, and ``reg_ack`` rises at the third rising ``reg_clk`` edge after
+that. A request held across ``rst_n`` is performed at the fifth rising
+``clk`` edge after ``rst_n`` rises. Edges of the two clocks within 10 ps of
+each other have no defined order.
 
 .. list-table::
    :header-rows: 1
