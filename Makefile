@@ -212,14 +212,18 @@ ci-floorplan: place
 	python3 tests/floorplan/test_bad_floorplan.py $(BUILD)/floorplan_test -- $(FLOORPLAN_CHECK_ARGS)
 
 # every level to its stream, then one sign-off run at a time, the partition
-# first, since the top's run reads its result, then the own checks and the
-# hand-off views. Every part runs, and the target fails if any part failed.
+# first, since the top's run reads its result, then the hand-off views and
+# the own checks. Flat timing reads the hand-off constraints, whose port
+# budgets count from the top's reference register as the chip takes them;
+# the mode SDCs read flat would take the mean over both levels' registers, a
+# reference that no constraint hands over. Every part runs, and the target
+# fails if any part failed.
 signoff: final
 	@status=0; failed=""; \
 	signoff run signoff/bioko_de.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_de || { status=1; failed="$$failed bioko_de"; }; \
 	signoff run signoff/bioko_dce.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_dce || { status=1; failed="$$failed bioko_dce"; }; \
-	$(MAKE) --no-print-directory own-checks || { status=1; failed="$$failed own-checks"; }; \
 	$(MAKE) --no-print-directory handoff || { status=1; failed="$$failed handoff"; }; \
+	$(MAKE) --no-print-directory own-checks FLAT_SDC_DIR=$(HANDOFF_DIR) || { status=1; failed="$$failed own-checks"; }; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL:$$failed"; else echo "signoff: PASS"; fi; \
 	exit $$status
 
