@@ -2,104 +2,240 @@ Bioko-DCE integration
 =====================
 
 Bioko-DCE is hardened as one block, ``bioko_dce``, with the VDD_DE partition
-``u_de`` inside it. The chip sees one clock domain at 1.06 GHz, an
-asynchronous register port, two supplies and a common ground, and the sleep
-handshake with the power manager. The ports, records and registers are given
-in the Bioko-DCE interface, and the structure, floorplan and budgets in the
-Bioko-DCE specification.
+``u_de`` inside it as a hardened block of its own. The chip sees a 1.06 GHz
+core clock, an asynchronous register port, two supplies and a common ground,
+and the sleep handshake with the power manager. The ports, records and
+registers are given in the Bioko-DCE interface, and the structure, floorplan
+and budgets in the Bioko-DCE specification. Each figure below names the run
+that measured it, as the run records give it.
 
 Hand-off views
 --------------
 
-The Makefile builds each level through placement (``make place``), the
-partition's abstract and timing views for the top (``make abstract``) and
-pictures of the floorplan and placement (``make pictures``). Clock tree
-synthesis, routing, extraction and the GDS merge are not written yet, so no
-hand-off view of the finished block exists. ``make signoff`` stops with a
-message that says so.
+``make handoff`` writes the views into ``build/handoff`` from the final
+layouts of both levels, which it reads where they lie and never rebuilds.
+``make signoff`` runs it after the sign-off of both levels and the project's
+own checks. The target then reads every mode at every corner from the views
+alone, in fresh timing sessions with the kit's libraries, and fails on any
+warning or error other than a port without an arc in the timing views. Last,
+the folder's check compares the views with the netlist (ports, pins, sides,
+supply pins, stream size, corners, modes and every name in the UPF).
+``make handoff-test`` shows the check failing on copies with one fault each.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - where it comes from
-     - state
+     - file in ``build/handoff``
+     - made from
+     - state (run 17)
    * - GDS of ``bioko_dce`` with the partition merged
-     - no target
-     - not built, the flow stops after placement
-   * - LEF abstract of ``bioko_dce``
-     - no target
-     - not built; only the partition's abstract for the top exists
-       (``build/bioko_de/abstract/bioko_de.lef``)
-   * - Liberty per corner of ``bioko_dce``
-     - no target
-     - not built; the partition has SS and FF views for the top
-       (``bioko_de_ss.lib``, ``bioko_de_ff.lib``), taken from its placement
-       with estimated wires, and no typical view
-   * - final netlist
-     - no target
-     - not built; the synthesized and placed netlists of each level are
-       ``build/LEVEL/1_synth.v`` and ``build/LEVEL/3_place.v``
-   * - power intent
-     - ``constraints/bioko_dce.upf``
-     - in the repository (see Power intent)
-   * - constraints per mode
-     - ``constraints/bioko_dce.func.sdc``, ``bioko_dce.sketch.sdc``,
+     - ``bioko_dce.gds``
+     - the top's stream, into which the flow merged the partition's
+     - Built. Its shapes span 0.023 um below and above the outline, within
+       the 0.05 um that the check allows; a kit cell's pin text reaches
+       0.057 um below.
+   * - LEF abstract
+     - ``bioko_dce.lef``
+     - the routed top, with each pin joined to the top's own wire at the
+       edge and the M9 straps as supply pins
+     - Built, with 476 signal pins, one for each port bit of the netlist,
+       on their edges, and the supply pins of Supplies and bumps.
+   * - Liberty at SS, TT and FF
+     - ``bioko_dce_ss.lib``, ``bioko_dce_tt.lib``, ``bioko_dce_ff.lib``
+     - a timing model of the routed top in the functional mode, with the
+       partition by its own view
+     - Built, with 476 pins and 915 arcs each. The 19 pins without an arc
+       are scan ports or ``in_tkeep[0]``.
+   * - final netlists
+     - ``bioko_dce.v`` (``u_de`` as an instance of ``bioko_de``),
+       ``bioko_de.v``
+     - the final netlist of each level
+     - Built.
+   * - SPEF of both levels per corner
+     - ``bioko_dce_ss.spef`` and so on, ``bioko_de_ss.spef`` and so on
+     - one extraction of each routed level, written once for each corner,
+       since the kit has one set of RC rules
+     - Built, with 53,871 nets in the top and 20,877 in the partition.
+   * - SDC for each mode
+     - ``bioko_dce.func.sdc``, ``bioko_dce.sketch.sdc``,
        ``bioko_dce.shift.sdc``
-     - in the repository; each sets its mode's values and sources
-       ``bioko_dce.sdc``, and the two functional modes also
-       ``bioko_dce.async.sdc``
-   * - parasitics (SPEF)
-     - no target
-     - not built, nothing is routed
+     - the mode's constraints with every sourced file written in and the
+       port budgets against a reference pin (see Port timing)
+     - Built. Each mode reads with the views at every corner without a
+       message.
+   * - UPF matched to the final netlist
+     - ``bioko_dce.upf``
+     - generated from ``constraints/bioko_dce.upf`` and both final netlists
+       (see Power intent)
+     - Built, with two isolation strategies: 155 clamps take their enable
+       from one net, and the ``rec_tvalid`` clamp from an OR of its own
+       that synthesis built with the same inputs. All 474 names are found
+       in the netlist.
 
-The constraint files count the port budgets from the mean clock arrival at the
-registers through ``at_mean_arrival``, which ``bioko_dce.sdc`` and
-``bioko_de.sdc`` take from the installed sign-off command's SDC helper. A chip
-flow without that installation cannot read them as they stand. The hand-off
-SDC must carry the resolved input and output delays instead.
+The SDC files stand alone and need nothing of the sign-off installation. They
+hold the top's constraints only, so a flat read of both netlists must derate
+the partition's ``fakeram_256x128`` cells by 10% early and late itself, as
+the top's SDC does for its own SRAMs (see Estimates).
 
-Clocks and resets
------------------
+Floorplan and pins
+------------------
 
-``clk`` runs at 1.06 GHz (0.943 ns) and ``reg_clk`` at 200 MHz, asynchronous
-to it. ``clk`` must run at least 2.5 times as fast as ``reg_clk``, which covers an access cut short by ``reg_rst_n``. In scan
-shift both run at 100 MHz. The clock enters at the block's south-west corner.
-The engine's insertion delay is at most 350 ps and its skew at most 80 ps, so
-the front end's registers can be balanced to it. The register port is the only
-logic on ``reg_clk``.
+The block is 232.416 x 166.050 um. The partition stands at its south-east
+corner (x = 34.560 um, 197.856 x 114.210 um). Signals are routed on M2 to
+M7, and M8 and M9 carry only supply straps. Pin centres as placed:
 
-The port budgets are the delay outside the engine, counted from the mean clock
-arrival at the engine's registers, for both inputs and outputs of each
-interface.
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - span (um, run 17)
+   * - ``clk``
+     - west
+     - M4
+     - y = 1.980
+   * - ``rst_n``, ``reg_*`` (``reg_clk`` at y = 46.236), ``pm_*``
+     - west
+     - M4
+     - y = 40.092 to 56.028
+   * - ``in_*``
+     - west
+     - M4
+     - y = 116.220 to 130.332
+   * - ``rec_*``
+     - east
+     - M4
+     - y = 116.220 to 130.236
+   * - ``sk_*``
+     - north
+     - M5
+     - x = 107.676 to 116.124
+   * - ``scan_*``
+     - south
+     - M5
+     - x = 0.828 to 34.524
+
+Clocks
+------
+
+``clk`` runs at 1.06 GHz (0.943 ns) and ``reg_clk`` at 200 MHz,
+asynchronous to it. In scan shift both run at 100 MHz. Both enter at the
+south-west corner, ``clk`` 2 um above the corner and ``reg_clk`` among the
+register port's pins. A normal register access needs no ratio between the
+clocks. The ratio that an access cut short by ``reg_rst_n`` needs is derived
+in the Bioko-DCE specification, section Clocks and resets, and the specified
+clocks meet it. The register port is the only logic on ``reg_clk``.
+
+The insertion delay of ``clk`` is at most 350 ps and its skew at most 80 ps,
+measured flat across both levels, so that the front end's registers can be
+balanced to the engine. Each arrival is the mean of the early and late
+arrival at a register's clock pin, since the derates are symmetric.
+
+.. list-table:: ``clk`` arrival at the registers in the functional mode, flat (run 17)
+   :header-rows: 1
+
+   * - corner
+     - top registers (ps)
+     - partition registers (ps)
+     - mean of all (ps)
+     - skew (ps)
+   * - SS
+     - 262.4 to 297.7
+     - 301.2 to 330.3
+     - 291.7
+     - 67.9
+   * - TT
+     - 202.1 to 225.2
+     - 221.6 to 243.2
+     - 219.0
+     - 41.0
+   * - FF
+     - 166.3 to 184.7
+     - 176.5 to 194.9
+     - 178.8
+     - 28.6
+
+Port timing
+-----------
+
+Each budget is the delay outside the engine, for both inputs and outputs of
+its interface, counted from the mean clock arrival at the engine's
+registers. Holds are budgeted at 0.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - ports
+     - clock
      - budget
    * - ingest
      - ``in_*``
+     - ``clk``
      - 425 ps
    * - records
      - ``rec_*``
+     - ``clk``
      - 470 ps
    * - sketch
      - ``sk_*``
+     - ``clk``
      - 400 ps
    * - register port
      - ``reg_*``
+     - ``reg_clk``
      - 2.0 ns
+   * - power manager, scan
+     - ``pm_sleep_ack``, ``scan_in``, ``scan_out``
+     - ``clk``, ``reg_clk`` for chain 9
+     - 400 ps
 
-``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain.
-Both may be asserted asynchronously and are released inside the engine through
-synchronizers. ``rst_n`` must be held for at least 16 ``clk`` cycles and
-``reg_rst_n`` for at least 4 ``reg_clk`` cycles. Either may be asserted alone.
-``in_tready`` stays low while ``rst_n`` is asserted and for two cycles after,
-and no port accepts a transfer while the logic behind it is in reset.
-``pm_sleep_req`` is asynchronous and is synchronized inside. In ``scan_mode``
-both resets reach their flops straight from the ports.
+In scan shift every budget is 4 ns against the 10 ns clocks.
+``pm_sleep_req``, ``rst_n`` and ``reg_rst_n`` are asynchronous. Their wires
+to the synchronizers are bounded to one period of the clock they enter, with
+no hold or removal check.
+
+The hand-off SDC writes every budget as ``set_input_delay`` or
+``set_output_delay`` with ``-reference_pin`` on the clock pin of one
+register of the top, the one whose arrival lies nearest the top's mean at
+SS, TT and FF together, and propagates the clocks. This is the reference
+that the top's sign-off uses, and ``make signoff`` runs the flat timing of
+both netlists with these files. A chip flow that reads it with the
+netlists and SPEF therefore counts each budget from that register's
+arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``clk``
+     - ``reg_clk``
+     - run
+   * - mean arrival at the top's registers, SS / TT / FF
+     - 279.4 / 214.7 / 178.7 ps
+     - 79.5 / 55.9 / 43.2 ps
+     - 17
+   * - farthest port register from that mean, SS
+     - 9.5 ps (47.15 ps allowed)
+     - 0.7 ps (250 ps allowed)
+     - 17
+   * - reference pin in the hand-off SDC
+     - ``u_sketch/feature_b_q[6][26]$_DFFE_PP_/CLK``
+     - ``u_regport/u_host/request_wdata[7]$_DFFE_PP_/CLK``
+     - 17
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk``
+domain. Both may be asserted asynchronously, either alone, and are released
+inside the engine through synchronizers. Their minimum lengths and what each
+clears are given in the Bioko-DCE interface, section Resets. ``pm_sleep_req``
+is asynchronous and is synchronized inside. In ``scan_mode`` both resets reach
+their flops straight from the ports, and the tester holds them inactive while
+it shifts.
 
 Power sequencing
 ----------------
@@ -193,13 +329,150 @@ Supplies and bumps
      - no
 
 Both supplies are at the same voltage, so no level shifter stands between
-them, and the die holds no power switch. Bumps are on a 50 um pitch over the
-whole die, starting 25 um from the south-west corner, power and ground
-alternating. A power bump over the partition carries VDD_DE, elsewhere VDD.
-The flow lists every bump with its net and its feed points in
-``build/bioko_dce/bumps.tsv``. The static IR drop inside the block is budgeted
-at 2.4% at peak power (2.0% at the top, 0.4% in the partition). Package and
-board drops come on top of it.
+them, and the die holds no power switch. The supply pins of the abstract are
+the M9 straps, 2.0 um wide and running north to south. VDD and VSS alternate
+3.0 um apart, so each net repeats every 6.0 um, and over the partition
+VDD_DE takes the place of VDD.
+
+.. list-table:: Supply pins of the abstract (run 17)
+   :header-rows: 1
+
+   * - net
+     - layer
+     - shapes
+   * - VDD
+     - M9
+     - 38
+   * - VDD_DE
+     - M9
+     - 32
+   * - VSS
+     - M9
+     - 39
+
+The chip must place its bumps on the map below. The bumps stand on a 50 um
+pitch over the whole die, from 25 um off the south-west corner, with 16 um
+pads. Power and ground alternate, and a power bump over the partition carries
+VDD_DE, elsewhere VDD. The map is generated by ``flow/common/bumps.tcl`` from
+the top's floorplan into ``build/bioko_dce/bumps.tsv``, which also lists the
+points at which each bump feeds the M9 straps of its net under its pad. The
+sign-off's IR analysis takes its sources from the same points.
+
+.. list-table:: Bump map, centres from the south-west corner (run 17)
+   :header-rows: 1
+
+   * - bump
+     - net
+     - x (um)
+     - y (um)
+   * - r0c0
+     - VDD
+     - 25
+     - 25
+   * - r0c1
+     - VSS
+     - 75
+     - 25
+   * - r0c2
+     - VDD_DE
+     - 125
+     - 25
+   * - r0c3
+     - VSS
+     - 175
+     - 25
+   * - r0c4
+     - VDD_DE
+     - 225
+     - 25
+   * - r1c0
+     - VSS
+     - 25
+     - 75
+   * - r1c1
+     - VDD_DE
+     - 75
+     - 75
+   * - r1c2
+     - VSS
+     - 125
+     - 75
+   * - r1c3
+     - VDD_DE
+     - 175
+     - 75
+   * - r1c4
+     - VSS
+     - 225
+     - 75
+   * - r2c0
+     - VDD
+     - 25
+     - 125
+   * - r2c1
+     - VSS
+     - 75
+     - 125
+   * - r2c2
+     - VDD
+     - 125
+     - 125
+   * - r2c3
+     - VSS
+     - 175
+     - 125
+   * - r2c4
+     - VDD
+     - 225
+     - 125
+
+The static IR drop inside the block is budgeted at 2.4% at peak power, 2.0%
+at the top and 0.4% in the partition. Package and board drops come on top of
+it.
+
+Estimates
+---------
+
+The kit's SRAMs (``fakeram_256x128`` in the partition, ``fakeram7_128x64``
+and ``fakeram7_64x28`` at the top) have typical Liberty views only. Each
+level's constraints derate the cell delays of its own SRAMs by 10% early and
+late at every corner, so the slack of every path through an SRAM is an
+estimate. Their power comes from those views and the requirements' budget
+(5 mW per 256x128, 2 mW per 128x64 and 1 mW for the 64x28), so the power and
+IR figures below are estimates too. Power is taken at TT over the window in
+which compare is busy every cycle, and IR drop at 1.25 times that power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+     - run
+   * - power of the block, partition included
+     - 113.7 mW
+     -
+     - 17
+   * - power of the partition
+     - 70.6 mW
+     -
+     - 17
+   * - IR drop at the top, VDD
+     - 1.36%, 9.5 mV at the descriptor table
+     - 2.0%
+     - 17
+   * - IR drop at the top, VSS
+     - 1.21%, 8.5 mV at the descriptor table
+     - 2.0%
+     - 17
+   * - IR drop at the top, VDD_DE from the bumps to the partition's pins
+     - 1.11%
+     - 2.0%
+     - 17
+   * - IR drop in the partition, VDD_DE / VSS
+     - 0.21% / 0.21%
+     - 0.4%
+     - 17
 
 Power intent
 ------------
@@ -208,15 +481,26 @@ Power intent
 the domains PD_TOP (the top, VDD) and PD_DE (``u_de``, VDD_DE), and the
 supply states awake (both on) and asleep (VDD_DE off). It declares no level
 shifters and no retention. Isolation clamps every output of PD_DE to 0 at the
-parent, enabled by ``u_power/iso_en`` (active high). The clamps are the 156
-AND2 gates written in the RTL, listed by instance with the partition port each
-one isolates, so that no tool adds clamps of its own.
+parent. The clamps are the 156 AND2 gates written in the RTL, listed by
+instance with the partition port that each one isolates, so that no tool
+adds clamps of its own. That file names the clamps by their RTL paths and the
+isolation signal ``u_power/iso_en``, and the final netlist keeps neither.
 
-The power intent has only been parsed as Tcl. OpenROAD's ``read_upf`` cannot
-read it and stops at its first command (``upf_version``), so no tool has
-checked it against the netlist. The isolation itself is checked by the
-four-state power-cycle simulation, which forces the partition unknown while
-VDD_DE is off and checks that no unknown reaches the always-on logic or the
-ports (the ``sim-power-cycle`` rule, on the RTL or on a netlist pair). A chip flow
-that reads the UPF must find the clamp instances under their RTL paths
-(``u_clamp_rec_tdata/g_bit[0]/u_clamp`` and so on), which synthesis keeps.
+The hand-off UPF is therefore generated from it and both final netlists by
+``scripts/write_handoff_upf.py``. It names every clamp as the netlist does,
+groups the clamps by the net that reaches their enables through buffers and
+inverters, and writes one isolation strategy for each group, with that net
+as its isolation signal, its sense, and the partition ports that its clamps
+isolate. It lists the AND2 cells that the clamps use in the layout. On the
+release netlist there are two strategies: 155 clamps on one net, and the
+``rec_tvalid`` clamp on an OR of its own that synthesis built with the same
+inputs. The writer stops when a partition output has no clamp or two, or
+when a name is missing from the netlist.
+
+No tool on this machine reads the UPF. OpenROAD's ``read_upf`` stops at its
+first command, and the router's at the isolation strategy (see the Tools
+notes, section Hand-off views). Its names are checked against the netlist by
+the hand-off check. The isolation itself is checked by the four-state
+power-cycle simulation, which forces the partition unknown while VDD_DE is
+off and checks that no unknown reaches the always-on logic or the ports (the
+``sim-power-cycle`` rule, on the RTL or on a netlist pair).

@@ -832,8 +832,11 @@ the falling request has passed the ``clk`` synchronizer before the
 
 ``rst_n`` and ``reg_rst_n`` each pass a ``bioko_reset_sync``. The partition's
 reset is a flop output of the power controller. In ``scan_mode`` every
-asynchronous reset comes straight from its port. The minimum reset lengths are
-those of the Bioko-DCE interface, section Resets.
+asynchronous reset comes straight from its port through a
+``bioko_reset_bypass``. Its kit cells are closed by a low ``scan_mode``, so no
+port reset reaches a flop in ``func`` or ``sketch``, as the crossing check of
+run 15 confirms. The minimum reset lengths are those of the Bioko-DCE
+interface, section Resets.
 
 Modes
 -----
@@ -858,6 +861,15 @@ Modes
 The partition has the ``func`` and ``shift`` modes. In the ``sketch``
 constraints the clamp enables and the partition's clock gate are held at 0.
 
+The layout stages of each level read ``constraints/LEVEL.flow.sdc``, the
+functional constraints with ``scan_en`` free. Its paths get one 10 ns shift
+period and no hold target, so that repair buffers the scan-enable tree and
+times the chain hops into the SI pins for hold. Every signed-off mode holds
+``scan_en`` by case analysis as above. The partition's clock tree is built
+with ``scan_en`` held, which keeps its root at the clock pin. In run 15 the
+worst ``scan_en`` slew was 0.091 ns, against 0.340 ns in run 14 with the
+functional constraints.
+
 Test
 ----
 
@@ -872,8 +884,9 @@ clamps. The clamps pass in ``scan_mode``.
 
 Chains are stitched after a first rough placement. The flops of one clock are
 cut into bands of equal count across the die, ordered as a snake through each
-band, and no chain ends on the first stage of a synchronizer. Each chain ends
-in a buffer at its scan output.
+band, and no chain ends on the first stage of a synchronizer. Each chain
+leaves through an AND2 with ``scan_mode``, which holds its scan output low
+outside test, and a buffer drives the port.
 
 Budgets
 -------
@@ -993,6 +1006,8 @@ eight 32-bit features over eight lanes take 19,000 cells against a plan of
 7,500. LANES cannot go below 8 without missing the pair time, so it stays at
 8 and the planned size is corrected to the first synthesis. Both levels stay
 inside their sign-off ceilings (68,000 at the top, 28,000 in the partition).
+The reset bypass of commit 1a4e28b, made after the freeze, gives the top
+41,968 cells in synthesis (runs 15 and 16).
 
 The macros take 11,235.8 um2 in the partition (eight of 16.72 x 84 um) and
 810.1 um2 at the top (two of 16.72 x 21.6 um and one of 14.63 x 6 um).
@@ -1083,19 +1098,75 @@ its farthest registers), leaving 30 ps. The top's registers are balanced to
 the partition's mean arrival. The SRAM clock pins hang on the register tree.
 The top's tree runs from the south-west corner up the west strip and across
 the north band. The partition's clock pin is on its west edge above the macro
-row, where the first buffers of its tree can stand. The flow has no clock tree
-stage yet, so these figures are budgets only.
+row, where the first buffers of its tree can stand. The partition's clock
+gate stands beside that pin and drives it with no tree buffer between.
+
+.. list-table:: Clock arrival at SS with extracted wires
+   :header-rows: 1
+
+   * - part
+     - budget
+     - measured
+     - run
+   * - ``clk`` port to the partition's clock pin
+     - 100 ps
+     - 93.9 ps
+     - 17
+   * - partition's clock pin to its registers
+     - 220 ps
+     - 206.8 to 235.8 ps
+     - 17
+   * - ``clk`` port to the top's registers
+     -
+     - 262.4 to 297.7 ps
+     - 17
+   * - ``clk`` port to every register, flat
+     - 350 ps
+     - 262.4 to 330.3 ps
+     - 17
+   * - skew, flat
+     - 80 ps
+     - 67.9 ps
+     - 17
+
+The first three rows come from each level's own flow, the last two from the
+flat timing of both levels. In run 17, the release, the latest registers are
+the head entry of the partition's pairing queue.
 
 Scan chains
 ~~~~~~~~~~~
 
 No chain is longer than about 800 flops, and each stays within one domain and
-one clock. The partition's 5,979 flops are on SCAN_DE = 8 chains of 747 and
-748. The top has SCAN_TOP ``clk`` chains and one ``reg_clk`` chain, and its
-counts are those of ``build/bioko_dce/scan_chains.tsv`` once the full top is
-placed. The chunker and the sketch unit alone hold 4,973 flops in trial
-synthesis, so the top's ``clk`` flops will be near 6,500. SCAN_TOP is set to
-the ``clk`` flop count over 800, rounded up.
+one clock. SCAN_TOP is the top's ``clk`` flop count over 800, rounded up,
+which gives 9. The chains as placed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - flops
+     - chains
+     - flops a chain
+     - run
+   * - top
+     - ``clk``
+     - 6,616
+     - 9 (SCAN_TOP)
+     - 735 on eight, 736 on one
+     - 17
+   * - top
+     - ``reg_clk``
+     - 75
+     - 1
+     - 75
+     - 17
+   * - partition
+     - ``clk``
+     - 5,979
+     - 8 (SCAN_DE)
+     - 747 and 748
+     - 17
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -1121,10 +1192,11 @@ power controller are at the south-west corner. No always-on net crosses the
 partition.
 
 The three index macros stand in one row in the north band, upright, 4 um
-above the partition, from 40% of the partition's width plus 8 um eastward with
-8 um between them. Every macro has a 2 um keep-out, and tap cells stand every
-25 um. No region is fenced for a unit at either level. The placer draws the
-units to the places above by their pins and macros.
+above the partition on the M4 pitch, with 8 um before each. The row is
+centred over the span of the partition's ``pr_*`` pins. Every macro has a
+2 um keep-out, and tap cells stand every 25 um. No region is fenced for a
+unit at either level. The placer draws the units to the places above by their
+pins and macros.
 
 Partition
 ~~~~~~~~~
@@ -1142,7 +1214,10 @@ Pins
 ~~~~
 
 Pins are on M4 along the west and east edges and on M5 along the north and
-south edges, at least 0.096 um apart. Every macro pin is on a track.
+south edges, at least 0.096 um apart at the top. The partition's pins are
+0.192 um (four tracks) apart, so that the top's wire into a pin and the
+partition's via onto it keep clear of the neighbouring pins. Every macro pin
+is on a track.
 
 .. list-table::
    :header-rows: 1
@@ -1187,20 +1262,26 @@ south edges, at least 0.096 um apart. Every macro pin is on a track.
 Power grid
 ~~~~~~~~~~
 
-The top's grid runs up to M9. It has M1 and M2 rails, M5, M6 and M7 straps
-at a 5.4 um pitch, and M8 and M9 straps of 1.6 um at a 10.8 um pitch. The
-partition's outline is a voltage domain of its own at the top, so the VDD straps stop at
-it. Over the partition the top lays VDD_DE and VSS straps on M8 and M9, which
-meet the partition's M7 straps from above. Those M7 straps are the
-partition's supply pins. The VSS straps over the partition are bridged to the
-top's VSS straps where they meet end to end at its edges. The partition's own
-grid has M1 and M2 rails and M5, M6 and M7 straps at 5.4 um, and the buffer
-macros' M4 rails join its M5 straps. The index macros join the top's M5
-straps in the same way. Signals use M1 to M7.
+The top's grid runs up to M9. It has M1 and M2 rails, M5 straps at a
+2.7 um pitch, M6 and M7 straps at 5.4 um, and M8 and M9 straps of 2.0 um at
+a 6.0 um pitch. The partition's outline is a voltage domain of its own at the
+top, so the VDD straps stop at it. Over the partition the top lays VDD_DE and
+VSS straps on M8 and M9, which meet the partition's M7 straps from above.
+Those M7 straps are the partition's supply pins. The VSS straps over the
+partition are bridged to the top's VSS straps where they meet end to end at
+its edges. The index macros have M5 straps at 1.08 um and M6 straps at
+1.35 um of their own, joined down to their M4 rails and up to M7, because
+with the core grid alone two V5 arrays carried the whole descriptor table
+(run 14). The partition's own grid has M1 and M2 rails, M5 straps at a
+2.06 um pitch from 0.22 um, and M6 and M7 straps at 5.4 um. The bank channels
+repeat every 49.44 um (24 pitches), so a strap pair stands just inside the
+west end of every channel, and the buffer macros' M4 rails join the M5
+straps. Signals use M1 to M7.
 
 Bumps stand on a 50 um pitch over the whole die, from 25 um off the
 south-west corner, with power and ground alternating. A power bump over the
 partition carries VDD_DE, elsewhere VDD. Each bump feeds the M9 straps of its
 net under its 16 um pad, and the flow lists these feed points for the
 sign-off grid analysis (``bumps.tsv`` and ``power_sources.toml`` in the top's
-build folder).
+build folder). The bump map is given in the Bioko-DCE integration, section
+Supplies and bumps.
