@@ -161,7 +161,7 @@ doc/images/bioko_dce_layout.png: $(BUILD)/bioko_dce/final.def $(BUILD)/bioko_de/
 # static IR drop over the top, drawn from the last whole sign-off run of the
 # top; the limit is the top's share, 2.0% of 0.7 V
 IR_RUN ?= $(BUILD)/signoff/bioko_dce
-IR_PICTURES := $(foreach net,VDD VSS VDD_DE,doc/images/bioko_dce_ir_$(net).png)
+IR_PICTURES := $(foreach net,VDD VSS,doc/images/bioko_dce_ir_$(net).png)
 ir-pictures: $(IR_PICTURES)
 doc/images/bioko_dce_ir_%.png: $(IR_RUN)/ir/%.voltage.csv scripts/ir_map.py
 	@mkdir -p $(dir $@)

@@ -474,6 +474,11 @@ which compare is busy every cycle, and IR drop at 1.25 times that power.
      - 0.4%
      - 17
 
+The drop of the release run over the top is drawn in
+``doc/images/bioko_dce_ir_VDD.png`` and ``doc/images/bioko_dce_ir_VSS.png``
+(``make ir-pictures``, white for no drop and black at the top's 2.0%, the
+bumps of the net in blue).
+
 Power intent
 ------------
 

@@ -27,3 +27,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 15,2026-12-23,85e26cf,bioko_dce,signoff,29.9,0,10.3,0,0,38593,"reset bypass, scan_en tree, index memory grid: IR 1.30%/1.16%; fails LVS (abstract pin short), levels, record"
 16,2026-12-23,d8412e6,bioko_de,signoff,44.5,0,11.6,0,0,22597,"M5 at 2.06 um from each bank channel, tree with scan_en held: IR 0.21%; fails only record"
 16,2026-12-23,d8412e6,bioko_dce,signoff,18.1,0,13.6,0,0,38593,"fails routing (1,715 end-of-line keep-outs at the partition abstract), DRC (V4 at the partition edge), levels, record; fixed in the abstract step"
+17,2026-12-23,39ed303,bioko_de,signoff,44.5,0,11.6,0,0,22597,"release attempt, recorded: SIGNOFF PASS"
+17,2026-12-23,39ed303,bioko_dce,signoff,16.7,0,11.8,0,0,38593,"release attempt, recorded: SIGNOFF PASS; own flat timing -10.6 ps on the mode SDCs read flat"
+18,2026-12-23,85afb5e,bioko_de,signoff,44.5,0,11.6,0,0,22597,"release 1.0 from a clean checkout: SIGNOFF PASS, --release PASS"
+18,2026-12-23,85afb5e,bioko_dce,signoff,16.7,0,11.8,0,0,38593,"release 1.0: SIGNOFF PASS, --release PASS, hand-off and own checks PASS"
