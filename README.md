@@ -56,7 +56,10 @@ levels on the same layouts, and `signoff/pending` is empty. The partition
 
 Known weaknesses: the flat skew is 67.9 ps against 80 ps at SS, because the
 top's registers (262 to 298 ps) arrive well before the partition's (301 to
-330 ps), and flat setup has 11 ps to spare. Mutant survivors: the partition
+330 ps), and flat setup has 11 ps to spare. Flat timing reads the hand-off
+constraints since run 18; in run 17 it read the mode SDCs, whose port budgets
+then counted from the mean over both levels' registers, and the ingest inputs
+missed by 10.6 ps there (runs/17_release_1_0.rst). Mutant survivors: the partition
 clock gate's enable held at 1 and the partition clock's `clock_on` without
 reset show at no port, since the partition is held in reset whenever its
 clock is stopped; the four-state power-cycle run does not show them either.
