@@ -81,8 +81,8 @@ The test command is `make ci`. It runs the lock, bench, mutant and coverage chec
 the sign-off command, places both levels with the flow's own checks, proves
 the placed netlists equal to the RTL, runs the early sign-off of each level and
 the floorplan and scan check with its faulted inputs. `.ci/run` installs what
-CI needs and calls `make ci`; a fresh clone of commit 39ed303 with an empty
-HOME passed it in 12 minutes with `THREADS=4`.
+CI needs and calls `make ci`; a fresh clone of commit 7ca3d64 with an empty
+HOME passed it in 8 minutes on 8 threads.
 
 `make signoff` builds every level to GDS (about 4 minutes on 8 threads from an
 empty build folder), runs the sign-off command on the partition and then the
