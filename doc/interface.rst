@@ -432,12 +432,22 @@ each other have no defined order.
      - CLEAR
      - write
      -
-     - any write sets counters 4 to 7 to zero; reads 0
+     - any write clears counters 4 to 7; reads 0
 
 Other addresses read 0 and ignore writes. Counters are 32 bits and wrap. A
-write to CLEAR in the same ``clk`` cycle as a counted event clears the counter
-and the event is lost. A write to CUT_MASK or MIN_COPY while a chunk or pair is
-in progress applies from the next one.
+write to CUT_MASK or MIN_COPY while a chunk or pair is in progress applies
+from the next one.
+
+A counter counts its event at the rising ``clk`` edge after the port
+handshake that makes it. That handshake is the beat that closes a chunk (its
+``in_tlast`` beat, or the beat that holds byte 8,192 of a split chunk) for
+CHUNKS, the beat that closes a split chunk for SPLITS, a word taken on the
+sketch port for SUBCHUNKS, and a records beat with ``rec_tlast`` for PAIRS.
+A CLEAR performed at an edge sets each counter to 1 if an event of that
+counter is counted at the same edge, and to 0 otherwise, so no event is lost
+when the controller reads the counters and then clears them under traffic.
+In release 1.0 a CLEAR sets every counter to 0, and an event counted at the
+edge of the clear is lost.
 
 Power handshake
 ---------------
@@ -506,8 +516,8 @@ Requests that meet
    * - compare and literal read at a target bank
      - compare goes first, the literal read waits
    * - register write and counter update in one cycle
-     - CLEAR wins over an increment; a threshold write applies from the next
-       chunk or pair
+     - CLEAR keeps the event of its own cycle, so the counter reads 1; a
+       threshold write applies from the next chunk or pair
    * - sleep request and a pair in progress
      - the target in progress is finished and sent, a reference without a
        target is dropped
