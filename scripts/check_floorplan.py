@@ -52,7 +52,7 @@ def read_lef(paths):
                 if not words or words[0].startswith("#"):
                     continue
                 if words[0] == "MACRO" and len(words) == 2 and not line[0].isspace():
-                    master = {"name": words[1], "pins": {}, "pin_x": {}, "class": "", "size": None}
+                    master = {"name": words[1], "pins": {}, "pin_x": {}, "class": "", "subclass": "", "size": None}
                     masters[words[1]] = master
                 elif master is None:
                     continue
@@ -60,6 +60,7 @@ def read_lef(paths):
                     master = None
                 elif words[0] == "CLASS" and pin is None:
                     master["class"] = words[1]
+                    master["subclass"] = words[2] if len(words) > 2 and words[2] != ";" else ""
                 elif words[0] == "SIZE":
                     master["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
@@ -140,7 +141,9 @@ def read_def(path, masters):
         match = re.match(r"- (\S+)(.*)$", statement, re.S)
         if not match:
             raise Failure(f"{path}: unread net: {statement[:80]}")
-        terminals = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+        # connections come before the first option; routed points such as ( * 44325 ) follow it
+        connections = match.group(2).split(" + ", 1)[0]
+        terminals = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)
                      if not re.match(r"-?\d", inst)]
         nets[unescape(match.group(1))] = terminals
         wiring_layers.update(re.findall(r"(?:ROUTED|NEW) (M\d+)", match.group(2)))
@@ -209,6 +212,9 @@ def check_outline(report, top, partition, masters, settings, synth):
     for design in (top, partition):
         for component in design["components"].values():
             if is_block(masters, component) and component["master"] == "bioko_de":
+                continue
+            # filler of a routed layout is no content
+            if masters[component["master"]]["subclass"] == "SPACER":
                 continue
             size = masters[component["master"]]["size"]
             placed_area += size[0] * size[1]
