@@ -151,18 +151,24 @@ check-test-vt:
 	  --partition-netlist $(CHECK_DE_NETLIST) --max-pct $(VT_MAX_SLVT_PCT)
 
 # every own check on the final netlists, each run to its end; the target
-# fails if any failed, and lists them
+# fails if any failed, and lists them. OWN_TOP and OWN_DE name the levels'
+# build folders (release 1.1 takes the ECO's top).
 OWN_STAGE ?= final
+OWN_TOP ?= $(BUILD)/bioko_dce
+OWN_DE ?= $(BUILD)/bioko_de
+OWN_LEVELS = CHECK_TOP_NETLIST=$(OWN_TOP)/$(OWN_STAGE).v CHECK_DE_NETLIST=$(OWN_DE)/$(OWN_STAGE).v \
+  CHECK_TOP_DB=$(OWN_TOP)/$(OWN_STAGE).odb CHECK_DE_DB=$(OWN_DE)/$(OWN_STAGE).odb
 own-checks:
 	@status=0; failed=""; \
-	for level in bioko_dce bioko_de; do \
-	  test -s $(BUILD)/$$level/$(OWN_STAGE).v || { echo "own checks: no $(BUILD)/$$level/$(OWN_STAGE).v"; status=1; }; \
+	for netlist in $(OWN_TOP)/$(OWN_STAGE).v $(OWN_DE)/$(OWN_STAGE).v; do \
+	  test -s $$netlist || { echo "own checks: no $$netlist"; status=1; }; \
 	done; \
 	for target in check-scan check-flat-timing "check-clock FLAT_REUSE=1" check-vt; do \
-	  $(CHECK_MAKE) $$target CHECK_STAGE=$(OWN_STAGE) || { status=1; failed="$$failed $${target%% *}"; }; \
+	  $(CHECK_MAKE) $$target CHECK_STAGE=$(OWN_STAGE) $(OWN_LEVELS) || { status=1; failed="$$failed $${target%% *}"; }; \
 	done; \
 	for target in sim-xcheck sim-power-cycle; do \
-	  $(CHECK_MAKE) $$target NETLIST=$(BUILD)/bioko_dce/$(OWN_STAGE).v || { status=1; failed="$$failed $$target"; }; \
+	  $(CHECK_MAKE) $$target NETLIST=$(OWN_TOP)/$(OWN_STAGE).v NETLIST_DE=$(OWN_DE)/$(OWN_STAGE).v \
+	    || { status=1; failed="$$failed $$target"; }; \
 	done; \
 	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) || { status=1; failed="$$failed floorplan"; }; \
 	if [ $$status -ne 0 ]; then echo "own checks: FAIL ($(OWN_STAGE)):$$failed"; else echo "own checks: PASS ($(OWN_STAGE))"; fi; \

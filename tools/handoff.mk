@@ -1,8 +1,14 @@
 # hand-off views of bioko_dce for chip integration, from the final layouts of both levels
+# RELEASE=1.1 takes the top from the ECO's build folder, with release 1.0's
+# partition, into a folder of its own
+RELEASE ?= 1.0
+ifeq ($(filter 1.0 1.1,$(RELEASE)),)
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
 HANDOFF_SOURCE ?= $(BUILD)
-HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff$(if $(filter 1.1,$(RELEASE)),_1.1)
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
-HANDOFF_TOP = $(HANDOFF_SOURCE)/bioko_dce
+HANDOFF_TOP = $(if $(filter 1.1,$(RELEASE)),$(ECO_DIR),$(HANDOFF_SOURCE))/bioko_dce
 HANDOFF_DE = $(HANDOFF_SOURCE)/bioko_de
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func sketch shift
