@@ -58,8 +58,8 @@ LEVELS := bioko_de bioko_dce
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-.PHONY: tools-present doc-pictures ir-pictures
-.PHONY: all synth floorplan place cts route final abstract pictures ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan signoff clean FORCE
+.PHONY: tools-present doc-pictures ir-pictures eco-source eco signoff-eco
+.PHONY: all synth floorplan place cts route final abstract pictures ci ci-bench ci-bench-eco ci-flow ci-equivalence ci-early ci-floorplan signoff clean FORCE
 all: place
 
 include tools/flow.mk
@@ -179,11 +179,16 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff
 
 ci: tools-present
-	$(MAKE) -k -j$(CI_JOBS) ci-bench ci-flow ci-equivalence ci-early ci-floorplan DE_ABSTRACT_STAGE=3_place
+	$(MAKE) -k -j$(CI_JOBS) ci-bench ci-bench-eco ci-flow ci-equivalence ci-early ci-floorplan DE_ABSTRACT_STAGE=3_place
 
 ci-bench:
 	signoff run signoff/bioko_dce.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_bench
 	test -s $(SIGNOFF_OUT)/ci_bench/report.json
+
+# the same checks on release 1.1's patched copy
+ci-bench-eco: eco-source
+	signoff run $(ECO_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_bench_eco
+	test -s $(SIGNOFF_OUT)/ci_bench_eco/report.json
 
 # each level placed, with the placement checks of the flow; the top takes the
 # partition's abstract from its placement, whose scan outputs have timing arcs
@@ -201,7 +206,9 @@ $(SIGNOFF_OUT)/early_%.pass: $(BUILD)/%/3_place.def FORCE
 	touch $@
 
 # floorplan and scan targets, then the same check on inputs with one fault each
-FLOORPLAN_CHECK_ARGS = --top-def $(BUILD)/bioko_dce/3_place.def --partition-def $(BUILD)/bioko_de/3_place.def \
+FLOORPLAN_TOP_DEF ?= $(BUILD)/bioko_dce/3_place.def
+FLOORPLAN_DE_DEF ?= $(BUILD)/bioko_de/3_place.def
+FLOORPLAN_CHECK_ARGS = --top-def $(FLOORPLAN_TOP_DEF) --partition-def $(FLOORPLAN_DE_DEF) \
   $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,bioko_de) $(call macro_lefs,bioko_dce) $(BUILD)/bioko_de/abstract/bioko_de.lef) \
   --synth-json $(BUILD)/bioko_de/1_synth.json --synth-json $(BUILD)/bioko_dce/1_synth.json \
   --top-chains $(BUILD)/bioko_dce/scan_chains.tsv --partition-chains $(BUILD)/bioko_de/scan_chains.tsv \
@@ -225,6 +232,72 @@ signoff: final
 	$(MAKE) --no-print-directory handoff || { status=1; failed="$$failed handoff"; }; \
 	$(MAKE) --no-print-directory own-checks FLAT_SDC_DIR=$(HANDOFF_DIR) || { status=1; failed="$$failed own-checks"; }; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL:$$failed"; else echo "signoff: PASS"; fi; \
+	exit $$status
+
+# release 1.1
+# the counter clear ECO on release 1.0's routed top. The patches in eco/ are
+# applied to a copy of the RTL and the bench, which synthesis takes as the
+# reference netlist; the ECO stage changes the routed database under its own
+# build folder, and its own sign-off configuration judges the result.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_CONFIG := signoff/bioko_dce_eco.toml
+
+$(ECO_DIR)/src.stamp: FORCE
+	@$(STAMP) $@ design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) $(ECO_PATCHES) scripts/eco_design.py
+
+$(ECO_DESIGN): $(ECO_DIR)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s --fuzz=0 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $@
+
+eco-source: $(ECO_DESIGN)
+
+# the cells to change, from the two syntheses and the routed netlist
+ECO_LIBS = $(foreach VT,RVT LVT SLVT,$(call corner_libs,SS)) $(call macro_libs,bioko_dce)
+ECO_LEFS = $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(call macro_lefs,bioko_dce) $(BUILD)/bioko_de/abstract/bioko_de.lef
+ECO_FILLERS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+$(ECO_DIR)/bioko_dce/patch.tsv: $(BUILD)/bioko_dce/1_synth.v $(ECO_DIR)/bioko_dce/1_synth.v $(BUILD)/bioko_dce/final.v \
+  $(BUILD)/bioko_dce/final.def eco/patch_cells.py scripts/netlist.py
+	python3 eco/patch_cells.py --old $(BUILD)/bioko_dce/1_synth.v --new $(ECO_DIR)/bioko_dce/1_synth.v \
+	  --routed $(BUILD)/bioko_dce/final.v --def $(BUILD)/bioko_dce/final.def --top bioko_dce \
+	  $(addprefix --liberty ,$(ECO_LIBS)) $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --filler ,$(ECO_FILLERS)) \
+	  --blackbox bioko_de=$(BUILD)/bioko_de/abstract/bioko_de.lef --hold scan_en=0 --hold scan_mode=0 \
+	  --prefix u_regport/u_regs/eco11 --out $@ | tee $(ECO_DIR)/bioko_dce/patch.log
+
+include tools/eco.mk
+
+# the ECO's stream, with the partition's as in release 1.0
+$(ECO_DIR)/bioko_dce/final.gds: $(ECO_DIR)/bioko_dce/final.def flow/common/gds.py $(BUILD)/bioko_de/final.gds \
+  $(BUILD)/bioko_de/abstract/bioko_de.lef
+	$(PYTHON_EXE) flow/common/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,bioko_dce)) $(addprefix --gds ,$(CELL_GDS)) \
+	  --lef $(BUILD)/bioko_de/abstract/bioko_de.lef --block bioko_de=$(BUILD)/bioko_de/final.gds \
+	  --allow-empty 'fakeram' --out $@
+
+ECO_VIEWS := $(addprefix $(ECO_DIR)/bioko_dce/,1_synth.v final.def final.v final.gds)
+eco: $(ECO_DESIGN) $(ECO_VIEWS)
+
+# release 1.1 from a clean checkout: release 1.0's layouts, the partition's
+# sign-off run (the top's levels check reads it), the ECO and its sign-off,
+# the hand-off views of 1.1 and the own checks on the ECO's top. Every part
+# runs, and the target fails if any part failed.
+HANDOFF_DIR_1_1 := $(BUILD)/handoff_1.1
+signoff-eco: final
+	@status=0; failed=""; \
+	$(MAKE) --no-print-directory eco || { status=1; failed="$$failed eco"; }; \
+	signoff run signoff/bioko_de.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_de || { status=1; failed="$$failed bioko_de"; }; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_dce_eco || { status=1; failed="$$failed bioko_dce_eco"; }; \
+	$(MAKE) --no-print-directory handoff RELEASE=1.1 || { status=1; failed="$$failed handoff"; }; \
+	$(MAKE) --no-print-directory own-checks OWN_TOP=$(ECO_DIR)/bioko_dce FLAT_SDC_DIR=$(HANDOFF_DIR_1_1) \
+	  FLAT_DIR=$(CHECKS_BUILD)/flat_1.1 SCAN_DIR=$(CHECKS_BUILD)/scan_1.1 \
+	  FLOORPLAN_TOP_DEF=$(ECO_DIR)/bioko_dce/final.def FLOORPLAN_DE_DEF=$(BUILD)/bioko_de/final.def \
+	  || { status=1; failed="$$failed own-checks"; }; \
+	if [ $$status -ne 0 ]; then echo "signoff-eco: FAIL:$$failed"; else echo "signoff-eco: PASS"; fi; \
 	exit $$status
 
 clean:

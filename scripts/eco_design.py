@@ -1,0 +1,43 @@
+#!/usr/bin/env python3
+"""Design description of a patched copy of the RTL and bench; data, documents and flow stay in place."""
+import argparse
+import json
+import pathlib
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--copy", required=True, help="folder that holds the patched copy")
+    parser.add_argument("--folders", default="rtl tb")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    copy = pathlib.Path(args.copy)
+    folders = args.folders.split()
+    design = json.loads(pathlib.Path(args.design).read_text())
+    moved = 0
+
+    def in_copy(path):
+        nonlocal moved
+        if path.split("/")[0] not in folders:
+            return path
+        copied = copy / path
+        if not copied.is_file():
+            sys.exit(f"eco design: {copied} is missing from the copy")
+        moved += 1
+        return copied.as_posix()
+
+    design["files"] = [in_copy(path) for path in design["files"]]
+    design["bench"]["files"] = [in_copy(path) for path in design["bench"]["files"]]
+    for macro in design["macros"]:
+        if macro.get("model"):
+            macro["model"] = [in_copy(path) for path in macro["model"]]
+
+    pathlib.Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
+    print(f"eco design: {moved} files named in {copy}")
+
+
+if __name__ == "__main__":
+    main()
