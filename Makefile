@@ -58,7 +58,7 @@ LEVELS := bioko_de bioko_dce
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-.PHONY: tools-present doc-pictures ir-pictures eco-source eco signoff-eco
+.PHONY: tools-present doc-pictures ir-pictures eco-source eco eco-test signoff-eco
 .PHONY: all synth floorplan place cts route final abstract pictures ci ci-bench ci-bench-eco ci-flow ci-equivalence ci-early ci-floorplan signoff clean FORCE
 all: place
 
@@ -261,13 +261,18 @@ eco-source: $(ECO_DESIGN)
 ECO_LIBS = $(foreach VT,RVT LVT SLVT,$(call corner_libs,SS)) $(call macro_libs,bioko_dce)
 ECO_LEFS = $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(call macro_lefs,bioko_dce) $(BUILD)/bioko_de/abstract/bioko_de.lef
 ECO_FILLERS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+ECO_PATCH_ARGS = --old $(BUILD)/bioko_dce/1_synth.v --new $(ECO_DIR)/bioko_dce/1_synth.v \
+  --routed $(BUILD)/bioko_dce/final.v --def $(BUILD)/bioko_dce/final.def --top bioko_dce \
+  $(addprefix --liberty ,$(ECO_LIBS)) $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --filler ,$(ECO_FILLERS)) \
+  --blackbox bioko_de=$(BUILD)/bioko_de/abstract/bioko_de.lef --hold scan_en=0 --hold scan_mode=0 \
+  --prefix u_regport/u_regs/eco11
 $(ECO_DIR)/bioko_dce/patch.tsv: $(BUILD)/bioko_dce/1_synth.v $(ECO_DIR)/bioko_dce/1_synth.v $(BUILD)/bioko_dce/final.v \
   $(BUILD)/bioko_dce/final.def eco/patch_cells.py scripts/netlist.py
-	python3 eco/patch_cells.py --old $(BUILD)/bioko_dce/1_synth.v --new $(ECO_DIR)/bioko_dce/1_synth.v \
-	  --routed $(BUILD)/bioko_dce/final.v --def $(BUILD)/bioko_dce/final.def --top bioko_dce \
-	  $(addprefix --liberty ,$(ECO_LIBS)) $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --filler ,$(ECO_FILLERS)) \
-	  --blackbox bioko_de=$(BUILD)/bioko_de/abstract/bioko_de.lef --hold scan_en=0 --hold scan_mode=0 \
-	  --prefix u_regport/u_regs/eco11 --out $@ | tee $(ECO_DIR)/bioko_dce/patch.log
+	set -o pipefail; python3 eco/patch_cells.py $(ECO_PATCH_ARGS) --out $@ | tee $(ECO_DIR)/bioko_dce/patch.log
+
+# the same finder on faulted inputs, each of which it must refuse
+eco-test: $(ECO_DIR)/bioko_dce/patch.tsv
+	python3 tests/eco/test_bad_patch.py --work $(ECO_DIR)/tests -- $(ECO_PATCH_ARGS)
 
 include tools/eco.mk
 
