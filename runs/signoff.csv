@@ -15,6 +15,22 @@ bioko_dce,setup_slack_ns,0.016685
 bioko_dce,synth_cells,41968
 bioko_dce,timed_endpoints,41522
 bioko_dce,wire_length_um,446121
+bioko_dce_eco,bench_busy_end_ns,10279.2
+bioko_dce_eco,bench_busy_start_ns,9802.04
+bioko_dce_eco,bench_pair_cycles,2048
+bioko_dce_eco,cell_area_um2,7017.41
+bioko_dce_eco,core_area_um2,38592.7
+bioko_dce_eco,die_area_um2,38592.7
+bioko_dce_eco,excepted_endpoints,1116
+bioko_dce_eco,exceptions,20
+bioko_dce_eco,hold_slack_ns,0.011768
+bioko_dce_eco,max_delays_ns,15.943
+bioko_dce_eco,period_ns,0.943
+bioko_dce_eco,power_mw,113.672
+bioko_dce_eco,setup_slack_ns,0.016459
+bioko_dce_eco,synth_cells,42153
+bioko_dce_eco,timed_endpoints,41522
+bioko_dce_eco,wire_length_um,446122
 bioko_de,bench_busy_end_ns,10279.2
 bioko_de,bench_busy_start_ns,9802.04
 bioko_de,bench_pair_cycles,2048
