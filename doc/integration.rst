@@ -9,13 +9,48 @@ registers are given in the Bioko-DCE interface, and the structure, floorplan
 and budgets in the Bioko-DCE specification. Each figure below names the run
 that measured it, as the run records give it.
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - built by
+     - what changed
+   * - 1.0
+     - ``make signoff`` (run 18 from a clean checkout of commit 85afb5e;
+       rebuilt in runs 19 and 21, whose netlists and DEFs are equal)
+     - first release
+   * - 1.1
+     - ``make signoff-eco`` (run 21)
+     - a CLEAR keeps the event counted at its own edge, so a counter cleared
+       in a cycle that holds its event reads 1 (Bioko-DCE interface, section
+       Register port); nothing else
+
+Release 1.1 is a functional ECO of release 1.0's routed top. The RTL change
+(the counters' clear in ``bioko_regport_regs``) and the bench's counter model
+are patches in ``eco/`` that the build applies to a copy of the sources, so
+that release 1.0 still builds from ``rtl/`` and ``tb/`` as it was signed off.
+The copy is synthesized with release 1.0's script as the reference netlist.
+The cells to change are found from the difference between the two
+syntheses: only bit 0 of the four counters takes new logic. Eight cells (an
+XOR2 and an OR2 for each counter) are placed in filler sites beside the
+counters' flip-flops, six cells of the old logic are removed, and 37 nets are
+routed again. No other cell moves, and the clock tree, pins and outline are
+those of release 1.0. The partition is release 1.0's, unchanged. A block
+integrated with release 1.0 takes release 1.1's views in place of the top's
+views, with no change to its floorplan, supplies or constraints.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
-layouts of both levels, which it reads where they lie and never rebuilds.
-``make signoff`` runs it after the sign-off of both levels and the project's
-own checks. The target then reads every mode at every corner from the views
+layouts of both levels, which it reads where they lie and never rebuilds, and
+``make handoff RELEASE=1.1`` writes release 1.1's into ``build/handoff_1.1``
+from the ECO's top and release 1.0's partition. ``make signoff`` and ``make
+signoff-eco`` run it after the sign-off of both levels and before the
+project's own checks. The target then reads every mode at every corner from the views
 alone, in fresh timing sessions with the kit's libraries, and fails on any
 warning or error other than a port without an arc in the timing views. Last,
 the folder's check compares the views with the netlist (ports, pins, sides,
@@ -72,6 +107,13 @@ supply pins, stream size, corners, modes and every name in the UPF).
        from one net, and the ``rec_tvalid`` clamp from an OR of its own
        that synthesis built with the same inputs. All 474 names are found
        in the netlist.
+
+Release 1.1's folder holds the same 17 views, built and checked the same way
+(run 21). The top's stream, netlist (52,240 instances), SPEF (53,873 nets)
+and timing views (476 pins and 915 arcs each) are new. The abstract, the
+three SDC files and the UPF come out byte for byte as release 1.0's, since
+the ECO moves no pin, clock or clamp, and all 474 names of the UPF are found
+in the new netlist. The partition's netlist and SPEF are release 1.0's.
 
 The SDC files stand alone and need nothing of the sign-off installation. They
 hold the top's constraints only, so a flat read of both netlists must derate
