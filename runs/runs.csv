@@ -31,3 +31,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 17,2026-12-23,39ed303,bioko_dce,signoff,16.7,0,11.8,0,0,38593,"release attempt, recorded: SIGNOFF PASS; own flat timing -10.6 ps on the mode SDCs read flat"
 18,2026-12-23,85afb5e,bioko_de,signoff,44.5,0,11.6,0,0,22597,"release 1.0 from a clean checkout: SIGNOFF PASS, --release PASS"
 18,2026-12-23,85afb5e,bioko_dce,signoff,16.7,0,11.8,0,0,38593,"release 1.0: SIGNOFF PASS, --release PASS, hand-off and own checks PASS"
+19,2026-12-23,7bbbab8,bioko_de,signoff,44.5,0,11.6,0,0,22597,"release 1.0 rebuilt on a new machine (work tree of 7bbbab8): SIGNOFF PASS, figures equal to run 17"
+19,2026-12-23,7bbbab8,bioko_dce,signoff,16.7,0,11.8,0,0,38593,"release 1.0 rebuilt: SIGNOFF PASS, hand-off and own checks PASS"
+20,2026-12-23,bc64394,bioko_dce_eco,signoff,16.5,0,11.8,0,0,38593,"release 1.1 ECO in the work tree: first FAIL on levels (partition stream written again after its run) and record; then SIGNOFF PASS with --record"
+21,2026-12-23,ff301cc,bioko_dce_eco,signoff,16.5,0,11.8,0,0,38593,"release 1.1 from a clean checkout: make signoff-eco PASS: SIGNOFF PASS bioko_de and bioko_dce_eco, hand-off 1.1 and own checks PASS"
+21,2026-12-23,ff301cc,bioko_dce,signoff,16.7,0,11.8,0,0,38593,"release 1.0 from the same clean checkout: make signoff PASS, netlists and DEFs equal to run 19"
