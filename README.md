@@ -141,7 +141,7 @@ is not committed.
 | `tests/` | generated cases, four-state, scan and check tests |
 | `constraints/` | SDC by level and mode, and the power intent in UPF |
 | `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts by level |
-| `scripts/` | the project's own checks and flow helpers |
+| `scripts/` | the project's own checks and the scripts that the flow calls |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `eco/` | release 1.1: the RTL and bench patches, the cell finder, the ECO stage and the fault of the ECO's configuration |
 | `doc/` | specification, interface, design review and integration notes |
