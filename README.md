@@ -108,7 +108,8 @@ patched copy in `build/eco/src`), places both levels with the flow's own
 checks, proves the placed netlists equal to the RTL, runs the early sign-off
 of each level and the floorplan and scan check with its faulted inputs.
 `.ci/run` installs what CI needs and calls `make ci`; a fresh clone of commit
-bc64394 with an empty HOME passed it in 15 minutes on 4 threads.
+c36377e with an empty HOME passed it on 8 threads (bc64394 in 15 minutes on
+4 threads).
 
 `make signoff` builds every level of release 1.0 to GDS (about 4 minutes on 8
 threads from an empty build folder), runs the sign-off command on the
