@@ -1,16 +1,24 @@
 THREADS ?= 8
-BUILD := build
+# GRADE=1200 builds release 2.0, the 1.2 GHz grade, in a folder of its own
+GRADE ?=
+BUILD := build$(if $(GRADE),/grade_$(GRADE))
 
 # build/ is a link to a cache on the development machines and a plain folder in CI
-$(shell test -d $(BUILD)/. || mkdir -p "$$(readlink -m $(BUILD))")
+$(shell test -d build/. || mkdir -p "$$(readlink -m build)")
+$(shell test -d $(BUILD)/. || mkdir -p $(BUILD))
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
 # libraries
-# RVT and LVT only at first: SLVT leaks several times more and is kept for paths that miss
+# RVT and LVT only at first: SLVT leaks several times more and is kept for paths that miss.
+# Synthesis maps to VT; layout repair may take LAYOUT_VT, which a grade widens.
 VT ?= RVT LVT
+LAYOUT_VT ?= $(VT)
+ifeq ($(GRADE),1200)
+LAYOUT_VT := RVT LVT SLVT
+endif
 vt_tag = $(patsubst %VT,%,$(1))
 corner_libs = $(foreach vt,$(VT),\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -18,11 +26,14 @@ corner_libs = $(foreach vt,$(VT),\
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
-SS_LIBS := $(call corner_libs,SS)
-FF_LIBS := $(call corner_libs,FF)
-TT_LIBS := $(call corner_libs,TT)
+SYNTH_SS_LIBS := $(call corner_libs,SS)
+SS_LIBS := $(foreach VT,$(LAYOUT_VT),$(call corner_libs,SS))
+FF_LIBS := $(foreach VT,$(LAYOUT_VT),$(call corner_libs,FF))
+TT_LIBS := $(foreach VT,$(LAYOUT_VT),$(call corner_libs,TT))
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
-CELL_LEFS := $(foreach vt,$(VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+# filler of every flavour that layout may place
+FILLER_CELLS := $(foreach vt,$(LAYOUT_VT),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+CELL_LEFS := $(foreach vt,$(LAYOUT_VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 
 # per-level settings: macros, constraints, the partition's abstract
 include flow/bioko_de/config.mk flow/bioko_dce/config.mk
@@ -34,7 +45,7 @@ macro_lefs = $(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef)
 # but the one that gating uses, and the platform's congestion set
 CLOCK_GATE := ICGx1_ASAP7_75t_R
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* \
-  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* $(foreach vt,$(filter-out RVT,$(VT)),ICGx1_ASAP7_75t_$(call vt_tag,$(vt)))
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* $(foreach vt,$(filter-out RVT,$(LAYOUT_VT)),ICGx1_ASAP7_75t_$(call vt_tag,$(vt)))
 SYNTH_DONT_USE := $(DONT_USE) SDF*
 
 # rtl
@@ -48,10 +59,38 @@ RTL_FILES := $(foreach file,$(RTL_FILES),$(wildcard $(file)))
 RTL_FILES_bioko_de := $(RTL_FILES)
 RTL_FILES_bioko_dce := $(RTL_FILES)
 
+# release 2.0 sources and constraints
+# The grade builds from release 1.1's sources (the patches in eco/ applied to
+# a copy) and its own patches in grade_1200/, each named for the timing
+# report that calls for it. Synthesis keeps release 1.x's settings and
+# constraints; layout and sign-off take the grade's, in constraints/grade_1200.
+GRADE_SRC := $(BUILD)/src
+GRADE_PATCHES := $(sort $(wildcard eco/*.rtl.patch eco/*.bench.patch)) $(sort $(wildcard grade_1200/*.patch))
+GRADE_DESIGN := $(GRADE_SRC)/design.json
+ifeq ($(GRADE),1200)
+RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
+RTL_FILES_bioko_de := $(RTL_FILES)
+RTL_FILES_bioko_dce := $(RTL_FILES)
+FLOW_SDC_bioko_de := constraints/grade_1200/bioko_de.flow.sdc
+FLOW_SDC_bioko_dce := constraints/grade_1200/bioko_dce.flow.sdc
+LAYOUT_SDC_bioko_de := constraints/grade_1200/bioko_de.func.sdc
+LAYOUT_SDC_bioko_dce := constraints/grade_1200/bioko_dce.func.sdc constraints/bioko_dce.async.sdc
+# the outline and partition box of release 1.x, and release 1.1's top pins
+RELEASE_1_1_TOP_DEF := build/eco/bioko_dce/final.def
+GRADE_OUTLINE_UM := 232.416 166.050 197.856 114.210
+GRADE_LAYOUT_ENV = OUTLINE_UM="$(GRADE_OUTLINE_UM)" PIN_DEF=$(RELEASE_1_1_TOP_DEF)
+GRADE_FLOORPLAN_INPUTS = $(RELEASE_1_1_TOP_DEF) -- "$(GRADE_OUTLINE_UM)"
+# a shape of the partition's edge that touches two pins' metal stays an
+# obstruction; moved into one pin, it shorted two of the top's wires
+ABSTRACT_PIN_ARGS := --patches
+endif
+
 # constraints
 # the shared file that a mode's SDC sources is hashed with it
 sdc_files = $(SDC_$(1)) $(wildcard constraints/$(1).sdc)
-layout_sdc_files = $(FLOW_SDC_$(1)) $(call sdc_files,$(1))
+layout_sdc_files = $(FLOW_SDC_$(1)) $(LAYOUT_SDC_$(1)) $(call sdc_files,$(1))
+# the partition's timing views take its functional mode at the level's clock
+DE_VIEW_SDC = $(or $(firstword $(LAYOUT_SDC_bioko_de)),$(SDC_bioko_de))
 
 LEVELS := bioko_de bioko_dce
 
@@ -97,7 +136,7 @@ $(BUILD)/%/1_synth.stamp: FORCE
 
 $(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v $(BUILD)/bioko_de/1_synth.json $(BUILD)/bioko_dce/1_synth.json FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl \
-	  -- "$(VT)" "$(DONT_USE)"
+	  $(GRADE_FLOORPLAN_INPUTS) -- "$(LAYOUT_VT)" "$(DONT_USE)"
 
 # the top's floorplan holds the partition's abstract
 $(BUILD)/bioko_dce/2_floorplan.stamp: $(DE_ABSTRACT)
@@ -109,13 +148,13 @@ $(BUILD)/%/3_place.stamp: $(BUILD)/%/3_1_global.odb FORCE
 	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/place.tcl -- "$(DONT_USE)"
 
 $(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.odb FORCE
-	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/cts.tcl -- "$(DONT_USE)" "$(VT)"
+	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/cts.tcl -- "$(DONT_USE)" "$(LAYOUT_VT)"
 
 $(BUILD)/%/5_1_global_route.stamp: $(BUILD)/%/4_cts.odb FORCE
-	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/global_route.tcl -- "$(DONT_USE)" "$(VT)"
+	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/global_route.tcl -- "$(DONT_USE)" "$(LAYOUT_VT)"
 
 $(BUILD)/%/final.stamp: $(BUILD)/%/5_1_global_route.odb FORCE
-	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/route.tcl -- "$(DONT_USE)" "$(VT)"
+	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/route.tcl -- "$(DONT_USE)" "$(LAYOUT_VT)"
 
 # the top's later stages also time the partition by its fast view
 $(BUILD)/bioko_dce/4_cts.stamp $(BUILD)/bioko_dce/5_1_global_route.stamp $(BUILD)/bioko_dce/final.stamp: \
@@ -131,7 +170,7 @@ $(BUILD)/%/1_synth.json $(BUILD)/%/cell_table.txt: $(BUILD)/%/1_synth.v scripts/
 # the cells' layouts from the platform; the SRAMs have none and stay empty,
 # and the top takes in the partition's stream
 PYTHON_EXE ?= python3
-CELL_GDS := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+CELL_GDS := $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/common/gds.py
 	$(PYTHON_EXE) flow/common/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$*)) $(addprefix --gds ,$(CELL_GDS)) \
@@ -218,6 +257,25 @@ ci-floorplan: place
 	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS)
 	python3 tests/floorplan/test_bad_floorplan.py $(BUILD)/floorplan_test -- $(FLOORPLAN_CHECK_ARGS)
 
+# drop-in of the 1.2 GHz grade: the top abstract and bump map against release
+# 1.1's. That top is an ECO on release 1.0's layout, so its bumps are the ones
+# of the top's floorplan. Both sides are release 1.1's until the grade's
+# views are given.
+DROPIN_REFERENCE_LEF ?= $(HANDOFF_DIR_1_1)/bioko_dce.lef
+DROPIN_REFERENCE_BUMPS ?= build/bioko_dce/bumps.tsv
+DROPIN_LEF ?= $(DROPIN_REFERENCE_LEF)
+DROPIN_BUMPS ?= $(DROPIN_REFERENCE_BUMPS)
+DROPIN_ARGS = --reference-lef $(DROPIN_REFERENCE_LEF) --reference-bumps $(DROPIN_REFERENCE_BUMPS) \
+  --lef $(DROPIN_LEF) --bumps $(DROPIN_BUMPS)
+
+.PHONY: check-dropin check-test-dropin
+check-dropin:
+	python3 scripts/check_dropin.py $(DROPIN_ARGS)
+
+# the same check on faulted copies of the new side, each of which must fail
+check-test-dropin:
+	python3 tests/dropin/test_bad_dropin.py --work $(CHECKS_BUILD)/tests/dropin --tech-lef $(TECH_LEF) -- $(DROPIN_ARGS)
+
 # every level to its stream, then one sign-off run at a time, the partition
 # first, since the top's run reads its result, then the hand-off views and
 # the own checks. Flat timing reads the hand-off constraints, whose port
@@ -260,7 +318,7 @@ eco-source: $(ECO_DESIGN)
 # the cells to change, from the two syntheses and the routed netlist
 ECO_LIBS = $(foreach VT,RVT LVT SLVT,$(call corner_libs,SS)) $(call macro_libs,bioko_dce)
 ECO_LEFS = $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(call macro_lefs,bioko_dce) $(BUILD)/bioko_de/abstract/bioko_de.lef
-ECO_FILLERS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+ECO_FILLERS := $(FILLER_CELLS)
 ECO_PATCH_ARGS = --old $(BUILD)/bioko_dce/1_synth.v --new $(ECO_DIR)/bioko_dce/1_synth.v \
   --routed $(BUILD)/bioko_dce/final.v --def $(BUILD)/bioko_dce/final.def --top bioko_dce \
   $(addprefix --liberty ,$(ECO_LIBS)) $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --filler ,$(ECO_FILLERS)) \
@@ -291,7 +349,7 @@ eco: $(ECO_DESIGN) $(ECO_VIEWS)
 # sign-off run (the top's levels check reads it), the ECO and its sign-off,
 # the hand-off views of 1.1 and the own checks on the ECO's top. Every part
 # runs, and the target fails if any part failed.
-HANDOFF_DIR_1_1 := $(BUILD)/handoff_1.1
+HANDOFF_DIR_1_1 := build/handoff_1.1
 signoff-eco: final
 	@status=0; failed=""; \
 	$(MAKE) --no-print-directory eco || { status=1; failed="$$failed eco"; }; \
@@ -304,6 +362,30 @@ signoff-eco: final
 	  || { status=1; failed="$$failed own-checks"; }; \
 	if [ $$status -ne 0 ]; then echo "signoff-eco: FAIL:$$failed"; else echo "signoff-eco: PASS"; fi; \
 	exit $$status
+
+# release 2.0
+# The grade's copy of the sources, the bench's and the sign-off's design
+# descriptions at its clk period, then both levels built with GRADE=1200.
+$(GRADE_SRC).stamp: FORCE
+	@$(STAMP) $@ design.json designs/bioko_de.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) \
+	  $(GRADE_PATCHES) scripts/eco_design.py
+
+$(GRADE_DESIGN): $(GRADE_SRC).stamp
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl tb $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -p1 -s --fuzz=0 -d $(GRADE_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design design.json --copy $(GRADE_SRC) --period clk=0.833 \
+	  --sdc constraints/grade_1200/bioko_dce.func.sdc --out $@
+	python3 scripts/eco_design.py --design designs/bioko_de.json --copy $(GRADE_SRC) --period clk=0.833 \
+	  --sdc constraints/grade_1200/bioko_de.func.sdc --out $(GRADE_SRC)/bioko_de.json
+
+ifeq ($(GRADE),1200)
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.stamp): $(GRADE_DESIGN)
+endif
+
+.PHONY: grade-source
+grade-source: $(GRADE_DESIGN)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

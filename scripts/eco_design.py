@@ -11,6 +11,8 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--copy", required=True, help="folder that holds the patched copy")
     parser.add_argument("--folders", default="rtl tb")
+    parser.add_argument("--period", action="append", default=[], help="PORT=NS, a clock period of the copy")
+    parser.add_argument("--sdc", action="append", default=[], help="the flow's constraints of the copy, if not the design's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -34,6 +36,17 @@ def main():
     for macro in design["macros"]:
         if macro.get("model"):
             macro["model"] = [in_copy(path) for path in macro["model"]]
+
+    for entry in args.period:
+        port, _, period = entry.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period:
+            sys.exit(f"eco design: no clock {port} to take period {period}")
+        clocks[0]["period_ns"] = float(period)
+        clocks[0]["target_ns"] = float(period)
+
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
 
     pathlib.Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco design: {moved} files named in {copy}")

@@ -78,6 +78,20 @@ puts $summary "unannotated_loads [llength $missing]"
 puts $summary "unannotated_first [lindex [concat $missing -] 0]"
 close $summary
 
+# failing endpoints, for the tables of the closure records
+if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS)} {
+  set ends [open $out.endpoints.tsv w]
+  puts $ends "check\tslack_ps\tstart\tend"
+  foreach {side name} {max setup min hold} {
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 200000 -endpoint_path_count 1 -slack_max 0] {
+      set start [get_full_name [get_property $path_end startpoint]]
+      set end [get_full_name [get_property $path_end endpoint]]
+      puts $ends [format "%s\t%.2f\t%s\t%s" $name [sta::time_sta_ui [$path_end slack]] $start $end]
+    }
+  }
+  close $ends
+}
+
 # clock arrival at the sinks of clk
 # early and late rise arrival at each register clock pin and SRAM clock pin,
 # with the fanout of the net that drives it

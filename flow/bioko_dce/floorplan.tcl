@@ -97,6 +97,9 @@ source flow/bioko_dce/pdn.tcl
 
 # pins, once the straps stand
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 {*}[north_strap_exclusions 0.3]
+if {[info exists ::env(PIN_DEF)] && $::env(PIN_DEF) ne ""} {
+  copy_pins $::env(PIN_DEF)
+}
 
 report_design_area
 save_stage 2_floorplan

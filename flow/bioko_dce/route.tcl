@@ -18,8 +18,10 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
 }
 
 # filler
-# plain filler only: decap cells laid after routing can break spacing to wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# plain filler only: decap cells laid after routing can break spacing to wires.
+# Each flavour in use needs its own, since a gap takes the implant of its row
+# neighbours.
+filler_placement $::env(FILLER_CELLS)
 global_connect
 
 report_insertion clk final

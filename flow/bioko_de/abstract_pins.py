@@ -45,7 +45,7 @@ def via_shapes(def_path):
     return vias
 
 
-def net_spans(def_path, names):
+def net_spans(def_path, names, patches=False):
     """Each net's wire extents on each layer, from the DEF's routing, as
     (layer, axis, across, low, high, half_width): a segment along x has axis 0
     and its y as across, one along y has axis 1 and its x. Supply straps come
@@ -90,6 +90,12 @@ def net_spans(def_path, names):
                     continue
                 layer, rest = match.group(1), match.group(2)
                 half = WIDTH.get(layer, 0.024) / 2
+            # a patch of metal at a point, such as the router leaves at a pin
+            patch = patches and re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", rest)
+            if patch:
+                x, y, x0, y0, x1, y1 = (float(value) / units for value in patch.groups())
+                spans.setdefault(net, []).append((layer, 0, y + (y0 + y1) / 2, x + x0 + half, x + x1 - half, (y1 - y0) / 2))
+                continue
             points = point.findall(rest)
             previous = None
             for x, y in points:
@@ -166,6 +172,9 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--band", type=float, default=1.0, help="open band at the edge, um")
     parser.add_argument("--def", dest="def_file", required=True, help="the partition's routed DEF, for each pin net's own wires")
+    parser.add_argument("--patches", action="store_true",
+                        help="count the router's metal patches as their nets' wires, so that an edge shape that "
+                             "touches two pins' metal stays an obstruction; release 1.x's views were made without")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -227,7 +236,7 @@ def main():
     # LVS). Such a shape is cut: the pin takes it up to a keep-out short of the
     # other wire, and that wire alone stays an obstruction. Slivers thinner
     # than a wire that hold no net are the abstract's growth at the pin and go.
-    spans = net_spans(args.def_file, None)
+    spans = net_spans(args.def_file, None, args.patches)
     wires = {}
     for net, net_spans_list in spans.items():
         for layer, axis, across, low, high, half in net_spans_list:

@@ -44,6 +44,13 @@ set de_width [snap [expr {4 * $pair_width + 3 * 2 * $macro_halo + 2 * $macro_hal
 set band_height [expr {[dict get $de_synth cell_area_um2] / ($utilization * $de_width)}]
 set de_height [snap [expr {[snap $macro_halo $m4_pitch] + $bank_height + $macro_halo + $band_height}] $row_height]
 
+# a speed grade is a drop-in for the release before it, so it keeps that
+# release's outline and partition box however its netlists have grown
+if {[info exists ::env(OUTLINE_UM)] && $::env(OUTLINE_UM) ne ""} {
+  lassign $::env(OUTLINE_UM) core_width core_height de_width de_height
+  set band_height [expr {$de_height - [snap $macro_halo $m4_pitch] - $bank_height - $macro_halo}]
+}
+
 set de_x [expr {$core_width - $de_width}]
 set de_y 0.0
 

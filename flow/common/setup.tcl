@@ -64,5 +64,5 @@ proc save_stage {name} {
   write_db $build/$name.odb
   write_def $build/$name.def
   # physical-only cells have no function and no Liberty view
-  write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/$name.v
+  write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $::env(FILLER_CELLS)] $build/$name.v
 }
