@@ -64,6 +64,8 @@ FLAT_SDC_DIR ?= constraints
 # every flavour is read, since repair may bring in SLVT cells
 flat_libs = $(foreach VT,RVT LVT SLVT,$(call corner_libs,$(1))) $(call macro_libs,bioko_de) $(call macro_libs,bioko_dce)
 FLAT_TIME_LIMIT ?= 1800
+# 1 lists every failing endpoint of each session
+FLAT_ENDPOINTS ?= 0
 FLAT_LAYPNR := timeout $(FLAT_TIME_LIMIT) laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
 # the layouts are read as they stand and never rebuilt from here, so the run
@@ -97,7 +99,7 @@ flat-run:
 	  LIBS="$$libs" TOP_NETLIST=$(FLAT_DIR)/top.v DE_NETLIST=$(FLAT_DIR)/de.v \
 	    TOP_SPEF=$(FLAT_DIR)/top.spef DE_SPEF=$(FLAT_DIR)/de.spef PARASITICS="$(FLAT_TOP_PARASITICS) $(FLAT_DE_PARASITICS)" \
 	    CLOCK_TREE=$(FLAT_CLOCK_TREE) SDC_FILE=$(FLAT_SDC_DIR)/bioko_dce.$$mode.sdc \
-	    CLOCK_SINKS=$$(test $$mode = func && echo 1 || echo 0) OUT_PREFIX=$(FLAT_DIR)/$${mode}_$$corner \
+	    CLOCK_SINKS=$$(test $$mode = func && echo 1 || echo 0) ENDPOINTS=$(FLAT_ENDPOINTS) OUT_PREFIX=$(FLAT_DIR)/$${mode}_$$corner \
 	    $(FLAT_LAYPNR) -log $(FLAT_DIR)/$${mode}_$$corner.log scripts/flat_timing.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(FLAT_DIR)/$${mode}_$$corner.log; status=1; }; \
 	done; done; \

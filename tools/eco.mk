@@ -7,7 +7,7 @@ $(ECO_DIR)/bioko_dce/1_synth.stamp: $(ECO_DESIGN) FORCE
 
 $(ECO_DIR)/bioko_dce/1_synth.v: $(ECO_DIR)/bioko_dce/1_synth.stamp
 	mkdir -p $(@D)
-	SYNTH_TOP=bioko_dce SYNTH_OUT=$(@D) SYNTH_LIBS="$(SS_LIBS) $(call macro_libs,bioko_dce)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_TOP=bioko_dce SYNTH_OUT=$(@D) SYNTH_LIBS="$(SYNTH_SS_LIBS) $(call macro_libs,bioko_dce)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_BLACKBOX=bioko_de \
 	  SYNTH_SDC=$(SDC_bioko_dce) SYNTH_SOURCES="$(ECO_RTL_FILES)" THREADS=$(THREADS) \
 	  $(GATESYN) tools/synth.tcl > $(@D)/1_synth.log 2>&1 || (tail -40 $(@D)/1_synth.log; exit 1)
@@ -16,7 +16,7 @@ $(ECO_DIR)/bioko_dce/1_synth.v: $(ECO_DIR)/bioko_dce/1_synth.stamp
 # the ECO stage on the routed top, repaired and timed at SS and FF as the
 # release's last stage was
 $(ECO_DIR)/bioko_dce/final.stamp: $(ECO_DIR)/bioko_dce/patch.tsv $(BUILD)/bioko_dce/final.odb FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(call layout_sdc_files,bioko_dce) flow/common/*.tcl eco/eco.tcl -- "$(DONT_USE)" "$(VT)"
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(call layout_sdc_files,bioko_dce) flow/common/*.tcl eco/eco.tcl -- "$(DONT_USE)" "$(LAYOUT_VT)"
 
 $(ECO_DIR)/bioko_dce/final.odb $(ECO_DIR)/bioko_dce/final.def $(ECO_DIR)/bioko_dce/final.v &: $(ECO_DIR)/bioko_dce/final.stamp
 	$(call layout_env,bioko_dce) BUILD_DIR=$(ECO_DIR)/bioko_dce FAST_LIBS="$(call fast_libs,bioko_dce)" \

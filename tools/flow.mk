@@ -13,8 +13,8 @@ layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
   MACRO_LEFS="$(call macro_lefs,$(1)) $(if $(filter bioko_dce,$(1)),$(BUILD)/bioko_de/abstract/bioko_de.lef)" \
   LIBS="$(SS_LIBS) $(call macro_libs,$(1)) $(if $(filter bioko_dce,$(1)),$(BUILD)/bioko_de/abstract/bioko_de_ss.lib)" \
-  SDC_FILE=$(FLOW_SDC_$(1)) DONT_USE="$(DONT_USE)" SCAN_TOP=$(SCAN_TOP) SCAN_DE=$(SCAN_DE) \
-  SYNTH_JSON_DE=$(BUILD)/bioko_de/1_synth.json SYNTH_JSON_TOP=$(BUILD)/bioko_dce/1_synth.json
+  SDC_FILE=$(FLOW_SDC_$(1)) DONT_USE="$(DONT_USE)" FILLER_CELLS="$(FILLER_CELLS)" SCAN_TOP=$(SCAN_TOP) SCAN_DE=$(SCAN_DE) \
+  SYNTH_JSON_DE=$(BUILD)/bioko_de/1_synth.json SYNTH_JSON_TOP=$(BUILD)/bioko_dce/1_synth.json $(GRADE_LAYOUT_ENV)
 
 run_layout = $(call layout_env,$(1)) $(2) $(LAYPNR) -log $(BUILD)/$(1)/$(3).log $(4) > /dev/null 2>&1 \
   || (tail -40 $(BUILD)/$(1)/$(3).log; exit 1)
@@ -23,7 +23,7 @@ run_layout = $(call layout_env,$(1)) $(2) $(LAYPNR) -log $(BUILD)/$(1)/$(3).log 
 # the top sees the partition as a black box
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	mkdir -p $(@D)
-	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_LIBS="$(SS_LIBS) $(call macro_libs,$*)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_LIBS="$(SYNTH_SS_LIBS) $(call macro_libs,$*)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_BLACKBOX="$(if $(filter bioko_dce,$*),bioko_de)" \
 	  SYNTH_SDC=$(SDC_$*) SYNTH_SOURCES="$(RTL_FILES_$*)" THREADS=$(THREADS) \
 	  $(GATESYN) tools/synth.tcl > $(@D)/1_synth.log 2>&1 || (tail -40 $(@D)/1_synth.log; exit 1)
@@ -68,16 +68,16 @@ $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v &: $(BUILD)/%/final
 # one session a corner, so that no view takes another corner's delays, from
 # the functional constraints with scan_en held
 $(BUILD)/bioko_de/abstract.stamp: $(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb FORCE
-	@$(STAMP) $@ $< $(call sdc_files,bioko_de) flow/bioko_de/abstract.tcl flow/bioko_de/abstract_pins.py flow/common/setup.tcl -- "$(VT)" "$(DE_ABSTRACT_STAGE)"
+	@$(STAMP) $@ $< $(call sdc_files,bioko_de) $(LAYOUT_SDC_bioko_de) flow/bioko_de/abstract.tcl flow/bioko_de/abstract_pins.py flow/common/setup.tcl -- "$(LAYOUT_VT)" "$(DE_ABSTRACT_STAGE)" $(ABSTRACT_PIN_ARGS)
 
 $(DE_ABSTRACT) $(BUILD)/bioko_de/abstract/bioko_de_ff.lib $(BUILD)/bioko_de/abstract/bioko_de_tt.lib &: $(BUILD)/bioko_de/abstract.stamp
 	mkdir -p $(BUILD)/bioko_de/abstract
-	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=ss SDC_FILE=$(SDC_bioko_de),abstract/ss,flow/bioko_de/abstract.tcl)
-	python3 flow/bioko_de/abstract_pins.py --lef $(BUILD)/bioko_de/abstract/bioko_de_raw.lef --band 1.0 \
+	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=ss SDC_FILE=$(DE_VIEW_SDC),abstract/ss,flow/bioko_de/abstract.tcl)
+	python3 flow/bioko_de/abstract_pins.py --lef $(BUILD)/bioko_de/abstract/bioko_de_raw.lef --band 1.0 $(ABSTRACT_PIN_ARGS) \
 	  --def $(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).def \
 	  --out $(BUILD)/bioko_de/abstract/bioko_de.lef
-	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=ff SDC_FILE=$(SDC_bioko_de) LIBS="$(FF_LIBS) $(call macro_libs,bioko_de)",abstract/ff,flow/bioko_de/abstract.tcl)
-	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=tt SDC_FILE=$(SDC_bioko_de) LIBS="$(TT_LIBS) $(call macro_libs,bioko_de)",abstract/tt,flow/bioko_de/abstract.tcl)
+	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=ff SDC_FILE=$(DE_VIEW_SDC) LIBS="$(FF_LIBS) $(call macro_libs,bioko_de)",abstract/ff,flow/bioko_de/abstract.tcl)
+	$(call run_layout,bioko_de,IN_DB=$(BUILD)/bioko_de/$(DE_ABSTRACT_STAGE).odb ABSTRACT_STAGE=$(DE_ABSTRACT_STAGE) CORNER=tt SDC_FILE=$(DE_VIEW_SDC) LIBS="$(TT_LIBS) $(call macro_libs,bioko_de)",abstract/tt,flow/bioko_de/abstract.tcl)
 
 # equivalence of a level's last layout netlist with its RTL
 # scan_en is held low and the scan outputs, tied low in the RTL, are taken

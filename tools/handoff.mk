@@ -1,12 +1,17 @@
 # hand-off views of bioko_dce for chip integration, from the final layouts of both levels
 # RELEASE=1.1 takes the top from the ECO's build folder, with release 1.0's
-# partition, into a folder of its own
+# partition, into a folder of its own; RELEASE=2.0 takes both levels of the
+# 1.2 GHz grade (GRADE=1200) with its constraints
 RELEASE ?= 1.0
-ifeq ($(filter 1.0 1.1,$(RELEASE)),)
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+ifeq ($(filter 1.0 1.1 2.0,$(RELEASE)),)
+$(error RELEASE is 1.0, 1.1 or 2.0, not $(RELEASE))
+endif
+ifeq ($(RELEASE)$(GRADE),2.0)
+$(error RELEASE=2.0 is the 1.2 GHz grade: give GRADE=1200 as well)
 endif
 HANDOFF_SOURCE ?= $(BUILD)
-HANDOFF_DIR ?= $(BUILD)/handoff$(if $(filter 1.1,$(RELEASE)),_1.1)
+HANDOFF_DIR ?= build/handoff$(if $(filter 1.0,$(RELEASE)),,_$(RELEASE))
+HANDOFF_SDC_DIR := constraints$(if $(filter 2.0,$(RELEASE)),/grade_1200)
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 HANDOFF_TOP = $(if $(filter 1.1,$(RELEASE)),$(ECO_DIR),$(HANDOFF_SOURCE))/bioko_dce
 HANDOFF_DE = $(HANDOFF_SOURCE)/bioko_de
@@ -103,16 +108,16 @@ $(HANDOFF_DE_SPEF) &: $(HANDOFF_WORK)/de_odb.inputs flow/handoff/parasitics.tcl
 # The views' copy of the functional mode leaves out the drivers, whose
 # delay the timing model would count into every arc.
 $(HANDOFF_WORK)/%.resolved.sdc: $(HANDOFF_WORK)/top_odb.inputs $(HANDOFF_WORK)/de_views.inputs $(HANDOFF_TOP_SPEF) \
-  flow/handoff/resolve_sdc.tcl constraints/bioko_dce.%.sdc constraints/bioko_dce.sdc constraints/bioko_dce.async.sdc
+  flow/handoff/resolve_sdc.tcl $(HANDOFF_SDC_DIR)/bioko_dce.%.sdc constraints/bioko_dce.sdc constraints/bioko_dce.async.sdc
 	$(call run_handoff,CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(call handoff_top_libs,$(corner))" \
 	  SPEF_$(corner)=$(HANDOFF_DIR)/bioko_dce_$(corner).spef) TOP_DB=$(HANDOFF_TOP)/final.odb \
-	  SDC_FILE=constraints/bioko_dce.$*.sdc SDC_OUT=$@,resolve_$*,flow/handoff/resolve_sdc.tcl)
+	  SDC_FILE=$(HANDOFF_SDC_DIR)/bioko_dce.$*.sdc SDC_OUT=$@,resolve_$*,flow/handoff/resolve_sdc.tcl)
 
 $(HANDOFF_DIR)/bioko_dce.%.sdc: $(HANDOFF_WORK)/%.resolved.sdc scripts/write_handoff_sdc.py
-	python3 scripts/write_handoff_sdc.py --sdc constraints/bioko_dce.$*.sdc --resolved $< --out $@
+	python3 scripts/write_handoff_sdc.py --sdc $(HANDOFF_SDC_DIR)/bioko_dce.$*.sdc --resolved $< --out $@
 
 $(HANDOFF_WORK)/views.sdc: $(HANDOFF_WORK)/func.resolved.sdc scripts/write_handoff_sdc.py
-	python3 scripts/write_handoff_sdc.py --sdc constraints/bioko_dce.func.sdc --resolved $< --drop set_driving_cell --out $@
+	python3 scripts/write_handoff_sdc.py --sdc $(HANDOFF_SDC_DIR)/bioko_dce.func.sdc --resolved $< --drop set_driving_cell --out $@
 
 # timing views, one session a corner, so that no view takes another
 # corner's delays

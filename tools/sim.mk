@@ -59,3 +59,53 @@ endif
 	  $(POPPY_OPTIONS) > $(POWER_CYCLE_DIR)/run.log 2>&1 || status=$$?; \
 	  grep -v '^ *$$' $(POWER_CYCLE_DIR)/run.log | tail -40; \
 	  test $$status -eq 0 && grep -q '^power_cycle: PASS' $(POWER_CYCLE_DIR)/run.log
+
+# register-port reset sweeps of the 1.2 GHz grade at clk period PERIOD_NS, on
+# the grade's copy of the RTL with GRADE=1200, else on release 1.1's (the
+# counter-clear copy), unless SIM_RTL or NETLIST is given
+PERIOD_NS ?= 0.833
+REGPORT_RESET_PERIODS ?= 0.833 0.79
+REGPORT_RESET_RUN ?= $(SIM_RUN)_$(PERIOD_NS)
+REGPORT_RESET_DIR = $(SIM_BUILD)/regport_reset/$(REGPORT_RESET_RUN)
+REGPORT_RESET_BENCH := tests/regport_reset/tb_regport_reset.sv
+REGPORT_RESET_SOURCE := $(if $(GRADE),grade-source,eco-source)
+ifeq ($(origin SIM_RTL),file)
+REGPORT_RESET_RTL = $(if $(GRADE),$(RTL_FILES),$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES)))
+sim-regport-reset: SIM_RTL = $(REGPORT_RESET_RTL)
+else
+REGPORT_RESET_RTL = $(SIM_RTL)
+endif
+
+# the fault run takes a copy of the same RTL with the patch applied
+REGPORT_FAULT_DIR = $(BUILD)/regport_reset_fault
+REGPORT_FAULT_PATCH := tests/regport_reset/faults/ack_sync_clk_reset.patch
+REGPORT_FAULT_DESIGN = $(addprefix $(REGPORT_FAULT_DIR)/src/rtl/,$(notdir $(REGPORT_RESET_RTL))) \
+  $(STDCELL_MODELS) $(MACRO_MODELS)
+
+# one run: folder, design files, clk period. Linked evaluation is off, since
+# poppy noted that it may give the ingest queue different values between runs.
+regport_reset_sim = mkdir -p $(1) && printf '%s\n' $(2) $(REGPORT_RESET_BENCH) > $(1)/files.f && \
+  start=$$(date +%s); status=0; POPPY_OFF=link timeout $(SIM_TIME_LIMIT) $(POPPY) sim -f $(1)/files.f --top tb \
+  $(POPPY_OPTIONS) +period_ns=$(3) > $(1)/run.log 2>&1 || status=$$?; \
+  grep -E '^(regport_reset|ERROR)' $(1)/run.log | head -60; \
+  echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s"
+
+.PHONY: sim-regport-reset sim-regport-reset-fault
+
+sim-regport-reset: $(SIM_NETLIST_CELLS) $(REGPORT_RESET_SOURCE)
+	@$(call regport_reset_sim,$(REGPORT_RESET_DIR),$(SIM_DESIGN),$(PERIOD_NS)); \
+	  test $$status -eq 0 && grep -q '^regport_reset: PASS' $(REGPORT_RESET_DIR)/run.log
+
+# the acknowledge synchronizer reset by the clk domain's reset; passes only
+# when the test fails at every period
+sim-regport-reset-fault: $(REGPORT_RESET_SOURCE)
+	rm -rf $(REGPORT_FAULT_DIR)/src
+	mkdir -p $(REGPORT_FAULT_DIR)/src/rtl
+	cp $(REGPORT_RESET_RTL) $(REGPORT_FAULT_DIR)/src/rtl/
+	patch -p1 -s --fuzz=0 -d $(REGPORT_FAULT_DIR)/src < $(REGPORT_FAULT_PATCH)
+	@missed=""; for period in $(REGPORT_RESET_PERIODS); do \
+	  $(call regport_reset_sim,$(REGPORT_FAULT_DIR)/$$period,$(REGPORT_FAULT_DESIGN),$$period); \
+	  grep -q '^regport_reset: FAIL' $(REGPORT_FAULT_DIR)/$$period/run.log || missed="$$missed $$period"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "regport_reset fault: not seen at$$missed ns"; exit 1; fi; \
+	echo "regport_reset fault: seen at $(REGPORT_RESET_PERIODS) ns"
