@@ -98,7 +98,7 @@ LEVELS := bioko_de bioko_dce
 .DELETE_ON_ERROR:
 
 .PHONY: tools-present doc-pictures ir-pictures eco-source eco eco-test signoff-eco
-.PHONY: all synth floorplan place cts route final abstract pictures ci ci-bench ci-bench-eco ci-flow ci-equivalence ci-early ci-floorplan signoff clean FORCE
+.PHONY: all synth floorplan place cts route final abstract pictures ci ci-bench ci-bench-eco ci-bench-grade ci-flow ci-equivalence ci-early ci-floorplan signoff clean FORCE
 all: place
 
 include tools/flow.mk
@@ -189,9 +189,9 @@ $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
 
 # the small picture that the README shows: the placed cells of both levels
 # and the macros, without wires or grid
-DOC_PICTURES := doc/images/bioko_dce_layout.png
+DOC_PICTURES := doc/images/bioko_dce_layout$(if $(filter 1200,$(GRADE)),_2_0).png
 doc-pictures: $(DOC_PICTURES)
-doc/images/bioko_dce_layout.png: $(BUILD)/bioko_dce/final.def $(BUILD)/bioko_de/final.def scripts/layout_picture.py
+$(DOC_PICTURES): $(BUILD)/bioko_dce/final.def $(BUILD)/bioko_de/final.def scripts/layout_picture.py
 	@mkdir -p $(dir $@)
 	python3 scripts/layout_picture.py --top-def $(BUILD)/bioko_dce/final.def --partition-def $(BUILD)/bioko_de/final.def \
 	  $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,bioko_de) $(call macro_lefs,bioko_dce) $(BUILD)/bioko_de/abstract/bioko_de.lef) \
@@ -218,7 +218,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff
 
 ci: tools-present
-	$(MAKE) -k -j$(CI_JOBS) ci-bench ci-bench-eco ci-flow ci-equivalence ci-early ci-floorplan DE_ABSTRACT_STAGE=3_place
+	$(MAKE) -k -j$(CI_JOBS) ci-bench ci-bench-eco ci-bench-grade ci-flow ci-equivalence ci-early ci-floorplan DE_ABSTRACT_STAGE=3_place
 
 ci-bench:
 	signoff run signoff/bioko_dce.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_bench
@@ -228,6 +228,12 @@ ci-bench:
 ci-bench-eco: eco-source
 	signoff run $(ECO_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_bench_eco
 	test -s $(SIGNOFF_OUT)/ci_bench_eco/report.json
+
+# the same checks on release 2.0's copy, at its clk period
+ci-bench-grade:
+	$(MAKE) --no-print-directory GRADE=1200 grade-source
+	signoff run signoff/bioko_dce_1200.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_bench_grade
+	test -s $(SIGNOFF_OUT)/ci_bench_grade/report.json
 
 # each level placed, with the placement checks of the flow; the top takes the
 # partition's abstract from its placement, whose scan outputs have timing arcs
@@ -384,8 +390,53 @@ ifeq ($(GRADE),1200)
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.stamp): $(GRADE_DESIGN)
 endif
 
-.PHONY: grade-source
+.PHONY: grade-source own-checks-2.0 signoff-2.0
 grade-source: $(GRADE_DESIGN)
+
+# own checks of the grade's final layouts, with GRADE=1200: those of every
+# release, flat timing on the grade's hand-off constraints, the drop-in check
+# against release 1.1's abstract and bump map with its fault test, and the
+# register-port reset sweeps of review G3 at each period on the grade's RTL
+# and final netlists, with their fault run
+HANDOFF_DIR_2_0 := build/handoff_2.0
+GRADE_DROPIN = DROPIN_LEF=$(HANDOFF_DIR_2_0)/bioko_dce.lef DROPIN_BUMPS=$(BUILD)/bioko_dce/bumps.tsv
+GRADE_NETLISTS = NETLIST=$(BUILD)/bioko_dce/final.v NETLIST_DE=$(BUILD)/bioko_de/final.v
+own-checks-2.0:
+	@test "$(GRADE)" = 1200 || { echo "own-checks-2.0: give GRADE=1200"; exit 1; }
+	@status=0; failed=""; \
+	$(MAKE) --no-print-directory own-checks FLAT_SDC_DIR=$(HANDOFF_DIR_2_0) \
+	  FLOORPLAN_TOP_DEF=$(BUILD)/bioko_dce/final.def FLOORPLAN_DE_DEF=$(BUILD)/bioko_de/final.def \
+	  || { status=1; failed="$$failed own-checks"; }; \
+	$(MAKE) --no-print-directory check-dropin $(GRADE_DROPIN) || { status=1; failed="$$failed dropin"; }; \
+	$(MAKE) --no-print-directory check-test-dropin $(GRADE_DROPIN) || { status=1; failed="$$failed dropin-test"; }; \
+	for period in $(REGPORT_RESET_PERIODS); do \
+	  $(MAKE) --no-print-directory sim-regport-reset PERIOD_NS=$$period \
+	    || { status=1; failed="$$failed regport-reset-rtl-$$period"; }; \
+	  $(MAKE) --no-print-directory sim-regport-reset PERIOD_NS=$$period $(GRADE_NETLISTS) \
+	    || { status=1; failed="$$failed regport-reset-netlist-$$period"; }; \
+	done; \
+	$(MAKE) --no-print-directory sim-regport-reset-fault || { status=1; failed="$$failed regport-reset-fault"; }; \
+	if [ $$status -ne 0 ]; then echo "own checks 2.0: FAIL:$$failed"; else echo "own checks 2.0: PASS"; fi; \
+	exit $$status
+
+# release 2.0 from a clean checkout: release 1.1's layouts and abstract,
+# which the grade keeps at its boundary, then the grade's layouts, one
+# sign-off run a level (the partition first, since the top's reads its
+# result), the grade's hand-off views and its own checks. Every part runs,
+# and the target fails if any part failed.
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1200
+signoff-2.0: eco
+	@status=0; failed=""; \
+	$(MAKE) --no-print-directory handoff RELEASE=1.1 || { status=1; failed="$$failed handoff-1.1"; }; \
+	$(GRADE_MAKE) final || { status=1; failed="$$failed layout"; }; \
+	signoff run signoff/bioko_de_1200.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_de_1200 \
+	  || { status=1; failed="$$failed bioko_de_1200"; }; \
+	signoff run signoff/bioko_dce_1200.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_dce_1200 \
+	  || { status=1; failed="$$failed bioko_dce_1200"; }; \
+	$(GRADE_MAKE) handoff RELEASE=2.0 || { status=1; failed="$$failed handoff"; }; \
+	$(GRADE_MAKE) own-checks-2.0 || { status=1; failed="$$failed own-checks"; }; \
+	if [ $$status -ne 0 ]; then echo "signoff-2.0: FAIL:$$failed"; else echo "signoff-2.0: PASS"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -190,3 +190,75 @@ Second review
      - The captured request and the read data have no reset and change only
        with a new access; each reset's minimum length is specified.
      - ``test=reset_reg``
+
+Review of release 2.0
+---------------------
+
+The plan of release 2.0, the 1.2 GHz grade, was reviewed in the same way
+before its layout. The reviewers read it against the requirements and the
+as-built specification, interface and testbench, and recomputed its budgets.
+They showed five faults, and the plan and the grade's limits were fixed. The
+release 2.0 run record gives the outcome of each run named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The fixed outline holds 20,449 um2 of synthesized contents at 53%,
+       against 20,387 um2 at release 1.x's freeze. A synthesis mapped for
+       0.833 ns that grows by more than 62 um2 passes 53%, or, with the
+       outline derived by the flow, gives 232.848 x 166.32 um, which fails
+       the die-area goal and is no drop-in.
+     - serious
+     - The outline and the partition's box are settings of the grade.
+       Synthesis keeps release 1.x's mapping settings and constraints, timing
+       is repaired in layout within the floorplan check's placed margin, and
+       the ingest change gives area back.
+     - floorplan check on the grade's layout (synthesized contents at most
+       53% of the fixed outline); die width and height goals of
+       ``bioko_dce_1200``
+   * - G2
+     - Nothing held the drop-in. A 231.984 x 166.320 um outline
+       (38,584 um2, 1.395:1) passes the die-area goal and the aspect check
+       and moves every pin.
+     - serious
+     - Die width and height goals in the grade's limits. The grade's top
+       configuration freezes ports, pins, pin order and outline against
+       release 1.1's routed top.
+     - frozen and goals checks of ``bioko_dce_1200``
+   * - G3
+     - The testbench's reset sweeps step by half a ``clk`` period over 64
+       steps. At 0.833 ns they end 26.3 ns after the request's ``reg_clk``
+       edge, before ``reg_req`` falls (27.5 ns) and the acknowledge
+       synchronizer settles (30 ns). Six ``clk`` periods are 4.998 ns, so
+       successive transfers see nearly one phase between the clocks.
+     - serious
+     - A test of the grade's own sweeps ``rst_n``, ``reg_rst_n`` and both to
+       40 ns after the request, at 0.833 ns and at 0.79 ns, on the RTL and
+       the final netlists, and prints its sweep range.
+     - ``tests/regport_reset`` at both periods; its fault run, which resets
+       the acknowledge synchronizer from the ``clk`` domain, fails at both
+   * - G4
+     - A partition west edge west of x = 25 um turns bump r0c0 from VDD into
+       VDD_DE, and a north edge above y = 125 um does the same to r2c2 and
+       r2c4. Any move of the west edge changes the abstract's supply pins.
+     - minor
+     - The partition keeps its box. Macros and units inside it may move.
+     - drop-in check against release 1.1 (bump map and supply pins, with the
+       outline and pins), and its run on faulted copies
+   * - G5
+     - ``in_tready``'s next value depends on ``in_tvalid``, since it drops
+       for a cycle after an accepted full beat. A cycle-identical ingest
+       cannot take ``in_tvalid`` off every register.
+     - minor
+     - ``in_tvalid`` reaches the next-state logic of seven register bits,
+       ``in_tready`` among them, and of no register enable. ``in_tready``
+       stays a register.
+     - the testbench at 0.833 ns on the patched ingest; the worst ingest
+       path in the grade's timing report

@@ -28,7 +28,7 @@ Ports
      - 1
      - in
      -
-     - core clock, 1.06 GHz
+     - core clock, 1.06 GHz (1.2 GHz in release 2.0)
    * - ``rst_n``
      - 1
      - in
@@ -363,6 +363,31 @@ The records port holds ``rec_tdata``, ``rec_tkeep`` and ``rec_tlast`` while
 ``rec_tvalid`` is high and ``rec_tready`` low. A long stall holds back the
 buffer sides, and ingest then waits at a claim.
 
+Throughput
+----------
+
+At LANES = 8 the engine takes eight bytes a cycle, so a pair of two 8 KB
+chunks is ingested in ``16,384 / 8 = 2,048`` cycles while both output ports
+are ready. A pair takes at most 2,150 cycles, which leaves 102 cycles for
+chunk boundaries. Rates below count the bytes of both chunks taken on the
+ingest port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - releases
+     - at 2,048 cycles a pair
+     - at 2,150 cycles a pair
+   * - 1.06 GHz
+     - 1.0 and 1.1
+     - 8.5 GB/s
+     - 8.1 GB/s
+   * - 1.2 GHz
+     - 2.0
+     - 9.6 GB/s
+     - 9.1 GB/s
+
 Register port
 -------------
 
@@ -523,3 +548,32 @@ Requests that meet
        target is dropped
    * - reference or unpaired target and a busy side
      - ingest waits at the chunk's first beat until the side is free
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``clk``
+     - what is seen at the ports and registers
+   * - 1.0
+     - 1.06 GHz
+     - this page, with release 1.0's CLEAR (see Register port)
+   * - 1.1
+     - 1.06 GHz
+     - this page
+   * - 2.0
+     - 1.2 GHz
+     - as release 1.1
+
+Release 2.0 is a speed grade of release 1.1. Its ports, port behaviour,
+registers and counter rule are those of release 1.1, and every rule on this
+page that is given in cycles or edges holds unchanged at 0.833 ns. A minimum
+reset length of 16 ``clk`` cycles is then 13.3 ns. The ingest logic of
+release 2.0 takes ``in_tvalid`` off every register enable (Bioko-DCE
+specification, section Release 2.0, the 1.2 GHz grade). ``in_tready`` is
+still a register and takes the same value in every cycle as in release 1.1.
+Only data toward internal units differs, while its valid is low, and that is
+not part of this interface.

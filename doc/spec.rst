@@ -1285,3 +1285,273 @@ net under its 16 um pad, and the flow lists these feed points for the
 sign-off grid analysis (``bumps.tsv`` and ``power_sources.toml`` in the top's
 build folder). The bump map is given in the Bioko-DCE integration, section
 Supplies and bumps.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is a speed grade of release 1.1 with ``clk`` at 0.833 ns
+(1.2 GHz). Its function is exactly that of release 1.1, the register port's
+counter rule included, and it replaces release 1.1 in the chip with no change
+at its boundary. The outline (232.416 x 166.050 um), the pins with their
+layers and order, the ports, the supplies and the bump map are release 1.1's,
+and so are the port budgets in picoseconds. The levels are the same two,
+signed off by the configurations ``bioko_dce_1200`` and ``bioko_de_1200``.
+The rest of this specification holds for the grade unless this section says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.x
+     - release 2.0
+   * - ``clk`` period at SS, 0.63 V, 100 C with 5% OCV
+     - 0.943 ns (1.06 GHz)
+     - 0.833 ns (1.2 GHz)
+   * - uncertainty, setup and hold
+     - 28 and 8 ps
+     - 28 and 8 ps
+   * - ``reg_clk``, and both clocks in scan shift
+     - 5.0 ns, 10 ns
+     - 5.0 ns, 10 ns
+   * - port budgets of ingest, records, sketch and register port
+     - 425, 470, 400 ps and 2.0 ns
+     - 425, 470, 400 ps and 2.0 ns
+   * - flat insertion delay and skew
+     - at most 350 and 80 ps
+     - at most 350 and 80 ps
+   * - SLVT share of the cells of both levels
+     - at most 28%
+     - at most 28%
+   * - sketch and pairing latency, pair time
+     - 10 and 7 cycles, 2,150 cycles
+     - 10 and 7 cycles, 2,150 cycles
+   * - SRAM power budgets (256x128, 128x64, 64x28)
+     - 5, 2 and 1 mW
+     - 5.7, 2.3 and 1.2 mW
+   * - IR limit at the peak, top and partition
+     - 2.0% and 0.4%
+     - 2.0% and 0.4%
+
+The SRAM budgets are scaled by the clock ratio 1.2 / 1.06 and rounded up.
+The grade is built by ``make signoff-2.0`` in ``build/grade_1200`` from
+release 1.1's sources (``rtl/`` with the counter-clear patch of ``eco/``) and
+the grade's own RTL patch, ``grade_1200/in_tvalid_ingest_enables.rtl.patch``.
+Its constraints are in ``constraints/grade_1200``. Releases 1.0 and 1.1 still
+build unchanged from the same checkout.
+
+Timing budgets at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path has about 725 ps for its data path. OCV is taken
+as 5% late on a 300 ps launch tree (15 ps), 5% early on a 300 ps capture tree
+(15 ps) and 5% on about 700 ps of data path (35 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - release 1.x (ps)
+     - release 2.0 (ps)
+   * - ``clk`` period
+     - 943
+     - 833
+   * - setup uncertainty
+     - -28
+     - -28
+   * - setup of the capturing flop, about
+     - -15
+     - -15
+   * - OCV on both clock trees and the data path, about
+     - -65
+     - -65
+   * - data path, about
+     - 835
+     - 725
+
+Every path of release 1.x with less than about 110 ps of slack must therefore
+get faster, the longest by about 13%.
+
+An SRAM read starts with 218 ps from clock to output, since the kit's models
+carry no corner. Sign-off derates them by 10%, to 240 ps. That leaves about
+``833 - 28 - 15 - 240 - 30 = 520`` ps of derated path from the macro's output
+to its register, where the last 30 ps are the OCV of the two clock trees.
+
+A port budget is fixed in picoseconds and counts from the mean clock arrival
+at the registers, so a port path loses the same 110 ps as a
+register-to-register path. An input keeps the period less its budget, the
+uncertainty and about 75 ps for setup and the capturing clock. An output keeps
+the period less its budget, the uncertainty and about 35 ps for the launching
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - budget outside
+     - derated path inside at 0.833 ns
+     - path
+   * - ingest inputs
+     - 425 ps
+     - about 305 ps
+     - pin to its first register
+   * - ``rec_tready``
+     - 470 ps
+     - about 260 ps
+     - pin to the registers it selects
+   * - ``sk_ready``
+     - 400 ps
+     - about 330 ps
+     - pin to the registers it selects
+   * - records outputs
+     - 470 ps
+     - about 300 ps
+     - clock to output and the path to the pin
+   * - sketch outputs
+     - 400 ps
+     - about 370 ps
+     - clock to output and the path to the pin
+   * - register port
+     - 2.0 ns
+     - about 2.9 ns, as in release 1.x
+     - on ``reg_clk``, which keeps its 5.0 ns period
+
+As in release 1.x, every path between ``reg_clk`` and ``clk`` is bounded to
+one ``clk`` period with clock latency ignored, which is now 833 ps. The ratio
+of the clocks is 6.0, above the 2.3 that an access cut short by ``reg_rst_n``
+needs (see Clocks and resets). The wires of ``rst_n`` and ``pm_sleep_req`` to
+their synchronizers are also bounded to one ``clk`` period.
+
+The partition's boundary keeps the split of release 1.x, for the reasons that
+``constraints/bioko_de.sdc`` gives. The top's side has 60% of the period and
+the partition's side 40% less the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side of a boundary path
+     - release 1.x
+     - release 2.0
+   * - top (register and wire to the partition's pin, or pin through a clamp
+       to a register)
+     - 566 ps
+     - 500 ps
+   * - partition (pin to its entry register, or its output register to the
+       pin)
+     - 349 ps
+     - 305 ps
+
+Release 1.1's routed layouts, timed at 0.833 ns, fail by up to 120.6 ps. The
+failing endpoints by class, before and after each step of closure, are in the
+release 2.0 run record.
+
+Ingest change
+~~~~~~~~~~~~~
+
+In release 1.1, ``in_tvalid`` selects the next value of 81 register bits and
+drives the write enable of the queue's 128-bit stage data. That fanout tree is
+the worst path of release 1.1 at 0.833 ns. The grade's RTL patch keeps
+``in_tvalid`` off every register enable. The queue's stage data and
+byte-enable registers load whenever ``in_tready`` is high, whether or not a
+beat is offered. The other state registers of ingest keep their next value
+for both outcomes of a cycle, no beat and a beat accepted, in two registers,
+and the one-bit flag ``accepted`` selects between them in the next cycle.
+``in_tvalid`` then reaches the next-state logic of exactly seven register
+bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register bit
+     - unit
+   * - ``in_tready``
+     - ``u_ingest``
+   * - ``accepted``
+     - ``u_ingest``
+   * - ``wr_valid``
+     - ``u_ingest``
+   * - ``pair_valid``
+     - ``u_ingest``
+   * - ``ev_chunk``
+     - ``u_ingest``
+   * - ``ev_split``
+     - ``u_ingest``
+   * - ``stage_valid[0]``
+     - ``u_ingest/u_queue``
+
+``in_tready`` stays a register, and its value in every cycle is that of
+release 1.1. Every control output of ingest, and every data output while its
+valid is high, is the same as in release 1.1 in every cycle. A data output
+whose valid is low can differ, since the stage registers now also load a beat
+that is not accepted. The change was checked by the testbench at 0.833 ns and
+by a random comparison in lockstep with release 1.1's ingest, which is not
+kept as a test.
+
+Clock tree
+~~~~~~~~~~
+
+The grade keeps the clock structure of release 1.x (see Budgets, Clock tree).
+The top's tree runs from the ``clk`` port at the south-west corner up the west
+strip and across the north band. The partition's clock pin is on its west
+edge above the macro row (see Pins), and the partition's clock gate stands
+3 um west of that pin and drives it with no tree buffer between. Insertion
+delay is at most 350 ps and skew at most 80 ps, measured flat across both
+levels, with 100 ps planned from the ``clk`` port to the partition's clock
+pin and 220 ps inside the partition. The top's registers are balanced to the
+partition's mean arrival.
+
+Useful skew is not used. Every register of both levels is balanced to the
+same arrival, so the flat skew limit and the port budgets, which count from
+the mean arrival, hold as in release 1.x, and the grade's slack comes from
+its data paths alone.
+
+Implementation rules
+~~~~~~~~~~~~~~~~~~~~
+
+#. SLVT cells are used only on paths that need them, and stay within 28% of
+   the cells of both levels together. Synthesis maps to RVT and LVT as in
+   release 1.x, and timing repair in layout may also take SLVT. Faster cells
+   make hold at FF harder, and the hold buffers count in area and in the SLVT
+   share.
+#. No pipeline stage is added. The sketch and pairing latencies are at their
+   bounds of 10 and 7 cycles, and a change of cycle behaviour anywhere is an
+   architecture change that is reviewed before it is made.
+#. The outline, the partition's box (197.856 x 114.210 um at x = 34.560 um)
+   and the top's pins are those of release 1.1, whose routed layout gives
+   each pin's layer, shape and place. The partition's box decides which bumps
+   carry VDD_DE and which supply pins the abstract carries. Macros and units
+   inside may move.
+#. Synthesis keeps release 1.x's mapping settings and constraints. The fixed
+   outline holds up to 20,449 um2 of synthesized contents at 53%, against
+   20,387 um2 at release 1.x's freeze, so a synthesis mapped for 0.833 ns has
+   only about 62 um2 (0.3%) of room to grow.
+#. Timing is repaired in layout, where any growth counts against the placed
+   margin that the floorplan check holds. The ingest change removes enable
+   logic and gives area back.
+
+Checks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The testbench of release 1.1 runs unchanged on the grade at 0.833 ns. Its
+register-port reset sweeps end 26.3 ns after the request at that period,
+before the transfer ends, so the grade has checks of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+   * - register-port reset sweeps (``tests/regport_reset``)
+     - ``rst_n``, ``reg_rst_n`` and both, swept to 40 ns after the request at
+       0.833 ns and 0.79 ns, on the RTL and the final netlists; a copy that
+       resets the acknowledge synchronizer from the ``clk`` domain must fail
+       at both periods
+   * - drop-in check (``scripts/check_dropin.py``)
+     - the top's outline, every signal pin where it meets the outline, the
+       supply pins and the bump map, against release 1.1's abstract and bump
+       map; wire ends inside the outline are counted and not held, since the
+       grade routes anew inside; ``tests/dropin/test_bad_dropin.py`` shows it
+       failing on faulted copies
+   * - frozen table and goals of ``bioko_dce_1200``
+     - ports, pins, pin order and outline against release 1.1's routed top,
+       and the die's width and height

@@ -194,7 +194,8 @@ def read_bumps(path):
 
 def shape_text(item):
     layer, kind, mask, points = item
-    return f"{layer} {kind.lower()}{' mask ' + mask[1] if mask else ''} {' '.join(um(value) for value in points)}"
+    words = [value if isinstance(value, str) else um(value) for value in points]
+    return f"{layer} {kind.lower()}{' mask ' + mask[1] if mask else ''} {' '.join(words)}"
 
 
 def layers(ports):
@@ -251,15 +252,58 @@ def compare_outline(reference, new):
     return differences
 
 
-def compare_pins(reference, new):
+def on_edge(item, size):
+    """A rectangle that touches the outline, where a wire from outside meets the pin."""
+    _, kind, _, points = item
+    if kind != "RECT":
+        return True
+    x0, y0, x1, y1 = points
+    return x0 <= 0 or y0 <= 0 or x1 >= size[0] or y1 >= size[1]
+
+
+def edge_face(item, size):
+    """A shape that meets the outline as the outside sees it: layer, side and
+    its span along that side. How deep it reaches in is the level's wire."""
+    layer, kind, mask, points = item
+    if kind != "RECT":
+        return item, None
+    x0, y0, x1, y1 = points
+    for side, touches, span, depth in (("west", x0 <= 0, (y0, y1), x1), ("east", x1 >= size[0], (y0, y1), size[0] - x0),
+                                       ("south", y0 <= 0, (x0, x1), y1), ("north", y1 >= size[1], (x0, x1), size[1] - y0)):
+        if touches:
+            return (layer, "RECT", mask, (side,) + span), depth
+    return item, None
+
+
+def split_ports(ports, size):
+    edge = [[edge_face(item, size)[0] for item in port if on_edge(item, size)] for port in ports]
+    inside = [[item for item in port if not on_edge(item, size)] + [edge_face(item, size)[1] for item in port if on_edge(item, size)]
+              for port in ports]
+    return edge, inside
+
+
+def compare_pins(reference, new, reference_size, new_size, interior):
+    """Signal pins are held equal where they meet the outline. The abstract
+    also folds the level's own wire end at a pin into the pin; those shapes
+    lie inside the outline, follow the routing and are only counted."""
     differences, common = compare_order("pin", list(reference), list(new))
     for name in common:
         for field in ("direction", "use", "shape"):
             if reference[name][field] != new[name][field]:
                 differences.append(f"{name}: {field} {new[name][field] or 'none'}, reference {reference[name][field] or 'none'}")
-        geometry = compare_ports(name, reference[name]["ports"], new[name]["ports"])
+        if reference[name]["use"] in SUPPLY_USES:
+            continue
+        reference_edge, reference_inside = split_ports(reference[name]["ports"], reference_size)
+        new_edge, new_inside = split_ports(new[name]["ports"], new_size)
+        if not any(reference_edge):
+            differences.append(f"{name}: no shape of the reference meets the outline")
+            continue
+        geometry = compare_ports(name, reference_edge, new_edge)
         if geometry:
             differences.append(geometry)
+        elif reference_inside != new_inside:
+            shapes = [sum(1 for port in side for item in port if isinstance(item, tuple)) for side in (new_inside, reference_inside)]
+            interior.append(f"{name}: {shapes[0]} shapes inside the outline or depths at the edge differ, reference {shapes[1]} shapes")
     return differences
 
 
@@ -298,6 +342,11 @@ def compare_bumps(reference, new):
                 new_point, old_point = next(pair for pair in zip(bump["points"], old["points"]) if pair[0] != pair[1])
                 differences.append(f"{name}: feed point {point_text(new_point)}, reference {point_text(old_point)}")
     return differences
+
+
+def interior_count(view):
+    return sum(1 for pin in view["pins"].values() if pin["use"] not in SUPPLY_USES
+               for port in pin["ports"] for item in port if not on_edge(item, view["size"]))
 
 
 def shape_count(pins):
@@ -341,9 +390,10 @@ def main():
     # comparisons
     reference, new = views["reference_lef"], views["lef"]
     reference_bumps, new_bumps = views["reference_bumps"], views["bumps"]
+    interior = []
     groups = [
         ("outline", compare_outline(reference, new)),
-        ("pins", compare_pins(reference["pins"], new["pins"])),
+        ("pins", compare_pins(reference["pins"], new["pins"], reference["size"], new["size"], interior)),
         ("supplies", compare_supplies(supplies(reference["pins"]), supplies(new["pins"]))),
         ("bumps", compare_bumps(reference_bumps, new_bumps)),
     ]
@@ -352,16 +402,22 @@ def main():
         ("outline", outline_text(reference), outline_text(new), "outline"),
         ("pins", len(reference["pins"]), len(new["pins"]), "pins"),
         ("pin shapes", shape_count(reference["pins"]), shape_count(new["pins"]), "pins"),
+        ("wire ends", interior_count(reference), interior_count(new), "interior"),
         ("supply pins", len(supplies(reference["pins"])), len(supplies(new["pins"])), "supplies"),
         ("supply shapes", shape_count(supplies(reference["pins"])), shape_count(supplies(new["pins"])), "supplies"),
         ("bumps", len(reference_bumps), len(new_bumps), "bumps"),
         ("pad feed points", sum(len(bump["points"]) for bump in reference_bumps.values()),
          sum(len(bump["points"]) for bump in new_bumps.values()), "bumps"),
     ]
+    found["interior"] = interior
     print(f"{'item':16}{'reference':28}{'new':28}result")
     for item, reference_value, new_value, group in rows:
         result = plural(len(found[group]), "difference") if found[group] else "same"
+        if group == "interior" and interior:
+            result = f"{plural(len(interior), 'pin')} differ, not held"
         print(f"{item:16}{str(reference_value):28}{str(new_value):28}{result}")
+    for difference in interior[:SHOWN]:
+        print(f"note  wire end inside the outline: {difference}")
 
     # verdict
     total = sum(len(differences) for _, differences in groups)

@@ -107,12 +107,21 @@ def net_spans(def_path, names, patches=False):
                     elif previous[0] == x:
                         spans.setdefault(net, []).append((layer, 1, x, min(previous[1], y), max(previous[1], y), half))
                 elif len(points) == 1:
-                    # a via or patch alone marks its point on both axes
+                    # a via or patch alone marks its point on both axes; with
+                    # patches counted, a via's metal is taken as a square
+                    # larger than any of the kit's via enclosures
+                    if patches and re.search(r"\)\s*VIA\d", rest):
+                        VIA_SQUARES.setdefault(net, []).append((layer, (x - VIA_HALF, y - VIA_HALF, x + VIA_HALF, y + VIA_HALF)))
                     spans.setdefault(net, []).append((layer, 0, y, x, x, half))
                     spans.setdefault(net, []).append((layer, 1, x, y, y, half))
                 previous = (x, y)
     return spans
 
+
+# half side of the square taken for a signal via's metal, um, and those
+# squares of each net
+VIA_HALF = 0.024
+VIA_SQUARES = {}
 
 # cut of each single-cut via, half width and half height, um
 CUT = {"VIA12": ("V1", 0.009, 0.009), "VIA23": ("V2", 0.009, 0.009), "VIA34": ("V3", 0.009, 0.012),
@@ -157,6 +166,10 @@ def overlaps(a, b):
 
 def touches(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def inside(a, b):
+    return b[0] <= a[0] and b[1] <= a[1] and a[2] <= b[2] and a[3] <= b[3]
 
 
 def reaches_band(rect, width, height, band):
@@ -280,6 +293,31 @@ def main():
                         by_pin.setdefault(name, []).append((layer, rect))
                         reached.append(rect)
                         grown = True
+                    elif args.patches and name in nets and len(nets & set(pins)) > 1:
+                        # The abstract's writer joins close shapes of several
+                        # nets into one obstruction, which then bridges two
+                        # pins where no metal lies. Only each net's own metal
+                        # under it stays, in its pin or as an obstruction.
+                        # A via's metal, known here only as a square larger
+                        # than its enclosure, stays an obstruction.
+                        moved[number] = name
+                        for net in sorted(nets):
+                            for wire_net, wire in wires.get(layer, []):
+                                if wire_net != net or not overlaps(wire, rect):
+                                    continue
+                                piece = (max(rect[0], wire[0]), max(rect[1], wire[1]), min(rect[2], wire[2]), min(rect[3], wire[3]))
+                                own = [shape for shape_layer, shape in pins.get(net, []) + by_pin.get(net, []) if shape_layer == layer]
+                                if net in pins and net not in supplies and any(touches(piece, shape) for shape in own):
+                                    if not any(inside(piece, shape) for shape in own):
+                                        by_pin.setdefault(net, []).append((layer, piece))
+                                elif (layer, piece) not in kept.get(number, []):
+                                    if (layer, piece) not in kept.get(number, []):
+                                        kept.setdefault(number, []).append((layer, piece))
+                            for via_layer, square in VIA_SQUARES.get(net, []):
+                                if via_layer == layer and overlaps(square, rect):
+                                    piece = (max(rect[0], square[0]), max(rect[1], square[1]), min(rect[2], square[2]), min(rect[3], square[3]))
+                                    if (layer, piece) not in kept.get(number, []):
+                                        kept.setdefault(number, []).append((layer, piece))
                     elif not nets and min(rect[2] - rect[0], rect[3] - rect[1]) <= pin_width / 2:
                         dropped.add(number)
                     elif name in nets and rect[axis] == shape[axis] and rect[axis + 2] == shape[axis + 2]:

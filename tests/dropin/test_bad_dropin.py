@@ -95,12 +95,12 @@ def bump_to_switched(text, layers):
 
 
 def narrow_outline(text, layers):
-    """Take 0.432 um off the die's width."""
+    """Take 0.432 um off the die's width; the east pins then no longer meet the outline."""
     size = re.search(r"^(\s*SIZE\s+)([\d.]+)(\s+BY\s+)([\d.]+)", text, re.M)
     assert size, "no SIZE in the abstract"
     width = Decimal(size.group(2)) - Decimal("0.432")
     text = text[:size.start(2)] + format(width.normalize(), "f") + text[size.end(2):]
-    return text, {"outline"}, rf"^FAIL  outline: size {re.escape(format(width.normalize(), 'f'))} x {re.escape(size.group(4))}, reference "
+    return text, {"outline", "pins"}, rf"^FAIL  outline: size {re.escape(format(width.normalize(), 'f'))} x {re.escape(size.group(4))}, reference "
 
 
 def unparsed_pin_line(text, layers):

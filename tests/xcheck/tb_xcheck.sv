@@ -3,7 +3,8 @@
 module tb;
   import bioko_pkg::*;
 
-  localparam realtime CLK_HALF = 0.472ns;
+  // clk half period, 0.472 ns unless +period_ns gives another clk period
+  realtime clk_half = 0.472ns;
   localparam realtime REG_CLK_HALF = 2.5ns;
   localparam realtime DRIVE_DELAY = 0.1ns;
   localparam int RESET_CYCLES = 16;
@@ -56,7 +57,14 @@ module tb;
     .scan_mode, .scan_en, .scan_in, .scan_out
   );
 
-  always #(CLK_HALF) clk = ~clk;
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      clk_half = period_ns / 2.0 * 1ns;
+    end
+    forever #(clk_half) clk = ~clk;
+  end
+
   always #(REG_CLK_HALF) reg_clk = ~reg_clk;
 
   logic [159:0] stream [MAX_BEATS + 1];
