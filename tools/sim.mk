@@ -17,8 +17,11 @@ MACRO_MODELS := $(sort $(wildcard tb/models/*.sv))
 SIM_RUN := $(if $(NETLIST),$(subst /,_,$(basename $(NETLIST))),rtl)
 POWER_CYCLE_DIR := $(SIM_BUILD)/power_cycle/$(SIM_RUN)
 XCHECK_DIR := $(SIM_BUILD)/xcheck/$(SIM_RUN)
-POPPY_OPTIONS := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
+# the grade's clk period; release 1.x's benches keep their own
+SIM_PERIOD_NS ?= $(if $(filter 1200,$(GRADE)),0.833)
+POPPY_RUN_OPTIONS := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
   $(if $(NETLIST),-nospecify)
+POPPY_OPTIONS := $(POPPY_RUN_OPTIONS) $(if $(SIM_PERIOD_NS),+period_ns=$(SIM_PERIOD_NS))
 
 # the kit has RVT models only, so the LVT and SLVT names are made from them
 $(SIM_BUILD)/cells/asap7_%.v: $(STDCELL_MODELS)
@@ -86,7 +89,7 @@ REGPORT_FAULT_DESIGN = $(addprefix $(REGPORT_FAULT_DIR)/src/rtl/,$(notdir $(REGP
 # poppy noted that it may give the ingest queue different values between runs.
 regport_reset_sim = mkdir -p $(1) && printf '%s\n' $(2) $(REGPORT_RESET_BENCH) > $(1)/files.f && \
   start=$$(date +%s); status=0; POPPY_OFF=link timeout $(SIM_TIME_LIMIT) $(POPPY) sim -f $(1)/files.f --top tb \
-  $(POPPY_OPTIONS) +period_ns=$(3) > $(1)/run.log 2>&1 || status=$$?; \
+  $(POPPY_RUN_OPTIONS) +period_ns=$(3) > $(1)/run.log 2>&1 || status=$$?; \
   grep -E '^(regport_reset|ERROR)' $(1)/run.log | head -60; \
   echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s"
 
