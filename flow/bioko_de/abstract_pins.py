@@ -267,74 +267,108 @@ def main():
     by_pin = {}
     kept = {}
     dropped = set()
-    for name, shapes in pins.items():
-        if name in supplies:
-            continue
-        for pin_layer, shape in shapes:
-            # the edge that the pin's shape touches; a pin near a corner is
-            # within the band of two edges
-            across_x = not (shape[3] >= height - 0.001 or shape[1] <= 0.001)
-            along = 0 if across_x else 1
-            axis = 1 - along
-            pin_width = shape[axis + 2] - shape[axis]
-            at_far_edge = shape[along + 2] >= (width if across_x else height) - 0.001
-            reached = [shape]
-            grown = True
-            while grown:
-                grown = False
-                for number, layer, rect in obstructions:
-                    if number in moved or number in dropped or layer != pin_layer or not in_band(rect, width, height, args.band):
-                        continue
-                    if not any(touches(rect, other) for other in reached):
-                        continue
-                    nets = owners(layer, rect)
-                    if nets == {name}:
-                        moved[number] = name
-                        by_pin.setdefault(name, []).append((layer, rect))
-                        reached.append(rect)
-                        grown = True
-                    elif args.patches and name in nets and len(nets & set(pins)) > 1:
-                        # The abstract's writer joins close shapes of several
-                        # nets into one obstruction, which then bridges two
-                        # pins where no metal lies. Only each net's own metal
-                        # under it stays, in its pin or as an obstruction.
-                        # A via's metal, known here only as a square larger
-                        # than its enclosure, stays an obstruction.
-                        moved[number] = name
-                        for net in sorted(nets):
-                            for wire_net, wire in wires.get(layer, []):
-                                if wire_net != net or not overlaps(wire, rect):
-                                    continue
-                                piece = (max(rect[0], wire[0]), max(rect[1], wire[1]), min(rect[2], wire[2]), min(rect[3], wire[3]))
-                                own = [shape for shape_layer, shape in pins.get(net, []) + by_pin.get(net, []) if shape_layer == layer]
-                                if net in pins and net not in supplies and any(touches(piece, shape) for shape in own):
-                                    if not any(inside(piece, shape) for shape in own):
-                                        by_pin.setdefault(net, []).append((layer, piece))
-                                elif (layer, piece) not in kept.get(number, []):
-                                    if (layer, piece) not in kept.get(number, []):
+    # With patches counted, a piece of a pin's own wire that comes out of a
+    # bridging obstruction joins the pin and growth goes on from it: the
+    # wire's next shape in line, left as an obstruction, met the pin's end in
+    # an end-of-line keep-out at the top. Passes repeat until nothing more
+    # joins, so that a piece given to another pin grows that pin too. Without
+    # patches, one pass as in release 1.x's views.
+    kept_net = {}
+    passes = 0
+    changed = True
+    while changed:
+        changed = False
+        passes += 1
+        for name, shapes in pins.items():
+            if name in supplies:
+                continue
+            for pin_layer, shape in shapes:
+                # the edge that the pin's shape touches; a pin near a corner is
+                # within the band of two edges
+                across_x = not (shape[3] >= height - 0.001 or shape[1] <= 0.001)
+                along = 0 if across_x else 1
+                axis = 1 - along
+                pin_width = shape[axis + 2] - shape[axis]
+                at_far_edge = shape[along + 2] >= (width if across_x else height) - 0.001
+                reached = [shape]
+                if args.patches:
+                    reached += [piece for piece_layer, piece in by_pin.get(name, []) if piece_layer == pin_layer]
+                grown = True
+                while grown:
+                    grown = False
+                    for number, layer, rect in obstructions:
+                        if number in moved or number in dropped or layer != pin_layer or not in_band(rect, width, height, args.band):
+                            continue
+                        if not any(touches(rect, other) for other in reached):
+                            continue
+                        nets = owners(layer, rect)
+                        if nets == {name}:
+                            moved[number] = name
+                            by_pin.setdefault(name, []).append((layer, rect))
+                            reached.append(rect)
+                            grown = True
+                            changed = changed or args.patches
+                        elif args.patches and name in nets and len(nets & set(pins)) > 1:
+                            # The abstract's writer joins close shapes of several
+                            # nets into one obstruction, which then bridges two
+                            # pins where no metal lies. Only each net's own metal
+                            # under it stays, in its pin or as an obstruction.
+                            # A via's metal, known here only as a square larger
+                            # than its enclosure, stays an obstruction.
+                            moved[number] = name
+                            for net in sorted(nets):
+                                for wire_net, wire in wires.get(layer, []):
+                                    if wire_net != net or not overlaps(wire, rect):
+                                        continue
+                                    piece = (max(rect[0], wire[0]), max(rect[1], wire[1]), min(rect[2], wire[2]), min(rect[3], wire[3]))
+                                    own = [shape for shape_layer, shape in pins.get(net, []) + by_pin.get(net, []) if shape_layer == layer]
+                                    if net in pins and net not in supplies and any(touches(piece, shape) for shape in own):
+                                        if not any(inside(piece, shape) for shape in own):
+                                            by_pin.setdefault(net, []).append((layer, piece))
+                                            if net == name:
+                                                reached.append(piece)
+                                                grown = True
+                                            changed = True
+                                    elif (layer, piece) not in kept.get(number, []):
                                         kept.setdefault(number, []).append((layer, piece))
-                            for via_layer, square in VIA_SQUARES.get(net, []):
-                                if via_layer == layer and overlaps(square, rect):
-                                    piece = (max(rect[0], square[0]), max(rect[1], square[1]), min(rect[2], square[2]), min(rect[3], square[3]))
-                                    if (layer, piece) not in kept.get(number, []):
-                                        kept.setdefault(number, []).append((layer, piece))
-                    elif not nets and min(rect[2] - rect[0], rect[3] - rect[1]) <= pin_width / 2:
-                        dropped.add(number)
-                    elif name in nets and rect[axis] == shape[axis] and rect[axis + 2] == shape[axis + 2]:
-                        others = [wire for net, wire in wires.get(layer, []) if net != name and overlaps(wire, rect)]
-                        piece = list(rect)
-                        if at_far_edge:
-                            piece[along] = max(wire[along + 2] for wire in others) + KEEP_OUT
-                        else:
-                            piece[along + 2] = min(wire[along] for wire in others) - KEEP_OUT
-                        moved[number] = name
-                        if piece[along + 2] > piece[along]:
-                            by_pin.setdefault(name, []).append((layer, tuple(piece)))
-                        for wire in others:
-                            cut = list(rect)
-                            cut[along] = max(wire[along], rect[along])
-                            cut[along + 2] = min(wire[along + 2], rect[along + 2])
-                            kept.setdefault(number, []).append((layer, tuple(cut)))
+                                        if net in pins and net not in supplies:
+                                            kept_net[(number, layer, piece)] = net
+                                for via_layer, square in VIA_SQUARES.get(net, []):
+                                    if via_layer == layer and overlaps(square, rect):
+                                        piece = (max(rect[0], square[0]), max(rect[1], square[1]), min(rect[2], square[2]), min(rect[3], square[3]))
+                                        if (layer, piece) not in kept.get(number, []):
+                                            kept.setdefault(number, []).append((layer, piece))
+                        elif not nets and min(rect[2] - rect[0], rect[3] - rect[1]) <= pin_width / 2:
+                            dropped.add(number)
+                        elif name in nets and rect[axis] == shape[axis] and rect[axis + 2] == shape[axis + 2]:
+                            others = [wire for net, wire in wires.get(layer, []) if net != name and overlaps(wire, rect)]
+                            piece = list(rect)
+                            if at_far_edge:
+                                piece[along] = max(wire[along + 2] for wire in others) + KEEP_OUT
+                            else:
+                                piece[along + 2] = min(wire[along] for wire in others) - KEEP_OUT
+                            moved[number] = name
+                            if piece[along + 2] > piece[along]:
+                                by_pin.setdefault(name, []).append((layer, tuple(piece)))
+                            for wire in others:
+                                cut = list(rect)
+                                cut[along] = max(wire[along], rect[along])
+                                cut[along + 2] = min(wire[along + 2], rect[along + 2])
+                                kept.setdefault(number, []).append((layer, tuple(cut)))
+
+        # a piece of a pin net's own wire, left as an obstruction since the
+        # pin had not yet reached it, joins the pin once the pin touches it
+        for number, pieces in kept.items():
+            for layer, piece in list(pieces):
+                net = kept_net.get((number, layer, piece))
+                if net is None:
+                    continue
+                own = [shape for shape_layer, shape in pins[net] + by_pin.get(net, []) if shape_layer == layer]
+                if any(touches(piece, shape) for shape in own):
+                    pieces.remove((layer, piece))
+                    del kept_net[(number, layer, piece)]
+                    by_pin.setdefault(net, []).append((layer, piece))
+                    changed = True
 
     # the moved shapes go at the end of their pin's PORT
     final = []
@@ -369,7 +403,7 @@ def main():
                if not (LAYER.match(line) and index + 1 < len(final)
                        and (LAYER.match(final[index + 1]) or final[index + 1].strip() == "END"))]
     open(args.out, "w").write("\n".join(cleaned))
-    print(f"abstract pins: {len(moved)} edge shapes in line with {len(by_pin)} pins moved into them, "
+    print(f"abstract pins: {passes} passes; {len(moved)} edge shapes in line with {len(by_pin)} pins moved into them, "
           f"{len(kept)} of them cut where another net's wire lies further in; {len(dropped)} slivers at pins dropped; "
           f"{len(cuts)} edge vias made cut obstructions")
 
