@@ -78,8 +78,9 @@ LAYOUT_SDC_bioko_dce := constraints/grade_1200/bioko_dce.func.sdc constraints/bi
 # the outline and partition box of release 1.x, and release 1.1's top pins
 RELEASE_1_1_TOP_DEF := build/eco/bioko_dce/final.def
 GRADE_OUTLINE_UM := 232.416 166.050 197.856 114.210
-GRADE_LAYOUT_ENV = OUTLINE_UM="$(GRADE_OUTLINE_UM)" PIN_DEF=$(RELEASE_1_1_TOP_DEF)
-GRADE_FLOORPLAN_INPUTS = $(RELEASE_1_1_TOP_DEF) -- "$(GRADE_OUTLINE_UM)"
+# and the isolation clamps kept from repair, which renamed two of them
+GRADE_LAYOUT_ENV = OUTLINE_UM="$(GRADE_OUTLINE_UM)" PIN_DEF=$(RELEASE_1_1_TOP_DEF) KEEP_CLAMPS=1
+GRADE_FLOORPLAN_INPUTS = $(RELEASE_1_1_TOP_DEF) -- "$(GRADE_OUTLINE_UM)" keep-clamps
 # a shape of the partition's edge that touches two pins' metal stays an
 # obstruction; moved into one pin, it shorted two of the top's wires
 ABSTRACT_PIN_ARGS := --patches

@@ -101,5 +101,21 @@ if {[info exists ::env(PIN_DEF)] && $::env(PIN_DEF) ne ""} {
   copy_pins $::env(PIN_DEF)
 }
 
+# isolation clamps, which the hand-off UPF names, kept from repair: in the
+# grade, repair with SLVT cells rebuilt two clamps under new names
+if {[info exists ::env(KEEP_CLAMPS)] && $::env(KEEP_CLAMPS)} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {u_clamp_*/g_bit*.u_clamp} [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  if {!$kept} {
+    error "floorplan: no isolation clamp found to keep"
+  }
+  puts "floorplan: $kept isolation clamps kept from repair"
+}
+
 report_design_area
 save_stage 2_floorplan
