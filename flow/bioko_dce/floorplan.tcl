@@ -104,17 +104,32 @@ if {[info exists ::env(PIN_DEF)] && $::env(PIN_DEF) ne ""} {
 # isolation clamps, which the hand-off UPF names, kept from repair: in the
 # grade, repair with SLVT cells rebuilt two clamps under new names
 if {[info exists ::env(KEEP_CLAMPS)] && $::env(KEEP_CLAMPS)} {
-  set kept 0
+  set clamps {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match {u_clamp_*/g_bit*.u_clamp} [$inst getName]]} {
-      $inst setDoNotTouch 1
-      incr kept
+      lappend clamps $inst
     }
   }
-  if {!$kept} {
+  if {![llength $clamps]} {
     error "floorplan: no isolation clamp found to keep"
   }
-  puts "floorplan: $kept isolation clamps kept from repair"
+  # A clamp that drives an output port gets a buffer before the port, as
+  # sign-off asks of every port: repair added one while it could rebuild the
+  # clamp (the partition's scan outputs), and no longer does.
+  set buffered 0
+  foreach inst $clamps {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || ![llength [$net getBTerms]]} {
+        continue
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+        -buffer_name clamp_port_buffer -net_name clamp_port
+      incr buffered
+    }
+    $inst setDoNotTouch 1
+  }
+  puts "floorplan: [llength $clamps] isolation clamps kept from repair, $buffered of them buffered before their ports"
 }
 
 report_design_area
