@@ -15,6 +15,22 @@ bioko_dce,setup_slack_ns,0.016685
 bioko_dce,synth_cells,41968
 bioko_dce,timed_endpoints,41522
 bioko_dce,wire_length_um,446121
+bioko_dce_1200,bench_busy_end_ns,9089.36
+bioko_dce_1200,bench_busy_start_ns,8667.86
+bioko_dce_1200,bench_pair_cycles,2048
+bioko_dce_1200,cell_area_um2,7024.72
+bioko_dce_1200,core_area_um2,38592.7
+bioko_dce_1200,die_area_um2,38592.7
+bioko_dce_1200,excepted_endpoints,1116
+bioko_dce_1200,exceptions,20
+bioko_dce_1200,hold_slack_ns,0.013676
+bioko_dce_1200,max_delays_ns,15.833
+bioko_dce_1200,period_ns,0.833
+bioko_dce_1200,power_mw,129.814
+bioko_dce_1200,setup_slack_ns,0.023608
+bioko_dce_1200,synth_cells,42240
+bioko_dce_1200,timed_endpoints,41610
+bioko_dce_1200,wire_length_um,445826
 bioko_dce_eco,bench_busy_end_ns,10279.2
 bioko_dce_eco,bench_busy_start_ns,9802.04
 bioko_dce_eco,bench_pair_cycles,2048
@@ -46,3 +62,18 @@ bioko_de,setup_slack_ns,0.044524
 bioko_de,synth_cells,13982
 bioko_de,timed_endpoints,27234
 bioko_de,wire_length_um,239523
+bioko_de_1200,bench_busy_end_ns,9089.36
+bioko_de_1200,bench_busy_start_ns,8667.86
+bioko_de_1200,bench_pair_cycles,2048
+bioko_de_1200,cell_area_um2,3714.85
+bioko_de_1200,core_area_um2,22597.1
+bioko_de_1200,die_area_um2,22597.1
+bioko_de_1200,excepted_endpoints,0
+bioko_de_1200,exceptions,4
+bioko_de_1200,hold_slack_ns,0.012955
+bioko_de_1200,period_ns,0.833
+bioko_de_1200,power_mw,80.4063
+bioko_de_1200,setup_slack_ns,0.018914
+bioko_de_1200,synth_cells,13982
+bioko_de_1200,timed_endpoints,27234
+bioko_de_1200,wire_length_um,261246
