@@ -27,6 +27,10 @@ Releases
      - a CLEAR keeps the event counted at its own edge, so a counter cleared
        in a cycle that holds its event reads 1 (Bioko-DCE interface, section
        Register port); nothing else
+   * - 2.0
+     - ``make signoff-2.0`` (run 29 from a clean checkout of commit 27bf352)
+     - the 1.2 GHz grade: ``clk`` at 0.833 ns with release 1.1's function,
+       outline, pins, supplies and bump map (see Release 2.0 below)
 
 Release 1.1 is a functional ECO of release 1.0's routed top. The RTL change
 (the counters' clear in ``bioko_regport_regs``) and the bench's counter model
@@ -41,6 +45,61 @@ routed again. No other cell moves, and the clock tree, pins and outline are
 those of release 1.0. The partition is release 1.0's, unchanged. A block
 integrated with release 1.0 takes release 1.1's views in place of the top's
 views, with no change to its floorplan, supplies or constraints.
+
+Release 2.0 is a speed grade of release 1.1, built as new layouts of both
+levels from release 1.1's sources, with one RTL change of its own that keeps
+every cycle at the ports as it was: ``in_tvalid`` reaches the next-state
+logic of seven registers and no register enable (Bioko-DCE specification,
+section Release 2.0, the 1.2 GHz grade). The outline, the partition's box,
+the pins with their layers and order, the supply pins of the abstract and the
+bump map are release 1.1's; the top's sign-off holds its ports, pins, pin
+order and outline to release 1.1's routed top, and the drop-in check compares
+the abstract and bump map with release 1.1's. A chip built with release 1.1
+takes release 2.0's views in place of 1.1's and raises ``clk`` to 1.2 GHz;
+its floorplan, supplies, power sequence and port budgets stay as they were.
+
+Release notes from 1.1 to 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - ``clk``
+     - 0.943 ns (1.06 GHz)
+     - 0.833 ns (1.2 GHz); ``reg_clk`` and both scan clocks as in 1.1
+   * - function, ports, registers, records
+     - as in the Bioko-DCE interface
+     - unchanged; the locked testbench of 1.1 passes at 0.833 ns
+   * - outline, pins, supply pins, bump map
+     - 232.416 x 166.050 um
+     - equal (drop-in check, run 29); pin shapes equal where they meet the
+       outline, while each pin's metal inside the outline follows the new
+       routing
+   * - threshold voltages
+     - RVT and LVT
+     - RVT, LVT and SLVT (SLVT on 6.65% of the cells of both levels)
+   * - hand-off SDC
+     - see Port timing
+     - ``clk_period`` 943 becomes 833, and the reference pins of
+       ``core_clock`` and ``register_clock`` name other registers (see Port
+       timing); budgets, exceptions and modes are unchanged
+   * - hand-off UPF
+     - power intent of ``constraints/bioko_dce.upf``
+     - the same power intent, written against the grade's netlist: one
+       isolation strategy for all 156 clamps, since synthesis and layout
+       gave every clamp one enable net (``_1236_``), where release 1.1's
+       file had a second for the ``rec_tvalid`` clamp; ``-lib_cells``
+       names the one clamp cell in the layout, ``AND2x2_ASAP7_75t_R``
+   * - netlists, SPEF, Liberty, GDS
+     - release 1.1's
+     - new, from the grade's layouts (see Hand-off views)
+   * - power at TT (sign-off)
+     - 113.7 mW for the top with the partition, 70.6 mW for the partition
+       (run 21)
+     - 129.8 mW and 80.4 mW (run 29), both at 1.2 GHz
 
 Hand-off views
 --------------
@@ -107,6 +166,19 @@ supply pins, stream size, corners, modes and every name in the UPF).
        from one net, and the ``rec_tvalid`` clamp from an OR of its own
        that synthesis built with the same inputs. All 474 names are found
        in the netlist.
+
+Release 2.0's folder, ``build/handoff_2.0``, is written by ``make handoff
+RELEASE=2.0 GRADE=1200`` from the grade's layouts and holds the same 17
+views, built and checked the same way (run 29): a netlist of 52,723
+instances, SPEF of 54,357 nets in the top and 20,847 in the partition,
+timing views of 476 pins with 917 arcs each (18 pins without an arc: the
+scan ports and ``in_tkeep[0]``), the abstract with 476 signal pins on the
+same edges and layers (west 225, south 38, east 147, north 66) and the
+supply pins of release 1.1 (VDD 38, VDD_DE 32 and VSS 39 shapes on M9), and
+a UPF whose 473 names are all found in the netlist. Every mode reads with
+the views at every corner without a message; with the views alone, the
+worst setup slack of ``func`` at SS is +11.2 ps and the worst hold slack at
+FF +11.6 ps.
 
 Release 1.1's folder holds the same 17 views, built and checked the same way
 (run 21). The top's stream, netlist (52,240 instances), SPEF (53,873 nets)
@@ -199,6 +271,30 @@ arrival at a register's clock pin, since the derates are symmetric.
      - 178.8
      - 28.6
 
+.. list-table:: Release 2.0: ``clk`` arrival at the registers in the functional mode, flat (run 29)
+   :header-rows: 1
+
+   * - corner
+     - top registers (ps)
+     - partition registers (ps)
+     - mean of all (ps)
+     - skew (ps)
+   * - SS
+     - 282.6 to 296.8
+     - 308.1 to 331.2
+     - 303.2
+     - 48.6
+   * - TT
+     - 217.2 to 229.1
+     - 227.2 to 246.6
+     - 228.4
+     - 29.4
+   * - FF
+     - 179.9 to 191.8
+     - 181.6 to 200.2
+     - 186.7
+     - 20.3
+
 Port timing
 -----------
 
@@ -267,6 +363,22 @@ arrival.
      - ``u_sketch/feature_b_q[6][26]$_DFFE_PP_/CLK``
      - ``u_regport/u_host/request_wdata[7]$_DFFE_PP_/CLK``
      - 17
+   * - release 2.0: mean arrival at the top's registers, SS / TT / FF
+     - 288.8 / 222.6 / 185.3 ps
+     - not measured by the own checks
+     - 29
+   * - release 2.0: reference pin in the hand-off SDC
+     - ``u_index/row_valid1[3]$_DFFE_PP_/CLK``
+     - ``u_reg_reset_sync/stage2$_DFF_PN0_/CLK``
+     - 29
+
+Release 2.0's hand-off SDC differs from release 1.1's in these lines and in
+comments only (compared line by line in run 29): ``set clk_period 833`` in
+place of 943 in ``func`` and ``sketch`` (``shift`` keeps 100 MHz), and in
+all three modes the two reference pins above, which the grade's new clock
+tree moves. Neither release sets a clock latency (the clocks are
+propagated), and the port budgets, exceptions and case analysis of each
+mode are unchanged.
 
 Resets
 ------

@@ -36,3 +36,16 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 20,2026-12-23,bc64394,bioko_dce_eco,signoff,16.5,0,11.8,0,0,38593,"release 1.1 ECO in the work tree: first FAIL on levels (partition stream written again after its run) and record; then SIGNOFF PASS with --record"
 21,2026-12-23,ff301cc,bioko_dce_eco,signoff,16.5,0,11.8,0,0,38593,"release 1.1 from a clean checkout: make signoff-eco PASS: SIGNOFF PASS bioko_de and bioko_dce_eco, hand-off 1.1 and own checks PASS"
 21,2026-12-23,ff301cc,bioko_dce,signoff,16.7,0,11.8,0,0,38593,"release 1.0 from the same clean checkout: make signoff PASS, netlists and DEFs equal to run 19"
+22,2026-12-23,c598b51,bioko_dce,flat,-120.6,,11.6,,,38593,"release 1.1's routed layouts timed flat at 0.833 ns with the grade's mode constraints (func at SS, hold at FF): 1,691 failing endpoints; the baseline of release 2.0"
+23,2026-12-23,c598b51,bioko_dce,flat,-24.0,,7.1,0,0,38593,"grade on release 1.1's RTL in the work tree: layout repair with SLVT (8.19%), outline and pins held; 77 failing port endpoints, flat func SS with mode constraints"
+24,2026-12-23,c598b51,bioko_de_1200,signoff,18.9,0,13.0,0,0,22597,"ingest change, work tree: SIGNOFF PASS of the partition with --record"
+24,2026-12-23,c598b51,bioko_dce_1200,signoff,16.7,0,14.0,0,6,38593,"ingest change, work tree: flat +6.1 ps; top sign-off FAIL on routing only (6 end-of-line faults at the partition's north edge); figures are the router's last timing and flat hold"
+25,2026-12-23,8a857e5,bioko_dce_1200,signoff-routing,24.0,0,12.2,0,0,38593,"partition's bridging obstructions split in the abstract, in the work tree (the fix landed in aaec1d5): routing and slack checks PASS (--only); flat +6.66 ps with mode constraints"
+26,2026-12-23,fcaedfe,bioko_de_1200,signoff,18.9,0,13.0,0,0,22597,"first release attempt from a clean checkout: SIGNOFF PASS; 1.0 and 1.1 rebuilt byte-equal"
+26,2026-12-23,fcaedfe,bioko_dce_1200,signoff,30.3,0,10.9,0,8,38593,"first release attempt: SIGNOFF FAIL on routing only (8 end-of-line faults at four partition pins whose own wire stayed an obstruction); hand-off 2.0 and own checks PASS"
+27,2026-12-23,cd4dab2,bioko_de_1200,signoff,18.9,0,13.0,0,0,22597,"second release attempt from a clean checkout: SIGNOFF PASS"
+27,2026-12-23,cd4dab2,bioko_dce_1200,signoff,14.0,0,14.1,0,0,38593,"second release attempt: SIGNOFF PASS; hand-off 2.0 FAIL, since repair had renamed two isolation clamps that the UPF names"
+28,2026-12-23,8d3617a,bioko_de_1200,signoff,18.9,0,13.0,0,0,22597,"third release attempt from a clean checkout: SIGNOFF PASS"
+28,2026-12-23,8d3617a,bioko_dce_1200,signoff,21.9,0,13.2,0,0,38593,"third release attempt: SIGNOFF FAIL on one electrical item (8 scan-out ports straight on their kept clamps); hand-off 2.0 and own checks PASS"
+29,2026-12-24,27bf352,bioko_de_1200,signoff,18.9,0,13.0,0,0,22597,"release 2.0 from a clean checkout: make signoff-2.0 PASS (SIGNOFF PASS both levels with --record, hand-off 2.0 and own checks PASS, 1.0 and 1.1 byte-equal to run 21); then signoff --release PASS"
+29,2026-12-24,27bf352,bioko_dce_1200,signoff,23.6,0,13.7,0,0,38593,"release 2.0: SIGNOFF PASS, --release PASS; flat +20.0 ps and hold +13.9 ps on the hand-off constraints, skew 48.6 ps, SLVT 6.65%"

@@ -6,11 +6,17 @@ AXI4-Stream, cuts them into sub-chunks with a 32-bit gear hash over eight byte
 lanes, sends two 16-bit super-features per sub-chunk to the similarity index,
 pairs each target sub-chunk with a similar reference sub-chunk, extends the
 match 16 bytes a cycle in both directions, and sends copy and insert records on
-a second 128-bit AXI4-Stream. It is built in ASAP7 for a 1.06 GHz core clock,
-with the compare engine, the emitter and the eight buffer SRAMs in a switched
-VDD_DE partition (`bioko_de`) inside the always-on top (`bioko_dce`).
+a second 128-bit AXI4-Stream. It is built in ASAP7 for a 1.06 GHz core clock
+(releases 1.0 and 1.1) and, as release 2.0, for 1.2 GHz on the same outline
+and pins, with the compare engine, the emitter and the eight buffer SRAMs in
+a switched VDD_DE partition (`bioko_de`) inside the always-on top
+(`bioko_dce`).
 
-![Placed cells of the always-on top (blue) and of the VDD_DE partition (green), with the SRAMs in grey and the partition's outline in white; wires and supply grid left out; drawn from release 1.0 (run 17), whose placement the ECO of 1.1 keeps but for 14 cells](doc/images/bioko_dce_layout.png)
+![Placed cells of release 2.0: the always-on top (blue) and the VDD_DE partition (green), with the SRAMs in grey and the partition's outline in white; wires and supply grid left out; drawn from the layouts of run 29](doc/images/bioko_dce_layout_2_0.png)
+
+Release 1.0's placement, which the ECO of 1.1 keeps but for 14 cells, is
+drawn in [doc/images/bioko_dce_layout.png](doc/images/bioko_dce_layout.png)
+(run 17).
 
 ## Releases
 
@@ -18,13 +24,47 @@ VDD_DE partition (`bioko_de`) inside the always-on top (`bioko_dce`).
 |---|---|---|---|---|---|
 | 1.0 | first release | `make signoff` | 85afb5e | 18; rebuilt in 19 and 21 with equal netlists and DEFs | signed off |
 | 1.1 | a CLEAR keeps the event counted at its own edge (Bioko-DCE interface, section Register port) | `make signoff-eco`, an ECO on 1.0's routed top | ff301cc | 21 | signed off |
+| 2.0 | the 1.2 GHz grade: `clk` at 0.833 ns with 1.1's function, outline, pins and bump map, a drop-in for 1.1 | `make signoff-2.0`, new layouts of both levels | 27bf352 | 29 | signed off |
 
 ## Targets and results
 
+### Release 2.0, the 1.2 GHz grade
+
+Figures are from run 29: a clean checkout of commit 27bf352 with an empty
+build folder on 12 threads, which ran `make signoff-2.0` (releases 1.0 and
+1.1 rebuilt, the grade's layouts, sign-off of both levels, the hand-off of
+2.0 and the own checks), then `signoff run --release` on both of the
+grade's configurations. The run record is
+[runs/22_release_2_0.rst](runs/22_release_2_0.rst). Release 1.1's figures
+are from run 21.
+
+| target | release 2.0 specification | release 2.0, run 29 | release 1.1, run 21 |
+|---|---|---|---|
+| `clk`, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0.833 ns, slack at least 0 at both levels and flat | top +23.6 ps, partition +18.9 ps (sign-off, extracted); flat +20.0 ps at SS, no negative slack in any mode and corner, on the hand-off constraints | 0.943 ns: top +16.5 ps, partition +44.5 ps, flat +11.2 ps |
+| hold at FF, 8 ps uncertainty | slack at least 0 at both levels and flat | top +13.7 ps, partition +13.0 ps; flat +13.9 ps | top +11.8 ps, partition +11.6 ps, flat +11.6 ps |
+| `reg_clk`, scan shift | 200 MHz asynchronous, 100 MHz | constrained in every mode; no negative slack in sign-off or flat timing of func, sketch and shift | the same |
+| modes | func, sketch, shift at the top; func, shift in the partition | SIGNOFF PASS of `bioko_dce_1200` and `bioko_de_1200` in every mode and corner | SIGNOFF PASS of `bioko_dce_eco` and `bioko_de` |
+| port budgets | ingest 425, records 470, sketch 400 ps, register 2.0 ns | in the SDC of every mode and in the hand-off SDC, unchanged from 1.x | the same |
+| insertion delay, skew (flat) | at most 350 ps, 80 ps | SS: top 282.6 to 296.8 ps, partition 308.1 to 331.2 ps, skew 48.6 ps (TT 29.4, FF 20.3) | 262.4 to 330.3 ps, 67.9 ps at SS |
+| SLVT share | at most 28% of both levels' cells, and per level | 6.65% of 72,187 cells; top 8.10%, partition 2.70% | 0% |
+| outline and pins | 232.416 x 166.050 um; ports, pin shapes, layers, order, bump map and supply pins of the abstract equal to 1.1's; the partition keeps its box | frozen check: 0 changes to ports, pins, pin order and outline against 1.1's routed top; drop-in check PASS against 1.1's abstract and bump map; partition at (34.560, 0) with 197.856 x 114.210 um | 232.416 x 166.050 um |
+| utilization | synthesized contents at most 53% of the outline; placed within the floorplan check's margin | 52.9% of the outline from the synthesized cells and macros; 59.5% placed (61% allowed) | 52.8% at freeze |
+| static IR at 1.25 x peak, SRAM budgets 5.7, 2.3, 1.2 mW | 2.0% top, 0.4% partition | top VDD 1.54%, VSS 1.38%, VDD_DE 1.26%; partition VDD_DE 0.23%, VSS 0.28% | top VDD 1.36%, VSS 1.21%, VDD_DE 1.11%; partition 0.21% |
+| power at TT, sign-off's workload | no limit | top with the partition 129.8 mW, partition 80.4 mW | 113.7 mW and 70.6 mW |
+| latency, pair time | sketch 10 cycles, pairing 7 cycles, at most 2,150 cycles a pair | 2,048 (`pair_cycles`, the locked bench at 0.833 ns); latencies checked on every sub-chunk | 2,048 |
+| power-cycle and reset runs | pass on the grade's final netlists | both pass on the grade's final netlists at 0.833 ns | pass on 1.1's final netlists |
+| register-port reset sweeps (review G3) | each reset swept to at least 36 ns after the request, at 0.833 ns and at a period not near a whole fraction of 5 ns, on RTL and final netlists | pass at 0.833 ns (to 40.036 ns) and 0.79 ns (to 40.084 ns) on RTL and final netlists; the faulted acknowledge synchronizer fails at both | not run |
+| mutants, coverage | the lock's bars | top 28 of 30 and 19 of 20, partition 28 of 30 and 20 of 20; 100% lines and branches at both levels with the three reasoned exclusions of 1.x | top 29 of 30 and 19 of 20, partition 28 of 30 and 20 of 20 |
+| cells | about 48,000 | 56,222 in synthesis (top 42,240, partition 13,982) | 56,135 |
+| hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, SDC, UPF | all 17 built by `make handoff RELEASE=2.0 GRADE=1200` and checked; SDC and UPF differences listed in the Bioko-DCE integration notes, section Release notes from 1.1 to 2.0 | built and checked by `make handoff RELEASE=1.1` |
+
+### Releases 1.1 and 1.0
+
 Figures are from release 1.1: run 21, a clean checkout of commit ff301cc
 with an empty build folder, which ran `make signoff-eco` (release 1.1) and
-then `make signoff` (release 1.0). Commits after ff301cc change documents and
-records only. Where 1.1 and 1.0 differ, both are given. The partition is
+then `make signoff` (release 1.0). Later commits leave release 1.x's results
+as they were: run 29 rebuilt its netlists and DEFs byte-equal to run 21's.
+Where 1.1 and 1.0 differ, both are given. The partition is
 release 1.0's in both. Runs are recorded in
 [runs/](runs/runs.csv), release 1.0 in
 [runs/17_release_1_0.rst](runs/17_release_1_0.rst) and release 1.1 in
@@ -52,6 +92,68 @@ release 1.0's in both. Runs are recorded in
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, UPF | all built by `make handoff RELEASE=1.1` and checked; see the Bioko-DCE integration notes, section Hand-off views | 21 |
 
 ## Status
+
+Release 2.0 is signed off. Run 29, from a clean checkout of commit 27bf352
+with an empty build folder, ran `make signoff-2.0` and ended with
+`signoff-2.0: PASS` after 52 minutes on 12 threads: releases 1.0 and 1.1
+rebuilt with netlists and DEFs equal to run 21's, the grade's layouts of
+both levels, SIGNOFF PASS on `bioko_de_1200` and `bioko_dce_1200`, the
+hand-off views of 2.0 built and checked, and every own check passing on the
+grade's final layouts (scan through all 26 chains, flat timing of three
+modes at three corners on the hand-off constraints, flat insertion and skew,
+SLVT share over both levels and per level, four-state reset and power-cycle
+runs on the final netlists, floorplan check, drop-in check against release
+1.1 with its fault run, and the register-port reset sweeps of design review
+G3 with their fault run). With its sign-off
+record committed (8cdc431), `signoff run --release` passed on both
+configurations with the same layouts: SIGNOFF PASS `bioko_de_1200` (28
+checks) and `bioko_dce_1200` (32 checks). `signoff/pending` is empty.
+
+The grade builds from release 1.1's sources with one RTL patch of its own
+(`grade_1200/in_tvalid_ingest_enables.rtl.patch`, cycle-identical at the
+ports), its constraints in `constraints/grade_1200`, and layout settings
+that only `GRADE=1200` turns on: repair free to take SLVT cells, release
+1.x's outline, partition box and top pins held, the partition's abstract
+with each pin's own metal joined to it (`--patches`), and the isolation
+clamps kept from repair with a buffer before each port that one drives.
+Runs 22 to 29 are recorded in
+[runs/22_release_2_0.rst](runs/22_release_2_0.rst): the baseline of release
+1.1 at 0.833 ns (1,691 failing endpoints, worst -120.6 ps), the closure steps
+by class, and three release attempts that failed on one item each (end-of-line
+faults at four partition pins, two clamps renamed by repair, eight ports
+without a buffer) before run 29.
+
+Known weaknesses of release 2.0:
+
+- Flat timing on the mode constraints, whose port budgets count from the mean
+  over both levels' registers (303.2 ps at SS) rather than from the top's
+  reference register (288.8 ps), misses by up to 4.2 ps on 8 `rec_tready`
+  endpoints. Sign-off and the hand-off constraints use the top's reference,
+  where these paths have +20.0 ps. Each carries three hold buffers, since
+  the input's hold budget is 0 against a clock 270 ps into the tree.
+- Mutant survivors of the locked bench: the top's `iso_en` stuck at 0 in
+  `de_pass` and the partition's `item_head_valid` without reset are caught
+  by the project's four-state power-cycle and reset runs, tried by hand on
+  copies outside the repository and not kept as tests; `order_first` and
+  `write_q` without reset and the partition clock gate's enable held at 1
+  are reasoned equivalent at the ports (runs/22_release_2_0.rst, run 29).
+- The ingest change was compared with release 1.1's ingest by a lockstep
+  random simulation outside the repository (no mismatch in 200,000 to
+  1,000,000 cycles per seed); it is not kept as a test, since it needs a
+  renamed copy of 1.1's module. The locked bench at 0.833 ns passes on it.
+- The drop-in check holds pins where they meet the outline; each pin's
+  metal inside the outline follows the new routing (108 pins' wire ends
+  differ) and is counted, not held.
+- The hand-off UPF keeps the power intent of release 1.1 but names the
+  grade's netlist, so it is not the same file: one isolation strategy for
+  all clamps where 1.1 had two. It is checked by name only.
+- The routing check of run 25 passed on a top whose run 26 check failed;
+  the abstract it read was lost with the machine, and the cause is not
+  known beyond that (runs/22_release_2_0.rst, run 26).
+- Running `make GRADE=1200 final` again after sign-off routes the
+  partition again and rewrites its stream, which breaks the top's levels
+  check until the partition's sign-off runs again; `make signoff-2.0` runs
+  each step once in the right order.
 
 Release 1.1 is signed off. Run 21, from a clean checkout of commit ff301cc,
 ran `make signoff-eco`: it rebuilt release 1.0's layouts, whose netlists and
@@ -103,11 +205,12 @@ report, a review or a failing test.
 ## Building and testing
 
 The test command is `make ci`. It runs the lock, bench, mutant and coverage checks of
-the sign-off command on the sources of both releases (release 1.1's as the
-patched copy in `build/eco/src`), places both levels with the flow's own
-checks, proves the placed netlists equal to the RTL, runs the early sign-off
-of each level and the floorplan and scan check with its faulted inputs.
-`.ci/run` installs what CI needs and calls `make ci`; a fresh clone of commit
+the sign-off command on the sources of every release (release 1.1's as the
+patched copy in `build/eco/src`, the grade's in `build/grade_1200/src` at
+0.833 ns), places both levels of release 1.0 with the flow's own checks,
+proves the placed netlists equal to the RTL, runs the early sign-off of each
+level and the floorplan and scan check with its faulted inputs. `.ci/run`
+installs what CI needs and calls `make ci`; a fresh clone of commit
 c36377e with an empty HOME passed it on 8 threads (bc64394 in 15 minutes on
 4 threads).
 
@@ -124,8 +227,16 @@ synthesis, the ECO stage (`make eco`, into `build/eco`), the partition's and
 the ECO's sign-off runs, the hand-off views (`make handoff RELEASE=1.1`, into
 `build/handoff_1.1`) and the own checks on the ECO's top, in about 45
 minutes. `make eco-test` shows the ECO's cell finder refusing faulted inputs.
+`make signoff-2.0` builds release 2.0 from a clean checkout: release 1.1's
+layouts and hand-off views (which the grade is held to), the grade's layouts
+of both levels with `GRADE=1200` in `build/grade_1200` (about 10 minutes on
+12 threads), the sign-off of `bioko_de_1200` and then `bioko_dce_1200`, the
+hand-off views of 2.0 (`make handoff RELEASE=2.0 GRADE=1200`, into
+`build/handoff_2.0`) and the grade's own checks (`make own-checks-2.0
+GRADE=1200`), in about 52 minutes on 12 threads. `make doc-pictures
+GRADE=1200` draws the grade's picture.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `--release` applies
-the release bars. `make doc-pictures` draws the picture above and `make
+the release bars. `make doc-pictures` draws release 1.0's picture and `make
 ir-pictures` the IR drop maps of the top's last sign-off run.
 
 The installed `signoff` command is required: it alone signs off, and only
@@ -140,10 +251,11 @@ is not committed.
 | `tb/` | self-checking top-level testbench and the SRAM simulation models |
 | `model/` | reference model, record decoder and case generator |
 | `tests/` | generated cases, four-state, scan and check tests |
-| `constraints/` | SDC by level and mode, and the power intent in UPF |
+| `constraints/` | SDC by level and mode (release 2.0's in `constraints/grade_1200`), and the power intent in UPF |
 | `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts by level |
 | `scripts/` | the project's own checks and the scripts that the flow calls |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `eco/` | release 1.1: the RTL and bench patches, the cell finder, the ECO stage and the fault of the ECO's configuration |
+| `grade_1200/` | release 2.0: the grade's RTL patch and the fault of its top configuration |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
