@@ -211,8 +211,7 @@ patched copy in `build/eco/src`, the grade's in `build/grade_1200/src` at
 proves the placed netlists equal to the RTL, runs the early sign-off of each
 level and the floorplan and scan check with its faulted inputs. `.ci/run`
 installs what CI needs and calls `make ci`; a fresh clone of commit
-c36377e with an empty HOME passed it on 8 threads (bc64394 in 15 minutes on
-4 threads).
+67692ef with an empty HOME passed it (exit 0) on 12 threads in 19 minutes.
 
 `make signoff` builds every level of release 1.0 to GDS (about 4 minutes on 8
 threads from an empty build folder), runs the sign-off command on the
