@@ -34,7 +34,8 @@ Figures are from run 29: a clean checkout of commit 27bf352 with an empty
 build folder on 12 threads, which ran `make signoff-2.0` (releases 1.0 and
 1.1 rebuilt, the grade's layouts, sign-off of both levels, the hand-off of
 2.0 and the own checks), then `signoff run --release` on both of the
-grade's configurations. The run record is
+grade's configurations. Commits after 27bf352 change records and documents
+only. The run record is
 [runs/22_release_2_0.rst](runs/22_release_2_0.rst). Release 1.1's figures
 are from run 21.
 
