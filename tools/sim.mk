@@ -112,3 +112,39 @@ sim-regport-reset-fault: $(REGPORT_RESET_SOURCE)
 	done; \
 	if [ -n "$$missed" ]; then echo "regport_reset fault: not seen at$$missed ns"; exit 1; fi; \
 	echo "regport_reset fault: seen at $(REGPORT_RESET_PERIODS) ns"
+
+# mutants that the locked bench misses and a four-state bench catches: each
+# row of MUTANT_TABLE (name, make target of the bench, expected message) is
+# applied to a copy of the grade's RTL and run by its bench, which must fail
+# with that message. sim-mutants-test runs it on an equivalent mutant, which
+# no bench can catch, and passes only when sim-mutants fails there.
+MUTANT_TABLE ?= tests/mutants/caught.tsv
+MUTANT_DIR := $(SIM_BUILD)/mutants
+.PHONY: sim-mutants sim-mutants-test
+sim-mutants:
+	@test "$(GRADE)" = 1200 || { echo "sim-mutants: give GRADE=1200"; exit 1; }
+	@test -s $(MUTANT_TABLE) || { echo "sim-mutants: FAIL, no rows in $(MUTANT_TABLE)"; exit 1; }
+	@$(MAKE) --no-print-directory grade-source
+	@status=0; rows=0; \
+	while IFS="$$(printf '\t')" read -r name bench expect; do \
+	  rows=$$((rows + 1)); dir=$(MUTANT_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r $(GRADE_SRC)/rtl $$dir/; \
+	  if ! patch -p1 -s --fuzz=0 -d $$dir < tests/mutants/$$name.rtl.patch; then \
+	    echo "FAIL  $$name: tests/mutants/$$name.rtl.patch does not apply"; status=1; continue; fi; \
+	  rtl=$$(echo "$(RTL_FILES)" | sed "s#$(GRADE_SRC)/rtl/#$$dir/rtl/#g"); \
+	  if $(MAKE) --no-print-directory $$bench SIM_RTL="$$rtl" SIM_TOP_RTL=$$dir/rtl/bioko_dce.sv \
+	      SIM_DE_RTL=$$dir/rtl/bioko_de.sv SIM_BUILD=$$dir/sim > $$dir/run.log 2>&1 < /dev/null; then \
+	    echo "FAIL  $$name: $(POPPY) run of $$bench passed on the mutant ($$dir/run.log)"; status=1; \
+	  elif grep -q "$$expect" $$dir/run.log; then \
+	    echo "pass  $$name: $$bench fails: $$(grep -m1 "$$expect" $$dir/run.log | cut -c1-120)"; \
+	  else \
+	    echo "FAIL  $$name: $$bench failed without '$$expect' ($$dir/run.log)"; status=1; fi; \
+	done < $(MUTANT_TABLE); \
+	if [ $$status -ne 0 ]; then echo "mutants: FAIL ($$rows rows of $(MUTANT_TABLE))"; \
+	else echo "mutants: PASS, $$rows mutants caught by the four-state benches"; fi; \
+	exit $$status
+
+sim-mutants-test:
+	@if $(MAKE) --no-print-directory sim-mutants MUTANT_TABLE=tests/mutants/equivalent.tsv; then \
+	  echo "mutants test: FAIL, an equivalent mutant was taken as caught"; exit 1; \
+	else echo "mutants test: PASS, the check failed on an equivalent mutant"; fi
