@@ -235,6 +235,8 @@ ci-bench-grade:
 	$(MAKE) --no-print-directory GRADE=1200 grade-source
 	signoff run signoff/bioko_dce_1200.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_bench_grade
 	test -s $(SIGNOFF_OUT)/ci_bench_grade/report.json
+	$(MAKE) --no-print-directory GRADE=1200 sim-mutants
+	$(MAKE) --no-print-directory GRADE=1200 sim-mutants-test
 
 # each level placed, with the placement checks of the flow; the top takes the
 # partition's abstract from its placement, whose scan outputs have timing arcs
