@@ -407,9 +407,10 @@ the work tree's layouts, whose DEFs equal run 29's (sha256 67269cf0... of
 the top, 58dd606f... of the partition). The block is integrated, signed off
 and checked on the hand-off reference, where they pass with +20.0 ps.
 
-Mutants that the locked bench does not catch were tried by hand on copies
-of the grade's RTL, outside the repository, with the four-state runs of
-``tests/``: the top's ``iso_en`` stuck at 0 in ``de_pass`` fails the
+Mutants that the locked bench does not catch were tried on copies of the
+grade's RTL with the four-state runs of ``tests/``, and the two that those
+runs catch are kept as tests in ``tests/mutants`` (``make GRADE=1200
+sim-mutants``, in CI since commit 6a0cac0): the top's ``iso_en`` stuck at 0 in ``de_pass`` fails the
 power-cycle run (unknown into always-on logic and at ``rec_tvalid`` with
 VDD_DE off), and the partition's ``item_head_valid`` without reset fails
 the reset run (too little traffic: the engine stalls). Three survive both

@@ -34,8 +34,9 @@ Figures are from run 29: a clean checkout of commit 27bf352 with an empty
 build folder on 12 threads, which ran `make signoff-2.0` (releases 1.0 and
 1.1 rebuilt, the grade's layouts, sign-off of both levels, the hand-off of
 2.0 and the own checks), then `signoff run --release` on both of the
-grade's configurations. Commits after 27bf352 change records and documents
-only. The run record is
+grade's configurations. Commits after 27bf352 change records, documents and
+tests only (the mutant tests of `tests/mutants`), and no input of the build
+or of sign-off. The run record is
 [runs/22_release_2_0.rst](runs/22_release_2_0.rst). Release 1.1's figures
 are from run 21.
 
@@ -134,10 +135,11 @@ Known weaknesses of release 2.0:
   the input's hold budget is 0 against a clock 270 ps into the tree.
 - Mutant survivors of the locked bench: the top's `iso_en` stuck at 0 in
   `de_pass` and the partition's `item_head_valid` without reset are caught
-  by the project's four-state power-cycle and reset runs, tried by hand on
-  copies outside the repository and not kept as tests; `order_first` and
-  `write_q` without reset and the partition clock gate's enable held at 1
-  are reasoned equivalent at the ports (runs/22_release_2_0.rst, run 29).
+  by the project's four-state power-cycle and reset runs, kept as tests in
+  [tests/mutants](tests/mutants/README.rst) and run by `make ci`;
+  `order_first` and `write_q` without reset and the partition clock gate's
+  enable held at 1 are reasoned equivalent at the ports, and the first of
+  them is the mutant test's bad input.
 - The ingest change was compared with release 1.1's ingest by a lockstep
   random simulation outside the repository (no mismatch in 200,000 to
   1,000,000 cycles per seed); it is not kept as a test, since it needs a
@@ -210,7 +212,8 @@ the sign-off command on the sources of every release (release 1.1's as the
 patched copy in `build/eco/src`, the grade's in `build/grade_1200/src` at
 0.833 ns), places both levels of release 1.0 with the flow's own checks,
 proves the placed netlists equal to the RTL, runs the early sign-off of each
-level and the floorplan and scan check with its faulted inputs. `.ci/run`
+level and the floorplan and scan check with its faulted inputs, and runs the
+grade's mutant tests (`make GRADE=1200 sim-mutants sim-mutants-test`). `.ci/run`
 installs what CI needs and calls `make ci`; a fresh clone of commit
 67692ef with an empty HOME passed it (exit 0) on 12 threads in 19 minutes.
 
