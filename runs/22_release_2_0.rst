@@ -413,14 +413,15 @@ runs catch are kept as tests in ``tests/mutants`` (``make GRADE=1200
 sim-mutants``, in CI since commit 6a0cac0): the top's ``iso_en`` stuck at 0 in ``de_pass`` fails the
 power-cycle run (unknown into always-on logic and at ``rec_tvalid`` with
 VDD_DE off), and the partition's ``item_head_valid`` without reset fails
-the reset run (too little traffic: the engine stalls). Three survive both
-runs and are equivalent at the ports: ``u_queue.order_first`` without reset
-is read only while ``order_count`` is non-zero and is loaded by the first
-pair after reset; ``u_index.write_q`` without reset only sets row-valid
-bits, which a clear resets before any use (the ``cleared_before_use``
-assertion); the partition clock gate's enable held at 1 shows at no port,
-as in release 1.x, since the partition is held in reset whenever its clock
-is stopped.
+the reset run (too little traffic: the engine stalls). ``u_queue.order_first``
+without reset passed the reset run, and ``u_index.write_q`` without reset
+passed both runs; the partition clock gate's enable held at 1 was not run.
+The three are reasoned equivalent at the ports: ``order_first`` is read only
+while ``order_count`` is non-zero and is loaded by the first pair after
+reset; ``write_q`` only sets row-valid bits, which a clear resets before any
+use (the ``cleared_before_use`` assertion); the clock gate's enable shows at
+no port, as in release 1.x, since the partition is held in reset whenever
+its clock is stopped.
 
 The layout picture of the grade is ``doc/images/bioko_dce_layout_2_0.png``,
 drawn from run 29's DEFs by ``scripts/layout_picture.py``.
