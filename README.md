@@ -215,7 +215,8 @@ proves the placed netlists equal to the RTL, runs the early sign-off of each
 level and the floorplan and scan check with its faulted inputs, and runs the
 grade's mutant tests (`make GRADE=1200 sim-mutants sim-mutants-test`). `.ci/run`
 installs what CI needs and calls `make ci`; a fresh clone of commit
-67692ef with an empty HOME passed it (exit 0) on 12 threads in 19 minutes.
+2470bcf with an empty HOME passed it (exit 0) on 12 threads in 16 minutes,
+with the mutant tests; later commits change documents only.
 
 `make signoff` builds every level of release 1.0 to GDS (about 4 minutes on 8
 threads from an empty build folder), runs the sign-off command on the
