@@ -148,3 +148,55 @@ sim-mutants-test:
 	@if $(MAKE) --no-print-directory sim-mutants MUTANT_TABLE=tests/mutants/equivalent.tsv; then \
 	  echo "mutants test: FAIL, an equivalent mutant was taken as caught"; exit 1; \
 	else echo "mutants test: PASS, the check failed on an equivalent mutant"; fi
+
+# lockstep run of the grade's ingest against release 1.1's, with GRADE=1200.
+# No patch of eco/ touches ingest, so release 1.1's modules are those of rtl/,
+# renamed with a _1_1 suffix in a copy under the run's folder. The bench sets
+# the run length unless LOCKSTEP_CYCLES gives one.
+LOCKSTEP_SEED ?= $(SIM_SEED)
+LOCKSTEP_CYCLES ?=
+LOCKSTEP_DIR := $(SIM_BUILD)/ingest_lockstep
+LOCKSTEP_FAULT_DIR := $(SIM_BUILD)/ingest_lockstep_fault
+LOCKSTEP_FAULT ?= tests/ingest_lockstep/faults/stage_data_shift_on_accept.patch
+LOCKSTEP_BENCH := tests/ingest_lockstep/tb_ingest_lockstep.sv
+LOCKSTEP_MODULES := bioko_ingest_queue bioko_ingest
+LOCKSTEP_PACKAGES = $(filter %_pkg.sv,$(RTL_FILES))
+LOCKSTEP_GRADE_RTL = $(filter $(foreach module,$(LOCKSTEP_MODULES),%/$(module).sv),$(RTL_FILES))
+LOCKSTEP_BASE_RTL := $(foreach module,$(LOCKSTEP_MODULES),$(LOCKSTEP_DIR)/release_1_1/$(module)_1_1.sv)
+LOCKSTEP_SOURCE := $(if $(filter 1200,$(GRADE)),grade-source $(LOCKSTEP_BASE_RTL))
+
+$(LOCKSTEP_DIR)/release_1_1/%_1_1.sv: rtl/%.sv $(wildcard eco/*.rtl.patch)
+	@if grep -q '^+++ b/rtl/$*\.sv' /dev/null $(wildcard eco/*.rtl.patch); then \
+	  echo "ingest lockstep: a patch of eco/ changes rtl/$*.sv, so rtl/ is not release 1.1's ingest"; exit 1; fi
+	@mkdir -p $(dir $@)
+	sed -E 's/\b(bioko_ingest|bioko_ingest_queue)\b/\1_1_1/g' $< > $@
+
+# one run: folder, design files. Linked evaluation is off, as for the reset
+# sweeps, because the ingest queue is where poppy warned of it.
+lockstep_sim = mkdir -p $(1) && printf '%s\n' $(2) $(LOCKSTEP_BENCH) > $(1)/files.f && \
+  start=$$(date +%s); status=0; POPPY_OFF=link timeout $(SIM_TIME_LIMIT) $(POPPY) sim -f $(1)/files.f --top tb \
+  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(LOCKSTEP_SEED) \
+  +seed=$(LOCKSTEP_SEED) $(if $(LOCKSTEP_CYCLES),+cycles=$(LOCKSTEP_CYCLES)) > $(1)/run.log 2>&1 || status=$$?; \
+  grep -E '^(ingest_lockstep|FATAL|ERROR)|: error:' $(1)/run.log | head -40; \
+  echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s"
+
+.PHONY: sim-ingest-lockstep sim-ingest-lockstep-test
+
+sim-ingest-lockstep: $(LOCKSTEP_SOURCE)
+	@test "$(GRADE)" = 1200 || { echo "sim-ingest-lockstep: give GRADE=1200"; exit 1; }
+	@$(call lockstep_sim,$(LOCKSTEP_DIR),$(LOCKSTEP_PACKAGES) $(LOCKSTEP_GRADE_RTL) $(LOCKSTEP_BASE_RTL)); \
+	  test $$status -eq 0 && grep -q '^ingest_lockstep: PASS' $(LOCKSTEP_DIR)/run.log
+
+# the fault patch is applied to a copy of the grade's ingest, and the test
+# passes only when the lockstep run stops on a difference at an output
+sim-ingest-lockstep-test: $(LOCKSTEP_SOURCE)
+	@test "$(GRADE)" = 1200 || { echo "sim-ingest-lockstep-test: give GRADE=1200"; exit 1; }
+	rm -rf $(LOCKSTEP_FAULT_DIR)
+	mkdir -p $(LOCKSTEP_FAULT_DIR)/src/rtl
+	cp $(LOCKSTEP_GRADE_RTL) $(LOCKSTEP_FAULT_DIR)/src/rtl/
+	patch -p1 -s --fuzz=0 -d $(LOCKSTEP_FAULT_DIR)/src < $(LOCKSTEP_FAULT)
+	@$(call lockstep_sim,$(LOCKSTEP_FAULT_DIR),$(LOCKSTEP_PACKAGES) \
+	  $(addprefix $(LOCKSTEP_FAULT_DIR)/src/rtl/,$(notdir $(LOCKSTEP_GRADE_RTL))) $(LOCKSTEP_BASE_RTL)); \
+	  if test $$status -ne 0 && grep -q '^ingest_lockstep: FAIL [a-z_]* at cycle' $(LOCKSTEP_FAULT_DIR)/run.log; then \
+	    echo "ingest_lockstep test: PASS, $(LOCKSTEP_FAULT) was caught"; \
+	  else echo "ingest_lockstep test: FAIL, $(LOCKSTEP_FAULT) was not caught"; exit 1; fi
