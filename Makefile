@@ -237,6 +237,8 @@ ci-bench-grade:
 	test -s $(SIGNOFF_OUT)/ci_bench_grade/report.json
 	$(MAKE) --no-print-directory GRADE=1200 sim-mutants
 	$(MAKE) --no-print-directory GRADE=1200 sim-mutants-test
+	$(MAKE) --no-print-directory GRADE=1200 sim-ingest-lockstep
+	$(MAKE) --no-print-directory GRADE=1200 sim-ingest-lockstep-test
 
 # each level placed, with the placement checks of the flow; the top takes the
 # partition's abstract from its placement, whose scan outputs have timing arcs
