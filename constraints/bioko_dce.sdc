@@ -23,10 +23,46 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# port budgets count from the registers' mean clock arrival
+# port budgets
+# They count from the top register nearest the mean clock arrival over the
+# top's own registers. Read flat, the partition's registers are left out of
+# that mean, so that the ports keep the reference that the top's sign-off
+# and its hand-off constraints take.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set register_clock [at_mean_arrival reg_clk]
+proc bioko_reference {clock} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built || ![llength [get_cells -quiet u_de/*]]} {
+    return [at_mean_arrival $clock]
+  }
+  # {corner {pin latency}} of every register of the clock
+  if {[info commands ::clock_arrival::sinks] ne ""} {
+    set arrivals [::clock_arrival::sinks $clock]
+  } else {
+    set arrivals {}
+    dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
+      dict for {corner time} $corners {
+        dict set arrivals $corner $pin $time
+      }
+    }
+  }
+  set gaps {}
+  dict for {corner pins} $arrivals {
+    set own [dict filter $pins script {pin time} {expr {![string match u_de/* [get_full_name $pin]]}}]
+    if {![dict size $own]} {
+      error "bioko_reference: no top register on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+    dict for {pin time} $own {
+      dict lappend gaps $pin [expr {abs($time - $mean)}]
+    }
+  }
+  set ranked {}
+  dict for {pin values} $gaps {
+    lappend ranked [list [tcl::mathfunc::max {*}$values] [get_full_name $pin] $pin]
+  }
+  return [list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+}
+set core_clock [bioko_reference clk]
+set register_clock [bioko_reference reg_clk]
 
 proc bioko_input {clock delay ports} {
   set_input_delay {*}$clock -max $delay $ports
