@@ -1,7 +1,9 @@
 THREADS ?= 8
-# GRADE=1200 builds release 2.0, the 1.2 GHz grade, in a folder of its own
+# GRADE=1200 builds release 2.0, the 1.2 GHz grade, in a folder of its own;
+# with SPARES=1 as well, release 2.1, the grade with spare groups
 GRADE ?=
-BUILD := build$(if $(GRADE),/grade_$(GRADE))
+SPARES ?=
+BUILD := build$(if $(GRADE),/grade_$(GRADE)$(if $(SPARES),_spares))
 
 # build/ is a link to a cache on the development machines and a plain folder in CI
 $(shell test -d build/. || mkdir -p "$$(readlink -m build)")
@@ -79,8 +81,9 @@ LAYOUT_SDC_bioko_dce := constraints/grade_1200/bioko_dce.func.sdc constraints/bi
 RELEASE_1_1_TOP_DEF := build/eco/bioko_dce/final.def
 GRADE_OUTLINE_UM := 232.416 166.050 197.856 114.210
 # and the isolation clamps kept from repair, which renamed two of them
-GRADE_LAYOUT_ENV = OUTLINE_UM="$(GRADE_OUTLINE_UM)" PIN_DEF=$(RELEASE_1_1_TOP_DEF) KEEP_CLAMPS=1
-GRADE_FLOORPLAN_INPUTS = $(RELEASE_1_1_TOP_DEF) -- "$(GRADE_OUTLINE_UM)" keep-clamps
+GRADE_LAYOUT_ENV = OUTLINE_UM="$(GRADE_OUTLINE_UM)" PIN_DEF=$(RELEASE_1_1_TOP_DEF) KEEP_CLAMPS=1 \
+  $(if $(SPARES),SPARES=1 ROUTE_EDGE_KEEPOUT=1)
+GRADE_FLOORPLAN_INPUTS = $(RELEASE_1_1_TOP_DEF) -- "$(GRADE_OUTLINE_UM)" keep-clamps $(if $(SPARES),spares)
 # a shape of the partition's edge that touches two pins' metal stays an
 # obstruction; moved into one pin, it shorted two of the top's wires
 ABSTRACT_PIN_ARGS := --patches
@@ -155,7 +158,8 @@ $(BUILD)/%/5_1_global_route.stamp: $(BUILD)/%/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/global_route.tcl -- "$(DONT_USE)" "$(LAYOUT_VT)"
 
 $(BUILD)/%/final.stamp: $(BUILD)/%/5_1_global_route.odb FORCE
-	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/route.tcl -- "$(DONT_USE)" "$(LAYOUT_VT)"
+	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/route.tcl -- "$(DONT_USE)" "$(LAYOUT_VT)" \
+	  $(if $(SPARES),edge-keepout)
 
 # the top's later stages also time the partition by its fast view
 $(BUILD)/bioko_dce/4_cts.stamp $(BUILD)/bioko_dce/5_1_global_route.stamp $(BUILD)/bioko_dce/final.stamp: \
@@ -441,6 +445,59 @@ signoff-2.0: eco
 	$(GRADE_MAKE) handoff RELEASE=2.0 || { status=1; failed="$$failed handoff"; }; \
 	$(GRADE_MAKE) own-checks-2.0 || { status=1; failed="$$failed own-checks"; }; \
 	if [ $$status -ne 0 ]; then echo "signoff-2.0: FAIL:$$failed"; else echo "signoff-2.0: PASS"; fi; \
+	exit $$status
+
+# release 2.1
+# Release 2.0 laid out again with spare groups, SPARES=1 beside GRADE=1200.
+# Its own checks are those of release 2.0, flat timing also on the mode
+# constraints, the spare check after the tree and at the end with its fault
+# test, and the drop-in check against release 2.0's abstract and bump map.
+HANDOFF_DIR_2_1 := build/handoff_2.1
+SPARES_MAKE = $(MAKE) --no-print-directory GRADE=1200 SPARES=1
+SPARES_DROPIN = DROPIN_REFERENCE_LEF=$(HANDOFF_DIR_2_0)/bioko_dce.lef DROPIN_REFERENCE_BUMPS=build/grade_1200/bioko_dce/bumps.tsv \
+  DROPIN_LEF=$(HANDOFF_DIR_2_1)/bioko_dce.lef DROPIN_BUMPS=$(BUILD)/bioko_dce/bumps.tsv
+.PHONY: own-checks-2.1 signoff-2.1
+own-checks-2.1:
+	@test "$(GRADE)$(SPARES)" = 12001 || { echo "own-checks-2.1: give GRADE=1200 SPARES=1"; exit 1; }
+	@status=0; failed=""; \
+	$(MAKE) --no-print-directory own-checks FLAT_SDC_DIR=$(HANDOFF_DIR_2_1) \
+	  FLOORPLAN_TOP_DEF=$(BUILD)/bioko_dce/final.def FLOORPLAN_DE_DEF=$(BUILD)/bioko_de/final.def \
+	  || { status=1; failed="$$failed own-checks"; }; \
+	$(MAKE) --no-print-directory check-flat-timing CHECK_STAGE=final FLAT_SDC_DIR=constraints/grade_1200 \
+	  FLAT_DIR=$(CHECKS_BUILD)/flat_modes || { status=1; failed="$$failed flat-timing-modes"; }; \
+	for stage in 4_cts final; do \
+	  $(MAKE) --no-print-directory check-spares SPARE_STAGE=$$stage || { status=1; failed="$$failed spares-$$stage"; }; \
+	done; \
+	$(MAKE) --no-print-directory check-test-spares || { status=1; failed="$$failed spares-test"; }; \
+	$(MAKE) --no-print-directory check-dropin $(SPARES_DROPIN) || { status=1; failed="$$failed dropin"; }; \
+	$(MAKE) --no-print-directory check-test-dropin $(SPARES_DROPIN) || { status=1; failed="$$failed dropin-test"; }; \
+	for period in $(REGPORT_RESET_PERIODS); do \
+	  $(MAKE) --no-print-directory sim-regport-reset PERIOD_NS=$$period \
+	    || { status=1; failed="$$failed regport-reset-rtl-$$period"; }; \
+	  $(MAKE) --no-print-directory sim-regport-reset PERIOD_NS=$$period $(GRADE_NETLISTS) \
+	    || { status=1; failed="$$failed regport-reset-netlist-$$period"; }; \
+	done; \
+	$(MAKE) --no-print-directory sim-regport-reset-fault || { status=1; failed="$$failed regport-reset-fault"; }; \
+	if [ $$status -ne 0 ]; then echo "own checks 2.1: FAIL:$$failed"; else echo "own checks 2.1: PASS"; fi; \
+	exit $$status
+
+# release 2.1 from a clean checkout: release 1.1's top, whose pins the grade
+# keeps, release 2.0's layouts and hand-off views (the frozen start and the
+# drop-in reference), then release 2.1's layouts, one sign-off run a level,
+# its hand-off views and its own checks. Every part runs, and the target
+# fails if any part failed.
+signoff-2.1: eco
+	@status=0; failed=""; \
+	$(GRADE_MAKE) final || { status=1; failed="$$failed layout-2.0"; }; \
+	$(GRADE_MAKE) handoff RELEASE=2.0 || { status=1; failed="$$failed handoff-2.0"; }; \
+	$(SPARES_MAKE) final || { status=1; failed="$$failed layout"; }; \
+	signoff run signoff/bioko_de_2_1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_de_2_1 \
+	  || { status=1; failed="$$failed bioko_de_2_1"; }; \
+	signoff run signoff/bioko_dce_2_1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_dce_2_1 \
+	  || { status=1; failed="$$failed bioko_dce_2_1"; }; \
+	$(SPARES_MAKE) handoff RELEASE=2.1 || { status=1; failed="$$failed handoff"; }; \
+	$(SPARES_MAKE) own-checks-2.1 || { status=1; failed="$$failed own-checks"; }; \
+	if [ $$status -ne 0 ]; then echo "signoff-2.1: FAIL:$$failed"; else echo "signoff-2.1: PASS"; fi; \
 	exit $$status
 
 clean:

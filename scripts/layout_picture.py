@@ -5,7 +5,8 @@ the partition's outline, with no routing or supply grid.
 The top's DEF places the partition as a block; its own DEF is drawn into that
 block's place, so that the cells of both levels show. Cell sizes come from
 the LEFs. Each pixel takes the colour of the level whose cells cover most of
-it, dimmed where the cells are sparse.
+it, dimmed where the cells are sparse. Cells whose names start with the
+highlight prefix, such as the spare groups, are drawn solid over the rest.
 """
 import argparse
 import re
@@ -18,6 +19,7 @@ import numpy as np
 TOP = np.array([70, 130, 220], dtype=float)
 PARTITION = np.array([60, 170, 90], dtype=float)
 MACRO = np.array([150, 150, 150], dtype=float)
+HIGHLIGHT = np.array([250, 150, 30], dtype=float)
 OUTLINE = np.array([255, 255, 255], dtype=float)
 BACKGROUND = np.array([20, 20, 20], dtype=float)
 
@@ -90,6 +92,7 @@ def main():
     parser.add_argument("--partition", default="u_de", help="the partition's instance in the top")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--scale", type=float, default=3.0, help="pixels per um")
+    parser.add_argument("--highlight", help="name prefix of cells drawn solid in a colour of their own, such as spare_")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -100,8 +103,9 @@ def main():
     cover = {"top": np.zeros((height, width)), "partition": np.zeros((height, width))}
     macros = []
     outlines = []
+    highlighted = []
 
-    def add(level, master, x, y, orient):
+    def add(level, master, x, y, orient, name):
         if master not in sizes:
             sys.exit(f"layout picture: no LEF size for {master}")
         cell_width, cell_height = sizes[master]
@@ -111,6 +115,8 @@ def main():
         if kinds.get(master) == "BLOCK":
             macros.append(box)
             return None
+        if args.highlight and name.startswith(args.highlight):
+            highlighted.append(box)
         # area of the cell in each pixel it covers, so that density shows
         x0, x1 = box[0] * args.scale, box[2] * args.scale
         y0, y1 = (die_height - box[3]) * args.scale, (die_height - box[1]) * args.scale
@@ -128,12 +134,12 @@ def main():
             outlines.append((x, y, x + partition_width, y + partition_height))
             continue
         if kinds.get(master) in ("CORE", "BLOCK") and not master.startswith(("TAPCELL", "FILLER")):
-            add("top", master, x, y, orient)
+            add("top", master, x, y, orient, name)
     if origin is None:
         sys.exit(f"layout picture: no instance {args.partition} in {args.top_def}")
     for name, master, x, y, orient in partition_cells:
         if kinds.get(master) in ("CORE", "BLOCK") and not master.startswith(("TAPCELL", "FILLER")):
-            add("partition", master, origin[0] + x, origin[1] + y, orient)
+            add("partition", master, origin[0] + x, origin[1] + y, orient, name)
 
     image = np.tile(BACKGROUND, (height, width, 1))
     for level, tone in (("top", TOP), ("partition", PARTITION)):
@@ -145,6 +151,11 @@ def main():
         image[max(y0, 0):y1, max(x0, 0):x1] = MACRO
         image[max(y0, 0):y1, [max(x0, 0), min(x1, width) - 1]] = BACKGROUND
         image[[max(y0, 0), min(y1, height) - 1], max(x0, 0):x1] = BACKGROUND
+    for box in highlighted:
+        x0, x1 = int(box[0] * args.scale), max(int(np.ceil(box[2] * args.scale)), int(box[0] * args.scale) + 1)
+        y0 = int((die_height - box[3]) * args.scale)
+        y1 = max(int(np.ceil((die_height - box[1]) * args.scale)), y0 + 1)
+        image[max(y0, 0):min(y1, height), max(x0, 0):min(x1, width)] = HIGHLIGHT
     for box in outlines:
         x0, x1 = int(box[0] * args.scale), min(int(box[2] * args.scale), width - 1)
         y0, y1 = max(int((die_height - box[3]) * args.scale), 0), min(int((die_height - box[1]) * args.scale), height - 1)
@@ -154,7 +165,7 @@ def main():
     image[:, [0, width - 1]] = OUTLINE
     write_png(args.out, image.astype(np.uint8))
     print(f"layout picture: {len(top_cells)} top and {len(partition_cells)} partition components, "
-          f"{len(macros)} macros, wrote {args.out}")
+          f"{len(macros)} macros{f', {len(highlighted)} cells named {args.highlight}*' if args.highlight else ''}, wrote {args.out}")
 
 
 if __name__ == "__main__":

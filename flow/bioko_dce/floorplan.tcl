@@ -132,5 +132,10 @@ if {[info exists ::env(KEEP_CLAMPS)] && $::env(KEEP_CLAMPS)} {
   puts "floorplan: [llength $clamps] isolation clamps kept from repair, $buffered of them buffered before their ports"
 }
 
+# spare groups, in release 2.1
+if {[info exists ::env(SPARES)] && $::env(SPARES)} {
+  source flow/common/spares.tcl
+}
+
 report_design_area
 save_stage 2_floorplan

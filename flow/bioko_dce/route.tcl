@@ -5,6 +5,22 @@ source flow/common/checks.tcl
 source flow/common/clock.tcl
 source flow/common/finish.tcl
 
+# edge keep-out
+# With ROUTE_EDGE_KEEPOUT set, M3 is kept out of the open band along the
+# partition's west edge, so that the top reaches the partition's west pins
+# in M4 from outside: in release 2.1 the router dropped a V3 into two of
+# those pins, 18 nm inside the edge and abutting the partition's own via
+# on the pin. The keep-out goes again before the layout is saved.
+set keepouts {}
+if {[info exists ::env(ROUTE_EDGE_KEEPOUT)] && $::env(ROUTE_EDGE_KEEPOUT)} {
+  set partition [[ord::get_db_block] findInst u_de]
+  set box [$partition getBBox]
+  set m3 [[[ord::get_db] getTech] findLayer M3]
+  set band [ord::microns_to_dbu 0.108]
+  lappend keepouts [odb::dbObstruction_create [ord::get_db_block] $m3 \
+    [$box xMin] [$box yMin] [expr {[$box xMin] + $band}] [$box yMax]]
+}
+
 # detailed route
 detailed_route -output_drc $build/final.route_drc.rpt -verbose 1
 # markers the rounds leave, such as spacing to the partition's edge shapes
@@ -29,6 +45,10 @@ report_insertion reg_clk final
 report_pin_arrival u_de/clk final
 report_corners final
 timing_report final none
+
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 check_begin final
 check_constraints final

@@ -89,5 +89,10 @@ source flow/bioko_de/pdn.tcl
 # top's router left spacing faults beside the west pins.
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192 {*}[north_strap_exclusions 0.3]
 
+# spare groups, in release 2.1
+if {[info exists ::env(SPARES)] && $::env(SPARES)} {
+  source flow/common/spares.tcl
+}
+
 report_design_area
 save_stage 2_floorplan
