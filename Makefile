@@ -82,8 +82,8 @@ RELEASE_1_1_TOP_DEF := build/eco/bioko_dce/final.def
 GRADE_OUTLINE_UM := 232.416 166.050 197.856 114.210
 # and the isolation clamps kept from repair, which renamed two of them
 GRADE_LAYOUT_ENV = OUTLINE_UM="$(GRADE_OUTLINE_UM)" PIN_DEF=$(RELEASE_1_1_TOP_DEF) KEEP_CLAMPS=1 \
-  $(if $(SPARES),SPARES=1 ROUTE_EDGE_KEEPOUT=1)
-GRADE_FLOORPLAN_INPUTS = $(RELEASE_1_1_TOP_DEF) -- "$(GRADE_OUTLINE_UM)" keep-clamps $(if $(SPARES),spares)
+  $(if $(SPARES),SPARES=1 ROUTE_EDGE_KEEPOUT=1 DE_CHANNEL_STRAPS=1)
+GRADE_FLOORPLAN_INPUTS = $(RELEASE_1_1_TOP_DEF) -- "$(GRADE_OUTLINE_UM)" keep-clamps $(if $(SPARES),spares channel-straps)
 # a shape of the partition's edge that touches two pins' metal stays an
 # obstruction; moved into one pin, it shorted two of the top's wires
 ABSTRACT_PIN_ARGS := --patches
@@ -194,13 +194,13 @@ $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
 
 # the small picture that the README shows: the placed cells of both levels
 # and the macros, without wires or grid
-DOC_PICTURES := doc/images/bioko_dce_layout$(if $(filter 1200,$(GRADE)),_2_0).png
+DOC_PICTURES := doc/images/bioko_dce_layout$(if $(filter 1200,$(GRADE)),$(if $(SPARES),_2_1,_2_0)).png
 doc-pictures: $(DOC_PICTURES)
 $(DOC_PICTURES): $(BUILD)/bioko_dce/final.def $(BUILD)/bioko_de/final.def scripts/layout_picture.py
 	@mkdir -p $(dir $@)
 	python3 scripts/layout_picture.py --top-def $(BUILD)/bioko_dce/final.def --partition-def $(BUILD)/bioko_de/final.def \
 	  $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,bioko_de) $(call macro_lefs,bioko_dce) $(BUILD)/bioko_de/abstract/bioko_de.lef) \
-	  --scale 3.5 --out $@
+	  --scale 3.5 $(if $(SPARES),--highlight spare_) --out $@
 
 # static IR drop over the top, drawn from the last whole sign-off run of the
 # top; the limit is the top's share, 2.0% of 0.7 V
@@ -447,6 +447,26 @@ signoff-2.0: eco
 	if [ $$status -ne 0 ]; then echo "signoff-2.0: FAIL:$$failed"; else echo "signoff-2.0: PASS"; fi; \
 	exit $$status
 
+# spare check of release 2.1
+# the spare list against one stage of each level, then the same check on
+# faulted copies of that stage, each of which must fail; from placement on,
+# since the chains are stitched after global placement
+SPARES_STAGE ?= final
+spare_check_args = --spares $(2)/spares.tsv --def $(2)/$(3).def --netlist $(2)/$(3).v \
+  $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,$(1))) \
+  $(if $(filter bioko_dce,$(1)),--partition-lef $(BUILD)/bioko_de/abstract/bioko_de.lef)
+
+.PHONY: check-spares
+check-spares:
+	@test -n "$(SPARES)" || { echo "check-spares: give GRADE=1200 SPARES=1"; exit 1; }
+	@status=0; failed=""; \
+	$(foreach level,$(LEVELS),python3 scripts/check_spares.py $(call spare_check_args,$(level),$(BUILD)/$(level),$(SPARES_STAGE)) \
+	  || { status=1; failed="$$failed $(level)"; }; \
+	python3 tests/spares/test_bad_spares.py --work $(CHECKS_BUILD)/tests/spares/$(level) -- \
+	  $(call spare_check_args,$(level),$(BUILD)/$(level),$(SPARES_STAGE)) || { status=1; failed="$$failed $(level)-test"; };) \
+	if [ $$status -ne 0 ]; then echo "check-spares: FAIL ($(SPARES_STAGE)):$$failed"; else echo "check-spares: PASS ($(SPARES_STAGE))"; fi; \
+	exit $$status
+
 # release 2.1
 # Release 2.0 laid out again with spare groups, SPARES=1 beside GRADE=1200.
 # Its own checks are those of release 2.0, flat timing also on the mode
@@ -466,9 +486,8 @@ own-checks-2.1:
 	$(MAKE) --no-print-directory check-flat-timing CHECK_STAGE=final FLAT_SDC_DIR=constraints/grade_1200 \
 	  FLAT_DIR=$(CHECKS_BUILD)/flat_modes || { status=1; failed="$$failed flat-timing-modes"; }; \
 	for stage in 4_cts final; do \
-	  $(MAKE) --no-print-directory check-spares SPARE_STAGE=$$stage || { status=1; failed="$$failed spares-$$stage"; }; \
+	  $(MAKE) --no-print-directory check-spares SPARES_STAGE=$$stage || { status=1; failed="$$failed spares-$$stage"; }; \
 	done; \
-	$(MAKE) --no-print-directory check-test-spares || { status=1; failed="$$failed spares-test"; }; \
 	$(MAKE) --no-print-directory check-dropin $(SPARES_DROPIN) || { status=1; failed="$$failed dropin"; }; \
 	$(MAKE) --no-print-directory check-test-dropin $(SPARES_DROPIN) || { status=1; failed="$$failed dropin-test"; }; \
 	for period in $(REGPORT_RESET_PERIODS); do \

@@ -1,0 +1,520 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+
+import netlist
+from trace_scan_chains import KIT_SUFFIX, ChainError, Level
+
+COLUMNS = ["group", "instance", "cell", "kind", "x_um", "y_um", "orient", "domain", "tie_low", "tie_high"]
+KINDS = {"tie", "gate", "flop", "mux"}
+DOMAINS = {"bioko_dce": "VDD", "bioko_de": "VDD_DE"}
+# the spare list has OpenDB's names, the DEF its own
+ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FW", "MX": "FS", "MXR90": "FE"}
+STANDARD_CELLS = {"CORE", "CORE TIEHIGH", "CORE TIELOW"}
+BUFFER = re.compile(r"(BUF|HB|CKBUF)")
+INVERTER = re.compile(r"(INV|CKINV)")
+FLOP = re.compile(r"(SDF|DFF)")
+BUS_BIT = re.compile(r"\[\d+\]$")
+ROW = re.compile(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;")
+WALK_LIMIT = 10000
+
+
+class InputError(Exception):
+    pass
+
+
+def read_spares(path):
+    with open(path) as source:
+        lines = source.read().splitlines()
+    if not lines or lines[0].split("\t") != COLUMNS:
+        raise InputError(f"{path}: header is not {' '.join(COLUMNS)}")
+    spares = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(COLUMNS) or fields[3] not in KINDS or fields[6] not in ORIENTS:
+            raise InputError(f"{path}:{number}: unparsed line: {line}")
+        row = dict(zip(COLUMNS, fields))
+        try:
+            row["x_um"], row["y_um"] = float(row["x_um"]), float(row["y_um"])
+        except ValueError:
+            raise InputError(f"{path}:{number}: unparsed line: {line}")
+        if row["instance"] in spares:
+            raise InputError(f"{path}:{number}: {row['instance']} listed twice")
+        spares[row["instance"]] = row
+    if not spares:
+        raise InputError(f"{path}: no spare listed")
+    return spares
+
+
+def read_lef(paths):
+    masters = {}
+    sites = {}
+    for path in paths:
+        macro = pin = site = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "SITE" and len(words) == 2 and macro is None:
+                    site = words[1]
+                elif words[0] == "MACRO" and len(words) == 2:
+                    macro = words[1]
+                    masters[macro] = {"class": "", "size": None, "pins": {}}
+                elif words[0] == "END" and len(words) == 2 and words[1] in (macro, site):
+                    macro = site = None
+                elif site and words[0] == "SIZE":
+                    sites[site] = (float(words[1]), float(words[3]))
+                elif macro is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    masters[macro]["class"] = " ".join(word for word in words[1:] if word != ";")
+                elif words[0] == "SIZE" and pin is None:
+                    masters[macro]["size"] = (float(words[1]), float(words[3]))
+                # the netlist connects a bus by its base name
+                elif words[0] == "PIN" and len(words) == 2:
+                    pin = BUS_BIT.sub("", words[1])
+                    masters[macro]["pins"][pin] = {"direction": "INOUT", "use": "SIGNAL"}
+                elif words[0] == "END" and len(words) == 2 and pin and BUS_BIT.sub("", words[1]) == pin:
+                    pin = None
+                elif pin and words[0] in ("DIRECTION", "USE"):
+                    masters[macro]["pins"][pin][words[0].lower()] = words[1]
+    for name, master in masters.items():
+        if master["size"] is None:
+            raise InputError(f"LEF macro {name} has no SIZE")
+    return masters, sites
+
+
+def parse_component(path, words):
+    if len(words) < 3 or words[0] != "-":
+        raise InputError(f"{path}: unparsed component: {' '.join(words)}")
+    component = {"cell": words[2], "status": "UNPLACED", "at": None, "orient": None}
+    index = 3
+    while index < len(words):
+        if words[index] != "+" or index + 1 >= len(words):
+            raise InputError(f"{path}: unparsed component: {' '.join(words)}")
+        keyword = words[index + 1]
+        index += 2
+        if keyword in ("PLACED", "FIXED", "COVER"):
+            if words[index] != "(" or words[index + 3] != ")":
+                raise InputError(f"{path}: unparsed location: {' '.join(words)}")
+            component.update(status=keyword, at=(int(words[index + 1]), int(words[index + 2])), orient=words[index + 4])
+            index += 5
+        elif keyword in ("SOURCE", "WEIGHT", "REGION", "EEQMASTER", "MASKSHIFT"):
+            index += 1
+        elif keyword == "HALO":
+            index += 5 if words[index] == "SOFT" else 4
+        elif keyword == "ROUTEHALO":
+            index += 3
+        elif keyword != "UNPLACED":
+            raise InputError(f"{path}: unparsed component keyword {keyword}")
+    return words[1].replace("\\", ""), component
+
+
+def read_def(path):
+    with open(path) as source:
+        lines = source.read().splitlines()
+    layout = {"design": None, "units": None, "die": None, "rows": [], "components": {}}
+    number = 0
+    while number < len(lines):
+        words = lines[number].split()
+        if words[:1] == ["DESIGN"]:
+            layout["design"] = words[1]
+        elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            layout["units"] = int(words[3])
+        elif words[:1] == ["DIEAREA"]:
+            points = [int(value) for value in re.findall(r"-?\d+", lines[number])]
+            if len(points) < 4 or len(points) % 2:
+                raise InputError(f"{path}:{number + 1}: unparsed line: {lines[number]}")
+            layout["die"] = (min(points[0::2]), min(points[1::2]), max(points[0::2]), max(points[1::2]))
+        elif words[:1] == ["ROW"]:
+            match = ROW.fullmatch(lines[number].strip())
+            if not match:
+                raise InputError(f"{path}:{number + 1}: unparsed line: {lines[number]}")
+            layout["rows"].append((match.group(1), *map(int, match.groups()[1:])))
+        elif words[:1] == ["COMPONENTS"]:
+            ends = (index for index in range(number + 1, len(lines)) if lines[index].split() == ["END", "COMPONENTS"])
+            end = next(ends, None)
+            if end is None:
+                raise InputError(f"{path}: COMPONENTS has no END")
+            statements = " ".join(lines[number + 1:end]).split(";")
+            tail = statements.pop().strip()
+            if tail:
+                raise InputError(f"{path}:{end}: unparsed component: {tail}")
+            for statement in statements:
+                name, component = parse_component(path, statement.replace("(", " ( ").replace(")", " ) ").split())
+                layout["components"][name] = component
+            if len(statements) != int(words[1]) or len(layout["components"]) != len(statements):
+                raise InputError(f"{path}: {len(statements)} components against the count of {words[1]}")
+            number = end
+        number += 1
+    if None in (layout["design"], layout["units"], layout["die"]) or not layout["rows"] or not layout["components"]:
+        raise InputError(f"{path}: no DESIGN, UNITS, DIEAREA, ROW or COMPONENTS")
+    return layout
+
+
+def box(component, master, units):
+    width, height = master["size"]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    x, y = component["at"]
+    return (x / units, y / units, x / units + width, y / units + height)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def within(inner, outer):
+    return inner[0] >= outer[0] and inner[1] >= outer[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
+
+
+def core_box(layout, sites):
+    units = layout["units"]
+    edges = []
+    for site, x, y, columns, stack, step_x, step_y in layout["rows"]:
+        if site not in sites:
+            raise InputError(f"row site {site} has no LEF SITE")
+        width, height = sites[site]
+        edges.append((x, y, x + (columns - 1) * step_x + width * units, y + (stack - 1) * step_y + height * units))
+    return (min(e[0] for e in edges) / units, min(e[1] for e in edges) / units,
+            max(e[2] for e in edges) / units, max(e[3] for e in edges) / units)
+
+
+class Connections:
+    def __init__(self, module, masters, blocks):
+        outputs = {name: {pin for pin, info in master["pins"].items() if info["direction"] == "OUTPUT"}
+                   for name, master in masters.items() if name not in blocks}
+        try:
+            self.level = Level(module, outputs, blocks)
+        except ChainError as error:
+            raise InputError(str(error))
+        self.module = module
+        self.loads = defaultdict(list)
+        for name, pins in module.instances.items():
+            master = masters[module.cells[name]]
+            for pin, bits in pins.items():
+                if master["pins"].get(pin, {}).get("direction") != "OUTPUT":
+                    for bit in bits:
+                        self.loads[self.level.resolve(bit)].append(f"{name}/{pin}")
+        for port, direction in module.directions.items():
+            if direction != "input":
+                for bit in netlist.expand(module, [port]):
+                    self.loads[self.level.resolve(bit)].append(f"port {bit}")
+
+    def net(self, inst, pin):
+        bits = self.module.instances.get(inst, {}).get(pin)
+        if not bits or len(bits) != 1:
+            return None
+        return self.level.resolve(bits[0])
+
+    def source(self, inst, pin):
+        """The port or pin that drives a pin through buffers and inverters, and the inversions on the way."""
+        net = self.net(inst, pin)
+        inversions = 0
+        for _ in range(WALK_LIMIT):
+            if net is None:
+                return f"nothing at {inst}/{pin}", None, inversions
+            port = self.level.input_port(net)
+            if port:
+                return f"port {port}", None, inversions
+            if net not in self.level.drivers:
+                return f"undriven net {net}", None, inversions
+            inst, pin, _ = self.level.drivers[net]
+            base = KIT_SUFFIX.sub("", self.module.cells[inst])
+            if not (BUFFER.match(base) or INVERTER.match(base)):
+                return f"{inst}/{pin}", inst, inversions
+            inversions += bool(INVERTER.match(base))
+            pin = "A"
+            net = self.net(inst, pin)
+        raise InputError(f"no end behind net {net}")
+
+
+def trace_chains(connections):
+    """Chain and position from scan_in of each flop of the level, and the chains that do not trace."""
+    level = connections.level
+    width = connections.module.widths.get("scan_out")
+    if connections.module.directions.get("scan_out") != "output" or not width:
+        return {}, {"all": "no scan_out port"}
+    positions = {}
+    broken = {}
+    for chain in range(abs(width[0] - width[1]) + 1):
+        try:
+            port, block, flops, _ = level.back(f"scan_out[{chain}]")
+            if block:
+                port, block, before, _ = level.back(level.pin_net(block[0], "scan_in", block[1]))
+                if block:
+                    raise ChainError("shift path passes the partition twice")
+                flops = flops + before
+            if not re.fullmatch(r"scan_in\[\d+\]", port or ""):
+                raise ChainError(f"starts at {port}")
+        except ChainError as error:
+            broken[chain] = str(error)
+            continue
+        for position, flop in enumerate(reversed(flops), 1):
+            positions[flop] = (chain, position, len(flops))
+    return positions, broken
+
+
+def read_inputs(args):
+    design = {"spares": read_spares(args.spares), "layout": read_def(args.def_path)}
+    design["masters"], sites = read_lef(args.lef + ([args.partition_lef] if args.partition_lef else []))
+    layout = design["layout"]
+    level = layout["design"]
+    modules = netlist.read(args.netlist)
+    if level not in DOMAINS or level not in modules:
+        raise InputError(f"design {level} is not a level, or not in {args.netlist}")
+    module = design["module"] = modules[level]
+    masters = design["masters"]
+    used = list(module.cells.items()) + [(name, row["cell"]) for name, row in design["spares"].items()]
+    for name, cell in used + [(name, component["cell"]) for name, component in layout["components"].items()]:
+        if cell not in masters:
+            raise InputError(f"cell {cell} of {name} has no LEF view")
+    absent = [name for name in module.instances if name not in layout["components"]]
+    if absent:
+        raise InputError(f"{len(absent)} netlist instances are not in the DEF, {absent[0]} first")
+
+    # the partition at the top, a box to keep out of and a block in the chains
+    blocks = {}
+    design["partition"] = None
+    if level != "bioko_de":
+        partition = layout["components"].get(args.partition_instance)
+        if not args.partition_lef or partition is None or partition["at"] is None:
+            raise InputError(f"the top needs --partition-lef and a placed {args.partition_instance}")
+        design["partition"] = box(partition, masters[partition["cell"]], layout["units"])
+        view = netlist.Module(partition["cell"])
+        view.directions = {pin: info["direction"].lower() for pin, info in masters[partition["cell"]]["pins"].items()}
+        blocks[partition["cell"]] = view
+    design["blocks"] = blocks
+    design["connections"] = Connections(module, masters, blocks)
+    design["core"] = core_box(layout, sites)
+    return design
+
+
+def placement_faults(name, row, design):
+    component = design["layout"]["components"][name]
+    cell = design["module"].cells[name]
+    units = design["layout"]["units"]
+    faults = []
+    if component["cell"] != row["cell"] or cell != row["cell"]:
+        faults.append(("resized", f"{component['cell']} in the DEF, {cell} in the netlist, {row['cell']} listed"))
+    at = (round(row["x_um"] * units), round(row["y_um"] * units))
+    if component["at"] != at or component["orient"] != ORIENTS[row["orient"]] or component["status"] != "FIXED":
+        placed = f" at ({component['at'][0] / units}, {component['at'][1] / units}) {component['orient']}" \
+            if component["at"] else ""
+        faults.append(("moved", f"{component['status']}{placed}, listed FIXED at ({row['x_um']}, {row['y_um']}) "
+                                f"{ORIENTS[row['orient']]}"))
+    domain = DOMAINS[design["layout"]["design"]]
+    if row["domain"] != domain:
+        faults.append(("domain", f"listed on {row['domain']}, the level's domain is {domain}"))
+    if component["at"]:
+        spare = box(component, design["masters"][component["cell"]], units)
+        die = tuple(value / units for value in design["layout"]["die"])
+        if design["partition"] and overlaps(spare, design["partition"]):
+            faults.append(("domain", f"inside the partition's box {design['partition']}"))
+        if design["partition"] and not within(spare, design["core"]):
+            faults.append(("domain", f"outside the core {design['core']}"))
+        if not design["partition"] and not within(spare, die):
+            faults.append(("domain", f"outside the die {die}"))
+    return faults
+
+
+def connection_faults(name, row, design, group):
+    connections = design["connections"]
+    cell = design["module"].cells[name]
+    pins = design["masters"][cell]["pins"]
+    ties = {row["tie_low"], row["tie_high"]}
+    untied = []
+
+    def tied(pin, nets):
+        net = connections.net(name, pin)
+        if net not in nets:
+            untied.append(f"{pin} floating" if net is None else f"{pin} on {net}, not on {' or '.join(sorted(nets))}")
+
+    # Repair drives scan_en and the shift path through inverter pairs as well
+    # as buffers, so the walks pass inverters and hold only their parity.
+    def driven(pin, port, inversions):
+        found, _, count = connections.source(name, pin)
+        if found != f"port {port}" or count % 2 != inversions:
+            untied.append(f"{pin} from {found} through {count} inverters, not {'inverted ' * inversions}{port}")
+
+    # ties, scan enable and clock
+    if row["kind"] == "tie":
+        output = next(pin for pin, info in pins.items() if info["direction"] == "OUTPUT")
+        tied(output, {row["tie_high"] if cell.startswith("TIEHI") else row["tie_low"]})
+    elif row["kind"] == "gate":
+        for pin, info in pins.items():
+            if info["direction"] == "INPUT" and info["use"] == "SIGNAL":
+                tied(pin, ties)
+    elif row["kind"] == "mux":
+        tied("A1", ties)
+        driven("B2", "scan_en", 0)
+        driven("A2", "scan_en", 1)
+    elif cell.startswith("SDF"):
+        tied("D", ties)
+        driven("SE", "scan_en", 0)
+    else:
+        tied("SETN", {row["tie_high"]})
+        tied("RESETN", {row["tie_high"]})
+        found, inst, count = connections.source(name, "D")
+        if inst != f"{name}__scan_mux" or count % 2:
+            untied.append(f"D from {found}, not from {name}__scan_mux")
+    if row["kind"] == "flop":
+        driven("CLK", "clk", 0)
+    faults = [("untied", problem) for problem in untied]
+
+    # outputs of gates and ties
+    if row["kind"] in ("gate", "tie"):
+        for pin, info in pins.items():
+            net = connections.net(name, pin)
+            others = [load for load in connections.loads.get(net, []) if load.split("/")[0] not in group]
+            if info["direction"] == "OUTPUT" and net and others:
+                more = f" and {len(others) - 1} more" if len(others) > 1 else ""
+                faults.append(("connected", f"{pin} on {net}, which reaches {others[0]}{more}"))
+
+    # shift path
+    if row["kind"] == "flop":
+        shift = (name, "SI") if cell.startswith("SDF") else (f"{name}__scan_mux", "B1")
+        found, inst, _ = connections.source(*shift)
+        cells = design["module"].cells
+        if not (re.fullmatch(r"port scan_in\[\d+\]", found) or inst and (
+                cells[inst] in design["blocks"] or found.endswith("/QN") and FLOP.match(cells[inst]))):
+            faults.append(("chain", f"{'/'.join(shift)} from {found}, not from scan_in or a flop's QN"))
+        if not connections.loads.get(connections.net(name, "QN")):
+            faults.append(("chain", "QN feeds nothing"))
+    return faults
+
+
+def coverage(design, limit):
+    """The placed standard cell farthest from every group, its distance to the nearest group, and the count of cells
+    farther than the limit."""
+    layout, masters, spares = design["layout"], design["masters"], design["spares"]
+    components = layout["components"]
+    corners = defaultdict(list)
+    for name, row in spares.items():
+        if name in components and components[name]["at"]:
+            corners[row["group"]].append(box(components[name], masters[components[name]["cell"]], layout["units"]))
+    boxes = {group: (min(b[0] for b in found), min(b[1] for b in found),
+                     max(b[2] for b in found), max(b[3] for b in found)) for group, found in corners.items()}
+    if not boxes:
+        return None, 0, 0
+    worst = None
+    measured = beyond = 0
+    for name, cell in design["module"].cells.items():
+        component = components[name]
+        if name in spares or component["status"] not in ("PLACED", "FIXED"):
+            continue
+        if masters[cell]["class"] not in STANDARD_CELLS:
+            continue
+        x0, y0, x1, y1 = box(component, masters[cell], layout["units"])
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        measured += 1
+        nearest = min((max(b[0] - x, 0, x - b[2]) + max(b[1] - y, 0, y - b[3]), group) for group, b in boxes.items())
+        beyond += nearest[0] > limit
+        if worst is None or nearest[0] > worst[0]:
+            worst = (nearest[0], name, x, y, nearest[1])
+    return worst, measured, beyond
+
+
+def check(args):
+    design = read_inputs(args)
+    positions, broken = trace_chains(design["connections"])
+    level = design["layout"]["design"]
+    domain = DOMAINS[level]
+    module, spares = design["module"], design["spares"]
+    groups = defaultdict(set)
+    for name, row in spares.items():
+        groups[row["group"]].add(name)
+    for chain, reason in broken.items():
+        print(f"chain {chain}: does not trace, {reason}")
+
+    # each spare
+    faults = []
+    for name, row in spares.items():
+        found = [where for where, table in (("DEF", design["layout"]["components"]), ("netlist", module.instances))
+                 if name not in table]
+        if found:
+            spare_faults = [("missing", f"not in the {' or the '.join(found)}")]
+        else:
+            spare_faults = placement_faults(name, row, design)
+            spare_faults += connection_faults(name, row, design, groups[row["group"]])
+        if row["kind"] == "flop" and not found:
+            if name in positions:
+                chain, position, length = positions[name]
+                print(f"flop  {name}: chain {chain}, position {position} of {length}")
+            else:
+                reason = f", and chains {', '.join(map(str, broken))} do not trace" if broken else ""
+                spare_faults.append(("chain", f"on no chain from scan_in to scan_out{reason}"))
+        for kind, detail in spare_faults:
+            print(f"FAIL  {name}: {kind}: {detail}")
+        faults.extend(kind for kind, _ in spare_faults)
+
+    # counts, share and coverage
+    present = [name for name in spares if name in module.instances]
+    share = 100.0 * len(present) / len(module.instances)
+    print(f"level {level}, domain {domain}: {len(groups)} groups, "
+          f"{len(present)} of {len(spares)} listed spares in the netlist")
+    print("spares by cell: " + ", ".join(f"{cell} {count}" for cell, count in sorted(Counter(
+        module.cells[name] for name in present).items())))
+    print(f"share: {len(present)} of {len(module.instances)} netlist cells, {share:.2f}% "
+          f"(at least {args.min_share_pct}%)")
+    if share < args.min_share_pct:
+        faults.append("share")
+        print(f"FAIL  share: {share:.2f}% is below {args.min_share_pct}%")
+    summary = f"{level} {domain}, {len(groups)} groups, {len(present)} spares, share {share:.2f}%"
+    worst, measured, beyond = coverage(design, args.max_distance_um)
+    if worst is None:
+        faults.append("distance")
+        print("FAIL  distance: no placed standard cell or no group to measure")
+    else:
+        distance, name, x, y, group = worst
+        print(f"largest distance: {distance:.2f} um from {name} at ({x:.2f}, {y:.2f}) to group {group}, "
+              f"over {measured} placed cells (at most {args.max_distance_um} um)")
+        summary += f", largest distance {distance:.2f} um"
+        if distance > args.max_distance_um:
+            faults.append("distance")
+            print(f"FAIL  distance: {distance:.2f} um is above {args.max_distance_um} um, at {beyond} placed cells")
+
+    if faults:
+        counts = ", ".join(f"{kind} {count}" for kind, count in sorted(Counter(faults).items()))
+        print(f"spares: FAIL {summary}, faults: {counts}")
+        return 1
+    if args.list_out:
+        write_list(args.list_out, level, spares, positions)
+    print(f"spares: PASS {summary}")
+    return 0
+
+
+def write_list(path, level, spares, positions):
+    """The hand-off spare list: every spare as the layout holds it, flops with their chain and position."""
+    with open(path, "w") as out:
+        out.write("level\tinstance\tcell\tkind\tx_um\ty_um\torient\tdomain\ttie_low\ttie_high\tchain\tposition\n")
+        for name, row in sorted(spares.items(), key=lambda item: (item[1]["group"], item[0])):
+            chain, position = (positions[name][:2] if name in positions else ("", ""))
+            out.write(f"{level}\t{name}\t{row['cell']}\t{row['kind']}\t{row['x_um']:.3f}\t{row['y_um']:.3f}\t"
+                      f"{row['orient']}\t{row['domain']}\t{row['tie_low']}\t{row['tie_high']}\t{chain}\t{position}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--spares", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--partition-lef", help="the partition's abstract, at the top")
+    parser.add_argument("--partition-instance", default="u_de")
+    parser.add_argument("--min-share-pct", type=float, default=1.0)
+    parser.add_argument("--max-distance-um", type=float, default=20.0)
+    parser.add_argument("--list-out", help="the hand-off spare list, written when the check passes")
+    args = parser.parse_args()
+    try:
+        return check(args)
+    except (OSError, ValueError, IndexError, netlist.NetlistError, ChainError, InputError) as error:
+        print(f"spares: FAIL, cannot read the inputs: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
