@@ -19,6 +19,16 @@ add_pdn_stripe -grid de_core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -follo
 # of commit 85e26cf). At 1.35 um the straps left too few pin slots on the
 # north edge.
 add_pdn_stripe -grid de_core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.06 -offset 0.22
+# With DE_CHANNEL_STRAPS set, each bank channel also gets a strap pair just
+# inside its east end. The 2.06 um pitch leaves the last 1.7 um of every
+# channel row on its M2 rails alone, and in release 2.1 a BUFx24 leaf of the
+# tree there dropped VSS by 2.95 mV, 0.42% against the partition's 0.4%.
+if {[info exists ::env(DE_CHANNEL_STRAPS)] && $::env(DE_CHANNEL_STRAPS)} {
+  set channel_east [expr {$macro_halo + $bank_width + $pin_channel - $macro_halo}]
+  set pair_pitch [expr {2 * $bank_width + $pin_channel + 2 * $macro_halo}]
+  add_pdn_stripe -grid de_core -layer M5 -width 0.12 -spacing 0.072 -pitch $pair_pitch \
+    -offset [expr {$channel_east - 0.1 - 2 * 0.12 - 0.072}]
+}
 add_pdn_stripe -grid de_core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid de_core -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid de_core -layers {M1 M2}
