@@ -98,7 +98,14 @@ DE_VIEW_SDC = $(or $(firstword $(LAYOUT_SDC_bioko_de)),$(SDC_bioko_de))
 
 LEVELS := bioko_de bioko_dce
 
-.SECONDARY:
+# No file is intermediate, so that make keeps every file it builds and checks
+# each stamp itself. With a bare .SECONDARY, make 4.4 takes every file as
+# intermediate and looks through it to its prerequisites, where a stamp's
+# FORCE reads as a change that reruns the stage.
+ifeq ($(filter notintermediate,$(.FEATURES)),)
+$(error make 4.4 or newer is needed, for .NOTINTERMEDIATE)
+endif
+.NOTINTERMEDIATE:
 .DELETE_ON_ERROR:
 
 .PHONY: tools-present doc-pictures ir-pictures eco-source eco eco-test signoff-eco
@@ -134,6 +141,11 @@ $(BUILD)/bioko_dce/sources.pass: $(BUILD)/bioko_dce/2_floorplan.odb $(POWER_SOUR
 # stage stamps
 # a stamp holds the hash of a stage's inputs and changes only when their content does
 STAMP = python3 scripts/stamp.py
+
+# every stamp is named, since make would take one that only a pattern rule
+# names as intermediate once a stage's second output is asked for
+STAGES := 1_synth 2_floorplan 3_1_global 3_place 4_cts 5_1_global_route final
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(BUILD)/$(level)/$(stage).stamp)):
 
 $(BUILD)/%/1_synth.stamp: FORCE
 	@$(STAMP) $@ $(RTL_FILES_$*) $(call sdc_files,$*) tools/synth.tcl -- "$(VT)" "$(SYNTH_DONT_USE)" "$(CLOCK_GATE)"
