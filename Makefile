@@ -82,7 +82,7 @@ RELEASE_1_1_TOP_DEF := build/eco/bioko_dce/final.def
 GRADE_OUTLINE_UM := 232.416 166.050 197.856 114.210
 # and the isolation clamps kept from repair, which renamed two of them
 GRADE_LAYOUT_ENV = OUTLINE_UM="$(GRADE_OUTLINE_UM)" PIN_DEF=$(RELEASE_1_1_TOP_DEF) KEEP_CLAMPS=1 \
-  $(if $(SPARES),SPARES=1 ROUTE_EDGE_KEEPOUT=1 DE_CHANNEL_STRAPS=1)
+  $(if $(SPARES),SPARES=1 ROUTE_EDGE_KEEPOUT=1 ROUTE_SETUP_MARGIN_PS=15 DE_CHANNEL_STRAPS=1)
 GRADE_FLOORPLAN_INPUTS = $(RELEASE_1_1_TOP_DEF) -- "$(GRADE_OUTLINE_UM)" keep-clamps $(if $(SPARES),spares channel-straps)
 # a shape of the partition's edge that touches two pins' metal stays an
 # obstruction; moved into one pin, it shorted two of the top's wires
@@ -171,7 +171,7 @@ $(BUILD)/%/5_1_global_route.stamp: $(BUILD)/%/4_cts.odb FORCE
 
 $(BUILD)/%/final.stamp: $(BUILD)/%/5_1_global_route.odb FORCE
 	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/route.tcl -- "$(DONT_USE)" "$(LAYOUT_VT)" \
-	  $(if $(SPARES),edge-keepout)
+	  $(if $(SPARES),edge-keepout setup-margin-15)
 
 # the top's later stages also time the partition by its fast view
 $(BUILD)/bioko_dce/4_cts.stamp $(BUILD)/bioko_dce/5_1_global_route.stamp $(BUILD)/bioko_dce/final.stamp: \

@@ -27,9 +27,17 @@ detailed_route -output_drc $build/final.route_drc.rpt -verbose 1
 puts "route: [finish_route] markers left after mending"
 
 # extracted timing, with one round of repair where it misses
+# With ROUTE_SETUP_MARGIN_PS, repair also runs, and aims, at that setup
+# slack: in release 2.1 the flow's extracted figure was 0.7 ps, against
+# 9.1 ps in sign-off and 0.7 ps flat across both levels.
 extract_routed 5_2_route
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-  repair_routed_timing -rounds 2 -hold_margin 5 -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+set setup_margin 0
+if {[info exists ::env(ROUTE_SETUP_MARGIN_PS)] && $::env(ROUTE_SETUP_MARGIN_PS) ne ""} {
+  set setup_margin $::env(ROUTE_SETUP_MARGIN_PS)
+}
+if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < 0} {
+  repair_routed_timing -rounds 2 -setup_margin $setup_margin -hold_margin 5 \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
   extract_routed 5_3_repair
 }
 
