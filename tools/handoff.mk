@@ -1,17 +1,26 @@
 # hand-off views of bioko_dce for chip integration, from the final layouts of both levels
 # RELEASE=1.1 takes the top from the ECO's build folder, with release 1.0's
 # partition, into a folder of its own; RELEASE=2.0 takes both levels of the
-# 1.2 GHz grade (GRADE=1200) with its constraints
+# 1.2 GHz grade (GRADE=1200) with its constraints, and RELEASE=2.1 those of
+# the grade with spare groups (GRADE=1200 SPARES=1), with the spare list
 RELEASE ?= 1.0
-ifeq ($(filter 1.0 1.1 2.0,$(RELEASE)),)
-$(error RELEASE is 1.0, 1.1 or 2.0, not $(RELEASE))
+ifeq ($(filter 1.0 1.1 2.0 2.1,$(RELEASE)),)
+$(error RELEASE is 1.0, 1.1, 2.0 or 2.1, not $(RELEASE))
 endif
-ifeq ($(RELEASE)$(GRADE),2.0)
+ifeq ($(RELEASE)$(GRADE)$(SPARES),2.0)
 $(error RELEASE=2.0 is the 1.2 GHz grade: give GRADE=1200 as well)
+endif
+ifeq ($(filter 2.1,$(RELEASE)),2.1)
+ifneq ($(GRADE)$(SPARES),12001)
+$(error RELEASE=2.1 is the grade with spare groups: give GRADE=1200 SPARES=1 as well)
+endif
+endif
+ifeq ($(RELEASE)$(SPARES),2.01)
+$(error RELEASE=2.0 has no spare groups: leave SPARES unset)
 endif
 HANDOFF_SOURCE ?= $(BUILD)
 HANDOFF_DIR ?= build/handoff$(if $(filter 1.0,$(RELEASE)),,_$(RELEASE))
-HANDOFF_SDC_DIR := constraints$(if $(filter 2.0,$(RELEASE)),/grade_1200)
+HANDOFF_SDC_DIR := constraints$(if $(filter 2.0 2.1,$(RELEASE)),/grade_1200)
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 HANDOFF_TOP = $(if $(filter 1.1,$(RELEASE)),$(ECO_DIR),$(HANDOFF_SOURCE))/bioko_dce
 HANDOFF_DE = $(HANDOFF_SOURCE)/bioko_de
@@ -34,7 +43,7 @@ HANDOFF_KIT_LEFS = $(TECH_LEF) $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(v
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,bioko_dce.gds bioko_dce.lef bioko_dce.v bioko_de.v bioko_dce.upf \
   $(foreach corner,$(HANDOFF_CORNERS),bioko_dce_$(corner).lib bioko_dce_$(corner).spef bioko_de_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),bioko_dce.$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),bioko_dce.$(mode).sdc) $(if $(filter 2.1,$(RELEASE)),bioko_dce_spares.tsv))
 
 # the views, the read of each mode's constraints, then the folder's check;
 # every part runs, and the target fails at the end if any part failed
@@ -76,6 +85,20 @@ $(HANDOFF_DIR)/bioko_dce.v: $(HANDOFF_WORK)/top_v.inputs
 $(HANDOFF_DIR)/bioko_de.v: $(HANDOFF_WORK)/de_v.inputs
 	@mkdir -p $(@D)
 	cp $(HANDOFF_DE)/final.v $@
+
+# spare list of release 2.1
+# both levels' spares as the final layouts hold them, written by the spare
+# check, which must pass on each level first
+HANDOFF_INPUTS_top_spares = $(HANDOFF_TOP)/spares.tsv $(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/final.v
+HANDOFF_INPUTS_de_spares = $(HANDOFF_DE)/spares.tsv $(HANDOFF_DE)/final.def $(HANDOFF_DE)/final.v \
+  $(HANDOFF_DE)/abstract/bioko_de.lef
+$(HANDOFF_DIR)/bioko_dce_spares.tsv: $(HANDOFF_WORK)/top_spares.inputs $(HANDOFF_WORK)/de_spares.inputs scripts/check_spares.py
+	@mkdir -p $(@D)
+	python3 scripts/check_spares.py $(call spare_check_args,bioko_dce,$(HANDOFF_TOP),final) \
+	  --list-out $(HANDOFF_WORK)/spares_bioko_dce.tsv > $(HANDOFF_WORK)/spares_bioko_dce.log
+	python3 scripts/check_spares.py $(call spare_check_args,bioko_de,$(HANDOFF_DE),final) \
+	  --list-out $(HANDOFF_WORK)/spares_bioko_de.tsv > $(HANDOFF_WORK)/spares_bioko_de.log
+	{ cat $(HANDOFF_WORK)/spares_bioko_dce.tsv; tail -n +2 $(HANDOFF_WORK)/spares_bioko_de.tsv; } > $@
 
 # power intent
 # The RTL's file names the clamps by their RTL paths and an isolation signal
@@ -132,6 +155,7 @@ $(HANDOFF_DIR)/bioko_dce_%.lib: $(HANDOFF_WORK)/top_odb.inputs $(HANDOFF_WORK)/d
 # the supply pins
 $(HANDOFF_DIR)/bioko_dce.lef: $(HANDOFF_WORK)/top_odb.inputs $(HANDOFF_WORK)/top_def.inputs flow/handoff/abstract.tcl \
   flow/bioko_de/abstract_pins.py flow/handoff/abstract_supplies.py
+	@mkdir -p $(HANDOFF_DIR)
 	$(call run_handoff,TOP_DB=$(HANDOFF_TOP)/final.odb LEF_OUT=$(HANDOFF_WORK)/bioko_dce_raw.lef \
 	  STRAPS_OUT=$(HANDOFF_WORK)/straps.tsv SUPPLY_LAYER=$(HANDOFF_SUPPLY_LAYER),abstract,flow/handoff/abstract.tcl)
 	python3 flow/bioko_de/abstract_pins.py --lef $(HANDOFF_WORK)/bioko_dce_raw.lef --band 1.0 \
