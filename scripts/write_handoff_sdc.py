@@ -12,7 +12,10 @@ import sys
 
 SOURCE = re.compile(r"^\s*source\s+(.+?)\s*$")
 BESIDE = re.compile(r"^\[file join \[file dirname \[info script\]\] (\S+)\]$")
-ARRIVAL = re.compile(r"\[at_mean_arrival\s+(\S+)\]")
+ARRIVAL = re.compile(r"\[(?:at_mean_arrival|bioko_reference)\s+(\S+)\]")
+# the constraints' own proc that picks the reference register; its result is
+# the reference pin written in, so the proc itself is left out
+REFERENCE_PROC = re.compile(r"^proc bioko_reference\s")
 REFERENCE = re.compile(r"-clock \[get_clocks \{([^}]+)\}\].*?-reference_pin \[get_pins \{([^}]+)\}\]")
 
 
@@ -51,6 +54,21 @@ def references(path):
     return {clock: found.pop() for clock, found in pins.items()}
 
 
+def drop_procs(lines):
+    kept = []
+    inside = False
+    for line in lines:
+        if REFERENCE_PROC.match(line):
+            inside = True
+        elif inside and line.rstrip() == "}":
+            inside = False
+        elif not inside:
+            kept.append(line)
+    if inside:
+        sys.exit("handoff sdc: the proc bioko_reference does not end")
+    return kept
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--sdc", required=True, help="the mode's file in constraints/")
@@ -60,7 +78,7 @@ def main():
     args = parser.parse_args()
 
     pins = references(args.resolved)
-    lines = inline(args.sdc)
+    lines = drop_procs(inline(args.sdc))
 
     def resolve(match):
         clock = match.group(1)
@@ -77,8 +95,8 @@ def main():
 
     header = [
         f"# written by scripts/write_handoff_sdc.py from {args.sdc} and the routed layout",
-        "# Port budgets count from a reference register, the one nearest the mean",
-        "# clock arrival at SS, TT and FF together.",
+        "# Port budgets count from a reference register, the top's register nearest",
+        "# the mean clock arrival over the top's own registers at SS, TT and FF together.",
         "",
     ]
     footer = [
