@@ -262,3 +262,75 @@ release 2.0 run record gives the outcome of each run named below.
        stays a register.
      - the testbench at 0.833 ns on the patched ingest; the worst ingest
        path in the grade's timing report
+
+Review of release 2.1
+---------------------
+
+The spare plan of release 2.1 was read against the requirements, the whole
+plan, release 2.0's scripts and figures, and the sign-off command's
+description, with its counts and areas recomputed. Four faults were shown,
+and the plan was fixed before the spare groups were built. The release 2.1
+run record gives the outcome of each run named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A spare ``SDFHx1`` with D, SI, SE and CLK on a tie cell is an
+       unclocked register for the placement stage's constraint check. The
+       stitch chains only flops on ``clk``, so the floorplan and scan check
+       finds flops on no chain. A reset flop with set and reset both tied
+       low cannot shift. A flop made before scan insertion is rebuilt
+       without a location, and one made after the stitch has no scan input.
+     - serious
+     - Spare flops are scan flops on their domain's ``clk`` net, made after
+       scan insertion and before the stitch, which puts them into that
+       domain's chains. D is on the low tie, scan enable on ``scan_en``, and
+       the reset flop's set and reset on the high tie. Each group has a high
+       and a low tie.
+     - floorplan and scan check and the scan shift simulation on release
+       2.1's final layouts, with the spare flops in their chains; the spare
+       check's chain trace of every spare flop
+   * - P2
+     - A don't-touch spare flop stops the stitch's reconnection and the tree
+       builder.
+     - serious
+     - Don't-touch on spare gates, ties and tie nets only. Flops and the
+       reset flop's multiplexer are fixed in place but free of don't-touch
+       through the stitch, the tree and hold repair, and are checked against
+       the spare list after the tree.
+     - spare check on the clocked (``4_cts``) and the final layouts of both
+       levels
+   * - P3
+     - A later functional change must move inputs of existing cells (a scan
+       flop's functional input, say) to the new logic, and cells that it
+       leaves unused stay in the base layers, so a rule that only spares may
+       change their connections fails on at least ten cells of release
+       1.1's counter change.
+     - serious
+     - The metal-only change freezes base layers, placement, clock tree,
+       ports, pins, pin order and outline, with no cell added, removed or
+       moved and a ceiling on nets routed again. The cells that take new
+       inputs are listed as exceptions with their reason. The hand-off
+       gives every spare with its cell, place, domain and tie nets.
+     - the metal-only change's own sign-off configuration (release 2.2);
+       the hand-off spare list of release 2.1 (Bioko-DCE integration,
+       section Spare cells)
+   * - P4
+     - At the top, 60 of 96 points of a plain 20 um grid fall on the
+       partition or its halo. Moved to the nearest free row, six groups meet
+       at one point along y = 116.21 um, overlap as fixed cells and fail
+       legality, or crowd the records clamps and ``rec_`` pins.
+     - serious
+     - Grid squares tile each level's core. A square with no free row site
+       of the level's own area gets no group, a group stays inside its
+       square, and each group has sites of its own. A square whose free
+       sites allow no two-row slot takes the group in four rows.
+     - spare check's coverage distance on each level's final layout; the
+       placement legality of sign-off

@@ -1377,9 +1377,9 @@ carry no corner. Sign-off derates them by 10%, to 240 ps. That leaves about
 ``833 - 28 - 15 - 240 - 30 = 520`` ps of derated path from the macro's output
 to its register, where the last 30 ps are the OCV of the two clock trees.
 
-A port budget is fixed in picoseconds and counts from the mean clock arrival
-at the registers, so a port path loses the same 110 ps as a
-register-to-register path. An input keeps the period less its budget, the
+A port budget is fixed in picoseconds and counts from the port-budget
+reference (see Port-budget reference), so a port path loses the same 110 ps as
+a register-to-register path. An input keeps the period less its budget, the
 uncertainty and about 75 ps for setup and the capturing clock. An output keeps
 the period less its budget, the uncertainty and about 35 ps for the launching
 clock.
@@ -1484,8 +1484,9 @@ release 1.1. Every control output of ingest, and every data output while its
 valid is high, is the same as in release 1.1 in every cycle. A data output
 whose valid is low can differ, since the stage registers now also load a beat
 that is not accepted. The change was checked by the testbench at 0.833 ns and
-by a random comparison in lockstep with release 1.1's ingest, which is not
-kept as a test.
+by a random comparison in lockstep with release 1.1's ingest
+(``tests/ingest_lockstep``), which ``make ci`` runs together with a faulted
+copy that it must catch.
 
 Clock tree
 ~~~~~~~~~~
@@ -1555,3 +1556,170 @@ before the transfer ends, so the grade has checks of its own.
    * - frozen table and goals of ``bioko_dce_1200``
      - ports, pins, pin order and outline against release 1.1's routed top,
        and the die's width and height
+
+Release 2.1, spare groups
+-------------------------
+
+Release 2.1 is release 2.0 laid out again with groups of spare cells in both
+levels, so that a later functional change can be made in the metal layers
+alone. Its function, RTL, constraints and targets are release 2.0's, and it
+is signed off against the grade's limits by the configurations
+``bioko_dce_2_1`` and ``bioko_de_2_1``. It replaces release 2.0 in the chip
+with no change at its boundary: the outline, the pins with their layers and
+order, the ports, the bump map and the supply pins of the abstract are
+release 2.0's, and the partition keeps its box. Everything inside both levels
+is placed, clocked and routed anew. ``make GRADE=1200 SPARES=1`` builds it in
+``build/grade_1200_spares``.
+
+Port-budget reference
+~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget of the top counts from one register's clock pin, the
+reference: the register of the top whose clock arrival lies nearest the mean
+arrival over the top's own registers, at every corner together. The
+partition's registers are never part of that mean. At the top's level the
+partition is a block, so its registers are not seen there, and read flat the
+constraints leave them out by name (``u_de/``). The reason is that the chip
+takes the budgets from the top alone: the hand-off SDC writes the reference
+as a pin of the top (see the Bioko-DCE integration, section Port timing), and
+a mean that took in the partition's registers, whose tree is a separate one
+behind the partition's clock pin, would move the budgets by the difference
+between the two trees (14.4 ps at SS in release 2.0). The mode constraints,
+read at the top or flat, and the hand-off constraints therefore time the
+ports against the same register. The partition's boundary budgets count in
+the same way from the partition's own registers.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each level's core is divided into equal squares of about 20 um: 12 x 9
+squares of 19.37 x 18.45 um at the top and 10 x 6 squares of 19.79 x
+19.04 um in the partition. A square that holds free row sites of the level's
+own standard-cell area gets one group, in the slot of its square nearest the
+square's centre. A square whose rows are all taken by a macro, its 2 um halo
+or, at the top, the partition's box and halo gets no group, and a group is
+never moved into another square. Groups take sites of their own and never
+share one. This gives 47 groups at the top, in the west strip and the north
+band, and 36 in the partition, 20 in the band above the banks and 16 in the
+four bank channels. With a group's box no more than a square apart, every
+row site of a level lies within 17.2 um (Manhattan) of a group.
+
+A group holds 17 cells. The mix follows the cells that release 2.0's final
+netlists use most, so that a small change of logic finds its gates nearby.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - role in a change
+     - release 2.0's count, both levels
+   * - ``TIELOx1``, ``TIEHIx1``
+     - hold every spare input, and give a constant to a change
+     - 43 and 100
+   * - ``INVx1``, ``INVx2``
+     - inverters of two strengths
+     - 9,335 and 742
+   * - ``BUFx2``, ``BUFx4``
+     - buffers of two strengths
+     - 9,340 and 1,350
+   * - ``NAND2x1``, ``NOR2x1``
+     - two-input gates
+     - 598 and 779
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - and-or and or-and gates of three and four inputs
+     - 301, 431, 111 and 787
+   * - ``XOR2x2``
+     - comparison and parity
+     - 158 (and 136 ``XNOR2x2``)
+   * - ``AO22x1``
+     - two-way select
+     - 802
+   * - ``SDFHx1``
+     - scan flop, the design's register
+     - 11,337
+   * - ``DFFASRHQNx1`` with an ``AO22x1`` scan multiplexer
+     - register with asynchronous reset, scanned as the design's are
+     - 569
+
+All spare cells are RVT. The gates of a group stand in two rows, about
+4.32 um wide: the ties and gates on the first, and ``XOR2x2``, ``AO22x1``,
+the two flops and the scan multiplexer on the second. Where no two-row slot
+fits in a square (the 4 um gaps between the top's index memories), the same
+cells stand in four rows of at most 2.43 um.
+
+Every spare gate input is on one of its group's ties: those of ``NAND2x1``,
+``AOI21x1``, ``AOI22x1`` and ``AO22x1`` on the high tie, the rest on the low
+tie, so that no tie drives more than 17 pins. Spare gate outputs are open.
+The scan flop has D on the low tie, its scan enable on ``scan_en`` and its
+clock on the level's ``clk`` net. The reset flop has SETN and RESETN on the
+high tie and its clock on ``clk``, and its multiplexer takes the low tie as
+data, ``scan_en`` and the inverted ``scan_en`` as selects. The flow's stitch
+puts both flops into the chains of their domain's clock like any other, and
+the tree builder takes their clock pins as sinks. A metal-only change that
+uses a spare flop therefore keeps the chains and the tree's sinks as they are.
+
+Names are ``spare_g<column>_<row>_<cell>``, such as ``spare_g06_06_nand2``,
+with the tie nets ``spare_g06_06_low`` and ``spare_g06_06_high`` and the
+reset flop's multiplexer ``spare_g06_06_rsff__scan_mux``. The top's groups
+are on VDD in the always-on area, the partition's on VDD_DE.
+
+The groups are made in the floorplan stage, after scan insertion and the
+grid, and are placed fixed. Gates, ties and the tie nets are kept from repair
+from their creation. The flops and the multiplexer are not, since the stitch
+reconnects their scan inputs and the tree builder their clocks, and the
+spare check follows them instead. The floorplan stage writes the spare list
+(``spares.tsv`` in each level's build folder).
+
+Layout settings of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two settings of release 2.1's layout answer faults that its first layouts
+showed. Both are off for releases 1.x and 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - what it does
+     - fault it answers
+   * - M3 keep-out at the top
+     - M3 is kept out of the 0.108 um band inside the partition's west edge
+       while the top is routed, so that the top reaches the partition's west
+       pins in M4 from outside
+     - the top's router dropped a V3 into two partition pins 18 nm inside
+       the edge, abutting the partition's own via on each (V3 cut spacing)
+   * - channel straps in the partition
+     - an extra M5 strap pair just inside the east end of each bank channel
+     - a BUFx24 leaf of the tree at a channel's east end, 1.7 um past the
+       last strap, dropped VSS by 2.95 mV (0.42% against 0.4%)
+
+Checks of release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+   * - spare check (``scripts/check_spares.py``)
+     - on each level's DEF and netlist after the tree and at the end: the
+       group count, spares by cell, their share of the level's cells (at
+       least 1%), the largest distance from a placed cell to its nearest
+       group (at most 20 um), and every spare against the list: present,
+       in place and fixed, the same cell, each input on its group's ties,
+       no gate output connected, flops on the domain's clock and in a chain,
+       and inside its own domain's area; ``tests/spares/test_bad_spares.py``
+       shows it failing on a group removed, a gate input left floating, a
+       gate output connected and a top spare inside the partition's box
+   * - drop-in check
+     - as for release 2.0, against release 2.0's abstract and bump map
+   * - frozen tables
+     - ``bioko_dce_2_1``: ports, pins, pin order and outline against release
+       2.0's routed top; ``bioko_de_2_1``: ports and outline against release
+       2.0's partition
+   * - flat timing
+     - three modes at three corners, on the mode constraints and on the
+       hand-off constraints
+   * - floorplan, scan, four-state runs, reset sweeps, clock tree, SLVT
+     - as for release 2.0, on release 2.1's final layouts; the spare flops
+       are counted in their chains
