@@ -16,9 +16,9 @@ start = "build/grade_1200/bioko_dce/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.1 replaces release 2.0 in the chip without a change at its boundary"
 
-# release 1.0's counter rule brought back into the grade's copy
+# release 1.0's counter rule brought back into release 2.1's copy
 [[fault]]
-patch = "grade_1200/faults/clear_drops_event.patch"
+patch = "grade_1200/faults/clear_drops_event_2_1.patch"
 fails = "bench"
 
 [[mode]]
