@@ -31,6 +31,22 @@ bioko_dce_1200,setup_slack_ns,0.023608
 bioko_dce_1200,synth_cells,42240
 bioko_dce_1200,timed_endpoints,41610
 bioko_dce_1200,wire_length_um,445826
+bioko_dce_2_1,bench_busy_end_ns,9089.36
+bioko_dce_2_1,bench_busy_start_ns,8667.86
+bioko_dce_2_1,bench_pair_cycles,2048
+bioko_dce_2_1,cell_area_um2,7200.45
+bioko_dce_2_1,core_area_um2,38592.7
+bioko_dce_2_1,die_area_um2,38592.7
+bioko_dce_2_1,excepted_endpoints,1116
+bioko_dce_2_1,exceptions,20
+bioko_dce_2_1,hold_slack_ns,0.01289
+bioko_dce_2_1,max_delays_ns,15.833
+bioko_dce_2_1,period_ns,0.833
+bioko_dce_2_1,power_mw,129.885
+bioko_dce_2_1,setup_slack_ns,0.02374
+bioko_dce_2_1,synth_cells,42240
+bioko_dce_2_1,timed_endpoints,41800
+bioko_dce_2_1,wire_length_um,440068
 bioko_dce_eco,bench_busy_end_ns,10279.2
 bioko_dce_eco,bench_busy_start_ns,9802.04
 bioko_dce_eco,bench_pair_cycles,2048
@@ -77,3 +93,18 @@ bioko_de_1200,setup_slack_ns,0.018914
 bioko_de_1200,synth_cells,13982
 bioko_de_1200,timed_endpoints,27234
 bioko_de_1200,wire_length_um,261246
+bioko_de_2_1,bench_busy_end_ns,9089.36
+bioko_de_2_1,bench_busy_start_ns,8667.86
+bioko_de_2_1,bench_pair_cycles,2048
+bioko_de_2_1,cell_area_um2,3802.57
+bioko_de_2_1,core_area_um2,22597.1
+bioko_de_2_1,die_area_um2,22597.1
+bioko_de_2_1,excepted_endpoints,0
+bioko_de_2_1,exceptions,4
+bioko_de_2_1,hold_slack_ns,0.012693
+bioko_de_2_1,period_ns,0.833
+bioko_de_2_1,power_mw,80.6872
+bioko_de_2_1,setup_slack_ns,0.030121
+bioko_de_2_1,synth_cells,13982
+bioko_de_2_1,timed_endpoints,27342
+bioko_de_2_1,wire_length_um,259565
