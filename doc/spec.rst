@@ -1673,8 +1673,8 @@ spare check follows them instead. The floorplan stage writes the spare list
 Layout settings of the release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two settings of release 2.1's layout answer faults that its first layouts
-showed. Both are off for releases 1.x and 2.0.
+Three settings of release 2.1's layout answer faults that its first layouts
+showed. All are off for releases 1.x and 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -1692,6 +1692,11 @@ showed. Both are off for releases 1.x and 2.0.
      - an extra M5 strap pair just inside the east end of each bank channel
      - a BUFx24 leaf of the tree at a channel's east end, 1.7 um past the
        last strap, dropped VSS by 2.95 mV (0.42% against 0.4%)
+   * - setup margin of the top's routed repair
+     - the repair after detailed routing runs, and aims, at 15 ps of setup
+       slack, where it ran only below 0
+     - the repair stopped at +0.7 ps on a sketch path that launches 47 ps
+       late, which left sign-off at +9.1 ps and flat timing at +0.7 ps
 
 Checks of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~
