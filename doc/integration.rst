@@ -31,6 +31,10 @@ Releases
      - ``make signoff-2.0`` (run 29 from a clean checkout of commit 27bf352)
      - the 1.2 GHz grade: ``clk`` at 0.833 ns with release 1.1's function,
        outline, pins, supplies and bump map (see Release 2.0 below)
+   * - 2.1
+     - ``make signoff-2.1`` (run 33 from a clean checkout of commit 93473b1)
+     - release 2.0 laid out again with spare groups in both levels, for
+       later changes in metal alone (see Release 2.1 below)
 
 Release 1.1 is a functional ECO of release 1.0's routed top. The RTL change
 (the counters' clear in ``bioko_regport_regs``) and the bench's counter model
@@ -57,6 +61,17 @@ order and outline to release 1.1's routed top, and the drop-in check compares
 the abstract and bump map with release 1.1's. A chip built with release 1.1
 takes release 2.0's views in place of 1.1's and raises ``clk`` to 1.2 GHz;
 its floorplan, supplies, power sequence and port budgets stay as they were.
+
+Release 2.1 is release 2.0 laid out again, with groups of spare cells in
+both levels (Bioko-DCE specification, section Release 2.1, spare groups).
+Its RTL, function, constraints and targets are release 2.0's. The outline,
+the partition's box, the pins with their layers and order, the supply pins
+of the abstract and the bump map are release 2.0's: the top's sign-off holds
+its ports, pins, pin order and outline to release 2.0's routed top, and the
+drop-in check compares the abstract and bump map with release 2.0's. A chip
+built with release 2.0 takes release 2.1's views in place of 2.0's, with no
+other change. A later functional change can then be made in the metal layers
+alone, from the spare list of the hand-off (see Spare cells).
 
 Release notes from 1.1 to 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -100,6 +115,44 @@ Release notes from 1.1 to 2.0
      - 113.7 mW for the top with the partition, 70.6 mW for the partition
        (run 21)
      - 129.8 mW and 80.4 mW (run 29), both at 1.2 GHz
+
+Release notes from 2.0 to 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - function, ports, registers, records, ``clk``
+     - the 1.2 GHz grade
+     - unchanged; the same RTL, constraints and limits
+   * - outline, pins, supply pins, bump map
+     - 232.416 x 166.050 um
+     - equal (drop-in check and frozen table, run 33)
+   * - spare cells
+     - none
+     - 47 groups at the top and 36 in the partition, 17 cells each
+       (799 and 612 cells, run 33), listed in ``bioko_dce_spares.tsv``
+   * - scan chains
+     - 10 chains at the top, 8 in the partition
+     - the same chains, with the spare flops stitched in: 94 more flops at
+       the top and 72 in the partition
+   * - hand-off SDC
+     - reference pins of release 2.0's tree
+     - the same files with the reference pins of release 2.1's tree (see
+       Port timing)
+   * - partition grid
+     - M5 straps at 2.06 um
+     - the same, with a strap pair added at the east end of each bank
+       channel; the partition's supply pins on M7 are unchanged
+   * - netlists, SPEF, Liberty, GDS, UPF
+     - release 2.0's
+     - new, from release 2.1's layouts
+   * - power at TT (sign-off)
+     - 129.8 mW for the top with the partition, 80.4 mW for the partition
+     - 129.9 mW and 80.7 mW (run 33)
 
 Hand-off views
 --------------
@@ -180,6 +233,19 @@ the views at every corner without a message; with the views alone, the
 worst setup slack of ``func`` at SS is +11.2 ps and the worst hold slack at
 FF +11.6 ps.
 
+Release 2.1's folder, ``build/handoff_2.1``, is written by ``make handoff
+RELEASE=2.1 GRADE=1200 SPARES=1`` and holds the same 17 views and the spare
+list ``bioko_dce_spares.tsv`` (see Spare cells), built and checked the same
+way (run 33): a netlist of 54,473 instances, SPEF of 55,540 nets in the top
+and 21,132 in the partition, timing views of 476 pins with 919 arcs each,
+the abstract with the same 476 signal pins on the same edges and layers and
+release 2.0's supply pins, and a UPF whose 473 names are all found in the
+netlist. With the views alone, the worst setup slack of ``func`` at SS is
++19.6 ps and the worst hold slack at FF +13.0 ps. The reference pins of the
+SDC are ``u_chunker/s1_gear[135]$_DFFE_PP_/CLK`` (``clk``) and
+``u_regport/u_host/reg_rdata[2]$_DFFE_PP_/CLK`` (``reg_clk``). The spare
+list has 1,411 rows: 799 spares of the top and 612 of the partition.
+
 Release 1.1's folder holds the same 17 views, built and checked the same way
 (run 21). The top's stream, netlist (52,240 instances), SPEF (53,873 nets)
 and timing views (476 pins and 915 arcs each) are new. The abstract, the
@@ -191,6 +257,61 @@ The SDC files stand alone and need nothing of the sign-off installation. They
 hold the top's constraints only, so a flat read of both netlists must derate
 the partition's ``fakeram_256x128`` cells by 10% early and late itself, as
 the top's SDC does for its own SRAMs (see Estimates).
+
+Spare cells
+-----------
+
+Release 2.1 holds groups of spare cells in both levels, for a later change
+of function made in the metal layers alone. Every placed cell lies within
+20 um of a group of its own level and domain. The groups, their cells and
+their ties are given in the Bioko-DCE specification, section Release 2.1,
+spare groups. ``bioko_dce_spares.tsv`` in the hand-off lists every spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``level``
+     - ``bioko_dce`` or ``bioko_de``
+   * - ``instance``, ``cell``
+     - the instance name in that level's netlist, and its cell
+   * - ``kind``
+     - ``gate``, ``tie``, ``flop`` or ``mux`` (the reset flop's scan
+       multiplexer)
+   * - ``x_um``, ``y_um``, ``orient``
+     - the cell's origin and orientation in its level's layout
+   * - ``domain``
+     - VDD (top) or VDD_DE (partition)
+   * - ``tie_low``, ``tie_high``
+     - the group's tie nets, which hold every spare input
+   * - ``chain``, ``position``
+     - for a flop, its scan chain and its place counted from ``scan_in``
+
+A metal-only change uses the spares as follows.
+
+#. The change is made on release 2.1's routed layouts. It picks spares of the
+   level and domain of the logic it changes, in the groups nearest to it.
+#. A spare input is taken off its tie net and joined to the new logic. A
+   spare output is joined to its new loads. The existing cells whose inputs
+   move to the new logic (a scan flop's functional input, say) are
+   reconnected in metal, and cells that the change leaves unused stay where
+   they are with their inputs tied.
+#. A spare flop keeps its clock and its place in the chain, so the clock
+   tree's sinks and the chains are unchanged. Its D moves from the low tie to
+   the new logic; for the reset flop, the data input of its multiplexer
+   moves, and its set or reset may move from the high tie to a reset net of
+   the same domain.
+#. Only wires and vias change. No cell is added, removed, moved or resized,
+   and no filler is replaced.
+
+The change's own sign-off configuration freezes the start layout with
+``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``,
+``pin_order`` and ``outline``. ``cells_added``, ``cells_removed`` and
+``cells_moved`` are held at 0, with a ceiling on ``nets_rerouted``. The
+existing cells that take new inputs are listed under the frozen table's
+``except`` with the reason. It has the grade's limits and targets, like
+every release of the grade.
 
 Floorplan and pins
 ------------------
@@ -299,8 +420,10 @@ Port timing
 -----------
 
 Each budget is the delay outside the engine, for both inputs and outputs of
-its interface, counted from the mean clock arrival at the engine's
-registers. Holds are budgeted at 0.
+its interface, counted from the clock arrival at the reference register:
+the register of the top nearest the mean arrival over the top's own
+registers (Bioko-DCE specification, section Port-budget reference). Holds
+are budgeted at 0.
 
 .. list-table::
    :header-rows: 1
@@ -371,6 +494,14 @@ arrival.
      - ``u_index/row_valid1[3]$_DFFE_PP_/CLK``
      - ``u_reg_reset_sync/stage2$_DFF_PN0_/CLK``
      - 29
+   * - release 2.1: mean arrival at the top's registers, SS / TT / FF
+     - 298.4 / 229.4 / 190.7 ps
+     - not measured by the own checks
+     - 33
+   * - release 2.1: reference pin in the hand-off SDC
+     - ``u_chunker/s1_gear[135]$_DFFE_PP_/CLK``
+     - ``u_regport/u_host/reg_rdata[2]$_DFFE_PP_/CLK``
+     - 33
 
 Release 2.0's hand-off SDC differs from release 1.1's in these lines and in
 comments only (compared line by line in run 29): ``set clk_period 833`` in

@@ -49,3 +49,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 28,2026-12-23,8d3617a,bioko_dce_1200,signoff,21.9,0,13.2,0,0,38593,"third release attempt: SIGNOFF FAIL on one electrical item (8 scan-out ports straight on their kept clamps); hand-off 2.0 and own checks PASS"
 29,2026-12-24,27bf352,bioko_de_1200,signoff,18.9,0,13.0,0,0,22597,"release 2.0 from a clean checkout: make signoff-2.0 PASS (SIGNOFF PASS both levels with --record, hand-off 2.0 and own checks PASS, 1.0 and 1.1 byte-equal to run 21); then signoff --release PASS"
 29,2026-12-24,27bf352,bioko_dce_1200,signoff,23.6,0,13.7,0,0,38593,"release 2.0: SIGNOFF PASS, --release PASS; flat +20.0 ps and hold +13.9 ps on the hand-off constraints, skew 48.6 ps, SLVT 6.65%"
+30,2026-12-24,075d10f,bioko_de_2_1,route,44.9,0,,0,0,22597,"first layout with 36 spare groups; 0 markers; sign-off's netlist reader refused the netlist (tie nets named as their tie cells), then logic checks PASS with the spares"
+30,2026-12-24,075d10f,bioko_dce_2_1,route,18.8,0,,0,2,38593,"46 spare groups; 2 V3 cut-spacing markers at the partition's west pins; after an M3 keep-out at that edge 0 markers; spare check FAIL on coverage (31.7 um in the gap between the bucket tables)"
+31,2026-12-24,8b27d4f,bioko_de_2_1,signoff,46.0,0,7.3,0,0,22597,"SIGNOFF FAIL on ir: VSS 0.42% at a BUFx24 clock leaf at a bank channel's east end, 1.7 um past the last strap"
+32,2026-12-24,f6c7350,bioko_de_2_1,signoff,30.1,0,12.7,0,0,22597,"channel straps: every check PASS but record (run without --record); IR 0.22%"
+32,2026-12-24,f6c7350,bioko_dce_2_1,signoff,9.1,0,12.9,0,0,38593,"47 groups: every check but record, levels and faults (the fault patch named 2.0's source copy); flow +0.7 ps and flat +0.73 ps at SS; own checks PASS"
+33,2026-12-24,93473b1,bioko_de_2_1,signoff,30.1,0,12.7,0,0,22597,"release 2.1 from a clean checkout: make signoff-2.1 PASS (SIGNOFF PASS both levels with --record, hand-off 2.1 and own checks 2.1 PASS, 1.0, 1.1 and 2.0 byte-equal to run 29); then signoff --release PASS; 36 groups, 612 spares, 3.03%, 17.6 um"
+33,2026-12-24,93473b1,bioko_dce_2_1,signoff,23.7,0,12.9,0,0,38593,"release 2.1: SIGNOFF PASS, --release PASS; flat +19.6 ps and hold +13.0 ps on the mode and the hand-off constraints, skew 50.6 ps, SLVT 6.34%; 47 groups, 799 spares, 1.47%, 16.8 um"

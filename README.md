@@ -10,12 +10,16 @@ a second 128-bit AXI4-Stream. It is built in ASAP7 for a 1.06 GHz core clock
 (releases 1.0 and 1.1) and, as release 2.0, for 1.2 GHz on the same outline
 and pins, with the compare engine, the emitter and the eight buffer SRAMs in
 a switched VDD_DE partition (`bioko_de`) inside the always-on top
-(`bioko_dce`).
+(`bioko_dce`). Release 2.1 is release 2.0 laid out again with groups of
+spare cells in both levels, so that a later change of function can be made
+in the metal layers alone.
 
-![Placed cells of release 2.0: the always-on top (blue) and the VDD_DE partition (green), with the SRAMs in grey and the partition's outline in white; wires and supply grid left out; drawn from the layouts of run 29](doc/images/bioko_dce_layout_2_0.png)
+![Placed cells of release 2.1: the always-on top (blue) and the VDD_DE partition (green), with the SRAMs in grey, the partition's outline in white and the spare groups in orange; wires and supply grid left out; drawn from the layouts of run 33](doc/images/bioko_dce_layout_2_1.png)
 
-Release 1.0's placement, which the ECO of 1.1 keeps but for 14 cells, is
-drawn in [doc/images/bioko_dce_layout.png](doc/images/bioko_dce_layout.png)
+Release 2.0's placement is drawn in
+[doc/images/bioko_dce_layout_2_0.png](doc/images/bioko_dce_layout_2_0.png)
+(run 29), and release 1.0's, which the ECO of 1.1 keeps but for 14 cells, in
+[doc/images/bioko_dce_layout.png](doc/images/bioko_dce_layout.png)
 (run 17).
 
 ## Releases
@@ -25,8 +29,42 @@ drawn in [doc/images/bioko_dce_layout.png](doc/images/bioko_dce_layout.png)
 | 1.0 | first release | `make signoff` | 85afb5e | 18; rebuilt in 19 and 21 with equal netlists and DEFs | signed off |
 | 1.1 | a CLEAR keeps the event counted at its own edge (Bioko-DCE interface, section Register port) | `make signoff-eco`, an ECO on 1.0's routed top | ff301cc | 21 | signed off |
 | 2.0 | the 1.2 GHz grade: `clk` at 0.833 ns with 1.1's function, outline, pins and bump map, a drop-in for 1.1 | `make signoff-2.0`, new layouts of both levels | 27bf352 | 29 | signed off |
+| 2.1 | 2.0 laid out again with spare groups in both levels, a drop-in for 2.0 | `make signoff-2.1`, new layouts of both levels | 93473b1 | 33 | signed off |
 
 ## Targets and results
+
+### Release 2.1, spare groups
+
+Figures are from run 33: a clean checkout of commit 93473b1 with an empty
+build folder on 12 threads, which ran `make signoff-2.1` with
+`SIGNOFF_FLAGS=--record` (releases 1.0, 1.1 and 2.0 rebuilt, release 2.0's
+hand-off views, release 2.1's layouts, sign-off of both levels, the hand-off
+of 2.1 and its own checks), then `signoff run --release` on both of its
+configurations. The run record is
+[runs/23_release_2_1.rst](runs/23_release_2_1.rst). Release 2.0's figures
+are from run 29.
+
+| target | specification | release 2.1, run 33 | release 2.0, run 29 |
+|---|---|---|---|
+| `clk` 0.833 ns, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack at least 0 at both levels and flat | top +23.7 ps, partition +30.1 ps (sign-off); flat +19.6 ps on the mode constraints and on the hand-off constraints | top +23.6 ps, partition +18.9 ps; flat +20.0 ps (hand-off), -4.2 ps (mode constraints) |
+| hold at FF, 8 ps uncertainty | slack at least 0 at both levels and flat | top +12.9 ps, partition +12.7 ps; flat +13.0 ps on both sets | top +13.7 ps, partition +13.0 ps; flat +13.9 ps |
+| modes | func, sketch, shift at the top; func, shift in the partition | SIGNOFF PASS of `bioko_dce_2_1` and `bioko_de_2_1` in every mode and corner | SIGNOFF PASS of `bioko_dce_1200` and `bioko_de_1200` |
+| drop-in for 2.0 | outline 232.416 x 166.050 um; ports, pins, layers, order, bump map and supply pins equal to 2.0's; the partition keeps its box | frozen check: 0 changes to ports, pins, pin order and outline against 2.0's routed top, and to ports and outline against 2.0's partition; drop-in check PASS against 2.0's abstract and bump map | drop-in for 1.1 |
+| spare coverage | every placed cell within 20 um (Manhattan) of a group of its level and domain | top 16.8 um, partition 17.6 um (spare check on the final layouts; 16.7 and 17.6 um after the tree) | no spares |
+| spare share | at least 1% of each level's cells | top 47 groups, 799 cells, 1.47%; partition 36 groups, 612 cells, 3.03% | none |
+| spare state | legal, in their domain, gate inputs tied, no gate output connected, flops on the clock and in a chain, none removed, resized or moved | spare check PASS after the tree and at the end on both levels, every flop traced in a chain (94 at the top, 72 in the partition); its fault test fails on each of its five faulted copies | none |
+| insertion delay, skew (flat) | at most 350 ps, 80 ps | SS: top 286.1 to 317.4 ps, partition 307.8 to 336.7 ps, skew 50.6 ps (TT 32.7, FF 24.7) | SS: 282.6 to 331.2 ps, skew 48.6 ps |
+| SLVT share | at most 28% | 6.34% of both levels' cells | 6.65% |
+| utilization | synthesized contents at most 53%; placed within 61% | 52.9% synthesized, 60.2% placed | 52.9% and 59.5% |
+| static IR at 1.25 x peak | 2.0% top, 0.4% partition | top VDD 1.56%, VSS 1.36%, VDD_DE 1.26%; partition VDD_DE 0.22%, VSS 0.18% | top 1.54%, 1.38%, 1.26%; partition 0.23%, 0.28% |
+| power at TT, sign-off's workload | no limit | top with the partition 129.9 mW, partition 80.7 mW | 129.8 mW and 80.4 mW |
+| latency, pair time | 10 and 7 cycles, at most 2,150 cycles | 2,048; latencies checked on every sub-chunk | 2,048 |
+| power-cycle, reset, scan | pass on the final netlists; every chain shifts | pass; 26 chains shift through 2,048 cycles; register-port reset sweeps pass at 0.833 and 0.79 ns on RTL and final netlists, and their fault run fails | the same |
+| mutants, coverage | the lock's bars | top 28 of 30 and 19 of 20, partition 28 of 30 and 20 of 20; 100% lines and branches | the same |
+| ingest cycle-identity (review of 2.0) | lockstep test in `make ci`, seen to fail on a faulted copy | `make GRADE=1200 sim-ingest-lockstep`: 2,000,000 cycles, seed 1, no difference; the faulted copy differs at cycle 8,843 | not kept as a test |
+| content-correct builds (review of 2.0) | a second run redoes no stage with unchanged inputs | a second `make GRADE=1200 final` and `make final eco` redo nothing (stamp checks only) | the partition was routed again |
+| hand-off views | those of 2.0 and a spare list | 17 views and `bioko_dce_spares.tsv`, built by `make handoff RELEASE=2.1 GRADE=1200 SPARES=1` and checked | 17 views |
+| releases 1.0, 1.1 and 2.0 | rebuild byte-equal | 15 netlists and DEFs equal to run 29's | 1.0 and 1.1 equal to run 21's |
 
 ### Release 2.0, the 1.2 GHz grade
 
@@ -95,6 +133,53 @@ release 1.0's in both. Runs are recorded in
 
 ## Status
 
+Release 2.1 is signed off. Run 33, from a clean checkout of commit 93473b1
+with an empty build folder, ran `make signoff-2.1` and ended with
+`signoff-2.1: PASS` after 68 minutes on 12 threads: releases 1.0, 1.1 and 2.0
+rebuilt with netlists and DEFs equal to run 29's, release 2.0's hand-off
+views, release 2.1's layouts of both levels with 47 spare groups at the top
+and 36 in the partition, SIGNOFF PASS on `bioko_de_2_1` and `bioko_dce_2_1`,
+the hand-off views of 2.1 with the spare list built and checked, and every
+own check passing on the final layouts (those of release 2.0, flat timing on
+both the mode and the hand-off constraints, the spare check after the tree
+and at the end with its fault test, and the drop-in check against release
+2.0 with its fault run). With its sign-off record committed (af9cde8),
+`signoff run --release` passed on both configurations with the same layouts: SIGNOFF PASS on `bioko_de_2_1` (28 checks) and `bioko_dce_2_1` (31 checks). `signoff/pending` is empty.
+
+Release 2.1 builds with `GRADE=1200 SPARES=1` from release 2.0's sources and
+constraints. Its own layout settings are the spare groups in the floorplan
+of both levels, an M3 keep-out along the partition's west edge while the top
+is routed, a strap pair at the east end of each bank channel in the
+partition's grid, and a 15 ps setup margin for the top's routed repair; the
+specification gives each, with the fault that called for it. Runs 30 to 33
+are recorded in [runs/23_release_2_1.rst](runs/23_release_2_1.rst).
+
+The findings of release 2.0's review are closed in 2.1. The port budgets of
+every constraint set count from the top's own reference register, also when
+read flat (specification, section Port-budget reference), so flat timing on
+the mode constraints passes (+19.6 ps) where release 2.0's missed by 4.2 ps.
+The ingest's lockstep comparison with release 1.1 is a test in `make ci`
+([tests/ingest_lockstep](tests/ingest_lockstep/README.rst)), seen to fail
+on a faulted copy. A second run of a release's target redoes no stage whose
+inputs are unchanged: make 4.4 took every file as intermediate under a bare
+`.SECONDARY` and read a stamp's `FORCE` as a change, and the Makefile now
+marks no file intermediate and names every stamp.
+
+Known weaknesses of release 2.1:
+
+- The spare check follows `scan_en`, the clocks and the scan inputs through
+  buffers and inverters and counts inversions, since repair drove
+  `scan_en` through inverter pairs; a gate input on its group's other tie
+  counts as tied.
+- The hand-off folder's check does not read the spare list. The spare check
+  writes it only when it passes, and the hand-off views fail without it.
+- No metal-only change has used the spares yet. The integration notes give
+  how one is made and what its sign-off freezes, but release 2.2's
+  configuration is not written.
+- The weaknesses of release 2.0 below that are not named above hold for
+  2.1 too: the drop-in check holds pins at the outline only, the hand-off
+  UPF is checked by name only, and SRAM timing and power are estimates.
+
 Release 2.0 is signed off. Run 29, from a clean checkout of commit 27bf352
 with an empty build folder, ran `make signoff-2.0` and ended with
 `signoff-2.0: PASS` after 52 minutes on 12 threads: releases 1.0 and 1.1
@@ -125,7 +210,8 @@ by class, and three release attempts that failed on one item each (end-of-line
 faults at four partition pins, two clamps renamed by repair, eight ports
 without a buffer) before run 29.
 
-Known weaknesses of release 2.0:
+Known weaknesses of release 2.0 (the first, third and last are closed in
+release 2.1, whose rebuild of 2.0 gives the same layouts):
 
 - Flat timing on the mode constraints, whose port budgets count from the mean
   over both levels' registers (303.2 ps at SS) rather than from the top's
@@ -213,7 +299,9 @@ patched copy in `build/eco/src`, the grade's in `build/grade_1200/src` at
 0.833 ns), places both levels of release 1.0 with the flow's own checks,
 proves the placed netlists equal to the RTL, runs the early sign-off of each
 level and the floorplan and scan check with its faulted inputs, and runs the
-grade's mutant tests (`make GRADE=1200 sim-mutants sim-mutants-test`). `.ci/run`
+grade's mutant tests (`make GRADE=1200 sim-mutants sim-mutants-test`) and
+the lockstep comparison of the grade's ingest with release 1.1's with its
+fault run (`make GRADE=1200 sim-ingest-lockstep sim-ingest-lockstep-test`). `.ci/run`
 installs what CI needs and calls `make ci`; a fresh clone of commit
 2470bcf with an empty HOME passed it (exit 0) on 12 threads in 16 minutes,
 with the mutant tests; later commits change documents only.
@@ -231,6 +319,16 @@ synthesis, the ECO stage (`make eco`, into `build/eco`), the partition's and
 the ECO's sign-off runs, the hand-off views (`make handoff RELEASE=1.1`, into
 `build/handoff_1.1`) and the own checks on the ECO's top, in about 45
 minutes. `make eco-test` shows the ECO's cell finder refusing faulted inputs.
+`make signoff-2.1` builds release 2.1 from a clean checkout: release
+1.1's top, release 2.0's layouts and hand-off views (its frozen start and
+drop-in reference), release 2.1's layouts with `GRADE=1200 SPARES=1` in
+`build/grade_1200_spares`, the sign-off of `bioko_de_2_1` and then
+`bioko_dce_2_1`, the hand-off views of 2.1 with the spare list (`make
+handoff RELEASE=2.1 GRADE=1200 SPARES=1`, into `build/handoff_2.1`) and its
+own checks (`make own-checks-2.1 GRADE=1200 SPARES=1`), in about 68 minutes
+on 12 threads. `make check-spares GRADE=1200 SPARES=1 SPARES_STAGE=4_cts`
+runs the spare check and its fault test on one stage, and `make doc-pictures
+GRADE=1200 SPARES=1` draws release 2.1's picture.
 `make signoff-2.0` builds release 2.0 from a clean checkout: release 1.1's
 layouts and hand-off views (which the grade is held to), the grade's layouts
 of both levels with `GRADE=1200` in `build/grade_1200` (about 10 minutes on
@@ -260,6 +358,6 @@ is not committed.
 | `scripts/` | the project's own checks and the scripts that the flow calls |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `eco/` | release 1.1: the RTL and bench patches, the cell finder, the ECO stage and the fault of the ECO's configuration |
-| `grade_1200/` | release 2.0: the grade's RTL patch and the fault of its top configuration |
+| `grade_1200/` | release 2.0: the grade's RTL patch and the faults of its top configurations (2.0 and 2.1) |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
