@@ -40,7 +40,8 @@ build folder on 12 threads, which ran `make signoff-2.1` with
 `SIGNOFF_FLAGS=--record` (releases 1.0, 1.1 and 2.0 rebuilt, release 2.0's
 hand-off views, release 2.1's layouts, sign-off of both levels, the hand-off
 of 2.1 and its own checks), then `signoff run --release` on both of its
-configurations. The run record is
+configurations. Commits after 93473b1 hold the sign-off record of that run
+(af9cde8) and change records and documents only. The run record is
 [runs/23_release_2_1.rst](runs/23_release_2_1.rst). Release 2.0's figures
 are from run 29.
 
