@@ -304,8 +304,10 @@ grade's mutant tests (`make GRADE=1200 sim-mutants sim-mutants-test`) and
 the lockstep comparison of the grade's ingest with release 1.1's with its
 fault run (`make GRADE=1200 sim-ingest-lockstep sim-ingest-lockstep-test`). `.ci/run`
 installs what CI needs and calls `make ci`; a fresh clone of commit
-2470bcf with an empty HOME passed it (exit 0) on 12 threads in 16 minutes,
-with the mutant tests; later commits change documents only.
+747e623 with an empty HOME passed it (exit 0) on 4 threads in 29 minutes,
+with the mutant and lockstep tests, while release 2.1's `--release` runs
+shared the machine (commit 2470bcf took 16 minutes on 12 threads); later
+commits change documents only.
 
 `make signoff` builds every level of release 1.0 to GDS (about 4 minutes on 8
 threads from an empty build folder), runs the sign-off command on the
