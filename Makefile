@@ -531,5 +531,34 @@ signoff-2.1: eco
 	if [ $$status -ne 0 ]; then echo "signoff-2.1: FAIL:$$failed"; else echo "signoff-2.1: PASS"; fi; \
 	exit $$status
 
+# release 2.2
+# The keep-error flag as a metal-only change on release 2.1's routed top,
+# with GRADE=1200 SPARES=1. The patches in eco/keep_error are applied to a
+# copy of release 2.1's sources, which synthesis takes as the reference
+# netlist. A plan stage finds the spares and nets on the routed top and
+# lists every new connection; the change stage makes them and routes the
+# changed nets alone. The partition is release 2.1's.
+KEEP_DIR := $(BUILD)/keep_error
+KEEP_SRC := $(KEEP_DIR)/src
+KEEP_PATCHES := $(sort $(wildcard eco/keep_error/*.patch))
+KEEP_DESIGN := $(KEEP_SRC)/design.json
+KEEP_CONFIG := signoff/bioko_dce_2_2.toml
+
+$(KEEP_SRC).stamp: $(GRADE_SRC).stamp FORCE
+	@$(STAMP) $@ $< $(KEEP_PATCHES) scripts/eco_design.py
+
+$(KEEP_DESIGN): $(KEEP_SRC).stamp $(GRADE_DESIGN)
+	rm -rf $(KEEP_SRC)
+	mkdir -p $(KEEP_SRC)
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(KEEP_SRC)/
+	for patch in $(KEEP_PATCHES); do patch -p1 -s --fuzz=0 -d $(KEEP_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design design.json --copy $(KEEP_SRC) --period clk=0.833 \
+	  --sdc constraints/grade_1200/bioko_dce.func.sdc --out $@
+
+.PHONY: keep-error-source keep-error
+keep-error-source: $(KEEP_DESIGN)
+
+include tools/keep_error.mk
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -188,6 +188,15 @@ ending with ``in_tlast``. Every beat of a chunk except the last carries 16
 bytes (``in_tkeep`` all ones). The last beat carries 1 to 16 bytes, with
 ``in_tkeep`` ones from bit 0 upwards. Any other ``in_tkeep`` is a protocol
 error, after which the records are unspecified, but the engine keeps running.
+From release 2.2, STATUS bit 4 (KEEP_ERROR, see Register port) flags the two
+errors that change chunk lengths and byte counts: a transferred beat with
+``in_tkeep[0]`` low, and a transferred beat with ``in_tlast`` low and
+``in_tkeep[15]`` low. The other patterns are not flagged. These are a last
+beat with ``in_tkeep[0]`` high and a zero below its highest one, and a beat
+other than a last beat with ``in_tkeep[0]`` and ``in_tkeep[15]`` high and a
+zero between them. Detecting them takes a comparison of all 16 bits, about 40
+gates across the ingest area, which release 2.2 leaves to a later change of
+the base layers because it is made from spare cells in metal alone.
 Bytes of a last beat above its ``in_tkeep`` are ignored by the hash and never
 reach the records.
 ``in_tuser`` is high on every beat of a reference chunk and low on every beat
@@ -432,7 +441,7 @@ each other have no defined order.
      - read
      - 0x1
      - bit 0 ``pm_sleep_ack``, bit 1 side 0 busy, bit 2 side 1 busy,
-       bit 3 aligned
+       bit 3 aligned, bit 4 KEEP_ERROR (release 2.2)
    * - 4
      - CHUNKS
      - read
@@ -457,7 +466,8 @@ each other have no defined order.
      - CLEAR
      - write
      -
-     - any write clears counters 4 to 7; reads 0
+     - any write clears counters 4 to 7 and, from release 2.2,
+       KEEP_ERROR; reads 0
 
 Other addresses read 0 and ignore writes. Counters are 32 bits and wrap. A
 write to CUT_MASK or MIN_COPY while a chunk or pair is in progress applies
@@ -473,6 +483,20 @@ counter is counted at the same edge, and to 0 otherwise, so no event is lost
 when the controller reads the counters and then clears them under traffic.
 In release 1.0 a CLEAR sets every counter to 0, and an event counted at the
 edge of the clear is lost.
+
+KEEP_ERROR (STATUS bit 4, release 2.2) is set at the rising ``clk`` edge at
+which an ingest beat is transferred (``in_tvalid`` and ``in_tready`` high)
+with ``in_tkeep[0]`` low, or with ``in_tlast`` low and ``in_tkeep[15]`` low.
+A beat offered while ``in_tready`` is low sets nothing. Once set, the bit
+stays set until a CLEAR or ``rst_n``. A CLEAR performed at an edge clears it,
+except that a beat that sets it at the same edge leaves it set, as for the
+counters. ``rst_n`` clears it, and ``reg_rst_n`` alone leaves it as it is. It
+works in every power state, sketch-only operation with VDD_DE off included,
+and it changes nothing else: the engine takes a flagged beat exactly as it
+did before. A read of STATUS returns the bit as it stood before the edge at
+which the read is performed, as for the other STATUS bits, so a beat that
+sets it at the edge of a read shows at the next read. In releases up to 2.1
+bit 4 reads 0.
 
 Power handshake
 ---------------
@@ -514,12 +538,12 @@ is in reset.
        controller enters the sleep state (``pm_sleep_ack`` high, isolation
        on), so the engine always leaves reset asleep and wakes only by the
        handshake. A register access in progress is completed after the reset,
-       from its captured copy.
+       from its captured copy. From release 2.2 it also clears KEEP_ERROR.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - clears the register port's handshake. A write already passed to the
        ``clk`` domain is done completely or not at all, never in part. The
-       host must start the access again.
+       host must start the access again. KEEP_ERROR is kept.
    * - partition reset
      - 16 ``clk`` cycles
      - driven by the power controller only; held while asleep.
@@ -543,6 +567,10 @@ Requests that meet
    * - register write and counter update in one cycle
      - CLEAR keeps the event of its own cycle, so the counter reads 1; a
        threshold write applies from the next chunk or pair
+   * - CLEAR and a flagged ingest beat at one edge (release 2.2)
+     - KEEP_ERROR stays set
+   * - STATUS read and a flagged ingest beat at one edge (release 2.2)
+     - the read returns KEEP_ERROR as it was before the edge
    * - sleep request and a pair in progress
      - the target in progress is finished and sent, a reference without a
        target is dropped
@@ -567,6 +595,12 @@ Releases
    * - 2.0
      - 1.2 GHz
      - as release 1.1
+   * - 2.1
+     - 1.2 GHz
+     - as release 1.1
+   * - 2.2
+     - 1.2 GHz
+     - as release 1.1, with STATUS bit 4 KEEP_ERROR
 
 Release 2.0 is a speed grade of release 1.1. Its ports, port behaviour,
 registers and counter rule are those of release 1.1, and every rule on this

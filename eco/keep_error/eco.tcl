@@ -1,0 +1,123 @@
+set ::clock_tree_built 1
+source flow/common/setup.tcl
+source flow/common/timing_report.tcl
+source flow/common/checks.tcl
+source flow/common/clock.tcl
+source flow/common/finish.tcl
+
+set block [ord::get_db_block]
+
+# slack of release 2.1 as routed
+extract_routed eco_start
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+# the plan
+set plan {}
+set channel [open $::env(KEEP_PLAN)]
+gets $channel
+while {[gets $channel line] >= 0} {
+  if {$line ne ""} {
+    lappend plan [split $line "\t"]
+  }
+}
+close $channel
+
+# signals stay on M2 to M5, so that M6 to M9 and their vias are release 2.1's
+set_routing_layers -signal M2-M5 -clock M2-M7
+global_route -start_incremental
+
+# connections
+# Spare gates and tie nets are don't-touch, which also stops a connection:
+# it is lifted for each change and set again after it.
+set touched {}
+set created 0
+foreach row $plan {
+  lassign $row name cell pin before after
+  set inst [find_inst $name]
+  if {[[$inst getMaster] getName] ne $cell} {
+    error "eco: $name is a [[$inst getMaster] getName], not a $cell"
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {($old eq "NULL" && $before ne "") || ($old ne "NULL" && [$old getName] ne $before)} {
+    error "eco: $name/$pin is not on '$before'"
+  }
+  set new [$block findNet $after]
+  if {$new eq "NULL"} {
+    set new [odb::dbNet_create $block $after]
+    incr created
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach net [list $old $new] {
+    if {$net ne "NULL"} {
+      dict set held [$net getName] [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      if {[lsearch -exact $touched $net] < 0} {
+        lappend touched $net
+      }
+    }
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $new
+  $inst setDoNotTouch $kept
+}
+dict for {name kept} $held {
+  [$block findNet $name] setDoNotTouch $kept
+}
+
+# the changed nets lose their wires and are routed again
+set rerouted 0
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: [llength $plan] connections, $created nets made, $rerouted nets to route"
+
+global_route -end_incremental
+detailed_route -output_drc $build/final.route_drc.rpt -verbose 1
+puts "route: [finish_route] markers left after mending"
+
+extract_routed final
+
+report_insertion clk final
+report_insertion reg_clk final
+report_pin_arrival u_de/clk final
+report_corners final
+timing_report final none
+
+# the change's paths at both corners: from the ingest inputs and the clear
+# strobe through the flag, and from the flag to done_rdata[4]
+set flag [lindex [lsearch -inline -index 2 [lsearch -all -inline -index 1 $plan DFFASRHQNx1_ASAP7_75t_R] RESETN] 0]
+sta::redirect_file_begin $build/final.change_paths.txt
+foreach port {{in_tkeep[0]} {in_tkeep[15]} in_tlast in_tvalid} {
+  foreach delay {max min} {
+    report_checks -path_delay $delay -from [get_ports $port] -to [get_pins $flag/D] -format full_clock_expanded -fields {slew cap} -digits 1
+  }
+}
+foreach delay {max min} {
+  report_checks -path_delay $delay -through [get_nets keep_error_clear] -format full_clock_expanded -fields {slew cap} -digits 1
+  report_checks -path_delay $delay -from [get_pins $flag/CLK] -through [get_nets keep_error_read] -format full_clock_expanded -fields {slew cap} -digits 1
+}
+sta::redirect_file_end
+
+check_begin final
+check_constraints final
+check_legal_placement final
+check_supplies final {VDD VDD_DE VSS}
+check_routing final
+report_design_area
+save_stage final
+check_end final
