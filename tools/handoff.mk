@@ -2,17 +2,19 @@
 # RELEASE=1.1 takes the top from the ECO's build folder, with release 1.0's
 # partition, into a folder of its own; RELEASE=2.0 takes both levels of the
 # 1.2 GHz grade (GRADE=1200) with its constraints, and RELEASE=2.1 those of
-# the grade with spare groups (GRADE=1200 SPARES=1), with the spare list
+# the grade with spare groups (GRADE=1200 SPARES=1), with the spare list;
+# RELEASE=2.2 takes the keep-error change's top with release 2.1's partition,
+# and marks the spares that the change uses
 RELEASE ?= 1.0
-ifeq ($(filter 1.0 1.1 2.0 2.1,$(RELEASE)),)
-$(error RELEASE is 1.0, 1.1, 2.0 or 2.1, not $(RELEASE))
+ifeq ($(filter 1.0 1.1 2.0 2.1 2.2,$(RELEASE)),)
+$(error RELEASE is 1.0, 1.1, 2.0, 2.1 or 2.2, not $(RELEASE))
 endif
 ifeq ($(RELEASE)$(GRADE)$(SPARES),2.0)
 $(error RELEASE=2.0 is the 1.2 GHz grade: give GRADE=1200 as well)
 endif
-ifeq ($(filter 2.1,$(RELEASE)),2.1)
+ifneq ($(filter 2.1 2.2,$(RELEASE)),)
 ifneq ($(GRADE)$(SPARES),12001)
-$(error RELEASE=2.1 is the grade with spare groups: give GRADE=1200 SPARES=1 as well)
+$(error RELEASE=$(RELEASE) is built on the grade with spare groups: give GRADE=1200 SPARES=1 as well)
 endif
 endif
 ifeq ($(RELEASE)$(SPARES),2.01)
@@ -20,9 +22,9 @@ $(error RELEASE=2.0 has no spare groups: leave SPARES unset)
 endif
 HANDOFF_SOURCE ?= $(BUILD)
 HANDOFF_DIR ?= build/handoff$(if $(filter 1.0,$(RELEASE)),,_$(RELEASE))
-HANDOFF_SDC_DIR := constraints$(if $(filter 2.0 2.1,$(RELEASE)),/grade_1200)
+HANDOFF_SDC_DIR := constraints$(if $(filter 2.0 2.1 2.2,$(RELEASE)),/grade_1200)
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
-HANDOFF_TOP = $(if $(filter 1.1,$(RELEASE)),$(ECO_DIR),$(HANDOFF_SOURCE))/bioko_dce
+HANDOFF_TOP = $(if $(filter 1.1,$(RELEASE)),$(ECO_DIR),$(if $(filter 2.2,$(RELEASE)),$(KEEP_DIR),$(HANDOFF_SOURCE)))/bioko_dce
 HANDOFF_DE = $(HANDOFF_SOURCE)/bioko_de
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func sketch shift
@@ -43,7 +45,7 @@ HANDOFF_KIT_LEFS = $(TECH_LEF) $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(v
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,bioko_dce.gds bioko_dce.lef bioko_dce.v bioko_de.v bioko_dce.upf \
   $(foreach corner,$(HANDOFF_CORNERS),bioko_dce_$(corner).lib bioko_dce_$(corner).spef bioko_de_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),bioko_dce.$(mode).sdc) $(if $(filter 2.1,$(RELEASE)),bioko_dce_spares.tsv))
+  $(foreach mode,$(HANDOFF_MODES),bioko_dce.$(mode).sdc) $(if $(filter 2.1 2.2,$(RELEASE)),bioko_dce_spares.tsv))
 
 # the views, the read of each mode's constraints, then the folder's check;
 # every part runs, and the target fails at the end if any part failed
@@ -86,15 +88,18 @@ $(HANDOFF_DIR)/bioko_de.v: $(HANDOFF_WORK)/de_v.inputs
 	@mkdir -p $(@D)
 	cp $(HANDOFF_DE)/final.v $@
 
-# spare list of release 2.1
+# spare list of releases 2.1 and 2.2
 # both levels' spares as the final layouts hold them, written by the spare
-# check, which must pass on each level first
-HANDOFF_INPUTS_top_spares = $(HANDOFF_TOP)/spares.tsv $(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/final.v
+# check, which must pass on each level first; release 2.2's top keeps
+# release 2.1's list and marks the spares that its plan uses
+HANDOFF_SPARES_USED = $(if $(filter 2.2,$(RELEASE)),$(HANDOFF_TOP)/plan.tsv)
+HANDOFF_INPUTS_top_spares = $(HANDOFF_TOP)/spares.tsv $(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/final.v $(HANDOFF_SPARES_USED)
 HANDOFF_INPUTS_de_spares = $(HANDOFF_DE)/spares.tsv $(HANDOFF_DE)/final.def $(HANDOFF_DE)/final.v \
   $(HANDOFF_DE)/abstract/bioko_de.lef
 $(HANDOFF_DIR)/bioko_dce_spares.tsv: $(HANDOFF_WORK)/top_spares.inputs $(HANDOFF_WORK)/de_spares.inputs scripts/check_spares.py
 	@mkdir -p $(@D)
 	python3 scripts/check_spares.py $(call spare_check_args,bioko_dce,$(HANDOFF_TOP),final) \
+	  $(if $(HANDOFF_SPARES_USED),--used $(HANDOFF_SPARES_USED)) \
 	  --list-out $(HANDOFF_WORK)/spares_bioko_dce.tsv > $(HANDOFF_WORK)/spares_bioko_dce.log
 	python3 scripts/check_spares.py $(call spare_check_args,bioko_de,$(HANDOFF_DE),final) \
 	  --list-out $(HANDOFF_WORK)/spares_bioko_de.tsv > $(HANDOFF_WORK)/spares_bioko_de.log
@@ -213,9 +218,10 @@ handoff-read:
 
 # the folder's own check, then the same check on copies with one fault each
 # The timing views are of the functional mode, where scan_mode and scan_en
-# are held low: the scan ports are then constant and have no arcs, and
-# in_tkeep[0] is read by no logic (every beat holds its byte 0).
-HANDOFF_UNTIMED := --untimed "scan_mode scan_en scan_in scan_out in_tkeep[0]"
+# are held low: the scan ports are then constant and have no arcs. Up to
+# release 2.1, in_tkeep[0] is read by no logic (every beat holds its byte
+# 0); release 2.2's flag reads it.
+HANDOFF_UNTIMED := --untimed "scan_mode scan_en scan_in scan_out$(if $(filter 2.2,$(RELEASE)),, in_tkeep[0])"
 HANDOFF_CHECK_ARGS = --dir $(HANDOFF_DIR) --top bioko_dce --partition bioko_de --instance u_de \
   --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" --supplies "VDD VDD_DE VSS" \
   --supply-layer $(HANDOFF_SUPPLY_LAYER) $(HANDOFF_UNTIMED)

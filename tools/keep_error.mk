@@ -17,8 +17,9 @@ $(KEEP_DIR)/bioko_dce/1_synth.v: $(KEEP_DIR)/bioko_dce/1_synth.stamp
 $(KEEP_DIR)/bioko_dce/plan.stamp: $(BUILD)/bioko_dce/final.odb $(BUILD)/bioko_dce/spares.tsv FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call layout_sdc_files,bioko_dce) flow/common/*.tcl eco/keep_error/plan.tcl -- "$(LAYOUT_VT)"
 
-$(KEEP_DIR)/bioko_dce/plan.tsv $(KEEP_DIR)/bioko_dce/arrivals.tsv &: $(KEEP_DIR)/bioko_dce/plan.stamp
+$(KEEP_DIR)/bioko_dce/plan.tsv $(KEEP_DIR)/bioko_dce/arrivals.tsv $(KEEP_DIR)/bioko_dce/spares.tsv &: $(KEEP_DIR)/bioko_dce/plan.stamp
 	mkdir -p $(KEEP_DIR)/bioko_dce
+	cp $(BUILD)/bioko_dce/spares.tsv $(KEEP_DIR)/bioko_dce/spares.tsv
 	$(call layout_env,bioko_dce) BUILD_DIR=$(KEEP_DIR)/bioko_dce FAST_LIBS="$(call fast_libs,bioko_dce)" \
 	  IN_DB=$(BUILD)/bioko_dce/final.odb SPARE_LIST=$(BUILD)/bioko_dce/spares.tsv \
 	  $(LAYPNR) -log $(KEEP_DIR)/bioko_dce/plan.log eco/keep_error/plan.tcl > /dev/null 2>&1 \
