@@ -232,6 +232,8 @@ CI_JOBS ?= 1
 SIGNOFF_JOBS ?= $(THREADS)
 # --release for a release, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
+# release 2.2 runs release 2.1's partition again as it was released
+SIGNOFF_FLAGS_2_1 ?=
 SIGNOFF_OUT := $(BUILD)/signoff
 
 ci: tools-present
@@ -559,6 +561,73 @@ $(KEEP_DESIGN): $(KEEP_SRC).stamp $(GRADE_DESIGN)
 keep-error-source: $(KEEP_DESIGN)
 
 include tools/keep_error.mk
+
+# the change's stream, with release 2.1's partition
+$(KEEP_DIR)/bioko_dce/final.gds: $(KEEP_DIR)/bioko_dce/final.def flow/common/gds.py $(BUILD)/bioko_de/final.gds \
+  $(BUILD)/bioko_de/abstract/bioko_de.lef
+	$(PYTHON_EXE) flow/common/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,bioko_dce)) $(addprefix --gds ,$(CELL_GDS)) \
+	  --lef $(BUILD)/bioko_de/abstract/bioko_de.lef --block bioko_de=$(BUILD)/bioko_de/final.gds \
+	  --allow-empty 'fakeram' --out $@
+
+KEEP_VIEWS := $(addprefix $(KEEP_DIR)/bioko_dce/,1_synth.v plan.tsv final.def final.v final.gds)
+keep-error: $(KEEP_DESIGN) $(KEEP_VIEWS)
+
+# own checks of release 2.2, with GRADE=1200 SPARES=1: those of release 2.1
+# on the change's top and release 2.1's partition, flat timing on the mode
+# and hand-off constraints, the spare check with the plan's list of used
+# spares, the drop-in check against release 2.1's abstract and bump map, and
+# the register-port reset sweeps on the patched RTL and the final netlists
+HANDOFF_DIR_2_2 := build/handoff_2.2
+KEEP_TOP := $(KEEP_DIR)/bioko_dce
+KEEP_NETLISTS = NETLIST=$(KEEP_TOP)/final.v NETLIST_DE=$(BUILD)/bioko_de/final.v
+KEEP_CHECK_LEVELS = CHECK_TOP_NETLIST=$(KEEP_TOP)/final.v CHECK_DE_NETLIST=$(BUILD)/bioko_de/final.v \
+  CHECK_TOP_DB=$(KEEP_TOP)/final.odb CHECK_DE_DB=$(BUILD)/bioko_de/final.odb
+KEEP_DROPIN = DROPIN_REFERENCE_LEF=$(HANDOFF_DIR_2_1)/bioko_dce.lef DROPIN_REFERENCE_BUMPS=$(BUILD)/bioko_dce/bumps.tsv \
+  DROPIN_LEF=$(HANDOFF_DIR_2_2)/bioko_dce.lef DROPIN_BUMPS=$(BUILD)/bioko_dce/bumps.tsv
+.PHONY: own-checks-2.2 signoff-2.2
+own-checks-2.2: keep-error-source
+	@test "$(GRADE)$(SPARES)" = 12001 || { echo "own-checks-2.2: give GRADE=1200 SPARES=1"; exit 1; }
+	@status=0; failed=""; \
+	$(MAKE) --no-print-directory own-checks OWN_TOP=$(KEEP_TOP) FLAT_SDC_DIR=$(HANDOFF_DIR_2_2) \
+	  FLAT_DIR=$(CHECKS_BUILD)/flat_2.2 SCAN_DIR=$(CHECKS_BUILD)/scan_2.2 \
+	  FLOORPLAN_TOP_DEF=$(KEEP_TOP)/final.def FLOORPLAN_DE_DEF=$(BUILD)/bioko_de/final.def \
+	  || { status=1; failed="$$failed own-checks"; }; \
+	$(MAKE) --no-print-directory check-flat-timing CHECK_STAGE=final $(KEEP_CHECK_LEVELS) FLAT_SDC_DIR=constraints/grade_1200 \
+	  FLAT_DIR=$(CHECKS_BUILD)/flat_modes_2.2 || { status=1; failed="$$failed flat-timing-modes"; }; \
+	$(MAKE) --no-print-directory check-spares-2.2 || { status=1; failed="$$failed spares"; }; \
+	$(MAKE) --no-print-directory check-dropin $(KEEP_DROPIN) || { status=1; failed="$$failed dropin"; }; \
+	$(MAKE) --no-print-directory check-test-dropin $(KEEP_DROPIN) || { status=1; failed="$$failed dropin-test"; }; \
+	for period in $(REGPORT_RESET_PERIODS); do \
+	  $(MAKE) --no-print-directory sim-regport-reset PERIOD_NS=$$period SIM_RTL="$(KEEP_RTL_FILES)" \
+	    REGPORT_RESET_RUN=keep_error_rtl_$$period || { status=1; failed="$$failed regport-reset-rtl-$$period"; }; \
+	  $(MAKE) --no-print-directory sim-regport-reset PERIOD_NS=$$period $(KEEP_NETLISTS) \
+	    || { status=1; failed="$$failed regport-reset-netlist-$$period"; }; \
+	done; \
+	$(MAKE) --no-print-directory sim-regport-reset-fault SIM_RTL="$(KEEP_RTL_FILES)" \
+	  REGPORT_FAULT_DIR=$(KEEP_DIR)/regport_reset_fault || { status=1; failed="$$failed regport-reset-fault"; }; \
+	if [ $$status -ne 0 ]; then echo "own checks 2.2: FAIL:$$failed"; else echo "own checks 2.2: PASS"; fi; \
+	exit $$status
+
+# release 2.2 from a clean checkout: the layouts of releases 1.0 to 2.1, the
+# sign-off run of release 2.1's partition (the top's levels check reads it)
+# and release 2.1's hand-off views (the drop-in reference), then the change,
+# its sign-off, its hand-off views and its own checks. Every part runs, and
+# the target fails if any part failed.
+signoff-2.2: eco
+	@status=0; failed=""; \
+	$(GRADE_MAKE) final || { status=1; failed="$$failed layout-2.0"; }; \
+	$(SPARES_MAKE) final || { status=1; failed="$$failed layout-2.1"; }; \
+	signoff run signoff/bioko_de_2_1.toml $(SIGNOFF_FLAGS_2_1) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_de_2_1 \
+	  || { status=1; failed="$$failed bioko_de_2_1"; }; \
+	$(SPARES_MAKE) handoff RELEASE=2.1 || { status=1; failed="$$failed handoff-2.1"; }; \
+	$(SPARES_MAKE) keep-error || { status=1; failed="$$failed change"; }; \
+	signoff run $(KEEP_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_dce_2_2 \
+	  || { status=1; failed="$$failed bioko_dce_2_2"; }; \
+	$(SPARES_MAKE) handoff RELEASE=2.2 || { status=1; failed="$$failed handoff"; }; \
+	$(SPARES_MAKE) own-checks-2.2 || { status=1; failed="$$failed own-checks"; }; \
+	if [ $$status -ne 0 ]; then echo "signoff-2.2: FAIL:$$failed"; else echo "signoff-2.2: PASS"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

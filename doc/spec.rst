@@ -1728,3 +1728,246 @@ Checks of release 2.1
    * - floorplan, scan, four-state runs, reset sweeps, clock tree, SLVT
      - as for release 2.0, on release 2.1's final layouts; the spare flops
        are counted in their chains
+
+Release 2.2, the keep-error flag
+--------------------------------
+
+Release 2.2 adds one status bit, KEEP_ERROR (STATUS bit 4), to release 2.1
+and changes nothing else. The bit is made in the metal layers of release
+2.1's routed top alone, from its spare cells: the base layers, the
+placement, the clock tree, the ports, pins and outline of release 2.1 stay as
+they are, and the partition is release 2.1's, byte for byte. It is the
+project's first metal-only change. It is signed off by the configuration
+``bioko_dce_2_2`` with the grade's limits, and ``make GRADE=1200 SPARES=1
+keep-error`` builds it in ``build/grade_1200_spares/keep_error``.
+
+Function
+~~~~~~~~
+
+The bit's rule is given in the Bioko-DCE interface, sections Ingest and
+Register port. In the RTL it is one register, ``keep_error`` in
+``bioko_regport_regs``, reset by the register block's ``rst_n``, with the
+next value ``keep_fault || (keep_error && !clear)``, and one input of the
+STATUS read value. ``keep_fault`` is formed at the top from the ingest ports:
+a transfer (``in_tvalid && in_tready``) with ``!in_tkeep[0] || (!in_tlast &&
+!in_tkeep[15])``. The change to the RTL and the bench is a pair of patches
+in ``eco/keep_error``, which make applies to a copy of release 2.1's sources.
+Synthesis of that copy, with release 2.1's script and settings, gives the
+reference netlist for equivalence. The files of release 2.1 stay as they
+are.
+
+The change in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two stages run on release 2.1's routed top. The plan stage
+(``eco/keep_error/plan.tcl``) finds the spares and nets and writes every new
+connection to ``plan.tsv``. The change stage (``eco/keep_error/eco.tcl``)
+makes those connections and routes the changed nets. No cell is added,
+removed, moved or resized.
+
+The plan takes the ingest's nets by query. ``in_tkeep[0]`` is the port's net,
+which had no load. ``in_tkeep[15]`` and ``in_tlast`` are taken after their
+port buffers. The transfer is the output of the ingest's own AND of the
+buffered ``in_tvalid`` and the net that drives the ``in_tready`` port's
+buffer. Four nets of the register block are taken by their synthesis names in
+release 2.1's netlist, and the plan checks each one's driving cell:
+
+* ``u_regport/u_regs/_0329_``, the clear strobe (a CLEAR performed), driven by
+  an inverter,
+* ``u_regport/u_regs/_0132_``, low only for addresses 0 to 3,
+* ``u_regport/u_regs/_0135_``, low only for addresses 3, 7, 11 and 15,
+* ``u_regport/u_regs/_0168_``, input B of the ``NAND2x1`` whose output is the
+  read value of bit 4, at pin A1 of the ``AO32x1`` that loads
+  ``done_rdata[4]`` on a read.
+
+The flag joins the read value at that NAND's input and not at its output,
+because the output net has wire on M6, which the change must keep. The
+term at B is replaced by ``b && !(address 3 && flag)``, so that the NAND
+gives the old read value or address 3 and the flag.
+
+Equivalence with the patched RTL proves that each of them does what its
+name here says. Each group of gates is the spare group with the least summed
+distance to its nets' drivers: ``g00_06`` by the ingest pins (its gates at
+y = 119.6 um) and ``g00_02`` by the register block (y = 45.9 um), 73.7 um
+apart.
+
+The flag's flop is chosen before any wire is drawn, from the clock arrivals
+of release 2.1's tree. The plan stage extracts the routed top and compares
+the clock arrival of each spare reset flop within 40 um of the ingest group
+with the mean arrival over the top's registers, from which the port budgets
+count. It takes the nearest flop within 10 ps of the mean at both corners,
+else the one nearest the mean. The candidates (``arrivals.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - distance from the ingest group
+     - arrival at SS, from the mean
+     - arrival at FF, from the mean
+   * - ``spare_g00_06_rsff``
+     - 0 um
+     - 302.8 ps, +4.4 ps
+     - 192.8 ps, +2.2 ps
+   * - ``spare_g00_07_rsff``, ``spare_g00_05_rsff``
+     - 18.4 um
+     - +3.5 and +4.7 ps
+     - +1.5 and +3.3 ps
+   * - ``spare_g01_06_rsff``
+     - 19.3 um
+     - +5.1 ps
+     - +2.5 ps
+   * - five more, 37 to 38 um away
+     - 37.0 to 38.0 um
+     - +1.9 to +6.1 ps
+     - 0.0 to +3.9 ps
+
+The mean is 298.3 ps at SS and 190.7 ps at FF. ``spare_g00_06_rsff`` is taken:
+it arrives 4.4 ps after the mean at SS, which adds to the input paths' setup
+budget, and 2.2 ps after it at FF, which takes as much from their hold
+margin.
+
+The gates of the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs
+     - output
+   * - ``spare_g00_06_buf2``
+     - port buffer of ``in_tkeep[0]``
+     - ``in_tkeep[0]``
+     - ``keep_error_keep0_port``
+   * - ``spare_g00_06_buf4``
+     - hold delay of ``in_tkeep[0]``
+     - ``keep_error_keep0_port``
+     - ``keep_error_keep0``
+   * - ``spare_g00_06_oai21``
+     - fault, ``!in_tkeep[0] | !in_tlast & !in_tkeep[15]``
+     - buffered ``in_tlast`` (A1), buffered ``in_tkeep[15]`` (A2),
+       ``keep_error_keep0`` (B)
+     - ``keep_error_fault``
+   * - ``spare_g00_06_nor2``
+     - hold term, flag and not clear
+     - the flop's QN, ``keep_error_clear``
+     - ``keep_error_hold``
+   * - ``spare_g00_06_ao22``
+     - next value, transfer and fault, or hold
+     - transfer, ``keep_error_fault``, ``keep_error_hold``, the high tie
+     - ``keep_error_next``
+   * - ``spare_g00_06_rsff__scan_mux``
+     - the flop's scan multiplexer, functional input
+     - ``keep_error_next`` (A1); scan inputs unchanged
+     - the flop's D, unchanged
+   * - ``spare_g00_06_rsff``
+     - the flag, reset by ``core_rst_n``
+     - RESETN on the leaf of ``core_rst_n``'s buffer tree nearest the flop;
+       SETN on the high tie, clock and chain unchanged
+     - QN (the inverted flag), unchanged net
+   * - ``spare_g00_06_inv2``
+     - the flag toward the register block
+     - the flop's QN
+     - ``keep_error_flag``
+   * - ``spare_g00_02_buf4``
+     - the clear strobe toward the ingest group
+     - ``u_regport/u_regs/_0329_``
+     - ``keep_error_clear``
+   * - ``spare_g00_02_nor2``
+     - address 3
+     - ``u_regport/u_regs/_0132_``, ``u_regport/u_regs/_0135_``
+     - ``keep_error_address``
+   * - ``spare_g00_02_inv1``
+     - read term, inverted
+     - ``u_regport/u_regs/_0168_``
+     - ``keep_error_term``
+   * - ``spare_g00_02_aoi21``
+     - read term unless address 3 and flag
+     - ``keep_error_address`` (A1), ``keep_error_flag`` (A2),
+       ``keep_error_term`` (B)
+     - ``keep_error_read``, into pin B of ``u_regport/u_regs/_0893_``
+
+That is ten gates and one flop with its multiplexer from two groups. The
+flop's reset is ``core_rst_n``, the reset of the register block's own flops
+after the scan-mode bypass, and never the synchronizer's output, which
+carries scan data in shift. In shift, ``core_rst_n`` follows the ``rst_n``
+port, which is held high, so the flag shifts like any other flop, in its own
+place in its chain. The flop keeps its spare name. The flop and all gates
+are RVT, as every spare is.
+
+Every net whose connections change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - gains
+     - loses
+   * - ``in_tkeep[0]``
+     - ``spare_g00_06_buf2/A`` (its first load)
+     -
+   * - buffered ``in_tkeep[15]`` (``net4265``)
+     - ``spare_g00_06_oai21/A2``
+     -
+   * - buffered ``in_tlast`` (``net4275``)
+     - ``spare_g00_06_oai21/A1``
+     -
+   * - transfer (``u_ingest/_0097_``)
+     - ``spare_g00_06_ao22/A1``
+     -
+   * - the flop's QN (``spare_g00_06_rsff__scan_q``)
+     - ``spare_g00_06_nor2/A``, ``spare_g00_06_inv2/A``
+     -
+   * - ``core_rst_n`` leaf (``net12004``)
+     - ``spare_g00_06_rsff/RESETN``
+     -
+   * - ``u_regport/u_regs/_0329_``
+     - ``spare_g00_02_buf4/A``
+     -
+   * - ``u_regport/u_regs/_0132_``
+     - ``spare_g00_02_nor2/A``
+     -
+   * - ``u_regport/u_regs/_0135_``
+     - ``spare_g00_02_nor2/B``
+     -
+   * - ``u_regport/u_regs/_0168_``
+     - ``spare_g00_02_inv1/A``
+     - ``u_regport/u_regs/_0893_/B``
+   * - ``keep_error_keep0_port``, ``keep_error_keep0``, ``keep_error_fault``,
+       ``keep_error_hold``, ``keep_error_next``, ``keep_error_flag``,
+       ``keep_error_clear``, ``keep_error_address``, ``keep_error_term``,
+       ``keep_error_read``
+     - new nets, each from the output named above to its loads
+     -
+   * - ``spare_g00_06_low``
+     - 
+     - the inputs of ``buf2``, ``buf4``, ``oai21``, ``nor2`` and ``inv2``, and
+       the multiplexer's A1
+   * - ``spare_g00_06_high``
+     -
+     - A1, A2 and B1 of ``ao22``, and the flop's RESETN
+   * - ``spare_g00_02_low``
+     -
+     - the inputs of ``buf4``, ``nor2`` and ``inv1``
+   * - ``spare_g00_02_high``
+     -
+     - the inputs of ``aoi21``
+
+That is 24 nets. The plan writes the same list, pin by pin, in ``plan.tsv``,
+and the spare check reads it. The group's ties stay and drive their
+remaining spares.
+
+Routing
+~~~~~~~
+
+Only the changed nets are routed. A net that loses a pin loses its wires and
+is routed again. A net that only gains pins keeps its wires, and the router
+adds the branches to the new pins. Every other net's wires are marked fixed
+while the router runs, since it otherwise moves sound wires to make way: in
+the first try it moved 260 other nets, some of them on M6 and M7. The new
+wires stay on M2 to M5, with their cell pins reached on M1, and M6 to M9
+with their vias are release 2.1's. The three changed nets that had wire on
+M6 or M7 (the ``core_rst_n`` leaf, the buffered ``in_tkeep[15]`` and the
+flop's QN) only gain pins, so they keep it. The change therefore touches the
+masks of M1 to M5 and V1 to V4 alone.

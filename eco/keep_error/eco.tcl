@@ -75,11 +75,20 @@ dict for {name kept} $held {
   [$block findNet $name] setDoNotTouch $kept
 }
 
-# the changed nets lose their wires and are routed again
+# A net that loses a pin loses its wires and is routed again. A net that
+# only gains pins keeps its wires, so that its wires on M6 and above stay,
+# and the router adds the branches to the new pins.
+set losing {}
+foreach row $plan {
+  lassign $row name cell pin before after
+  if {$before ne ""} {
+    lappend losing $before
+  }
+}
 set rerouted 0
 foreach net $touched {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && [$net getName] in $losing} {
     odb::dbWire_destroy $wire
   }
   incr rerouted
@@ -87,8 +96,23 @@ foreach net $touched {
 puts "eco: [llength $plan] connections, $created nets made, $rerouted nets to route"
 
 global_route -end_incremental
-detailed_route -output_drc $build/final.route_drc.rpt -verbose 1
+
+# every other net's wires are fixed while the changed nets are routed,
+# since the router otherwise moves sound wires to make way
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $touched $net] >= 0} {
+    continue
+  }
+  $net setWireType FIXED
+  lappend held_nets $net
+}
+detailed_route -output_drc $build/final.route_drc.rpt -verbose 1 -droute_time_limit 600
 puts "route: [finish_route] markers left after mending"
+foreach net $held_nets {
+  $net setWireType ROUTED
+}
+puts "eco: [llength $held_nets] other nets held while routing"
 
 extract_routed final
 

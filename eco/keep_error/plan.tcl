@@ -139,9 +139,10 @@ if {$transfer eq ""} {
 
 # nets in the register block
 # Synthesis names of release 2.1's netlist, which the equivalence runs prove:
-# the clear strobe (a CLEAR performed), the address decodes that are low only
-# for addresses 0 to 3 and only for addresses 3, 7, 11 and 15, and the read
-# value of bit 4, pin A1 of the cell that loads done_rdata[4] on a read.
+# the clear strobe (a CLEAR performed), and the address decodes that are low
+# only for addresses 0 to 3 and only for addresses 3, 7, 11 and 15. The read
+# value of bit 4 is pin A1 of the cell that loads done_rdata[4] on a read,
+# and a NAND of two terms drives it.
 set clear [find_net u_regport/u_regs/_0329_]
 set address_high [find_net u_regport/u_regs/_0132_]
 set address_low [find_net u_regport/u_regs/_0135_]
@@ -151,6 +152,11 @@ set read_value [net_of $read_mux A1]
 if {![string match AO32* [[$read_mux getMaster] getName]] || [net_of $read_mux A2] ne [net_of $read_mux A3]} {
   error "plan: the read select of done_rdata\[4\] is not as release 2.1 has it"
 }
+set read_nand [driver_of $read_value]
+if {![string match NAND2* [[$read_nand getMaster] getName]]} {
+  error "plan: the read value of done_rdata\[4\] does not come from a NAND"
+}
+set read_term [net_of $read_nand B]
 if {![string match INV* [[[driver_of $clear] getMaster] getName]]} {
   error "plan: [$clear getName] is not the clear strobe of release 2.1"
 }
@@ -162,7 +168,7 @@ set ingest_points [list [list [expr {([$keep0_pin xMin] + [$keep0_pin xMax]) / 2
 foreach net [list $keep15 $last $transfer] {
   lappend ingest_points [centre [driver_of $net]]
 }
-set register_points [list [centre $read_mux]]
+set register_points [list [centre $read_nand]]
 foreach net [list $clear $address_high $address_low] {
   lappend register_points [centre [driver_of $net]]
 }
@@ -259,7 +265,6 @@ proc use {inst pin net function} {
 set ingest spare_${ingest_group}
 set register spare_${register_group}
 set high_ingest [find_net ${ingest}_high]
-set high_register [find_net ${register}_high]
 
 # fault term and next value by the ingest pins
 # in_tkeep[0] takes two buffers: with one, its hold slack at FF was 8.5 ps,
@@ -288,15 +293,19 @@ use [$flop_mux getName] A1 keep_error_next "functional input of the scan multipl
 use [$flop getName] RESETN [find_net $reset_leaf] "reset by core_rst_n"
 
 # address decode and read value by the register block
+# The flag joins the read value at the input of its NAND, whose output net
+# has wire on M6: the term at B is gated to NAND(a, b & !(address 3 & flag)),
+# which is the read value or address 3 and flag.
 use ${register}_buf4 A $clear "clear strobe to the ingest group"
 use ${register}_buf4 Y keep_error_clear "clear strobe to the ingest group"
 use ${register}_nor2 A $address_high "address 3"
 use ${register}_nor2 B $address_low "address 3"
 use ${register}_nor2 Y keep_error_address "address 3"
-use ${register}_ao22 A1 $read_value "read value bit 4: old | address 3 & flag"
-use ${register}_ao22 A2 $high_register "read value bit 4"
-use ${register}_ao22 B1 keep_error_address "read value bit 4"
-use ${register}_ao22 B2 keep_error_flag "read value bit 4"
-use ${register}_ao22 Y keep_error_read "read value bit 4"
-use [$read_mux getName] A1 keep_error_read "read value bit 4 into done_rdata\[4\]"
+use ${register}_inv1 A $read_term "read term, inverted"
+use ${register}_inv1 Y keep_error_term "read term, inverted"
+use ${register}_aoi21 A1 keep_error_address "read term unless address 3 and flag"
+use ${register}_aoi21 A2 keep_error_flag "read term unless address 3 and flag"
+use ${register}_aoi21 B keep_error_term "read term unless address 3 and flag"
+use ${register}_aoi21 Y keep_error_read "read term unless address 3 and flag"
+use [$read_nand getName] B keep_error_read "read value bit 4: old value or address 3 and flag"
 close $plan
