@@ -466,7 +466,7 @@ signoff-2.0: eco
 # faulted copies of that stage, each of which must fail; from placement on,
 # since the chains are stitched after global placement
 SPARES_STAGE ?= final
-spare_check_args = --spares $(2)/spares.tsv --def $(2)/$(3).def --netlist $(2)/$(3).v \
+spare_check_args = --spares $(2)/spares.tsv --def $(or $(4),$(2))/$(3).def --netlist $(or $(4),$(2))/$(3).v \
   $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,$(1))) \
   $(if $(filter bioko_dce,$(1)),--partition-lef $(BUILD)/bioko_de/abstract/bioko_de.lef)
 
@@ -627,6 +627,29 @@ signoff-2.2: eco
 	$(SPARES_MAKE) handoff RELEASE=2.2 || { status=1; failed="$$failed handoff"; }; \
 	$(SPARES_MAKE) own-checks-2.2 || { status=1; failed="$$failed own-checks"; }; \
 	if [ $$status -ne 0 ]; then echo "signoff-2.2: FAIL:$$failed"; else echo "signoff-2.2: PASS"; fi; \
+	exit $$status
+
+# spare check of release 2.2
+# The change's top against release 2.1's spare list and the change's plan:
+# each used spare on exactly its listed nets and on release 2.1's rules at
+# every other pin, every other spare on release 2.1's rules, and the
+# coverage of the spares left; then the same on faulted copies, among them
+# a spare rewired that the plan does not name. The partition is release
+# 2.1's and is checked as release 2.1 checks it. Nothing is built here.
+KEEP_SPARE_ARGS = $(call spare_check_args,bioko_dce,$(BUILD)/bioko_dce,final,$(KEEP_DIR)/bioko_dce) \
+  --used $(KEEP_DIR)/bioko_dce/plan.tsv
+.PHONY: check-spares-2.2
+check-spares-2.2:
+	@test "$(GRADE)$(SPARES)" = 12001 || { echo "check-spares-2.2: give GRADE=1200 SPARES=1"; exit 1; }
+	@status=0; failed=""; \
+	python3 scripts/check_spares.py $(call spare_check_args,bioko_de,$(BUILD)/bioko_de,final) \
+	  || { status=1; failed="$$failed bioko_de"; }; \
+	python3 tests/spares/test_bad_spares.py --work $(CHECKS_BUILD)/tests/spares_2_2/bioko_de -- \
+	  $(call spare_check_args,bioko_de,$(BUILD)/bioko_de,final) || { status=1; failed="$$failed bioko_de-test"; }; \
+	python3 scripts/check_spares.py $(KEEP_SPARE_ARGS) || { status=1; failed="$$failed bioko_dce"; }; \
+	python3 tests/spares/test_bad_spares.py --work $(CHECKS_BUILD)/tests/spares_2_2/bioko_dce -- $(KEEP_SPARE_ARGS) \
+	  || { status=1; failed="$$failed bioko_dce-test"; }; \
+	if [ $$status -ne 0 ]; then echo "check-spares-2.2: FAIL:$$failed"; else echo "check-spares-2.2: PASS"; fi; \
 	exit $$status
 
 clean:

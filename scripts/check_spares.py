@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 from collections import Counter, defaultdict
@@ -8,6 +9,7 @@ import netlist
 from trace_scan_chains import KIT_SUFFIX, ChainError, Level
 
 COLUMNS = ["group", "instance", "cell", "kind", "x_um", "y_um", "orient", "domain", "tie_low", "tie_high"]
+PLAN_COLUMNS = ["instance", "cell", "pin", "before", "after", "function"]
 KINDS = {"tie", "gate", "flop", "mux"}
 DOMAINS = {"bioko_dce": "VDD", "bioko_de": "VDD_DE"}
 # the spare list has OpenDB's names, the DEF its own
@@ -46,6 +48,34 @@ def read_spares(path):
     if not spares:
         raise InputError(f"{path}: no spare listed")
     return spares
+
+
+def read_used(path):
+    """Cells that a metal-only change reconnects, from its plan: each with its cell, the net of each changed pin
+    before and after the change, and the functions it takes."""
+    with open(path) as source:
+        lines = source.read().splitlines()
+    if not lines or lines[0].split("\t") != PLAN_COLUMNS:
+        raise InputError(f"{path}: header is not {' '.join(PLAN_COLUMNS)}")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(PLAN_COLUMNS) or not all(fields[index] for index in (0, 1, 2, 4, 5)):
+            raise InputError(f"{path}:{number}: unparsed line: {line}")
+        # the plan has OpenDB's names, which escape brackets in hierarchical names
+        instance, cell, pin, before, after = (field.replace("\\", "") for field in fields[:5])
+        entry = used.setdefault(instance, {"cell": cell, "pins": {}, "functions": []})
+        if entry["cell"] != cell:
+            raise InputError(f"{path}:{number}: {instance} listed as {entry['cell']} and as {cell}")
+        if pin in entry["pins"]:
+            raise InputError(f"{path}:{number}: {instance}/{pin} listed twice")
+        entry["pins"][pin] = (before, after)
+        # later rows of a cell often give the short form of its first row's function
+        if not any(function.startswith(fields[5]) for function in entry["functions"]):
+            entry["functions"].append(fields[5])
+    if not used:
+        raise InputError(f"{path}: no used cell listed")
+    return used
 
 
 def read_lef(paths):
@@ -193,16 +223,21 @@ class Connections:
             raise InputError(str(error))
         self.module = module
         self.loads = defaultdict(list)
+        self.drivers = Counter()
         for name, pins in module.instances.items():
             master = masters[module.cells[name]]
             for pin, bits in pins.items():
                 if master["pins"].get(pin, {}).get("direction") != "OUTPUT":
                     for bit in bits:
                         self.loads[self.level.resolve(bit)].append(f"{name}/{pin}")
+                else:
+                    self.drivers.update(self.level.resolve(bit) for bit in bits)
         for port, direction in module.directions.items():
             if direction != "input":
                 for bit in netlist.expand(module, [port]):
                     self.loads[self.level.resolve(bit)].append(f"port {bit}")
+            else:
+                self.drivers.update(self.level.resolve(bit) for bit in netlist.expand(module, [port]))
 
     def net(self, inst, pin):
         bits = self.module.instances.get(inst, {}).get(pin)
@@ -321,7 +356,8 @@ def placement_faults(name, row, design):
     return faults
 
 
-def connection_faults(name, row, design, group):
+def connection_faults(name, row, design, group, listed=(), used=()):
+    """Faults against release 2.1's rules, on every pin of the spare that a change does not list."""
     connections = design["connections"]
     cell = design["module"].cells[name]
     pins = design["masters"][cell]["pins"]
@@ -329,6 +365,8 @@ def connection_faults(name, row, design, group):
     untied = []
 
     def tied(pin, nets):
+        if pin in listed:
+            return
         net = connections.net(name, pin)
         if net not in nets:
             untied.append(f"{pin} floating" if net is None else f"{pin} on {net}, not on {' or '.join(sorted(nets))}")
@@ -336,6 +374,8 @@ def connection_faults(name, row, design, group):
     # Repair drives scan_en and the shift path through inverter pairs as well
     # as buffers, so the walks pass inverters and hold only their parity.
     def driven(pin, port, inversions):
+        if pin in listed:
+            return
         found, _, count = connections.source(name, pin)
         if found != f"port {port}" or count % 2 != inversions:
             untied.append(f"{pin} from {found} through {count} inverters, not {'inverted ' * inversions}{port}")
@@ -359,18 +399,21 @@ def connection_faults(name, row, design, group):
         tied("SETN", {row["tie_high"]})
         tied("RESETN", {row["tie_high"]})
         found, inst, count = connections.source(name, "D")
-        if inst != f"{name}__scan_mux" or count % 2:
+        if "D" not in listed and (inst != f"{name}__scan_mux" or count % 2):
             untied.append(f"D from {found}, not from {name}__scan_mux")
     if row["kind"] == "flop":
         driven("CLK", "clk", 0)
     faults = [("untied", problem) for problem in untied]
 
     # outputs of gates and ties
+    # A gate may reach the other spares of its group, but not one that a change
+    # uses; a tie may, since a used gate keeps its unlisted inputs on the ties.
     if row["kind"] in ("gate", "tie"):
+        mates = group if row["kind"] == "tie" else group - set(used)
         for pin, info in pins.items():
             net = connections.net(name, pin)
-            others = [load for load in connections.loads.get(net, []) if load.split("/")[0] not in group]
-            if info["direction"] == "OUTPUT" and net and others:
+            others = [load for load in connections.loads.get(net, []) if load.split("/")[0] not in mates]
+            if info["direction"] == "OUTPUT" and net and others and pin not in listed:
                 more = f" and {len(others) - 1} more" if len(others) > 1 else ""
                 faults.append(("connected", f"{pin} on {net}, which reaches {others[0]}{more}"))
 
@@ -387,13 +430,80 @@ def connection_faults(name, row, design, group):
     return faults
 
 
-def coverage(design, limit):
+def free_pins(row, cell, pins):
+    """Pins that release 2.1 holds on a tie or leaves open, the only ones a metal-only change may move: the tie
+    nets they were on, or None for an open output."""
+    ties = {row["tie_low"], row["tie_high"]}
+    if row["kind"] == "gate":
+        return {pin: None if info["direction"] == "OUTPUT" else ties for pin, info in pins.items()
+                if info["use"] == "SIGNAL" and info["direction"] in ("INPUT", "OUTPUT")}
+    if row["kind"] == "mux":
+        return {"A1": ties}
+    if row["kind"] == "flop" and cell.startswith("SDF"):
+        return {"D": ties}
+    if row["kind"] == "flop":
+        return {"SETN": {row["tie_high"]}, "RESETN": {row["tie_high"]}}
+    return {}
+
+
+def listed_faults(name, entry, design, row=None):
+    """Faults of one cell that a change lists: its cell, each listed pin on exactly its listed net, and for a spare
+    each listed pin one that release 2.1 left free, as the plan says it was."""
+    connections = design["connections"]
+    cell = design["module"].cells[name]
+    pins = design["masters"][cell]["pins"]
+    kind = "used" if row else "changed"
+    faults = []
+    if entry["cell"] != cell:
+        faults.append((kind, f"listed as {entry['cell']}, {cell} in the netlist"))
+    free = free_pins(row, cell, pins) if row else None
+    for pin, (before, after) in entry["pins"].items():
+        if pin not in pins:
+            faults.append((kind, f"{pin} is not a pin of {cell}"))
+            continue
+        net = connections.net(name, pin)
+        if net != connections.level.resolve(after):
+            faults.append((kind, f"{pin} {'floating' if net is None else 'on ' + net}, listed on {after}"))
+        elif pins[pin]["direction"] == "OUTPUT" and connections.drivers[net] != 1:
+            faults.append((kind, f"{pin} on {net}, which has {connections.drivers[net]} drivers"))
+        elif pins[pin]["direction"] != "OUTPUT" and not connections.drivers[net]:
+            faults.append((kind, f"{pin} on {net}, which nothing drives"))
+        if free is None:
+            continue
+        if pin not in free:
+            faults.append((kind, f"{pin} is not a pin that release 2.1 ties or leaves open"))
+        elif free[pin] is None and before:
+            faults.append((kind, f"{pin} listed as on {before} before the change, release 2.1 leaves it open"))
+        elif free[pin] is not None and before not in free[pin]:
+            faults.append((kind, f"{pin} listed as on {before or 'nothing'} before the change, "
+                                 f"release 2.1 ties it to {' or '.join(sorted(free[pin]))}"))
+    return faults
+
+
+def describe(name, entry, design):
+    """The listed connections of one cell, with the loads of each listed output."""
+    connections = design["connections"]
+    pins = design["masters"][design["module"].cells[name]]["pins"]
+    parts = []
+    for pin, (_, after) in entry["pins"].items():
+        loads = connections.loads.get(connections.net(name, pin), [])
+        if pins.get(pin, {}).get("direction") == "OUTPUT" and loads:
+            more = f" and {len(loads) - 3} more" if len(loads) > 3 else ""
+            parts.append(f"{pin} {after} to {' '.join(loads[:3])}{more}")
+        else:
+            parts.append(f"{pin} {after}")
+    return f"{', '.join(parts)} ({'; '.join(entry['functions'])})"
+
+
+def coverage(design, limit, names=None):
     """The placed standard cell farthest from every group, its distance to the nearest group, and the count of cells
-    farther than the limit."""
+    farther than the limit; with names, groups are measured on those spares alone."""
     layout, masters, spares = design["layout"], design["masters"], design["spares"]
     components = layout["components"]
     corners = defaultdict(list)
     for name, row in spares.items():
+        if names is not None and name not in names:
+            continue
         if name in components and components[name]["at"]:
             corners[row["group"]].append(box(components[name], masters[components[name]["cell"]], layout["units"]))
     boxes = {group: (min(b[0] for b in found), min(b[1] for b in found),
@@ -418,7 +528,36 @@ def coverage(design, limit):
     return worst, measured, beyond
 
 
+def kind_coverage(design, kinds, used):
+    """For each cell kind, the largest distance from a placed standard cell to the nearest unused spare of the kind,
+    that cell, the same distance to every spare of the kind, and the counts of spares left and used."""
+    layout, masters, spares = design["layout"], design["masters"], design["spares"]
+    components = layout["components"]
+    boxes = {kind: ([], []) for kind in kinds}
+    for name, row in spares.items():
+        if row["cell"] in boxes and row["kind"] != "mux" and components.get(name, {}).get("at"):
+            boxes[row["cell"]][name in used].append(box(components[name], masters[row["cell"]], layout["units"]))
+    worst = {kind: [-1.0, None, 0.0] for kind in kinds}
+    for name, cell in design["module"].cells.items():
+        component = components[name]
+        if name in spares or component["status"] not in ("PLACED", "FIXED"):
+            continue
+        if masters[cell]["class"] not in STANDARD_CELLS:
+            continue
+        x0, y0, x1, y1 = box(component, masters[cell], layout["units"])
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        for kind, (left, taken) in boxes.items():
+            near_left = min((max(b[0] - x, 0, x - b[2]) + max(b[1] - y, 0, y - b[3]) for b in left), default=math.inf)
+            near = min((max(b[0] - x, 0, x - b[2]) + max(b[1] - y, 0, y - b[3]) for b in taken), default=math.inf)
+            found = worst[kind]
+            if near_left > found[0]:
+                found[0], found[1] = near_left, name
+            found[2] = max(found[2], min(near, near_left))
+    return {kind: (*worst[kind], len(boxes[kind][0]), len(boxes[kind][1])) for kind in kinds}
+
+
 def check(args):
+    used = read_used(args.used) if args.used else {}
     design = read_inputs(args)
     positions, broken = trace_chains(design["connections"])
     level = design["layout"]["design"]
@@ -438,8 +577,13 @@ def check(args):
         if found:
             spare_faults = [("missing", f"not in the {' or the '.join(found)}")]
         else:
+            entry = used.get(name)
             spare_faults = placement_faults(name, row, design)
-            spare_faults += connection_faults(name, row, design, groups[row["group"]])
+            spare_faults += connection_faults(name, row, design, groups[row["group"]], entry["pins"] if entry else (),
+                                              used)
+            if entry:
+                print(f"used  {name} {row['cell']} in group {row['group']}: {describe(name, entry, design)}")
+                spare_faults += listed_faults(name, entry, design, row)
         if row["kind"] == "flop" and not found:
             if name in positions:
                 chain, position, length = positions[name]
@@ -450,6 +594,19 @@ def check(args):
         for kind, detail in spare_faults:
             print(f"FAIL  {name}: {kind}: {detail}")
         faults.extend(kind for kind, _ in spare_faults)
+
+    # cells outside the spares that the change reconnects
+    for name, entry in used.items():
+        if name in spares:
+            continue
+        if name in module.instances:
+            print(f"cell  {name} {entry['cell']}, not a spare: {describe(name, entry, design)}")
+            cell_faults = listed_faults(name, entry, design)
+        else:
+            cell_faults = [("changed", "not in the netlist")]
+        for kind, detail in cell_faults:
+            print(f"FAIL  {name}: {kind}: {detail}")
+        faults.extend(kind for kind, _ in cell_faults)
 
     # counts, share and coverage
     present = [name for name in spares if name in module.instances]
@@ -476,25 +633,69 @@ def check(args):
         if distance > args.max_distance_um:
             faults.append("distance")
             print(f"FAIL  distance: {distance:.2f} um is above {args.max_distance_um} um, at {beyond} placed cells")
+    if args.used:
+        summary += used_counts(args, design, used, faults)
 
     if faults:
         counts = ", ".join(f"{kind} {count}" for kind, count in sorted(Counter(faults).items()))
         print(f"spares: FAIL {summary}, faults: {counts}")
         return 1
     if args.list_out:
-        write_list(args.list_out, level, spares, positions)
+        write_list(args.list_out, level, spares, positions, used if args.used else None)
     print(f"spares: PASS {summary}")
     return 0
 
 
-def write_list(path, level, spares, positions):
-    """The hand-off spare list: every spare as the layout holds it, flops with their chain and position."""
+def used_counts(args, design, used, faults):
+    """Counts of the spares used and left, and the coverage of the groups and kinds left; the summary's part."""
+    spares = design["spares"]
+    taken = [name for name in used if name in spares]
+    left = {name for name in spares if name not in used}
+    groups_used = {spares[name]["group"] for name in taken}
+    groups_left = {spares[name]["group"] for name in left if spares[name]["kind"] in ("gate", "flop")}
+    print(f"used: {len(taken)} of {len(spares)} spares ({100.0 * len(taken) / len(spares):.2f}%) in "
+          f"{len(groups_used)} groups, {len(left)} left in {len(groups_left)} groups with an unused gate or flop; "
+          f"other cells reconnected: {len(used) - len(taken)}")
+    print("used by cell: " + ", ".join(f"{cell} {count}" for cell, count in sorted(Counter(
+        spares[name]["cell"] for name in taken).items())))
+    summary = f", {len(taken)} used, {len(left)} left"
+
+    # groups left, on their unused spares
+    names = {name for name in left if spares[name]["group"] in groups_left}
+    worst, measured, beyond = coverage(design, args.max_distance_um, names)
+    if worst is None:
+        faults.append("distance")
+        print("FAIL  distance: no placed standard cell or no group left to measure")
+        return summary
+    distance, name, x, y, group = worst
+    print(f"largest distance to the groups left: {distance:.2f} um from {name} at ({x:.2f}, {y:.2f}) to group "
+          f"{group}, over {measured} placed cells (at most {args.max_distance_um} um)")
+    summary += f", largest distance to the groups left {distance:.2f} um"
+    if distance > args.max_distance_um:
+        faults.append("distance")
+        print(f"FAIL  distance: {distance:.2f} um to the groups left is above {args.max_distance_um} um, "
+              f"at {beyond} placed cells")
+
+    # each kind that the change took, reported only
+    kinds = {spares[name]["cell"] for name in taken if spares[name]["kind"] in ("gate", "flop")}
+    for kind, (distance, name, every, count_left, count_used) in sorted(kind_coverage(design, kinds, used).items()):
+        nearest = f"largest distance to one left {distance:.2f} um from {name}" if count_left else "none left"
+        print(f"kind  {kind}: {count_left} left, {count_used} used, {nearest}, to any {every:.2f} um")
+    return summary
+
+
+def write_list(path, level, spares, positions, used=None):
+    """The hand-off spare list: every spare as the layout holds it, flops with their chain and position, and with a
+    change's plan the function that each used spare takes."""
     with open(path, "w") as out:
-        out.write("level\tinstance\tcell\tkind\tx_um\ty_um\torient\tdomain\ttie_low\ttie_high\tchain\tposition\n")
+        out.write("level\tinstance\tcell\tkind\tx_um\ty_um\torient\tdomain\ttie_low\ttie_high\tchain\tposition"
+                  + ("\tused\n" if used is not None else "\n"))
         for name, row in sorted(spares.items(), key=lambda item: (item[1]["group"], item[0])):
             chain, position = (positions[name][:2] if name in positions else ("", ""))
+            function = "" if used is None else "\t" + "; ".join(used[name]["functions"] if name in used else [])
             out.write(f"{level}\t{name}\t{row['cell']}\t{row['kind']}\t{row['x_um']:.3f}\t{row['y_um']:.3f}\t"
-                      f"{row['orient']}\t{row['domain']}\t{row['tie_low']}\t{row['tie_high']}\t{chain}\t{position}\n")
+                      f"{row['orient']}\t{row['domain']}\t{row['tie_low']}\t{row['tie_high']}\t{chain}\t{position}"
+                      f"{function}\n")
 
 
 def main():
@@ -508,6 +709,7 @@ def main():
     parser.add_argument("--min-share-pct", type=float, default=1.0)
     parser.add_argument("--max-distance-um", type=float, default=20.0)
     parser.add_argument("--list-out", help="the hand-off spare list, written when the check passes")
+    parser.add_argument("--used", help="the plan of a metal-only change: the cells it reconnects, by pin")
     args = parser.parse_args()
     try:
         return check(args)

@@ -7,6 +7,7 @@ import sys
 
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "check_spares.py")
 FAULT = re.compile(r"^FAIL  (\S+): (\w+): (.*)$", re.M)
+PLAIN = re.compile(r"[A-Za-z_]\w*")
 
 
 def option(arguments, name):
@@ -35,13 +36,67 @@ def edit_components(layout, edit):
     return layout[:match.start()] + edit(match.group(0)) + layout[match.end():]
 
 
+def used_rows(inputs):
+    return spare_rows(inputs["--used"]) if inputs.get("--used") else []
+
+
+def used_names(inputs):
+    return {row["instance"] for row in used_rows(inputs)}
+
+
 def first_gate(inputs):
-    return next(row for row in spare_rows(inputs["--spares"]) if row["kind"] == "gate")
+    used = used_names(inputs)
+    return next(row for row in spare_rows(inputs["--spares"]) if row["kind"] == "gate" and row["instance"] not in used)
+
+
+def move_pin(inputs, name, pin, net):
+    """Put one pin of an instance on another net, in the netlist and in the DEF's NETS section, and make the net
+    where it is new."""
+    assert PLAIN.fullmatch(net), f"{net} needs escaping"
+    statement = instance_statement(name).search(inputs["--netlist"])
+    assert statement, f"no instance {name} in the netlist"
+    text = statement.group(0)
+    if re.search(rf"\.{pin}\(", text):
+        text = re.sub(rf"\.{pin}\([^()]*\)", f".{pin}({net})", text)
+    else:
+        text = text[:-3] + f",\n    .{pin}({net}));\n"
+    netlist = inputs["--netlist"][:statement.start()] + text + inputs["--netlist"][statement.end():]
+    if not re.search(rf"^\s*(wire|input|output) {net};$", netlist, re.M):
+        netlist = re.sub(r"^ wire ", f" wire {net};\n wire ", netlist, count=1, flags=re.M)
+
+    match = re.search(r"^NETS \d+ ;\n.*?^END NETS\n", inputs["--def"], re.M | re.S)
+    assert match, "no NETS section in the DEF"
+    section, count = re.subn(rf" \( {re.escape(name)} {pin} \)", "", match.group(0))
+    assert count <= 1, f"{count} connections of {name}/{pin} in the DEF"
+    section, count = re.subn(rf"^( *- {net}) ", rf"\g<1> ( {name} {pin} ) ", section, flags=re.M)
+    if not count:
+        section = re.sub(r"^NETS (\d+) ;\n", lambda found: f"NETS {int(found.group(1)) + 1} ;\n"
+                         f"    - {net} ( {name} {pin} ) + USE SIGNAL ;\n", section)
+    layout = inputs["--def"][:match.start()] + section + inputs["--def"][match.end():]
+    return netlist, layout
+
+
+def edit_plan(inputs, instance, pin, column, value):
+    """The plan with one column changed in the rows of an instance, or in its row of one pin."""
+    lines = inputs["--used"].rstrip("\n").split("\n")
+    columns = lines[0].split("\t")
+    count = 0
+    for index, line in enumerate(lines[1:], 1):
+        fields = line.split("\t")
+        if fields[0] == instance and pin in (None, fields[2]):
+            fields[columns.index(column)] = value
+            lines[index] = "\t".join(fields)
+            count += 1
+    assert count, f"no row of {instance} in the plan"
+    return "\n".join(lines) + "\n"
 
 
 def remove_group(inputs):
     """Delete the first group's cells from the DEF and the netlist."""
-    group = spare_rows(inputs["--spares"])[0]["group"]
+    used = used_names(inputs)
+    group = next(row["group"] for row in spare_rows(inputs["--spares"])
+                 if not any(other["instance"] in used for other in spare_rows(inputs["--spares"])
+                            if other["group"] == row["group"]))
     names = [row["instance"] for row in spare_rows(inputs["--spares"]) if row["group"] == group]
     pattern = "|".join(re.escape(name) for name in names)
 
@@ -128,12 +183,135 @@ def unparsed_list_line(inputs):
     return {"--spares": text}, r"^spares: FAIL, cannot read the inputs: .*:\d+: unparsed line: ", 1, None, None
 
 
+def listed_inputs(inputs):
+    """Listed input pins of spares whose nets before the change need no escaping."""
+    spares = {row["instance"]: row for row in spare_rows(inputs["--spares"])}
+    return [row for row in used_rows(inputs) if row["instance"] in spares and PLAIN.fullmatch(row["before"])]
+
+
+def new_nets(inputs):
+    """Nets that the change makes: the listed outputs of its spares."""
+    return [row["after"] for row in used_rows(inputs) if not row["before"] and PLAIN.fullmatch(row["after"])]
+
+
+def rewire_unlisted(inputs):
+    """Move the first input of a spare gate of a group the change does not use from its tie onto a net of the
+    change, without listing it."""
+    rows = spare_rows(inputs["--spares"])
+    used = {row["group"] for row in rows if row["instance"] in used_names(inputs)}
+    name = next(row["instance"] for row in rows if row["kind"] == "gate" and row["group"] not in used)
+    pin = re.search(r"\.(\w+)\(\w+\)", instance_statement(name).search(inputs["--netlist"]).group(1)).group(1)
+    net = new_nets(inputs)[0]
+    netlist, layout = move_pin(inputs, name, pin, net)
+    pattern = rf"^FAIL  {re.escape(name)}: untied: {pin} on {net}, not on \w+ or \w+$"
+    return {"--netlist": netlist, "--def": layout}, pattern, 1, name, "untied"
+
+
+def listed_missing(inputs):
+    """Leave the first listed input of a spare on its net before the change."""
+    row = listed_inputs(inputs)[0]
+    netlist, layout = move_pin(inputs, row["instance"], row["pin"], row["before"])
+    pattern = (rf"^FAIL  {re.escape(row['instance'])}: used: {row['pin']} on {row['before']}, "
+               rf"listed on {re.escape(row['after'])}$")
+    return {"--netlist": netlist, "--def": layout}, pattern, 1, row["instance"], "used"
+
+
+def listed_other_net(inputs):
+    """Put the second listed input of a spare on another net of the change."""
+    row = listed_inputs(inputs)[1]
+    own = {other["after"] for other in used_rows(inputs) if other["instance"] == row["instance"]}
+    net = next(net for net in new_nets(inputs) if net not in own)
+    netlist, layout = move_pin(inputs, row["instance"], row["pin"], net)
+    pattern = rf"^FAIL  {re.escape(row['instance'])}: used: {row['pin']} on {net}, listed on {re.escape(row['after'])}$"
+    return {"--netlist": netlist, "--def": layout}, pattern, 1, row["instance"], "used"
+
+
+def listed_clock(inputs):
+    """Move the clock of a used spare flop onto another spare flop's clock net, and list the move."""
+    spares = {row["instance"]: row for row in spare_rows(inputs["--spares"])}
+    row = next(row for row in used_rows(inputs) if spares.get(row["instance"], {}).get("kind") == "flop")
+    name = row["instance"]
+
+    def clock(flop):
+        return re.search(r"\.CLK\((\w+)\)", instance_statement(flop).search(inputs["--netlist"]).group(1)).group(1)
+
+    # the group's other flop first
+    before = clock(name)
+    flops = sorted((spare["group"] != spares[name]["group"], flop) for flop, spare in spares.items()
+                   if spare["kind"] == "flop" and flop != name)
+    net = next(after for after in (clock(flop) for _, flop in flops) if after != before)
+    netlist, layout = move_pin(inputs, name, "CLK", net)
+    plan = inputs["--used"].rstrip("\n") + f"\n{name}\t{row['cell']}\tCLK\t{before}\t{net}\tclock\n"
+    pattern = rf"^FAIL  {re.escape(name)}: used: CLK is not a pin that release 2.1 ties or leaves open$"
+    return {"--netlist": netlist, "--def": layout, "--used": plan}, pattern, 1, name, "used"
+
+
+def short_listed_output(inputs):
+    """Put the output of an unused gate on the net of the first listed output of a spare in its group."""
+    spares = {row["instance"]: row for row in spare_rows(inputs["--spares"])}
+    used = used_names(inputs)
+    row = next(row for row in used_rows(inputs) if row["instance"] in spares and not row["before"])
+    group = spares[row["instance"]]["group"]
+    name = next(other for other, spare in spares.items()
+                if spare["group"] == group and spare["kind"] == "gate" and other not in used)
+    netlist, layout = move_pin(inputs, name, "Y", row["after"])
+    net = re.escape(row["after"])
+    pattern = (rf"^FAIL  (?:{re.escape(row['instance'])}: used: {row['pin']} on {net}, which has 2 drivers|"
+               rf"{re.escape(name)}: connected: Y on {net}, which reaches \S+)$")
+    return {"--netlist": netlist, "--def": layout}, pattern, 2, row["instance"], "used"
+
+
+def undriven_listed_net(inputs):
+    """Put the second listed input of a spare on a new net that nothing drives, and list it there."""
+    row = listed_inputs(inputs)[1]
+    netlist, layout = move_pin(inputs, row["instance"], row["pin"], "spare_fault_undriven")
+    plan = edit_plan(inputs, row["instance"], row["pin"], "after", "spare_fault_undriven")
+    pattern = rf"^FAIL  {re.escape(row['instance'])}: used: {row['pin']} on spare_fault_undriven, which nothing drives$"
+    return {"--netlist": netlist, "--def": layout, "--used": plan}, pattern, 1, row["instance"], "used"
+
+
+def plan_before_not_tie(inputs):
+    """List the first listed input of a spare as on its new net before the change as well."""
+    row = listed_inputs(inputs)[0]
+    plan = edit_plan(inputs, row["instance"], row["pin"], "before", row["after"])
+    pattern = (rf"^FAIL  {re.escape(row['instance'])}: used: {row['pin']} listed as on {re.escape(row['after'])} "
+               rf"before the change, release 2.1 ties it to \w+ or \w+$")
+    return {"--used": plan}, pattern, 1, row["instance"], "used"
+
+
+def plan_other_cell(inputs):
+    """List the first used spare as another cell of the spare list."""
+    row = listed_inputs(inputs)[0]
+    other = next(spare["cell"] for spare in spare_rows(inputs["--spares"]) if spare["cell"] != row["cell"])
+    plan = edit_plan(inputs, row["instance"], None, "cell", other)
+    pattern = rf"^FAIL  {re.escape(row['instance'])}: used: listed as {other}, {row['cell']} in the netlist$"
+    return {"--used": plan}, pattern, 1, row["instance"], "used"
+
+
+def unparsed_plan_line(inputs):
+    """A line of the change's plan with a field missing."""
+    text = inputs["--used"].rstrip("\n") + "\n" + "\t".join(inputs["--used"].split("\n")[1].split("\t")[:-1]) + "\n"
+    return {"--used": text}, r"^spares: FAIL, cannot read the inputs: .*:\d+: unparsed line: ", 1, None, None
+
+
 CASES = [
     ("group_removed", remove_group),
     ("gate_input_floating", float_input),
     ("gate_output_loaded", load_output),
     ("spare_outside_domain", leave_domain),
     ("unparsed_list_line", unparsed_list_line),
+]
+# with a change's plan
+USED_CASES = [
+    ("unlisted_spare_rewired", rewire_unlisted),
+    ("listed_connection_missing", listed_missing),
+    ("listed_connection_other_net", listed_other_net),
+    ("listed_clock_moved", listed_clock),
+    ("listed_output_shorted", short_listed_output),
+    ("listed_net_undriven", undriven_listed_net),
+    ("plan_before_not_tie", plan_before_not_tie),
+    ("plan_other_cell", plan_other_cell),
+    ("unparsed_plan_line", unparsed_plan_line),
 ]
 
 
@@ -150,14 +328,17 @@ def show(run):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run the spare check on faulted copies of one level's spare list, DEF "
-                                                 "and netlist, and expect each to fail with its own message.")
+    parser = argparse.ArgumentParser(description="Run the spare check on faulted copies of one level's spare list, "
+                                                 "DEF, netlist and, with --used, a change's plan, and expect each to "
+                                                 "fail with its own message.")
     parser.add_argument("--work", required=True)
     parser.add_argument("arguments", nargs=argparse.REMAINDER, help="-- and the arguments of the check")
     args = parser.parse_args()
     arguments = args.arguments[1:] if args.arguments[:1] == ["--"] else args.arguments
     os.makedirs(args.work, exist_ok=True)
-    inputs = {target: open(option(arguments, target)).read() for target in ("--spares", "--def", "--netlist")}
+    targets = ("--spares", "--def", "--netlist") + (("--used",) if "--used" in arguments else ())
+    inputs = {target: open(option(arguments, target)).read() for target in targets}
+    cases = CASES + (USED_CASES if "--used" in arguments else [])
     inputs["--partition-lef"] = option(arguments, "--partition-lef")
     inputs["--partition-instance"] = option(arguments, "--partition-instance") or "u_de"
     failures = 0
@@ -171,12 +352,12 @@ def main():
         show(run)
 
     # one fault each
-    for name, mutate in CASES:
+    for name, mutate in cases:
         texts, pattern, expected, spare, kind = mutate(inputs)
         copies = list(arguments)
         for target, text in texts.items():
             assert text != inputs[target], f"{name} left {target} unchanged"
-            path = os.path.join(args.work, name + os.path.splitext(option(arguments, target))[1])
+            path = os.path.join(args.work, f"{name}.{target[2:]}{os.path.splitext(option(arguments, target))[1]}")
             with open(path, "w") as copy:
                 copy.write(text)
             copies = replace_option(copies, target, path)
@@ -195,7 +376,7 @@ def main():
                   f"other faults of the spare {others}")
             show(run)
 
-    total = len(CASES) + 1
+    total = len(cases) + 1
     if failures:
         print(f"bad spares test: FAIL ({failures} of {total} cases)")
         return 1
