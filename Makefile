@@ -573,10 +573,21 @@ $(KEEP_DIR)/bioko_dce/final.gds: $(KEEP_DIR)/bioko_dce/final.def flow/common/gds
 KEEP_VIEWS := $(addprefix $(KEEP_DIR)/bioko_dce/,1_synth.v plan.tsv final.def final.v final.gds)
 keep-error: $(KEEP_DESIGN) $(KEEP_VIEWS)
 
+# the change over release 2.1's west strip: the used spares in red and the
+# wires that the change adds in yellow
+CHANGE_PICTURE := doc/images/bioko_dce_change_2_2.png
+$(CHANGE_PICTURE): $(KEEP_DIR)/bioko_dce/final.def $(KEEP_DIR)/bioko_dce/plan.tsv $(BUILD)/bioko_dce/final.def \
+  $(BUILD)/bioko_de/final.def scripts/layout_picture.py
+	@mkdir -p $(dir $@)
+	python3 scripts/layout_picture.py --top-def $(KEEP_DIR)/bioko_dce/final.def --partition-def $(BUILD)/bioko_de/final.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,bioko_de) $(call macro_lefs,bioko_dce) $(BUILD)/bioko_de/abstract/bioko_de.lef) \
+	  --scale 8 --highlight spare_ --plan $(KEEP_DIR)/bioko_dce/plan.tsv --before $(BUILD)/bioko_dce/final.def \
+	  --window 0 30 40 140 --out $@
+
 # own checks of release 2.2, with GRADE=1200 SPARES=1: those of release 2.1
 # on the change's top and release 2.1's partition, flat timing on the mode
 # and hand-off constraints, the spare check with the plan's list of used
-# spares, the drop-in check against release 2.1's abstract and bump map, and
+# spares, the endpoint slacks off the change, the drop-in check against release 2.1's abstract and bump map, and
 # the register-port reset sweeps on the patched RTL and the final netlists
 HANDOFF_DIR_2_2 := build/handoff_2.2
 KEEP_TOP := $(KEEP_DIR)/bioko_dce
@@ -596,6 +607,7 @@ own-checks-2.2: keep-error-source
 	$(MAKE) --no-print-directory check-flat-timing CHECK_STAGE=final $(KEEP_CHECK_LEVELS) FLAT_SDC_DIR=constraints/grade_1200 \
 	  FLAT_DIR=$(CHECKS_BUILD)/flat_modes_2.2 || { status=1; failed="$$failed flat-timing-modes"; }; \
 	$(MAKE) --no-print-directory check-spares-2.2 || { status=1; failed="$$failed spares"; }; \
+	$(MAKE) --no-print-directory check-keep-error-slacks || { status=1; failed="$$failed endpoint-slacks"; }; \
 	$(MAKE) --no-print-directory check-dropin $(KEEP_DROPIN) || { status=1; failed="$$failed dropin"; }; \
 	$(MAKE) --no-print-directory check-test-dropin $(KEEP_DROPIN) || { status=1; failed="$$failed dropin-test"; }; \
 	for period in $(REGPORT_RESET_PERIODS); do \
@@ -608,6 +620,17 @@ own-checks-2.2: keep-error-source
 	  REGPORT_FAULT_DIR=$(KEEP_DIR)/regport_reset_fault || { status=1; failed="$$failed regport-reset-fault"; }; \
 	if [ $$status -ne 0 ]; then echo "own checks 2.2: FAIL:$$failed"; else echo "own checks 2.2: PASS"; fi; \
 	exit $$status
+
+# endpoint slacks of release 2.2 against release 2.1's, setup at SS and hold
+# at FF in the change stage's extraction: every endpoint that no path through
+# a changed net reaches keeps its slack within 2 ps; then the same on faulted
+# copies of the reports
+KEEP_SLACK_ARGS = --before $(KEEP_TOP)/eco_start.endpoints.txt --after $(KEEP_TOP)/final.endpoints.txt \
+  --touched $(KEEP_TOP)/final.touched.txt --plan $(KEEP_TOP)/plan.tsv
+.PHONY: check-keep-error-slacks
+check-keep-error-slacks:
+	python3 scripts/compare_endpoint_slacks.py $(KEEP_SLACK_ARGS)
+	python3 tests/eco/test_bad_endpoint_slacks.py --work $(CHECKS_BUILD)/tests/endpoint_slacks -- $(KEEP_SLACK_ARGS)
 
 # release 2.2 from a clean checkout: the layouts of releases 1.0 to 2.1, the
 # sign-off run of release 2.1's partition (the top's levels check reads it)

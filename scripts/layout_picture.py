@@ -7,6 +7,9 @@ block's place, so that the cells of both levels show. Cell sizes come from
 the LEFs. Each pixel takes the colour of the level whose cells cover most of
 it, dimmed where the cells are sparse. Cells whose names start with the
 highlight prefix, such as the spare groups, are drawn solid over the rest.
+With a change's plan, the spares that it uses are drawn in a colour of their
+own and the wires of the nets it changes over everything, and the picture
+may be cut to a window of the die.
 """
 import argparse
 import re
@@ -20,6 +23,8 @@ TOP = np.array([70, 130, 220], dtype=float)
 PARTITION = np.array([60, 170, 90], dtype=float)
 MACRO = np.array([150, 150, 150], dtype=float)
 HIGHLIGHT = np.array([250, 150, 30], dtype=float)
+USED = np.array([230, 30, 30], dtype=float)
+WIRE = np.array([255, 240, 60], dtype=float)
 OUTLINE = np.array([255, 255, 255], dtype=float)
 BACKGROUND = np.array([20, 20, 20], dtype=float)
 
@@ -70,6 +75,36 @@ def read_def(path):
     return die, components
 
 
+def read_wires(path, nets, units):
+    """Wire segments of the named nets, as (x0, y0, x1, y1) in um, from the DEF's NETS section."""
+    wires = []
+    text = open(path).read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        sys.exit(f"layout picture: no NETS in {path}")
+    found = set()
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-" or words[1].replace("\\", "") not in nets:
+            continue
+        found.add(words[1].replace("\\", ""))
+        for segment in re.finditer(r"M\d+ \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", statement):
+            x0, y0 = float(segment.group(1)), float(segment.group(2))
+            x1 = x0 if segment.group(3) == "*" else float(segment.group(3))
+            y1 = y0 if segment.group(4) == "*" else float(segment.group(4))
+            wires.append((x0 / units, y0 / units, x1 / units, y1 / units))
+    missing = sorted(set(nets) - found)
+    if missing:
+        sys.exit(f"layout picture: no net {missing[0]} in {path}")
+    return wires
+
+
+def read_net_names(path):
+    text = open(path).read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    return [match.group(1).replace("\\", "") for match in re.finditer(r"^\s*-\s+(\S+)", section.group(1), re.M)]
+
+
 def write_png(path, image):
     height, width, _ = image.shape
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
@@ -93,8 +128,21 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--scale", type=float, default=3.0, help="pixels per um")
     parser.add_argument("--highlight", help="name prefix of cells drawn solid in a colour of their own, such as spare_")
+    parser.add_argument("--plan", help="a change's plan: its spares are drawn in red and its nets' wires in yellow")
+    parser.add_argument("--before", help="the DEF that the change starts from: only wires that it lacks are drawn")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the part of the die to draw, in um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    used = set()
+    changed = set()
+    if args.plan:
+        rows = [line.rstrip("\n").split("\t") for line in open(args.plan)][1:]
+        if not rows or any(len(row) != 6 for row in rows):
+            sys.exit(f"layout picture: unparsed plan {args.plan}")
+        used = {row[0] for row in rows if row[0].startswith("spare_")}
+        changed = {net for row in rows for net in row[3:5] if net}
 
     sizes, kinds = read_sizes(args.lef)
     (die_width, die_height), top_cells = read_def(args.top_def)
@@ -104,6 +152,7 @@ def main():
     macros = []
     outlines = []
     highlighted = []
+    used_boxes = []
 
     def add(level, master, x, y, orient, name):
         if master not in sizes:
@@ -115,7 +164,9 @@ def main():
         if kinds.get(master) == "BLOCK":
             macros.append(box)
             return None
-        if args.highlight and name.startswith(args.highlight):
+        if name in used:
+            used_boxes.append(box)
+        elif args.highlight and name.startswith(args.highlight):
             highlighted.append(box)
         # area of the cell in each pixel it covers, so that density shows
         x0, x1 = box[0] * args.scale, box[2] * args.scale
@@ -151,21 +202,42 @@ def main():
         image[max(y0, 0):y1, max(x0, 0):x1] = MACRO
         image[max(y0, 0):y1, [max(x0, 0), min(x1, width) - 1]] = BACKGROUND
         image[[max(y0, 0), min(y1, height) - 1], max(x0, 0):x1] = BACKGROUND
-    for box in highlighted:
-        x0, x1 = int(box[0] * args.scale), max(int(np.ceil(box[2] * args.scale)), int(box[0] * args.scale) + 1)
-        y0 = int((die_height - box[3]) * args.scale)
-        y1 = max(int(np.ceil((die_height - box[1]) * args.scale)), y0 + 1)
-        image[max(y0, 0):min(y1, height), max(x0, 0):min(x1, width)] = HIGHLIGHT
+    for boxes, tone in ((highlighted, HIGHLIGHT), (used_boxes, USED)):
+        for box in boxes:
+            x0, x1 = int(box[0] * args.scale), max(int(np.ceil(box[2] * args.scale)), int(box[0] * args.scale) + 1)
+            y0 = int((die_height - box[3]) * args.scale)
+            y1 = max(int(np.ceil((die_height - box[1]) * args.scale)), y0 + 1)
+            image[max(y0, 0):min(y1, height), max(x0, 0):min(x1, width)] = tone
+    if changed:
+        units = 1000.0
+        for line in open(args.top_def):
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+                break
+        wires = read_wires(args.top_def, changed, units)
+        if args.before:
+            kept = set(read_wires(args.before, changed & set(read_net_names(args.before)), units))
+            wires = [wire for wire in wires if wire not in kept]
+        for x0, y0, x1, y1 in wires:
+            c0, c1 = sorted((int(x0 * args.scale), int(x1 * args.scale)))
+            r0, r1 = sorted((int((die_height - y0) * args.scale), int((die_height - y1) * args.scale)))
+            image[max(r0, 0):min(r1 + 1, height), max(c0, 0):min(c1 + 1, width)] = WIRE
     for box in outlines:
         x0, x1 = int(box[0] * args.scale), min(int(box[2] * args.scale), width - 1)
         y0, y1 = max(int((die_height - box[3]) * args.scale), 0), min(int((die_height - box[1]) * args.scale), height - 1)
         image[y0:y1 + 1, [x0, x1]] = OUTLINE
         image[[y0, y1], x0:x1 + 1] = OUTLINE
+    if args.window:
+        x0, y0, x1, y1 = args.window
+        image = image[max(int((die_height - y1) * args.scale), 0):int((die_height - y0) * args.scale),
+                      max(int(x0 * args.scale), 0):int(x1 * args.scale)]
+        height, width = image.shape[:2]
     image[[0, height - 1], :] = OUTLINE
     image[:, [0, width - 1]] = OUTLINE
     write_png(args.out, image.astype(np.uint8))
     print(f"layout picture: {len(top_cells)} top and {len(partition_cells)} partition components, "
-          f"{len(macros)} macros{f', {len(highlighted)} cells named {args.highlight}*' if args.highlight else ''}, wrote {args.out}")
+          f"{len(macros)} macros{f', {len(highlighted)} cells named {args.highlight}*' if args.highlight else ''}"
+          f"{f', {len(used_boxes)} used spares and the wires of {len(changed)} nets' if args.plan else ''}, wrote {args.out}")
 
 
 if __name__ == "__main__":

@@ -7,8 +7,18 @@ source flow/common/finish.tcl
 
 set block [ord::get_db_block]
 
+# endpoint slacks, setup at SS and hold at FF, for the comparison with
+# release 2.1 of every path that the change does not touch
+proc write_endpoint_slacks {path} {
+  sta::redirect_file_begin $path
+  report_checks -path_delay max -scene slow -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 2
+  report_checks -path_delay min -scene fast -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 2
+  sta::redirect_file_end
+}
+
 # slack of release 2.1 as routed
 extract_routed eco_start
+write_endpoint_slacks $build/eco_start.endpoints.txt
 
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -97,6 +107,13 @@ puts "eco: [llength $plan] connections, $created nets made, $rerouted nets to ro
 
 global_route -end_incremental
 
+# The changed nets take three times the layers' spacing, so that their new wires
+# add little coupling to the nets that they pass.
+create_ndr -name keep_error_spacing -spacing *3
+foreach net $touched {
+  assign_ndr -ndr keep_error_spacing -net [$net getName]
+}
+
 # every other net's wires are fixed while the changed nets are routed,
 # since the router otherwise moves sound wires to make way
 set held_nets {}
@@ -115,6 +132,16 @@ foreach net $held_nets {
 puts "eco: [llength $held_nets] other nets held while routing"
 
 extract_routed final
+write_endpoint_slacks $build/final.endpoints.txt
+
+# the endpoints of every path through a changed net
+set touched_ends [open $build/final.touched.txt w]
+foreach net $touched {
+  foreach pin [get_fanout -from [get_nets [$net getName]] -endpoints_only] {
+    puts $touched_ends [get_full_name $pin]
+  }
+}
+close $touched_ends
 
 report_insertion clk final
 report_insertion reg_clk final
