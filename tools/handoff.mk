@@ -91,7 +91,8 @@ $(HANDOFF_DIR)/bioko_de.v: $(HANDOFF_WORK)/de_v.inputs
 # spare list of releases 2.1 and 2.2
 # both levels' spares as the final layouts hold them, written by the spare
 # check, which must pass on each level first; release 2.2's top keeps
-# release 2.1's list and marks the spares that its plan uses
+# release 2.1's list and marks the spares that its plan uses, and the
+# partition's rows get that column empty
 HANDOFF_SPARES_USED = $(if $(filter 2.2,$(RELEASE)),$(HANDOFF_TOP)/plan.tsv)
 HANDOFF_INPUTS_top_spares = $(HANDOFF_TOP)/spares.tsv $(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/final.v $(HANDOFF_SPARES_USED)
 HANDOFF_INPUTS_de_spares = $(HANDOFF_DE)/spares.tsv $(HANDOFF_DE)/final.def $(HANDOFF_DE)/final.v \
@@ -103,7 +104,8 @@ $(HANDOFF_DIR)/bioko_dce_spares.tsv: $(HANDOFF_WORK)/top_spares.inputs $(HANDOFF
 	  --list-out $(HANDOFF_WORK)/spares_bioko_dce.tsv > $(HANDOFF_WORK)/spares_bioko_dce.log
 	python3 scripts/check_spares.py $(call spare_check_args,bioko_de,$(HANDOFF_DE),final) \
 	  --list-out $(HANDOFF_WORK)/spares_bioko_de.tsv > $(HANDOFF_WORK)/spares_bioko_de.log
-	{ cat $(HANDOFF_WORK)/spares_bioko_dce.tsv; tail -n +2 $(HANDOFF_WORK)/spares_bioko_de.tsv; } > $@
+	{ cat $(HANDOFF_WORK)/spares_bioko_dce.tsv; tail -n +2 $(HANDOFF_WORK)/spares_bioko_de.tsv \
+	  $(if $(HANDOFF_SPARES_USED),| sed 's/$$/\t/'); } > $@
 
 # power intent
 # The RTL's file names the clamps by their RTL paths and an isolation signal
