@@ -24,42 +24,24 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # port budgets
-# They count from the top register nearest the mean clock arrival over the
-# top's own registers. Read flat, the partition's registers are left out of
-# that mean, so that the ports keep the reference that the top's sign-off
-# and its hand-off constraints take.
+# they count from the top register nearest the mean clock arrival over the
+# top's own registers
 source /opt/signoff/sdc.tcl
 proc bioko_reference {clock} {
   if {![info exists ::clock_tree_built] || !$::clock_tree_built || ![llength [get_cells -quiet u_de/*]]} {
     return [at_mean_arrival $clock]
   }
-  # {corner {pin latency}} of every register of the clock
-  if {[info commands ::clock_arrival::sinks] ne ""} {
-    set arrivals [::clock_arrival::sinks $clock]
-  } else {
-    set arrivals {}
-    dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
-      dict for {corner time} $corners {
-        dict set arrivals $corner $pin $time
-      }
-    }
+  # read flat, the partition's registers would move that mean, so the caller
+  # names the register that the top alone took, by clock, in bioko_reference_pins
+  if {![info exists ::bioko_reference_pins] || ![dict exists $::bioko_reference_pins $clock]} {
+    error "bioko_reference: read flat, the top's reference pin of $clock must be given in bioko_reference_pins"
   }
-  set gaps {}
-  dict for {corner pins} $arrivals {
-    set own [dict filter $pins script {pin time} {expr {![string match u_de/* [get_full_name $pin]]}}]
-    if {![dict size $own]} {
-      error "bioko_reference: no top register on $clock"
-    }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
-    dict for {pin time} $own {
-      dict lappend gaps $pin [expr {abs($time - $mean)}]
-    }
+  set name [dict get $::bioko_reference_pins $clock]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "bioko_reference: the reference pin $name of $clock matches no single pin"
   }
-  set ranked {}
-  dict for {pin values} $gaps {
-    lappend ranked [list [tcl::mathfunc::max {*}$values] [get_full_name $pin] $pin]
-  }
-  return [list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+  return [list -clock $clock -reference_pin $pin]
 }
 set core_clock [bioko_reference clk]
 set register_clock [bioko_reference reg_clk]

@@ -1,11 +1,51 @@
 # flat timing of the top with the partition linked in, one mode and corner a
 # session; the worst slacks, the worst paths and, in the functional mode, the
 # clock arrival at every register and SRAM clock pin are written to OUT_PREFIX.*
+# with READING=top the session reads the top alone instead, and writes the
+# reference pin of each clock to REFERENCE_FILE
 set out $::env(OUT_PREFIX)
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
+
+# reference pin of each clock's port budgets in the constraints as read
+proc reference_pins {sdc} {
+  write_sdc $sdc
+  set file [open $sdc]
+  set pins {}
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line - clock pin]} {
+      continue
+    }
+    if {[dict exists $pins $clock] && [dict get $pins $clock] ne $pin} {
+      error "flat timing: $clock counts from [dict get $pins $clock] and from $pin"
+    }
+    dict set pins $clock $pin
+  }
+  close $file
+  return $pins
+}
+
+# the top alone
+# the partition is its timing view of the corner, as in the top's sign-off,
+# and the register that each clock's port budgets count from is written for
+# the flat reading, which then counts from the same register by name
+if {$::env(READING) eq "top"} {
+  read_liberty $::env(DE_LIB)
+  read_verilog $::env(TOP_NETLIST)
+  link_design bioko_dce
+  read_spef $::env(TOP_SPEF)
+  set ::clock_tree_built $::env(CLOCK_TREE)
+  read_sdc $::env(SDC_FILE)
+  set file [open $::env(REFERENCE_FILE) w]
+  dict for {clock pin} [reference_pins $out.top.sdc] {
+    puts $file [list $clock $pin]
+  }
+  close $file
+  exit
+}
+
 read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(DE_NETLIST)
 link_design bioko_dce
@@ -19,7 +59,13 @@ proc read_parasitics {} {
 }
 read_parasitics
 
+# constraints, with the top alone's reference registers once the tree is built
 set ::clock_tree_built $::env(CLOCK_TREE)
+if {$::clock_tree_built} {
+  set file [open $::env(REFERENCE_FILE)]
+  set ::bioko_reference_pins [read $file]
+  close $file
+}
 read_sdc $::env(SDC_FILE)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -37,6 +83,15 @@ lassign $::env(PARASITICS) top_wires partition_wires
 puts $summary "parasitics_top $top_wires"
 puts $summary "parasitics_partition $partition_wires"
 puts $summary "clock_tree $::clock_tree_built"
+set references [reference_pins $out.sdc]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set pin -
+  if {[dict exists $references $name]} {
+    set pin [dict get $references $name]
+  }
+  puts $summary "reference_$name $pin"
+}
 foreach {side name} {max setup min hold} {
   with_output_to_variable text { report_worst_slack -$side -digits 2 }
   if {![regexp {worst slack \S+ (-?[0-9.]+)} $text - slack]} {
