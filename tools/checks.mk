@@ -52,7 +52,8 @@ check-scan: $(SIM_BUILD)/cells/asap7_L.v $(SIM_BUILD)/cells/asap7_SL.v
 # flat timing
 # each level's wires are extracted from its routed layout (final), or
 # estimated from its placement before routing; then one session a mode and
-# corner
+# corner. With a clock tree, a session of the top alone comes first, and the
+# flat session's port budgets count from the reference registers it found.
 FLAT_DIR ?= $(CHECKS_BUILD)/flat
 FLAT_MODES := func sketch shift
 FLAT_CORNERS := ss tt ff
@@ -61,6 +62,8 @@ FLAT_TOP_PARASITICS ?= $(call flat_parasitics,$(CHECK_TOP_DB))
 FLAT_DE_PARASITICS ?= $(call flat_parasitics,$(CHECK_DE_DB))
 FLAT_CLOCK_TREE ?= $(if $(filter 3_place,$(CHECK_STAGE)),0,1)
 FLAT_SDC_DIR ?= constraints
+# the partition's timing views, for the top read alone
+FLAT_DE_VIEWS ?= $(dir $(CHECK_DE_DB))abstract
 # every flavour is read, since repair may bring in SLVT cells
 flat_libs = $(foreach VT,RVT LVT SLVT,$(call corner_libs,$(1))) $(call macro_libs,bioko_de) $(call macro_libs,bioko_dce)
 FLAT_TIME_LIMIT ?= 1800
@@ -81,11 +84,13 @@ else
 flat-run:
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/*.summary $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.tsv $(FLAT_DIR)/*.spef $(FLAT_DIR)/*.log \
-	  $(FLAT_DIR)/*.v $(FLAT_DIR)/*.odb
+	  $(FLAT_DIR)/*.v $(FLAT_DIR)/*.odb $(FLAT_DIR)/*.lib $(FLAT_DIR)/*.sdc $(FLAT_DIR)/*.reference
 	@echo "flat timing: $(CHECK_TOP_NETLIST) with $(CHECK_DE_NETLIST), wires $(FLAT_TOP_PARASITICS) and \
 	  $(FLAT_DE_PARASITICS), clock tree $(FLAT_CLOCK_TREE)" | tee $(FLAT_DIR)/inputs
 	@cp $(CHECK_TOP_NETLIST) $(FLAT_DIR)/top.v && cp $(CHECK_DE_NETLIST) $(FLAT_DIR)/de.v \
 	  && cp $(CHECK_TOP_DB) $(FLAT_DIR)/top.odb && cp $(CHECK_DE_DB) $(FLAT_DIR)/de.odb \
+	  $(if $(filter 1,$(FLAT_CLOCK_TREE)),$(foreach corner,$(FLAT_CORNERS),\
+	    && cp $(FLAT_DE_VIEWS)/bioko_de_$(corner).lib $(FLAT_DIR)/de_$(corner).lib)) \
 	  || echo "flat timing: an input is missing, and the checks fail below"
 	@status=0; \
 	for level in top:$(FLAT_DIR)/top.odb:$(FLAT_TOP_PARASITICS) de:$(FLAT_DIR)/de.odb:$(FLAT_DE_PARASITICS); do \
@@ -96,12 +101,19 @@ flat-run:
 	done; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  case $$corner in ss) libs="$(call flat_libs,SS)";; tt) libs="$(call flat_libs,TT)";; ff) libs="$(call flat_libs,FF)";; esac; \
-	  LIBS="$$libs" TOP_NETLIST=$(FLAT_DIR)/top.v DE_NETLIST=$(FLAT_DIR)/de.v \
+	  session=$(FLAT_DIR)/$${mode}_$$corner; \
+	  if [ $(FLAT_CLOCK_TREE) = 1 ]; then \
+	    READING=top LIBS="$$libs" DE_LIB=$(FLAT_DIR)/de_$$corner.lib TOP_NETLIST=$(FLAT_DIR)/top.v TOP_SPEF=$(FLAT_DIR)/top.spef \
+	      CLOCK_TREE=1 SDC_FILE=$(FLAT_SDC_DIR)/bioko_dce.$$mode.sdc REFERENCE_FILE=$$session.reference OUT_PREFIX=$$session \
+	      $(FLAT_LAYPNR) -log $$session.top.log scripts/flat_timing.tcl > /dev/null 2>&1 \
+	      || { tail -20 $$session.top.log; status=1; }; \
+	  fi; \
+	  READING=flat LIBS="$$libs" TOP_NETLIST=$(FLAT_DIR)/top.v DE_NETLIST=$(FLAT_DIR)/de.v \
 	    TOP_SPEF=$(FLAT_DIR)/top.spef DE_SPEF=$(FLAT_DIR)/de.spef PARASITICS="$(FLAT_TOP_PARASITICS) $(FLAT_DE_PARASITICS)" \
-	    CLOCK_TREE=$(FLAT_CLOCK_TREE) SDC_FILE=$(FLAT_SDC_DIR)/bioko_dce.$$mode.sdc \
-	    CLOCK_SINKS=$$(test $$mode = func && echo 1 || echo 0) ENDPOINTS=$(FLAT_ENDPOINTS) OUT_PREFIX=$(FLAT_DIR)/$${mode}_$$corner \
-	    $(FLAT_LAYPNR) -log $(FLAT_DIR)/$${mode}_$$corner.log scripts/flat_timing.tcl > /dev/null 2>&1 \
-	    || { tail -20 $(FLAT_DIR)/$${mode}_$$corner.log; status=1; }; \
+	    CLOCK_TREE=$(FLAT_CLOCK_TREE) SDC_FILE=$(FLAT_SDC_DIR)/bioko_dce.$$mode.sdc REFERENCE_FILE=$$session.reference \
+	    CLOCK_SINKS=$$(test $$mode = func && echo 1 || echo 0) ENDPOINTS=$(FLAT_ENDPOINTS) OUT_PREFIX=$$session \
+	    $(FLAT_LAYPNR) -log $$session.log scripts/flat_timing.tcl > /dev/null 2>&1 \
+	    || { tail -20 $$session.log; status=1; }; \
 	done; done; \
 	test $$status -eq 0 || echo "flat timing: some sessions failed, and their checks fail below"
 endif
