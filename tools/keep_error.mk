@@ -14,25 +14,27 @@ $(KEEP_DIR)/bioko_dce/1_synth.v: $(KEEP_DIR)/bioko_dce/1_synth.stamp
 	grep -E 'FLOW-04[0-6]|PROOF-001|SEQ-011' $(@D)/1_synth.log || true
 
 # plan: the spares, nets and connections, found on release 2.1's routed top
-$(KEEP_DIR)/bioko_dce/plan.stamp: $(BUILD)/bioko_dce/final.odb $(BUILD)/bioko_dce/spares.tsv FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(call layout_sdc_files,bioko_dce) flow/common/*.tcl eco/keep_error/plan.tcl -- "$(LAYOUT_VT)"
+$(KEEP_DIR)/bioko_dce/plan.stamp: $(BUILD)/bioko_dce/final.odb $(BUILD)/bioko_dce/final.def $(BUILD)/bioko_dce/spares.tsv FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(call layout_sdc_files,bioko_dce) flow/common/*.tcl eco/keep_error/plan.tcl \
+	  eco/keep_error/upper_wire.tcl -- "$(LAYOUT_VT)"
 
 $(KEEP_DIR)/bioko_dce/plan.tsv $(KEEP_DIR)/bioko_dce/arrivals.tsv $(KEEP_DIR)/bioko_dce/spares.tsv &: $(KEEP_DIR)/bioko_dce/plan.stamp
 	mkdir -p $(KEEP_DIR)/bioko_dce
 	cp $(BUILD)/bioko_dce/spares.tsv $(KEEP_DIR)/bioko_dce/spares.tsv
 	$(call layout_env,bioko_dce) BUILD_DIR=$(KEEP_DIR)/bioko_dce FAST_LIBS="$(call fast_libs,bioko_dce)" \
-	  IN_DB=$(BUILD)/bioko_dce/final.odb SPARE_LIST=$(BUILD)/bioko_dce/spares.tsv \
+	  IN_DB=$(BUILD)/bioko_dce/final.odb IN_DEF=$(BUILD)/bioko_dce/final.def SPARE_LIST=$(BUILD)/bioko_dce/spares.tsv \
 	  $(LAYPNR) -log $(KEEP_DIR)/bioko_dce/plan.log eco/keep_error/plan.tcl > /dev/null 2>&1 \
 	  || (tail -40 $(KEEP_DIR)/bioko_dce/plan.log; exit 1)
 	grep -E '^(plan|extracted)' $(KEEP_DIR)/bioko_dce/plan.log || true
 
 # the change: the planned connections, with the changed nets routed again
-$(KEEP_DIR)/bioko_dce/final.stamp: $(KEEP_DIR)/bioko_dce/plan.tsv $(BUILD)/bioko_dce/final.odb FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(call layout_sdc_files,bioko_dce) flow/common/*.tcl eco/keep_error/eco.tcl -- "$(LAYOUT_VT)"
+$(KEEP_DIR)/bioko_dce/final.stamp: $(KEEP_DIR)/bioko_dce/plan.tsv $(BUILD)/bioko_dce/final.odb $(BUILD)/bioko_dce/final.def FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(call layout_sdc_files,bioko_dce) flow/common/*.tcl eco/keep_error/eco.tcl \
+	  eco/keep_error/upper_wire.tcl -- "$(LAYOUT_VT)"
 
 $(KEEP_DIR)/bioko_dce/final.odb $(KEEP_DIR)/bioko_dce/final.def $(KEEP_DIR)/bioko_dce/final.v &: $(KEEP_DIR)/bioko_dce/final.stamp
 	$(call layout_env,bioko_dce) BUILD_DIR=$(KEEP_DIR)/bioko_dce FAST_LIBS="$(call fast_libs,bioko_dce)" \
-	  IN_DB=$(BUILD)/bioko_dce/final.odb KEEP_PLAN=$(KEEP_DIR)/bioko_dce/plan.tsv \
+	  IN_DB=$(BUILD)/bioko_dce/final.odb IN_DEF=$(BUILD)/bioko_dce/final.def KEEP_PLAN=$(KEEP_DIR)/bioko_dce/plan.tsv \
 	  $(LAYPNR) -log $(KEEP_DIR)/bioko_dce/final.log eco/keep_error/eco.tcl > /dev/null 2>&1 \
 	  || (tail -40 $(KEEP_DIR)/bioko_dce/final.log; exit 1)
 	test -s $(KEEP_DIR)/bioko_dce/final.checks.tsv && ! grep -P '\tfail\t' $(KEEP_DIR)/bioko_dce/final.checks.tsv
