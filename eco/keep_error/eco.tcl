@@ -85,9 +85,8 @@ dict for {name kept} $held {
   [$block findNet $name] setDoNotTouch $kept
 }
 
-# A net that loses a pin loses its wires and is routed again. A net that
-# only gains pins keeps its wires, so that its wires on M6 and above stay,
-# and the router adds the branches to the new pins.
+# A net that loses a pin loses its wires; the others are routed again along
+# their guides, so that their wires on M6 and above come back as they were.
 set losing {}
 foreach row $plan {
   lassign $row name cell pin before after
@@ -107,15 +106,29 @@ puts "eco: [llength $plan] connections, $created nets made, $rerouted nets to ro
 
 global_route -end_incremental
 
-# The changed nets take three times the layers' spacing, so that their new wires
-# add little coupling to the nets that they pass.
+# Changed nets with no wire on M6 and above take three times the layers'
+# spacing, so that their new wires add little coupling to the nets that they
+# pass (with the plain spacing a chunker path moved by 4.9 ps), and are
+# routed first on M2 to M5 alone. The changed nets with upper wire follow
+# at the plain spacing, with every other net held.
+source eco/keep_error/upper_wire.tcl
+set upper_nets [read_upper_nets $::env(IN_DEF)]
 create_ndr -name keep_error_spacing -spacing *3
+set spaced {}
+set upper {}
 foreach net $touched {
-  assign_ndr -ndr keep_error_spacing -net [$net getName]
+  if {[dict exists $upper_nets [$net getName]]} {
+    lappend upper $net
+  } else {
+    assign_ndr -ndr keep_error_spacing -net [$net getName]
+    lappend spaced $net
+  }
 }
+puts "eco: [llength $spaced] changed nets at three times the spacing, [llength $upper] with upper wire at the plain spacing"
 
-# every other net's wires are fixed while the changed nets are routed,
-# since the router otherwise moves sound wires to make way
+# Every other net's wires are fixed while the changed nets are routed, since
+# the router otherwise moves sound wires to make way (260 nets in the first
+# try, some on M6 and M7).
 set held_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $touched $net] >= 0} {
@@ -124,9 +137,20 @@ foreach net [$block getNets] {
   $net setWireType FIXED
   lappend held_nets $net
 }
-detailed_route -output_drc $build/final.route_drc.rpt -verbose 1 -droute_time_limit 600
-puts "route: [finish_route] markers left after mending"
-foreach net $held_nets {
+foreach net $upper {
+  $net setWireType FIXED
+}
+detailed_route -output_drc $build/final.route_drc.rpt -verbose 1 -droute_time_limit 600 -top_routing_layer M5
+puts "route: [finish_route] markers left after mending, first pass"
+foreach net $spaced {
+  $net setWireType FIXED
+}
+foreach net $upper {
+  $net setWireType ROUTED
+}
+detailed_route -output_drc $build/final.route_drc_upper.rpt -verbose 1 -droute_time_limit 600 -top_routing_layer M7
+puts "route: [finish_route] markers left after mending, second pass"
+foreach net [concat $held_nets $spaced] {
   $net setWireType ROUTED
 }
 puts "eco: [llength $held_nets] other nets held while routing"

@@ -180,7 +180,11 @@ set register_group [nearest_group $register_points]
 # group. Each one's clock arrival is compared with the mean over the top's
 # registers, which the port budgets count from, at both corners. The nearest
 # flop within 10 ps of the mean at both corners is taken, else the one
-# nearest the mean at its worse corner.
+# nearest the mean at its worse corner. The table also tells whether the
+# flop's output net has wire on M6 and above, which the change then routes
+# at the plain spacing.
+source eco/keep_error/upper_wire.tcl
+set upper_nets [read_upper_nets $::env(IN_DEF)]
 set arrivals [register_arrivals clk]
 set means {}
 dict for {corner pins} $arrivals {
@@ -189,7 +193,7 @@ dict for {corner pins} $arrivals {
 }
 set ingest_at [group_centre $ingest_group]
 set table [open $build/arrivals.tsv w]
-puts $table "group\tinstance\tdistance_um\t[join [lmap corner [dict keys $means] {string cat $corner _arrival_ps}] \t]\t[join [lmap corner [dict keys $means] {string cat $corner _from_mean_ps}] \t]"
+puts $table "group\tinstance\tdistance_um\tqn_upper_wire\t[join [lmap corner [dict keys $means] {string cat $corner _arrival_ps}] \t]\t[join [lmap corner [dict keys $means] {string cat $corner _from_mean_ps}] \t]"
 set best {}
 foreach group [dict keys $groups] {
   set flop spare_${group}_rsff
@@ -204,7 +208,9 @@ foreach group [dict keys $groups] {
     lappend times [format %.1f $time]
     lappend gaps [format %.1f [expr {$time - $mean}]]
   }
-  puts $table [format "%s\t%s\t%.1f\t%s\t%s" $group $flop [expr {$distance / double($dbu)}] [join $times \t] [join $gaps \t]]
+  set upper [dict exists $upper_nets [[net_of [find_inst $flop] QN] getName]]
+  puts $table [format "%s\t%s\t%.1f\t%s\t%s\t%s" $group $flop [expr {$distance / double($dbu)}] [expr {$upper ? "yes" : "no"}] \
+    [join $times \t] [join $gaps \t]]
   set score [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
   set score [expr {$score <= 10.0 ? 0.0 : $score}]
   if {![llength $best] || $score < [lindex $best 1] || ($score == [lindex $best 1] && $distance < [lindex $best 2])} {
@@ -212,7 +218,7 @@ foreach group [dict keys $groups] {
   }
 }
 dict for {corner mean} $means {
-  puts $table [format "mean\t%s\t\t%.1f" $corner $mean]
+  puts $table [format "mean\t%s\t\t\t%.1f" $corner $mean]
 }
 close $table
 set flop_group [lindex $best 0]
@@ -222,7 +228,7 @@ puts "plan: ingest group $ingest_group, register group $register_group, flag spa
 
 # the flag's reset
 # core_rst_n after the scan-mode bypass, at the leaf of its buffer tree that
-# is nearest the flop
+# is nearest the flop among those with no wire on M6 and above
 set reset_root [net_of [find_inst u_reset_sync/u_bypass/u_bypass] Y]
 set leaves {}
 set queue [list $reset_root]
@@ -240,6 +246,9 @@ while {[llength $queue]} {
 set flop_at [centre $flop]
 set reset_leaf ""
 dict for {name inst} $leaves {
+  if {[dict exists $upper_nets $name]} {
+    continue
+  }
   set distance [manhattan [centre [find_inst $inst]] $flop_at]
   if {$reset_leaf eq "" || $distance < $nearest} {
     set reset_leaf $name
