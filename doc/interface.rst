@@ -489,9 +489,10 @@ which an ingest beat is transferred (``in_tvalid`` and ``in_tready`` high)
 with ``in_tkeep[0]`` low, or with ``in_tlast`` low and ``in_tkeep[15]`` low.
 A beat offered while ``in_tready`` is low sets nothing. Once set, the bit
 stays set until a CLEAR or ``rst_n``. A CLEAR performed at an edge clears it,
-except that a beat that sets it at the same edge leaves it set, as for the
-counters. ``rst_n`` clears it, and ``reg_rst_n`` alone leaves it as it is. It
-works in every power state, sketch-only operation with VDD_DE off included,
+except that a beat that sets it at the same edge leaves it set. A flagged
+beat transferred one edge before the CLEAR is cleared by it. ``rst_n``
+clears it, and ``reg_rst_n`` alone leaves it as it is. It works in every
+power state, sketch-only operation with VDD_DE off included,
 and it changes nothing else: the engine takes a flagged beat exactly as it
 did before. A read of STATUS returns the bit as it stood before the edge at
 which the read is performed, as for the other STATUS bits, so a beat that

@@ -1577,9 +1577,18 @@ Port-budget reference
 Every port budget of the top counts from one register's clock pin, the
 reference: the register of the top whose clock arrival lies nearest the mean
 arrival over the top's own registers, at every corner together. The
-partition's registers are never part of that mean. At the top's level the
-partition is a block, so its registers are not seen there, and read flat the
-constraints leave them out by name (``u_de/``). The reason is that the chip
+partition's registers are never part of that mean. Read at the top alone,
+with the partition as its abstract (synthesis, layout, sign-off and the
+hand-off's resolution), the sign-off helper's documented ``at_mean_arrival``
+picks that register. Read flat with the partition, the constraints take the
+register by name: the flat timing check first reads the top alone at the
+same corner, with the partition's timing view, and passes the pin that
+``at_mean_arrival`` picked there in ``bioko_reference_pins``. Without that
+name the constraints stop with an error. Up to release 2.1 the flat reading
+found the register through two internal procedures of the helper, which
+can change without notice; from release 2.2 it uses documented commands
+only, and release 2.1's flat figures are unchanged (+19.6 ps setup, +13.0 ps
+hold, every session's reports byte-equal). The reason is that the chip
 takes the budgets from the top alone: the hand-off SDC writes the reference
 as a pin of the top (see the Bioko-DCE integration, section Port timing), and
 a mean that took in the partition's registers, whose tree is a separate one
@@ -1863,8 +1872,9 @@ The gates of the change:
      - the flop's D, unchanged
    * - ``spare_g00_06_rsff``
      - the flag, reset by ``core_rst_n``
-     - RESETN on the leaf of ``core_rst_n``'s buffer tree nearest the flop;
-       SETN on the high tie, clock and chain unchanged
+     - RESETN on the leaf of ``core_rst_n``'s buffer tree nearest the flop
+       among those with no wire on M6 and above; SETN on the high tie, clock
+       and chain unchanged
      - QN (the inverted flag), unchanged net
    * - ``spare_g00_06_inv2``
      - the flag toward the register block
@@ -1919,7 +1929,7 @@ Every net whose connections change:
    * - the flop's QN (``spare_g00_06_rsff__scan_q``)
      - ``spare_g00_06_nor2/A``, ``spare_g00_06_inv2/A``
      -
-   * - ``core_rst_n`` leaf (``net12004``)
+   * - ``core_rst_n`` leaf (``net3089``)
      - ``spare_g00_06_rsff/RESETN``
      -
    * - ``u_regport/u_regs/_0329_``
@@ -1961,13 +1971,17 @@ remaining spares.
 Routing
 ~~~~~~~
 
-Only the changed nets are routed. A net that loses a pin loses its wires and
-is routed again. A net that only gains pins keeps its wires, and the router
-adds the branches to the new pins. Every other net's wires are marked fixed
+Only the changed nets are routed. Every other net's wires are marked fixed
 while the router runs, since it otherwise moves sound wires to make way: in
-the first try it moved 260 other nets, some of them on M6 and M7. The new
-wires stay on M2 to M5, with their cell pins reached on M1, and M6 to M9
-with their vias are release 2.1's. The three changed nets that had wire on
-M6 or M7 (the ``core_rst_n`` leaf, the buffered ``in_tkeep[15]`` and the
-flop's QN) only gain pins, so they keep it. The change therefore touches the
+the first try it moved 260 other nets, some of them on M6 and M7. The changed
+nets are routed in two passes. In the first, the 22 changed nets that have
+no wire on M6 and above in release 2.1 are routed on M2 to M5 at three times
+the layers' spacing. In the second, the two that do (the buffered
+``in_tkeep[15]`` and the flop's QN) take their new branches at the plain
+spacing, up to M7, and their wires on M6 and M7 come back exactly as they
+were. The wider spacing keeps the new wires' coupling off the nets that they
+pass: with the plain spacing a chunker path 352 ps from its limit moved by
+4.9 ps, and three more by over 2 ps. The reset leaf is chosen among those
+without upper wire for the same reason. No wire or via on M6 to M9
+changes, and the cell pins are reached on M1, so the change touches the
 masks of M1 to M5 and V1 to V4 alone.
