@@ -334,3 +334,74 @@ run record gives the outcome of each run named below.
        sites allow no two-row slot takes the group in four rows.
      - spare check's coverage distance on each level's final layout; the
        placement legality of sign-off
+
+Review of release 2.2
+---------------------
+
+The plan of release 2.2 was read against the requirements, the whole plan
+and release 2.1's spare mix, reset scheme and register block, with its gate
+count and input budget recomputed. Four faults were shown, and the plan was
+fixed before any wire was drawn. The function (a flagged beat, a STATUS
+read, a CLEAR at the edge of a flagged beat, either reset alone), sketch-only
+mode, power cycling, the frozen table's keep list and the mask count were
+worked through without a fault. The release 2.2 run record gives the outcome
+of each run named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The patched RTL has ``keep_error`` in the register block, while the
+       layout's flag is a spare ``DFFASRHQNx1`` at the top. Renaming the
+       spare would count as a cell removed and one added under
+       ``base_layers``, and unpaired, ``done_rdata[4]`` and the flag fail to
+       compare.
+     - serious
+     - The flop keeps its spare name. The sign-off's equivalence pairs the
+       two by function; a project equivalence run that needs it gets the
+       pairing as a file beside its settings.
+     - the equiv and rtl items of ``bioko_dce_2_2``, with the pair named in
+       the run record
+   * - K2
+     - In shift (``scan_mode`` and ``scan_en`` high, ``rst_n`` high) the
+       stitched synchronizer flops carry scan data, so a flag reset from the
+       synchronizer's output pulses low and is cleared as it shifts. The
+       chain flush fails, and equivalence differs from the RTL, whose
+       register block takes the bypassed reset.
+     - serious
+     - RESETN on ``core_rst_n``, the reset of the register block's own
+       flops after the scan-mode bypass, taken at a leaf of its buffer tree.
+     - scan shift simulation through every chain on release 2.2's final
+       netlist; the four-state reset and power-cycle runs on it
+   * - K3
+     - 0.833 ns less 425 ps and 28 ps leaves out setup and 5% OCV (about
+       305 ps of derated path, as for every ingest input), and the spare
+       flop's clock arrival in the frozen tree moves setup and hold by its
+       difference from the reference register; a flop 30 ps early leaves
+       about 275 ps.
+     - minor
+     - The flop is chosen by its arrival and distance from release 2.1's
+       routed top before any wire is drawn (the plan stage's
+       ``arrivals.tsv``); hold at FF is met with spare buffers.
+     - setup at SS and hold at FF from ``in_tkeep[0]``, ``in_tkeep[15]``
+       and ``in_tlast`` in sign-off and flat, listed in the run record
+   * - K4
+     - Groups hold one NAND2 and one NOR2, no AND or OR, and a flop with
+       QN only. The set and next value take five gates and the address-3
+       decode with the OR into the read value four more, and the ingest
+       pins (north band) and ``done_rdata`` (south-west corner) lie about
+       100 um apart.
+     - minor
+     - Ten gates and the flop with its multiplexer from two groups, one by
+       the ingest pins and one by the register block, with a second buffer
+       on ``in_tkeep[0]`` for hold and a buffer on the clear strobe between
+       the groups.
+     - the spare list of release 2.2 with each used spare and its new
+       connections; the spare check holding every other spare to release
+       2.1's rules
