@@ -133,6 +133,23 @@ puts $summary "unannotated_loads [llength $missing]"
 puts $summary "unannotated_first [lindex [concat $missing -] 0]"
 close $summary
 
+# worst setup and hold path from each named port, for a change's record
+if {[info exists ::env(REPORT_FROM)] && $::env(REPORT_FROM) ne ""} {
+  set ports [open $out.ports.tsv w]
+  puts $ports "port\tcheck\tslack_ps\tend"
+  foreach port $::env(REPORT_FROM) {
+    foreach {side name} {max setup min hold} {
+      set path_end [lindex [find_timing_paths -path_delay $side -from [get_ports $port] -group_path_count 1] 0]
+      if {$path_end eq ""} {
+        error "flat timing: no $name path from $port"
+      }
+      puts $ports [format "%s\t%s\t%.2f\t%s" $port $name [sta::time_sta_ui [$path_end slack]] \
+        [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  close $ports
+}
+
 # failing endpoints, for the tables of the closure records
 if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS)} {
   set ends [open $out.endpoints.tsv w]
