@@ -69,6 +69,8 @@ flat_libs = $(foreach VT,RVT LVT SLVT,$(call corner_libs,$(1))) $(call macro_lib
 FLAT_TIME_LIMIT ?= 1800
 # 1 lists every failing endpoint of each session
 FLAT_ENDPOINTS ?= 0
+# ports whose worst setup and hold paths each session writes out
+FLAT_REPORT_FROM ?=
 FLAT_LAYPNR := timeout $(FLAT_TIME_LIMIT) laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
 # the layouts are read as they stand and never rebuilt from here, so the run
@@ -111,7 +113,7 @@ flat-run:
 	  READING=flat LIBS="$$libs" TOP_NETLIST=$(FLAT_DIR)/top.v DE_NETLIST=$(FLAT_DIR)/de.v \
 	    TOP_SPEF=$(FLAT_DIR)/top.spef DE_SPEF=$(FLAT_DIR)/de.spef PARASITICS="$(FLAT_TOP_PARASITICS) $(FLAT_DE_PARASITICS)" \
 	    CLOCK_TREE=$(FLAT_CLOCK_TREE) SDC_FILE=$(FLAT_SDC_DIR)/bioko_dce.$$mode.sdc REFERENCE_FILE=$$session.reference \
-	    CLOCK_SINKS=$$(test $$mode = func && echo 1 || echo 0) ENDPOINTS=$(FLAT_ENDPOINTS) OUT_PREFIX=$$session \
+	    CLOCK_SINKS=$$(test $$mode = func && echo 1 || echo 0) ENDPOINTS=$(FLAT_ENDPOINTS) REPORT_FROM="$(FLAT_REPORT_FROM)" OUT_PREFIX=$$session \
 	    $(FLAT_LAYPNR) -log $$session.log scripts/flat_timing.tcl > /dev/null 2>&1 \
 	    || { tail -20 $$session.log; status=1; }; \
 	done; done; \
