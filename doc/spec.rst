@@ -1985,3 +1985,66 @@ pass: with the plain spacing a chunker path 352 ps from its limit moved by
 without upper wire for the same reason. No wire or via on M6 to M9
 changes, and the cell pins are reached on M1, so the change touches the
 masks of M1 to M5 and V1 to V4 alone.
+
+Budgets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The input path from ``in_tkeep[0]``, ``in_tkeep[15]`` or ``in_tlast`` runs
+through the fault term, the next value and the scan multiplexer to the flag's
+D, three gates and the multiplexer, and ``in_tkeep[0]`` adds its two
+buffers. Its budget is that of every ingest input, about 305 ps of derated
+path at SS, and the flag's clock arrives 4.4 ps after the mean, which adds
+as much. Hold at FF takes the same 2.2 ps the other way and is met with the
+second buffer on ``in_tkeep[0]``. The flag's own paths, to ``done_rdata[4]``
+and from the clear strobe, are register to register in the always-on area
+and cross the 73.7 um between the groups once, through the flag's inverter
+and the clear's buffer. Power, IR drop and utilization move by nothing
+measurable, since the cells were already placed and leaking.
+
+Checks of release 2.2
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+   * - ``bioko_dce_2_2`` sign-off
+     - the grade's limits on the change's top with release 2.1's partition,
+       the 2.2 bench, the patched RTL synthesized as ``files.synth``; the
+       frozen table against release 2.1's routed top (base layers,
+       placement, clock tree, ports, pins, pin order, outline, and M6 to M9
+       with their vias); goals of 0 cells added, removed, moved and resized
+       and at most 48 nets routed again, twice the 24 changed nets
+   * - bench (``eco/keep_error/bench.patch``)
+     - written from the Bioko-DCE interface: each fault kind on a first,
+       middle and last beat, beats that must not set the bit, a CLEAR alone
+       and at the edge of a flagged beat, a STATUS read at the edge of a
+       set, each reset alone and an access or a flagged beat in the first
+       cycle after it, and flagged beats with VDD_DE off; bit 4 of every
+       STATUS read against the model
+   * - spare check with the plan (``check-spares-2.2``)
+     - each used spare on exactly the nets of ``plan.tsv`` and on release
+       2.1's rules at every other pin, every other spare on release 2.1's
+       rules, the coverage of the groups left; its fault test adds a spare
+       rewired that the plan does not name
+   * - endpoint comparison (``check-keep-error-slacks``)
+     - setup at SS and hold at FF of every endpoint against release 2.1's,
+       in the change stage's extraction; an endpoint that no changed net
+       reaches keeps its slack within 2 ps; its fault test shifts one such
+       endpoint by 3 ps
+   * - flat timing
+     - three modes at three corners on the mode and the hand-off
+       constraints; the worst setup and hold path from each ingest input of
+       the change is written out with ``FLAT_REPORT_FROM``
+   * - scan, four-state runs, reset sweeps, clock tree, SLVT, floorplan
+     - as for release 2.1, on the change's final netlist and layout with
+       release 2.1's partition; the flag shifts in its chain
+   * - drop-in check
+     - against release 2.1's abstract and bump map
+
+A weakness of the spare plan showed in this change: the top has no spare
+flop on ``reg_clk``, so a change on the register port's host side, such as a
+new bit held in ``reg_clk``'s domain, needs new base layers. Release 2.2
+needed none, since its flag lives in the ``clk`` domain and reaches the host
+through ``done_rdata`` like every other read.
