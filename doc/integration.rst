@@ -35,6 +35,10 @@ Releases
      - ``make signoff-2.1`` (run 33 from a clean checkout of commit 93473b1)
      - release 2.0 laid out again with spare groups in both levels, for
        later changes in metal alone (see Release 2.1 below)
+   * - 2.2
+     - ``make signoff-2.2`` (run 35 from a clean checkout of commit 152fd46)
+     - STATUS bit 4, KEEP_ERROR, made in the metal layers of release 2.1's
+       top from its spare cells (see Release 2.2 below)
 
 Release 1.1 is a functional ECO of release 1.0's routed top. The RTL change
 (the counters' clear in ``bioko_regport_regs``) and the bench's counter model
@@ -72,6 +76,19 @@ drop-in check compares the abstract and bump map with release 2.0's. A chip
 built with release 2.0 takes release 2.1's views in place of 2.0's, with no
 other change. A later functional change can then be made in the metal layers
 alone, from the spare list of the hand-off (see Spare cells).
+
+Release 2.2 adds one software-visible bit to release 2.1: KEEP_ERROR, STATUS
+bit 4, which flags an ingest beat with ``in_tkeep[0]`` low, or with
+``in_tlast`` low and ``in_tkeep[15]`` low (Bioko-DCE interface, sections
+Ingest and Register port). It is made in the metal layers of release 2.1's
+routed top alone, from spare cells: no cell is added, removed, moved or
+resized, M6 to M9 are release 2.1's, and the partition is release 2.1's,
+byte for byte. The outline, pins, supply pins and bump map are release
+2.1's. A chip built with release 2.1 takes release 2.2's views in place of
+2.1's. Its software may read bit 4, which read 0 before. Its timing sees
+two inputs newly timed: ``in_tkeep[0]``, which no logic read before, and
+``in_tkeep[15]``, which gains the flag as a second endpoint, both with the
+ingest's 425 ps budget.
 
 Release notes from 1.1 to 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -153,6 +170,45 @@ Release notes from 2.0 to 2.1
    * - power at TT (sign-off)
      - 129.8 mW for the top with the partition, 80.4 mW for the partition
      - 129.9 mW and 80.7 mW (run 33)
+
+Release notes from 2.1 to 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.1
+     - release 2.2
+   * - STATUS (address 3)
+     - bits 3 to 0; bit 4 reads 0
+     - bit 4 KEEP_ERROR, cleared by ``rst_n`` and by a CLEAR, kept by
+       ``reg_rst_n``; other bits unchanged
+   * - CLEAR (address 8)
+     - clears counters 4 to 7
+     - also clears KEEP_ERROR, unless a flagged beat is taken at the same
+       edge
+   * - ``in_tkeep[0]``
+     - read by no logic, no timing arc in the views
+     - read by the flag; setup and hold arcs against ``clk`` in the timing
+       views, with the ingest's 425 ps budget
+   * - ``in_tkeep[15]``, ``in_tlast``, ``in_tvalid``
+     - timed to the ingest's registers
+     - also timed to the flag, with the same budget
+   * - outline, pins, supply pins, bump map, partition
+     - release 2.1's
+     - unchanged (frozen table and drop-in check, run 35)
+   * - spare cells
+     - 799 at the top, 612 in the partition, all unused
+     - 12 of the top's used by the change (ten gates, one flop and its multiplexer),
+       marked in the ``used`` column of ``bioko_dce_spares.tsv``; 787 left
+   * - netlist, SPEF, Liberty, GDS of the top
+     - release 2.1's
+     - new, from the change's layout; the partition's views are release
+       2.1's
+   * - constraints, UPF
+     - release 2.1's
+     - the same files; the SDC's reference pins are those of release 2.1
 
 Hand-off views
 --------------
@@ -246,6 +302,16 @@ SDC are ``u_chunker/s1_gear[135]$_DFFE_PP_/CLK`` (``clk``) and
 ``u_regport/u_host/reg_rdata[2]$_DFFE_PP_/CLK`` (``reg_clk``). The spare
 list has 1,411 rows: 799 spares of the top and 612 of the partition.
 
+Release 2.2's folder, ``build/handoff_2.2``, is written by ``make handoff
+RELEASE=2.2 GRADE=1200 SPARES=1`` from the change's top and release 2.1's
+partition, with the same 17 views and the spare list. Its timing views have
+921 arcs each, two more than release 2.1's for the setup and hold of
+``in_tkeep[0]``, which the folder's check now holds to have arcs. The spare
+list has 1,411 rows and a ``used`` column, which names the function of each
+of the 12 spares that the change takes and is empty for the rest. With the
+views alone, the worst setup slack of ``func`` at SS is +19.6 ps and the
+worst hold slack at FF +13.0 ps, as in release 2.1.
+
 Release 1.1's folder holds the same 17 views, built and checked the same way
 (run 21). The top's stream, netlist (52,240 instances), SPEF (53,873 nets)
 and timing views (476 pins and 915 arcs each) are new. The abstract, the
@@ -287,6 +353,9 @@ spare groups. ``bioko_dce_spares.tsv`` in the hand-off lists every spare.
      - the group's tie nets, which hold every spare input
    * - ``chain``, ``position``
      - for a flop, its scan chain and its place counted from ``scan_in``
+   * - ``used``
+     - release 2.2 only: the function that the change gives the spare, or
+       empty for a spare still free
 
 A metal-only change uses the spares as follows.
 
@@ -304,6 +373,14 @@ A metal-only change uses the spares as follows.
    the same domain.
 #. Only wires and vias change. No cell is added, removed, moved or resized,
    and no filler is replaced.
+
+Release 2.2 is the first such change; the Bioko-DCE specification, section
+Release 2.2, lists its spares and every net it changes. It showed two rules
+that a later change should keep. The router moves sound wires of other nets
+to make way unless their wires are held fixed while it runs, and a changed
+net with wire on M6 or above must keep its wires and take only new
+branches, or the upper layers change. A change on the register port's host
+side needs a flop on ``reg_clk``, and the top has no spare one.
 
 The change's own sign-off configuration freezes the start layout with
 ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``,
