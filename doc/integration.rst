@@ -200,8 +200,9 @@ Release notes from 2.1 to 2.2
      - unchanged (frozen table and drop-in check, run 35)
    * - spare cells
      - 799 at the top, 612 in the partition, all unused
-     - 12 of the top's used by the change (ten gates, one flop and its multiplexer),
-       marked in the ``used`` column of ``bioko_dce_spares.tsv``; 787 left
+     - 12 of the top's used by the change (ten gates, one flop and its
+       multiplexer), marked in the ``used`` column of
+       ``bioko_dce_spares.tsv``; 787 left
    * - netlist, SPEF, Liberty, GDS of the top
      - release 2.1's
      - new, from the change's layout; the partition's views are release
