@@ -30,15 +30,15 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	grep -E 'FLOW-04[0-6]|PROOF-001|SEQ-011' $(@D)/1_synth.log || true
 
 # layout stages
-$(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def &: $(BUILD)/%/2_floorplan.stamp
+$(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def $(BUILD)/%/2_floorplan.v &: $(BUILD)/%/2_floorplan.stamp
 	$(call run_layout,$*,NETLIST=$(BUILD)/$*/1_synth.v,2_floorplan,flow/$*/floorplan.tcl)
 	grep -E '^(outline|scan|floorplan):' $(BUILD)/$*/2_floorplan.log || true
 
-$(BUILD)/%/3_1_global.odb $(BUILD)/%/3_1_global.def &: $(BUILD)/%/3_1_global.stamp
+$(BUILD)/%/3_1_global.odb $(BUILD)/%/3_1_global.def $(BUILD)/%/3_1_global.v &: $(BUILD)/%/3_1_global.stamp
 	$(call run_layout,$*,IN_DB=$(BUILD)/$*/2_floorplan.odb,3_1_global,flow/$*/global_place.tcl)
 	grep -E '^(scan|chain)' $(BUILD)/$*/3_1_global.log || true
 
-$(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def &: $(BUILD)/%/3_place.stamp
+$(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def $(BUILD)/%/3_place.v &: $(BUILD)/%/3_place.stamp
 	$(call run_layout,$*,IN_DB=$(BUILD)/$*/3_1_global.odb,3_place,flow/$*/place.tcl)
 	test -s $(BUILD)/$*/3_place.checks.tsv && ! grep -P '\tfail\t' $(BUILD)/$*/3_place.checks.tsv
 	grep -E '^(place|wns|tns|worst)' $(BUILD)/$*/3_place.log || true
@@ -49,12 +49,12 @@ $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def &: $(BUILD)/%/3_place.stamp
 fast_libs = $(FF_LIBS) $(call macro_libs,$(1)) $(if $(filter bioko_dce,$(1)),$(BUILD)/bioko_de/abstract/bioko_de_ff.lib)
 run_corners = $(call run_layout,$(1),FAST_LIBS="$(call fast_libs,$(1))" $(2),$(3),$(4))
 
-$(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.def &: $(BUILD)/%/4_cts.stamp
+$(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.def $(BUILD)/%/4_cts.v &: $(BUILD)/%/4_cts.stamp
 	$(call run_corners,$*,IN_DB=$(BUILD)/$*/3_place.odb,4_cts,flow/$*/cts.tcl)
 	test -s $(BUILD)/$*/4_cts.checks.tsv && ! grep -P '\tfail\t' $(BUILD)/$*/4_cts.checks.tsv
 	grep -E '^(clock|insertion|wns|tns|hold)' $(BUILD)/$*/4_cts.log || true
 
-$(BUILD)/%/5_1_global_route.odb $(BUILD)/%/5_1_global_route.def &: $(BUILD)/%/5_1_global_route.stamp
+$(BUILD)/%/5_1_global_route.odb $(BUILD)/%/5_1_global_route.def $(BUILD)/%/5_1_global_route.v &: $(BUILD)/%/5_1_global_route.stamp
 	$(call run_corners,$*,IN_DB=$(BUILD)/$*/4_cts.odb,5_1_global_route,flow/$*/global_route.tcl)
 	test -s $(BUILD)/$*/5_1_global_route.checks.tsv && ! grep -P '\tfail\t' $(BUILD)/$*/5_1_global_route.checks.tsv
 	grep -E '^(route|insertion|wns|tns|hold)' $(BUILD)/$*/5_1_global_route.log || true
