@@ -225,10 +225,12 @@ doc/images/bioko_dce_ir_%.png: $(IR_RUN)/ir/%.voltage.csv scripts/ir_map.py
 	  --def $(BUILD)/bioko_dce/final.def --bumps $(BUILD)/bioko_dce/bumps.tsv --out $@
 
 # continuous integration
-# every part runs, and the target fails at the end if any part failed. The
-# bench checks are a variable, so that mutants and coverage can join them.
-CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_JOBS ?= 1
+# Every part runs, and the target fails at the end if any part failed. CI_JOBS
+# parts run at a time on THREADS / CI_JOBS threads each, so that no more than
+# THREADS are busy, and the longest parts are named first, so that they start
+# first.
+CI_JOBS ?= $(THREADS)
+CI_THREADS = $(shell echo $$(( $(THREADS) > $(CI_JOBS) ? $(THREADS) / $(CI_JOBS) : 1 )))
 SIGNOFF_JOBS ?= $(THREADS)
 # --release for a release, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -236,27 +238,71 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_2_1 ?=
 SIGNOFF_OUT := $(BUILD)/signoff
 
-ci: tools-present
-	$(MAKE) -k -j$(CI_JOBS) ci-bench ci-bench-eco ci-bench-grade ci-flow ci-equivalence ci-early ci-floorplan DE_ABSTRACT_STAGE=3_place
+CI_PARTS := ci-bench-eco-mutants ci-bench-grade-mutants ci-layout ci-bench-mutants \
+  ci-bench-eco-coverage ci-bench-grade-coverage ci-bench-coverage \
+  ci-bench-eco-checks ci-bench-grade-checks ci-bench-checks ci-grade-sims
 
-ci-bench:
-	signoff run signoff/bioko_dce.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_bench
-	test -s $(SIGNOFF_OUT)/ci_bench/report.json
+# The copies of the sources are made first, so that no part remakes one that
+# another reads. Each part is then a make call of its own, so that the parts
+# start in the order named: a part that waits on a prerequisite, even a
+# stamp, is otherwise started only after every part named after it.
+ci: tools-present
+	status=0; \
+	$(MAKE) --no-print-directory eco-source ci-grade-source || status=1; \
+	$(MAKE) -k -j$(CI_JOBS) $(addprefix ci-part-,$(CI_PARTS)) THREADS=$(CI_THREADS) SIM_THREADS=$(CI_THREADS) \
+	  DE_ABSTRACT_STAGE=3_place || status=1; \
+	exit $$status
+
+.PHONY: ci-layout $(addprefix ci-part-,$(CI_PARTS))
+$(addprefix ci-part-,$(CI_PARTS)): ci-part-%:
+	$(MAKE) --no-print-directory $*
+
+# both levels placed, then the early runs, the equivalence proofs and the
+# floorplan check, which read the placements
+ci-layout: ci-early ci-equivalence ci-floorplan ci-flow
+
+# bench checks
+# Each release's are three sign-off runs: lock, design and bench, then
+# coverage, then mutants. One run builds its three benches one after another,
+# each on a single thread for about a minute; run apart, the builds of one go
+# beside the mutant runs of another.
+CI_BENCH_PARTS := checks coverage mutants
+CI_BENCH_RUNS := $(foreach release,ci-bench ci-bench-eco ci-bench-grade,$(addprefix $(release)-,$(CI_BENCH_PARTS)))
+.PHONY: $(CI_BENCH_RUNS) ci-grade-source ci-grade-sims
+
+ci-%-checks: CI_ONLY := lock,design,bench
+ci-%-coverage: CI_ONLY := coverage
+ci-%-mutants: CI_ONLY := mutants
+
+ci-bench: $(addprefix ci-bench-,$(CI_BENCH_PARTS))
+$(addprefix ci-bench-,$(CI_BENCH_PARTS)): CI_CONFIG := signoff/bioko_dce.toml
 
 # the same checks on release 1.1's patched copy
-ci-bench-eco: eco-source
-	signoff run $(ECO_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_bench_eco
-	test -s $(SIGNOFF_OUT)/ci_bench_eco/report.json
+ci-bench-eco: $(addprefix ci-bench-eco-,$(CI_BENCH_PARTS))
+$(addprefix ci-bench-eco-,$(CI_BENCH_PARTS)): CI_CONFIG = $(ECO_CONFIG)
+$(addprefix ci-bench-eco-,$(CI_BENCH_PARTS)): eco-source
 
-# the same checks on release 2.0's copy, at its clk period
-ci-bench-grade:
+# the same checks on release 2.0's copy, at its clk period, then the grade's
+# mutant tests and the lockstep run of its ingest, with their fault runs
+ci-bench-grade: $(addprefix ci-bench-grade-,$(CI_BENCH_PARTS)) ci-grade-sims
+$(addprefix ci-bench-grade-,$(CI_BENCH_PARTS)): CI_CONFIG := signoff/bioko_dce_1200.toml
+$(addprefix ci-bench-grade-,$(CI_BENCH_PARTS)): ci-grade-source
+
+$(CI_BENCH_RUNS): ci-%:
+	signoff run $(CI_CONFIG) --only $(CI_ONLY) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(subst -,_,$*)
+	test -s $(SIGNOFF_OUT)/ci_$(subst -,_,$*)/report.json
+
+# the grade's copy, for the parts that read it
+ci-grade-source:
 	$(MAKE) --no-print-directory GRADE=1200 grade-source
-	signoff run signoff/bioko_dce_1200.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_bench_grade
-	test -s $(SIGNOFF_OUT)/ci_bench_grade/report.json
-	$(MAKE) --no-print-directory GRADE=1200 sim-mutants
-	$(MAKE) --no-print-directory GRADE=1200 sim-mutants-test
-	$(MAKE) --no-print-directory GRADE=1200 sim-ingest-lockstep
-	$(MAKE) --no-print-directory GRADE=1200 sim-ingest-lockstep-test
+
+# each simulation runs, and the part fails at the end if any failed
+ci-grade-sims: ci-grade-source
+	status=0; \
+	for target in sim-mutants sim-mutants-test sim-ingest-lockstep sim-ingest-lockstep-test; do \
+	  $(MAKE) --no-print-directory GRADE=1200 $$target || status=1; \
+	done; \
+	exit $$status
 
 # each level placed, with the placement checks of the flow; the top takes the
 # partition's abstract from its placement, whose scan outputs have timing arcs
@@ -264,7 +310,8 @@ ci-flow: place
 
 ci-equivalence: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equivalence.pass)
 
-ci-early: $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/early_$(level).pass)
+# the top first, whose run is the longer
+ci-early: $(foreach level,bioko_dce bioko_de,$(SIGNOFF_OUT)/early_$(level).pass)
 
 # the pass mark is apart from the run's folder, which keeps its report on a failure
 $(SIGNOFF_OUT)/early_%.pass: $(BUILD)/%/3_place.def FORCE
