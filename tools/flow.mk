@@ -1,6 +1,8 @@
 # Commands of the synthesis, layout and equivalence tools, for the project's Makefile.
 GATESYN := gatesyn
-LAYPNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
+# the thread count is given to OpenMP as well, since -threads leaves global
+# placement's loops on every core of the machine
+LAYPNR := OMP_NUM_THREADS=$(THREADS) laypnr -no_init -no_splash -threads $(THREADS) -exit
 EQCHECK := eqcheck
 
 SCAN_TOP = $(shell sed -n 's/.*localparam int SCAN_TOP *= *\([0-9]*\).*/\1/p' rtl/bioko_pkg.sv)
