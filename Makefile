@@ -240,7 +240,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 CI_PARTS := ci-bench-eco-mutants ci-bench-grade-mutants ci-layout ci-bench-mutants \
   ci-bench-eco-coverage ci-bench-grade-coverage ci-bench-coverage \
-  ci-bench-eco-checks ci-bench-grade-checks ci-bench-checks ci-grade-sims
+  ci-bench-keep-coverage ci-bench-eco-checks ci-bench-grade-checks ci-bench-keep-checks ci-bench-checks ci-grade-sims
 
 # The copies of the sources are made first, so that no part remakes one that
 # another reads. Each part is then a make call of its own, so that the parts
@@ -248,7 +248,7 @@ CI_PARTS := ci-bench-eco-mutants ci-bench-grade-mutants ci-layout ci-bench-mutan
 # stamp, is otherwise started only after every part named after it.
 ci: tools-present
 	status=0; \
-	$(MAKE) --no-print-directory eco-source ci-grade-source || status=1; \
+	$(MAKE) --no-print-directory eco-source ci-grade-source ci-keep-source || status=1; \
 	$(MAKE) -k -j$(CI_JOBS) $(addprefix ci-part-,$(CI_PARTS)) THREADS=$(CI_THREADS) SIM_THREADS=$(CI_THREADS) \
 	  DE_ABSTRACT_STAGE=3_place || status=1; \
 	exit $$status
@@ -267,8 +267,9 @@ ci-layout: ci-early ci-equivalence ci-floorplan ci-flow
 # each on a single thread for about a minute; run apart, the builds of one go
 # beside the mutant runs of another.
 CI_BENCH_PARTS := checks coverage mutants
-CI_BENCH_RUNS := $(foreach release,ci-bench ci-bench-eco ci-bench-grade,$(addprefix $(release)-,$(CI_BENCH_PARTS)))
-.PHONY: $(CI_BENCH_RUNS) ci-grade-source ci-grade-sims
+CI_BENCH_RUNS := $(foreach release,ci-bench ci-bench-eco ci-bench-grade,$(addprefix $(release)-,$(CI_BENCH_PARTS))) \
+  ci-bench-keep-checks ci-bench-keep-coverage
+.PHONY: $(CI_BENCH_RUNS) ci-grade-source ci-grade-sims ci-keep-source
 
 ci-%-checks: CI_ONLY := lock,design,bench
 ci-%-coverage: CI_ONLY := coverage
@@ -288,13 +289,22 @@ ci-bench-grade: $(addprefix ci-bench-grade-,$(CI_BENCH_PARTS)) ci-grade-sims
 $(addprefix ci-bench-grade-,$(CI_BENCH_PARTS)): CI_CONFIG := signoff/bioko_dce_1200.toml
 $(addprefix ci-bench-grade-,$(CI_BENCH_PARTS)): ci-grade-source
 
+# release 2.2's copy: lock, design, bench and coverage; its mutants are
+# judged by its sign-off run, since a fourth mutant run would take CI past
+# its 20 minutes on four threads
+$(addprefix ci-bench-keep-,checks coverage): CI_CONFIG = $(KEEP_CONFIG)
+$(addprefix ci-bench-keep-,checks coverage): ci-keep-source
+
 $(CI_BENCH_RUNS): ci-%:
 	signoff run $(CI_CONFIG) --only $(CI_ONLY) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(subst -,_,$*)
 	test -s $(SIGNOFF_OUT)/ci_$(subst -,_,$*)/report.json
 
-# the grade's copy, for the parts that read it
+# the grade's copy and release 2.2's, for the parts that read them
 ci-grade-source:
 	$(MAKE) --no-print-directory GRADE=1200 grade-source
+
+ci-keep-source:
+	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 keep-error-source
 
 # each simulation runs, and the part fails at the end if any failed
 ci-grade-sims: ci-grade-source
