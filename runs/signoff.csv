@@ -47,6 +47,22 @@ bioko_dce_2_1,setup_slack_ns,0.02374
 bioko_dce_2_1,synth_cells,42240
 bioko_dce_2_1,timed_endpoints,41800
 bioko_dce_2_1,wire_length_um,440068
+bioko_dce_2_2,bench_busy_end_ns,9089.36
+bioko_dce_2_2,bench_busy_start_ns,8667.86
+bioko_dce_2_2,bench_pair_cycles,2048
+bioko_dce_2_2,cell_area_um2,7200.45
+bioko_dce_2_2,core_area_um2,38592.7
+bioko_dce_2_2,die_area_um2,38592.7
+bioko_dce_2_2,excepted_endpoints,1120
+bioko_dce_2_2,exceptions,20
+bioko_dce_2_2,hold_slack_ns,0.012905
+bioko_dce_2_2,max_delays_ns,15.833
+bioko_dce_2_2,period_ns,0.833
+bioko_dce_2_2,power_mw,129.888
+bioko_dce_2_2,setup_slack_ns,0.02376
+bioko_dce_2_2,synth_cells,41975
+bioko_dce_2_2,timed_endpoints,41804
+bioko_dce_2_2,wire_length_um,440503
 bioko_dce_eco,bench_busy_end_ns,10279.2
 bioko_dce_eco,bench_busy_start_ns,9802.04
 bioko_dce_eco,bench_pair_cycles,2048
