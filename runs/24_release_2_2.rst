@@ -89,4 +89,113 @@ power, which leaves the partition out when ``levels`` fails.
 Run 35: the release
 -------------------
 
-(figures of the release run)
+A clean checkout of commit 152fd46 with an empty build folder ran ``make
+signoff-2.2 THREADS=7 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` and ended
+``signoff-2.2: PASS`` after 5,188 s::
+
+  SIGNOFF PASS bioko_de_2_1: 28 passed; not applicable: lock, antenna, rebuilt, levels, goals, faults
+  handoff: PASS (build/handoff_2.1)
+  SIGNOFF PASS bioko_dce_2_2: 30 passed; not applicable: lock, antenna, rebuilt, record
+  handoff: PASS (build/handoff_2.2)
+  own checks 2.2: PASS
+  signoff-2.2: PASS
+
+The 14 final netlists and DEFs of releases 1.0 to 2.1, and the synthesized
+netlists of 1.1 and 2.1, are byte-equal to run 33's, with the constraints'
+flat reading of the reference changed meanwhile (the top alone reads the
+same constraints as before). The change's DEF is byte-equal to the work
+tree's of run 34. The frozen table passed with no exception, and the goals::
+
+  cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0
+  nets_rerouted 24 (at most 48)
+
+The change stage's own reports::
+
+  eco: 31 connections, 10 nets made, 24 nets to route
+  eco: 22 changed nets at three times the spacing, 2 with upper wire at the plain spacing
+  route: 0 markers left after mending, first pass
+  route: 0 markers left after mending, second pass
+  extracted final: setup 19.6 ps, hold 13.8 ps
+  endpoint slacks: PASS, every endpoint off the change within 2.0 ps
+
+The flag's paths, from the change stage (top) and from flat timing on the
+hand-off constraints (SS setup, FF hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - setup, top
+     - setup, flat
+     - hold, flat
+   * - ``in_tkeep[0]`` to the flag
+     - +129.6 ps
+     - +120.8 ps
+     - +27.2 ps
+   * - ``in_tkeep[15]``
+     - +160.0 ps to the flag
+     - +48.1 ps (worst, to ``in_tready``'s register, as in 2.1)
+     - +14.9 ps to the flag
+   * - ``in_tlast``
+     - +157.2 ps to the flag
+     - +40.0 ps (to ``in_tready``'s register)
+     - +17.6 ps to the flag
+   * - ``in_tvalid``
+     - +174.2 ps to the flag
+     - +46.9 ps (to ``in_tready``'s register)
+     - +13.8 ps to the flag
+   * - clear strobe to the flag
+     - +251.8 ps
+     -
+     -
+   * - the flag to ``done_rdata[4]``
+     - +315.1 ps
+     -
+     -
+
+The flat figures come from ``make check-flat-timing`` with
+``FLAT_REPORT_FROM`` on run 34's change, whose DEF is byte-equal to run
+35's; that option came after 152fd46.
+
+Before and after against release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1, run 33
+     - release 2.2, run 35
+   * - sign-off setup / hold, top
+     - +23.7 / +12.9 ps
+     - +23.8 / +12.9 ps
+   * - flat setup / hold, mode and hand-off constraints
+     - +19.6 / +13.0 ps
+     - +19.6 / +13.0 ps
+   * - IR VDD / VSS / VDD_DE, top
+     - 1.56 / 1.36 / 1.26%
+     - 1.56 / 1.36 / 1.26%
+   * - power at TT with the partition
+     - 129.9 mW
+     - 129.9 mW
+   * - wire length, top
+     - 440,068 um
+     - 440,503 um (M2 +55, M3 +54, M4 +127, M5 +198 um)
+   * - vias, top
+     - 647,692
+     - 648,423
+   * - spares used / left at the top
+     - 0 / 799
+     - 12 / 787, groups left within 16.8 um of every cell
+   * - timing-view arcs
+     - 919
+     - 921 (setup and hold of ``in_tkeep[0]``)
+
+With the record committed (eaf5472), ``signoff run
+signoff/bioko_dce_2_2.toml --release`` on the same build ended
+``SIGNOFF PASS bioko_dce_2_2: 31 passed; not applicable: lock, antenna,
+rebuilt``. The equivalence and RTL items passed with no point left
+unproved: the sign-off paired ``spare_g00_06_rsff`` with
+``u_regport.u_regs.keep_error`` by function, and no pairing file was
+needed. Not run: a lockstep comparison with release 2.1 of every port
+under flagged beats (the bench pauses its data checks after one), and the
+mutants of release 2.2 in CI (sign-off's run: 28 of 30 and 19 of 20).

@@ -56,3 +56,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 32,2026-12-24,f6c7350,bioko_dce_2_1,signoff,9.1,0,12.9,0,0,38593,"47 groups: every check but record, levels and faults (the fault patch named 2.0's source copy); flow +0.7 ps and flat +0.73 ps at SS; own checks PASS"
 33,2026-12-24,93473b1,bioko_de_2_1,signoff,30.1,0,12.7,0,0,22597,"release 2.1 from a clean checkout: make signoff-2.1 PASS (SIGNOFF PASS both levels with --record, hand-off 2.1 and own checks 2.1 PASS, 1.0, 1.1 and 2.0 byte-equal to run 29); then signoff --release PASS; 36 groups, 612 spares, 3.03%, 17.6 um"
 33,2026-12-24,93473b1,bioko_dce_2_1,signoff,23.7,0,12.9,0,0,38593,"release 2.1: SIGNOFF PASS, --release PASS; flat +19.6 ps and hold +13.0 ps on the mode and the hand-off constraints, skew 50.6 ps, SLVT 6.34%; 47 groups, 799 spares, 1.47%, 16.8 um"
+34,2026-12-24,62ebc0d,bioko_dce_2_2,signoff,23.8,0,12.9,0,0,38593,"change of release 2.2 in the work tree: first routes moved 260 other nets and M6/M7 wires, plain spacing moved four paths off the change by up to 4.93 ps; two-pass routing with held wires and three times the spacing: 24 nets, none on M6 to M9, largest move 1.47 ps; sign-off every check but record and levels"
+35,2026-12-24,152fd46,bioko_de_2_1,signoff,30.1,0,12.7,0,0,22597,"release 2.1's partition signed off again in release 2.2's run"
+35,2026-12-24,152fd46,bioko_dce_2_2,signoff,23.8,0,12.9,0,0,38593,"release 2.2 from a clean checkout: make signoff-2.2 PASS in 86 min (SIGNOFF PASS with --record, hand-off 2.2 and own checks 2.2 PASS, 1.0 to 2.1 byte-equal to run 33); --release PASS (31 checks); 0 cells changed, 24 nets routed, 12 spares used"

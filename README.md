@@ -12,11 +12,17 @@ and pins, with the compare engine, the emitter and the eight buffer SRAMs in
 a switched VDD_DE partition (`bioko_de`) inside the always-on top
 (`bioko_dce`). Release 2.1 is release 2.0 laid out again with groups of
 spare cells in both levels, so that a later change of function can be made
-in the metal layers alone.
+in the metal layers alone, and release 2.2 is the first such change: a
+status bit that flags two kinds of faulty `in_tkeep`, made from release
+2.1's spare cells in the top's metal layers M1 to M5 with no cell added,
+removed or moved.
 
 ![Placed cells of release 2.1: the always-on top (blue) and the VDD_DE partition (green), with the SRAMs in grey, the partition's outline in white and the spare groups in orange; wires and supply grid left out; drawn from the layouts of run 33](doc/images/bioko_dce_layout_2_1.png)
 
-Release 2.0's placement is drawn in
+Release 2.2's change is drawn over release 2.1's west strip in
+[doc/images/bioko_dce_change_2_2.png](doc/images/bioko_dce_change_2_2.png)
+(run 35): the 12 spares that it uses in red and the wires that it adds in
+yellow. Release 2.0's placement is drawn in
 [doc/images/bioko_dce_layout_2_0.png](doc/images/bioko_dce_layout_2_0.png)
 (run 29), and release 1.0's, which the ECO of 1.1 keeps but for 14 cells, in
 [doc/images/bioko_dce_layout.png](doc/images/bioko_dce_layout.png)
@@ -30,8 +36,43 @@ Release 2.0's placement is drawn in
 | 1.1 | a CLEAR keeps the event counted at its own edge (Bioko-DCE interface, section Register port) | `make signoff-eco`, an ECO on 1.0's routed top | ff301cc | 21 | signed off |
 | 2.0 | the 1.2 GHz grade: `clk` at 0.833 ns with 1.1's function, outline, pins and bump map, a drop-in for 1.1 | `make signoff-2.0`, new layouts of both levels | 27bf352 | 29 | signed off |
 | 2.1 | 2.0 laid out again with spare groups in both levels, a drop-in for 2.0 | `make signoff-2.1`, new layouts of both levels | 93473b1 | 33 | signed off |
+| 2.2 | STATUS bit 4, KEEP_ERROR (Bioko-DCE interface, section Register port), in metal on 2.1's top, a drop-in for 2.1 | `make signoff-2.2`, a metal-only change of 2.1's routed top with 2.1's partition | 152fd46 | 35 | signed off |
 
 ## Targets and results
+
+### Release 2.2, the keep-error flag
+
+Figures are from run 35: a clean checkout of commit 152fd46 with an empty
+build folder on 7 threads, which ran `make signoff-2.2` with
+`SIGNOFF_FLAGS=--record` (releases 1.0, 1.1, 2.0 and 2.1 rebuilt, release
+2.1's partition signed off again and its hand-off views, the change, its
+sign-off, its hand-off views and its own checks) and ended `signoff-2.2:
+PASS` after 86 minutes; then, with its record committed (eaf5472), `signoff
+run --release` on `bioko_dce_2_2`. Commits after 152fd46 hold that record,
+documents, the picture of the change, and CI's layout of its parts
+(measured below); none changes a layout, constraint or sign-off
+configuration of the release. The run record is
+[runs/24_release_2_2.rst](runs/24_release_2_2.rst). Release 2.1's figures
+are from run 33.
+
+| target | specification | release 2.2, run 35 | release 2.1, run 33 |
+|---|---|---|---|
+| function | STATUS bit 4 KEEP_ERROR (Bioko-DCE interface, sections Ingest and Register port), nothing else changed | the 2.2 bench passes on the patched RTL and in sign-off's gate runs on the final netlist; its checks fail on release 2.1's RTL and on five faulted copies; equivalence of the final netlist with the patched RTL proved, the flag's spare flop paired with `keep_error` by function | bit 4 reads 0 |
+| metal-only change | no cell added, removed, moved or resized; base layers, placement, clock tree, ports, pins, pin order, outline and M6 to M9 with their vias as 2.1's; at most twice the changed nets routed | frozen table PASS with no exception; 0 cells added, removed, moved, resized; 24 nets routed, the 24 of the specification's list (limit 48); 10 gates and 1 flop with its multiplexer from 2 groups | new layouts |
+| `clk` 0.833 ns, setup at SS | slack at least 0 at the top and flat | top +23.8 ps (sign-off); flat +19.6 ps on the mode and the hand-off constraints; from `in_tkeep[0]` +120.8 ps, `in_tkeep[15]` +48.1 ps, `in_tlast` +40.0 ps (flat, SS) | top +23.7 ps; flat +19.6 ps |
+| hold at FF | slack at least 0 at the top and flat | top +12.9 ps; flat +13.0 ps on both sets; from `in_tkeep[0]` +27.2 ps, `in_tkeep[15]` +14.9 ps, `in_tlast` +17.6 ps, `in_tvalid` +13.8 ps into the flag (flat, FF) | top +12.9 ps; flat +13.0 ps |
+| paths off the change | within 2 ps of 2.1's | largest move 1.47 ps over 20,516 setup and 13,954 hold endpoints; worst setup +19.63 ps against +19.60 ps, worst hold +13.76 ps against +13.75 ps (change stage's extraction) | |
+| partition | release 2.1's, byte-equal | the same build folder; SIGNOFF PASS `bioko_de_2_1` again in run 35 (+30.1 ps, +12.7 ps, IR 0.22%) | +30.1 ps, +12.7 ps |
+| static IR at 1.25 x peak | 2.0% top, 0.4% partition | top VDD 1.56%, VSS 1.36%, VDD_DE 1.26% | 1.56%, 1.36%, 1.26% |
+| power at TT, sign-off's workload | no limit | 129.9 mW with the partition | 129.9 mW |
+| insertion delay, skew (flat) | at most 350 ps, 80 ps | SS 286.1 to 336.7 ps, skew 50.6 ps (TT 32.7, FF 24.7) | the same |
+| SLVT, utilization | at most 28%; 53% and 61% | 6.34%; 52.9% synthesized, 60.2% placed | the same |
+| spares | every other spare on 2.1's rules; coverage by the spares left | spare check with the plan PASS: 12 of 799 used, 787 left, groups left within 16.8 um of every placed cell; its fault test fails on a spare rewired that the plan does not name and eight more faults | 799 and 612 unused |
+| scan, four-state, reset sweeps | pass on the final netlists, the flag in its chain | 26 chains shift through 2,048 cycles; four-state reset and power-cycle runs pass; register-port reset sweeps pass at 0.833 and 0.79 ns on RTL and final netlists, and their fault run fails | the same |
+| hand-off views | 2.1's, with `in_tkeep[0]` and `in_tkeep[15]` timed and the used spares marked | 17 views and `bioko_dce_spares.tsv` with its `used` column, built by `make handoff RELEASE=2.2 GRADE=1200 SPARES=1` and checked; 921 arcs a timing view (2.1: 919) | 17 views and the spare list |
+| drop-in for 2.1 | outline, pins, bump map and supply pins equal | drop-in check PASS against 2.1's abstract and bump map, and its fault run | drop-in for 2.0 |
+| releases 1.0 to 2.1 | rebuild byte-equal | the 14 final netlists and DEFs of their layouts, and the synthesized netlists of 1.1 and 2.1, equal to run 33's | equal to run 29's |
+| sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS `bioko_dce_2_2` (30 checks, record with `--record`); `--release`: SIGNOFF PASS, 31 checks | the same on `bioko_dce_2_1` |
 
 ### Release 2.1, spare groups
 
@@ -134,6 +175,47 @@ release 1.0's in both. Runs are recorded in
 
 ## Status
 
+Release 2.2 is signed off. Run 35 ended `signoff-2.2: PASS` (figures
+above), and `signoff run --release` passed on `bioko_dce_2_2` with its
+record committed. `signoff/pending` is empty. The change is made by two
+stages on release 2.1's routed top (`eco/keep_error/plan.tcl` and
+`eco.tcl`): the plan finds the spares and nets and chooses the flag's flop
+by its clock arrival and distance, and the change makes the connections
+and routes the 24 changed nets alone, the others' wires held fixed, the
+changed nets without upper wire at three times the spacing on M2 to M5
+first and the two with wire on M6 and M7 after. The specification's
+section Release 2.2 lists every spare and changed net. Runs 34 and 35 are
+recorded in [runs/24_release_2_2.rst](runs/24_release_2_2.rst).
+
+The findings of release 2.1's review are closed in 2.2. Read flat, the
+top's constraints take the port-budget reference by name from the top's
+own reading, with documented commands only, and release 2.1's flat figures
+are unchanged (+19.6 ps and +13.0 ps, every session's reports equal). CI
+runs its parts side by side, one thread each, and a fresh clone of commit
+c65cdfe passed `.ci/run` with an empty HOME on four cores in 19.3 minutes
+(exit 0), with release 2.2's bench and coverage added and no test or fault
+run dropped; it was 26.8 minutes alone before. The top has no spare flop on
+`reg_clk`, which is written down below and in the specification.
+
+Known weaknesses of release 2.2:
+
+- The top has no spare flop on `reg_clk`, so a change on the register
+  port's host side needs new base layers.
+- The mutants of release 2.2's RTL are judged by its sign-off run (PASS,
+  28 of 30 and 19 of 20), not by CI, which runs its bench and coverage.
+- The bench pauses its data checks after a flagged beat until the next
+  `rst_n`, so "changes nothing else" rests on equivalence with the patched
+  RTL, whose only change is the flag, and not on a lockstep run against
+  release 2.1; a CLEAR cut by `reg_rst_n` is not tested against the flag.
+- The spare check holds an unlisted input of a used gate to one of its
+  group's ties, not to the one it had in release 2.1.
+- The paths of the change and the endpoint comparison are timed in the
+  change stage's extraction and in flat timing, not in sign-off's, which
+  reports the worst path of each group only.
+- The weaknesses of release 2.1 below that concern the spare check, the
+  hand-off check, the drop-in check, the UPF and the SRAM estimates hold
+  for 2.2 too.
+
 Release 2.1 is signed off. Run 33, from a clean checkout of commit 93473b1
 with an empty build folder, ran `make signoff-2.1` and ended with
 `signoff-2.1: PASS` after 68 minutes on 12 threads: releases 1.0, 1.1 and 2.0
@@ -174,9 +256,8 @@ Known weaknesses of release 2.1:
   counts as tied.
 - The hand-off folder's check does not read the spare list. The spare check
   writes it only when it passes, and the hand-off views fail without it.
-- No metal-only change has used the spares yet. The integration notes give
-  how one is made and what its sign-off freezes, but release 2.2's
-  configuration is not written.
+- No metal-only change had used the spares yet (release 2.2 is the
+  first).
 - The weaknesses of release 2.0 below that are not named above hold for
   2.1 too: the drop-in check holds pins at the outline only, the hand-off
   UPF is checked by name only, and SRAM timing and power are estimates.
@@ -295,19 +376,20 @@ report, a review or a failing test.
 ## Building and testing
 
 The test command is `make ci`. It runs the lock, bench, mutant and coverage checks of
-the sign-off command on the sources of every release (release 1.1's as the
-patched copy in `build/eco/src`, the grade's in `build/grade_1200/src` at
-0.833 ns), places both levels of release 1.0 with the flow's own checks,
+the sign-off command on the sources of releases 1.0, 1.1 and 2.0 (release
+1.1's as the patched copy in `build/eco/src`, the grade's in
+`build/grade_1200/src` at 0.833 ns) and the lock, bench and coverage checks
+on release 2.2's copy, places both levels of release 1.0 with the flow's own checks,
 proves the placed netlists equal to the RTL, runs the early sign-off of each
 level and the floorplan and scan check with its faulted inputs, and runs the
 grade's mutant tests (`make GRADE=1200 sim-mutants sim-mutants-test`) and
 the lockstep comparison of the grade's ingest with release 1.1's with its
 fault run (`make GRADE=1200 sim-ingest-lockstep sim-ingest-lockstep-test`). `.ci/run`
-installs what CI needs and calls `make ci`; a fresh clone of commit
-747e623 with an empty HOME passed it (exit 0) on 4 threads in 29 minutes,
-with the mutant and lockstep tests, while release 2.1's `--release` runs
-shared the machine (commit 2470bcf took 16 minutes on 12 threads); later
-commits change documents only.
+installs what CI needs and calls `make ci`, which runs its parts side by
+side on one thread each, as many as `THREADS` (the cores that the job may
+use); a fresh clone of commit c65cdfe with an empty HOME passed it (exit 0)
+on four cores in 19.3 minutes (1,157 s), while release 2.2's build used
+other cores; later commits change documents, records and a picture only.
 
 `make signoff` builds every level of release 1.0 to GDS (about 4 minutes on 8
 threads from an empty build folder), runs the sign-off command on the
@@ -322,6 +404,14 @@ synthesis, the ECO stage (`make eco`, into `build/eco`), the partition's and
 the ECO's sign-off runs, the hand-off views (`make handoff RELEASE=1.1`, into
 `build/handoff_1.1`) and the own checks on the ECO's top, in about 45
 minutes. `make eco-test` shows the ECO's cell finder refusing faulted inputs.
+`make signoff-2.2` builds release 2.2 from a clean checkout: the layouts of
+releases 1.0 to 2.1, the sign-off of release 2.1's partition and its
+hand-off views, the change (`make keep-error GRADE=1200 SPARES=1`, into
+`build/grade_1200_spares/keep_error`), the sign-off of `bioko_dce_2_2`, the
+hand-off views of 2.2 (`make handoff RELEASE=2.2 GRADE=1200 SPARES=1`) and
+its own checks (`make own-checks-2.2 GRADE=1200 SPARES=1`, which hold the
+spare check with the plan and the endpoint comparison with release 2.1), in
+about 86 minutes on 7 threads.
 `make signoff-2.1` builds release 2.1 from a clean checkout: release
 1.1's top, release 2.0's layouts and hand-off views (its frozen start and
 drop-in reference), release 2.1's layouts with `GRADE=1200 SPARES=1` in
@@ -361,6 +451,7 @@ is not committed.
 | `scripts/` | the project's own checks and the scripts that the flow calls |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `eco/` | release 1.1: the RTL and bench patches, the cell finder, the ECO stage and the fault of the ECO's configuration |
+| `eco/keep_error/` | release 2.2: the RTL and bench patches, the plan and change stages, and the faults of its configuration |
 | `grade_1200/` | release 2.0: the grade's RTL patch and the faults of its top configurations (2.0 and 2.1) |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
