@@ -194,8 +194,10 @@ With the record committed (eaf5472), ``signoff run
 signoff/bioko_dce_2_2.toml --release`` on the same build ended
 ``SIGNOFF PASS bioko_dce_2_2: 31 passed; not applicable: lock, antenna,
 rebuilt``. The equivalence and RTL items passed with no point left
-unproved: the sign-off paired ``spare_g00_06_rsff`` with
-``u_regport.u_regs.keep_error`` by function, and no pairing file was
-needed. Not run: a lockstep comparison with release 2.1 of every port
+unproved (``points.txt`` empty in both). The sign-off's output does not name
+its register pairs; the pair is ``spare_g00_06_rsff`` of the layout and
+``u_regport.u_regs.keep_error`` of the patched RTL, the one register that
+each side adds (6,711 registers against release 2.1's 6,710), and no pairing
+file was needed, since no project equivalence run compares release 2.2. Not run: a lockstep comparison with release 2.1 of every port
 under flagged beats (the bench pauses its data checks after one), and the
 mutants of release 2.2 in CI (sign-off's run: 28 of 30 and 19 of 20).

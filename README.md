@@ -57,7 +57,7 @@ are from run 33.
 
 | target | specification | release 2.2, run 35 | release 2.1, run 33 |
 |---|---|---|---|
-| function | STATUS bit 4 KEEP_ERROR (Bioko-DCE interface, sections Ingest and Register port), nothing else changed | the 2.2 bench passes on the patched RTL and in sign-off's gate runs on the final netlist; its checks fail on release 2.1's RTL and on five faulted copies; equivalence of the final netlist with the patched RTL proved, the flag's spare flop paired with `keep_error` by function | bit 4 reads 0 |
+| function | STATUS bit 4 KEEP_ERROR (Bioko-DCE interface, sections Ingest and Register port), nothing else changed | the 2.2 bench passes on the patched RTL and in sign-off's gate runs on the final netlist; its checks fail on release 2.1's RTL and on five faulted copies; equivalence of the final netlist with the patched RTL and the RTL check proved with no point left, the flag kept as spare `spare_g00_06_rsff` against the RTL's `keep_error` | bit 4 reads 0 |
 | metal-only change | no cell added, removed, moved or resized; base layers, placement, clock tree, ports, pins, pin order, outline and M6 to M9 with their vias as 2.1's; at most twice the changed nets routed | frozen table PASS with no exception; 0 cells added, removed, moved, resized; 24 nets routed, the 24 of the specification's list (limit 48); 10 gates and 1 flop with its multiplexer from 2 groups | new layouts |
 | `clk` 0.833 ns, setup at SS | slack at least 0 at the top and flat | top +23.8 ps (sign-off); flat +19.6 ps on the mode and the hand-off constraints; from `in_tkeep[0]` +120.8 ps, `in_tkeep[15]` +48.1 ps, `in_tlast` +40.0 ps (flat, SS) | top +23.7 ps; flat +19.6 ps |
 | hold at FF | slack at least 0 at the top and flat | top +12.9 ps; flat +13.0 ps on both sets; from `in_tkeep[0]` +27.2 ps, `in_tkeep[15]` +14.9 ps, `in_tlast` +17.6 ps, `in_tvalid` +13.8 ps into the flag (flat, FF) | top +12.9 ps; flat +13.0 ps |
