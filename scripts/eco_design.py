@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--folders", default="rtl tb")
     parser.add_argument("--period", action="append", default=[], help="PORT=NS, a clock period of the copy")
     parser.add_argument("--sdc", action="append", default=[], help="the flow's constraints of the copy, if not the design's")
+    parser.add_argument("--add", action="append", default=[], help="AFTER:PATH, a file that the copy adds, listed after AFTER")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -30,6 +31,12 @@ def main():
             sys.exit(f"eco design: {copied} is missing from the copy")
         moved += 1
         return copied.as_posix()
+
+    for entry in args.add:
+        after, _, path = entry.partition(":")
+        if after not in design["files"] or not path or path in design["files"]:
+            sys.exit(f"eco design: cannot list {path} after {after}")
+        design["files"].insert(design["files"].index(after) + 1, path)
 
     design["files"] = [in_copy(path) for path in design["files"]]
     design["bench"]["files"] = [in_copy(path) for path in design["bench"]["files"]]
