@@ -1,9 +1,11 @@
 THREADS ?= 8
 # GRADE=1200 builds release 2.0, the 1.2 GHz grade, in a folder of its own;
-# with SPARES=1 as well, release 2.1, the grade with spare groups
+# with SPARES=1 as well, release 2.1, the grade with spare groups; with
+# POWER=1 beside both, release 2.3, the grade laid out again for lower power
 GRADE ?=
 SPARES ?=
-BUILD := build$(if $(GRADE),/grade_$(GRADE)$(if $(SPARES),_spares))
+POWER ?=
+BUILD := build$(if $(GRADE),/grade_$(GRADE)$(if $(SPARES),_spares)$(if $(POWER),_power))
 
 # build/ is a link to a cache on the development machines and a plain folder in CI
 $(shell test -d build/. || mkdir -p "$$(readlink -m build)")
@@ -69,6 +71,14 @@ RTL_FILES_bioko_dce := $(RTL_FILES)
 GRADE_SRC := $(BUILD)/src
 GRADE_PATCHES := $(sort $(wildcard eco/*.rtl.patch eco/*.bench.patch)) $(sort $(wildcard grade_1200/*.patch))
 GRADE_DESIGN := $(GRADE_SRC)/design.json
+# release 2.3: release 2.2's patches, then the power patches of power_2_3/,
+# which add the files that POWER_RTL_ADDED names
+POWER_PATCHES := $(sort $(wildcard power_2_3/*.rtl.patch))
+POWER_RTL_ADDED := rtl/bioko_clock_gate_sram.sv
+ifneq ($(POWER),)
+GRADE_PATCHES += $(sort $(wildcard eco/keep_error/*.patch)) $(POWER_PATCHES)
+RTL_FILES += $(POWER_RTL_ADDED)
+endif
 ifeq ($(GRADE),1200)
 RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 RTL_FILES_bioko_de := $(RTL_FILES)
@@ -82,8 +92,10 @@ RELEASE_1_1_TOP_DEF := build/eco/bioko_dce/final.def
 GRADE_OUTLINE_UM := 232.416 166.050 197.856 114.210
 # and the isolation clamps kept from repair, which renamed two of them
 GRADE_LAYOUT_ENV = OUTLINE_UM="$(GRADE_OUTLINE_UM)" PIN_DEF=$(RELEASE_1_1_TOP_DEF) KEEP_CLAMPS=1 \
-  $(if $(SPARES),SPARES=1 ROUTE_EDGE_KEEPOUT=1 ROUTE_SETUP_MARGIN_PS=15 DE_CHANNEL_STRAPS=1)
-GRADE_FLOORPLAN_INPUTS = $(RELEASE_1_1_TOP_DEF) -- "$(GRADE_OUTLINE_UM)" keep-clamps $(if $(SPARES),spares channel-straps)
+  $(if $(SPARES),SPARES=1 ROUTE_EDGE_KEEPOUT=1 ROUTE_SETUP_MARGIN_PS=15 DE_CHANNEL_STRAPS=1) \
+  $(if $(POWER),REG_CLK_SPARES=1 POWER_RECOVERY=1)
+GRADE_FLOORPLAN_INPUTS = $(RELEASE_1_1_TOP_DEF) -- "$(GRADE_OUTLINE_UM)" keep-clamps $(if $(SPARES),spares channel-straps) \
+  $(if $(POWER),reg-clk-spares)
 # a shape of the partition's edge that touches two pins' metal stays an
 # obstruction; moved into one pin, it shorted two of the top's wires
 ABSTRACT_PIN_ARGS := --patches
@@ -462,9 +474,9 @@ $(GRADE_DESIGN): $(GRADE_SRC).stamp
 	cp -r rtl tb $(GRADE_SRC)/
 	for patch in $(GRADE_PATCHES); do patch -p1 -s --fuzz=0 -d $(GRADE_SRC) < $$patch || exit 1; done
 	python3 scripts/eco_design.py --design design.json --copy $(GRADE_SRC) --period clk=0.833 \
-	  --sdc constraints/grade_1200/bioko_dce.func.sdc --out $@
+	  --sdc constraints/grade_1200/bioko_dce.func.sdc $(if $(POWER),--add rtl/bioko_clock_gate.sv:$(POWER_RTL_ADDED)) --out $@
 	python3 scripts/eco_design.py --design designs/bioko_de.json --copy $(GRADE_SRC) --period clk=0.833 \
-	  --sdc constraints/grade_1200/bioko_de.func.sdc --out $(GRADE_SRC)/bioko_de.json
+	  --sdc constraints/grade_1200/bioko_de.func.sdc $(if $(POWER),--add rtl/bioko_pkg.sv:$(POWER_RTL_ADDED)) --out $(GRADE_SRC)/bioko_de.json
 
 ifeq ($(GRADE),1200)
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.stamp): $(GRADE_DESIGN)
