@@ -16,7 +16,16 @@ proc detach_macro_clocks {pattern} {
     if {$net eq "NULL"} {
       continue
     }
-    lappend detached [list [$inst getName] [$net getName]]
+    # a macro behind its own clock gate: the gate's clock pin is taken off
+    # instead, and the gate later stands where the macro's buffer would
+    set gate [net_driver $net]
+    if {$gate ne "" && [string match {ICG*} [[$gate getMaster] getName]]} {
+      set iterm [$gate findITerm CLK]
+      set net [$iterm getNet]
+      lappend detached [list [$inst getName] [$net getName] [$gate getName]]
+    } else {
+      lappend detached [list [$inst getName] [$net getName]]
+    }
     $iterm disconnect
   }
   puts "clock: [llength $detached] macro clock pins taken off their nets"
@@ -76,7 +85,7 @@ proc register_leaves {root} {
 proc attach_macro_clocks {detached buffer_cell} {
   set block [ord::get_db_block]
   foreach entry $detached {
-    lassign $entry inst_name net_name
+    lassign $entry inst_name net_name gate_name
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm clk]
     set pin_box [$iterm getBBox]
@@ -103,10 +112,17 @@ proc attach_macro_clocks {detached buffer_cell} {
         set feed [$input getNet]
       }
     }
-    $iterm connect $feed
     # just above the macro's keep-out, in line with its pin
     set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
     set y [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] + 2.5}]
+    if {$gate_name ne ""} {
+      set gate [$block findInst $gate_name]
+      [$gate findITerm CLK] connect $feed
+      $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      puts [format "clock: %s/clk behind its gate %s beside it, fed by %s" $inst_name [[$gate getMaster] getName] [$feed getName]]
+      continue
+    }
+    $iterm connect $feed
     insert_buffer -buffer_cell $buffer_cell -load_pins [list $inst_name/clk] -location [list $x $y] \
       -buffer_name clkmacro -net_name clkmacro
     puts [format "clock: %s/clk on a %s beside it, fed by %s" $inst_name $buffer_cell [$feed getName]]
