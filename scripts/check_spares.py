@@ -9,6 +9,11 @@ import netlist
 from trace_scan_chains import KIT_SUFFIX, ChainError, Level
 
 COLUMNS = ["group", "instance", "cell", "kind", "x_um", "y_um", "orient", "domain", "tie_low", "tie_high"]
+# release 2.3's list gives each flop and multiplexer its clock, and gates and ties none
+CLOCKED_COLUMNS = COLUMNS + ["clock"]
+CLOCKS = {"clk", "reg_clk"}
+# the register port's host side, whose reset the reg_clk spare flops take
+HOST = "u_regport/u_host/"
 PLAN_COLUMNS = ["instance", "cell", "pin", "before", "after", "function"]
 KINDS = {"tie", "gate", "flop", "mux"}
 DOMAINS = {"bioko_dce": "VDD", "bioko_de": "VDD_DE"}
@@ -18,6 +23,8 @@ STANDARD_CELLS = {"CORE", "CORE TIEHIGH", "CORE TIELOW"}
 BUFFER = re.compile(r"(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"(INV|CKINV)")
 FLOP = re.compile(r"(SDF|DFF)")
+CLOCK_GATE = re.compile(r"ICG")
+TIE = re.compile(r"TIE")
 BUS_BIT = re.compile(r"\[\d+\]$")
 ROW = re.compile(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;")
 WALK_LIMIT = 10000
@@ -30,14 +37,17 @@ class InputError(Exception):
 def read_spares(path):
     with open(path) as source:
         lines = source.read().splitlines()
-    if not lines or lines[0].split("\t") != COLUMNS:
-        raise InputError(f"{path}: header is not {' '.join(COLUMNS)}")
+    columns = lines[0].split("\t") if lines else []
+    if columns not in (COLUMNS, CLOCKED_COLUMNS):
+        raise InputError(f"{path}: header is not {' '.join(COLUMNS)}, with or without clock")
     spares = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
-        if len(fields) != len(COLUMNS) or fields[3] not in KINDS or fields[6] not in ORIENTS:
+        if len(fields) != len(columns) or fields[3] not in KINDS or fields[6] not in ORIENTS:
             raise InputError(f"{path}:{number}: unparsed line: {line}")
-        row = dict(zip(COLUMNS, fields))
+        row = dict(zip(columns, fields))
+        if "clock" in row and row["clock"] not in (CLOCKS if row["kind"] in ("flop", "mux") else {""}):
+            raise InputError(f"{path}:{number}: unparsed line: {line}")
         try:
             row["x_um"], row["y_um"] = float(row["x_um"]), float(row["y_um"])
         except ValueError:
@@ -266,6 +276,16 @@ class Connections:
             net = self.net(inst, pin)
         raise InputError(f"no end behind net {net}")
 
+    def clock(self, inst):
+        """The port or pin that clocks a flop, through buffers, inverters and clock gates."""
+        pin = "CLK"
+        for _ in range(WALK_LIMIT):
+            found, end, _ = self.source(inst, pin)
+            if end is None or not CLOCK_GATE.match(KIT_SUFFIX.sub("", self.module.cells[end])):
+                return found.removeprefix("port ")
+            inst = end
+        raise InputError(f"no end behind the clock of {inst}")
+
 
 def trace_chains(connections):
     """Chain and position from scan_in of each flop of the level, and the chains that do not trace."""
@@ -325,7 +345,28 @@ def read_inputs(args):
     design["blocks"] = blocks
     design["connections"] = Connections(module, masters, blocks)
     design["core"] = core_box(layout, sites)
+    design["host_reset"] = None
+    if any(row.get("clock") == "reg_clk" for row in design["spares"].values()):
+        design["host_reset"] = host_reset(design)
     return design
+
+
+def host_reset(design):
+    """The source of the register port host's reset and its parity: the one end, through buffers and inverters, of
+    the reset and set pins of the host's reset flops that no tie holds."""
+    connections, cells = design["connections"], design["module"].cells
+    found = set()
+    for name, cell in cells.items():
+        if not name.startswith(HOST) or not KIT_SUFFIX.sub("", cell).startswith("DFFASR"):
+            continue
+        for pin in ("RESETN", "SETN"):
+            source, inst, count = connections.source(name, pin)
+            if inst is None or not TIE.match(cells[inst]):
+                found.add((source, count % 2))
+    if len(found) != 1:
+        raise InputError(f"{len(found)} resets at the reset flops of {HOST}, one expected: "
+                         f"{', '.join(sorted(source for source, _ in found)) or 'none'}")
+    return found.pop()
 
 
 def placement_faults(name, row, design):
@@ -397,13 +438,26 @@ def connection_faults(name, row, design, group, listed=(), used=()):
         driven("SE", "scan_en", 0)
     else:
         tied("SETN", {row["tie_high"]})
-        tied("RESETN", {row["tie_high"]})
+        if row.get("clock") != "reg_clk":
+            tied("RESETN", {row["tie_high"]})
         found, inst, count = connections.source(name, "D")
         if "D" not in listed and (inst != f"{name}__scan_mux" or count % 2):
             untied.append(f"D from {found}, not from {name}__scan_mux")
-    if row["kind"] == "flop":
+    if row["kind"] == "flop" and "clock" not in row:
         driven("CLK", "clk", 0)
     faults = [("untied", problem) for problem in untied]
+
+    # a listed clock, and the host's reset on a reg_clk flop
+    if row["kind"] == "flop" and "clock" in row and "CLK" not in listed:
+        found, _, count = connections.source(name, "CLK")
+        if found != f"port {row['clock']}" or count % 2:
+            faults.append(("clock", f"CLK from {found} through {count} inverters, not {row['clock']}"))
+    if row.get("clock") == "reg_clk" and row["kind"] == "flop" and "RESETN" not in listed:
+        found, _, count = connections.source(name, "RESETN")
+        source, parity = design["host_reset"]
+        if found != source or count % 2 != parity:
+            faults.append(("reset", f"RESETN from {found} through {count} inverters, not from the register port "
+                                    f"host's reset {source} through {'an odd' if parity else 'an even'} number"))
 
     # outputs of gates and ties
     # A gate may reach the other spares of its group, but not one that a change
@@ -441,6 +495,8 @@ def free_pins(row, cell, pins):
         return {"A1": ties}
     if row["kind"] == "flop" and cell.startswith("SDF"):
         return {"D": ties}
+    if row["kind"] == "flop" and row.get("clock") == "reg_clk":
+        return {"SETN": {row["tie_high"]}}
     if row["kind"] == "flop":
         return {"SETN": {row["tie_high"]}, "RESETN": {row["tie_high"]}}
     return {}
@@ -568,6 +624,12 @@ def check(args):
         groups[row["group"]].add(name)
     for chain, reason in broken.items():
         print(f"chain {chain}: does not trace, {reason}")
+    clocked = all("clock" in row for row in spares.values())
+    chain_clocks = defaultdict(set)
+    if clocked:
+        for flop, (chain, _, _) in positions.items():
+            if flop not in spares:
+                chain_clocks[chain].add(design["connections"].clock(flop))
 
     # each spare
     faults = []
@@ -588,6 +650,10 @@ def check(args):
             if name in positions:
                 chain, position, length = positions[name]
                 print(f"flop  {name}: chain {chain}, position {position} of {length}")
+                clocks = chain_clocks[chain]
+                if clocked and clocks != {row["clock"]}:
+                    spare_faults.append(("chain", f"on chain {chain}, whose registers are on "
+                                                  f"{' and '.join(sorted(clocks)) or 'no clock'}, not {row['clock']}"))
             else:
                 reason = f", and chains {', '.join(map(str, broken))} do not trace" if broken else ""
                 spare_faults.append(("chain", f"on no chain from scan_in to scan_out{reason}"))
@@ -621,6 +687,8 @@ def check(args):
         faults.append("share")
         print(f"FAIL  share: {share:.2f}% is below {args.min_share_pct}%")
     summary = f"{level} {domain}, {len(groups)} groups, {len(present)} spares, share {share:.2f}%"
+    if clocked and level != "bioko_de":
+        summary += reg_clk_counts(args, design, positions, faults)
     worst, measured, beyond = coverage(design, args.max_distance_um)
     if worst is None:
         faults.append("distance")
@@ -641,9 +709,51 @@ def check(args):
         print(f"spares: FAIL {summary}, faults: {counts}")
         return 1
     if args.list_out:
-        write_list(args.list_out, level, spares, positions, used if args.used else None)
+        write_list(args.list_out, level, spares, positions, used if args.used else None, clocked)
     print(f"spares: PASS {summary}")
     return 0
+
+
+def reg_clk_counts(args, design, positions, faults):
+    """The reg_clk spare flops at the top: their count, which must reach the minimum, and the largest and mean
+    distance from a register on reg_clk to the nearest of them; the summary's part."""
+    layout, masters, spares, module = design["layout"], design["masters"], design["spares"], design["module"]
+    components = layout["components"]
+    flops = sorted(name for name, row in spares.items() if row["kind"] == "flop" and row["clock"] == "reg_clk")
+    present = [name for name in flops if name in module.instances and components.get(name, {}).get("at")]
+    chained = [name for name in present if name in positions]
+    print(f"reg_clk spare flops: {len(present)} of {len(flops)} listed in the layout, {len(chained)} on a chain, "
+          f"in groups {', '.join(spares[name]['group'] for name in flops) or 'none'} (at least {args.min_reg_clk_flops})")
+    if len(present) < args.min_reg_clk_flops:
+        faults.append("reg_clk")
+        print(f"FAIL  reg_clk: {len(present)} reg_clk spare flops in the layout, {args.min_reg_clk_flops} at least")
+    summary = f", {len(present)} reg_clk flops"
+
+    # coverage of the registers on reg_clk, a figure only
+    boxes = [box(components[name], masters[components[name]["cell"]], layout["units"]) for name in present]
+    if not boxes:
+        faults.append("reg_clk")
+        print("FAIL  reg_clk: no reg_clk spare flop placed to measure coverage from")
+        return summary
+    distances = []
+    for name, cell in module.cells.items():
+        if name in spares or not FLOP.match(KIT_SUFFIX.sub("", cell)) or not components[name]["at"]:
+            continue
+        if design["connections"].clock(name) != "reg_clk":
+            continue
+        x0, y0, x1, y1 = box(components[name], masters[cell], layout["units"])
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        distances.append((min((max(b[0] - x, 0, x - b[2]) + max(b[1] - y, 0, y - b[3]), spare)
+                              for b, spare in zip(boxes, present)), name, x, y))
+    if not distances:
+        faults.append("reg_clk")
+        print("FAIL  reg_clk: no register on reg_clk to measure coverage to")
+        return summary
+    (distance, spare), name, x, y = max(distances)
+    mean = sum(entry[0][0] for entry in distances) / len(distances)
+    print(f"reg_clk coverage: largest distance {distance:.2f} um from {name} at ({x:.2f}, {y:.2f}) to {spare}, "
+          f"mean {mean:.2f} um, over {len(distances)} registers on reg_clk")
+    return summary + f", reg_clk distance {distance:.2f} um"
 
 
 def used_counts(args, design, used, faults):
@@ -684,18 +794,19 @@ def used_counts(args, design, used, faults):
     return summary
 
 
-def write_list(path, level, spares, positions, used=None):
-    """The hand-off spare list: every spare as the layout holds it, flops with their chain and position, and with a
-    change's plan the function that each used spare takes."""
+def write_list(path, level, spares, positions, used=None, clocked=False):
+    """The hand-off spare list: every spare as the layout holds it, flops with their chain and position, with the
+    clock where the spare list gives it, and with a change's plan the function that each used spare takes."""
     with open(path, "w") as out:
         out.write("level\tinstance\tcell\tkind\tx_um\ty_um\torient\tdomain\ttie_low\ttie_high\tchain\tposition"
-                  + ("\tused\n" if used is not None else "\n"))
+                  + ("\tclock" if clocked else "") + ("\tused\n" if used is not None else "\n"))
         for name, row in sorted(spares.items(), key=lambda item: (item[1]["group"], item[0])):
             chain, position = (positions[name][:2] if name in positions else ("", ""))
+            clock = f"\t{row['clock']}" if clocked else ""
             function = "" if used is None else "\t" + "; ".join(used[name]["functions"] if name in used else [])
             out.write(f"{level}\t{name}\t{row['cell']}\t{row['kind']}\t{row['x_um']:.3f}\t{row['y_um']:.3f}\t"
                       f"{row['orient']}\t{row['domain']}\t{row['tie_low']}\t{row['tie_high']}\t{chain}\t{position}"
-                      f"{function}\n")
+                      f"{clock}{function}\n")
 
 
 def main():
@@ -708,6 +819,8 @@ def main():
     parser.add_argument("--partition-instance", default="u_de")
     parser.add_argument("--min-share-pct", type=float, default=1.0)
     parser.add_argument("--max-distance-um", type=float, default=20.0)
+    parser.add_argument("--min-reg-clk-flops", type=int, default=2,
+                        help="reg_clk spare flops that the top needs, where the spare list gives clocks")
     parser.add_argument("--list-out", help="the hand-off spare list, written when the check passes")
     parser.add_argument("--used", help="the plan of a metal-only change: the cells it reconnects, by pin")
     args = parser.parse_args()

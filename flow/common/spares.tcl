@@ -248,6 +248,105 @@ if {![llength $groups]} {
   error "spares: no grid square holds a free slot"
 }
 
+# reg_clk spare flops, in release 2.3
+# The groups nearest the register port's pins, beside which its host side is
+# registered, get a reset flop on reg_clk with its scan multiplexer each, in
+# a slot of their own square. The pins stand for the host's registers, which
+# are not yet placed.
+set reg_clk_spares [expr {[info exists ::env(REG_CLK_SPARES)] && $::env(REG_CLK_SPARES)}]
+set reg_slots {}
+if {$reg_clk_spares && $::env(LEVEL) eq "bioko_dce"} {
+  set reg_reach [expr {30.0 * $dbu}]
+  set reg_count 4
+  set pins_box {}
+  foreach bterm [$block getBTerms] {
+    if {![string match reg_* [$bterm getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {![llength $pins_box]} {
+      set pins_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $pins_box x0 y0 x1 y1
+    set pins_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+  if {![llength $pins_box]} {
+    error "spares: no register port pin placed"
+  }
+  lassign $pins_box px0 py0 px1 py1
+
+  # groups by their distance from the pins
+  set near {}
+  foreach group $groups {
+    lassign $group name x index form_index
+    set gx1 [expr {$x + [lindex $form_widths $form_index]}]
+    set gy0 [lindex $rows $index 0]
+    set gy1 [lindex $rows [expr {$index + [llength [lindex $spare_forms $form_index]] - 1}] 1]
+    set distance [expr {max($x - $px1, 0, $px0 - $gx1) + max($gy0 - $py1, 0, $py0 - $gy1)}]
+    if {$distance <= $reg_reach} {
+      lappend near [list $distance $name $x $gy0 $gx1 $gy1]
+    }
+  }
+  set near [lrange [lsort -real -index 0 $near] 0 [expr {$reg_count - 1}]]
+
+  # a one-row slot in the group's square, as near the group as it fits
+  set reg_width [expr {[[spare_master DFFASRHQNx1_ASAP7_75t_R] getWidth] + [[spare_master AO22x1_ASAP7_75t_R] getWidth]}]
+  foreach entry $near {
+    lassign $entry - name gx0 gy0 gx1 gy1
+    scan $name "g%d_%d" column row
+    set sx0 [expr {$core_x0 + $column * $pitch_x}]
+    set sx1 [expr {$sx0 + $pitch_x}]
+    set sy0 [expr {$core_y0 + $row * $pitch_y}]
+    set sy1 [expr {$sy0 + $pitch_y}]
+    set best {}
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+      lassign [lindex $rows $index] y0 y1 - site origin free
+      if {$y0 < $sy0 || $y1 > $sy1} {
+        continue
+      }
+      foreach interval $free {
+        lassign $interval a b
+        set a [expr {max($a, int(ceil($sx0)))}]
+        set b [expr {min($b, int(floor($sx1)))}]
+        set x [expr {min(max(($gx0 + $gx1) / 2 - $reg_width / 2, $a), $b - $reg_width)}]
+        set x [expr {$origin + int(ceil(($x - $origin) / double($site))) * $site}]
+        if {$x < $a || $x + $reg_width > $b} {
+          continue
+        }
+        set distance [expr {max($x - $gx1, 0, $gx0 - $x - $reg_width) + max($y0 - $gy1, 0, $gy0 - $y1)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $x $index]
+        }
+      }
+    }
+    if {![llength $best]} {
+      puts "spares: group $name has no free slot for a reg_clk flop in its square"
+      continue
+    }
+    lassign $best - x index
+    dict set reg_slots $name [list $x $index]
+    set cut {}
+    foreach interval [lindex $rows $index 5] {
+      lassign $interval a b
+      if {$x + $reg_width <= $a || $x >= $b} {
+        lappend cut $interval
+        continue
+      }
+      if {$x > $a} {
+        lappend cut [list $a $x]
+      }
+      if {$x + $reg_width < $b} {
+        lappend cut [list [expr {$x + $reg_width}] $b]
+      }
+    }
+    lset rows $index 5 $cut
+  }
+  if {[dict size $reg_slots] < 2} {
+    error "spares: [dict size $reg_slots] groups within [expr {$reg_reach / $dbu}] um of the register port's pins hold a reg_clk flop, 2 at least are needed"
+  }
+}
+
 # nets that the flops take
 proc spare_net {name} {
   set net [[ord::get_db_block] findNet $name]
@@ -264,13 +363,48 @@ set clock_net [$clock_port getNet]
 set scan_enable [spare_net scan_en]
 set scan_enable_n [spare_net scan_en_n]
 
+# the register port's clock and the host's reset after the scan-mode bypass:
+# the one net at a reset or set pin of the host's reset flops that no tie drives
+if {[dict size $reg_slots]} {
+  set reg_clock_port [$block findBTerm reg_clk]
+  if {$reg_clock_port eq "NULL" || [$reg_clock_port getNet] eq "NULL"} {
+    error "spares: no reg_clk port net"
+  }
+  set reg_clock_net [$reg_clock_port getNet]
+  set reg_resets {}
+  foreach inst [$block getInsts] {
+    if {![string match u_regport/u_host/* [$inst getName]] || ![string match DFFASRHQN* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin {RESETN SETN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || $net in $reg_resets} {
+        continue
+      }
+      set tied 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {!$tied} {
+        lappend reg_resets $net
+      }
+    }
+  }
+  if {[llength $reg_resets] != 1} {
+    error "spares: [llength $reg_resets] reset nets at the register port host's reset flops, one expected"
+  }
+  set reg_reset_net [lindex $reg_resets 0]
+}
+
 # cells and ties
 # Gates, ties and their nets are fixed and kept from repair at once. The
 # flops and the scan multiplexer stay free of don't-touch, since the stitch
 # reconnects their scan inputs and the tree builder their clocks; they are
 # fixed in place, and the spare check follows them.
 set spare_list [open $build/spares.tsv w]
-puts $spare_list "group\tinstance\tcell\tkind\tx_um\ty_um\torient\tdomain\ttie_low\ttie_high"
+puts $spare_list "group\tinstance\tcell\tkind\tx_um\ty_um\torient\tdomain\ttie_low\ttie_high[expr {$reg_clk_spares ? "\tclock" : ""}]"
 set cells 0
 foreach group $groups {
   lassign $group name x index form_index
@@ -284,6 +418,18 @@ foreach group $groups {
     set cell_x $x
     foreach entry $cells_of_row {
       lassign $entry role cell
+      set inst [odb::dbInst_create $block [spare_master $cell] spare_${name}_$role]
+      $inst setOrient $orient
+      $inst setLocation $cell_x $y
+      $inst setPlacementStatus PLACED
+      dict set placed $role $inst
+      set cell_x [expr {$cell_x + [[$inst getMaster] getWidth]}]
+    }
+  }
+  if {[dict exists $reg_slots $name]} {
+    lassign [dict get $reg_slots $name] cell_x reg_index
+    lassign [lindex $rows $reg_index] y - orient
+    foreach {role cell} {regff DFFASRHQNx1_ASAP7_75t_R regff__scan_mux AO22x1_ASAP7_75t_R} {
       set inst [odb::dbInst_create $block [spare_master $cell] spare_${name}_$role]
       $inst setOrient $orient
       $inst setLocation $cell_x $y
@@ -325,6 +471,21 @@ foreach group $groups {
         [$inst findITerm Y] connect [$block findNet spare_${name}_rsff__scan_d]
         set kind mux
       }
+      regff {
+        set data [odb::dbNet_create $block spare_${name}_regff__scan_d]
+        [$inst findITerm D] connect $data
+        [$inst findITerm CLK] connect $reg_clock_net
+        [$inst findITerm SETN] connect $high_net
+        [$inst findITerm RESETN] connect $reg_reset_net
+        set kind flop
+      }
+      regff__scan_mux {
+        [$inst findITerm A1] connect $low_net
+        [$inst findITerm A2] connect $scan_enable_n
+        [$inst findITerm B2] connect $scan_enable
+        [$inst findITerm Y] connect [$block findNet spare_${name}_regff__scan_d]
+        set kind mux
+      }
       default {
         set tie [expr {$role in $spare_high ? $high_net : $low_net}]
         foreach iterm [$inst getITerms] {
@@ -339,9 +500,14 @@ foreach group $groups {
       $inst setDoNotTouch 1
     }
     set location [$inst getLocation]
-    puts $spare_list [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s\t%s\t%s\t%s" $name [$inst getName] [$master getName] $kind \
+    set line [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s\t%s\t%s\t%s" $name [$inst getName] [$master getName] $kind \
       [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}] [$inst getOrient] \
       $spare_domain [$low_net getName] [$high_net getName]]
+    # flops and their multiplexers with their clock, gates and ties with none
+    if {$reg_clk_spares} {
+      append line "\t" [expr {$kind in {flop mux} ? ([string match regff* $role] ? "reg_clk" : "clk") : ""}]
+    }
+    puts $spare_list $line
     incr cells
   }
   foreach inst [dict values $placed] {
@@ -352,6 +518,9 @@ foreach group $groups {
 }
 close $spare_list
 global_connect
+if {[dict size $reg_slots]} {
+  puts "spares: [dict size $reg_slots] reg_clk flops, reset on [$reg_reset_net getName], in groups [join [dict keys $reg_slots] {, }]"
+}
 
 # coverage of the row sites
 # the largest Manhattan distance from a free row site to the nearest group,

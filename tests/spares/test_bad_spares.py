@@ -294,12 +294,137 @@ def unparsed_plan_line(inputs):
     return {"--used": text}, r"^spares: FAIL, cannot read the inputs: .*:\d+: unparsed line: ", 1, None, None
 
 
+def reg_clk_flops(inputs):
+    return [row for row in spare_rows(inputs["--spares"]) if row["kind"] == "flop" and row.get("clock") == "reg_clk"]
+
+
+def pin_text(netlist, name, pin):
+    """The net of one pin of an instance as the netlist writes it, escaped names with their space."""
+    statement = instance_statement(name).search(netlist)
+    assert statement, f"no instance {name} in the netlist"
+    found = re.search(rf"\.{pin}\(([^()]*)\)", statement.group(1))
+    assert found, f"{name} has no {pin}"
+    return found.group(1)
+
+
+def set_pin(netlist, name, pin, net):
+    """Put one pin of an instance on a net, given as the netlist writes it; the netlist alone, which is what the check
+    reads connections from."""
+    statement = instance_statement(name).search(netlist)
+    text = re.sub(rf"\.{pin}\([^()]*\)", lambda match: f".{pin}({net})", statement.group(0))
+    return netlist[:statement.start()] + text + netlist[statement.end():]
+
+
+def move_loads(netlist, net, other, keep):
+    """Move every pin on a net but the pin keep onto another net."""
+    loads = [(match.group(1), match.group(2)) for match in re.finditer(
+        r"^ \S+ (\S+) \((.*?)\);\n", netlist, re.M | re.S) if f"({net})" in match.group(2)]
+    moved = 0
+    for name, pins in loads:
+        for pin in re.findall(rf"\.(\w+)\({re.escape(net)}\)", pins):
+            if (name, pin) != keep:
+                netlist = set_pin(netlist, name, pin, other)
+                moved += 1
+    assert moved, f"no load on {net}"
+    return netlist
+
+
+def bypass(netlist, name, row):
+    """Take a reg_clk spare flop out of its chain: its successors take its predecessor, and its multiplexer's shift
+    input goes to the group's low tie."""
+    before = pin_text(netlist, f"{name}__scan_mux", "B1")
+    after = pin_text(netlist, name, "QN")
+    netlist = move_loads(netlist, after, before, (name, "QN"))
+    return set_pin(netlist, f"{name}__scan_mux", "B1", row["tie_low"]), after
+
+
+def reg_clk_on_clk(inputs):
+    """Clock the first reg_clk spare flop from its group's clk spare flop's clock net."""
+    row = reg_clk_flops(inputs)[0]
+    name = row["instance"]
+    net = pin_text(inputs["--netlist"], f"spare_{row['group']}_rsff", "CLK")
+    netlist, layout = move_pin(inputs, name, "CLK", net)
+    pattern = rf"^FAIL  {re.escape(name)}: clock: CLK from port clk through \d+ inverters, not reg_clk$"
+    return {"--netlist": netlist, "--def": layout}, pattern, 1, name, "clock"
+
+
+def reg_clk_reset_tied(inputs):
+    """Tie the reset of the first reg_clk spare flop high, as a clk spare reset flop has it."""
+    row = reg_clk_flops(inputs)[0]
+    name = row["instance"]
+    netlist, layout = move_pin(inputs, name, "RESETN", row["tie_high"])
+    pattern = (rf"^FAIL  {re.escape(name)}: reset: RESETN from spare_{re.escape(row['group'])}_tiehi/H through 0 "
+               rf"inverters, not from the register port host's reset ")
+    return {"--netlist": netlist, "--def": layout}, pattern, 1, name, "reset"
+
+
+def reg_clk_off_chain(inputs):
+    """Take the first reg_clk spare flop out of its chain."""
+    row = reg_clk_flops(inputs)[0]
+    name = row["instance"]
+    netlist, _ = bypass(inputs["--netlist"], name, row)
+    pattern = rf"^FAIL  {re.escape(name)}: chain: on no chain from scan_in to scan_out$"
+    return {"--netlist": netlist}, pattern, 1, name, "chain"
+
+
+def reg_clk_in_clk_chain(inputs):
+    """Move the first reg_clk spare flop from its chain into a clk chain, behind a clk spare scan flop."""
+    row = reg_clk_flops(inputs)[0]
+    name = row["instance"]
+    netlist, own = bypass(inputs["--netlist"], name, row)
+    host = next(spare["instance"] for spare in spare_rows(inputs["--spares"])
+                if spare["kind"] == "flop" and spare["cell"].startswith("SDF") and spare["group"] != row["group"])
+    before = pin_text(netlist, host, "QN")
+    netlist = move_loads(netlist, before, own, (host, "QN"))
+    netlist = set_pin(netlist, f"{name}__scan_mux", "B1", before)
+    pattern = rf"^FAIL  {re.escape(name)}: chain: on chain \d+, whose registers are on clk, not reg_clk$"
+    return {"--netlist": netlist}, pattern, 1, name, "chain"
+
+
+def reg_clk_missing(inputs):
+    """Delete the first reg_clk spare flop and its multiplexer from the DEF and the netlist."""
+    name = reg_clk_flops(inputs)[0]["instance"]
+    names = [name, f"{name}__scan_mux"]
+    pattern = "|".join(re.escape(found) for found in names)
+
+    def remove(section):
+        section, count = re.subn(rf"^ *- (?:{pattern}) [^;]*;\n", "", section, flags=re.M)
+        assert count == 2, f"{count} of the 2 components of {name} in the DEF"
+        return re.sub(r"^COMPONENTS (\d+)", lambda match: f"COMPONENTS {int(match.group(1)) - count}", section)
+
+    layout = edit_components(inputs["--def"], remove)
+    netlist = inputs["--netlist"]
+    for found in names:
+        netlist, count = instance_statement(found).subn("", netlist)
+        assert count == 1, f"no instance {found} in the netlist"
+    pattern = rf"^FAIL  {re.escape(name)}(__scan_mux)?: missing: not in the DEF or the netlist$"
+    return {"--def": layout, "--netlist": netlist}, pattern, 2, name, "missing"
+
+
+def reg_clk_too_few(inputs):
+    """List one reg_clk spare flop alone, the others and their multiplexers left out of the list."""
+    dropped = {row["instance"] for row in reg_clk_flops(inputs)[1:]}
+    dropped |= {f"{name}__scan_mux" for name in dropped}
+    lines = inputs["--spares"].rstrip("\n").split("\n")
+    text = "\n".join(line for line in lines if line.split("\t")[1] not in dropped) + "\n"
+    return {"--spares": text}, r"^FAIL  reg_clk: 1 reg_clk spare flops in the layout, 2 at least$", 1, None, None
+
+
 CASES = [
     ("group_removed", remove_group),
     ("gate_input_floating", float_input),
     ("gate_output_loaded", load_output),
     ("spare_outside_domain", leave_domain),
     ("unparsed_list_line", unparsed_list_line),
+]
+# with reg_clk spare flops in the list
+REG_CLK_CASES = [
+    ("reg_clk_spare_on_clk", reg_clk_on_clk),
+    ("reg_clk_spare_reset_tied", reg_clk_reset_tied),
+    ("reg_clk_spare_off_chain", reg_clk_off_chain),
+    ("reg_clk_spare_in_clk_chain", reg_clk_in_clk_chain),
+    ("reg_clk_spare_missing", reg_clk_missing),
+    ("reg_clk_spares_too_few", reg_clk_too_few),
 ]
 # with a change's plan
 USED_CASES = [
@@ -338,7 +463,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     targets = ("--spares", "--def", "--netlist") + (("--used",) if "--used" in arguments else ())
     inputs = {target: open(option(arguments, target)).read() for target in targets}
-    cases = CASES + (USED_CASES if "--used" in arguments else [])
+    cases = CASES + (REG_CLK_CASES if reg_clk_flops(inputs) else []) + (USED_CASES if "--used" in arguments else [])
     inputs["--partition-lef"] = option(arguments, "--partition-lef")
     inputs["--partition-instance"] = option(arguments, "--partition-instance") or "u_de"
     failures = 0
