@@ -126,6 +126,7 @@ all: place
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/lockstep.mk
 include tools/require.mk
 include tools/checks.mk
 include tools/handoff.mk
@@ -252,7 +253,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 CI_PARTS := ci-bench-eco-mutants ci-bench-grade-mutants ci-layout ci-bench-mutants \
   ci-bench-eco-coverage ci-bench-grade-coverage ci-bench-coverage \
-  ci-bench-keep-coverage ci-bench-eco-checks ci-bench-grade-checks ci-bench-keep-checks ci-bench-checks ci-grade-sims
+  ci-bench-keep-coverage ci-bench-eco-checks ci-bench-grade-checks ci-bench-keep-checks ci-bench-power-checks \
+  ci-bench-checks ci-grade-sims ci-power-sims
 
 # The copies of the sources are made first, so that no part remakes one that
 # another reads. Each part is then a make call of its own, so that the parts
@@ -260,7 +262,7 @@ CI_PARTS := ci-bench-eco-mutants ci-bench-grade-mutants ci-layout ci-bench-mutan
 # stamp, is otherwise started only after every part named after it.
 ci: tools-present
 	status=0; \
-	$(MAKE) --no-print-directory eco-source ci-grade-source ci-keep-source || status=1; \
+	$(MAKE) --no-print-directory eco-source ci-grade-source ci-keep-source ci-spares-source ci-power-source || status=1; \
 	$(MAKE) -k -j$(CI_JOBS) $(addprefix ci-part-,$(CI_PARTS)) THREADS=$(CI_THREADS) SIM_THREADS=$(CI_THREADS) \
 	  DE_ABSTRACT_STAGE=3_place || status=1; \
 	exit $$status
@@ -280,8 +282,8 @@ ci-layout: ci-early ci-equivalence ci-floorplan ci-flow
 # beside the mutant runs of another.
 CI_BENCH_PARTS := checks coverage mutants
 CI_BENCH_RUNS := $(foreach release,ci-bench ci-bench-eco ci-bench-grade,$(addprefix $(release)-,$(CI_BENCH_PARTS))) \
-  ci-bench-keep-checks ci-bench-keep-coverage
-.PHONY: $(CI_BENCH_RUNS) ci-grade-source ci-grade-sims ci-keep-source
+  ci-bench-keep-checks ci-bench-keep-coverage ci-bench-power-checks
+.PHONY: $(CI_BENCH_RUNS) ci-grade-source ci-grade-sims ci-keep-source ci-spares-source ci-power-source ci-power-sims
 
 ci-%-checks: CI_ONLY := lock,design,bench
 ci-%-coverage: CI_ONLY := coverage
@@ -307,6 +309,11 @@ $(addprefix ci-bench-grade-,$(CI_BENCH_PARTS)): ci-grade-source
 $(addprefix ci-bench-keep-,checks coverage): CI_CONFIG = $(KEEP_CONFIG)
 $(addprefix ci-bench-keep-,checks coverage): ci-keep-source
 
+# release 2.3's copy: lock, design and bench; its coverage and mutants are
+# judged by its sign-off run, for the same reason
+ci-bench-power-checks: CI_CONFIG = signoff/bioko_dce_2_3.toml
+ci-bench-power-checks: ci-power-source
+
 $(CI_BENCH_RUNS): ci-%:
 	signoff run $(CI_CONFIG) --only $(CI_ONLY) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(subst -,_,$*)
 	test -s $(SIGNOFF_OUT)/ci_$(subst -,_,$*)/report.json
@@ -317,6 +324,21 @@ ci-grade-source:
 
 ci-keep-source:
 	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 keep-error-source
+
+ci-spares-source:
+	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 grade-source
+
+ci-power-source:
+	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 grade-source
+
+# release 2.3's lockstep run against release 2.2, and the two tests of
+# release 2.2's flag, each with its fault run
+ci-power-sims: ci-power-source ci-keep-source ci-spares-source
+	status=0; \
+	for target in $(POWER_SIMS); do \
+	  $(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 $$target || status=1; \
+	done; \
+	exit $$status
 
 # each simulation runs, and the part fails at the end if any failed
 ci-grade-sims: ci-grade-source
@@ -742,6 +764,80 @@ check-spares-2.2:
 	python3 tests/spares/test_bad_spares.py --work $(CHECKS_BUILD)/tests/spares_2_2/bioko_dce -- $(KEEP_SPARE_ARGS) \
 	  || { status=1; failed="$$failed bioko_dce-test"; }; \
 	if [ $$status -ne 0 ]; then echo "check-spares-2.2: FAIL:$$failed"; else echo "check-spares-2.2: PASS"; fi; \
+	exit $$status
+
+# release 2.3
+# Release 2.2's function laid out again for lower power, with GRADE=1200
+# SPARES=1 POWER=1: a clock gate ahead of each SRAM (the patch of
+# power_2_3/), spare reset flops on reg_clk at the top, and a power
+# recovery stage after routed repair in both levels.
+HANDOFF_DIR_2_3 := build/handoff_2.3
+POWER_MAKE = $(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1
+POWER_DROPIN = DROPIN_REFERENCE_LEF=$(HANDOFF_DIR_2_2)/bioko_dce.lef DROPIN_REFERENCE_BUMPS=build/grade_1200_spares/bioko_dce/bumps.tsv \
+  DROPIN_LEF=$(HANDOFF_DIR_2_3)/bioko_dce.lef DROPIN_BUMPS=$(BUILD)/bioko_dce/bumps.tsv
+POWER_SIMS := sim-lockstep-2.3 sim-lockstep-2.3-test sim-keep-error-lockstep sim-keep-error-lockstep-test \
+  sim-keep-error-clear-reset sim-keep-error-clear-reset-test
+
+# own checks of release 2.3: those of release 2.1 on its final layouts,
+# flat timing on the mode and hand-off constraints, the spare check after
+# the tree and at the end with its fault test, the drop-in check against
+# release 2.2's abstract and bump map, the register-port reset sweeps on
+# the RTL and the final netlists, and the lockstep runs with their faults
+.PHONY: own-checks-2.3 signoff-2.3 power-breakdown-2.3
+own-checks-2.3:
+	@test "$(GRADE)$(SPARES)$(POWER)" = 120011 || { echo "own-checks-2.3: give GRADE=1200 SPARES=1 POWER=1"; exit 1; }
+	@status=0; failed=""; \
+	$(MAKE) --no-print-directory own-checks FLAT_SDC_DIR=$(HANDOFF_DIR_2_3) \
+	  FLAT_DIR=$(CHECKS_BUILD)/flat_2.3 SCAN_DIR=$(CHECKS_BUILD)/scan_2.3 \
+	  FLOORPLAN_TOP_DEF=$(BUILD)/bioko_dce/final.def FLOORPLAN_DE_DEF=$(BUILD)/bioko_de/final.def \
+	  || { status=1; failed="$$failed own-checks"; }; \
+	$(MAKE) --no-print-directory check-flat-timing CHECK_STAGE=final FLAT_SDC_DIR=constraints/grade_1200 \
+	  FLAT_DIR=$(CHECKS_BUILD)/flat_modes_2.3 || { status=1; failed="$$failed flat-timing-modes"; }; \
+	for stage in 4_cts final; do \
+	  $(MAKE) --no-print-directory check-spares SPARES_STAGE=$$stage || { status=1; failed="$$failed spares-$$stage"; }; \
+	done; \
+	$(MAKE) --no-print-directory check-dropin $(POWER_DROPIN) || { status=1; failed="$$failed dropin"; }; \
+	$(MAKE) --no-print-directory check-test-dropin $(POWER_DROPIN) || { status=1; failed="$$failed dropin-test"; }; \
+	for period in $(REGPORT_RESET_PERIODS); do \
+	  $(MAKE) --no-print-directory sim-regport-reset PERIOD_NS=$$period \
+	    || { status=1; failed="$$failed regport-reset-rtl-$$period"; }; \
+	  $(MAKE) --no-print-directory sim-regport-reset PERIOD_NS=$$period $(GRADE_NETLISTS) \
+	    || { status=1; failed="$$failed regport-reset-netlist-$$period"; }; \
+	done; \
+	$(MAKE) --no-print-directory sim-regport-reset-fault || { status=1; failed="$$failed regport-reset-fault"; }; \
+	for target in $(POWER_SIMS); do \
+	  $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "own checks 2.3: FAIL:$$failed"; else echo "own checks 2.3: PASS"; fi; \
+	exit $$status
+
+# the power by unit, group and SRAM of both levels from their sign-off runs
+# (the sign-off runs of signoff-2.3, in build/signoff)
+POWER_SIGNOFF ?= build/signoff
+power-breakdown-2.3:
+	python3 scripts/power_breakdown.py --top $(POWER_SIGNOFF)/bioko_dce_2_3 --partition $(POWER_SIGNOFF)/bioko_de_2_3 \
+	  --out $(POWER_SIGNOFF)/power_breakdown_2_3.rst
+
+# release 2.3 from a clean checkout: the layouts of releases 1.0 to 2.2
+# (release 2.2's top is the frozen start of 2.3's, and its hand-off views
+# the drop-in reference), then release 2.3's layouts, one sign-off run a
+# level, the power breakdown, its hand-off views and its own checks. Every
+# part runs, and the target fails if any part failed.
+signoff-2.3: eco
+	@status=0; failed=""; \
+	$(GRADE_MAKE) final || { status=1; failed="$$failed layout-2.0"; }; \
+	$(SPARES_MAKE) final || { status=1; failed="$$failed layout-2.1"; }; \
+	$(SPARES_MAKE) keep-error || { status=1; failed="$$failed change-2.2"; }; \
+	$(SPARES_MAKE) handoff RELEASE=2.2 || { status=1; failed="$$failed handoff-2.2"; }; \
+	$(POWER_MAKE) final || { status=1; failed="$$failed layout"; }; \
+	signoff run signoff/bioko_de_2_3.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_de_2_3 \
+	  || { status=1; failed="$$failed bioko_de_2_3"; }; \
+	signoff run signoff/bioko_dce_2_3.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_dce_2_3 \
+	  || { status=1; failed="$$failed bioko_dce_2_3"; }; \
+	$(POWER_MAKE) power-breakdown-2.3 || { status=1; failed="$$failed power-breakdown"; }; \
+	$(POWER_MAKE) handoff RELEASE=2.3 || { status=1; failed="$$failed handoff"; }; \
+	$(POWER_MAKE) own-checks-2.3 || { status=1; failed="$$failed own-checks"; }; \
+	if [ $$status -ne 0 ]; then echo "signoff-2.3: FAIL:$$failed"; else echo "signoff-2.3: PASS"; fi; \
 	exit $$status
 
 clean:
