@@ -4,10 +4,11 @@
 # 1.2 GHz grade (GRADE=1200) with its constraints, and RELEASE=2.1 those of
 # the grade with spare groups (GRADE=1200 SPARES=1), with the spare list;
 # RELEASE=2.2 takes the keep-error change's top with release 2.1's partition,
-# and marks the spares that the change uses
+# and marks the spares that the change uses; RELEASE=2.3 takes both levels
+# laid out again for lower power (GRADE=1200 SPARES=1 POWER=1)
 RELEASE ?= 1.0
-ifeq ($(filter 1.0 1.1 2.0 2.1 2.2,$(RELEASE)),)
-$(error RELEASE is 1.0, 1.1, 2.0, 2.1 or 2.2, not $(RELEASE))
+ifeq ($(filter 1.0 1.1 2.0 2.1 2.2 2.3,$(RELEASE)),)
+$(error RELEASE is 1.0, 1.1, 2.0, 2.1, 2.2 or 2.3, not $(RELEASE))
 endif
 ifeq ($(RELEASE)$(GRADE)$(SPARES),2.0)
 $(error RELEASE=2.0 is the 1.2 GHz grade: give GRADE=1200 as well)
@@ -20,9 +21,19 @@ endif
 ifeq ($(RELEASE)$(SPARES),2.01)
 $(error RELEASE=2.0 has no spare groups: leave SPARES unset)
 endif
+ifeq ($(RELEASE),2.3)
+ifneq ($(GRADE)$(SPARES)$(POWER),120011)
+$(error RELEASE=2.3 is built with GRADE=1200 SPARES=1 POWER=1)
+endif
+endif
+ifneq ($(filter 2.1 2.2,$(RELEASE)),)
+ifneq ($(POWER),)
+$(error RELEASE=$(RELEASE) has no power patch: leave POWER unset)
+endif
+endif
 HANDOFF_SOURCE ?= $(BUILD)
 HANDOFF_DIR ?= build/handoff$(if $(filter 1.0,$(RELEASE)),,_$(RELEASE))
-HANDOFF_SDC_DIR := constraints$(if $(filter 2.0 2.1 2.2,$(RELEASE)),/grade_1200)
+HANDOFF_SDC_DIR := constraints$(if $(filter 2.0 2.1 2.2 2.3,$(RELEASE)),/grade_1200)
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 HANDOFF_TOP = $(if $(filter 1.1,$(RELEASE)),$(ECO_DIR),$(if $(filter 2.2,$(RELEASE)),$(KEEP_DIR),$(HANDOFF_SOURCE)))/bioko_dce
 HANDOFF_DE = $(HANDOFF_SOURCE)/bioko_de
@@ -45,7 +56,7 @@ HANDOFF_KIT_LEFS = $(TECH_LEF) $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(v
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,bioko_dce.gds bioko_dce.lef bioko_dce.v bioko_de.v bioko_dce.upf \
   $(foreach corner,$(HANDOFF_CORNERS),bioko_dce_$(corner).lib bioko_dce_$(corner).spef bioko_de_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),bioko_dce.$(mode).sdc) $(if $(filter 2.1 2.2,$(RELEASE)),bioko_dce_spares.tsv))
+  $(foreach mode,$(HANDOFF_MODES),bioko_dce.$(mode).sdc) $(if $(filter 2.1 2.2 2.3,$(RELEASE)),bioko_dce_spares.tsv))
 
 # the views, the read of each mode's constraints, then the folder's check;
 # every part runs, and the target fails at the end if any part failed
@@ -88,7 +99,7 @@ $(HANDOFF_DIR)/bioko_de.v: $(HANDOFF_WORK)/de_v.inputs
 	@mkdir -p $(@D)
 	cp $(HANDOFF_DE)/final.v $@
 
-# spare list of releases 2.1 and 2.2
+# spare list of releases 2.1 to 2.3
 # both levels' spares as the final layouts hold them, written by the spare
 # check, which must pass on each level first; release 2.2's top keeps
 # release 2.1's list and marks the spares that its plan uses, and the
@@ -222,8 +233,8 @@ handoff-read:
 # The timing views are of the functional mode, where scan_mode and scan_en
 # are held low: the scan ports are then constant and have no arcs. Up to
 # release 2.1, in_tkeep[0] is read by no logic (every beat holds its byte
-# 0); release 2.2's flag reads it.
-HANDOFF_UNTIMED := --untimed "scan_mode scan_en scan_in scan_out$(if $(filter 2.2,$(RELEASE)),, in_tkeep[0])"
+# 0); the flag of releases 2.2 and 2.3 reads it.
+HANDOFF_UNTIMED := --untimed "scan_mode scan_en scan_in scan_out$(if $(filter 2.2 2.3,$(RELEASE)),, in_tkeep[0])"
 HANDOFF_CHECK_ARGS = --dir $(HANDOFF_DIR) --top bioko_dce --partition bioko_de --instance u_de \
   --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" --supplies "VDD VDD_DE VSS" \
   --supply-layer $(HANDOFF_SUPPLY_LAYER) $(HANDOFF_UNTIMED)
