@@ -116,6 +116,15 @@ proc attach_macro_clocks {detached buffer_cell} {
     set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
     set y [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] + 2.5}]
     if {$gate_name ne ""} {
+      # the gate takes some 80 ps from CLK to GCLK at SS, about two buffer
+      # levels more than the leaf buffer it stands for, so it is fed two
+      # levels higher still
+      foreach level {1 2} {
+        set above [net_above $feed]
+        if {$above ne ""} {
+          set feed $above
+        }
+      }
       set gate [$block findInst $gate_name]
       [$gate findITerm CLK] connect $feed
       $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -127,6 +136,20 @@ proc attach_macro_clocks {detached buffer_cell} {
       -buffer_name clkmacro -net_name clkmacro
     puts [format "clock: %s/clk on a %s beside it, fed by %s" $inst_name $buffer_cell [$feed getName]]
   }
+}
+
+# the input net of the tree buffer that drives a net, if a tree buffer does
+proc net_above {net} {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![is_tree_buffer $driver]} {
+    return ""
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
 }
 
 proc net_driver {net} {
