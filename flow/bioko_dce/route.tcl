@@ -41,6 +41,11 @@ if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < 0} {
   extract_routed 5_3_repair
 }
 
+# power recovery, release 2.3
+if {[info exists ::env(POWER_RECOVERY)] && $::env(POWER_RECOVERY) eq "1"} {
+  source flow/common/recover.tcl
+}
+
 # filler
 # plain filler only: decap cells laid after routing can break spacing to wires.
 # Each flavour in use needs its own, since a gap takes the implant of its row
