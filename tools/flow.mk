@@ -61,8 +61,12 @@ $(BUILD)/%/5_1_global_route.odb $(BUILD)/%/5_1_global_route.def $(BUILD)/%/5_1_g
 	test -s $(BUILD)/$*/5_1_global_route.checks.tsv && ! grep -P '\tfail\t' $(BUILD)/$*/5_1_global_route.checks.tsv
 	grep -E '^(route|insertion|wns|tns|hold)' $(BUILD)/$*/5_1_global_route.log || true
 
+# release 2.3's power recovery may report power at TT with an activity file
+typical_libs = $(TT_LIBS) $(call macro_libs,$(1)) $(if $(filter bioko_dce,$(1)),$(BUILD)/bioko_de/abstract/bioko_de_tt.lib)
+recovery_env = $(if $(POWER_ACTIVITY_$(1)),TYPICAL_LIBS="$(call typical_libs,$(1))" POWER_ACTIVITY=$(POWER_ACTIVITY_$(1)))
+
 $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v &: $(BUILD)/%/final.stamp
-	$(call run_corners,$*,IN_DB=$(BUILD)/$*/5_1_global_route.odb,final,flow/$*/route.tcl)
+	$(call run_corners,$*,IN_DB=$(BUILD)/$*/5_1_global_route.odb $(call recovery_env,$*),final,flow/$*/route.tcl)
 	test -s $(BUILD)/$*/final.checks.tsv && ! grep -P '\tfail\t' $(BUILD)/$*/final.checks.tsv
 	grep -E '^(route|insertion|wns|tns|hold)' $(BUILD)/$*/final.log || true
 
