@@ -182,8 +182,10 @@ $(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.odb FORCE
 $(BUILD)/%/5_1_global_route.stamp: $(BUILD)/%/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/global_route.tcl -- "$(DONT_USE)" "$(LAYOUT_VT)"
 
+# POWER_ACTIVITY_<level> names an activity file for the recovery stage's
+# power report; it is left empty in the releases' builds
 $(BUILD)/%/final.stamp: $(BUILD)/%/5_1_global_route.odb FORCE
-	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/route.tcl -- "$(DONT_USE)" "$(LAYOUT_VT)" \
+	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/route.tcl $(POWER_ACTIVITY_$*) -- "$(DONT_USE)" "$(LAYOUT_VT)" \
 	  $(if $(SPARES),edge-keepout setup-margin-15)
 
 # the top's later stages also time the partition by its fast view
