@@ -405,3 +405,77 @@ of each run named below.
      - the spare list of release 2.2 with each used spare and its new
        connections; the spare check holding every other spare to release
        2.1's rules
+
+Review of release 2.3
+---------------------
+
+The plan of release 2.3 was read against the requirements, the whole plan,
+release 2.2's records and the SRAMs' timing views, with its power split, area
+room and clock-tree budget recomputed. Three serious and two minor faults
+were shown, and the plan was fixed before any RTL was changed. The power
+window (506 cycles, set by port events, so kept by RTL that is cycle-exact at
+the ports), the locked SRAM budgets, the top's power figure with the
+partition counted once, clock-gate test enables in shift, the clamps with
+VDD_DE off, spare flops on ``reg_clk`` and the enable rule for paths near
+the period were worked through without a fault. The release 2.3 run record
+gives the outcome of each run named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Each SRAM's timing view charges its clock pin 1.345 pJ an edge, about
+       3.2 mW a macro at 0.833 ns and 35 mW for all eleven, and sign-off
+       adds the locked budget on top of it. With every SRAM clock ungated,
+       subtracting the macro figure calls the logic 43 mW, not 78.5 mW, and
+       hides the largest saving, about 20 mW from the macros idle in the
+       window.
+     - serious
+     - The target is power_mw with the partition less the 51.4 mW of locked
+       budgets (78.5 mW in release 2.2), at least 20% lower, so power_mw at
+       most 114.2 mW. Each SRAM gets a clock gate, and the breakdown shows
+       the SRAM clock pins apart.
+     - the power goal of ``bioko_dce_2_3``; the breakdown of releases 2.2
+       and 2.3 in the specification and the run record
+   * - W2
+     - Flat insertion is 286 to 337 ps against 350 ps, with the latest sinks
+       in the partition. Gates as leaves gave 368 ps with slew faults in the
+       first partition tree, and the only gate that synthesis maps is
+       ICGx1.
+     - serious
+     - Every clock gate stays above sized leaf buffers. Each SRAM's gate is
+       an ICGx3 that takes the place of the macro's own clock buffer, fed
+       from the net above the nearest register leaf. A tree change is
+       judged by flat insertion, skew and slew.
+     - flat insertion, skew and slew of release 2.3's routed levels at SS,
+       TT and FF; the clock items of both sign-off runs
+   * - W3
+     - The outline is fixed and the floorplan check fails above 53%
+       synthesized. Release 2.2 sits at 52.9%, so about 135 new clock gates,
+       or one 512-bit bus held by AND gates, passes it.
+     - serious
+     - A measure that adds gates is paid for by one that removes logic, and
+       the synthesized area is reported with each measure. The chosen
+       measures add eleven gates (3.2 um2).
+     - the floorplan check on release 2.3's synthesized netlists; the area
+       column of the measures table
+   * - W4
+     - Synthesis gates every enable of 16 bits or more (408 gates in the
+       partition), so those banks' clock power cannot be recovered twice.
+     - minor
+     - The breakdown splits gated and ungated flops, and the duty of each
+       gated bank, before measures are chosen.
+     - the breakdown tables in the specification's release 2.3 section
+   * - W5
+     - No cell changed, paths within 2 ps of release 2.1 and a byte-equal
+       partition cannot hold for new base layers.
+     - minor
+     - Release 2.3's targets name release 2.1's own targets that a new
+       layout meets, and drop the metal-only ones.
+     - ``bioko_de_2_3``, ``bioko_dce_2_3`` and ``own-checks-2.3``

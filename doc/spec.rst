@@ -2048,3 +2048,244 @@ flop on ``reg_clk``, so a change on the register port's host side, such as a
 new bit held in ``reg_clk``'s domain, needs new base layers. Release 2.2
 needed none, since its flag lives in the ``clk`` domain and reaches the host
 through ``done_rdata`` like every other read.
+
+Release 2.3, power recovery in the grade
+----------------------------------------
+
+Release 2.3 is release 2.2's function, KEEP_ERROR included, laid out again
+with new base layers in both levels to draw less power. It is a drop-in for
+release 2.2: the outline, pins, pin order, bump map, supply pins and every
+port budget are release 2.2's, and so is every cycle at the ports. The RTL is
+release 2.2's with the patch of ``power_2_3`` applied to a copy, so that
+``rtl/`` and every earlier release rebuild unchanged. It is signed off by the
+configurations ``bioko_de_2_3`` and ``bioko_dce_2_3`` with the grade's
+limits, and ``make GRADE=1200 SPARES=1 POWER=1 final`` builds it in
+``build/grade_1200_spares_power``.
+
+Power of release 2.2
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power figure is taken at TT over the bench's busy window of the
+workload, 506 cycles (421.5 ns) in which compare extends an identical 8 KB
+pair every cycle while the next chunks stream in. Release 2.2 draws
+129.9 mW there with the partition (run 35). Sign-off adds the locked SRAM
+budgets to each macro whatever its activity: 45.6 mW for the eight buffer
+banks, 4.6 mW for the bucket tables and 1.2 mW for the descriptor table,
+51.4 mW in all. The other 78.5 mW are the instance power of both levels, and
+that is what release 2.3 reduces. ``scripts/power_breakdown.py`` splits it
+from the two levels' sign-off reports (``power/instances.tsv``,
+``report.json`` and the window's activity).
+
+.. list-table:: Release 2.2 by unit, mW (run 35)
+   :header-rows: 1
+
+   * - unit
+     - SRAM macros
+     - gated flops
+     - ungated flops
+     - clock gates
+     - clock tree
+     - other logic
+     - total
+   * - ``u_de/u_banks``
+     - 27.02
+     - 1.52
+     - 0.02
+     - 0.09
+     - 0.18
+     - 0.91
+     - 29.74
+   * - ``u_index``
+     - 10.08
+     - 0
+     - 0.96
+     - 0
+     - 0.07
+     - 0.02
+     - 11.13
+   * - ``u_chunker``
+     - 0
+     - 0
+     - 3.49
+     - 0
+     - 0
+     - 7.45
+     - 10.94
+   * - ``u_sketch``
+     - 0
+     - 0
+     - 6.12
+     - 0
+     - 0
+     - 4.80
+     - 10.93
+   * - clock trees of both levels
+     -
+     -
+     -
+     -
+     - 7.22
+     -
+     - 7.22
+   * - the rest
+     - 0
+     - 0.06
+     - 2.19
+     - 0.16
+     - 0
+     - 6.12
+     - 8.54
+   * - all
+     - 37.10
+     - 1.59
+     - 12.78
+     - 0.25
+     - 7.47
+     - 19.31
+     - 78.49
+
+Figures are rounded to 0.01 mW, so a column may not add exactly.
+
+The SRAMs' own Liberty power is almost all clock pin: each macro's timing
+view charges 1.345 pJ for each clock edge, 3.23 mW a macro at 0.833 ns,
+whether the macro is accessed or not, and every SRAM clock hangs ungated on
+the register tree. That is 35.5 mW for the eleven macros, the largest single
+part of the 78.5 mW. In the window four banks are read in every cycle, the
+other side's reference banks are written in a quarter of the cycles each,
+its target banks are idle, and the index tables are accessed in 3% of the
+cycles or less.
+
+.. list-table:: SRAM access in the window (run 35)
+   :header-rows: 1
+
+   * - SRAM
+     - cycles accessed
+     - clock pin (mW)
+     - clock pin in idle cycles (mW)
+   * - ``u_ref_even0``, ``u_ref_odd0``, ``u_tgt_even0``, ``u_tgt_odd0``
+     - 506 each
+     - 3.23 each
+     - 0
+   * - ``u_ref_even1``, ``u_ref_odd1``
+     - 126 and 127
+     - 3.23 each
+     - 2.43 and 2.42
+   * - ``u_tgt_even1``, ``u_tgt_odd1``
+     - 0
+     - 3.23 each
+     - 3.23 each
+   * - ``u_bucket0``, ``u_bucket1``
+     - 16 each
+     - 3.23 each
+     - 3.13 each
+   * - ``u_descriptor``
+     - 8
+     - 3.23
+     - 3.18
+   * - all eleven
+     -
+     - 35.52
+     - 20.74
+
+Synthesis gates every enable of 16 bits or more (408 gates in the
+partition), and those banks draw only 1.59 mW: the largest of them, the
+compare windows, load in every cycle of the window, and the emitter's and
+record stage's banks in none. The 7,142 flops without a gate draw 12.78 mW,
+10.0 mW of it at their clock pins, almost all in the chunker and sketch
+pipelines, which load in every cycle and have no enable to gate.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - expected saving
+     - synthesized area
+     - kept
+   * - a clock gate ahead of each SRAM, open only in cycles that access it
+     - 20.7 mW of clock pins, less the gates' own clock power
+     - 11 ICGx3, 3.2 um2
+     - yes
+   * - cells sized down and moved to a higher threshold after routed
+       repair, where slack allows
+     - about 0.4 mW on release 2.1's layouts (leakage at TT is 1.5 mW)
+     - none
+     - yes
+   * - clock enables on the ungated pipeline banks of the chunker and sketch
+     - about half of their 7.1 mW of clock pins, since a beat is taken in
+       half the window's cycles; those registers load in every cycle and
+       hold no enable, so each stage needs one added
+     - about 315 gates of 16 flops, 83 um2, and enable logic on every
+       stage
+     - no: more than the 35 um2 of room (review finding W3), and a
+       change of the pipelines' cycle behaviour
+   * - wide buses held when unused (compare's read path, gear table
+       outputs, record packing)
+     - none in the window, where these buses switch in every cycle
+     - enables on 512 bits or more
+     - no
+
+The SRAM gates are the measure: they remove 20.7 mW of the 15.7 mW that
+the target asks, with eleven cells. The recovery stage is kept for what
+it gives at no area, and the rest are dropped.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper (``bioko_sram_256x128``, ``bioko_sram_128x64``,
+``bioko_sram_64x28``) holds a ``bioko_clock_gate_sram``, an ICGx3, between
+its ``clk`` and the macro's clock pin. The gate's enable is the macro's own
+access decode: for a buffer bank its ``ce`` (a write of the ingest side, a
+compare read of its side, or a literal read), formed from registers in one
+or two gates; for the bucket tables ``bucket_ce``, a decode of the sketch
+unit's result register and the filing engine's state. The descriptor table
+is the exception. Its ``ce`` holds the bucket read's hit, which arrives too
+late in the cycle for a gate, so its gate opens on every stage-2 lookup or
+filing, of which its accesses are a subset. The macro keeps its ``ce``, so
+a gate that opens in a cycle without an access changes nothing, and the
+test enable is ``scan_en``, which runs every SRAM clock in shift as in
+release 2.2.
+
+Before the tree is built the gate's clock pin is taken off, as the macro's
+clock pin was in release 2.2, and after it the gate is placed above the
+macro's keep-out in line with its clock pin, where release 2.2 put the
+macro's BUFx12f. An ICGx3 takes about 80 ps from CLK to GCLK at SS, two
+buffer levels more than a leaf buffer, so the gate is fed from the tree
+net two levels above the nearest register leaf. Fed at the leaf's own
+level, the partition's macros were clocked 57 ps after its registers, the
+partition's timing view gave a clock path 39 ps longer, and the top's tree
+was balanced 23 ps later, up to 359 ps of insertion.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+``flow/common/recover.tcl`` runs in both levels' route stages after routed
+repair, with ``POWER_RECOVERY=1``. It first sizes cells down by the
+resizer's power recovery, with the incremental reroute of the routed repair,
+in a trial that is taken back, wires and all, if the new extraction breaks a
+margin or leaves a router marker. It then moves cells to a higher threshold,
+SLVT to LVT or RVT and LVT to RVT, which keeps footprint and wires, in groups
+with the most slack first; a group that breaks a margin is taken back and
+tried in halves. Clock tree cells keep their threshold, so the partition's
+timing views keep their latencies. The margins are the routed repair's:
+15 ps of setup at SS and 5 ps of hold at FF, or the slack that repair left
+where that was less. The stage writes its counts to ``final.recover.tsv``.
+Given an activity file (``POWER_ACTIVITY_bioko_de``,
+``POWER_ACTIVITY_bioko_dce``) it also reports power at TT before and after;
+the releases' builds give none, since the window's activity is a product of
+sign-off.
+
+Spare flops on reg_clk
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's spare plan is kept in both levels. At the top, the groups
+nearest the register port's pins, up to four within 30 um, each get one more
+spare reset flop, a DFFASRHQNx1 with its scan multiplexer, clocked by
+``reg_clk`` and chained in ``reg_clk``'s scan chain. Its reset is the host's
+own reset after the scan-mode bypass, since any use on the host side needs
+it; its set is on the group's high tie. The spare list has a ``clock``
+column, and the spare check holds these flops to the spare rules with their
+own clock, reset and chain, and reports their count and the largest distance
+from a ``reg_clk`` register to the nearest of them.
