@@ -333,8 +333,9 @@ ci-spares-source:
 ci-power-source:
 	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 grade-source
 
-# release 2.3's lockstep run against release 2.2, and the two tests of
-# release 2.2's flag, each with its fault run
+# release 2.3's lockstep run against release 2.2, the two tests of release
+# 2.2's flag, each with its fault run, and the four-state mutant tests on
+# release 2.3's copy
 ci-power-sims: ci-power-source ci-keep-source ci-spares-source
 	status=0; \
 	for target in $(POWER_SIMS); do \
@@ -778,13 +779,14 @@ POWER_MAKE = $(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1
 POWER_DROPIN = DROPIN_REFERENCE_LEF=$(HANDOFF_DIR_2_2)/bioko_dce.lef DROPIN_REFERENCE_BUMPS=build/grade_1200_spares/bioko_dce/bumps.tsv \
   DROPIN_LEF=$(HANDOFF_DIR_2_3)/bioko_dce.lef DROPIN_BUMPS=$(BUILD)/bioko_dce/bumps.tsv
 POWER_SIMS := sim-lockstep-2.3 sim-lockstep-2.3-test sim-keep-error-lockstep sim-keep-error-lockstep-test \
-  sim-keep-error-clear-reset sim-keep-error-clear-reset-test
+  sim-keep-error-clear-reset sim-keep-error-clear-reset-test sim-mutants sim-mutants-test
 
 # own checks of release 2.3: those of release 2.1 on its final layouts,
 # flat timing on the mode and hand-off constraints, the spare check after
 # the tree and at the end with its fault test, the drop-in check against
 # release 2.2's abstract and bump map, the register-port reset sweeps on
-# the RTL and the final netlists, and the lockstep runs with their faults
+# the RTL and the final netlists, the lockstep runs with their faults and the
+# four-state mutant tests
 .PHONY: own-checks-2.3 signoff-2.3 power-breakdown-2.3
 own-checks-2.3:
 	@test "$(GRADE)$(SPARES)$(POWER)" = 120011 || { echo "own-checks-2.3: give GRADE=1200 SPARES=1 POWER=1"; exit 1; }
