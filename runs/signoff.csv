@@ -63,6 +63,22 @@ bioko_dce_2_2,setup_slack_ns,0.02376
 bioko_dce_2_2,synth_cells,41975
 bioko_dce_2_2,timed_endpoints,41804
 bioko_dce_2_2,wire_length_um,440503
+bioko_dce_2_3,bench_busy_end_ns,9089.36
+bioko_dce_2_3,bench_busy_start_ns,8667.86
+bioko_dce_2_3,bench_pair_cycles,2048
+bioko_dce_2_3,cell_area_um2,7121.73
+bioko_dce_2_3,core_area_um2,38592.7
+bioko_dce_2_3,die_area_um2,38592.7
+bioko_dce_2_3,excepted_endpoints,1120
+bioko_dce_2_3,exceptions,20
+bioko_dce_2_3,hold_slack_ns,0.009467
+bioko_dce_2_3,max_delays_ns,15.833
+bioko_dce_2_3,period_ns,0.833
+bioko_dce_2_3,power_mw,108.281
+bioko_dce_2_3,setup_slack_ns,0.018518
+bioko_dce_2_3,synth_cells,42372
+bioko_dce_2_3,timed_endpoints,41811
+bioko_dce_2_3,wire_length_um,423040
 bioko_dce_eco,bench_busy_end_ns,10279.2
 bioko_dce_eco,bench_busy_start_ns,9802.04
 bioko_dce_eco,bench_pair_cycles,2048
@@ -124,3 +140,18 @@ bioko_de_2_1,setup_slack_ns,0.030121
 bioko_de_2_1,synth_cells,13982
 bioko_de_2_1,timed_endpoints,27342
 bioko_de_2_1,wire_length_um,259565
+bioko_de_2_3,bench_busy_end_ns,9089.36
+bioko_de_2_3,bench_busy_start_ns,8667.86
+bioko_de_2_3,bench_pair_cycles,2048
+bioko_de_2_3,cell_area_um2,3724.83
+bioko_de_2_3,core_area_um2,22597.1
+bioko_de_2_3,die_area_um2,22597.1
+bioko_de_2_3,excepted_endpoints,0
+bioko_de_2_3,exceptions,4
+bioko_de_2_3,hold_slack_ns,0.010951
+bioko_de_2_3,period_ns,0.833
+bioko_de_2_3,power_mw,69.1276
+bioko_de_2_3,setup_slack_ns,0.011611
+bioko_de_2_3,synth_cells,13986
+bioko_de_2_3,timed_endpoints,27358
+bioko_de_2_3,wire_length_um,253520
