@@ -39,6 +39,10 @@ Releases
      - ``make signoff-2.2`` (run 35 from a clean checkout of commit 152fd46)
      - STATUS bit 4, KEEP_ERROR, made in the metal layers of release 2.1's
        top from its spare cells (see Release 2.2 below)
+   * - 2.3
+     - ``make signoff-2.3`` (run 37 from a clean checkout of commit 3ad6287)
+     - release 2.2's function laid out again in both levels for lower
+       power, with a clock gate ahead of each SRAM (see Release 2.3 below)
 
 Release 1.1 is a functional ECO of release 1.0's routed top. The RTL change
 (the counters' clear in ``bioko_regport_regs``) and the bench's counter model
@@ -89,6 +93,19 @@ byte for byte. The outline, pins, supply pins and bump map are release
 two inputs newly timed: ``in_tkeep[0]``, which no logic read before, and
 ``in_tkeep[15]``, which gains the flag as a second endpoint, both with the
 ingest's 425 ps budget.
+
+Release 2.3 is release 2.2's function drawn with less power (Bioko-DCE
+specification, section Release 2.3, power recovery in the grade). Each SRAM
+has a clock gate of its own that opens only in cycles that access it, and
+both levels are laid out again, with new base layers. The ports, registers,
+records and every cycle at the ports are release 2.2's, which a lockstep
+test of the two RTL versions checks on every output port. The outline, the
+partition's box, the pins with their layers and order, the supply pins of
+the abstract and the bump map are release 2.2's: the top's sign-off holds
+its ports, pins, pin order and outline to release 2.2's routed top, and the
+drop-in check compares the abstract and bump map with release 2.2's. A chip
+built with release 2.2 takes release 2.3's views in place of 2.2's, with no
+other change.
 
 Release notes from 1.1 to 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,6 +227,46 @@ Release notes from 2.1 to 2.2
    * - constraints, UPF
      - release 2.1's
      - the same files; the SDC's reference pins are those of release 2.1
+
+Release notes from 2.2 to 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.2
+     - release 2.3
+   * - function, ports, registers, records
+     - as in the Bioko-DCE interface, with KEEP_ERROR
+     - unchanged; the locked bench of 2.2 passes, and the lockstep test
+       finds no difference at any output port
+   * - outline, pins, supply pins, bump map
+     - release 2.1's
+     - unchanged (frozen table and drop-in check, run 37)
+   * - power at TT (sign-off's window)
+     - 129.9 mW for the top with the partition, 80.7 mW for the partition
+       (run 35)
+     - 108.3 mW and 69.1 mW (run 37)
+   * - SRAM clocks
+     - every SRAM clocked in every cycle
+     - each SRAM behind an ICGx3 opened by its access decode; ``scan_en``
+       runs every SRAM clock in shift, as before
+   * - static IR at 1.25 times the peak
+     - top VDD 1.56%, VSS 1.36%, VDD_DE 1.26%
+     - top VDD 1.01%, VSS 1.13%, VDD_DE 1.08% (run 37)
+   * - spare cells
+     - 799 at the top (12 used by the change), 612 in the partition
+     - 824 at the top, 4 of them reset flops on ``reg_clk`` by the register
+       port, and 612 in the partition, all unused; ``bioko_dce_spares.tsv``
+       has a ``clock`` column
+   * - netlists, SPEF, Liberty, GDS
+     - release 2.2's
+     - new, from both levels' new layouts
+   * - constraints, UPF
+     - release 2.2's
+     - the same budgets, exceptions, modes and power intent; the hand-off
+       SDC's reference pins name other registers of the new layout
 
 Hand-off views
 --------------

@@ -2289,3 +2289,157 @@ it; its set is on the group's high tie. The spare list has a ``clock``
 column, and the spare check holds these flops to the spare rules with their
 own clock, reset and chain, and reports their count and the largest distance
 from a ``reg_clk`` register to the nearest of them.
+
+Power of release 2.3
+~~~~~~~~~~~~~~~~~~~~
+
+The same breakdown of release 2.3's sign-off runs (run 37), beside release
+2.2's and the figures that the measures gave reason to expect. The window is
+the same 506 cycles (421.5 ns), since the ports see the same cycles.
+
+.. list-table:: Power beyond the locked budgets, mW
+   :header-rows: 1
+
+   * - part
+     - release 2.2 (run 35)
+     - expected
+     - release 2.3 (run 37)
+   * - SRAM clock pins
+     - 35.52
+     - 14.78
+     - 14.79
+   * - rest of the SRAMs' Liberty power
+     - 1.58
+     - 1.58
+     - 1.57
+   * - flops behind a clock gate
+     - 1.59
+     - 1.59
+     - 1.70
+   * - flops without one
+     - 12.78
+     - 12.78
+     - 13.01
+   * - clock gates
+     - 0.25
+     - 0.55
+     - 0.33
+   * - clock trees
+     - 7.47
+     - 7.47
+     - 7.12
+   * - other logic
+     - 19.31
+     - 18.9
+     - 18.35
+   * - all
+     - 78.49
+     - 57.7
+     - 56.88
+   * - power_mw with the budgets
+     - 129.89
+     - 109.1
+     - 108.28
+   * - the partition's own power_mw
+     - 80.69
+     -
+     - 69.13
+
+.. list-table:: Sign-off's groups of each level, mW
+   :header-rows: 1
+
+   * - group
+     - top 2.2 (run 35)
+     - top 2.3 (run 37)
+     - partition 2.1 and 2.2 (run 35)
+     - partition 2.3 (run 37)
+   * - internal
+     - 28.43
+     - 18.69
+     - 29.76
+     - 18.28
+   * - switching
+     - 14.52
+     - 14.24
+     - 4.27
+     - 4.21
+   * - leakage
+     - 0.45
+     - 0.42
+     - 1.05
+     - 1.04
+   * - clock
+     - 5.02
+     - 4.95
+     - 2.70
+     - 2.51
+   * - sequential
+     - 11.97
+     - 12.20
+     - 2.39
+     - 2.50
+   * - combinational
+     - 16.33
+     - 15.55
+     - 2.98
+     - 2.80
+   * - macro, with the budgets
+     - 96.57
+     - 75.57
+     - 72.62
+     - 61.32
+   * - power_mw
+     - 129.89
+     - 108.28
+     - 80.69
+     - 69.13
+
+The top's macro group holds the partition once, at its own run's power_mw,
+beside the top's SRAMs and their budgets.
+
+The SRAM gates took 20.73 mW off the clock pins, as the access duties
+predicted, for 0.08 mW of their own, where about 0.03 mW a gate had been
+allowed. The gated target banks of the idle side
+draw only their leakage, the index tables 0.1 mW or less, and the four banks
+read in every cycle draw what they drew before. The recovery stage and the
+new layouts took about 1 mW off the other logic. The flops' figures moved by
+0.3 mW with the new placement, and the count of flops behind a gate by 108,
+since the breakdown counts a flop as gated only where clock buffers alone
+lie between it and its gate.
+
+Checks of release 2.3
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+   * - ``bioko_de_2_3`` and ``bioko_dce_2_3`` sign-off
+     - the grade's limits on both levels; the locked bench of 2.2 and its
+       power window; frozen tables of ports and outline against release
+       2.1's partition, and of ports, pins, pin order and outline against
+       release 2.2's routed top; the power goal of 114.2 mW; release 2.2's
+       two bench faults on 2.3's copy
+   * - lockstep against 2.2 (``sim-lockstep-2.3``)
+     - every output port of both releases' RTL, compared in every cycle of
+       its clock, under the bench's traffic, random traffic and
+       back-pressure, each reset alone and both together mid-traffic, sleep
+       and wake with VDD_DE off, and register accesses with CLEAR; two
+       faulted copies (one gate on the other side's enable, the
+       descriptor's gate without its filing term) must differ
+   * - tests of release 2.2's flag
+     - ``sim-keep-error-lockstep``: release 2.2 against 2.1 under flagged
+       beats on every output port, STATUS bit 4 masked in STATUS reads
+       alone; ``sim-keep-error-clear-reset``: a CLEAR cut by ``reg_rst_n``
+       in each cycle of its transfer, on 2.2 and 2.3; each with its faults
+   * - spare check
+     - release 2.1's rules on both levels after the tree and at the end,
+       the ``reg_clk`` flops on their clock, reset and chain, and their
+       coverage; its fault test adds six ``reg_clk`` faults
+   * - drop-in check
+     - against release 2.2's abstract and bump map, with its fault run
+   * - flat timing, clock tree, SLVT, floorplan, scan, four-state runs,
+       reset sweeps, mutant tests
+     - as for release 2.1, on release 2.3's final layouts and netlists and
+       its RTL copy

@@ -59,3 +59,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 34,2026-12-24,62ebc0d,bioko_dce_2_2,signoff,23.8,0,12.9,0,0,38593,"change of release 2.2 in the work tree: first routes moved 260 other nets and M6/M7 wires, plain spacing moved four paths off the change by up to 4.93 ps; two-pass routing with held wires and three times the spacing: 24 nets, none on M6 to M9, largest move 1.47 ps; sign-off every check but record and levels"
 35,2026-12-24,152fd46,bioko_de_2_1,signoff,30.1,0,12.7,0,0,22597,"release 2.1's partition signed off again in release 2.2's run"
 35,2026-12-24,152fd46,bioko_dce_2_2,signoff,23.8,0,12.9,0,0,38593,"release 2.2 from a clean checkout: make signoff-2.2 PASS in 86 min (SIGNOFF PASS with --record, hand-off 2.2 and own checks 2.2 PASS, 1.0 to 2.1 byte-equal to run 33); --release PASS (31 checks); 0 cells changed, 24 nets routed, 12 spares used"
+36,2026-12-24,3ad6287,bioko_de_2_3,signoff,11.6,0,11.0,0,0,22597,"release 2.3 in the work tree: SRAM gates fed at the leaf's feed put the partition's macros 57 ps late and the top's tree at 345 to 359 ps; fed two levels higher; sign-off every check but record (no --record); 69.1 mW; DEF byte-equal to run 37's"
+36,2026-12-24,3ad6287,bioko_dce_2_3,signoff,18.5,0,9.5,0,0,38593,"release 2.3 in the work tree: 108.3 mW (goal 114.2); every check but record and levels (no --record); flat +3.3 ps setup, +11.4 ps hold; DEF byte-equal to run 37's"
+37,2026-12-24,3ad6287,bioko_de_2_3,signoff,11.6,0,11.0,0,0,22597,"release 2.3's partition from a clean checkout: SIGNOFF PASS with --record, 69.1 mW"
+37,2026-12-24,3ad6287,bioko_dce_2_3,signoff,18.5,0,9.5,0,0,38593,"release 2.3 from a clean checkout: make signoff-2.3 PASS in 88 min (SIGNOFF PASS with --record, hand-off 2.3 and own checks 2.3 PASS, 1.0 to 2.2 byte-equal to run 35); 108.3 mW, 27.5% less beyond the SRAM budgets"
