@@ -177,6 +177,9 @@ Before and after against release 2.2:
    * - static IR, top VDD / VSS / VDD_DE
      - 1.56 / 1.36 / 1.26%
      - 1.01 / 1.13 / 1.08%
+   * - worst clock slew at a clock pin, TT (sign-off), top / partition
+     - 24.3 / 28.5 ps
+     - 24.7 / 24.2 ps
    * - SLVT share
      - 6.34%
      - 2.60%

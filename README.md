@@ -15,11 +15,14 @@ spare cells in both levels, so that a later change of function can be made
 in the metal layers alone, and release 2.2 is the first such change: a
 status bit that flags two kinds of faulty `in_tkeep`, made from release
 2.1's spare cells in the top's metal layers M1 to M5 with no cell added,
-removed or moved.
+removed or moved. Release 2.3 is release 2.2's function laid out again in
+both levels to draw less power, with a clock gate ahead of each SRAM.
 
-![Placed cells of release 2.1: the always-on top (blue) and the VDD_DE partition (green), with the SRAMs in grey, the partition's outline in white and the spare groups in orange; wires and supply grid left out; drawn from the layouts of run 33](doc/images/bioko_dce_layout_2_1.png)
+![Placed cells of release 2.3: the always-on top (blue) and the VDD_DE partition (green), with the SRAMs in grey, the partition's outline in white and the spare groups in orange; wires and supply grid left out; drawn from the layouts of run 37](doc/images/bioko_dce_layout_2_3.png)
 
-Release 2.2's change is drawn over release 2.1's west strip in
+Release 2.1's placement is drawn in
+[doc/images/bioko_dce_layout_2_1.png](doc/images/bioko_dce_layout_2_1.png)
+(run 33). Release 2.2's change is drawn over release 2.1's west strip in
 [doc/images/bioko_dce_change_2_2.png](doc/images/bioko_dce_change_2_2.png)
 (run 35): the 12 spares that it uses in red and the wires that it adds in
 yellow. Release 2.0's placement is drawn in
@@ -37,8 +40,41 @@ yellow. Release 2.0's placement is drawn in
 | 2.0 | the 1.2 GHz grade: `clk` at 0.833 ns with 1.1's function, outline, pins and bump map, a drop-in for 1.1 | `make signoff-2.0`, new layouts of both levels | 27bf352 | 29 | signed off |
 | 2.1 | 2.0 laid out again with spare groups in both levels, a drop-in for 2.0 | `make signoff-2.1`, new layouts of both levels | 93473b1 | 33 | signed off |
 | 2.2 | STATUS bit 4, KEEP_ERROR (Bioko-DCE interface, section Register port), in metal on 2.1's top, a drop-in for 2.1 | `make signoff-2.2`, a metal-only change of 2.1's routed top with 2.1's partition | 152fd46 | 35 | signed off |
+| 2.3 | 2.2's function laid out again for lower power, with a clock gate ahead of each SRAM, a drop-in for 2.2 | `make signoff-2.3`, new layouts of both levels | 3ad6287 | 37 | @STATE@ |
 
 ## Targets and results
+
+### Release 2.3, power recovery
+
+Figures are from run 37: a clean checkout of commit 3ad6287 with an empty
+build folder on 10 threads, which ran `make signoff-2.3` with
+`SIGNOFF_FLAGS=--record` (releases 1.0 to 2.2 rebuilt, release 2.2's
+hand-off views, release 2.3's layouts of both levels, sign-off of both, the
+power breakdown, the hand-off views of 2.3 and its own checks) and ended
+`signoff-2.3: PASS` after 88 minutes; then, with its record committed
+(f97fb2d), `signoff run --release` on both configurations. Commits after
+3ad6287 hold that record, documents, the layout picture, tests run by CI
+and the README; none changes a layout, constraint or sign-off configuration
+of the release. The run record is
+[runs/25_release_2_3.rst](runs/25_release_2_3.rst). Release 2.2's figures
+are from run 35.
+
+| target | specification | release 2.3, run 37 | release 2.2, run 35 |
+|---|---|---|---|
+| power at TT, sign-off's window (421.5 ns, 506 cycles in both) | top with the partition at most 114.2 mW, 20% less beyond the 51.4 mW of locked SRAM budgets | 108.3 mW (goal met): 56.9 mW beyond the budgets, 27.5% less; partition 69.1 mW | 129.9 mW: 78.5 mW beyond the budgets; partition 80.7 mW |
+| function | release 2.2's, cycle-exact at every output port | the locked 2.2 bench passes on the RTL and in sign-off's gate runs; lockstep against 2.2 over 300,000 cycles (seed 1) shows no difference, and its two faulted copies differ at cycle 2,374; equivalence of both final netlists with 2.3's RTL proved | |
+| `clk` 0.833 ns, setup at SS | slack at least 0 at both levels and flat | top +18.5 ps, partition +11.6 ps (sign-off); flat +3.3 ps on the hand-off constraints, +3.6 ps on the mode constraints | top +23.8 ps, partition +30.1 ps; flat +19.6 ps |
+| hold at FF | slack at least 0 at both levels and flat | top +9.5 ps, partition +11.0 ps; flat +11.4 ps and +10.8 ps | top +12.9 ps, partition +12.7 ps; flat +13.0 ps |
+| insertion delay, skew (flat) | at most 350 ps, 80 ps | SS 275.4 to 332.0 ps, skew 56.5 ps (TT 34.9, FF 30.7) | SS 286.1 to 336.7 ps, skew 50.6 ps |
+| SLVT, utilization | at most 28%; 52% to 53% synthesized, placed within 61% | 2.60%; 52.9% synthesized (20,410 um2), 59.8% placed | 6.34%; 52.9% (20,413 um2), 60.2% |
+| static IR at 1.25 x peak | 2.0% top, 0.4% partition | top VDD 1.01%, VSS 1.13%, VDD_DE 1.08%; partition VDD_DE 0.20%, VSS 0.23% | top 1.56%, 1.36%, 1.26%; partition 0.22%, 0.18% |
+| drop-in for 2.2 | outline, pins, pin order, bump map and supply pins equal | frozen tables PASS (top against 2.2's routed top, partition against 2.1's); drop-in check PASS against 2.2's abstract and bump map, and its fault run | drop-in for 2.1 |
+| spares | 2.1's plan in both levels, with spare reset flops on `reg_clk` at the top | top 48 groups, 824 cells (1.73%), 4 of them `reg_clk` flops within 17.1 um of every `reg_clk` register; partition 36 groups, 612 cells; spare check PASS after the tree and at the end, and its fault test with six `reg_clk` faults | 799 (12 used) and 612; no `reg_clk` flop |
+| scan, four-state, reset sweeps | pass on the final netlists | 26 chains shift through 2,048 cycles (the `reg_clk` chain holds the new flops); four-state reset and power-cycle runs pass; register-port reset sweeps pass at 0.833 and 0.79 ns on RTL and final netlists, and their fault run fails | the same |
+| tests of 2.2's flag | lockstep of 2.2 against 2.1 under flagged beats, and a CLEAR cut by `reg_rst_n` | 300,000 cycles with 28,519 flagged beats and no difference but STATUS bit 4; CLEAR cut at 103 points on 2.2 and 2.3; each fault run caught | not tested |
+| hand-off views | those of 2.2 and the spare list | 17 views and `bioko_dce_spares.tsv` with a `clock` column, built by `make handoff RELEASE=2.3 GRADE=1200 SPARES=1 POWER=1` and checked | 17 views and the spare list |
+| releases 1.0 to 2.2 | rebuild byte-equal | the final netlists and DEFs of all their layouts, and the synthesized netlists of 1.1, 2.1 and 2.2, equal to run 35's (19 files) | equal to run 33's |
+| sign-off | SIGNOFF PASS, then `--release` | @SIGNOFF@ | SIGNOFF PASS `bioko_dce_2_2`, `--release` PASS |
 
 ### Release 2.2, the keep-error flag
 
@@ -174,6 +210,56 @@ release 1.0's in both. Runs are recorded in
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, UPF | all built by `make handoff RELEASE=1.1` and checked; see the Bioko-DCE integration notes, section Hand-off views | 21 |
 
 ## Status
+
+Release 2.3 is signed off. Run 37 ended `signoff-2.3: PASS` (figures
+above), and `signoff run --release` passed on `bioko_de_2_3` and
+`bioko_dce_2_3` with their record committed. `signoff/pending` is empty.
+The power goal is met: 108.3 mW against 114.2 mW, 27.5% less beyond the
+locked SRAM budgets. Almost all of the saving is the SRAMs' clock pins,
+which sign-off charges 3.23 mW a macro whether the macro is accessed or
+not: each SRAM now has a clock gate of its own, opened by its access
+decode, so the idle side's banks and the index tables, idle in most of the
+window, draw 20.7 mW less. The recovery stage after routed repair and the
+new layouts took about 1 mW more. The specification's section Release 2.3
+gives the breakdown of both releases, the measures with their savings and
+area, and the ones dropped. Runs 36 and 37 are recorded in
+[runs/25_release_2_3.rst](runs/25_release_2_3.rst).
+
+The findings of release 2.2's review are closed in 2.3. The top has four
+spare reset flops on `reg_clk` by the register port's pins, held by the
+spare check. The lockstep of release 2.2 against 2.1 under flagged beats
+and the CLEAR cut by `reg_rst_n` are tests of their own in `make ci`, with
+the lockstep of 2.3 against 2.2. Release 2.3's mutants are judged by its
+sign-off run (PASS, 28 of 30 and 19 of 20, as for 2.2), since that part alone takes
+about 25 minutes on 8 threads; CI runs 2.3's lock, design and bench checks
+and the four-state mutant tests on 2.3's copy.
+
+Known weaknesses of release 2.3:
+
+- Flat setup on the hand-off constraints is +3.3 ps, from `in_tready`'s
+  register to its port, where the top's own sign-off reads +18.5 ps: the
+  hand-off constraints count the port budget from a reference register of
+  the new layout that is clocked earlier than `in_tready`'s.
+- The recovery stage saves little, about 0.4 mW on release 2.1's layouts,
+  since leakage at TT is 1.5 mW and the top's sizing is taken back in every
+  trial; it spends the setup margin above 15 ps. The release build gives
+  it no activity file, so its power effect in run 37 is not measured
+  apart.
+- The descriptor table's gate opens on every stage-2 lookup, hit or not,
+  since the hit comes too late for a gate's enable.
+- The target banks' gate enables have the least slack of the new gates,
+  +16 ps in the route stage's extraction at SS.
+- The `reg_clk` spare flops have their reset on the host's reset, where the
+  other spare flops hold theirs inactive, so a change that uses one needs
+  no reset wire but cannot give it another reset in metal alone.
+- The lockstep test compares the `clk` ports in every `clk` cycle and
+  `reg_ack` and `reg_rdata` in every `reg_clk` cycle, at the falling edges.
+- The power figures rest on the bench's one busy window and on SRAM
+  budgets and timing views that are estimates; the breakdown's split of
+  flop clock pins is an estimate from the cells' Liberty tables.
+- The weaknesses of releases 2.1 and 2.2 below that concern the spare
+  check, the hand-off check, the drop-in check, the UPF and the SRAM
+  estimates hold for 2.3 too.
 
 Release 2.2 is signed off. Run 35 ended `signoff-2.2: PASS` (figures
 above), and `signoff run --release` passed on `bioko_dce_2_2` with its
@@ -378,18 +464,19 @@ report, a review or a failing test.
 The test command is `make ci`. It runs the lock, bench, mutant and coverage checks of
 the sign-off command on the sources of releases 1.0, 1.1 and 2.0 (release
 1.1's as the patched copy in `build/eco/src`, the grade's in
-`build/grade_1200/src` at 0.833 ns) and the lock, bench and coverage checks
-on release 2.2's copy, places both levels of release 1.0 with the flow's own checks,
+`build/grade_1200/src` at 0.833 ns), the lock, bench and coverage checks
+on release 2.2's copy and the lock, design and bench checks on release
+2.3's, places both levels of release 1.0 with the flow's own checks,
 proves the placed netlists equal to the RTL, runs the early sign-off of each
 level and the floorplan and scan check with its faulted inputs, and runs the
 grade's mutant tests (`make GRADE=1200 sim-mutants sim-mutants-test`) and
 the lockstep comparison of the grade's ingest with release 1.1's with its
-fault run (`make GRADE=1200 sim-ingest-lockstep sim-ingest-lockstep-test`). `.ci/run`
-installs what CI needs and calls `make ci`, which runs its parts side by
-side on one thread each, as many as `THREADS` (the cores that the job may
-use); a fresh clone of commit c65cdfe with an empty HOME passed it (exit 0)
-on four cores in 19.3 minutes (1,157 s), while release 2.2's build used
-other cores; later commits change documents, records and a picture only.
+fault run (`make GRADE=1200 sim-ingest-lockstep sim-ingest-lockstep-test`),
+and on release 2.3's copy the lockstep against release 2.2, the two tests of
+release 2.2's flag and the four-state mutant tests, each with its fault run
+(`make ci-power-sims`). `.ci/run` installs what CI needs and calls `make
+ci`, which runs its parts side by side on one thread each, as many as
+`THREADS` (the cores that the job may use); @CI@
 
 `make signoff` builds every level of release 1.0 to GDS (about 4 minutes on 8
 threads from an empty build folder), runs the sign-off command on the
@@ -412,6 +499,15 @@ hand-off views of 2.2 (`make handoff RELEASE=2.2 GRADE=1200 SPARES=1`) and
 its own checks (`make own-checks-2.2 GRADE=1200 SPARES=1`, which hold the
 spare check with the plan and the endpoint comparison with release 2.1), in
 about 86 minutes on 7 threads.
+`make signoff-2.3` builds release 2.3 from a clean checkout: the layouts
+of releases 1.0 to 2.2 and release 2.2's hand-off views (its frozen start
+and drop-in reference), release 2.3's layouts with `GRADE=1200 SPARES=1
+POWER=1` in `build/grade_1200_spares_power`, the sign-off of `bioko_de_2_3`
+and then `bioko_dce_2_3`, the power breakdown of both
+(`build/signoff/power_breakdown_2_3.rst`), the hand-off views of 2.3 (`make
+handoff RELEASE=2.3 GRADE=1200 SPARES=1 POWER=1`) and its own checks (`make
+own-checks-2.3 GRADE=1200 SPARES=1 POWER=1`), in about 88 minutes on 10
+threads.
 `make signoff-2.1` builds release 2.1 from a clean checkout: release
 1.1's top, release 2.0's layouts and hand-off views (its frozen start and
 drop-in reference), release 2.1's layouts with `GRADE=1200 SPARES=1` in
@@ -453,5 +549,6 @@ is not committed.
 | `eco/` | release 1.1: the RTL and bench patches, the cell finder, the ECO stage and the fault of the ECO's configuration |
 | `eco/keep_error/` | release 2.2: the RTL and bench patches, the plan and change stages, and the faults of its configuration |
 | `grade_1200/` | release 2.0: the grade's RTL patch and the faults of its top configurations (2.0 and 2.1) |
+| `power_2_3/` | release 2.3: the power patch of the RTL and the faults of its top configuration |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
