@@ -40,7 +40,7 @@ yellow. Release 2.0's placement is drawn in
 | 2.0 | the 1.2 GHz grade: `clk` at 0.833 ns with 1.1's function, outline, pins and bump map, a drop-in for 1.1 | `make signoff-2.0`, new layouts of both levels | 27bf352 | 29 | signed off |
 | 2.1 | 2.0 laid out again with spare groups in both levels, a drop-in for 2.0 | `make signoff-2.1`, new layouts of both levels | 93473b1 | 33 | signed off |
 | 2.2 | STATUS bit 4, KEEP_ERROR (Bioko-DCE interface, section Register port), in metal on 2.1's top, a drop-in for 2.1 | `make signoff-2.2`, a metal-only change of 2.1's routed top with 2.1's partition | 152fd46 | 35 | signed off |
-| 2.3 | 2.2's function laid out again for lower power, with a clock gate ahead of each SRAM, a drop-in for 2.2 | `make signoff-2.3`, new layouts of both levels | 3ad6287 | 37 | @STATE@ |
+| 2.3 | 2.2's function laid out again for lower power, with a clock gate ahead of each SRAM, a drop-in for 2.2 | `make signoff-2.3`, new layouts of both levels | 3ad6287 | 37 | signed off |
 
 ## Targets and results
 
@@ -74,7 +74,7 @@ are from run 35.
 | tests of 2.2's flag | lockstep of 2.2 against 2.1 under flagged beats, and a CLEAR cut by `reg_rst_n` | 300,000 cycles with 28,519 flagged beats and no difference but STATUS bit 4; CLEAR cut at 103 points on 2.2 and 2.3; each fault run caught | not tested |
 | hand-off views | those of 2.2 and the spare list | 17 views and `bioko_dce_spares.tsv` with a `clock` column, built by `make handoff RELEASE=2.3 GRADE=1200 SPARES=1 POWER=1` and checked | 17 views and the spare list |
 | releases 1.0 to 2.2 | rebuild byte-equal | the final netlists and DEFs of all their layouts, and the synthesized netlists of 1.1, 2.1 and 2.2, equal to run 35's (19 files) | equal to run 33's |
-| sign-off | SIGNOFF PASS, then `--release` | @SIGNOFF@ | SIGNOFF PASS `bioko_dce_2_2`, `--release` PASS |
+| sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS `bioko_de_2_3` (27 checks) and `bioko_dce_2_3` (30 checks) with `--record`, power goal met; `--release`: SIGNOFF PASS, 28 and 31 checks | SIGNOFF PASS `bioko_dce_2_2`, `--release` PASS |
 
 ### Release 2.2, the keep-error flag
 
@@ -254,6 +254,8 @@ Known weaknesses of release 2.3:
   no reset wire but cannot give it another reset in metal alone.
 - The lockstep test compares the `clk` ports in every `clk` cycle and
   `reg_ack` and `reg_rdata` in every `reg_clk` cycle, at the falling edges.
+- CI took 21.4 minutes alone on four cores, 1.4 minutes over its
+  20-minute aim, with release 2.3's parts added.
 - The power figures rest on the bench's one busy window and on SRAM
   budgets and timing views that are estimates; the breakdown's split of
   flop clock pins is an estimate from the cells' Liberty tables.
@@ -476,7 +478,12 @@ and on release 2.3's copy the lockstep against release 2.2, the two tests of
 release 2.2's flag and the four-state mutant tests, each with its fault run
 (`make ci-power-sims`). `.ci/run` installs what CI needs and calls `make
 ci`, which runs its parts side by side on one thread each, as many as
-`THREADS` (the cores that the job may use); @CI@
+`THREADS` (the cores that the job may use); a fresh clone of commit c7b5e56 with an empty HOME passed it (exit 0)
+on four cores, with nothing else running, in 21.4 minutes (1,285 s). That
+is 1.4 minutes over CI's 20-minute aim: release 2.3's bench checks and its
+lockstep and mutant tests added about six minutes of work to the 19.3
+minutes of commit c65cdfe, and no test or fault run was dropped to make
+room. Later commits change the README alone.
 
 `make signoff` builds every level of release 1.0 to GDS (about 4 minutes on 8
 threads from an empty build folder), runs the sign-off command on the
