@@ -70,6 +70,12 @@ $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v &: $(BUILD)/%/final
 	test -s $(BUILD)/$*/final.checks.tsv && ! grep -P '\tfail\t' $(BUILD)/$*/final.checks.tsv
 	grep -E '^(route|insertion|wns|tns|hold)' $(BUILD)/$*/final.log || true
 
+# floorplan trial on a placed level: unit positions, the worst paths that
+# decide the floorplan and a global route's congestion
+$(BUILD)/%/3_place.trial.txt: $(BUILD)/%/3_place.odb flow/common/place_trial.tcl
+	$(call run_layout,$*,IN_DB=$(BUILD)/$*/3_place.odb,3_place_trial,flow/common/place_trial.tcl)
+	grep -E '^trial:|[Oo]verflow' $(BUILD)/$*/3_place_trial.log > $@
+
 # partition abstract
 # one session a corner, so that no view takes another corner's delays, from
 # the functional constraints with scan_en held
