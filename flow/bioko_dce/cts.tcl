@@ -28,6 +28,12 @@ set macro_clocks [detach_macro_clocks fakeram7_*]
 set gate [[ord::get_db_block] findInst u_de_clock_gate/u_icg]
 set pin_box [[[[ord::get_db_block] findInst u_de] findITerm clk] getBBox]
 $gate setLocation [expr {[$pin_box xMin] - [ord::microns_to_dbu 3.0]}] [$pin_box yMin]
+# In the square outline the pin lies 155 um from the clk port, against
+# 122 um, and the partition's tree is taller: an ICGx1 there took 82 ps
+# with a 147 ps edge into the pin, and flat insertion reached 420 ps.
+if {[info exists ::env(DE_CLOCK_GATE_CELL)] && $::env(DE_CLOCK_GATE_CELL) ne ""} {
+  $gate swapMaster [[ord::get_db] findMaster $::env(DE_CLOCK_GATE_CELL)]
+}
 detailed_placement
 
 # the gate drives the partition's pin itself: a tree buffer behind it added
@@ -35,8 +41,16 @@ detailed_placement
 set gated [[[[ord::get_db_block] findInst u_de] findITerm clk] getNet]
 set_cts_config -skip_nets [list [$gated getName]]
 
-clock_tree_synthesis -max_skew 40 -sink_clustering_size 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-attach_macro_clocks $macro_clocks BUFx12f_ASAP7_75t_L
+# CLOCK_TREE_BUFFERS replaces the tree's cells: release 3.0 builds its
+# trees of SLVT buffers, since the square outline's clock runs 370 um from
+# the clk port to the partition's far corner, and LVT trees put flat
+# insertion at 420 ps
+set tree_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+if {[info exists ::env(CLOCK_TREE_BUFFERS)] && $::env(CLOCK_TREE_BUFFERS) ne ""} {
+  set tree_buffers $::env(CLOCK_TREE_BUFFERS)
+}
+clock_tree_synthesis -max_skew 40 -sink_clustering_size 30 -buf_list $tree_buffers
+attach_macro_clocks $macro_clocks [lindex $tree_buffers 0]
 buffer_bare_clock_nets BUFx4_ASAP7_75t_L
 report_cts -out_file $build/4_cts.cts.txt
 

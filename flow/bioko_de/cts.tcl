@@ -26,8 +26,22 @@ set macro_clocks [detach_macro_clocks fakeram_*]
 # pin, and the top's clock gate, an ICGx1, then drove that wire: 94 ps
 # against about 14 ps.
 set_case_analysis 0 [get_ports scan_en]
-clock_tree_synthesis -max_skew 40 -sink_clustering_size 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-attach_macro_clocks $macro_clocks BUFx12f_ASAP7_75t_L
+# CLOCK_TREE_BUFFERS replaces the tree's cells: release 3.0 builds its
+# trees of SLVT buffers, since the square outline's clock runs 370 um from
+# the clk port to the partition's far corner, and LVT trees put flat
+# insertion at 420 ps
+set tree_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+if {[info exists ::env(CLOCK_TREE_BUFFERS)] && $::env(CLOCK_TREE_BUFFERS) ne ""} {
+  set tree_buffers $::env(CLOCK_TREE_BUFFERS)
+}
+# CLOCK_TREE_OPTIONS adds to the tree builder's settings (release 3.0)
+set tree_options {}
+if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
+  set tree_options $::env(CLOCK_TREE_OPTIONS)
+}
+clock_tree_synthesis -max_skew 40 -sink_clustering_size 30 -buf_list $tree_buffers \
+  {*}$tree_options
+attach_macro_clocks $macro_clocks [lindex $tree_buffers 0]
 unset_case_analysis [get_ports scan_en]
 
 buffer_bare_clock_nets BUFx4_ASAP7_75t_L

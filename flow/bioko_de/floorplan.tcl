@@ -32,16 +32,42 @@ proc find_macro {name} {
   }
   return [lindex $found 0]
 }
+proc place_pair {pair x y} {
+  global bank_width pin_channel
+  lassign $pair ping pong
+  place_macro -macro_name [[find_macro $ping] getName] -location [list $x $y] -orientation MY -exact
+  place_macro -macro_name [[find_macro $pong] getName] -location [list [expr {$x + $bank_width + $pin_channel}] $y] -orientation R0 -exact
+}
 # the banks' M4 pins sit 0.060 um above their origin, so an origin on a
 # multiple of the M4 pitch puts every pin on a track
 set macro_y [snap $macro_halo $m4_pitch]
-set x $macro_halo
-foreach pair $pairs {
-  lassign $pair ping pong
-  place_macro -macro_name [[find_macro $ping] getName] -location [list $x $macro_y] -orientation MY -exact
-  set x [expr {$x + $bank_width + $pin_channel}]
-  place_macro -macro_name [[find_macro $pong] getName] -location [list $x $macro_y] -orientation R0 -exact
-  set x [expr {$x + $bank_width + 2 * $macro_halo}]
+set pair_step [expr {$pair_width + 2 * $macro_halo}]
+if {!$square} {
+  set bank_block_x 0.0
+  set x $macro_halo
+  foreach pair $pairs {
+    place_pair $pair $x $macro_y
+    set x [expr {$x + $pair_step}]
+  }
+} else {
+  # two rows of two pairs against the east and south edges, 4 um apart
+  # halo to halo; each row holds the even and the odd pair of one stream,
+  # so that a rotator reads both of its banks from one row, and the target
+  # row is the north one, nearest the emitter's literal reads
+  set bank_block_x [expr {$de_width - 2 * $pair_step}]
+  set upper_y [snap [expr {$macro_y + $bank_height + 2 * $macro_halo}] $m4_pitch]
+  set rows [list $macro_y [lrange $pairs 0 1] $upper_y [lrange $pairs 2 3]]
+  if {[info exists ::env(DE_BANK_ROWS)] && $::env(DE_BANK_ROWS) eq "parity"} {
+    # placement trial: the even pairs south, the odd pairs north
+    set rows [list $macro_y [list [lindex $pairs 0] [lindex $pairs 2]] $upper_y [list [lindex $pairs 1] [lindex $pairs 3]]]
+  }
+  foreach {y row} $rows {
+    set x [expr {$bank_block_x + $macro_halo}]
+    foreach pair $row {
+      place_pair $pair $x $y
+      set x [expr {$x + $pair_step}]
+    }
+  }
 }
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -62,16 +88,25 @@ foreach inst [[ord::get_db_block] getInsts] {
 # every pin faces the always-on area: control, reset and scan on the west
 # edge above the macros, buffer writes at the north-west, pairings under the
 # index unit, records towards the top's records port
-set north_x0 0
-set north_x1 $de_width
-set west_y0 [expr {$bank_height + 2 * $macro_halo}]
-set west_y1 $de_height
 # the clock pin's shape lies inside the die, as the pin placer's do
 place_pin -pin_name clk -layer M4 -location [list 0.042 $de_clock_y] -pin_size {0.084 0.024}
-set_io_pin_constraint -region left:$west_y0-$west_y1 -pin_names {rst_n scan_mode scan_en scan_in* scan_out* min_copy*}
-set_io_pin_constraint -region top:0-[expr {0.40 * $de_width}] -pin_names {wr_* pair_*}
-set_io_pin_constraint -region top:[expr {0.40 * $de_width}]-[expr {0.70 * $de_width}] -pin_names {pr_*}
-set_io_pin_constraint -region top:[expr {0.70 * $de_width}]-$de_width -pin_names {rec_* side_done*}
+if {!$square} {
+  set west_y0 [expr {$bank_height + 2 * $macro_halo}]
+  set_io_pin_constraint -region left:$west_y0-$de_height -pin_names {rst_n scan_mode scan_en scan_in* scan_out* min_copy*}
+  set_io_pin_constraint -region top:0-[expr {0.40 * $de_width}] -pin_names {wr_* pair_*}
+  set_io_pin_constraint -region top:[expr {0.40 * $de_width}]-[expr {0.70 * $de_width}] -pin_names {pr_*}
+  set_io_pin_constraint -region top:[expr {0.70 * $de_width}]-$de_width -pin_names {rec_* side_done*}
+} else {
+  # square outline: the west edge faces the top's west strip, with control,
+  # reset and scan below the clock pin, buffer writes above it, then the
+  # pair descriptors and pairing records beside the top's column of index
+  # memories; records on the north edge from its west end, over the emitter
+  set_io_pin_constraint -region left:20-[expr {$de_clock_y - 4}] -pin_names {rst_n scan_mode scan_en scan_in* scan_out* min_copy*}
+  set_io_pin_constraint -region left:[expr {$de_clock_y + 4}]-122 -pin_names {wr_*}
+  set_io_pin_constraint -region left:122-140 -pin_names {pair_*}
+  set_io_pin_constraint -region left:140-[expr {$de_height - 2}] -pin_names {pr_*}
+  set_io_pin_constraint -region top:0-70 -pin_names {rec_* side_done*}
+}
 
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

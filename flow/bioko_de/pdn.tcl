@@ -18,13 +18,15 @@ add_pdn_stripe -grid de_core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -follo
 # drew its current along the 18 nm M2 rail: 3.57 mV against 2.8 (the layouts
 # of commit 85e26cf). At 1.35 um the straps left too few pin slots on the
 # north edge.
-add_pdn_stripe -grid de_core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.06 -offset 0.22
+# In the square outline the bank block starts at bank_block_x, and the
+# straps move with it.
+add_pdn_stripe -grid de_core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.06 -offset [expr {0.22 + fmod($bank_block_x, 2.06)}]
 # With DE_CHANNEL_STRAPS set, each bank channel also gets a strap pair just
 # inside its east end. The 2.06 um pitch leaves the last 1.7 um of every
 # channel row on its M2 rails alone, and in release 2.1 a BUFx24 leaf of the
 # tree there dropped VSS by 2.95 mV, 0.42% against the partition's 0.4%.
 if {[info exists ::env(DE_CHANNEL_STRAPS)] && $::env(DE_CHANNEL_STRAPS)} {
-  set channel_east [expr {$macro_halo + $bank_width + $pin_channel - $macro_halo}]
+  set channel_east [expr {$bank_block_x + $macro_halo + $bank_width + $pin_channel - $macro_halo}]
   set pair_pitch [expr {2 * $bank_width + $pin_channel + 2 * $macro_halo}]
   add_pdn_stripe -grid de_core -layer M5 -width 0.12 -spacing 0.072 -pitch $pair_pitch \
     -offset [expr {$channel_east - 0.1 - 2 * 0.12 - 0.072}]

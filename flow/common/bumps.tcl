@@ -28,13 +28,20 @@ foreach net {VDD VDD_DE VSS} {
   dict set straps $net [m9_straps $net]
 }
 
+# the first bump half a pitch in, or at BUMP_OFFSET_UM (x and y)
+set offset_x [expr {$bump_pitch / 2}]
+set offset_y [expr {$bump_pitch / 2}]
+if {[info exists ::env(BUMP_OFFSET_UM)] && $::env(BUMP_OFFSET_UM) ne ""} {
+  lassign $::env(BUMP_OFFSET_UM) offset_x offset_y
+}
+
 set table [open $build/bumps.tsv w]
 puts $table "bump\tnet\tx_um\ty_um\tsources"
 set sources {}
 set row 0
-for {set y [expr {$bump_pitch / 2}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+for {set y $offset_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
   set column 0
-  for {set x [expr {$bump_pitch / 2}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+  for {set x $offset_x} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
     set over_partition [expr {[ord::microns_to_dbu $x] > [$partition_box xMin] && [ord::microns_to_dbu $x] < [$partition_box xMax] \
       && [ord::microns_to_dbu $y] > [$partition_box yMin] && [ord::microns_to_dbu $y] < [$partition_box yMax]}]
     if {($row + $column) % 2} {

@@ -127,6 +127,19 @@ proc attach_macro_clocks {detached buffer_cell} {
       }
       set gate [$block findInst $gate_name]
       [$gate findITerm CLK] connect $feed
+      # In the square outline the bank rows stand 4 um apart, halo to halo,
+      # and the north row's top meets the partition's edge, so the gate goes
+      # into the pair's channel in line with the pin instead.
+      if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "square"} {
+        set macro_box [$inst getBBox]
+        set gate_width [ord::dbu_to_microns [[$gate getMaster] getWidth]]
+        if {[$pin_box xMin] > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+          set x [expr {[ord::dbu_to_microns [$macro_box xMax]] + 2.5}]
+        } else {
+          set x [expr {[ord::dbu_to_microns [$macro_box xMin]] - 2.5 - $gate_width}]
+        }
+        set y [expr {[ord::dbu_to_microns [$pin_box yMin]] - 0.135}]
+      }
       $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
       puts [format "clock: %s/clk behind its gate %s beside it, fed by %s" $inst_name [[$gate getMaster] getName] [$feed getName]]
       continue

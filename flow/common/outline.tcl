@@ -54,6 +54,9 @@ if {[info exists ::env(OUTLINE_UM)] && $::env(OUTLINE_UM) ne ""} {
 set de_x [expr {$core_width - $de_width}]
 set de_y 0.0
 
+# release 3.0's square outline has a floorplan of its own at both levels
+set square [expr {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "square"}]
+
 # clock pins
 # on M4 tracks (0.012 um plus a multiple of the pitch), or the router finds
 # no access to them

@@ -126,6 +126,41 @@ if {$recover_markers == 0 && [recover_meets]} {
   puts "recover: sizing taken back, $recover_markers router markers"
 }
 
+# port paths
+# With RECOVERY_KEEP_PORT_PATHS set, the cells between a data port and its
+# register keep their threshold. Port budgets count from a reference
+# register that differs between the flow's constraints and the hand-off's,
+# so a port path swapped down to the flow's floor can read less flat: in
+# release 2.3 in_tready read +3.3 ps on the hand-off constraints against
+# the top's 15 ps floor, after swaps alone. Sizing stays free, since with
+# those cells held it stopped at the first path through one of them and
+# sized nothing.
+set recover_kept {}
+if {[info exists ::env(RECOVERY_KEEP_PORT_PATHS)] && $::env(RECOVERY_KEEP_PORT_PATHS)} {
+  set control {^(clk|reg_clk|rst_n|reg_rst_n|pm_sleep_req|scan_.*)$}
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![regexp $control [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![regexp $control [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set port_cells [concat [get_fanin -to $outputs -flat -only_cells] [get_fanout -from $inputs -flat -only_cells]]
+  foreach cell $port_cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && ![$inst isDoNotTouch] && [[$inst getMaster] isCore]} {
+      $inst setDoNotTouch 1
+      lappend recover_kept $inst
+    }
+  }
+  puts "recover: [llength $recover_kept] cells on the paths of [llength $inputs] inputs and [llength $outputs] outputs kept"
+}
+
 # threshold swaps
 # Cells are swapped in groups, those with most slack first. Where a group
 # breaks a floor, its cells on the paths that miss go back, until it holds;
@@ -247,6 +282,10 @@ if {$recover_setup_end < $recover_setup_floor || $recover_hold_end < $recover_ho
     $recover_setup_end $recover_hold_end $recover_setup_floor $recover_hold_floor]
 }
 
+foreach inst $recover_kept {
+  $inst setDoNotTouch 0
+}
+
 # counts and figures
 set recover_counts [dict create]
 foreach key {swapped_SL_L swapped_SL_R swapped_L_R swapped_other sized_down sized_up removed added} {
@@ -294,6 +333,9 @@ if {$recover_activity ne ""} {
     puts $out [format "power_tt_%s_before_mw\t%.3f\npower_tt_%s_after_mw\t%.3f" $part $before $part $after]
     puts [format "recover: %s power at TT %.3f mW before, %.3f mW after" $part $before $after]
   }
+}
+if {[llength $recover_kept]} {
+  puts $out "kept_port_cells\t[llength $recover_kept]"
 }
 puts $out "seconds\t[expr {[clock seconds] - $recover_began}]"
 close $out

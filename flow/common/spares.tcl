@@ -256,7 +256,9 @@ if {![llength $groups]} {
 set reg_clk_spares [expr {[info exists ::env(REG_CLK_SPARES)] && $::env(REG_CLK_SPARES)}]
 set reg_slots {}
 if {$reg_clk_spares && $::env(LEVEL) eq "bioko_dce"} {
-  set reg_reach [expr {30.0 * $dbu}]
+  # The four nearest groups within 40 um. Release 2.3's stood within 30 um;
+  # the square outline's grid leaves two there.
+  set reg_reach [expr {40.0 * $dbu}]
   set reg_count 4
   set pins_box {}
   foreach bterm [$block getBTerms] {
