@@ -2,7 +2,9 @@
 """Hold the placed design of both levels and the flow's settings to the floorplan and scan targets.
 
 Reads the placed DEF of the top and of the partition, the LEF views, the
-synthesized areas, the flow's chain reports and the flow's Tcl settings.
+synthesized areas, the flow's chain reports, the top's bump table and the
+flow's Tcl settings. The 1.4:1 outline of releases 1.0 to 2.3 and the square
+outline of release 3.0 each have their own floorplan rules.
 Prints one line per check and exits 1 if any fails; a file that is missing or
 a line that cannot be read fails too.
 """
@@ -30,6 +32,23 @@ CHANNEL_TOLERANCE = 0.5
 PAIRS = [("u_ref_even0", "u_ref_even1"), ("u_ref_odd0", "u_ref_odd1"),
          ("u_tgt_even0", "u_tgt_even1"), ("u_tgt_odd0", "u_tgt_odd1")]
 INDEX_MEMORIES = ["u_index/u_bucket0/u_macro", "u_index/u_bucket1/u_macro", "u_index/u_descriptor/u_macro"]
+
+# square outline
+SQUARE_DIE = (196.56, 196.29)
+SQUARE_ASPECT = 1.0
+DIE_TOLERANCE = 0.001
+SQUARE_PARTITION_HEIGHT = 176.31
+SQUARE_PARTITION_WIDTH = (128.0, 150.0)
+SQUARE_ROWS = [("reference", [("u_ref_even0", "u_ref_even1"), ("u_ref_odd0", "u_ref_odd1")]),
+               ("target", [("u_tgt_even0", "u_tgt_even1"), ("u_tgt_odd0", "u_tgt_odd1")])]
+ROW_TOLERANCE = 0.1
+NORTH_PIN_SPAN = 75.0
+CLOCK_ROW_MARGIN = 3.0
+INGEST_FLOOR = 60.0
+SOUTH_WEST_CEILING = 45.0
+
+PAD_SIZE = 16.0
+SUPPLY_BUMPS = 4
 
 
 class Failure(Exception):
@@ -195,12 +214,19 @@ def is_block(masters, component):
     return masters[component["master"]]["class"] == "BLOCK"
 
 
-def check_outline(report, top, partition, masters, settings, synth):
+def check_outline(report, top, partition, masters, settings, synth, outline):
     x0, y0, x1, y1 = top["die"]
     width, height = x1 - x0, y1 - y0
     aspect = width / height
-    report.check("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE and settings.get("aspect") == ASPECT,
-                 f"core {width:.3f} x {height:.3f} um, {aspect:.3f}:1 (target {ASPECT}:1 within {ASPECT_TOLERANCE:.0%}, flow setting {settings.get('aspect')})")
+    if outline == "square":
+        # the flow's aspect setting belongs to the 1.4:1 outline; the square die is held to its two sides
+        report.check("aspect", abs(aspect / SQUARE_ASPECT - 1) <= ASPECT_TOLERANCE
+                     and abs(width - SQUARE_DIE[0]) <= DIE_TOLERANCE and abs(height - SQUARE_DIE[1]) <= DIE_TOLERANCE,
+                     f"die {width:.3f} x {height:.3f} um, {aspect:.4f}:1 (target {SQUARE_DIE[0]} x {SQUARE_DIE[1]} um "
+                     f"within {DIE_TOLERANCE * 1000:.0f} nm, {SQUARE_ASPECT}:1 within {ASPECT_TOLERANCE:.0%})")
+    else:
+        report.check("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE and settings.get("aspect") == ASPECT,
+                     f"core {width:.3f} x {height:.3f} um, {aspect:.3f}:1 (target {ASPECT}:1 within {ASPECT_TOLERANCE:.0%}, flow setting {settings.get('aspect')})")
 
     contents = sum(level["cell_area_um2"] + level["macro_area_um2"] for level in synth)
     synthesized = contents / (width * height)
@@ -223,8 +249,18 @@ def check_outline(report, top, partition, masters, settings, synth):
                  f"{placed:.1%} of the core with scan, taps and repair of both levels (at most {UTILIZATION + PLACED_GROWTH:.0%})")
 
     de_box = box(top, "u_de", masters)
-    report.check("partition_region", abs(de_box[1] - y0) < 1e-3 and abs(de_box[2] - x1) < 1e-3,
-                 f"u_de at ({de_box[0]:.3f}, {de_box[1]:.3f})-({de_box[2]:.3f}, {de_box[3]:.3f}) um, on the south edge and flush east")
+    corner = abs(de_box[1] - y0) < 1e-3 and abs(de_box[2] - x1) < 1e-3
+    if outline == "square":
+        de_width, de_height = de_box[2] - de_box[0], de_box[3] - de_box[1]
+        low, high = SQUARE_PARTITION_WIDTH
+        report.check("partition_region", corner and abs(de_height - SQUARE_PARTITION_HEIGHT) <= DIE_TOLERANCE
+                     and low <= de_width <= high,
+                     f"u_de at ({de_box[0]:.3f}, {de_box[1]:.3f})-({de_box[2]:.3f}, {de_box[3]:.3f}) um, "
+                     f"{de_width:.3f} x {de_height:.3f} um, {'on the south edge and flush east' if corner else 'off the south-east corner'} "
+                     f"(target {SQUARE_PARTITION_HEIGHT} um tall, {low:.0f} to {high:.0f} um wide)")
+    else:
+        report.check("partition_region", corner,
+                     f"u_de at ({de_box[0]:.3f}, {de_box[1]:.3f})-({de_box[2]:.3f}, {de_box[3]:.3f}) um, on the south edge and flush east")
 
 
 def check_halos(report, design, masters, halo_setting, label):
@@ -264,24 +300,43 @@ def pin_edge(design, name):
     return edge if distances[edge] < 1.0 else "inside"
 
 
-def check_top_pins(report, top, masters):
+def top_pin_rules(outline, top, de_box, north_band):
     x0, y0, x1, y1 = top["die"]
-    de_box = box(top, "u_de", masters)
-    halo = top["components"]["u_de"]["halo"] or [0, 0, 0, 0]
-    north_band = de_box[3] + halo[3]
-    rules = [
+    middle = (x0 + x1) / 2
+    sketch = ("sketch", r"sk_", lambda edge, pin: edge == "north" and pin["x"] < middle,
+              f"north edge west of the middle (x < {middle:.1f})")
+    if outline == "square":
+        return [
+            ("ingest", r"in_", lambda edge, pin: edge == "west" and pin["y"] >= INGEST_FLOOR,
+             f"west edge above the south-west group (y >= {INGEST_FLOOR:.1f})"),
+            ("records", r"rec_", lambda edge, pin: edge == "east" and pin["y"] >= north_band,
+             f"east edge in the north band (y >= {north_band:.1f})"),
+            sketch,
+            ("south_west", r"(reg_|pm_|clk$|rst_n$)",
+             lambda edge, pin: (edge == "west" and pin["y"] < SOUTH_WEST_CEILING) or (edge == "south" and pin["x"] < de_box[0]),
+             f"south-west corner (west edge below y = {SOUTH_WEST_CEILING:.1f} or south edge west of x = {de_box[0]:.1f})"),
+            ("scan", r"scan_", lambda edge, pin: edge == "south" and pin["x"] < de_box[0],
+             f"south edge west of the partition (x < {de_box[0]:.1f})"),
+        ]
+    return [
         ("ingest", r"in_", lambda edge, pin: edge == "west" and pin["y"] >= north_band,
          f"west edge in the north band (y >= {north_band:.1f})"),
         ("records", r"rec_", lambda edge, pin: edge == "east" and pin["y"] >= north_band,
          f"east edge above the partition (y >= {north_band:.1f})"),
-        ("sketch", r"sk_", lambda edge, pin: edge == "north" and pin["x"] < (x0 + x1) / 2,
-         f"north edge west of the middle (x < {(x0 + x1) / 2:.1f})"),
+        sketch,
         ("south_west", r"(reg_|pm_|clk$|rst_n$)",
          lambda edge, pin: (edge == "west" and pin["y"] <= de_box[3]) or (edge == "south" and pin["x"] <= de_box[0]),
          f"south-west corner (west edge below y = {de_box[3]:.1f} or south edge west of x = {de_box[0]:.1f})"),
-        ("scan", r"scan_", lambda edge, pin: edge == "south" and pin["x"] < (x0 + x1) / 2,
-         f"south edge west of the middle (x < {(x0 + x1) / 2:.1f})"),
+        ("scan", r"scan_", lambda edge, pin: edge == "south" and pin["x"] < middle,
+         f"south edge west of the middle (x < {middle:.1f})"),
     ]
+
+
+def check_top_pins(report, top, masters, outline):
+    de_box = box(top, "u_de", masters)
+    halo = top["components"]["u_de"]["halo"] or [0, 0, 0, 0]
+    north_band = de_box[3] + halo[3]
+    rules = top_pin_rules(outline, top, de_box, north_band)
     placed = set()
     for label, pattern, rule, where in rules:
         names = [name for name in top["pins"] if re.match(pattern, name)]
@@ -294,7 +349,10 @@ def check_top_pins(report, top, masters):
     report.check("pins_assigned", not others, "every port has a side" if not others else f"ports with no rule: {others[:5]}")
 
 
-def check_partition_pins(report, partition, masters, settings):
+def check_partition_pins(report, partition, masters, settings, outline):
+    if outline == "square":
+        check_square_partition_pins(report, partition, masters)
+        return
     wrong = [name for name in partition["pins"] if pin_edge(partition, name) not in ("north", "west")]
     report.check("partition_pins", bool(partition["pins"]) and not wrong,
                  f"{len(partition['pins'])} pins on the north and west edges" if not wrong
@@ -307,26 +365,57 @@ def check_partition_pins(report, partition, masters, settings):
                  f"above the macro row (top at {macro_top:.3f})")
 
 
-def pin_side(partition, name, masters):
-    """The edge of a bank that holds its pins, from its orientation."""
-    component = partition["components"][name]
-    master = masters[component["master"]]
-    width = master["size"][0]
-    left_pins = sum(1 for span in master["pin_x"].values() if span[0] < width / 2)
-    native = "west" if left_pins > len(master["pin_x"]) / 2 else "east"
-    mirrored = component["orient"] in ("FN", "S")
-    return {"west": "east", "east": "west"}[native] if mirrored else native
+def check_square_partition_pins(report, partition, masters):
+    x0, y0, x1, y1 = partition["die"]
+    north = 0
+    wrong = []
+    for name, pin in partition["pins"].items():
+        edge = pin_edge(partition, name)
+        if re.match(r"(rec_|side_done)", name):
+            north += 1
+            placed = edge == "north" and pin["x"] - x0 < NORTH_PIN_SPAN
+        else:
+            placed = edge == "west"
+        if not placed:
+            wrong.append(f"{name} ({edge} edge at {pin['x']:.3f}, {pin['y']:.3f})")
+    west = len(partition["pins"]) - north
+    report.check("partition_pins", bool(north and west) and not wrong,
+                 f"{north} rec_ and side_done pins on the north edge west of x = {NORTH_PIN_SPAN:.1f}, "
+                 f"{west} pins on the west edge" if not wrong
+                 else f"{len(wrong)} pins off their edge, such as {'; '.join(wrong[:3])}")
+
+    banks = find_banks(partition)
+    rows = []
+    for label, pairs in SQUARE_ROWS:
+        names = [name for pair in pairs for name in pair]
+        if not all(name in banks for name in names):
+            report.check("partition_clock_pin", False, f"the {label} row's banks are not all found")
+            return
+        rows.append([box(partition, banks[name], masters) for name in names])
+    lower_top = max(item[3] for item in rows[0])
+    upper_bottom = min(item[1] for item in rows[1])
+    clock = partition["pins"].get("clk")
+    edge = pin_edge(partition, "clk") if clock else "missing"
+    report.check("partition_clock_pin", clock is not None and edge == "west"
+                 and lower_top - CLOCK_ROW_MARGIN <= clock["y"] <= upper_bottom + CLOCK_ROW_MARGIN,
+                 f"clk on the {edge} edge at y = {clock['y'] if clock else 0:.3f}, between the bank rows "
+                 f"({lower_top:.3f} to {upper_bottom:.3f}, within {CLOCK_ROW_MARGIN:.1f} um)")
 
 
-def check_pairs(report, partition, masters, settings):
-    faults = []
+def find_banks(partition):
     banks = {}
     for name in partition["components"]:
         match = re.search(r"/(u_(?:ref|tgt)_(?:even|odd)[01])/u_macro$", name)
         if match:
             banks[match.group(1)] = name
+    return banks
+
+
+def check_pair_row(partition, masters, settings, banks, pairs, faults):
+    """Pairs west to east, each facing its channel; returns the boxes of the banks found."""
+    boxes = []
     previous_east = None
-    for ping, pong in PAIRS:
+    for ping, pong in pairs:
         if ping not in banks or pong not in banks:
             faults.append(f"pair {ping}/{pong} not found")
             continue
@@ -340,12 +429,69 @@ def check_pairs(report, partition, masters, settings):
         if previous_east is not None and west[0] < previous_east:
             faults.append(f"{ping} is not east of the pair before it")
         previous_east = east[2]
+        boxes += [west, east]
+    return boxes
+
+
+def pin_side(partition, name, masters):
+    """The edge of a bank that holds its pins, from its orientation."""
+    component = partition["components"][name]
+    master = masters[component["master"]]
+    width = master["size"][0]
+    left_pins = sum(1 for span in master["pin_x"].values() if span[0] < width / 2)
+    native = "west" if left_pins > len(master["pin_x"]) / 2 else "east"
+    mirrored = component["orient"] in ("FN", "S")
+    return {"west": "east", "east": "west"}[native] if mirrored else native
+
+
+def check_pairs(report, partition, masters, settings, outline):
+    if outline == "square":
+        check_bank_rows(report, partition, masters, settings)
+        return
+    faults = []
+    check_pair_row(partition, masters, settings, find_banks(partition), PAIRS, faults)
     report.check("macro_orientation", not faults,
                  "; ".join(faults) if faults else "four bank pairs west to east, pin edges facing channels of "
                  f"{settings['pin_channel']} um")
 
 
-def check_index_memories(report, top, partition, masters):
+def check_bank_rows(report, partition, masters, settings):
+    x0, y0, x1, y1 = partition["die"]
+    halo = settings["macro_halo"]
+    banks = find_banks(partition)
+    faults = []
+    rows = []
+    for label, pairs in SQUARE_ROWS:
+        boxes = check_pair_row(partition, masters, settings, banks, pairs, faults)
+        if len(boxes) != 2 * len(pairs):
+            continue
+        rows.append(boxes)
+        if max(item[1] for item in boxes) - min(item[1] for item in boxes) > ROW_TOLERANCE:
+            faults.append(f"the {label} banks do not stand in one row")
+        east = max(item[2] for item in boxes) + halo
+        if abs(east - x1) > ROW_TOLERANCE:
+            faults.append(f"the {label} row ends at x {east:.3f} with its halo, not at the partition's east edge ({x1:.3f})")
+    gap = None
+    if len(rows) == 2:
+        lower, upper = rows
+        south = min(item[1] for item in lower) - halo
+        if abs(south - y0) > ROW_TOLERANCE:
+            faults.append(f"the reference row starts at y {south:.3f} with its halo, not at the partition's south edge ({y0:.3f})")
+        # rows 4 um apart halo to halo: the two halos meet, with no cell band between the rows
+        gap = min(item[1] for item in upper) - max(item[3] for item in lower)
+        if abs(gap - 2 * halo) > ROW_TOLERANCE:
+            faults.append(f"the target row is {gap:.3f} um above the reference row, not {2 * halo:.1f} um (halo to halo)")
+    report.check("macro_orientation", not faults,
+                 "; ".join(faults) if faults else
+                 f"reference pairs in the south row and target pairs {gap:.3f} um above them, halo to halo, "
+                 f"both rows against the east edge and the lower one on the south edge, "
+                 f"pin edges facing channels of {settings['pin_channel']} um")
+
+
+def check_index_memories(report, top, partition, masters, settings, outline):
+    if outline == "square":
+        check_west_index_memories(report, top, partition, masters, settings)
+        return
     de_box = box(top, "u_de", masters)
     pairing = [partition["pins"][name]["x"] + de_box[0] for name in partition["pins"] if name.startswith("pr_")]
     if not pairing:
@@ -368,6 +514,81 @@ def check_index_memories(report, top, partition, masters):
     report.check("index_memories", not faults,
                  "; ".join(faults) if faults else
                  f"three index SRAMs in the north band, their row centred over the pairing pins ({low:.1f} to {high:.1f} um)")
+
+
+def check_west_index_memories(report, top, partition, masters, settings):
+    de_box = box(top, "u_de", masters)
+    # the pairing pins: the pair descriptors and the pairing records
+    pairing = [pin["y"] + de_box[1] for name, pin in partition["pins"].items() if name.startswith(("pair_", "pr_"))]
+    if not pairing:
+        report.check("index_memories", False, "the partition has no pair_ or pr_ pins")
+        return
+    low, high = min(pairing), max(pairing)
+    faults = []
+    for name in INDEX_MEMORIES:
+        if name not in top["components"]:
+            faults.append(f"{name} missing")
+            continue
+        left, bottom, right, upper = box(top, name, masters)
+        if right + settings["macro_halo"] > de_box[0] + 1e-6:
+            faults.append(f"{name} reaches x {right + settings['macro_halo']:.3f} with its halo, "
+                          f"past the partition's west edge ({de_box[0]:.3f})")
+        if bottom > high or upper < low:
+            faults.append(f"{name} spans y {bottom:.3f} to {upper:.3f}, beside none of the pairing pins")
+    report.check("index_memories", not faults,
+                 "; ".join(faults) + f" (pair_ and pr_ pins at y {low:.3f} to {high:.3f} um)" if faults else
+                 f"three index SRAMs in the west strip, each beside the pairing pins (y {low:.1f} to {high:.1f} um)")
+
+
+def read_bumps(path):
+    bumps = []
+    with open(path) as source:
+        header = source.readline().rstrip("\n").split("\t")
+        if header != ["bump", "net", "x_um", "y_um", "sources"]:
+            raise Failure(f"{path}: unread header {header}")
+        for line in source:
+            fields = line.rstrip("\n").split("\t")
+            if (len(fields) != 5 or not fields[0] or not fields[1]
+                    or not all(re.fullmatch(r"-?\d+(\.\d*)?", value) for value in fields[2:4])
+                    or not re.fullmatch(r"(M\d+ -?[\d.]+ -?[\d.]+(; M\d+ -?[\d.]+ -?[\d.]+)*)?", fields[4])):
+                raise Failure(f"{path}: unread line {line.strip()[:80]}")
+            bumps.append({"name": fields[0], "net": fields[1], "x": float(fields[2]), "y": float(fields[3])})
+    return bumps
+
+
+def check_bumps(report, top, masters, bumps):
+    x0, y0, x1, y1 = top["die"]
+    de_box = box(top, "u_de", masters)
+    half = PAD_SIZE / 2
+    faults = []
+    counts = {}
+    over = 0
+    for bump in bumps:
+        pad = (bump["x"] - half, bump["y"] - half, bump["x"] + half, bump["y"] + half)
+        counts[bump["net"]] = counts.get(bump["net"], 0) + 1
+        where = f"{bump['name']} at ({bump['x']:.3f}, {bump['y']:.3f})"
+        if pad[0] < x0 - 1e-6 or pad[1] < y0 - 1e-6 or pad[2] > x1 + 1e-6 or pad[3] > y1 + 1e-6:
+            faults.append(f"{where}: its pad leaves the die")
+            # the domain is judged on the part of the pad over the die
+            pad = (max(pad[0], x0), max(pad[1], y0), min(pad[2], x1), min(pad[3], y1))
+        inside = (pad[0] >= de_box[0] - 1e-6 and pad[1] >= de_box[1] - 1e-6
+                  and pad[2] <= de_box[2] + 1e-6 and pad[3] <= de_box[3] + 1e-6)
+        if inside:
+            over += 1
+            if bump["net"] not in ("VDD_DE", "VSS"):
+                faults.append(f"{where}: {bump['net']} over the partition")
+        elif overlap(pad, de_box):
+            faults.append(f"{where}: its pad straddles the partition's edge")
+        elif bump["net"] not in ("VDD", "VSS"):
+            faults.append(f"{where}: {bump['net']} outside the partition")
+    for net in ("VDD", "VDD_DE"):
+        if counts.get(net, 0) < SUPPLY_BUMPS:
+            faults.append(f"{counts.get(net, 0)} {net} bumps, under {SUPPLY_BUMPS}")
+    report.check("bumps", not faults,
+                 "; ".join(faults[:5]) + (f"; and {len(faults) - 5} more" if len(faults) > 5 else "") if faults else
+                 f"{len(bumps)} pads of {PAD_SIZE:.0f} um in the die, {over} wholly over the partition on VDD_DE or VSS "
+                 f"and {len(bumps) - over} wholly outside on VDD or VSS, "
+                 f"{counts['VDD']} VDD and {counts['VDD_DE']} VDD_DE bumps (at least {SUPPLY_BUMPS} each)")
 
 
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL)")
@@ -555,6 +776,8 @@ def main():
     parser.add_argument("--scan-top", type=int, required=True, help="clk chains of the top; the reg_clk chain follows")
     parser.add_argument("--scan-de", type=int, required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--outline", choices=("1.4", "square"), default="1.4")
+    parser.add_argument("--bumps", help="the top's bump table; the square outline needs it")
     args = parser.parse_args()
 
     report = Report()
@@ -565,21 +788,28 @@ def main():
         synth = [json.load(open(path)) for path in args.synth_json]
         flow_files = sorted(glob.glob(f"{args.flow}/**/*.tcl", recursive=True))
         settings = read_settings([f"{args.flow}/common/outline.tcl"])
-        for name in ("utilization", "aspect", "macro_halo", "pin_channel"):
+        needed = ("utilization", "macro_halo", "pin_channel") if args.outline == "square" else \
+            ("utilization", "aspect", "macro_halo", "pin_channel")
+        for name in needed:
             if name not in settings:
                 raise Failure(f"the flow sets no {name}")
 
-        check_outline(report, top, partition, masters, settings, synth)
+        check_outline(report, top, partition, masters, settings, synth, args.outline)
         check_halos(report, top, masters, settings["macro_halo"], "top")
         check_halos(report, partition, masters, settings["macro_halo"], "partition")
-        check_top_pins(report, top, masters)
-        check_partition_pins(report, partition, masters, settings)
-        check_pairs(report, partition, masters, settings)
-        check_index_memories(report, top, partition, masters)
+        check_top_pins(report, top, masters, args.outline)
+        check_partition_pins(report, partition, masters, settings, args.outline)
+        check_pairs(report, partition, masters, settings, args.outline)
+        check_index_memories(report, top, partition, masters, settings, args.outline)
         check_chains(report, top, masters, read_chain_report(args.top_chains), "top", range(args.scan_top + 1),
                      through_block=range(args.scan_top + 1, args.scan_top + 1 + args.scan_de))
         check_chains(report, partition, masters, read_chain_report(args.partition_chains), "partition", range(args.scan_de))
         check_layers(report, top, partition, flow_files)
+
+        if args.bumps:
+            check_bumps(report, top, masters, read_bumps(args.bumps))
+        elif args.outline == "square":
+            report.check("bumps", False, "no bump table given (--bumps), which the square outline needs")
     except (Failure, OSError, KeyError, ValueError) as error:
         report.check("inputs", False, f"{type(error).__name__}: {error}")
 

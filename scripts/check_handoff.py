@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Checks the hand-off folder: every view present and readable, and the views against the final netlist."""
 import argparse
+import math
 import os
 import re
 import sys
@@ -361,6 +362,99 @@ def check_spef(report, path, level, ports, corner):
     report.check(name, not problems, "; ".join(problems) or f"{nets} nets, {len(spef_ports)} ports")
 
 
+def check_bumps(report, path, lef, supplies, layer, pitch, pad):
+    try:
+        lines = open(path).read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        print(f"      bumps: {path} does not read: {error}")
+        report.check("bumps", False, "no bump map")
+        return
+    problems = []
+    if lines[:1] != ["bump\tnet\tx_um\ty_um\tsources"]:
+        problems.append(f"header is {lines[0]!r}" if lines else "no header")
+
+    # rows: name, net, centre and feed points
+    bumps = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != 5 or not fields[0] or not fields[1]:
+                raise ValueError
+            feeds = []
+            for entry in fields[4].split(";") if fields[4].strip() else []:
+                feed_layer, feed_x, feed_y = entry.split()
+                feeds.append((feed_layer, float(feed_x), float(feed_y)))
+            x, y = float(fields[2]), float(fields[3])
+            if not all(map(math.isfinite, [x, y] + [value for feed in feeds for value in feed[1:]])):
+                raise ValueError
+            bumps.append((fields[0], fields[1], x, y, feeds))
+        except ValueError:
+            problems.append(f"line {number} cannot be read: {line[:60]!r}" + ("..." if len(line) > 60 else ""))
+    if not bumps:
+        problems.append("no bump")
+    names = {}
+    for name, *_ in bumps:
+        names[name] = names.get(name, 0) + 1
+    problems += [f"bump {name} is listed {count} times" for name, count in names.items() if count > 1]
+    problems += [f"{name} is on {net}, which is none of the supplies ({' '.join(supplies)})"
+                 for name, net, *_ in bumps if net not in supplies]
+    problems += [f"{name} lists no feed point" for name, *_, feeds in bumps if not feeds]
+
+    # pitch between neighbours in each row and column, and between rows and columns
+    tolerance = 0.0005
+    for axis, other, kind in ((2, 3, "row"), (3, 2, "column")):
+        groups = {}
+        for bump in bumps:
+            groups.setdefault(round(bump[other], 3), []).append(bump)
+        for members in groups.values():
+            members.sort(key=lambda bump: bump[axis])
+            for first, second in zip(members, members[1:]):
+                if abs(second[axis] - first[axis] - pitch) > tolerance:
+                    problems.append(f"{first[0]} and {second[0]} in one {kind} are "
+                                    f"{second[axis] - first[axis]:g} um apart, not {pitch:g}")
+        places = sorted(groups)
+        for first, second in zip(places, places[1:]):
+            if abs(second - first - pitch) > tolerance:
+                problems.append(f"{kind}s at {first:g} and {second:g} um are {second - first:g} um apart, "
+                                f"not {pitch:g}")
+
+    # pads inside the abstract's outline and on their nets' supply pins
+    try:
+        _, size, pins = read_lef(lef)
+    except (OSError, ValueError) as error:
+        problems.append(f"{lef} does not read: {error}")
+        size, pins = None, {}
+    shapes = {net: [shape for shape_layer, shape in pins[net]["shapes"] if shape_layer == layer]
+              for net in supplies if net in pins}
+    problems += [f"the abstract has no {net} pin" for net in supplies if size is not None and net not in pins]
+    for name, net, x, y, feeds in bumps:
+        box = (x - pad / 2, y - pad / 2, x + pad / 2, y + pad / 2)
+        corners = " ".join(f"{value:g}" for value in box)
+        if size is not None and (box[0] < -tolerance or box[1] < -tolerance or box[2] > size[0] + tolerance
+                                 or box[3] > size[1] + tolerance):
+            problems.append(f"pad of {name} ({corners}) reaches outside the outline, {size[0]:g} by {size[1]:g} um")
+        if net not in shapes:
+            continue
+        if not any(x0 < box[2] and x1 > box[0] and y0 < box[3] and y1 > box[1] for x0, y0, x1, y1 in shapes[net]):
+            problems.append(f"pad of {name} ({corners}) meets no {net} shape on {layer}")
+        off = [f"{feed_layer} {feed_x:g} {feed_y:g}" for feed_layer, feed_x, feed_y in feeds
+               if feed_layer != layer or not any(x0 - tolerance <= feed_x <= x1 + tolerance
+                                                 and y0 - tolerance <= feed_y <= y1 + tolerance
+                                                 for x0, y0, x1, y1 in shapes[net])]
+        if off:
+            problems.append(f"{len(off)} of {len(feeds)} feed points of {name} lie on no {net} shape on {layer} "
+                            f"(first {off[0]})")
+    counts = {net: sum(1 for bump in bumps if bump[1] == net) for net in supplies}
+    problems += [f"{net} has no bump" for net in supplies if not counts[net]]
+
+    for problem in problems:
+        print(f"      bumps: {problem}")
+    report.check("bumps", not problems, f"{len(bumps)} bumps ({', '.join(f'{net} {counts[net]}' for net in supplies)}) "
+                 f"with {sum(len(bump[4]) for bump in bumps)} feed points, against a {pitch:g} um pitch and "
+                 f"{pad:g} um pads on {layer}"
+                 + (f"; {len(problems)} {'problem' if len(problems) == 1 else 'problems'}" if problems else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True)
@@ -373,6 +467,9 @@ def main():
     parser.add_argument("--supply-layer", required=True)
     parser.add_argument("--untimed", default="", help="ports that may have no timing arc, by name or bus name")
     parser.add_argument("--size-tolerance", type=float, default=0.05, help="um between the stream's box and SIZE")
+    parser.add_argument("--bumps", help="bump map, a file in --dir")
+    parser.add_argument("--bump-pitch", type=float, default=50.0, help="um")
+    parser.add_argument("--pad-size", type=float, default=16.0, help="um, the side of a square pad")
     args = parser.parse_args()
     corners, modes, supplies, untimed = (value.split() for value in
                                          (args.corners, args.modes, args.supplies, args.untimed))
@@ -430,6 +527,10 @@ def main():
         report.check(f"sdc_{mode}", "create_clock" in text and not helper,
                      f"uses {', '.join(helper)}" if helper else f"{len(text.splitlines())} lines"
                      if text else f"no {path}")
+
+    if args.bumps:
+        check_bumps(report, view(args.bumps), view(f"{top}.lef"), supplies, args.supply_layer, args.bump_pitch,
+                    args.pad_size)
 
     if report.failed:
         print(f"handoff check: FAIL ({', '.join(report.failed)})")

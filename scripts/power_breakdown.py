@@ -4,6 +4,7 @@ import argparse
 import gzip
 import itertools
 import json
+import math
 import os
 import re
 import sys
@@ -41,19 +42,32 @@ def need(path):
 def read_report(folder):
     path = need(os.path.join(folder, "report.json"))
     with open(path) as source:
-        report = json.load(source)
+        try:
+            report = json.load(source)
+        except json.JSONDecodeError as error:
+            raise BreakdownError(f"{path}: not JSON, {error}")
     for key in ("name", "top", "figures"):
         if key not in report:
             raise BreakdownError(f"{path}: no section {key}")
     missing = [name for name in FIGURES if name not in report["figures"]]
     if missing:
         raise BreakdownError(f"{path}: no figure {', '.join(missing)}")
+
+    # refuse nan, which passes every sum check
+    for name in FIGURES:
+        value = report["figures"][name]
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+            raise BreakdownError(f"{path}: figure {name} is {value!r}, not a finite number")
+    for name in ("workload_ns", "period_clk_ns"):
+        if report["figures"][name] <= 0:
+            raise BreakdownError(f"{path}: figure {name} is {report['figures'][name]!r}, not above zero")
     return report
 
 
 def read_instances(folder):
     path = need(os.path.join(folder, "power", "instances.tsv"))
     rows = []
+    first = {}
     with open(path) as table:
         header = table.readline().rstrip("\n").split("\t")
         if header != HEADER:
@@ -66,9 +80,16 @@ def read_instances(folder):
                 internal, switching, leakage, total = (float(word) for word in words[2:])
             except ValueError:
                 raise BreakdownError(f"{path} line {number}: unparsed line {line.strip()[:80]!r}")
+            for value in (internal, switching, leakage, total):
+                if not math.isfinite(value):
+                    raise BreakdownError(f"{path} line {number}: power {value} is not finite")
             if abs(internal + switching + leakage - total) > 1e-9 + 1e-6 * abs(total):
                 raise BreakdownError(f"{path} line {number}: total is not the sum of its parts")
-            rows.append((words[0].replace("\\", ""), words[1], internal, switching, leakage, total))
+            name = words[0].replace("\\", "")
+            if name in first:
+                raise BreakdownError(f"{path} line {number}: second row of {name}, the first on line {first[name]}")
+            first[name] = number
+            rows.append((name, words[1], internal, switching, leakage, total))
     if not rows:
         raise BreakdownError(f"{path}: no instance")
     return rows
@@ -85,9 +106,12 @@ def read_activity(folder):
                 match = ACTIVITY.match(line)
                 if match:
                     try:
-                        activity[TCL_ESCAPE.sub(r"\1", match.group(1))] = (float(match.group(2)), float(match.group(3)))
+                        density, duty = float(match.group(2)), float(match.group(3))
                     except ValueError:
                         raise BreakdownError(f"{path} line {number}: unparsed line {line[:80]!r}")
+                    if not (density >= 0 and math.isfinite(density) and 0 <= duty <= 1):
+                        raise BreakdownError(f"{path} line {number}: density {density} or duty {duty} out of range")
+                    activity[TCL_ESCAPE.sub(r"\1", match.group(1))] = (density, duty)
                     continue
                 if not line.startswith("foreach {objects setter} "):
                     raise BreakdownError(f"{path} line {number}: unparsed line {line[:80]!r}")
@@ -279,7 +303,10 @@ def read_budgets(report, configuration):
             return
         seen.add(name)
         with open(need(name), "rb") as source:
-            table = tomllib.load(source)
+            try:
+                table = tomllib.load(source)
+            except tomllib.TOMLDecodeError as error:
+                raise BreakdownError(f"{name}: not TOML, {error}")
         includes = table.get("include", [])
         for include in [includes] if isinstance(includes, str) else includes:
             load(include if os.path.isabs(include) else os.path.join(REPOSITORY, include))
@@ -394,6 +421,9 @@ class Level:
                 if total != 0.0:
                     raise BreakdownError(f"{self.netlist_path}: no instance {name}, which draws power")
                 continue
+            if cell_name != self.module.cells[name]:
+                raise BreakdownError(f"{self.netlist_path}: {name} is {cell_name} in the instance table, "
+                                     f"{self.module.cells[name]} in the netlist")
             cell = self.cells[cell_name]
             if cell_name == partition_cell:
                 group = "partition"

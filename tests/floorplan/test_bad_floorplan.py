@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run the floorplan check on copies of the placed DEFs with one fault each, and expect each fault to fail its check alone.
+"""Run the floorplan check on copies of its inputs with one fault each, and expect each fault to fail its check alone.
 
 Usage: test_bad_floorplan.py WORK_FOLDER -- ARGUMENTS OF check_floorplan.py
 """
@@ -19,7 +19,15 @@ def replace_option(arguments, name, value):
     return copy
 
 
-def flip_bank(text):
+def outline(arguments):
+    return option(arguments, "--outline") if "--outline" in arguments else "1.4"
+
+
+def die_area(text):
+    return [int(value) for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M).groups()]
+
+
+def flip_bank(text, arguments):
     """Mirror the west bank of the first pair back, so its pins face away from the channel."""
     pattern = r"(- u_banks/u_ref_even0/u_macro fakeram_256x128 \+ \w+ \( -?\d+ -?\d+ \) )FN"
     text, count = re.subn(pattern, r"\1N", text)
@@ -27,16 +35,16 @@ def flip_bank(text):
     return text
 
 
-def move_ingest_pin(text):
+def move_ingest_pin(text, arguments):
     """Put in_tvalid on the east edge."""
     width = int(re.search(r"^DIEAREA \( -?\d+ -?\d+ \) \( (\d+) \d+ \)", text, re.M).group(1))
-    pattern = r"(- in_tvalid \+ NET in_tvalid .*?\+ PLACED \( )(-?\d+)( -?\d+ \) )\w+"
-    text, count = re.subn(pattern, lambda m: f"{m.group(1)}{width}{m.group(3)}W", text, count=1, flags=re.S)
+    pattern = r"(- in_tvalid \+ NET in_tvalid [^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \) )\w+"
+    text, count = re.subn(pattern, lambda m: f"{m.group(1)}{width}{m.group(3)}W", text, count=1)
     assert count == 1, "no pin in_tvalid in the top's DEF"
     return text
 
 
-def lengthen_chain(text):
+def lengthen_chain(text, arguments):
     """Report the first partition chain one flop longer than it is."""
     lines = text.splitlines()
     fields = lines[1].split("\t")
@@ -45,37 +53,89 @@ def lengthen_chain(text):
     return "\n".join(lines) + "\n"
 
 
+def move_records_pin(text, arguments):
+    """Put the partition's rec_tvalid in the middle of its west edge (square outline) or south edge (1.4:1)."""
+    x0, y0, x1, y1 = die_area(text)
+    # the west edge holds the partition's other pins in the square outline, so
+    # only the rule for rec_ pins can catch this one
+    x, y = (x0, (y0 + y1) // 2) if outline(arguments) == "square" else ((x0 + x1) // 2, y0)
+    pattern = r"(- rec_tvalid \+ NET rec_tvalid [^;]*?\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+( \) )"
+    text, count = re.subn(pattern, lambda m: f"{m.group(1)}{x} {y}{m.group(2)}", text, count=1)
+    assert count == 1, "no pin rec_tvalid in the partition's DEF"
+    return text
+
+
+def straddle_partition(text, arguments):
+    """Move the first VDD_DE bump onto the partition's west edge, so that its pad lies over both domains."""
+    with open(option(arguments, "--top-def")) as source:
+        top = source.read()
+    scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", top, re.M).group(1))
+    west = int(re.search(r"^\s*- u_de \S+ \+ \w+ \( (-?\d+) -?\d+ \)", top, re.M).group(1)) / scale
+    lines = text.splitlines()
+    for number, line in enumerate(lines[1:], 1):
+        fields = line.split("\t")
+        if fields[1] == "VDD_DE":
+            fields[2] = f"{west:.3f}"
+            lines[number] = "\t".join(fields)
+            return "\n".join(lines) + "\n"
+    raise AssertionError("no VDD_DE bump in the bump table")
+
+
 CASES = [
     ("flipped_bank", "--partition-def", flip_bank, "macro_orientation"),
     ("ingest_pin_east", "--top-def", move_ingest_pin, "pins_ingest"),
     ("chain_report", "--partition-chains", lengthen_chain, "partition_chains"),
+    ("records_pin_off_edge", "--partition-def", move_records_pin, "partition_pins"),
+    ("pad_over_two_domains", "--bumps", straddle_partition, "bumps"),
 ]
+
+
+def run_check(arguments):
+    run = subprocess.run([sys.executable, "scripts/check_floorplan.py"] + arguments, capture_output=True, text=True)
+    return run, sorted(set(re.findall(r"^FAIL  (\w+):", run.stdout, re.M)))
 
 
 def main():
     work = sys.argv[1]
     arguments = sys.argv[sys.argv.index("--") + 1:]
     os.makedirs(work, exist_ok=True)
+
+    # a check that already fails on the inputs as given cannot be seen to fail
+    # on a fault, and the others are judged on what fails beyond it
+    run, baseline = run_check(arguments)
+    baseline_passes = run.returncode == 0 and not baseline
+    if baseline_passes:
+        print("pass  baseline: the check passes on the inputs as given")
+    else:
+        print(f"FAIL  baseline: exit {run.returncode}, failed checks {baseline} on the inputs as given")
+
     failures = 0
+    run_cases = 0
     for name, target, mutate, expected in CASES:
+        # the bump table is checked only where it is given
+        if target not in arguments:
+            print(f"skip  {name}: the check is given no {target}, so its {expected} check does not run")
+            continue
+        run_cases += 1
         with open(option(arguments, target)) as source:
-            text = mutate(source.read())
+            text = mutate(source.read(), arguments)
         path = os.path.join(work, f"{name}{os.path.splitext(option(arguments, target))[1]}")
         with open(path, "w") as copy:
             copy.write(text)
-        run = subprocess.run([sys.executable, "scripts/check_floorplan.py"] + replace_option(arguments, target, path),
-                             capture_output=True, text=True)
-        failed = sorted(set(re.findall(r"^FAIL  (\w+):", run.stdout, re.M)))
-        if run.returncode == 1 and failed == [expected]:
-            print(f"pass  {name}: the check failed on {expected} alone")
+        run, failed = run_check(replace_option(arguments, target, path))
+        added = [check for check in failed if check not in baseline]
+        if run.returncode == 1 and added == [expected] and expected not in baseline:
+            print(f"pass  {name}: the check failed on {expected} alone" + ("" if baseline_passes else " beyond the baseline"))
         else:
             failures += 1
-            print(f"FAIL  {name}: exit {run.returncode}, failed checks {failed}, expected [{expected}]")
+            print(f"FAIL  {name}: exit {run.returncode}, failed checks {failed}, expected [{expected}]"
+                  + ("" if baseline_passes else f" beyond the baseline's {baseline}"))
             print(run.stdout[-2000:] + run.stderr[-2000:])
-    if failures:
-        print(f"bad floorplan test: FAIL ({failures} of {len(CASES)} cases)")
+    if failures or not baseline_passes:
+        print(f"bad floorplan test: FAIL ({failures} of {run_cases} cases"
+              + (")" if baseline_passes else ", and the check fails on the inputs as given)"))
         return 1
-    print(f"bad floorplan test: PASS ({len(CASES)} cases)")
+    print(f"bad floorplan test: PASS ({run_cases} cases)")
     return 0
 
 

@@ -9,7 +9,8 @@ report something new (a failed check, or a new finding of one that failed
 already), and nothing else does. With --make, the make step that reads the
 views runs on the folder and must pass, and on copies whose functional
 constraints name a port, or whose UPF names a signal, that the netlist lacks,
-and must fail.
+and must fail. When the check's arguments give a bump map (--bumps), copies
+with one fault in it must fail the bumps check alone.
 """
 import argparse
 import os
@@ -143,6 +144,129 @@ def unknown_port(text):
     return text + "set_input_delay 0 -clock clk [get_ports in_tstrb]\n"
 
 
+def bump_table(text):
+    lines = text.splitlines()
+    return lines[0], [line.split("\t") for line in lines[1:]]
+
+
+def write_bumps(header, rows):
+    return "\n".join([header] + ["\t".join(row) for row in rows]) + "\n"
+
+
+def edit_bumps(change):
+    def mutate(text):
+        header, rows = bump_table(text)
+        assert len(rows) > 1, "fewer than two bumps in the bump map"
+        header, rows = change(header, rows)
+        return write_bumps(header, rows)
+    return mutate
+
+
+def supply_shapes(text, net, layer):
+    """Rectangles of a supply pin of the abstract on one layer."""
+    pin = re.search(rf"^\s*PIN {re.escape(net)}\n(.*?)^\s*END {re.escape(net)}\n", text, re.M | re.S)
+    assert pin, f"no pin {net} in the abstract"
+    shapes, current = [], None
+    for line in pin.group(1).splitlines():
+        found = re.match(r"\s*LAYER\s+(\S+)", line)
+        if found:
+            current = found.group(1)
+        found = re.match(r"\s*RECT\s+(?:MASK\s+\d+\s+)?(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", line)
+        if found and current == layer:
+            shapes.append(tuple(float(value) for value in found.groups()))
+    return shapes
+
+
+def bump_cases(folder, top, arguments):
+    """Faults of the bump map, each with the finding that names it."""
+    view = option(arguments, "--bumps")
+    supplies = option(arguments, "--supplies").split()
+    layer = option(arguments, "--supply-layer")
+    pitch = float(option(arguments, "--bump-pitch")) if "--bump-pitch" in arguments else 50.0
+    pad = float(option(arguments, "--pad-size")) if "--pad-size" in arguments else 16.0
+    _, rows = bump_table(open(os.path.join(folder, view)).read())
+    first = rows[0]
+    assert first[1] in supplies, f"bump {first[0]} is on no supply"
+    other = supplies[(supplies.index(first[1]) + 1) % len(supplies)]
+
+    # a bump that half a pitch away meets none of its net's shapes, its pad still inside the outline
+    lef = open(os.path.join(folder, f"{top}.lef")).read()
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", lef, re.M)
+    assert size, "no SIZE in the abstract"
+    width, height = float(size.group(1)), float(size.group(2))
+    shapes = {net: supply_shapes(lef, net, layer) for net in supplies}
+    moved = None
+    for index, row in enumerate(rows):
+        if row[1] not in shapes:
+            continue
+        for dx, dy in ((0, -pitch / 2), (0, pitch / 2), (-pitch / 2, 0), (pitch / 2, 0)):
+            x, y = float(row[2]) + dx, float(row[3]) + dy
+            box = (x - pad / 2, y - pad / 2, x + pad / 2, y + pad / 2)
+            inside = box[0] >= 0 and box[1] >= 0 and box[2] <= width and box[3] <= height
+            if inside and not any(x0 < box[2] and x1 > box[0] and y0 < box[3] and y1 > box[1]
+                                  for x0, y0, x1, y1 in shapes[row[1]]):
+                moved = (index, x, y, box)
+                break
+        if moved:
+            break
+    assert moved is not None, f"no bump that meets none of its net's shapes {pitch / 2:g} um away"
+    index, moved_x, moved_y, moved_box = moved
+    moved_name, moved_net = rows[index][0], rows[index][1]
+
+    def missing_column(header, rows):
+        """Rename the column of x."""
+        return header.replace("x_um", "x"), rows
+
+    def unread_line(header, rows):
+        """Cut the feed points off the first bump."""
+        return header, [rows[0][:4]] + rows[1:]
+
+    def unknown_net(header, rows):
+        """Put the first bump on a net that is no supply."""
+        return header, [[rows[0][0], "VDD_ABSENT"] + rows[0][2:]] + rows[1:]
+
+    def swapped_net(header, rows):
+        """Put the first bump on another supply."""
+        return header, [[rows[0][0], other] + rows[0][2:]] + rows[1:]
+
+    def duplicate_name(header, rows):
+        """Give the second bump the first bump's name."""
+        return header, [rows[0], [rows[0][0]] + rows[1][1:]] + rows[2:]
+
+    def moved_bump(header, rows):
+        """Move one bump by half a pitch, off its net's shapes."""
+        rows = [list(row) for row in rows]
+        rows[index][2:4] = [f"{moved_x:.3f}", f"{moved_y:.3f}"]
+        return header, rows
+
+    def beyond_edge(header, rows):
+        """Add a bump one pitch east of the first row, with the first row's last feed points."""
+        row = max((row for row in rows if float(row[3]) == float(rows[0][3])), key=lambda row: float(row[2]))
+        return header, rows + [[f"{row[0]}_east", row[1], f"{float(row[2]) + pitch:.3f}", row[3], row[4]]]
+
+    fewest = min(supplies, key=lambda net: sum(1 for row in rows if row[1] == net))
+
+    def no_bump(header, rows):
+        """Take out every bump of the supply with the fewest."""
+        return header, [row for row in rows if row[1] != fewest]
+
+    corners = " ".join(f"{value:g}" for value in moved_box)
+    return [
+        ("bumps_missing", view, None, {"bumps"}, "does not read"),
+        ("bumps_header", view, edit_bumps(missing_column), {"bumps"}, "header is"),
+        ("bumps_unread_line", view, edit_bumps(unread_line), {"bumps"}, "line 2 cannot be read"),
+        ("bumps_unknown_net", view, edit_bumps(unknown_net), {"bumps"},
+         f"{first[0]} is on VDD_ABSENT, which is none of the supplies"),
+        ("bumps_net_swapped", view, edit_bumps(swapped_net), {"bumps"},
+         f"feed points of {first[0]} lie on no {other} shape"),
+        ("bumps_duplicate_name", view, edit_bumps(duplicate_name), {"bumps"}, f"bump {first[0]} is listed 2 times"),
+        ("bumps_moved", view, edit_bumps(moved_bump), {"bumps"},
+         f"pad of {moved_name} ({corners}) meets no {moved_net} shape"),
+        ("bumps_beyond_edge", view, edit_bumps(beyond_edge), {"bumps"}, "reaches outside the outline"),
+        ("bumps_supply_without", view, edit_bumps(no_bump), {"bumps"}, f"{fewest} has no bump"),
+    ]
+
+
 def faulted_copy(folder, copy, view, mutate):
     shutil.rmtree(copy, ignore_errors=True)
     os.makedirs(copy)
@@ -194,6 +318,8 @@ def main():
         ("wrong_size", f"{top}.lef", widen, {"gds_size", "lef_sides"}, None),
         ("sdc_with_helper", f"{top}.func.sdc", helper_sdc, {"sdc_func"}, None),
     ]
+    if "--bumps" in arguments:
+        cases += bump_cases(folder, top, arguments)
 
     status, output = run_check(arguments)
     if "handoff check:" not in output:
