@@ -1,11 +1,16 @@
 THREADS ?= 8
 # GRADE=1200 builds release 2.0, the 1.2 GHz grade, in a folder of its own;
 # with SPARES=1 as well, release 2.1, the grade with spare groups; with
-# POWER=1 beside both, release 2.3, the grade laid out again for lower power
+# POWER=1 beside both, release 2.3, the grade laid out again for lower power;
+# with OUTLINE=square beside all three, release 3.0, release 2.3 in a square
+# outline
 GRADE ?=
 SPARES ?=
 POWER ?=
-BUILD := build$(if $(GRADE),/grade_$(GRADE)$(if $(SPARES),_spares)$(if $(POWER),_power))
+OUTLINE ?=
+# TRIAL names a placement trial's own folder beside the release's
+TRIAL ?=
+BUILD := build$(if $(GRADE),/grade_$(GRADE)$(if $(SPARES),_spares)$(if $(POWER),_power)$(if $(OUTLINE),_$(OUTLINE)))$(if $(TRIAL),_trial_$(TRIAL))
 
 # build/ is a link to a cache on the development machines and a plain folder in CI
 $(shell test -d build/. || mkdir -p "$$(readlink -m build)")
@@ -96,6 +101,23 @@ GRADE_LAYOUT_ENV = OUTLINE_UM="$(GRADE_OUTLINE_UM)" PIN_DEF=$(RELEASE_1_1_TOP_DE
   $(if $(POWER),REG_CLK_SPARES=1 POWER_RECOVERY=1)
 GRADE_FLOORPLAN_INPUTS = $(RELEASE_1_1_TOP_DEF) -- "$(GRADE_OUTLINE_UM)" keep-clamps $(if $(SPARES),spares channel-straps) \
   $(if $(POWER),reg-clk-spares)
+# release 3.0: the square outline (die, then the partition's width and
+# height), a floorplan of its own at both levels, pins placed anew and the
+# bumps offset so that every pad lies over one domain
+ifeq ($(OUTLINE),square)
+SQUARE_DE_WIDTH_UM ?= 128.304
+GRADE_OUTLINE_UM := 196.560 196.290 $(SQUARE_DE_WIDTH_UM) 176.310
+SQUARE_BUMP_OFFSET_UM := 30.0 36.3
+# the partition's clock gate at the top, and the partition's tree settings
+SQUARE_DE_CLOCK_GATE := ICGx5_ASAP7_75t_SL
+SQUARE_TREE_OPTIONS ?=
+SQUARE_TREE_BUFFERS := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+GRADE_LAYOUT_ENV = OUTLINE_UM="$(GRADE_OUTLINE_UM)" FLOORPLAN=square BUMP_OFFSET_UM="$(SQUARE_BUMP_OFFSET_UM)" KEEP_CLAMPS=1 \
+  SPARES=1 ROUTE_EDGE_KEEPOUT=1 ROUTE_SETUP_MARGIN_PS=15 DE_CHANNEL_STRAPS=1 REG_CLK_SPARES=1 POWER_RECOVERY=1 \
+  RECOVERY_KEEP_PORT_PATHS=1 DE_CLOCK_GATE_CELL=$(SQUARE_DE_CLOCK_GATE) CLOCK_TREE_OPTIONS="$(SQUARE_TREE_OPTIONS)" \
+  CLOCK_TREE_BUFFERS="$(SQUARE_TREE_BUFFERS)"
+GRADE_FLOORPLAN_INPUTS = -- "$(GRADE_OUTLINE_UM)" square "$(SQUARE_BUMP_OFFSET_UM)" keep-clamps spares channel-straps reg-clk-spares
+endif
 # a shape of the partition's edge that touches two pins' metal stays an
 # obstruction; moved into one pin, it shorted two of the top's wires
 ABSTRACT_PIN_ARGS := --patches
@@ -143,8 +165,8 @@ final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/f
 
 # bump feed points
 # the top's floorplan writes them; sign-off reads the committed copy, which
-# must be the same
-POWER_SOURCES := signoff/bioko_dce.sources.toml
+# must be the same; release 3.0 has bumps of its own
+POWER_SOURCES := signoff/bioko_dce$(if $(OUTLINE),_3_0).sources.toml
 $(BUILD)/bioko_dce/sources.pass: $(BUILD)/bioko_dce/2_floorplan.odb $(POWER_SOURCES)
 	rm -f $@
 	cmp -s $(BUILD)/bioko_dce/power_sources.toml $(POWER_SOURCES) || { diff $(BUILD)/bioko_dce/power_sources.toml $(POWER_SOURCES); \
@@ -177,7 +199,8 @@ $(BUILD)/%/3_place.stamp: $(BUILD)/%/3_1_global.odb FORCE
 	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/place.tcl -- "$(DONT_USE)"
 
 $(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.odb FORCE
-	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/cts.tcl -- "$(DONT_USE)" "$(LAYOUT_VT)"
+	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/cts.tcl -- "$(DONT_USE)" "$(LAYOUT_VT)" \
+	  $(if $(OUTLINE),$(SQUARE_DE_CLOCK_GATE) "$(SQUARE_TREE_OPTIONS)" "$(SQUARE_TREE_BUFFERS)")
 
 $(BUILD)/%/5_1_global_route.stamp: $(BUILD)/%/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/global_route.tcl -- "$(DONT_USE)" "$(LAYOUT_VT)"
@@ -186,7 +209,7 @@ $(BUILD)/%/5_1_global_route.stamp: $(BUILD)/%/4_cts.odb FORCE
 # power report; it is left empty in the releases' builds
 $(BUILD)/%/final.stamp: $(BUILD)/%/5_1_global_route.odb FORCE
 	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/route.tcl $(POWER_ACTIVITY_$*) -- "$(DONT_USE)" "$(LAYOUT_VT)" \
-	  $(if $(SPARES),edge-keepout setup-margin-15)
+	  $(if $(SPARES),edge-keepout setup-margin-15) $(if $(OUTLINE),keep-port-paths)
 
 # the top's later stages also time the partition by its fast view
 $(BUILD)/bioko_dce/4_cts.stamp $(BUILD)/bioko_dce/5_1_global_route.stamp $(BUILD)/bioko_dce/final.stamp: \
@@ -221,7 +244,7 @@ $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
 
 # the small picture that the README shows: the placed cells of both levels
 # and the macros, without wires or grid
-DOC_PICTURES := doc/images/bioko_dce_layout$(if $(filter 1200,$(GRADE)),$(if $(SPARES),$(if $(POWER),_2_3,_2_1),_2_0)).png
+DOC_PICTURES := doc/images/bioko_dce_layout$(if $(filter 1200,$(GRADE)),$(if $(SPARES),$(if $(POWER),$(if $(OUTLINE),_3_0,_2_3),_2_1),_2_0)).png
 doc-pictures: $(DOC_PICTURES)
 $(DOC_PICTURES): $(BUILD)/bioko_dce/final.def $(BUILD)/bioko_de/final.def scripts/layout_picture.py
 	@mkdir -p $(dir $@)
@@ -255,7 +278,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 CI_PARTS := ci-bench-eco-mutants ci-bench-grade-mutants ci-layout ci-bench-mutants \
   ci-bench-eco-coverage ci-bench-grade-coverage ci-bench-coverage \
-  ci-bench-keep-coverage ci-bench-eco-checks ci-bench-grade-checks ci-bench-keep-checks ci-bench-power-checks \
+  ci-bench-keep-coverage ci-bench-eco-checks ci-bench-grade-checks ci-bench-keep-checks ci-bench-square-checks \
   ci-bench-checks ci-grade-sims ci-power-sims
 
 # The copies of the sources are made first, so that no part remakes one that
@@ -264,7 +287,8 @@ CI_PARTS := ci-bench-eco-mutants ci-bench-grade-mutants ci-layout ci-bench-mutan
 # stamp, is otherwise started only after every part named after it.
 ci: tools-present
 	status=0; \
-	$(MAKE) --no-print-directory eco-source ci-grade-source ci-keep-source ci-spares-source ci-power-source || status=1; \
+	$(MAKE) --no-print-directory eco-source ci-grade-source ci-keep-source ci-spares-source ci-power-source ci-square-source \
+	  || status=1; \
 	$(MAKE) -k -j$(CI_JOBS) $(addprefix ci-part-,$(CI_PARTS)) THREADS=$(CI_THREADS) SIM_THREADS=$(CI_THREADS) \
 	  DE_ABSTRACT_STAGE=3_place || status=1; \
 	exit $$status
@@ -273,9 +297,11 @@ ci: tools-present
 $(addprefix ci-part-,$(CI_PARTS)): ci-part-%:
 	$(MAKE) --no-print-directory $*
 
-# both levels placed, then the early runs, the equivalence proofs and the
-# floorplan check, which read the placements
-ci-layout: ci-early ci-equivalence ci-floorplan ci-flow
+# both levels of the current release (3.0) placed, then the early runs,
+# the equivalence proofs and the floorplan check with its fault test, which
+# read the placements
+ci-layout:
+	$(SQUARE_MAKE) ci-early ci-equivalence ci-floorplan ci-flow
 
 # bench checks
 # Each release's are three sign-off runs: lock, design and bench, then
@@ -284,8 +310,9 @@ ci-layout: ci-early ci-equivalence ci-floorplan ci-flow
 # beside the mutant runs of another.
 CI_BENCH_PARTS := checks coverage mutants
 CI_BENCH_RUNS := $(foreach release,ci-bench ci-bench-eco ci-bench-grade,$(addprefix $(release)-,$(CI_BENCH_PARTS))) \
-  ci-bench-keep-checks ci-bench-keep-coverage ci-bench-power-checks
-.PHONY: $(CI_BENCH_RUNS) ci-grade-source ci-grade-sims ci-keep-source ci-spares-source ci-power-source ci-power-sims
+  ci-bench-keep-checks ci-bench-keep-coverage ci-bench-square-checks
+.PHONY: $(CI_BENCH_RUNS) ci-grade-source ci-grade-sims ci-keep-source ci-spares-source ci-power-source ci-power-sims \
+  ci-square-source
 
 ci-%-checks: CI_ONLY := lock,design,bench
 ci-%-coverage: CI_ONLY := coverage
@@ -311,10 +338,11 @@ $(addprefix ci-bench-grade-,$(CI_BENCH_PARTS)): ci-grade-source
 $(addprefix ci-bench-keep-,checks coverage): CI_CONFIG = $(KEEP_CONFIG)
 $(addprefix ci-bench-keep-,checks coverage): ci-keep-source
 
-# release 2.3's copy: lock, design and bench; its coverage and mutants are
-# judged by its sign-off run, for the same reason
-ci-bench-power-checks: CI_CONFIG = signoff/bioko_dce_2_3.toml
-ci-bench-power-checks: ci-power-source
+# release 3.0's copy, which is release 2.3's: lock, design and bench, then
+# its sources against 2.3's; coverage and mutants are judged by the
+# sign-off runs, for the same reason
+ci-bench-square-checks: CI_CONFIG = signoff/bioko_dce_3_0.toml
+ci-bench-square-checks: ci-square-source
 
 $(CI_BENCH_RUNS): ci-%:
 	signoff run $(CI_CONFIG) --only $(CI_ONLY) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(subst -,_,$*)
@@ -332,6 +360,9 @@ ci-spares-source:
 
 ci-power-source:
 	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 grade-source
+
+ci-square-source:
+	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 OUTLINE=square grade-source check-source-3.0
 
 # release 2.3's lockstep run against release 2.2, the two tests of release
 # 2.2's flag, each with its fault run, and the four-state mutant tests on
@@ -363,7 +394,7 @@ ci-early: $(foreach level,bioko_dce bioko_de,$(SIGNOFF_OUT)/early_$(level).pass)
 # the pass mark is apart from the run's folder, which keeps its report on a failure
 $(SIGNOFF_OUT)/early_%.pass: $(BUILD)/%/3_place.def FORCE
 	rm -f $@
-	signoff run signoff/$*.toml --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_$*
+	signoff run signoff/$*$(if $(OUTLINE),_3_0).toml --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_$*
 	test -s $(SIGNOFF_OUT)/early_$*/report.json
 	touch $@
 
@@ -374,7 +405,7 @@ FLOORPLAN_CHECK_ARGS = --top-def $(FLOORPLAN_TOP_DEF) --partition-def $(FLOORPLA
   $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,bioko_de) $(call macro_lefs,bioko_dce) $(BUILD)/bioko_de/abstract/bioko_de.lef) \
   --synth-json $(BUILD)/bioko_de/1_synth.json --synth-json $(BUILD)/bioko_dce/1_synth.json \
   --top-chains $(BUILD)/bioko_dce/scan_chains.tsv --partition-chains $(BUILD)/bioko_de/scan_chains.tsv \
-  --scan-top $(SCAN_TOP) --scan-de $(SCAN_DE)
+  --scan-top $(SCAN_TOP) --scan-de $(SCAN_DE) $(if $(OUTLINE),--outline square --bumps $(BUILD)/bioko_dce/bumps.tsv)
 
 ci-floorplan: place
 	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS)
@@ -842,6 +873,81 @@ signoff-2.3: eco
 	$(POWER_MAKE) handoff RELEASE=2.3 || { status=1; failed="$$failed handoff"; }; \
 	$(POWER_MAKE) own-checks-2.3 || { status=1; failed="$$failed own-checks"; }; \
 	if [ $$status -ne 0 ]; then echo "signoff-2.3: FAIL:$$failed"; else echo "signoff-2.3: PASS"; fi; \
+	exit $$status
+
+# release 3.0
+# Release 2.3 in a square outline, with GRADE=1200 SPARES=1 POWER=1
+# OUTLINE=square: 2.3's sources, copied and built unchanged in a folder of
+# their own, with both floorplans, the pins, the bump map, the grid and
+# the trees designed anew. It is not a drop-in for 2.3.
+HANDOFF_DIR_3_0 := build/handoff_3.0
+SQUARE_MAKE = $(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 OUTLINE=square
+POWER_BUILD := build/grade_1200_spares_power
+
+# the sources of 3.0 against those of 2.3, file by file
+.PHONY: check-source-3.0
+check-source-3.0:
+	@test "$(OUTLINE)" = square || { echo "check-source-3.0: give GRADE=1200 SPARES=1 POWER=1 OUTLINE=square"; exit 1; }
+	$(POWER_MAKE) grade-source
+	diff -r $(POWER_BUILD)/src/rtl $(GRADE_SRC)/rtl
+	diff -r $(POWER_BUILD)/src/tb $(GRADE_SRC)/tb
+	@echo "check-source-3.0: PASS, the RTL and bench of 3.0 are 2.3's"
+
+# own checks of release 3.0: those of every release on its final layouts
+# (the floorplan check with the square outline and the bump map), flat
+# timing on the mode and hand-off constraints, the spare check after the
+# tree and at the end with its fault test, the register-port reset sweeps
+# on the RTL and the final netlists, and the sources against 2.3's
+.PHONY: own-checks-3.0 signoff-3.0 power-breakdown-3.0 recovery-power-3.0
+own-checks-3.0: FLOORPLAN_TOP_DEF = $(BUILD)/bioko_dce/final.def
+own-checks-3.0: FLOORPLAN_DE_DEF = $(BUILD)/bioko_de/final.def
+own-checks-3.0:
+	@test "$(GRADE)$(SPARES)$(POWER)$(OUTLINE)" = 120011square || { echo "own-checks-3.0: give GRADE=1200 SPARES=1 POWER=1 OUTLINE=square"; exit 1; }
+	@status=0; failed=""; \
+	$(MAKE) --no-print-directory own-checks FLAT_SDC_DIR=$(HANDOFF_DIR_3_0) \
+	  FLAT_DIR=$(CHECKS_BUILD)/flat_3.0 SCAN_DIR=$(CHECKS_BUILD)/scan_3.0 \
+	  FLOORPLAN_TOP_DEF=$(BUILD)/bioko_dce/final.def FLOORPLAN_DE_DEF=$(BUILD)/bioko_de/final.def \
+	  || { status=1; failed="$$failed own-checks"; }; \
+	python3 tests/floorplan/test_bad_floorplan.py $(CHECKS_BUILD)/tests/floorplan -- $(FLOORPLAN_CHECK_ARGS) \
+	  || { status=1; failed="$$failed floorplan-test"; }; \
+	$(MAKE) --no-print-directory check-flat-timing CHECK_STAGE=final FLAT_SDC_DIR=constraints/grade_1200 \
+	  FLAT_DIR=$(CHECKS_BUILD)/flat_modes_3.0 || { status=1; failed="$$failed flat-timing-modes"; }; \
+	for stage in 4_cts final; do \
+	  $(MAKE) --no-print-directory check-spares SPARES_STAGE=$$stage || { status=1; failed="$$failed spares-$$stage"; }; \
+	done; \
+	for period in $(REGPORT_RESET_PERIODS); do \
+	  $(MAKE) --no-print-directory sim-regport-reset PERIOD_NS=$$period \
+	    || { status=1; failed="$$failed regport-reset-rtl-$$period"; }; \
+	  $(MAKE) --no-print-directory sim-regport-reset PERIOD_NS=$$period $(GRADE_NETLISTS) \
+	    || { status=1; failed="$$failed regport-reset-netlist-$$period"; }; \
+	done; \
+	$(MAKE) --no-print-directory sim-regport-reset-fault || { status=1; failed="$$failed regport-reset-fault"; }; \
+	$(MAKE) --no-print-directory check-source-3.0 || { status=1; failed="$$failed sources"; }; \
+	if [ $$status -ne 0 ]; then echo "own checks 3.0: FAIL:$$failed"; else echo "own checks 3.0: PASS"; fi; \
+	exit $$status
+
+# the power by unit, group and SRAM of both levels from their sign-off
+# runs, then the same script on faulted copies of those runs
+power-breakdown-3.0:
+	python3 scripts/power_breakdown.py --top $(POWER_SIGNOFF)/bioko_dce_3_0 --partition $(POWER_SIGNOFF)/bioko_de_3_0 \
+	  --out $(POWER_SIGNOFF)/power_breakdown_3_0.rst
+	python3 tests/power_breakdown/test_bad_breakdown.py --work $(POWER_SIGNOFF)/power_breakdown_3_0_test -- \
+	  --top $(POWER_SIGNOFF)/bioko_dce_3_0 --partition $(POWER_SIGNOFF)/bioko_de_3_0 --out $(POWER_SIGNOFF)/power_breakdown_3_0_test.rst
+
+# release 3.0 from a clean checkout: its layouts, one sign-off run a level,
+# the power breakdown, its hand-off views and its own checks. Every part
+# runs, and the target fails if any part failed.
+signoff-3.0:
+	@status=0; failed=""; \
+	$(SQUARE_MAKE) final || { status=1; failed="$$failed layout"; }; \
+	signoff run signoff/bioko_de_3_0.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_de_3_0 \
+	  || { status=1; failed="$$failed bioko_de_3_0"; }; \
+	signoff run signoff/bioko_dce_3_0.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_dce_3_0 \
+	  || { status=1; failed="$$failed bioko_dce_3_0"; }; \
+	$(SQUARE_MAKE) power-breakdown-3.0 || { status=1; failed="$$failed power-breakdown"; }; \
+	$(SQUARE_MAKE) handoff RELEASE=3.0 || { status=1; failed="$$failed handoff"; }; \
+	$(SQUARE_MAKE) own-checks-3.0 || { status=1; failed="$$failed own-checks"; }; \
+	if [ $$status -ne 0 ]; then echo "signoff-3.0: FAIL:$$failed"; else echo "signoff-3.0: PASS"; fi; \
 	exit $$status
 
 clean:
