@@ -76,6 +76,25 @@ $(BUILD)/%/3_place.trial.txt: $(BUILD)/%/3_place.odb flow/common/place_trial.tcl
 	$(call run_layout,$*,IN_DB=$(BUILD)/$*/3_place.odb,3_place_trial,flow/common/place_trial.tcl)
 	grep -E '^trial:|[Oo]verflow' $(BUILD)/$*/3_place_trial.log > $@
 
+# the recovery stage's saving at TT with the sign-off activity: the route
+# stage again on a level's global route, into a folder of its own, with the
+# activity of that level's sign-off run; the layout must come out as the
+# release's, so that the saving is the release's
+RECOVERY_DIR := $(BUILD)/recovery
+RECOVERY_SIGNOFF ?= $(SIGNOFF_OUT)
+RECOVERY_RUN_bioko_de ?= bioko_de_3_0
+RECOVERY_RUN_bioko_dce ?= bioko_dce_3_0
+$(RECOVERY_DIR)/%/final.recover.tsv: $(BUILD)/%/5_1_global_route.odb $(BUILD)/%/final.v FORCE
+	rm -rf $(RECOVERY_DIR)/$*
+	mkdir -p $(RECOVERY_DIR)/$*
+	test -s $(RECOVERY_SIGNOFF)/$(RECOVERY_RUN_$*)/activity/activity.tcl
+	$(call layout_env,$*) BUILD_DIR=$(RECOVERY_DIR)/$* FAST_LIBS="$(call fast_libs,$*)" IN_DB=$(BUILD)/$*/5_1_global_route.odb \
+	  TYPICAL_LIBS="$(call typical_libs,$*)" POWER_ACTIVITY=$(RECOVERY_SIGNOFF)/$(RECOVERY_RUN_$*)/activity/activity.tcl \
+	  $(LAYPNR) -log $(RECOVERY_DIR)/$*/final.log flow/$*/route.tcl > /dev/null 2>&1 || (tail -40 $(RECOVERY_DIR)/$*/final.log; exit 1)
+	grep -E '^recover: .*power' $(RECOVERY_DIR)/$*/final.log
+	cmp $(RECOVERY_DIR)/$*/final.v $(BUILD)/$*/final.v
+	cmp $(RECOVERY_DIR)/$*/final.def $(BUILD)/$*/final.def
+
 # partition abstract
 # one session a corner, so that no view takes another corner's delays, from
 # the functional constraints with scan_en held
