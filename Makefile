@@ -115,7 +115,7 @@ SQUARE_TREE_BUFFERS := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75
 GRADE_LAYOUT_ENV = OUTLINE_UM="$(GRADE_OUTLINE_UM)" FLOORPLAN=square BUMP_OFFSET_UM="$(SQUARE_BUMP_OFFSET_UM)" KEEP_CLAMPS=1 \
   SPARES=1 ROUTE_EDGE_KEEPOUT=1 ROUTE_SETUP_MARGIN_PS=15 DE_CHANNEL_STRAPS=1 REG_CLK_SPARES=1 POWER_RECOVERY=1 \
   RECOVERY_KEEP_PORT_PATHS=1 DE_CLOCK_GATE_CELL=$(SQUARE_DE_CLOCK_GATE) CLOCK_TREE_OPTIONS="$(SQUARE_TREE_OPTIONS)" \
-  CLOCK_TREE_BUFFERS="$(SQUARE_TREE_BUFFERS)"
+  CLOCK_TREE_BUFFERS="$(SQUARE_TREE_BUFFERS)" NORTH_PIN_KEEPOUT=1
 GRADE_FLOORPLAN_INPUTS = -- "$(GRADE_OUTLINE_UM)" square "$(SQUARE_BUMP_OFFSET_UM)" keep-clamps spares channel-straps reg-clk-spares
 endif
 # a shape of the partition's edge that touches two pins' metal stays an
@@ -209,7 +209,7 @@ $(BUILD)/%/5_1_global_route.stamp: $(BUILD)/%/4_cts.odb FORCE
 # power report; it is left empty in the releases' builds
 $(BUILD)/%/final.stamp: $(BUILD)/%/5_1_global_route.odb FORCE
 	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/route.tcl $(POWER_ACTIVITY_$*) -- "$(DONT_USE)" "$(LAYOUT_VT)" \
-	  $(if $(SPARES),edge-keepout setup-margin-15) $(if $(OUTLINE),keep-port-paths)
+	  $(if $(SPARES),edge-keepout setup-margin-15) $(if $(OUTLINE),keep-port-paths north-pin-keepout)
 
 # the top's later stages also time the partition by its fast view
 $(BUILD)/bioko_dce/4_cts.stamp $(BUILD)/bioko_dce/5_1_global_route.stamp $(BUILD)/bioko_dce/final.stamp: \
@@ -934,9 +934,15 @@ power-breakdown-3.0:
 	python3 tests/power_breakdown/test_bad_breakdown.py --work $(POWER_SIGNOFF)/power_breakdown_3_0_test -- \
 	  --top $(POWER_SIGNOFF)/bioko_dce_3_0 --partition $(POWER_SIGNOFF)/bioko_de_3_0 --out $(POWER_SIGNOFF)/power_breakdown_3_0_test.rst
 
+# the recovery stage's saving in power at TT, measured apart with the
+# activity of the sign-off runs: both levels' route stage again, whose
+# layouts must equal the release's
+recovery-power-3.0: $(foreach level,$(LEVELS),$(RECOVERY_DIR)/$(level)/final.recover.tsv)
+	@for level in $(LEVELS); do echo "$$level:"; grep power_tt $(RECOVERY_DIR)/$$level/final.recover.tsv; done
+
 # release 3.0 from a clean checkout: its layouts, one sign-off run a level,
-# the power breakdown, its hand-off views and its own checks. Every part
-# runs, and the target fails if any part failed.
+# the power breakdown, the recovery stage's saving, its hand-off views and
+# its own checks. Every part runs, and the target fails if any part failed.
 signoff-3.0:
 	@status=0; failed=""; \
 	$(SQUARE_MAKE) final || { status=1; failed="$$failed layout"; }; \
@@ -945,6 +951,7 @@ signoff-3.0:
 	signoff run signoff/bioko_dce_3_0.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_dce_3_0 \
 	  || { status=1; failed="$$failed bioko_dce_3_0"; }; \
 	$(SQUARE_MAKE) power-breakdown-3.0 || { status=1; failed="$$failed power-breakdown"; }; \
+	$(SQUARE_MAKE) recovery-power-3.0 || { status=1; failed="$$failed recovery-power"; }; \
 	$(SQUARE_MAKE) handoff RELEASE=3.0 || { status=1; failed="$$failed handoff"; }; \
 	$(SQUARE_MAKE) own-checks-3.0 || { status=1; failed="$$failed own-checks"; }; \
 	if [ $$status -ne 0 ]; then echo "signoff-3.0: FAIL:$$failed"; else echo "signoff-3.0: PASS"; fi; \

@@ -13,11 +13,11 @@ gds = "build/grade_1200_spares_power_square/bioko_dce/final.gds"
 # release 1.0's counter rule, and a CLEAR that wins over a flagged beat,
 # each brought into release 3.0's copy
 [[fault]]
-patch = "power_2_3/faults/clear_drops_event.patch"
+patch = "square_3_0/faults/clear_drops_event.patch"
 fails = "bench"
 
 [[fault]]
-patch = "power_2_3/faults/clear_drops_keep_error.patch"
+patch = "square_3_0/faults/clear_drops_keep_error.patch"
 fails = "bench"
 
 [[mode]]
