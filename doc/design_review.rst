@@ -479,3 +479,81 @@ gives the outcome of each run named below.
      - Release 2.3's targets name release 2.1's own targets that a new
        layout meets, and drop the metal-only ones.
      - ``bioko_de_2_3``, ``bioko_dce_2_3`` and ``own-checks-2.3``
+
+Review of release 3.0
+---------------------
+
+The plan of release 3.0, release 2.3 in a square outline, was read against
+the requirements, the whole plan, the grade's locked limits and the kit's
+SRAM abstracts, with the outline, the bank block, the partition's size
+range, the pin spans, the bump sites and the clock distances recomputed.
+Two serious faults and one minor fault were shown, and the plan was fixed.
+The partition's width range of 128 to 150 um, the pin spans (147 records
+pins in about 14 um of the north band, the partition's 250 west pins in
+48 um, the sketch pins), the bump offsets that give the top's VDD four
+bumps, and the clock distances (133 to 155 um from the ``clk`` port to the
+partition's clock pin and 190 to 211 um from there to its farthest
+register, against 122 and 223 um in release 2.3) were worked through
+without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The square outline was over the grade's die area, and its limits
+       were not locked. 196.56 x 196.56 um is 38,636 um2 against the
+       grade's 38,600 um2, and no square on the 0.432 um width grid lies
+       between 38,509 um2 (53% of the contents) and 38,600 um2.
+     - serious
+     - The height is one row less, 727 rows or 196.29 um. The die is
+       196.56 x 196.29 um, 38,583 um2, 52.9%, aspect 1.0014. The square
+       outline's top limits are locked with both sides, the 38,600 um2
+       cap and release 2.3's power target.
+     - the die goals of ``bioko_dce_3_0`` (width, height and area); the
+       floorplan check's ``aspect`` line, which holds the die to
+       196.56 x 196.29 um
+   * - Q2
+     - Only one partition floorplan fits, and the read-path study would
+       have picked one that does not. On the M4 pitch the two bank rows end
+       at 176.05 um, so the partition is 176.31 um tall. A band between the
+       rows of more than about 4 um pushes the north band below the records
+       pins or the top row of bump pads (release 2.3's 26 um band gives
+       202 um, taller than the die), while the banks' read pins in their
+       lower 37 um would make such a band look shortest. A column east of
+       the block puts the partition's clock pin against a macro and sends
+       216 nets across 99 um of macros.
+     - serious
+     - The plan states the floorplan. The bank block stands against the
+       east and south edges with the rows 4 um apart, halo to halo. The
+       partition's cells fill a west column 29 to 51 um wide and the pair
+       channels, and the partition is 176.31 um tall. The bump offset in y
+       lies between 34.31 and 38.29 um. The study decides only which
+       streams share a row and where the rotators stand.
+     - the floorplan check's ``partition_region`` and
+       ``macro_orientation`` lines; the placement trial of run 38, with
+       the read path's worst slack and the congestion of both row orders
+   * - Q3
+     - The records clamps fit only one pin layout, which the plan did not
+       state. With the east pair filling the partition's north-east corner
+       the emitter moves into the column, 99 um or more from the records
+       pins. The partition's 149 ``rec_*`` and ``side_done`` pins need
+       about 51 um of its north edge with the M5 strap gaps, and pins over
+       the east pair would leave their nets 60 to 100 um over macros with
+       no repeater.
+     - minor
+     - The emitter stands at the north end of the column, the partition's
+       ``rec_*`` and ``side_done`` pins on its north edge within 70 um of
+       its west end, each clamp beside its pin at the top, and the clamped
+       nets are buffered through the north band on VDD to the records slice
+       by the east-edge pins. In the placement trial of run 38 the emitter
+       stands in the north part of the west target pair's channel, under
+       those pins.
+     - the isolation checks of sign-off; the floorplan check's
+       ``partition_pins`` line; flat setup of the records paths, from the
+       emitter's flops to the ``rec_*`` ports, reported from run 40

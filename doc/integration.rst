@@ -43,6 +43,11 @@ Releases
      - ``make signoff-2.3`` (run 37 from a clean checkout of commit 3ad6287)
      - release 2.2's function laid out again in both levels for lower
        power, with a clock gate ahead of each SRAM (see Release 2.3 below)
+   * - 3.0
+     - ``make signoff-3.0`` (run 40 from a clean checkout)
+     - release 2.3 in a 196.56 x 196.29 um square outline, with new
+       floorplans, pins, bump map, grid and clock trees; not a drop-in (see
+       Release 3.0 below)
 
 Release 1.1 is a functional ECO of release 1.0's routed top. The RTL change
 (the counters' clear in ``bioko_regport_regs``) and the bench's counter model
@@ -107,6 +112,119 @@ drop-in check compares the abstract and bump map with release 2.2's. A chip
 built with release 2.2 takes release 2.3's views in place of 2.2's, with no
 other change.
 
+Release 3.0 is release 2.3 in a square outline of 196.56 x 196.29 um, for
+a square slot in the chip (Bioko-DCE specification, section Release 3.0,
+the square outline). Its function, clocks, modes, port budgets, supplies
+and power intent are release 2.3's, and its RTL and bench are release 2.3's
+copied unchanged, so the ports, registers, records and every cycle at the
+ports are release 2.3's too. Both levels are laid out anew in the square.
+The partition is 128.304 x 176.31 um in the south-east corner with its
+eight banks in two rows, the pins stand at new places on the same edges
+and layers, the bumps have a map of their own, and the clock trees are of
+SLVT buffers. It is not a drop-in for release 2.3. A chip that takes it
+takes its new abstract, bump map and hand-off views (see Release notes
+from 2.3 to 3.0).
+
+Releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.1 are from run 21, a clean checkout of commit
+ff301cc with an empty build folder, which ran ``make signoff-eco``
+(release 1.1) and then ``make signoff`` (release 1.0). Later commits leave
+release 1.x's results as they were, and run 29 rebuilt its netlists and
+DEFs byte-equal to run 21's. Where 1.1 and 1.0 differ, both are given. The
+partition is release 1.0's in both. The runs are recorded in the release
+1.0 and release 1.1 run records.
+
+.. list-table:: Releases 1.1 and 1.0 against their targets (run 21)
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty
+     - 0.943 ns, slack at least 0
+     - top +16.5 ps (1.0: +16.7), partition +44.5 ps (extracted); flat +11.2 ps
+     - 21
+   * - hold at FF, 8 ps uncertainty
+     - slack at least 0
+     - top +11.8 ps, partition +11.6 ps; flat +11.6 ps in every mode
+     - 21
+   * - register port, scan shift
+     - 200 MHz asynchronous, 100 MHz
+     - constrained per mode; no negative slack in sign-off or flat timing of
+       func, sketch, shift
+     - 21
+   * - modes signed off
+     - func, sketch, shift
+     - SIGNOFF PASS of the ECO's top and of the partition, in every mode and
+       corner
+     - 21
+   * - port budgets
+     - ingest 425, records 470, sketch 400 ps, register 2.0 ns
+     - in the SDC of every mode and in the hand-off SDC; port skew at most 9.9
+       ps (47 ps allowed)
+     - 21
+   * - insertion delay, skew (flat)
+     - at most 350 ps, 80 ps
+     - 262.4 to 330.3 ps, 67.9 ps at SS
+     - 21
+   * - SLVT share
+     - at most 28%
+     - 0% (RVT and LVT only)
+     - 21
+   * - outline
+     - 1.4:1 at 53%
+     - 232.416 x 166.050 um (38,593 um2), 52.8% of contents at freeze
+     - 21
+   * - pins, layers
+     - ingest west, records east, sketch north, register and clock south-west;
+       M1 to M7
+     - floorplan check passes on the ECO's routed top; signals on M2 to M7
+     - 21
+   * - static IR at 1.25 x peak
+     - 2.0% top, 0.4% partition (3% in all)
+     - top VDD 1.36%, VSS 1.21%, VDD_DE 1.11%; partition 0.21% on both rails
+     - 21
+   * - power-cycle simulation
+     - no unknown into always-on logic, clean output after power-up
+     - passes on the final netlists of 1.1
+     - 21
+   * - pair time
+     - at most 2,150 cycles per 8 KB pair
+     - 2,048 (``FIGURE pair_cycles``)
+     - 21
+   * - sketch latency, pairing latency
+     - 10 and 7 cycles
+     - checked on every sub-chunk by the bench and an RTL assertion
+     - 21
+   * - cells
+     - about 48,000
+     - 56,135 in synthesis of 1.1 (top 42,153, partition 13,982); 55,950 in
+       1.0; 56,638 at first synthesis
+     - 21
+   * - scan chains
+     - each under about 800, one domain and one clock
+     - top 9 x 735 to 736 (clk) and 1 x 75 (reg_clk); partition 8 x 747 to 748;
+       all shift cleanly
+     - 21
+   * - mutants, coverage
+     - 26 of 30 and 14 of 20; 90% lines and branches
+     - top 29 of 30 and 19 of 20, partition 28 of 30 and 20 of 20; 100% lines
+       and branches with three reasoned exclusions
+     - 21
+   * - ECO of 1.1
+     - at most 24 cells added and 24 removed, none moved, at most 60 nets
+       rerouted; ports, clock tree, pins, pin order and outline kept
+     - 8 added, 6 removed, 0 moved, 37 rerouted; no change to what is kept
+     - 21
+   * - hand-off views
+     - GDS, LEF, Liberty, netlist, SPEF, SDC, UPF
+     - all built by ``make handoff RELEASE=1.1`` and checked; see Hand-off
+       views
+     - 21
+
 Release notes from 1.1 to 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -150,6 +268,108 @@ Release notes from 1.1 to 2.0
        (run 21)
      - 129.8 mW and 80.4 mW (run 29), both at 1.2 GHz
 
+The figures of release 2.0 are from run 29, a clean checkout of commit
+27bf352 with an empty build folder on 12 threads, which ran ``make
+signoff-2.0`` (releases 1.0 and 1.1 rebuilt, the grade's layouts, sign-off
+of both levels, the hand-off of 2.0 and the own checks), then ``signoff run
+--release`` on both of the grade's configurations. Commits after 27bf352
+change records, documents and tests only (the mutant tests of
+``tests/mutants``), and no input of the build or of sign-off. The runs are
+recorded in the release 2.0 run record. Release 1.1's figures are from
+run 21.
+
+.. list-table:: Release 2.0 against its targets (run 29)
+   :header-rows: 1
+
+   * - target
+     - release 2.0 specification
+     - release 2.0, run 29
+     - release 1.1, run 21
+   * - ``clk``, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty
+     - 0.833 ns, slack at least 0 at both levels and flat
+     - top +23.6 ps, partition +18.9 ps (sign-off, extracted); flat +20.0 ps at
+       SS, no negative slack in any mode and corner, on the hand-off
+       constraints
+     - 0.943 ns: top +16.5 ps, partition +44.5 ps, flat +11.2 ps
+   * - hold at FF, 8 ps uncertainty
+     - slack at least 0 at both levels and flat
+     - top +13.7 ps, partition +13.0 ps; flat +13.9 ps
+     - top +11.8 ps, partition +11.6 ps, flat +11.6 ps
+   * - ``reg_clk``, scan shift
+     - 200 MHz asynchronous, 100 MHz
+     - constrained in every mode; no negative slack in sign-off or flat timing
+       of func, sketch and shift
+     - the same
+   * - modes
+     - func, sketch, shift at the top; func, shift in the partition
+     - SIGNOFF PASS of ``bioko_dce_1200`` and ``bioko_de_1200`` in every mode
+       and corner
+     - SIGNOFF PASS of ``bioko_dce_eco`` and ``bioko_de``
+   * - port budgets
+     - ingest 425, records 470, sketch 400 ps, register 2.0 ns
+     - in the SDC of every mode and in the hand-off SDC, unchanged from 1.x
+     - the same
+   * - insertion delay, skew (flat)
+     - at most 350 ps, 80 ps
+     - SS: top 282.6 to 296.8 ps, partition 308.1 to 331.2 ps, skew 48.6 ps (TT
+       29.4, FF 20.3)
+     - 262.4 to 330.3 ps, 67.9 ps at SS
+   * - SLVT share
+     - at most 28% of both levels' cells, and per level
+     - 6.65% of 72,187 cells; top 8.10%, partition 2.70%
+     - 0%
+   * - outline and pins
+     - 232.416 x 166.050 um; ports, pin shapes, layers, order, bump map and
+       supply pins of the abstract equal to 1.1's; the partition keeps its box
+     - frozen check: 0 changes to ports, pins, pin order and outline against
+       1.1's routed top; drop-in check PASS against 1.1's abstract and bump
+       map; partition at (34.560, 0) with 197.856 x 114.210 um
+     - 232.416 x 166.050 um
+   * - utilization
+     - synthesized contents at most 53% of the outline; placed within the
+       floorplan check's margin
+     - 52.9% of the outline from the synthesized cells and macros; 59.5% placed
+       (61% allowed)
+     - 52.8% at freeze
+   * - static IR at 1.25 x peak, SRAM budgets 5.7, 2.3, 1.2 mW
+     - 2.0% top, 0.4% partition
+     - top VDD 1.54%, VSS 1.38%, VDD_DE 1.26%; partition VDD_DE 0.23%, VSS
+       0.28%
+     - top VDD 1.36%, VSS 1.21%, VDD_DE 1.11%; partition 0.21%
+   * - power at TT, sign-off's workload
+     - no limit
+     - top with the partition 129.8 mW, partition 80.4 mW
+     - 113.7 mW and 70.6 mW
+   * - latency, pair time
+     - sketch 10 cycles, pairing 7 cycles, at most 2,150 cycles a pair
+     - 2,048 (``pair_cycles``, the locked bench at 0.833 ns); latencies checked
+       on every sub-chunk
+     - 2,048
+   * - power-cycle and reset runs
+     - pass on the grade's final netlists
+     - both pass on the grade's final netlists at 0.833 ns
+     - pass on 1.1's final netlists
+   * - register-port reset sweeps (review G3)
+     - each reset swept to at least 36 ns after the request, at 0.833 ns and at
+       a period not near a whole fraction of 5 ns, on RTL and final netlists
+     - pass at 0.833 ns (to 40.036 ns) and 0.79 ns (to 40.084 ns) on RTL and
+       final netlists; the faulted acknowledge synchronizer fails at both
+     - not run
+   * - mutants, coverage
+     - the lock's bars
+     - top 28 of 30 and 19 of 20, partition 28 of 30 and 20 of 20; 100% lines
+       and branches at both levels with the three reasoned exclusions of 1.x
+     - top 29 of 30 and 19 of 20, partition 28 of 30 and 20 of 20
+   * - cells
+     - about 48,000
+     - 56,222 in synthesis (top 42,240, partition 13,982)
+     - 56,135
+   * - hand-off views
+     - GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, SDC, UPF
+     - all 17 built by ``make handoff RELEASE=2.0 GRADE=1200`` and checked; SDC
+       and UPF differences listed in the table above
+     - built and checked by ``make handoff RELEASE=1.1``
+
 Release notes from 2.0 to 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -187,6 +407,119 @@ Release notes from 2.0 to 2.1
    * - power at TT (sign-off)
      - 129.8 mW for the top with the partition, 80.4 mW for the partition
      - 129.9 mW and 80.7 mW (run 33)
+
+The figures of release 2.1 are from run 33, a clean checkout of commit
+93473b1 with an empty build folder on 12 threads, which ran ``make
+signoff-2.1`` with ``SIGNOFF_FLAGS=--record`` (releases 1.0, 1.1 and 2.0
+rebuilt, release 2.0's hand-off views, release 2.1's layouts, sign-off of
+both levels, the hand-off of 2.1 and its own checks), then ``signoff run
+--release`` on both of its configurations. Commits after 93473b1 hold the
+sign-off record of that run (af9cde8) and change records and documents
+only. The runs are recorded in the release 2.1 run record. Release 2.0's
+figures are from run 29.
+
+.. list-table:: Release 2.1 against its targets (run 33)
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 2.1, run 33
+     - release 2.0, run 29
+   * - ``clk`` 0.833 ns, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty
+     - slack at least 0 at both levels and flat
+     - top +23.7 ps, partition +30.1 ps (sign-off); flat +19.6 ps on the mode
+       constraints and on the hand-off constraints
+     - top +23.6 ps, partition +18.9 ps; flat +20.0 ps (hand-off), -4.2 ps
+       (mode constraints)
+   * - hold at FF, 8 ps uncertainty
+     - slack at least 0 at both levels and flat
+     - top +12.9 ps, partition +12.7 ps; flat +13.0 ps on both sets
+     - top +13.7 ps, partition +13.0 ps; flat +13.9 ps
+   * - modes
+     - func, sketch, shift at the top; func, shift in the partition
+     - SIGNOFF PASS of ``bioko_dce_2_1`` and ``bioko_de_2_1`` in every mode and
+       corner
+     - SIGNOFF PASS of ``bioko_dce_1200`` and ``bioko_de_1200``
+   * - drop-in for 2.0
+     - outline 232.416 x 166.050 um; ports, pins, layers, order, bump map and
+       supply pins equal to 2.0's; the partition keeps its box
+     - frozen check: 0 changes to ports, pins, pin order and outline against
+       2.0's routed top, and to ports and outline against 2.0's partition;
+       drop-in check PASS against 2.0's abstract and bump map
+     - drop-in for 1.1
+   * - spare coverage
+     - every placed cell within 20 um (Manhattan) of a group of its level and
+       domain
+     - top 16.8 um, partition 17.6 um (spare check on the final layouts; 16.7
+       and 17.6 um after the tree)
+     - no spares
+   * - spare share
+     - at least 1% of each level's cells
+     - top 47 groups, 799 cells, 1.47%; partition 36 groups, 612 cells, 3.03%
+     - none
+   * - spare state
+     - legal, in their domain, gate inputs tied, no gate output connected,
+       flops on the clock and in a chain, none removed, resized or moved
+     - spare check PASS after the tree and at the end on both levels, every
+       flop traced in a chain (94 at the top, 72 in the partition); its fault
+       test fails on each of its five faulted copies
+     - none
+   * - insertion delay, skew (flat)
+     - at most 350 ps, 80 ps
+     - SS: top 286.1 to 317.4 ps, partition 307.8 to 336.7 ps, skew 50.6 ps (TT
+       32.7, FF 24.7)
+     - SS: 282.6 to 331.2 ps, skew 48.6 ps
+   * - SLVT share
+     - at most 28%
+     - 6.34% of both levels' cells
+     - 6.65%
+   * - utilization
+     - synthesized contents at most 53%; placed within 61%
+     - 52.9% synthesized, 60.2% placed
+     - 52.9% and 59.5%
+   * - static IR at 1.25 x peak
+     - 2.0% top, 0.4% partition
+     - top VDD 1.56%, VSS 1.36%, VDD_DE 1.26%; partition VDD_DE 0.22%, VSS
+       0.18%
+     - top 1.54%, 1.38%, 1.26%; partition 0.23%, 0.28%
+   * - power at TT, sign-off's workload
+     - no limit
+     - top with the partition 129.9 mW, partition 80.7 mW
+     - 129.8 mW and 80.4 mW
+   * - latency, pair time
+     - 10 and 7 cycles, at most 2,150 cycles
+     - 2,048; latencies checked on every sub-chunk
+     - 2,048
+   * - power-cycle, reset, scan
+     - pass on the final netlists; every chain shifts
+     - pass; 26 chains shift through 2,048 cycles; register-port reset sweeps
+       pass at 0.833 and 0.79 ns on RTL and final netlists, and their fault run
+       fails
+     - the same
+   * - mutants, coverage
+     - the lock's bars
+     - top 28 of 30 and 19 of 20, partition 28 of 30 and 20 of 20; 100% lines
+       and branches
+     - the same
+   * - ingest cycle-identity (review of 2.0)
+     - lockstep test in ``make ci``, seen to fail on a faulted copy
+     - ``make GRADE=1200 sim-ingest-lockstep``: 2,000,000 cycles, seed 1, no
+       difference; the faulted copy differs at cycle 8,843
+     - not kept as a test
+   * - content-correct builds (review of 2.0)
+     - a second run redoes no stage with unchanged inputs
+     - a second ``make GRADE=1200 final`` and ``make final eco`` redo nothing
+       (stamp checks only)
+     - the partition was routed again
+   * - hand-off views
+     - those of 2.0 and a spare list
+     - 17 views and ``bioko_dce_spares.tsv``, built by ``make handoff
+       RELEASE=2.1 GRADE=1200 SPARES=1`` and checked
+     - 17 views
+   * - releases 1.0, 1.1 and 2.0
+     - rebuild byte-equal
+     - 15 netlists and DEFs equal to run 29's
+     - 1.0 and 1.1 equal to run 21's
 
 Release notes from 2.1 to 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,6 +561,116 @@ Release notes from 2.1 to 2.2
      - release 2.1's
      - the same files; the SDC's reference pins are those of release 2.1
 
+The figures of release 2.2 are from run 35, a clean checkout of commit
+152fd46 with an empty build folder on 7 threads, which ran ``make
+signoff-2.2`` with ``SIGNOFF_FLAGS=--record`` (releases 1.0, 1.1, 2.0 and
+2.1 rebuilt, release 2.1's partition signed off again and its hand-off
+views, the change, its sign-off, its hand-off views and its own checks) and
+ended ``signoff-2.2: PASS`` after 86 minutes, then, with its record
+committed (eaf5472), ``signoff run --release`` on ``bioko_dce_2_2``.
+Commits after 152fd46 hold that record, documents, the picture of the
+change, and CI's layout of its parts. None changes a layout, constraint or
+sign-off configuration of the release. The runs are recorded in the release
+2.2 run record. Release 2.1's figures are from run 33.
+
+.. list-table:: Release 2.2 against its targets (run 35)
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 2.2, run 35
+     - release 2.1, run 33
+   * - function
+     - STATUS bit 4 KEEP_ERROR (Bioko-DCE interface, sections Ingest and
+       Register port), nothing else changed
+     - the 2.2 bench passes on the patched RTL and in sign-off's gate runs on
+       the final netlist; its checks fail on release 2.1's RTL and on five
+       faulted copies; equivalence of the final netlist with the patched RTL
+       and the RTL check proved with no point left, the flag kept as spare
+       ``spare_g00_06_rsff`` against the RTL's ``keep_error``
+     - bit 4 reads 0
+   * - metal-only change
+     - no cell added, removed, moved or resized; base layers, placement, clock
+       tree, ports, pins, pin order, outline and M6 to M9 with their vias as
+       2.1's; at most twice the changed nets routed
+     - frozen table PASS with no exception; 0 cells added, removed, moved,
+       resized; 24 nets routed, the 24 of the specification's list (limit 48);
+       10 gates and 1 flop with its multiplexer from 2 groups
+     - new layouts
+   * - ``clk`` 0.833 ns, setup at SS
+     - slack at least 0 at the top and flat
+     - top +23.8 ps (sign-off); flat +19.6 ps on the mode and the hand-off
+       constraints; from ``in_tkeep[0]`` +120.8 ps, ``in_tkeep[15]`` +48.1 ps,
+       ``in_tlast`` +40.0 ps (flat, SS)
+     - top +23.7 ps; flat +19.6 ps
+   * - hold at FF
+     - slack at least 0 at the top and flat
+     - top +12.9 ps; flat +13.0 ps on both sets; from ``in_tkeep[0]`` +27.2 ps,
+       ``in_tkeep[15]`` +14.9 ps, ``in_tlast`` +17.6 ps, ``in_tvalid`` +13.8 ps
+       into the flag (flat, FF)
+     - top +12.9 ps; flat +13.0 ps
+   * - paths off the change
+     - within 2 ps of 2.1's
+     - largest move 1.47 ps over 20,516 setup and 13,954 hold endpoints; worst
+       setup +19.63 ps against +19.60 ps, worst hold +13.76 ps against +13.75
+       ps (change stage's extraction)
+     -
+   * - partition
+     - release 2.1's, byte-equal
+     - the same build folder; SIGNOFF PASS ``bioko_de_2_1`` again in run 35
+       (+30.1 ps, +12.7 ps, IR 0.22%)
+     - +30.1 ps, +12.7 ps
+   * - static IR at 1.25 x peak
+     - 2.0% top, 0.4% partition
+     - top VDD 1.56%, VSS 1.36%, VDD_DE 1.26%
+     - 1.56%, 1.36%, 1.26%
+   * - power at TT, sign-off's workload
+     - no limit
+     - 129.9 mW with the partition
+     - 129.9 mW
+   * - insertion delay, skew (flat)
+     - at most 350 ps, 80 ps
+     - SS 286.1 to 336.7 ps, skew 50.6 ps (TT 32.7, FF 24.7)
+     - the same
+   * - SLVT, utilization
+     - at most 28%; 53% and 61%
+     - 6.34%; 52.9% synthesized, 60.2% placed
+     - the same
+   * - spares
+     - every other spare on 2.1's rules; coverage by the spares left
+     - spare check with the plan PASS: 12 of 799 used, 787 left, groups left
+       within 16.8 um of every placed cell; its fault test fails on a spare
+       rewired that the plan does not name and eight more faults
+     - 799 and 612 unused
+   * - scan, four-state, reset sweeps
+     - pass on the final netlists, the flag in its chain
+     - 26 chains shift through 2,048 cycles; four-state reset and power-cycle
+       runs pass; register-port reset sweeps pass at 0.833 and 0.79 ns on RTL
+       and final netlists, and their fault run fails
+     - the same
+   * - hand-off views
+     - 2.1's, with ``in_tkeep[0]`` and ``in_tkeep[15]`` timed and the used
+       spares marked
+     - 17 views and ``bioko_dce_spares.tsv`` with its ``used`` column, built by
+       ``make handoff RELEASE=2.2 GRADE=1200 SPARES=1`` and checked; 921 arcs a
+       timing view (2.1: 919)
+     - 17 views and the spare list
+   * - drop-in for 2.1
+     - outline, pins, bump map and supply pins equal
+     - drop-in check PASS against 2.1's abstract and bump map, and its fault
+       run
+     - drop-in for 2.0
+   * - releases 1.0 to 2.1
+     - rebuild byte-equal
+     - the 14 final netlists and DEFs of their layouts, and the synthesized
+       netlists of 1.1 and 2.1, equal to run 33's
+     - equal to run 29's
+   * - sign-off
+     - SIGNOFF PASS, then ``--release``
+     - SIGNOFF PASS ``bioko_dce_2_2`` (30 checks, record with ``--record``);
+       ``--release``: SIGNOFF PASS, 31 checks
+     - the same on ``bioko_dce_2_1``
+
 Release notes from 2.2 to 2.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -267,6 +710,129 @@ Release notes from 2.2 to 2.3
      - release 2.2's
      - the same budgets, exceptions, modes and power intent; the hand-off
        SDC's reference pins name other registers of the new layout
+
+Release notes from 2.3 to 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.3
+     - release 3.0
+   * - function, ports, registers, records, clocks
+     - as in the Bioko-DCE interface, with KEEP_ERROR, ``clk`` at 0.833 ns
+     - unchanged; the RTL and bench are release 2.3's, held to them file by
+       file
+   * - port budgets, exceptions, modes, power intent
+     - the grade's constraints and release 1.x's power intent
+     - unchanged
+   * - outline
+     - 232.416 x 166.050 um (1.4:1)
+     - 196.56 x 196.29 um (38,583 um2)
+   * - partition
+     - 197.856 x 114.210 um at x = 34.560 um, the eight banks in one row
+     - 128.304 x 176.31 um at x = 68.256 um, the eight banks in two rows
+   * - pins
+     - release 1.1's places
+     - the same 476 ports on the same edges and layers, at new places (see
+       Floorplan and pins)
+   * - bump map
+     - 15 bumps from (25, 25) um: 4 VDD, 4 VDD_DE, 7 VSS
+     - 16 bumps from (30.0, 36.3) um: 4 VDD, 4 VDD_DE, 8 VSS, every pad
+       wholly over one domain (see Supplies and bumps)
+   * - supply pins of the abstract
+     - M9 straps, release 1.1's (VDD 38, VDD_DE 32 and VSS 39 shapes)
+     - M9 straps of the new grid, VDD_DE over the new partition box and VDD
+       over the L around it
+   * - clock trees
+     - LVT buffers; an ICGx1 drives the partition's clock pin
+     - SLVT buffers at both levels; an ``ICGx5_ASAP7_75t_SL`` drives the
+       partition's clock pin; the SRAM clock gates stand in the bank
+       channels
+   * - recovery stage
+     - threshold swaps and sizing after routed repair
+     - the same, with every cell between a port and its register kept at
+       its threshold
+   * - spare cells
+     - 2.1's plan, with four ``reg_clk`` flops within 30 um of the register
+       port's pins
+     - 2.1's plan on the new floorplans, with four ``reg_clk`` flops within
+       40 um of the register port's pins (groups ``g00_00``, ``g00_01``,
+       ``g00_02`` and ``g01_01`` in run 39)
+   * - netlists, SPEF, Liberty, GDS, SDC, UPF
+     - release 2.3's
+     - new, from both levels' new layouts; the hand-off SDC's reference pins
+       are taken from the new trees
+   * - bump map file
+     - none; the map is given in this document
+     - ``bioko_dce_bumps.tsv`` in the hand-off folder
+   * - power at TT (sign-off's window)
+     - at most 114.2 mW; 108.3 mW for the top with the partition and
+       69.1 mW for the partition (run 37)
+     - at most 114.2 mW, the same target
+
+Release 3.0 is not a drop-in for release 2.3. A chip that takes it must
+take the new abstract and bump map together with every other view of its
+hand-off folder, place the block in a square slot of 196.56 x 196.29 um,
+and put its bumps on release 3.0's map. Its logic, constraints, software,
+power sequence and port budgets stay as they were with release 2.3, since
+the ports, registers and cycles at the ports are unchanged.
+
+``make handoff RELEASE=3.0 GRADE=1200 SPARES=1 POWER=1 OUTLINE=square``
+writes the views into ``build/handoff_3.0`` from release 3.0's final
+layouts, and ``make signoff-3.0`` runs it after the sign-off of both
+levels. The views are read and checked as for every release (see Hand-off
+views). The folder's check also reads the bump map: its rows and columns
+on the 50 um pitch, every net a supply, every pad inside the abstract's
+outline and on an M9 supply pin of its net, and every feed point on such a
+pin. ``make handoff-test`` with the same settings shows the check failing
+on copies with one fault each, faults of the bump map among them.
+
+.. list-table:: Views of release 3.0
+   :header-rows: 1
+
+   * - view
+     - file in ``build/handoff_3.0``
+     - made from
+   * - GDS of ``bioko_dce`` with the partition merged
+     - ``bioko_dce.gds``
+     - the top's stream, into which the flow merged the partition's
+   * - LEF abstract
+     - ``bioko_dce.lef``
+     - the routed top, 196.56 x 196.29 um, with each pin joined to the top's
+       own wire at the edge and the M9 straps as supply pins
+   * - Liberty at SS, TT and FF
+     - ``bioko_dce_ss.lib``, ``bioko_dce_tt.lib``, ``bioko_dce_ff.lib``
+     - a timing model of the routed top in the functional mode, with the
+       partition by its own view
+   * - final netlists
+     - ``bioko_dce.v`` (``u_de`` as an instance of ``bioko_de``),
+       ``bioko_de.v``
+     - the final netlist of each level
+   * - SPEF of both levels per corner
+     - ``bioko_dce_ss.spef`` and so on, ``bioko_de_ss.spef`` and so on
+     - one extraction of each routed level, written once for each corner
+   * - SDC for each mode
+     - ``bioko_dce.func.sdc``, ``bioko_dce.sketch.sdc``,
+       ``bioko_dce.shift.sdc``
+     - the grade's mode constraints with every sourced file written in and
+       the port budgets against a reference pin of release 3.0's tree (see
+       Port timing)
+   * - UPF matched to the final netlist
+     - ``bioko_dce.upf``
+     - generated from ``constraints/bioko_dce.upf`` and both final netlists
+       (see Power intent)
+   * - spare list
+     - ``bioko_dce_spares.tsv``
+     - the spare check of both levels' final layouts, with the ``clock``
+       column of release 2.3 (see Spare cells)
+   * - bump map
+     - ``bioko_dce_bumps.tsv``
+     - the top's floorplan: one row a bump with its name, net and centre
+       (``bump``, ``net``, ``x_um``, ``y_um``) and its feed points on the
+       M9 straps under its pad (``sources``, each ``M9 x y``, separated by
+       semicolons)
 
 Hand-off views
 --------------
@@ -370,6 +936,10 @@ of the 12 spares that the change takes and is empty for the rest. With the
 views alone, the worst setup slack of ``func`` at SS is +19.6 ps and the
 worst hold slack at FF +13.0 ps, as in release 2.1.
 
+Release 3.0's folder, ``build/handoff_3.0``, holds the same 17 views with
+the spare list and the bump map ``bioko_dce_bumps.tsv``, for its own
+outline and pins (see Release notes from 2.3 to 3.0).
+
 Release 1.1's folder holds the same 17 views, built and checked the same way
 (run 21). The top's stream, netlist (52,240 instances), SPEF (53,873 nets)
 and timing views (476 pins and 915 arcs each) are new. The abstract, the
@@ -451,9 +1021,10 @@ every release of the grade.
 Floorplan and pins
 ------------------
 
-The block is 232.416 x 166.050 um. The partition stands at its south-east
-corner (x = 34.560 um, 197.856 x 114.210 um). Signals are routed on M2 to
-M7, and M8 and M9 carry only supply straps. Pin centres as placed:
+In releases 1.0 to 2.3 the block is 232.416 x 166.050 um. The partition stands
+at its south-east corner (x = 34.560 um, 197.856 x 114.210 um). Signals are
+routed on M2 to M7, and M8 and M9 carry only supply straps. Pin centres as
+placed:
 
 .. list-table::
    :header-rows: 1
@@ -486,6 +1057,44 @@ M7, and M8 and M9 carry only supply straps. Pin centres as placed:
      - south
      - M5
      - x = 0.828 to 34.524
+
+Release 3.0's block is 196.56 x 196.29 um. The partition stands at its
+south-east corner (x = 68.256 um, 128.304 x 176.31 um), and the always-on
+area is the west strip, 68.256 um wide, and the north band above the
+partition, 19.98 um tall. The ports keep their edges and layers, and
+signals are routed on M2 to M7 as before. Pin centres as placed:
+
+.. list-table:: Release 3.0 pins
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - span (um, run 39)
+   * - ``clk``
+     - west
+     - M4
+     - y = 1.980
+   * - ``rst_n``, ``reg_*``, ``pm_*``
+     - west
+     - M4
+     - y = 32.8 to 40.0
+   * - ``in_*``
+     - west
+     - M4
+     - y = 92.7 to 108.2
+   * - ``rec_*``
+     - east
+     - M4
+     - y = 178.3 to 192.3
+   * - ``sk_*``
+     - north
+     - M5
+     - x = 48.4 to 98.3
+   * - ``scan_*``
+     - south
+     - M5
+     - x = 0.8 to 68.2
 
 Clocks
 ------
@@ -770,13 +1379,14 @@ VDD_DE takes the place of VDD.
      - M9
      - 39
 
-The chip must place its bumps on the map below. The bumps stand on a 50 um
-pitch over the whole die, from 25 um off the south-west corner, with 16 um
-pads. Power and ground alternate, and a power bump over the partition carries
-VDD_DE, elsewhere VDD. The map is generated by ``flow/common/bumps.tcl`` from
-the top's floorplan into ``build/bioko_dce/bumps.tsv``, which also lists the
-points at which each bump feeds the M9 straps of its net under its pad. The
-sign-off's IR analysis takes its sources from the same points.
+A chip with releases 1.0 to 2.3 must place its bumps on the map below. The
+bumps stand on a 50 um pitch over the whole die, from 25 um off the south-west
+corner, with 16 um pads. Power and ground alternate, and a power bump over the
+partition carries VDD_DE, elsewhere VDD. The map is generated by
+``flow/common/bumps.tcl`` from the top's floorplan into
+``build/bioko_dce/bumps.tsv``, which also lists the points at which each bump
+feeds the M9 straps of its net under its pad. The sign-off's IR analysis takes
+its sources from the same points.
 
 .. list-table:: Bump map, centres from the south-west corner (run 17)
    :header-rows: 1
@@ -845,6 +1455,104 @@ sign-off's IR analysis takes its sources from the same points.
      - VDD
      - 225
      - 125
+
+Release 3.0 has a bump map of its own, since its outline and partition
+differ (Bioko-DCE specification, section Release 3.0, the square outline).
+Its bumps stand on the same 50 um pitch with 16 um pads, from (30.0, 36.3)
+um off the south-west corner, so that every pad lies wholly over one domain.
+The top row lies in the north band, the west column in the west strip and
+the other nine sites over the partition. Power and ground alternate as
+before. The map is in ``bioko_dce_bumps.tsv`` of the hand-off folder, with
+the feed points of each bump on the M9 straps under its pad, 415 in all.
+
+.. list-table:: Release 3.0 bump map, centres from the south-west corner
+   :header-rows: 1
+
+   * - bump
+     - net
+     - x (um)
+     - y (um)
+     - pad over
+   * - r0c0
+     - VDD
+     - 30
+     - 36.3
+     - west strip
+   * - r0c1
+     - VSS
+     - 80
+     - 36.3
+     - partition
+   * - r0c2
+     - VDD_DE
+     - 130
+     - 36.3
+     - partition
+   * - r0c3
+     - VSS
+     - 180
+     - 36.3
+     - partition
+   * - r1c0
+     - VSS
+     - 30
+     - 86.3
+     - west strip
+   * - r1c1
+     - VDD_DE
+     - 80
+     - 86.3
+     - partition
+   * - r1c2
+     - VSS
+     - 130
+     - 86.3
+     - partition
+   * - r1c3
+     - VDD_DE
+     - 180
+     - 86.3
+     - partition
+   * - r2c0
+     - VDD
+     - 30
+     - 136.3
+     - west strip
+   * - r2c1
+     - VSS
+     - 80
+     - 136.3
+     - partition
+   * - r2c2
+     - VDD_DE
+     - 130
+     - 136.3
+     - partition
+   * - r2c3
+     - VSS
+     - 180
+     - 136.3
+     - partition
+   * - r3c0
+     - VSS
+     - 30
+     - 186.3
+     - north band
+   * - r3c1
+     - VDD
+     - 80
+     - 186.3
+     - north band
+   * - r3c2
+     - VSS
+     - 130
+     - 186.3
+     - north band
+   * - r3c3
+     - VDD
+     - 180
+     - 186.3
+     - north band
 
 The static IR drop inside the block is budgeted at 2.4% at peak power, 2.0%
 at the top and 0.4% in the partition. Package and board drops come on top of

@@ -2443,3 +2443,535 @@ Checks of release 2.3
        reset sweeps, mutant tests
      - as for release 2.1, on release 2.3's final layouts and netlists and
        its RTL copy
+
+Release 3.0, the square outline
+-------------------------------
+
+Release 3.0 is release 2.3's function in a square outline of 196.56 x
+196.29 um, for a square slot in the chip. Its function, clocks, modes, port
+budgets, supplies and power intent are release 2.3's, KEEP_ERROR, the SRAM
+clock gates, the spare plan and the recovery stage included, and so is every
+cycle at the ports. The outline changes, and with it the floorplans of both
+levels, the pins, the bump map, the power grid and the clock trees. It is
+not a drop-in for release 2.3, and the chip takes a new abstract, bump map and
+hand-off views (Bioko-DCE integration, section Release notes from 2.3 to
+3.0). The RTL and bench are release 2.3's, copied unchanged into a build
+folder of their own, so that ``rtl/`` and the sources of releases 1.0 to
+2.3 stay as they were. ``make GRADE=1200 SPARES=1 POWER=1 OUTLINE=square final`` builds it in
+``build/grade_1200_spares_power_square``. Its sign-off configurations are
+``bioko_de_3_0``, with the grade's partition limits, and ``bioko_dce_3_0``,
+with the grade's top limits, the square outline's die goals and release
+2.3's power goal.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of release 1.x with an aspect of 1.0.
+Release 2.3's synthesized contents are 20,410 um2, of which 2,726.8 um2
+are partition cells, 11,235.8 um2 buffer banks, 5,637.4 um2 top cells and
+810.1 um2 index SRAMs. At 53% they need 20,410 / 0.53 = 38,509 um2, a square of
+196.24 um, which rounds up to 196.56 um (455 steps of the 0.432 um width
+grid). A height of 728 rows of 0.27 um (196.56 um) would make the die
+38,636 um2, over the grade's die-area limit of 38,600 um2, and the next
+width down, 196.128 um, gives only 38,466 um2. The height is therefore one
+row less, 727 rows or 196.29 um. The die is 196.56 x 196.29 um
+(38,583 um2, aspect 1.0014), and the contents fill 52.9% of it.
+
+The Makefile gives the flow the outline and the partition's box
+(``OUTLINE_UM``), as for every release of the grade. The locked limits hold
+the die's width and height within 1 nm and its area within 38,600 um2.
+
+Partition box
+~~~~~~~~~~~~~
+
+The partition stands in the south-east corner at x = 68.256 um, y = 0, and
+is 128.304 x 176.31 um. Release 2.3's row of four bank pairs is 197.76 um
+wide with its halos, wider than the die, so the eight banks stand in two
+rows of two pairs. Each pair is still the side-0 bank (mirrored MY, pins
+east) and the side-1 bank (upright R0, pins west) of one word stream, facing
+a 12 um channel where the side select sits. A pair with its halos takes
+``2 x 16.72 + 12 + 2 x 2 = 49.44`` um, so the bank block is 98.88 um wide.
+
+The height follows from the two rows. The lower row's origin is the 2 um
+halo rounded up to the 0.048 um M4 pitch, 2.016 um, so that every bank pin
+is on a track. The upper row's origin is ``2.016 + 84 + 2 x 2 = 90.016`` um,
+rounded up to the pitch, 90.048 um. The rows stand 4.032 um apart, macro to
+macro, and their halos meet. The upper row ends at 174.048 um, or
+176.048 um with its halo, which rounds up to 653 rows, 176.31 um. That
+leaves a north band of 196.29 - 176.31 = 19.98 um. A band of cells between
+the rows does not fit. Release 2.3's 26 um band would make the partition
+about 202 um tall, taller than the die, and any band of more than about
+4 um pushes the north band below the records pins and the top row of bump
+pads.
+
+The width follows from the cells of both levels. The partition's
+2,726.8 um2 of cells need 2,726.8 / 0.53 = 5,145 um2 beside the block, a
+column of 29.18 um over the 176.31 um height, so the partition is at least
+98.88 + 29.18 = 128.06 um wide. At about 150 um the top's own area
+(38,583 - 150 x 176.31 = 12,137 um2) would be 53% full with its 6,447.5 um2
+of cells and SRAMs, so the partition can be 128 to 150 um wide. The lower
+end is taken, 128.304 um on the width grid, which gives the top's L the
+most room. Its west strip is 68.256 um wide, and its cells and SRAMs fill
+about 40% of its area. The partition's column is 128.304 - 98.88 =
+29.424 um wide, which would hold its cells at 52.6% without the pair
+channels.
+
+The bank block stands against the partition's east and south edges, which
+are the die's, and the column lies west of it, facing the top's west strip.
+A column east of the block would put the partition's clock pin against a
+macro and send the 216 ``wr_*``, ``pair_*`` and ``pr_*`` nets across 99 um
+of macros.
+
+.. list-table:: Buffer banks of release 3.0, in the partition's coordinates
+   :header-rows: 1
+
+   * - bank
+     - row
+     - orientation
+     - origin (um)
+   * - ``u_ref_even0``, ``u_ref_even1``
+     - south
+     - MY, R0
+     - (31.424, 2.016), (60.144, 2.016)
+   * - ``u_ref_odd0``, ``u_ref_odd1``
+     - south
+     - MY, R0
+     - (80.864, 2.016), (109.584, 2.016)
+   * - ``u_tgt_even0``, ``u_tgt_even1``
+     - north
+     - MY, R0
+     - (31.424, 90.048), (60.144, 90.048)
+   * - ``u_tgt_odd0``, ``u_tgt_odd1``
+     - north
+     - MY, R0
+     - (80.864, 90.048), (109.584, 90.048)
+
+Rows by stream
+~~~~~~~~~~~~~~
+
+Each row holds the even and the odd pair of one stream. The reference
+pairs stand in the south row and the target pairs in the north row, even
+pairs west.
+The compare engine reads four banks in every cycle, one of each pair, into
+its rotators, and each rotator then reads both of its banks from one row.
+The target row is the north one, nearest the emitter's literal reads. The
+choice was made by a placement trial of the partition (run 38), which
+placed it with rows by stream and with rows by parity (even pairs south,
+odd pairs north) and timed both at SS with ideal clocks and placement
+parasitics, followed by a global route of the placement.
+
+.. list-table:: Placement trial of the partition (run 38)
+   :header-rows: 1
+
+   * - figure
+     - rows by stream (taken)
+     - rows by parity
+   * - worst setup slack
+     - +53.4 ps (``u_compare``, ``copy_r``)
+     - +38.1 ps (``u_compare``, ``fwd_room_r``)
+   * - bank read to the window registers
+     - +257.4 ps
+     - +267.9 ps
+   * - window registers through the rotators to compare
+     - +81.2 ps
+     - +121.7 ps
+   * - emitter to the ``rec_*`` and ``side_done`` pins
+     - +91.4 ps
+     - +66.4 ps
+   * - overflow of the first global route
+     - 31,996 tracks on 10,948 edges
+     - 46,870 tracks on 13,081 edges
+   * - overflow at the last round reported
+     - 8 tracks
+     - 21 tracks
+
+Rows by stream give the better worst path (by 15.3 ps), the better records
+paths (by 25.0 ps) and 32% less overflow. Rows by parity give the read and
+rotator paths more slack, but those keep at least +81.2 ps either way.
+Release 2.3's partition has +16.4 ps at the same stage.
+
+.. list-table:: Unit placement with rows by stream (run 38), median cell position in the partition
+   :header-rows: 1
+
+   * - unit
+     - median (um)
+     - where
+   * - reference window registers
+     - (54.6, 10.9)
+     - the west reference pair's channel, by the banks' read pins, which lie
+       in the lower 37 um of each macro
+   * - target window registers
+     - (104.7, 94.6)
+     - the east target pair's channel, at the gap between the rows
+   * - ``u_compare`` with the rotators
+     - (56.1, 68.2), y = 21.5 to 90.6
+     - the west pair channel and the column, between the reference row's
+       read pins and the gap between the rows
+   * - ``u_emit``
+     - (53.1, 154.0), y = 107 to 173.5
+     - the north part of the west target pair's channel, under the
+       partition's ``rec_*`` pins
+   * - ``u_queue``
+     - (13.3, 80.9), x = 3.4 to 23.9
+     - the column, beside the ``wr_*`` and ``pair_*`` pins
+
+With rows by parity the window registers stood at (53.2, 39.3) and
+(104.5, 48.5) um and the compare engine at (25.6, 111.1) um. The placer
+draws the units to their places by their pins and macros.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The always-on area is an L of the west strip, 68.256 um wide over the full
+height, and the north band, 19.98 um tall over the full width. Ingest and
+the chunker with its gear tables take the west strip, and the register
+port, clock and reset entry and the power controller its south end. The
+sketch unit lies under the sketch pins. Each records clamp stands at the
+top beside its partition pin on the partition's north edge, as in release
+1.0, and the clamped nets run east through the north band, buffered there
+on VDD, to the records output slice by the east-edge pins. No always-on
+net crosses the partition. No region is fenced at either level.
+
+The index memories (21.6 um tall with a 2 um halo) do not fit in the north
+band, so they stand in a column in the west strip beside the partition's
+``pair_*`` and ``pr_*`` pins. Bucket table 0 is at the top and bucket
+table 1 at the bottom, with the descriptor table between them, since its
+read follows the bucket reads and it then feeds the pairing records. The
+column is ``21.6 + 6 + 21.6 + 2 x 2 x 2 = 57.2`` um tall with the halos
+between the memories. It is centred on the span of the ``pair_*`` and
+``pr_*`` pins (122.1 to 158.0 um as placed in run 39) and kept below the
+north band. Each memory's east edge is 2 + 8 um west of the partition's
+edge, rounded down to the site, so 6 um of the channel between the two
+halos is free for the wires into the partition's west pins. Every memory
+is upright (R0), with its pins to the west, and its origin is on the M4
+pitch.
+
+.. list-table:: Index memories of release 3.0
+   :header-rows: 1
+
+   * - memory
+     - cell
+     - origin (um)
+   * - ``u_index/u_bucket0``
+     - ``fakeram7_128x64``
+     - (41.526, 147.024)
+   * - ``u_index/u_descriptor``
+     - ``fakeram7_64x28``
+     - (43.578, 136.992)
+   * - ``u_index/u_bucket1``
+     - ``fakeram7_128x64``
+     - (41.526, 111.360)
+
+Pins
+~~~~
+
+Pins are on M4 along the west and east edges and on M5 along the north and
+south edges, at least 0.096 um apart at the top and 0.192 um apart in the
+partition, as in release 2.3. Each group has a region on its edge, and the
+pin placer chooses the places within it. The partition's north pins are
+kept off its M5 straps.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - pins
+     - edge, layer
+     - region (um)
+   * - ``clk``
+     - west, M4
+     - on the M4 track nearest y = 2
+   * - ``reg_*``, ``rst_n``, ``pm_*``
+     - west, M4
+     - y = 3 to 40
+   * - ``in_*``
+     - west, M4
+     - y = 70 to 193.29
+   * - ``sk_*``
+     - north, M5
+     - x = 3 to 98.28 (half the width)
+   * - ``rec_*``
+     - east, M4
+     - y = 178.31 to 195.29, in the north band
+   * - ``scan_*``
+     - south, M5
+     - x = 0 to 68.256, west of the partition
+
+The 147 records pins need about 14 um at 0.096 um. The sketch pins stand
+over the west strip and the west part of the band, and the register port,
+reset and power manager pins by the clock at the south-west corner. The
+places within the regions are given in the Bioko-DCE integration, section
+Floorplan and pins.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - pins
+     - edge, layer
+     - region (um)
+     - placed (um, run 39)
+   * - ``clk``
+     - west, M4
+     - y = 89.004, between the bank rows
+     - y = 89.004
+   * - ``rst_n``, ``scan_*``, ``min_copy*``
+     - west, M4
+     - y = 20 to 85.004
+     - y = 20.1 to 84.8
+   * - ``wr_*``
+     - west, M4
+     - y = 93.004 to 122
+     - y = 93.1 to 121.9
+   * - ``pair_*``
+     - west, M4
+     - y = 122 to 140
+     - y = 122.1 to 130.9
+   * - ``pr_*``
+     - west, M4
+     - y = 140 to 174.31
+     - y = 140.1 to 158.0
+   * - ``rec_*``, ``side_done``
+     - north, M5
+     - x = 0 to 70
+     - x = 38.2 to 69.9
+
+That is 250 pins on the west edge, facing the top's west strip and its
+column of index memories, and 149 on the north edge. The ``rec_*`` and
+``side_done`` pins stand in the west half of the north edge, over the
+emitter and the west target pair, so that the emitter's output flops and
+the top's clamps are beside them. The clock pin lies between the rows,
+1 um above the lower row's halo.
+
+Bumps
+~~~~~
+
+Bumps stay on a 50 um pitch with 16 um pads. Power and ground alternate,
+and a power bump over the partition carries VDD_DE, elsewhere VDD. With
+release 2.3's offset of 25 um from the south-west corner, the top row of
+pads (y = 167 to 183 um) and the second column (x = 67 to 83 um) would
+straddle the partition's edges, and only the west column would lie wholly
+over the always-on area, which would feed the top's VDD from two bumps
+where release 2.3's has four.
+
+The offset is therefore chosen with the floorplan, so that every pad lies
+wholly over one domain:
+
+* In y, the top row of pads must lie in the north band, so
+  ``y0 + 150 - 8 >= 176.31`` and ``y0 + 150 + 8 <= 196.29``, and y0 lies
+  between 34.31 and 38.29 um. It is 36.3 um, and the top row's pads span
+  178.3 to 194.3 um.
+* In x, the second column's pads must lie wholly over the partition,
+  ``x0 + 50 - 8 >= 68.256``, and the east column's within the die,
+  ``x0 + 150 + 8 <= 196.56``, so x0 lies between 26.256 and 38.56 um. It
+  is 30.0 um, and the west column's pads (22 to 38 um) lie in the west
+  strip.
+
+The bumps then stand in four rows and four columns, at x = 30, 80, 130 and
+180 um and y = 36.3, 86.3, 136.3 and 186.3 um. Seven sites lie over the
+always-on area (the west column and the top row) and nine over the
+partition, and the alternating assignment gives the top's VDD four bumps,
+VDD_DE four and VSS eight.
+
+.. list-table:: Bump map of release 3.0, north at the top
+   :header-rows: 1
+
+   * - row (y)
+     - c0 (x = 30)
+     - c1 (x = 80)
+     - c2 (x = 130)
+     - c3 (x = 180)
+   * - r3 (186.3)
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - r2 (136.3)
+     - VDD
+     - VSS
+     - VDD_DE
+     - VSS
+   * - r1 (86.3)
+     - VSS
+     - VDD_DE
+     - VSS
+     - VDD_DE
+   * - r0 (36.3)
+     - VDD
+     - VSS
+     - VDD_DE
+     - VSS
+
+Each bump feeds the M9 straps of its net under its pad, at 415 points
+(VDD 82, VDD_DE 117, VSS 216), which the flow writes from the top's
+floorplan and sign-off reads from the committed copy,
+``signoff/bioko_dce_3_0.sources.toml``. The build fails when the two
+differ. The Bioko-DCE integration lists the bumps with their centres.
+
+Power grid
+~~~~~~~~~~
+
+The grid of both levels is release 2.3's. The top has M1 and M2 rails,
+M5 to M7 straps, and M8 and M9 straps of 2.0 um at a 6.0 um pitch. The
+partition has M1 and M2 rails, M5 straps at 2.06 um, M6 and M7 straps at
+5.4 um with its supply pins on M7, and a strap pair at the east end of
+each bank channel. The partition's M5 straps move with the bank block.
+Their offset is ``0.22 + fmod(29.424, 2.06) = 0.804`` um, so that a strap
+pair stands just inside the west end of every channel, as in release 2.3.
+The top bridges VSS across the partition's edges at 50 joints (run 39).
+The IR limit is shared as before, 2.0% at the top and 0.4% in the
+partition.
+
+Clock tree
+~~~~~~~~~~
+
+The clock still enters at the south-west corner, and the partition's
+clock pin is on its west edge between the bank rows, at (68.256, 89.004) um
+in the top. The pin is 155 um (Manhattan) from the ``clk`` port, against
+122 um in release 2.3, and the partition's farthest registers lie about
+215 um beyond it, so the clock runs about 370 um from the port to the
+partition's far corner. As in every release, flat insertion delay is at
+most 350 ps and skew at most 80 ps at SS.
+
+.. list-table:: Clock trees tried, arrival at SS
+   :header-rows: 1
+
+   * - trees
+     - stage
+     - partition's pin
+     - partition's registers after its pin, min / mean / max (skew)
+     - top's registers
+     - run
+   * - release 2.3's LVT buffers, ICGx1 as the partition's clock gate
+     - routed
+     - 156.9 ps
+     - 217.1 / 231.8 / 263.5 ps (46.4 ps)
+     - 333.4 to 355.9 ps
+     - 38
+   * - LVT, the tree builder's defaults
+     - partition, after the tree
+     -
+     - 230.3 / 242.6 / 282.2 ps (51.9 ps)
+     -
+     - 38
+   * - LVT, a skew target of 25 ps
+     - partition, after the tree
+     -
+     - 254.8 / 264.2 / 283.7 ps (28.8 ps)
+     -
+     - 38
+   * - LVT, a skew target of 25 ps and sink clusters of at most 20 um
+     - partition, after the tree
+     -
+     - 235.0 / 251.5 / 277.0 ps (42.0 ps)
+     -
+     - 38
+   * - SLVT buffers, ICGx5 as the partition's clock gate (taken)
+     - routed
+     - 98.8 ps
+     - 165.7 / 182.2 / 199.1 ps (33.4 ps)
+     - 242.0 to 257.3 ps (15.3 ps)
+     - 39
+
+With release 2.3's trees the partition's clock gate, an ICGx1, took 82 ps
+with a 147 ps edge into the pin, and the partition's registers arrived
+about 374 to 420 ps after the ``clk`` port. The top's own registers, at up
+to 355.9 ps, also missed 350 ps. The tree builder's settings lowered the
+partition's skew but not its latest sinks, so they are left at their
+defaults.
+
+Both levels' trees are therefore built of SLVT buffers (``BUFx12f``,
+``BUFx16f`` and ``BUFx24`` in their SLVT flavours), and the top's
+clock-tree script swaps the partition's clock gate for an
+``ICGx5_ASAP7_75t_SL``, which still stands about 3 um west of the pin and
+drives it with no tree buffer between. In run 39, routed, the partition's pin
+arrives at 98.8 ps, its registers 165.7 to 199.1 ps after it and the top's
+registers at 242.0 to 257.3 ps, which add up to about 242 to 298 ps flat at
+SS, a skew of about 56 ps. At FF the pin arrives at 65.6 ps and the
+partition's registers 98.4 / 109.4 / 126.2 ps after it. The flat timing of
+both netlists measures insertion and skew. The tree buffers count in the
+SLVT share.
+
+Each SRAM's ICGx3 is fed two tree levels above the register leaf nearest
+the macro's clock pin, as in release 2.3. Release 2.3 puts the gate just
+above the macro's keep-out. In the square outline the halos of the two
+rows meet and the upper row's halo reaches the partition's north edge, so
+that place falls into a halo or outside the partition. Each gate stands
+instead in its pair's channel, 2.5 um from the macro's pin edge and level
+with its clock pin.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+The recovery stage is release 2.3's, with one change
+(``RECOVERY_KEEP_PORT_PATHS``). The cells between a port and its
+register keep their threshold in the swap passes, at every port but the
+clocks, the resets, ``pm_sleep_req`` and the scan ports, at both levels. In
+release 2.3, ``in_tready``'s path read +3.3 ps flat on the hand-off
+constraints against the top's 15 ps floor, after swaps alone, because the
+port budgets count from a reference register that differs between the
+flow's constraints and the hand-off's. Sizing stays free, since with those
+cells held the sizing pass stopped at the first path through one of them
+and sized nothing.
+
+In run 39 the partition held 1,449 cells. Its sizing pass was undone by
+the repair itself, which ended at -2.6 ps of TNS, so the partition's
+recovery was swaps alone. It moved 49 cells from SLVT to LVT, 370 from
+SLVT to RVT and 711 from LVT to RVT, which took its setup slack from 26.7
+to 15.1 ps.
+
+``make recovery-power-3.0`` measures the stage's saving apart. It runs each
+level's route stage again with the activity of its sign-off run, reports
+power at TT before and after recovery, and requires the result's netlist
+and DEF to equal the release's.
+
+Spare flops on reg_clk
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's spare plan is kept in both levels. The ``reg_clk`` spare flops
+go to the four groups nearest the register port's pins within 40 um, where
+release 2.3 had 30 um, because the square outline's grid of groups leaves
+only two within 30 um. In run 39 they are in groups ``g00_00``,
+``g00_01``, ``g00_02`` and ``g01_01``, and ``reg_clk``'s tree reaches its
+79 sinks at 76 to 80 ps.
+
+Checks of release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+   * - ``bioko_de_3_0`` and ``bioko_dce_3_0`` sign-off
+     - the grade's limits on both levels; at the top, the die's width
+       (196.56 um) and height (196.29 um) within 1 nm, its area at most
+       38,600 um2 and power_mw at most 114.2 mW; the locked bench of 2.3
+       and its power window; release 2.2's two bench faults on 3.0's copy;
+       no frozen table, since nothing is held to release 2.3's layout
+   * - sources (``check-source-3.0``)
+     - the RTL and bench of the build folder against release 2.3's, file by
+       file
+   * - floorplan check with the square outline
+     - the die's two sides and aspect; the partition in the south-east
+       corner, 176.31 um tall and 128 to 150 um wide; reference pairs in
+       the south row and target pairs halo to halo above them, both rows
+       against the east edge, pin edges facing their channels; ``rec_*``
+       and ``side_done`` on the partition's north edge within 75 um of its
+       west end, its other pins on the west edge, ``clk`` between the rows;
+       the top's pins on their edges; the index memories in the west strip
+       beside the pairing pins; every bump pad wholly over one domain with
+       its net, at least four VDD and four VDD_DE bumps; its fault test
+       adds a flipped bank, an ingest pin on the east edge, a records pin
+       off the north edge and a pad over both domains
+   * - hand-off check with the bump map
+     - the bump table's rows, its 50 um pitch, pads inside the abstract's
+       outline and each on an M9 supply pin of its net, every feed point
+       on such a pin; ``make handoff-test`` adds faults of the bump map
+   * - power breakdown (``power-breakdown-3.0``)
+     - release 2.3's breakdown on 3.0's sign-off runs, then the same script
+       on faulted copies of their reports, which it must refuse
+   * - recovery saving (``recovery-power-3.0``)
+     - power at TT before and after the recovery stage with the sign-off
+       activity, on layouts equal to the release's
+   * - flat timing, clock tree, SLVT, scan, four-state runs, reset sweeps,
+       spare check
+     - as for release 2.3, on release 3.0's final layouts and netlists
