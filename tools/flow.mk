@@ -81,7 +81,8 @@ $(BUILD)/%/3_place.trial.txt: $(BUILD)/%/3_place.odb flow/common/place_trial.tcl
 # activity of that level's sign-off run; the layout must come out as the
 # release's, so that the saving is the release's
 RECOVERY_DIR := $(BUILD)/recovery
-RECOVERY_SIGNOFF ?= $(SIGNOFF_OUT)
+# the sign-off runs of signoff-3.0, which writes them from the top folder
+RECOVERY_SIGNOFF ?= build/signoff
 RECOVERY_RUN_bioko_de ?= bioko_de_3_0
 RECOVERY_RUN_bioko_dce ?= bioko_dce_3_0
 $(RECOVERY_DIR)/%/final.recover.tsv: $(BUILD)/%/5_1_global_route.odb $(BUILD)/%/final.v FORCE
