@@ -884,11 +884,12 @@ HANDOFF_DIR_3_0 := build/handoff_3.0
 SQUARE_MAKE = $(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 OUTLINE=square
 POWER_BUILD := build/grade_1200_spares_power
 
-# the sources of 3.0 against those of 2.3, file by file
+# the sources of 3.0 against those of 2.3, file by file; OUTLINE is cleared,
+# since a sub-make takes the caller's command-line variables
 .PHONY: check-source-3.0
 check-source-3.0:
 	@test "$(OUTLINE)" = square || { echo "check-source-3.0: give GRADE=1200 SPARES=1 POWER=1 OUTLINE=square"; exit 1; }
-	$(POWER_MAKE) grade-source
+	$(POWER_MAKE) OUTLINE= grade-source
 	diff -r $(POWER_BUILD)/src/rtl $(GRADE_SRC)/rtl
 	diff -r $(POWER_BUILD)/src/tb $(GRADE_SRC)/tb
 	@echo "check-source-3.0: PASS, the RTL and bench of 3.0 are 2.3's"

@@ -79,6 +79,22 @@ bioko_dce_2_3,setup_slack_ns,0.018518
 bioko_dce_2_3,synth_cells,42372
 bioko_dce_2_3,timed_endpoints,41811
 bioko_dce_2_3,wire_length_um,423040
+bioko_dce_3_0,bench_busy_end_ns,9089.36
+bioko_dce_3_0,bench_busy_start_ns,8667.86
+bioko_dce_3_0,bench_pair_cycles,2048
+bioko_dce_3_0,cell_area_um2,7016.64
+bioko_dce_3_0,core_area_um2,38582.8
+bioko_dce_3_0,die_area_um2,38582.8
+bioko_dce_3_0,excepted_endpoints,1120
+bioko_dce_3_0,exceptions,20
+bioko_dce_3_0,hold_slack_ns,0.013297
+bioko_dce_3_0,max_delays_ns,15.833
+bioko_dce_3_0,period_ns,0.833
+bioko_dce_3_0,power_mw,108.623
+bioko_dce_3_0,setup_slack_ns,0.019786
+bioko_dce_3_0,synth_cells,42372
+bioko_dce_3_0,timed_endpoints,41793
+bioko_dce_3_0,wire_length_um,398147
 bioko_dce_eco,bench_busy_end_ns,10279.2
 bioko_dce_eco,bench_busy_start_ns,9802.04
 bioko_dce_eco,bench_pair_cycles,2048
@@ -155,3 +171,18 @@ bioko_de_2_3,setup_slack_ns,0.011611
 bioko_de_2_3,synth_cells,13986
 bioko_de_2_3,timed_endpoints,27358
 bioko_de_2_3,wire_length_um,253520
+bioko_de_3_0,bench_busy_end_ns,9089.36
+bioko_de_3_0,bench_busy_start_ns,8667.86
+bioko_de_3_0,bench_pair_cycles,2048
+bioko_de_3_0,cell_area_um2,3801.62
+bioko_de_3_0,core_area_um2,18965.3
+bioko_de_3_0,die_area_um2,22621.3
+bioko_de_3_0,excepted_endpoints,0
+bioko_de_3_0,exceptions,4
+bioko_de_3_0,hold_slack_ns,0.012778
+bioko_de_3_0,period_ns,0.833
+bioko_de_3_0,power_mw,69.6963
+bioko_de_3_0,setup_slack_ns,0.011261
+bioko_de_3_0,synth_cells,13986
+bioko_de_3_0,timed_endpoints,27385
+bioko_de_3_0,wire_length_um,280729
