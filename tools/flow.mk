@@ -77,24 +77,30 @@ $(BUILD)/%/3_place.trial.txt: $(BUILD)/%/3_place.odb flow/common/place_trial.tcl
 	grep -E '^trial:|[Oo]verflow' $(BUILD)/$*/3_place_trial.log > $@
 
 # the recovery stage's saving at TT with the sign-off activity: the route
-# stage again on a level's global route, into a folder of its own, with the
-# activity of that level's sign-off run; the layout must come out as the
-# release's, so that the saving is the release's
+# stage again on a level's global route without the recovery stage, into a
+# folder of its own, then the power of that layout and of the release's,
+# each with the activity of the level's sign-off run. The stage itself is
+# not run again with the activity, since its sizing then chooses other cells.
 RECOVERY_DIR := $(BUILD)/recovery
 # the sign-off runs of signoff-3.0, which writes them from the top folder
 RECOVERY_SIGNOFF ?= build/signoff
 RECOVERY_RUN_bioko_de ?= bioko_de_3_0
 RECOVERY_RUN_bioko_dce ?= bioko_dce_3_0
-$(RECOVERY_DIR)/%/final.recover.tsv: $(BUILD)/%/5_1_global_route.odb $(BUILD)/%/final.v FORCE
+recovery_activity = $(RECOVERY_SIGNOFF)/$(RECOVERY_RUN_$(1))/activity/activity.tcl
+level_power = LIBS="$(call typical_libs,$(1))" LEVEL_DB=$(2) SDC_FILE=$(firstword $(LAYOUT_SDC_$(1))) PLATFORM_DIR=$(PLATFORM_DIR) \
+  POWER_ACTIVITY=$(call recovery_activity,$(1)) POWER_OUT=$(3) $(LAYPNR) -log $(3).log scripts/level_power.tcl > /dev/null 2>&1 \
+  || (tail -20 $(3).log; exit 1)
+$(RECOVERY_DIR)/%/power.tsv: $(BUILD)/%/5_1_global_route.odb $(BUILD)/%/final.odb scripts/level_power.tcl FORCE
 	rm -rf $(RECOVERY_DIR)/$*
 	mkdir -p $(RECOVERY_DIR)/$*
-	test -s $(RECOVERY_SIGNOFF)/$(RECOVERY_RUN_$*)/activity/activity.tcl
-	$(call layout_env,$*) BUILD_DIR=$(RECOVERY_DIR)/$* FAST_LIBS="$(call fast_libs,$*)" IN_DB=$(BUILD)/$*/5_1_global_route.odb \
-	  TYPICAL_LIBS="$(call typical_libs,$*)" POWER_ACTIVITY=$(RECOVERY_SIGNOFF)/$(RECOVERY_RUN_$*)/activity/activity.tcl \
-	  $(LAYPNR) -log $(RECOVERY_DIR)/$*/final.log flow/$*/route.tcl > /dev/null 2>&1 || (tail -40 $(RECOVERY_DIR)/$*/final.log; exit 1)
-	grep -E '^recover: .*power' $(RECOVERY_DIR)/$*/final.log
-	cmp $(RECOVERY_DIR)/$*/final.v $(BUILD)/$*/final.v
-	cmp $(RECOVERY_DIR)/$*/final.def $(BUILD)/$*/final.def
+	test -s $(call recovery_activity,$*)
+	$(call layout_env,$*) BUILD_DIR=$(RECOVERY_DIR)/$* POWER_RECOVERY=0 FAST_LIBS="$(call fast_libs,$*)" \
+	  IN_DB=$(BUILD)/$*/5_1_global_route.odb $(LAYPNR) -log $(RECOVERY_DIR)/$*/final.log flow/$*/route.tcl > /dev/null 2>&1 \
+	  || (tail -40 $(RECOVERY_DIR)/$*/final.log; exit 1)
+	$(call level_power,$*,$(RECOVERY_DIR)/$*/final.odb,$(RECOVERY_DIR)/$*/before.tsv)
+	$(call level_power,$*,$(BUILD)/$*/final.odb,$(RECOVERY_DIR)/$*/after.tsv)
+	paste $(RECOVERY_DIR)/$*/before.tsv $(RECOVERY_DIR)/$*/after.tsv | awk -F'\t' 'NR == 1 {print "figure\tbefore\tafter"; next} \
+	  $$1 != $$3 {exit 1} {print $$1 "\t" $$2 "\t" $$4}' > $@
 
 # partition abstract
 # one session a corner, so that no view takes another corner's delays, from
