@@ -936,14 +936,13 @@ power-breakdown-3.0:
 	  --top $(POWER_SIGNOFF)/bioko_dce_3_0 --partition $(POWER_SIGNOFF)/bioko_de_3_0 --out $(POWER_SIGNOFF)/power_breakdown_3_0_test.rst
 
 # the recovery stage's saving in power at TT, measured apart with the
-# activity of the sign-off runs: both levels' route stage again, whose
-# layouts must equal the release's
-recovery-power-3.0: $(foreach level,$(LEVELS),$(RECOVERY_DIR)/$(level)/final.recover.tsv)
-	@for level in $(LEVELS); do echo "$$level:"; grep power_tt $(RECOVERY_DIR)/$$level/final.recover.tsv; done
+# activity of the sign-off runs, after signoff-3.0: both levels' route stage
+# again without the recovery stage, and the power of both layouts
+recovery-power-3.0: $(foreach level,$(LEVELS),$(RECOVERY_DIR)/$(level)/power.tsv)
+	@for level in $(LEVELS); do echo "$$level:"; cat $(RECOVERY_DIR)/$$level/power.tsv; done
 
 # release 3.0 from a clean checkout: its layouts, one sign-off run a level,
-# the power breakdown, the recovery stage's saving, its hand-off views and
-# its own checks. Every part runs, and the target fails if any part failed.
+# the power breakdown, its hand-off views and its own checks. Every part runs, and the target fails if any part failed.
 signoff-3.0:
 	@status=0; failed=""; \
 	$(SQUARE_MAKE) final || { status=1; failed="$$failed layout"; }; \
@@ -952,7 +951,6 @@ signoff-3.0:
 	signoff run signoff/bioko_dce_3_0.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_dce_3_0 \
 	  || { status=1; failed="$$failed bioko_dce_3_0"; }; \
 	$(SQUARE_MAKE) power-breakdown-3.0 || { status=1; failed="$$failed power-breakdown"; }; \
-	$(SQUARE_MAKE) recovery-power-3.0 || { status=1; failed="$$failed recovery-power"; }; \
 	$(SQUARE_MAKE) handoff RELEASE=3.0 || { status=1; failed="$$failed handoff"; }; \
 	$(SQUARE_MAKE) own-checks-3.0 || { status=1; failed="$$failed own-checks"; }; \
 	if [ $$status -ne 0 ]; then echo "signoff-3.0: FAIL:$$failed"; else echo "signoff-3.0: PASS"; fi; \
