@@ -556,4 +556,6 @@ without a fault.
        those pins.
      - the isolation checks of sign-off; the floorplan check's
        ``partition_pins`` line; flat setup of the records paths, from the
-       emitter's flops to the ``rec_*`` ports, reported from run 40
+       emitter's flops to the ``rec_*`` ports: in run 41, on the hand-off
+       constraints at SS, +129.6 ps from the emitter through the clamps
+       to the output slice and +95.8 ps from the slice to the ports

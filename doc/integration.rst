@@ -44,7 +44,7 @@ Releases
      - release 2.2's function laid out again in both levels for lower
        power, with a clock gate ahead of each SRAM (see Release 2.3 below)
    * - 3.0
-     - ``make signoff-3.0`` (run 40 from a clean checkout)
+     - ``make signoff-3.0`` (run 41 from a clean checkout of commit 3d39dd5)
      - release 2.3 in a 196.56 x 196.29 um square outline, with new
        floorplans, pins, bump map, grid and clock trees; not a drop-in (see
        Release 3.0 below)
@@ -770,7 +770,8 @@ Release notes from 2.3 to 3.0
    * - power at TT (sign-off's window)
      - at most 114.2 mW; 108.3 mW for the top with the partition and
        69.1 mW for the partition (run 37)
-     - at most 114.2 mW, the same target
+     - at most 114.2 mW, the same target; 108.6 mW for the top with the
+       partition and 69.7 mW for the partition (run 41)
 
 Release 3.0 is not a drop-in for release 2.3. A chip that takes it must
 take the new abstract and bump map together with every other view of its

@@ -2883,12 +2883,37 @@ Both levels' trees are therefore built of SLVT buffers (``BUFx12f``,
 clock-tree script swaps the partition's clock gate for an
 ``ICGx5_ASAP7_75t_SL``, which still stands about 3 um west of the pin and
 drives it with no tree buffer between. In run 39, routed, the partition's pin
-arrives at 98.8 ps, its registers 165.7 to 199.1 ps after it and the top's
-registers at 242.0 to 257.3 ps, which add up to about 242 to 298 ps flat at
-SS, a skew of about 56 ps. At FF the pin arrives at 65.6 ps and the
-partition's registers 98.4 / 109.4 / 126.2 ps after it. The flat timing of
-both netlists measures insertion and skew. The tree buffers count in the
-SLVT share.
+arrived at 98.8 ps, its registers 165.7 to 199.1 ps after it and the top's
+registers at 242.0 to 257.3 ps. Flat timing of both routed netlists in the
+release run (run 41) measured the following clock arrivals at the
+registers, with the partition's SRAM gates in the pair channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top's registers (ps)
+     - partition's registers (ps)
+     - flat, min to max (ps)
+     - flat skew (ps)
+   * - SS
+     - 247.9 to 269.3
+     - 244.5 to 278.3
+     - 244.5 to 278.3
+     - 33.8
+   * - TT
+     - 195.5 to 210.1
+     - 187.2 to 215.5
+     - 187.2 to 215.5
+     - 28.4
+   * - FF
+     - 162.3 to 182.4
+     - 154.8 to 182.7
+     - 154.8 to 182.7
+     - 27.9
+
+Release 2.3 reads 275.4 to 332.0 ps and 56.5 ps of skew at SS. The tree
+buffers count in the SLVT share, which is 3.15% of both levels' cells.
 
 Each SRAM's ICGx3 is fed two tree levels above the register leaf nearest
 the macro's clock pin, as in release 2.3. Release 2.3 puts the gate just
@@ -2912,16 +2937,55 @@ flow's constraints and the hand-off's. Sizing stays free, since with those
 cells held the sizing pass stopped at the first path through one of them
 and sized nothing.
 
-In run 39 the partition held 1,449 cells. Its sizing pass was undone by
-the repair itself, which ended at -2.6 ps of TNS, so the partition's
-recovery was swaps alone. It moved 49 cells from SLVT to LVT, 370 from
-SLVT to RVT and 711 from LVT to RVT, which took its setup slack from 26.7
-to 15.1 ps.
+In the release run (run 41) the partition held 1,450 cells and the top
+2,383 on port paths. The partition's stage sized 789 cells down and 57 up
+and moved 166 cells from SLVT to LVT, 236 from SLVT to RVT and 604 from LVT
+to RVT, from 26.4 to 15.0 ps of setup slack. The top's sizing was taken
+back, as in release 2.3, and it moved 196, 1,434 and 5,991 cells, from
+15.5 to 15.0 ps. In run 39 the partition's sizing had been undone by the
+repair itself (-2.6 ps of TNS), so the stage's outcome varies with small
+changes of the routed layout. Flat setup on the hand-off constraints is
++15.0 ps at SS, where release 2.3 read +3.3 ps.
 
-``make recovery-power-3.0`` measures the stage's saving apart. It runs each
-level's route stage again with the activity of its sign-off run, reports
-power at TT before and after recovery, and requires the result's netlist
-and DEF to equal the release's.
+``make recovery-power-3.0``, run after ``make signoff-3.0``, measures the
+stage's saving apart. It routes each level again from its global route
+without the recovery stage and takes the power at TT of that layout and of
+the release's, each with the activity of the level's sign-off run
+(``scripts/level_power.tcl``; the SRAM budgets are not added). The stage is
+not run again with the activity, since its sizing then chooses other cells
+(1,101 sized down against 789 in run 40).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, power at TT (mW)
+     - internal
+     - switching
+     - leakage
+     - total
+   * - partition without recovery
+     - 18.598
+     - 4.567
+     - 1.089
+     - 24.254
+   * - partition as released
+     - 18.564
+     - 4.556
+     - 1.078
+     - 24.198
+   * - top without recovery
+     - 19.207
+     - 14.243
+     - 0.444
+     - 33.895
+   * - top as released
+     - 19.045
+     - 14.206
+     - 0.422
+     - 33.672
+
+The stage saves 0.28 mW of the 108.6 mW, 0.06 mW in the partition and
+0.22 mW at the top.
 
 Spare flops on reg_clk
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2931,7 +2995,8 @@ go to the four groups nearest the register port's pins within 40 um, where
 release 2.3 had 30 um, because the square outline's grid of groups leaves
 only two within 30 um. In run 39 they are in groups ``g00_00``,
 ``g00_01``, ``g00_02`` and ``g01_01``, and ``reg_clk``'s tree reaches its
-79 sinks at 76 to 80 ps.
+79 sinks at 76 to 80 ps. In run 41 the spare check finds every ``reg_clk``
+register within 15.7 um of one of them.
 
 Checks of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~

@@ -63,3 +63,12 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 36,2026-12-24,3ad6287,bioko_dce_2_3,signoff,18.5,0,9.5,0,0,38593,"release 2.3 in the work tree: 108.3 mW (goal 114.2); every check but record and levels (no --record); flat +3.3 ps setup, +11.4 ps hold; DEF byte-equal to run 37's"
 37,2026-12-24,3ad6287,bioko_de_2_3,signoff,11.6,0,11.0,0,0,22597,"release 2.3's partition from a clean checkout: SIGNOFF PASS with --record, 69.1 mW"
 37,2026-12-24,3ad6287,bioko_dce_2_3,signoff,18.5,0,9.5,0,0,38593,"release 2.3 from a clean checkout: make signoff-2.3 PASS in 88 min (SIGNOFF PASS with --record, hand-off 2.3 and own checks 2.3 PASS, 1.0 to 2.2 byte-equal to run 35); 108.3 mW, 27.5% less beyond the SRAM budgets"
+38,2026-12-24,6852432,bioko_de,3_place,53.4,0,,8,,22621,"release 3.0 floorplan trial, bank rows by stream (chosen): ideal clocks, SS; bank read +257.4 ps, rotators +81.2 ps, records +91.4 ps; first global route 31,996 tracks over, 8 after the last round shown"
+38,2026-12-24,6852432,bioko_de,3_place,38.1,0,,21,,22621,"release 3.0 floorplan trial, bank rows by parity: rotators +121.7 ps, records +66.4 ps; first global route 46,870 tracks over, 21 after the last round shown"
+38,2026-12-24,6852432,bioko_dce,3_place,16.1,0,,15,,38583,"release 3.0 top placed on the partition's placed abstract; 7,370 tracks over in the first global route, 15 after six rounds; LVT trees then gave 333 to 420 ps flat, SLVT trees 242 to 298 ps"
+39,2026-12-24,68a1f8b,bioko_de_3_0,signoff,10.9,0,12.8,0,0,22621,"release 3.0 partition in the work tree: every check but record (no --record), 69.7 mW"
+39,2026-12-24,68a1f8b,bioko_dce_3_0,signoff,16.3,0,12.9,0,14,38583,"release 3.0 top in the work tree: routing failed on 14 M5 end-of-line markers at the partition's records pins, faults on patches naming 2.3's folder, levels and record; 109.0 mW"
+40,2026-12-25,d692a88,bioko_de_3_0,signoff,11.3,0,12.8,0,0,22621,"release 3.0 partition from a clean checkout: SIGNOFF PASS with --record, 69.7 mW"
+40,2026-12-25,d692a88,bioko_dce_3_0,signoff,19.8,0,13.3,0,0,38583,"release 3.0 from a clean checkout: SIGNOFF PASS with --record, 108.6 mW; make signoff-3.0 FAIL on the source check's sub-make and the recovery measurement's folder, both own scripts"
+41,2026-12-25,3d39dd5,bioko_de_3_0,signoff,11.3,0,12.8,0,0,22621,"release 3.0's partition from a clean checkout: SIGNOFF PASS with --release, 69.7 mW"
+41,2026-12-25,3d39dd5,bioko_dce_3_0,signoff,19.8,0,13.3,0,0,38583,"release 3.0 from a clean checkout: make signoff-3.0 PASS in 83 min with --release (hand-off 3.0 and own checks 3.0 PASS), 108.6 mW; flat SS 244.5 to 278.3 ps, skew 33.8 ps; recovery saves 0.28 mW; 1.0 to 2.3 byte-equal to run 37"

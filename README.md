@@ -18,7 +18,7 @@ each SRAM. Earlier releases ran at 1.06 GHz (1.0 and 1.1), brought the
 1.2 GHz grade (2.0), spare cells in both levels (2.1), and a status bit made
 from those spares in the metal layers alone (2.2).
 
-![Placed cells of release 3.0: the always-on top (blue) and the VDD_DE partition (green), with the SRAMs in grey, the partition's outline in white and the spare groups in orange; wires and supply grid left out; drawn from the layouts of run 40](doc/images/bioko_dce_layout_3_0.png)
+![Placed cells of release 3.0: the always-on top (blue) and the VDD_DE partition (green), with the SRAMs in grey, the partition's outline in white and the spare groups in orange; wires and supply grid left out; drawn from the layouts of run 41](doc/images/bioko_dce_layout_3_0.png)
 
 Release 2.3's placement is drawn in
 [doc/images/bioko_dce_layout_2_3.png](doc/images/bioko_dce_layout_2_3.png)
@@ -34,45 +34,40 @@ Release 2.3's placement is drawn in
 | 2.1 | 2.0 laid out again with spare groups in both levels, a drop-in for 2.0 | `make signoff-2.1`, new layouts of both levels | 93473b1 | 33 | signed off |
 | 2.2 | STATUS bit 4, KEEP_ERROR (Bioko-DCE interface, section Register port), in metal on 2.1's top, a drop-in for 2.1 | `make signoff-2.2`, a metal-only change of 2.1's routed top with 2.1's partition | 152fd46 | 35 | signed off |
 | 2.3 | 2.2's function laid out again for lower power, with a clock gate ahead of each SRAM, a drop-in for 2.2 | `make signoff-2.3`, new layouts of both levels | 3ad6287 | 37 | signed off |
-| 3.0 | release 2.3 in a 196.56 x 196.29 um square outline, not a drop-in | `make signoff-3.0`, new layouts of both levels in the square | see runs/signoff.csv | run 40 | routed with no router marker in the work tree (run 39); its sign-off is the release run's |
+| 3.0 | release 2.3 in a 196.56 x 196.29 um square outline, not a drop-in | `make signoff-3.0`, new layouts of both levels in the square | 3d39dd5 | 41 | signed off |
 
 The targets and results of releases 1.0 to 2.2 are given with their release
 notes in the Bioko-DCE integration notes, section Releases.
 
 ## Targets and results
 
-Release 2.3's figures are from run 37, a clean checkout of commit 3ad6287
-with an empty build folder on 10 threads, which ran `make signoff-2.3` with
-`SIGNOFF_FLAGS=--record` and ended `signoff-2.3: PASS` after 88 minutes,
-then, with its record committed (f97fb2d), `signoff run --release` on both
-configurations. Its run record is
-[runs/25_release_2_3.rst](runs/25_release_2_3.rst). Release 3.0's figures
-come from the work tree, run 38 (placement and clock-tree trials) and run 39
-(the layouts of both levels), as each cell says.
+Release 3.0's figures are from run 41, a clean checkout of commit 3d39dd5
+with an empty build folder on 8 threads, which ran `make signoff-3.0` with
+`SIGNOFF_FLAGS=--release` and its record of run 40 committed (6268b97), then
+`make recovery-power-3.0`. Release 2.3's are from run 37, a clean checkout
+of commit 3ad6287 that ran `make signoff-2.3` and then `signoff run
+--release`. The run records are
+[runs/27_release_3_0.rst](runs/27_release_3_0.rst) and
+[runs/25_release_2_3.rst](runs/25_release_2_3.rst).
 
-| target | specification | release 3.0 | release 2.3, run 37 |
+| target | specification | release 3.0, run 41 | release 2.3, run 37 |
 |---|---|---|---|
-| outline, utilization | 3.0: 196.56 x 196.29 um; 2.3: 232.416 x 166.050 um (1.4:1); 52% to 53% synthesized, placed within 61% | 196.56 x 196.29 um (38,583 um2, aspect 1.0014); 52.9% synthesized (20,410 um2); 59.8% placed, floorplan check PASS on the final layouts (run 39) | 232.416 x 166.050 um; 52.9% synthesized (20,410 um2), 59.8% placed |
-| floorplan | partition in the south-east corner; ingest west, records east, sketch north, register port and clock at the south-west corner | partition 128.304 x 176.31 um at (68.256, 0), its banks in two rows by stream; worst setup of the partition's placement +53.4 ps, where 2.3's has +16.4 ps (run 38) | partition 197.856 x 114.210 um at (34.560, 0), its banks in one row |
-| power at TT, sign-off's window (421.5 ns, 506 cycles) | top with the partition at most 114.2 mW, 20% less beyond the 51.4 mW of locked SRAM budgets than release 2.2 | measured in run 40 | 108.3 mW (goal met): 56.9 mW beyond the budgets, 27.5% less; partition 69.1 mW |
-| function | 3.0: release 2.3's; 2.3: release 2.2's, cycle-exact at every output port | the RTL and bench of 2.3, copied unchanged; `check-source-3.0` compares them file by file, in CI and in the release run; bench and equivalence measured in run 40 | the locked 2.2 bench passes on the RTL and in sign-off's gate runs; lockstep against 2.2 over 300,000 cycles (seed 1) shows no difference, and its two faulted copies differ at cycle 2,374; equivalence of both final netlists with 2.3's RTL proved |
-| `clk` 0.833 ns, setup at SS | slack at least 0 at both levels and flat | partition +15.1 ps, top +15.0 ps in the flow's extraction, both routed with no router marker (run 39); sign-off and flat measured in run 40 | top +18.5 ps, partition +11.6 ps (sign-off); flat +3.3 ps on the hand-off constraints, +3.6 ps on the mode constraints |
-| hold at FF | slack at least 0 at both levels and flat | measured in run 40 | top +9.5 ps, partition +11.0 ps; flat +11.4 ps and +10.8 ps |
-| insertion delay, skew (flat) | at most 350 ps, 80 ps | SS, routed: top's registers 242.0 to 257.3 ps, the partition's pin 98.8 ps and its registers 165.7 to 199.1 ps after it, so about 242 to 298 ps and 56 ps of skew added up (run 39); the flat check measured in run 40 | SS 275.4 to 332.0 ps, skew 56.5 ps (TT 34.9, FF 30.7) |
-| SLVT | at most 28% | measured in run 40 | 2.60% |
-| static IR at 1.25 x peak | 2.0% top, 0.4% partition | measured in run 40 | top VDD 1.01%, VSS 1.13%, VDD_DE 1.08%; partition VDD_DE 0.20%, VSS 0.23% |
-| pins and bumps | 3.0: ports on 2.3's edges, every bump pad over one domain, at least four VDD and four VDD_DE bumps; 2.3: outline, pins, pin order, bump map and supply pins equal to 2.2's | 16 bumps from (30.0, 36.3) um: 4 VDD, 4 VDD_DE, 8 VSS, 415 feed points; the floorplan check's pin and bump lines PASS (run 39) | frozen tables PASS (top against 2.2's routed top, partition against 2.1's); drop-in check PASS against 2.2's abstract and bump map, and its fault run |
-| spares | 2.1's plan in both levels, with spare reset flops on `reg_clk` at the top | 4 `reg_clk` flops in groups g00_00, g00_01, g00_02 and g01_01, within 40 um of the register port's pins; `reg_clk` reaches its 79 sinks at 76 to 80 ps (run 39); spare check measured in run 40 | top 48 groups, 824 cells (1.73%), 4 of them `reg_clk` flops within 17.1 um of every `reg_clk` register; partition 36 groups, 612 cells; spare check PASS after the tree and at the end, and its fault test with six `reg_clk` faults |
-| scan, four-state, reset sweeps | pass on the final netlists | measured in run 40 | 26 chains shift through 2,048 cycles (the `reg_clk` chain holds the new flops); four-state reset and power-cycle runs pass; register-port reset sweeps pass at 0.833 and 0.79 ns on RTL and final netlists, and their fault run fails |
+| outline, utilization | 3.0: 196.56 x 196.29 um; 2.3: 232.416 x 166.050 um (1.4:1); 52% to 53% synthesized, placed within 61% | 196.56 x 196.29 um (38,583 um2, aspect 1.0014); 52.9% synthesized (20,410 um2), 59.8% placed | 232.416 x 166.050 um; 52.9% synthesized (20,410 um2), 59.8% placed |
+| floorplan | partition in the south-east corner; ingest west, records east, sketch north, register port and clock at the south-west corner | partition 128.304 x 176.31 um at (68.256, 0), its banks in two rows by stream against its east and south edges (run 38's trial); index SRAMs in a column in the west strip; floorplan check with the square outline's rules PASS, and its fault test (5 cases) | partition 197.856 x 114.210 um at (34.560, 0), its banks in one row |
+| power at TT, sign-off's window (421.5 ns, 506 cycles) | top with the partition at most 114.2 mW, 20% less beyond the 51.4 mW of locked SRAM budgets than release 2.2 | 108.6 mW (goal met): 57.2 mW beyond the budgets; partition 69.7 mW. The recovery stage saves 0.28 mW at TT with the sign-off activity (partition 24.25 to 24.20 mW, top 33.90 to 33.67 mW without the SRAM budgets) | 108.3 mW (goal met): 56.9 mW beyond the budgets, 27.5% less; partition 69.1 mW |
+| function | 3.0: release 2.3's; 2.3: release 2.2's, cycle-exact at every output port | 2.3's RTL and bench, copied unchanged (`check-source-3.0`, file by file); the locked bench passes on the RTL and in sign-off's gate runs; equivalence of both final netlists with the RTL proved | the locked 2.2 bench passes on the RTL and in sign-off's gate runs; lockstep against 2.2 over 300,000 cycles (seed 1) shows no difference, and its two faulted copies differ at cycle 2,374; equivalence of both final netlists with 2.3's RTL proved |
+| `clk` 0.833 ns, setup at SS | slack at least 0 at both levels and flat | top +19.8 ps, partition +11.3 ps (sign-off); flat +15.0 ps on the hand-off and on the mode constraints; records paths flat on the hand-off constraints: emitter through the clamps to the output slice +129.6 ps, slice to the `rec_` ports +95.8 ps | top +18.5 ps, partition +11.6 ps (sign-off); flat +3.3 ps on the hand-off constraints, +3.6 ps on the mode constraints |
+| hold at FF | slack at least 0 at both levels and flat | top +13.3 ps, partition +12.8 ps; flat +13.4 ps on both constraint sets | top +9.5 ps, partition +11.0 ps; flat +11.4 ps and +10.8 ps |
+| insertion delay, skew (flat) | at most 350 ps, 80 ps | SS 244.5 to 278.3 ps, skew 33.8 ps (TT 28.4, FF 27.9), with SLVT tree buffers at both levels | SS 275.4 to 332.0 ps, skew 56.5 ps (TT 34.9, FF 30.7) |
+| SLVT | at most 28% | 3.15% | 2.60% |
+| static IR at 1.25 x peak | 2.0% top, 0.4% partition | top VDD 0.98%, VSS 1.22%, VDD_DE 0.35%; partition VDD_DE 0.27%, VSS 0.30% | top VDD 1.01%, VSS 1.13%, VDD_DE 1.08%; partition VDD_DE 0.20%, VSS 0.23% |
+| pins and bumps | 3.0: ports on 2.3's edges, every bump pad over one domain, at least four VDD and four VDD_DE bumps; 2.3: outline, pins, pin order, bump map and supply pins equal to 2.2's | 16 bumps from (30.0, 36.3) um: 4 VDD, 4 VDD_DE, 8 VSS, 415 feed points, every pad over one domain; the floorplan check's pin and bump lines PASS, and its faults (a pin off its edge, a pad over two domains) fail it | frozen tables PASS (top against 2.2's routed top, partition against 2.1's); drop-in check PASS against 2.2's abstract and bump map, and its fault run |
+| spares | 2.1's plan in both levels, with spare reset flops on `reg_clk` at the top | top 44 groups, 756 cells (1.60%), 4 of them `reg_clk` flops within 15.7 um of every `reg_clk` register; partition 45 groups, 765 cells (3.80%); spare check PASS after the tree and at the end, and its fault tests | top 48 groups, 824 cells (1.73%), 4 of them `reg_clk` flops within 17.1 um of every `reg_clk` register; partition 36 groups, 612 cells; spare check PASS after the tree and at the end, and its fault test with six `reg_clk` faults |
+| scan, four-state, reset sweeps | pass on the final netlists | 26 chains shift through 2,048 cycles; four-state reset and power-cycle runs pass; register-port reset sweeps pass at 0.833 and 0.79 ns on RTL and final netlists, and their fault run fails | 26 chains shift through 2,048 cycles (the `reg_clk` chain holds the new flops); four-state reset and power-cycle runs pass; register-port reset sweeps pass at 0.833 and 0.79 ns on RTL and final netlists, and their fault run fails |
 | tests of 2.2's flag | lockstep of 2.2 against 2.1 under flagged beats, and a CLEAR cut by `reg_rst_n` | the RTL is 2.3's; CI runs these tests on 2.3's copy | 300,000 cycles with 28,519 flagged beats and no difference but STATUS bit 4; CLEAR cut at 103 points on 2.2 and 2.3; each fault run caught |
-| hand-off views | 3.0: 2.3's views for the new outline and the bump map; 2.3: those of 2.2 and the spare list | 17 views, `bioko_dce_spares.tsv` and `bioko_dce_bumps.tsv` by `make handoff RELEASE=3.0 GRADE=1200 SPARES=1 POWER=1 OUTLINE=square`, measured in run 40 | 17 views and `bioko_dce_spares.tsv` with a `clock` column, built by `make handoff RELEASE=2.3 GRADE=1200 SPARES=1 POWER=1` and checked |
-| earlier releases | rebuild byte-equal | not rebuilt by `make signoff-3.0` | releases 1.0 to 2.2: the final netlists and DEFs of all their layouts, and the synthesized netlists of 1.1, 2.1 and 2.2, equal to run 35's (19 files) |
-| sign-off | SIGNOFF PASS, then `--release` | `bioko_de_3_0` and `bioko_dce_3_0` measured in run 40 | SIGNOFF PASS `bioko_de_2_3` (27 checks) and `bioko_dce_2_3` (30 checks) with `--record`, power goal met; `--release`: SIGNOFF PASS, 28 and 31 checks |
-
-A release 3.0 cell that says "measured in run 40" holds a figure of
-sign-off or of the project's own checks, which the release run of 3.0
-(`make signoff-3.0` from a clean checkout) gives. The work tree's runs 38
-and 39 gave the other figures of that column.
+| hand-off views | 3.0: 2.3's views for the new outline and the bump map; 2.3: those of 2.2 and the spare list | 17 views, `bioko_dce_spares.tsv` and `bioko_dce_bumps.tsv`, built by `make handoff RELEASE=3.0 GRADE=1200 SPARES=1 POWER=1 OUTLINE=square` and checked, the bump map against the abstract's supply pins | 17 views and `bioko_dce_spares.tsv` with a `clock` column, built by `make handoff RELEASE=2.3 GRADE=1200 SPARES=1 POWER=1` and checked |
+| earlier releases | rebuild byte-equal | releases 1.0 to 2.3: the final netlists and DEFs of all their layouts and the synthesized netlists of 1.1, 2.1, 2.2 and 2.3, equal to run 37's (25 files), rebuilt from a clean checkout of 7bade98 | releases 1.0 to 2.2: the final netlists and DEFs of all their layouts, and the synthesized netlists of 1.1, 2.1 and 2.2, equal to run 35's (19 files) |
+| sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS `bioko_de_3_0` (26 checks) and `bioko_dce_3_0` (29 checks) with `--release`; mutants 28 of 30 and 28 of 30, coverage 100% of lines and branches | SIGNOFF PASS `bioko_de_2_3` (27 checks) and `bioko_dce_2_3` (30 checks) with `--record`, power goal met; `--release`: SIGNOFF PASS, 28 and 31 checks |
 
 ## Status
 
@@ -82,48 +77,49 @@ committed, and `signoff/pending` is empty. Almost all of its saving is the
 SRAM clock gates (Bioko-DCE specification, section Release 2.3, power
 recovery in the grade).
 
-Release 3.0 is not signed off until its release run, run 40, passes. In the
-work tree both levels are routed with no router marker, and the floorplan
-check passes on their final layouts (run 39). The findings of its review
-(Q1 to Q3 in the design review) are held by the die goals of
-`bioko_dce_3_0`, the floorplan check with the square outline's rules, and
-the flat setup of the records paths in the release run. The findings of
-release 2.3's review are taken up in 3.0. The recovery stage keeps every
-port path at its threshold, `make recovery-power-3.0` measures the stage's
-saving apart with the sign-off activity, and the power breakdown has a
-fault test.
+Release 3.0 is signed off. Run 41, a clean checkout with an empty build
+folder, ended `signoff-3.0: PASS` with SIGNOFF PASS under `--release` on
+`bioko_de_3_0` and `bioko_dce_3_0`, the hand-off check and every own check
+passing, and `signoff/pending` is empty. The findings of its review (Q1 to
+Q3 in the design review) are held by the die goals of `bioko_dce_3_0`, the
+floorplan check with the square outline's rules and the flat setup of the
+records paths. The findings of release 2.3's review are closed in 3.0:
+port paths keep their threshold through the recovery stage, which brings
+flat setup on the hand-off constraints from +3.3 ps to +15.0 ps; `make
+recovery-power-3.0` measures the stage's saving apart with the sign-off
+activity (0.28 mW); and the power breakdown refuses 39 faulted inputs in
+its fault test, where it had taken 6 of them silently.
 
 Open in release 3.0:
 
-- `make signoff-3.0` builds release 3.0 alone. Unlike `make signoff-2.3`,
-  it does not rebuild the earlier releases, so their byte-equal rebuild
-  after 3.0's changes to the flow scripts they share is not shown.
-- The flat insertion delay of about 242 to 298 ps is the two levels'
-  figures added up (run 39). Both levels' trees are of SLVT buffers, since
-  release 2.3's LVT trees put flat insertion at about 420 ps, and the tree
-  builder's skew and cluster settings did not bring the latest sinks down
-  (run 38).
-- In run 39 the partition's power recovery was threshold swaps alone, since
-  its sizing pass was undone at -2.6 ps of TNS.
-- The `reg_clk` spare flops stand up to 40 um from the register port's
-  pins, where release 2.3's stand within 30 um, since the square outline's
-  grid of groups leaves only two groups within 30 um.
-- CI now places release 3.0, where it placed release 1.0, and runs its
-  bench checks on 3.0's copy. Its last timing, at commit c7b5e56 with
-  release 2.3's parts, was 21.4 minutes alone on four cores, 1.4 minutes
-  over its 20-minute aim. It has not been timed with release 3.0's parts.
+- Releases 1.0 to 2.3 were rebuilt byte-equal from a clean checkout of
+  7bade98 (run 41's record), not by `make signoff-3.0`, which builds 3.0
+  alone.
+- Both levels' trees are of SLVT buffers, and the partition's clock gate
+  at the top is an ICGx5. Release 2.3's LVT trees put flat insertion at
+  about 420 ps in the square (run 38), and the tree builder's skew and
+  cluster settings did not bring the latest sinks down.
+- The records pins of the partition stand at x 38 to 70 um on its north
+  edge, where the pin placer put them within the region from its west end
+  to 70 um, and the emitter's cells stand in the north part of the column
+  and the west target pair's channel rather than in the column alone.
+- The `reg_clk` spare flops' groups are chosen within 40 um of the
+  register port's pins, where release 2.3's lay within 30 um, since the
+  square outline's grid of groups leaves only two groups within 30 um.
+- The recovery stage saves 0.28 mW. Run again with the activity, its
+  sizing chooses other cells, so the figure is taken on the release's
+  layout against the same route without the stage.
+- CI places release 3.0, where it placed release 1.0, and runs its bench
+  checks on 3.0's copy. It took 21.9 minutes on four cores at commit
+  7bade98, beside a release run on eight, 1.9 minutes over its 20-minute
+  aim.
 
 Known weaknesses of release 2.3:
 
 - Flat setup on the hand-off constraints is +3.3 ps, from `in_tready`'s
-  register to its port, where the top's own sign-off reads +18.5 ps. The
-  hand-off constraints count the port budget from a reference register of
-  the new layout that is clocked earlier than `in_tready`'s. Release 3.0
-  keeps port paths out of the threshold swaps for this.
-- The recovery stage saves little, about 0.4 mW on release 2.1's layouts,
-  since leakage at TT is 1.5 mW and the top's sizing is taken back in every
-  trial. It spends the setup margin above 15 ps, and its power effect in
-  run 37 is not measured apart.
+  register to its port, where the top's own sign-off reads +18.5 ps, since
+  the recovery stage swapped that path's cells down to the flow's floor.
+- The recovery stage's power effect in run 37 is not measured apart.
 - The descriptor table's gate opens on every stage-2 lookup, hit or not,
   since the hit comes too late for a gate's enable.
 - The target banks' gate enables have the least slack of the new gates,
@@ -216,7 +212,7 @@ the release.
 | `make signoff-2.1` | 2.1: release 1.1's top, release 2.0's layouts and hand-off views, 2.1's layouts with `GRADE=1200 SPARES=1` in `build/grade_1200_spares`, `bioko_de_2_1` and `bioko_dce_2_1`, the hand-off views with the spare list (`make handoff RELEASE=2.1 GRADE=1200 SPARES=1`, into `build/handoff_2.1`) and `make own-checks-2.1 GRADE=1200 SPARES=1` | about 68 minutes on 12 threads |
 | `make signoff-2.2` | 2.2: the layouts of releases 1.0 to 2.1, the sign-off of 2.1's partition and its hand-off views, the change (`make keep-error GRADE=1200 SPARES=1`, into `build/grade_1200_spares/keep_error`), `bioko_dce_2_2`, the hand-off views (`make handoff RELEASE=2.2 GRADE=1200 SPARES=1`) and `make own-checks-2.2 GRADE=1200 SPARES=1`, which holds the spare check with the plan and the endpoint comparison with 2.1 | about 86 minutes on 7 threads |
 | `make signoff-2.3` | 2.3: the layouts of releases 1.0 to 2.2 and 2.2's hand-off views (its frozen start and drop-in reference), 2.3's layouts with `GRADE=1200 SPARES=1 POWER=1` in `build/grade_1200_spares_power`, `bioko_de_2_3` and `bioko_dce_2_3`, the power breakdown of both (`build/signoff/power_breakdown_2_3.rst`), the hand-off views (`make handoff RELEASE=2.3 GRADE=1200 SPARES=1 POWER=1`) and `make own-checks-2.3 GRADE=1200 SPARES=1 POWER=1` | about 88 minutes on 10 threads |
-| `make signoff-3.0` | 3.0: its layouts with `GRADE=1200 SPARES=1 POWER=1 OUTLINE=square` in `build/grade_1200_spares_power_square`, `bioko_de_3_0` and `bioko_dce_3_0`, the power breakdown with its fault test (`make power-breakdown-3.0`), the recovery stage's saving (`make recovery-power-3.0`), the hand-off views with the spare list and the bump map (`make handoff RELEASE=3.0 GRADE=1200 SPARES=1 POWER=1 OUTLINE=square`, into `build/handoff_3.0`) and `make own-checks-3.0 GRADE=1200 SPARES=1 POWER=1 OUTLINE=square` | not yet timed from a clean checkout |
+| `make signoff-3.0` | 3.0: its layouts with `GRADE=1200 SPARES=1 POWER=1 OUTLINE=square` in `build/grade_1200_spares_power_square`, `bioko_de_3_0` and `bioko_dce_3_0`, the power breakdown with its fault test (`make power-breakdown-3.0`), the hand-off views with the spare list and the bump map (`make handoff RELEASE=3.0 GRADE=1200 SPARES=1 POWER=1 OUTLINE=square`, into `build/handoff_3.0`) and `make own-checks-3.0 GRADE=1200 SPARES=1 POWER=1 OUTLINE=square`; `make recovery-power-3.0` with the same settings then measures the recovery stage's saving | about 83 minutes on 8 threads |
 
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `--release` applies
 the release bars. `make eco-test` shows the ECO's cell finder refusing
