@@ -151,6 +151,11 @@ and the buffered north band to the output slice +129.6 ps, from the slice
 to the ``rec_`` ports +95.8 ps, and from ``rec_tready`` into the registers
 +20.9 ps.
 
+``make handoff-test RELEASE=3.0`` with the release's settings, on run
+41's hand-off folder, ended ``bad hand-off test: PASS (30 cases)``: each
+faulted copy, the nine of the bump map among them, failed the folder's
+check for its own reason.
+
 ``make recovery-power-3.0`` on run 41's build folder gave the figures of
 the specification's section Release 3.0, the square outline: the recovery
 stage saves 0.06 mW in the partition (24.254 to 24.198 mW at TT without the
@@ -171,9 +176,11 @@ CI
 --
 
 ``.ci/run`` in a clean clone of 7bade98 with an empty home ran ``make ci``
-on four threads, beside run 41 on eight, and passed in 21.9 minutes, 1.9
-over its 20-minute aim. It now places release 3.0 and runs the floorplan
-check with the square outline's rules and its five faulted inputs.
+on four threads, beside run 41 on eight, and passed in 21.9 minutes. In a
+clean clone of f9e24d5, beside the hand-off fault test on four threads for
+its first ten minutes, it passed (exit 0) in 20.4 minutes, 0.4 over its
+20-minute aim. It now places release 3.0 and runs the floorplan check with
+the square outline's rules and its five faulted inputs.
 
 What was not run
 ----------------

@@ -110,9 +110,8 @@ Open in release 3.0:
   sizing chooses other cells, so the figure is taken on the release's
   layout against the same route without the stage.
 - CI places release 3.0, where it placed release 1.0, and runs its bench
-  checks on 3.0's copy. It took 21.9 minutes on four cores at commit
-  7bade98, beside a release run on eight, 1.9 minutes over its 20-minute
-  aim.
+  checks on 3.0's copy. At commit f9e24d5 it passed in 20.4 minutes on four
+  cores with an empty home, 0.4 minutes over its 20-minute aim.
 
 Known weaknesses of release 2.3:
 
