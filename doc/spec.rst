@@ -3040,3 +3040,145 @@ Checks of release 3.0
    * - flat timing, clock tree, SLVT, scan, four-state runs, reset sweeps,
        spare check
      - as for release 2.3, on release 3.0's final layouts and netlists
+
+Release 4.0, the buffers in four 256x256 macros
+-----------------------------------------------
+
+Release 4.0 is release 2.3 with other buffer memories. The eight 256x128
+banks become four fakeram7_256x256 macros of the kit, one for each word
+stream and side: ``u_ref0``, ``u_ref1``, ``u_tgt0`` and ``u_tgt1``. The
+capacity, the function at the ports, the clocks, modes, port budgets,
+supplies, power intent, KEEP_ERROR, the SRAM clock gates, the spare plan
+with the reg_clk spare flops and the recovery stage are release 2.3's. It is
+a drop-in for release 2.3: the top's RTL, outline, floorplan, pins, pin order
+and bump map, and the partition's box (197.856 x 114.210 um at 34.560, 0)
+and pins, are 2.3's. The block has seven SRAMs where releases 1.0 to 3.0
+have eleven. The sources are release 2.3's copy with the patch of
+``wide_4_0`` applied in a build folder of its own, and
+``make GRADE=1200 SPARES=1 POWER=1 BANKS=wide final`` builds it in
+``build/grade_1200_spares_power_wide``. Its sign-off configurations are
+``bioko_de_4_0``, with the partition limits of the wide buffers (a budget of
+11.4 mW for each 256x256, the two 5.7 mW budgets of the banks whose bits it
+holds), and ``bioko_dce_4_0``, with the grade's top limits and a power goal
+of 104.0 mW.
+
+A 256x256 has the area of two 256x128 (2,751.9 um2), the same timing tables
+(218 ps from clock to read data at the typical corner, 50 ps of setup) and the
+same 1.345 pJ per clock edge. It has no write mask and 523 signal pins on its
+west edge, with the read data in the lower 37 um.
+
+Buffer organization
+~~~~~~~~~~~~~~~~~~~
+
+Row ``r`` of a macro holds words ``2r`` (bits 127:0) and ``2r + 1`` (bits
+255:128) of its chunk. The ingest writes the words of a chunk in order, at
+most one a cycle, and every write covers a whole row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word written
+     - row data
+   * - even word ``2r``
+     - the word in both halves; the upper half is written again with the
+       next word
+   * - odd word ``2r + 1``
+     - the word in the upper half, the kept even word in the lower half
+
+The banks keep the last even word written (``kept_word``, 128 flops, loaded
+by every even write), and the macros' write data is the incoming word in the
+upper half and, for an odd word, the kept word in the lower half. An odd
+word's write must follow the even word of its row, stream and side with no
+other even write between them, which the ingest's order guarantees; an
+assertion in the banks checks it. A chunk that ends on an even word leaves a
+copy of that word in its row's upper half, past the chunk's end, where
+release 2.3's odd bank held stale data. The compare's limits already keep
+such bytes out of every run, as they keep out words never written.
+
+Read cadence
+~~~~~~~~~~~~
+
+The compare reads a 32-byte window of words ``k`` and ``k + 1`` in each
+stream for each window it issues, ``k`` stepping down by one (backward) or up
+by one (forward). The two words lie in one row when ``k`` is even and in two
+rows when ``k`` is odd. The window register of each stream is reused across a
+run of windows, so each stream reads one row a cycle at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - issue cycle
+     - row read
+     - window register
+   * - first window, ``k`` even
+     - ``k >> 1``
+     - the row
+   * - later window, forward
+     - the row of word ``k + 1``
+     - the new word in the upper half, the old upper half in the lower
+   * - later window, backward
+     - the row of word ``k``
+     - the old lower half in the upper half, the new word in the lower
+   * - priming cycle, ``k`` odd
+     - ``k >> 1`` forward, ``(k >> 1) + 1`` backward
+     - the row, whose upper half (forward) or lower half (backward) holds
+       the window's first word
+   * - priming cycle, ``k`` even
+     - none
+     - held
+
+A direction whose first window has an odd ``k`` in either stream starts
+with one priming cycle, in which nothing is counted as a window and the
+offsets do not step. Its first window is then issued as a later window in the
+odd stream and as a first window in the even one. Every other window reads
+one row in each stream. So each of a pair's directions costs at most one
+cycle more than in release 2.3, and the compare reads two macros in every
+issue cycle where release 2.3 read four. Reads issued after a stop still
+update the window register; the next direction starts with a first window,
+which does not read it. A row register for each stream, which would skip the
+read whenever the register already holds the new word, is not kept (section
+Area of release 4.0).
+
+The window register takes the macro's read data through the side select and
+the half select, as release 2.3's took it through the side select and the
+even/odd swap, so the read path has the same depth: clock to read data of the
+macro, a 2:1 side select, a 3:1 select into the register.
+
+The emitter's literal read of word ``w`` reads row ``w >> 1`` of its side's
+target macro and registers its half ``w & 1``. It keeps release 2.3's grant
+rule: the compare has priority on its side in every issue cycle, priming
+cycles included.
+
+The compare bound of section Throughput becomes about
+``512 + 128 x 6 = 1,280`` cycles a pair at worst: 512 windows, and 6
+cycles for each of 128 directions, one of them for a priming cycle. That is
+still under the 2,048 cycles of ingest, and the literal reads share the
+target macros as in release 2.3 and count with the emitter's time.
+
+Area of release 4.0
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.3's outline is 232.416 x 166.050 um (38,592.7 um2), so 53% holds
+20,454 um2 of synthesized contents. Release 2.3's are 20,410 um2, which
+leaves 44 um2. The organization needs the kept word (128 flops) and its
+write select (128 selects), and the window registers' 3:1 selects replace the
+2:1 swap, together about 100 um2 more than release 2.3's banks. It drops
+four of the eight SRAM clock gates and half of the address selects. The
+difference is paid for in release 4.0's own build: the partition is
+synthesized for area where slack allows, and the result is held by the
+floorplan check's utilization line on 4.0's synthesized netlists. A row
+register for each stream (512 flops, about 190 um2 with its selects) would
+save about half of the compare's reads, some 3 mW of SRAM clock power in
+the window, but cannot be paid for in this way, so the window register is
+reused instead.
+
+Expected power
+~~~~~~~~~~~~~~
+
+In the sign-off window of 506 cycles the compare reads four banks in every
+cycle in release 2.3, 12.9 mW of the 14.79 mW of SRAM clock pins (run 37).
+Two macros a cycle take about 6.5 mW off. The kept word, the window
+registers' new selects and a new layout's spread are allowed about 1 mW, so
+the top with the partition is expected at about 102.8 mW against release
+2.3's 108.3 mW, and the partition at about 63.6 mW against 69.1 mW. The
+goal is 104.0 mW.
