@@ -3,14 +3,16 @@ THREADS ?= 8
 # with SPARES=1 as well, release 2.1, the grade with spare groups; with
 # POWER=1 beside both, release 2.3, the grade laid out again for lower power;
 # with OUTLINE=square beside all three, release 3.0, release 2.3 in a square
-# outline
+# outline; with BANKS=wide beside the first three, release 4.0, release 2.3
+# with its buffers in four 256x256 macros
 GRADE ?=
 SPARES ?=
 POWER ?=
 OUTLINE ?=
+BANKS ?=
 # TRIAL names a placement trial's own folder beside the release's
 TRIAL ?=
-BUILD := build$(if $(GRADE),/grade_$(GRADE)$(if $(SPARES),_spares)$(if $(POWER),_power)$(if $(OUTLINE),_$(OUTLINE)))$(if $(TRIAL),_trial_$(TRIAL))
+BUILD := build$(if $(GRADE),/grade_$(GRADE)$(if $(SPARES),_spares)$(if $(POWER),_power)$(if $(OUTLINE),_$(OUTLINE))$(if $(BANKS),_$(BANKS)))$(if $(TRIAL),_trial_$(TRIAL))
 
 # build/ is a link to a cache on the development machines and a plain folder in CI
 $(shell test -d build/. || mkdir -p "$$(readlink -m build)")
@@ -84,6 +86,17 @@ ifneq ($(POWER),)
 GRADE_PATCHES += $(sort $(wildcard eco/keep_error/*.patch)) $(POWER_PATCHES)
 RTL_FILES += $(POWER_RTL_ADDED)
 endif
+# release 4.0: release 2.3's patches, then those of wide_4_0/, which put the
+# 256x256 wrapper in place of the 256x128 one; the bench takes the macro's
+# model from wide_4_0/models
+WIDE_PATCHES := $(sort $(wildcard wide_4_0/*.rtl.patch))
+WIDE_MODELS := $(sort $(wildcard wide_4_0/models/*.sv))
+WIDE_RTL_ADDED := rtl/bioko_sram_256x256.sv
+WIDE_RTL_REMOVED := rtl/bioko_sram_256x128.sv
+ifneq ($(BANKS),)
+GRADE_PATCHES += $(WIDE_PATCHES)
+RTL_FILES := $(patsubst $(WIDE_RTL_REMOVED),$(WIDE_RTL_ADDED),$(RTL_FILES))
+endif
 ifeq ($(GRADE),1200)
 RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 RTL_FILES_bioko_de := $(RTL_FILES)
@@ -117,6 +130,16 @@ GRADE_LAYOUT_ENV = OUTLINE_UM="$(GRADE_OUTLINE_UM)" FLOORPLAN=square BUMP_OFFSET
   RECOVERY_KEEP_PORT_PATHS=1 DE_CLOCK_GATE_CELL=$(SQUARE_DE_CLOCK_GATE) CLOCK_TREE_OPTIONS="$(SQUARE_TREE_OPTIONS)" \
   CLOCK_TREE_BUFFERS="$(SQUARE_TREE_BUFFERS)" NORTH_PIN_KEEPOUT=1
 GRADE_FLOORPLAN_INPUTS = -- "$(GRADE_OUTLINE_UM)" square "$(SQUARE_BUMP_OFFSET_UM)" keep-clamps spares channel-straps reg-clk-spares
+endif
+# release 4.0: release 2.3's top and partition box, the partition's pins
+# copied from release 2.3's, and a macro row of two pairs of 256x256 with a
+# cell column between the reference and the target pair
+ifeq ($(BANKS),wide)
+WIDE_PIN_DEF := build/grade_1200_spares_power/bioko_de/final.def
+WIDE_CHANNEL_UM ?= 12
+WIDE_COLUMN ?= middle
+GRADE_LAYOUT_ENV += BANKS=wide DE_PIN_DEF=$(WIDE_PIN_DEF) WIDE_CHANNEL_UM=$(WIDE_CHANNEL_UM) WIDE_COLUMN=$(WIDE_COLUMN)
+GRADE_FLOORPLAN_INPUTS += wide $(WIDE_PIN_DEF) $(WIDE_CHANNEL_UM) $(WIDE_COLUMN)
 endif
 # a shape of the partition's edge that touches two pins' metal stays an
 # obstruction; moved into one pin, it shorted two of the top's wires
@@ -522,17 +545,22 @@ signoff-eco: final
 # descriptions at its clk period, then both levels built with GRADE=1200.
 $(GRADE_SRC).stamp: FORCE
 	@$(STAMP) $@ design.json designs/bioko_de.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) \
-	  $(GRADE_PATCHES) scripts/eco_design.py
+	  $(GRADE_PATCHES) scripts/eco_design.py $(if $(BANKS),$(WIDE_MODELS))
 
 $(GRADE_DESIGN): $(GRADE_SRC).stamp
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
 	cp -r rtl tb $(GRADE_SRC)/
 	for patch in $(GRADE_PATCHES); do patch -p1 -s --fuzz=0 -d $(GRADE_SRC) < $$patch || exit 1; done
+	$(if $(BANKS),cp $(WIDE_MODELS) $(GRADE_SRC)/tb/models/)
 	python3 scripts/eco_design.py --design design.json --copy $(GRADE_SRC) --period clk=0.833 \
-	  --sdc constraints/grade_1200/bioko_dce.func.sdc $(if $(POWER),--add rtl/bioko_clock_gate.sv:$(POWER_RTL_ADDED)) --out $@
+	  --sdc constraints/grade_1200/bioko_dce.func.sdc $(if $(POWER),--add rtl/bioko_clock_gate.sv:$(POWER_RTL_ADDED)) $(WIDE_DESIGN_ARGS) --out $@
 	python3 scripts/eco_design.py --design designs/bioko_de.json --copy $(GRADE_SRC) --period clk=0.833 \
-	  --sdc constraints/grade_1200/bioko_de.func.sdc $(if $(POWER),--add rtl/bioko_pkg.sv:$(POWER_RTL_ADDED)) --out $(GRADE_SRC)/bioko_de.json
+	  --sdc constraints/grade_1200/bioko_de.func.sdc $(if $(POWER),--add rtl/bioko_pkg.sv:$(POWER_RTL_ADDED)) $(WIDE_DESIGN_ARGS) --out $(GRADE_SRC)/bioko_de.json
+
+# release 4.0's descriptions name the 256x256 wrapper and macro model
+WIDE_DESIGN_ARGS = $(if $(BANKS),--replace $(WIDE_RTL_REMOVED):$(WIDE_RTL_ADDED) \
+  --macro fakeram_256x128:fakeram7_256x256:tb/models/fakeram7_256x256.sv)
 
 ifeq ($(GRADE),1200)
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.stamp): $(GRADE_DESIGN)

@@ -14,6 +14,8 @@ def main():
     parser.add_argument("--period", action="append", default=[], help="PORT=NS, a clock period of the copy")
     parser.add_argument("--sdc", action="append", default=[], help="the flow's constraints of the copy, if not the design's")
     parser.add_argument("--add", action="append", default=[], help="AFTER:PATH, a file that the copy adds, listed after AFTER")
+    parser.add_argument("--replace", action="append", default=[], help="OLD:NEW, a file that the copy has in place of another")
+    parser.add_argument("--macro", action="append", default=[], help="OLD:NEW:MODEL, a macro that the copy has in place of another")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -37,6 +39,20 @@ def main():
         if after not in design["files"] or not path or path in design["files"]:
             sys.exit(f"eco design: cannot list {path} after {after}")
         design["files"].insert(design["files"].index(after) + 1, path)
+
+    for entry in args.replace:
+        old, _, new = entry.partition(":")
+        if old not in design["files"] or not new or new in design["files"]:
+            sys.exit(f"eco design: cannot put {new} in place of {old}")
+        design["files"][design["files"].index(old)] = new
+
+    for entry in args.macro:
+        old, new, model = (entry.split(":") + ["", ""])[:3]
+        macros = [macro for macro in design["macros"] if macro["name"] == old]
+        if len(macros) != 1 or not new or not model:
+            sys.exit(f"eco design: cannot put macro {new} in place of {old}")
+        macros[0]["name"] = new
+        macros[0]["model"] = [model]
 
     design["files"] = [in_copy(path) for path in design["files"]]
     design["bench"]["files"] = [in_copy(path) for path in design["bench"]["files"]]
