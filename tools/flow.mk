@@ -22,12 +22,14 @@ run_layout = $(call layout_env,$(1)) $(2) $(LAYPNR) -log $(BUILD)/$(1)/$(3).log 
   || (tail -40 $(BUILD)/$(1)/$(3).log; exit 1)
 
 # synthesis
-# the top sees the partition as a black box
+# the top sees the partition as a black box; SYNTH_FOR_AREA builds at high
+# effort, which keeps the better of two builds by period and area
+SYNTH_OPTIONS = $(if $(SYNTH_FOR_AREA),-effort high)
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	mkdir -p $(@D)
 	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_LIBS="$(SYNTH_SS_LIBS) $(call macro_libs,$*)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_BLACKBOX="$(if $(filter bioko_dce,$*),bioko_de)" \
-	  SYNTH_SDC=$(SDC_$*) SYNTH_SOURCES="$(RTL_FILES_$*)" THREADS=$(THREADS) \
+	  SYNTH_SDC=$(SDC_$*) SYNTH_SOURCES="$(RTL_FILES_$*)" SYNTH_OPTIONS="$(SYNTH_OPTIONS)" THREADS=$(THREADS) \
 	  $(GATESYN) tools/synth.tcl > $(@D)/1_synth.log 2>&1 || (tail -40 $(@D)/1_synth.log; exit 1)
 	grep -E 'FLOW-04[0-6]|PROOF-001|SEQ-011' $(@D)/1_synth.log || true
 

@@ -28,7 +28,12 @@ read_rtl {*}$options {*}$::env(SYNTH_SOURCES)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+# SYNTH_OPTIONS adds build settings; release 4.0 builds at high effort for area
+set build_options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} {
+  set build_options $::env(SYNTH_OPTIONS)
+}
+synthesize {*}$build_options -stages $out/stages
 
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
