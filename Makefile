@@ -136,6 +136,10 @@ endif
 # cell column between the reference and the target pair
 ifeq ($(BANKS),wide)
 WIDE_PIN_DEF := build/grade_1200_spares_power/bioko_de/final.def
+# The kept even word and the window selects add about 130 um2 to the
+# partition, where 53% of the outline leaves 44 um2 over release 2.3's
+# contents; synthesis of both levels for area takes about 140 um2 off the top.
+SYNTH_FOR_AREA := 1
 WIDE_CHANNEL_UM ?= 12
 WIDE_COLUMN ?= middle
 GRADE_LAYOUT_ENV += BANKS=wide DE_PIN_DEF=$(WIDE_PIN_DEF) WIDE_CHANNEL_UM=$(WIDE_CHANNEL_UM) WIDE_COLUMN=$(WIDE_COLUMN)
@@ -206,7 +210,7 @@ STAGES := 1_synth 2_floorplan 3_1_global 3_place 4_cts 5_1_global_route final
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(BUILD)/$(level)/$(stage).stamp)):
 
 $(BUILD)/%/1_synth.stamp: FORCE
-	@$(STAMP) $@ $(RTL_FILES_$*) $(call sdc_files,$*) tools/synth.tcl -- "$(VT)" "$(SYNTH_DONT_USE)" "$(CLOCK_GATE)"
+	@$(STAMP) $@ $(RTL_FILES_$*) $(call sdc_files,$*) tools/synth.tcl -- "$(VT)" "$(SYNTH_DONT_USE)" "$(CLOCK_GATE)" $(if $(SYNTH_OPTIONS),"$(SYNTH_OPTIONS)")
 
 $(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v $(BUILD)/bioko_de/1_synth.json $(BUILD)/bioko_dce/1_synth.json FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl \
