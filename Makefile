@@ -990,3 +990,31 @@ signoff-3.0:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# earlier releases
+# Releases 1.0 to 3.0 rebuilt in this checkout, their synthesized and final
+# netlists and final DEFs held to the hashes of runs 37 and 41, then the same
+# check on a copy of the list with one hash changed, which it must refuse.
+# Each make call names its release's variables, as a caller's would reach it.
+RELEASE_HASHES := runs/earlier_releases.sha256
+.PHONY: earlier-releases check-earlier-releases
+earlier-releases:
+	@status=0; failed=""; \
+	$(MAKE) --no-print-directory GRADE= SPARES= POWER= OUTLINE= BANKS= route || { status=1; failed="$$failed 1.0"; }; \
+	$(MAKE) --no-print-directory GRADE= SPARES= POWER= OUTLINE= BANKS= eco || { status=1; failed="$$failed 1.1"; }; \
+	$(MAKE) --no-print-directory GRADE=1200 SPARES= POWER= OUTLINE= BANKS= route || { status=1; failed="$$failed 2.0"; }; \
+	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER= OUTLINE= BANKS= route || { status=1; failed="$$failed 2.1"; }; \
+	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER= OUTLINE= BANKS= keep-error || { status=1; failed="$$failed 2.2"; }; \
+	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 OUTLINE= BANKS= route || { status=1; failed="$$failed 2.3"; }; \
+	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 OUTLINE=square BANKS= route || { status=1; failed="$$failed 3.0"; }; \
+	$(MAKE) --no-print-directory check-earlier-releases || { status=1; failed="$$failed hashes"; }; \
+	if [ $$status -ne 0 ]; then echo "earlier-releases: FAIL:$$failed"; else echo "earlier-releases: PASS"; fi; \
+	exit $$status
+
+check-earlier-releases:
+	python3 scripts/release_hashes.py check --list $(RELEASE_HASHES)
+	@mkdir -p $(CHECKS_BUILD)/tests
+	awk 'NR == 2 {$$3 = "0000000000000000000000000000000000000000000000000000000000000000"} {print}' $(RELEASE_HASHES) \
+	  > $(CHECKS_BUILD)/tests/earlier_releases_bad.sha256
+	! python3 scripts/release_hashes.py check --list $(CHECKS_BUILD)/tests/earlier_releases_bad.sha256
+	@echo "check-earlier-releases: the check refused a list with one hash changed"
