@@ -7,10 +7,11 @@
 # and marks the spares that the change uses; RELEASE=2.3 takes both levels
 # laid out again for lower power (GRADE=1200 SPARES=1 POWER=1), and
 # RELEASE=3.0 those of the square outline (OUTLINE=square as well), with
-# its bump map
+# its bump map, and RELEASE=4.0 those of the wide buffers (BANKS=wide
+# beside the settings of 2.3), with its bump map
 RELEASE ?= 1.0
-ifeq ($(filter 1.0 1.1 2.0 2.1 2.2 2.3 3.0,$(RELEASE)),)
-$(error RELEASE is 1.0, 1.1, 2.0, 2.1, 2.2, 2.3 or 3.0, not $(RELEASE))
+ifeq ($(filter 1.0 1.1 2.0 2.1 2.2 2.3 3.0 4.0,$(RELEASE)),)
+$(error RELEASE is 1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 3.0 or 4.0, not $(RELEASE))
 endif
 ifeq ($(RELEASE)$(GRADE)$(SPARES),2.0)
 $(error RELEASE=2.0 is the 1.2 GHz grade: give GRADE=1200 as well)
@@ -24,8 +25,13 @@ ifeq ($(RELEASE)$(SPARES),2.01)
 $(error RELEASE=2.0 has no spare groups: leave SPARES unset)
 endif
 ifeq ($(RELEASE),2.3)
-ifneq ($(GRADE)$(SPARES)$(POWER)$(OUTLINE),120011)
+ifneq ($(GRADE)$(SPARES)$(POWER)$(OUTLINE)$(BANKS),120011)
 $(error RELEASE=2.3 is built with GRADE=1200 SPARES=1 POWER=1)
+endif
+endif
+ifeq ($(RELEASE),4.0)
+ifneq ($(GRADE)$(SPARES)$(POWER)$(OUTLINE)$(BANKS),120011wide)
+$(error RELEASE=4.0 is built with GRADE=1200 SPARES=1 POWER=1 BANKS=wide)
 endif
 endif
 ifeq ($(RELEASE),3.0)
@@ -40,7 +46,7 @@ endif
 endif
 HANDOFF_SOURCE ?= $(BUILD)
 HANDOFF_DIR ?= build/handoff$(if $(filter 1.0,$(RELEASE)),,_$(RELEASE))
-HANDOFF_SDC_DIR := constraints$(if $(filter 2.0 2.1 2.2 2.3 3.0,$(RELEASE)),/grade_1200)
+HANDOFF_SDC_DIR := constraints$(if $(filter 2.0 2.1 2.2 2.3 3.0 4.0,$(RELEASE)),/grade_1200)
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 HANDOFF_TOP = $(if $(filter 1.1,$(RELEASE)),$(ECO_DIR),$(if $(filter 2.2,$(RELEASE)),$(KEEP_DIR),$(HANDOFF_SOURCE)))/bioko_dce
 HANDOFF_DE = $(HANDOFF_SOURCE)/bioko_de
@@ -63,8 +69,8 @@ HANDOFF_KIT_LEFS = $(TECH_LEF) $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(v
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,bioko_dce.gds bioko_dce.lef bioko_dce.v bioko_de.v bioko_dce.upf \
   $(foreach corner,$(HANDOFF_CORNERS),bioko_dce_$(corner).lib bioko_dce_$(corner).spef bioko_de_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),bioko_dce.$(mode).sdc) $(if $(filter 2.1 2.2 2.3 3.0,$(RELEASE)),bioko_dce_spares.tsv) \
-  $(if $(filter 3.0,$(RELEASE)),bioko_dce_bumps.tsv))
+  $(foreach mode,$(HANDOFF_MODES),bioko_dce.$(mode).sdc) $(if $(filter 2.1 2.2 2.3 3.0 4.0,$(RELEASE)),bioko_dce_spares.tsv) \
+  $(if $(filter 3.0 4.0,$(RELEASE)),bioko_dce_bumps.tsv))
 
 # the views, the read of each mode's constraints, then the folder's check;
 # every part runs, and the target fails at the end if any part failed
@@ -107,13 +113,13 @@ $(HANDOFF_DIR)/bioko_de.v: $(HANDOFF_WORK)/de_v.inputs
 	@mkdir -p $(@D)
 	cp $(HANDOFF_DE)/final.v $@
 
-# bump map of release 3.0, as the top's floorplan wrote it
+# bump map of releases 3.0 and 4.0, as the top's floorplan wrote it
 HANDOFF_INPUTS_top_bumps = $(HANDOFF_TOP)/bumps.tsv
 $(HANDOFF_DIR)/bioko_dce_bumps.tsv: $(HANDOFF_WORK)/top_bumps.inputs
 	@mkdir -p $(@D)
 	cp $(HANDOFF_TOP)/bumps.tsv $@
 
-# spare list of releases 2.1 to 3.0
+# spare list of releases 2.1 to 4.0
 # both levels' spares as the final layouts hold them, written by the spare
 # check, which must pass on each level first; release 2.2's top keeps
 # release 2.1's list and marks the spares that its plan uses, and the
@@ -248,10 +254,10 @@ handoff-read:
 # are held low: the scan ports are then constant and have no arcs. Up to
 # release 2.1, in_tkeep[0] is read by no logic (every beat holds its byte
 # 0); the flag of releases 2.2 and 2.3 reads it.
-HANDOFF_UNTIMED := --untimed "scan_mode scan_en scan_in scan_out$(if $(filter 2.2 2.3 3.0,$(RELEASE)),, in_tkeep[0])"
+HANDOFF_UNTIMED := --untimed "scan_mode scan_en scan_in scan_out$(if $(filter 2.2 2.3 3.0 4.0,$(RELEASE)),, in_tkeep[0])"
 HANDOFF_CHECK_ARGS = --dir $(HANDOFF_DIR) --top bioko_dce --partition bioko_de --instance u_de \
   --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" --supplies "VDD VDD_DE VSS" \
-  --supply-layer $(HANDOFF_SUPPLY_LAYER) $(HANDOFF_UNTIMED) $(if $(filter 3.0,$(RELEASE)),--bumps bioko_dce_bumps.tsv)
+  --supply-layer $(HANDOFF_SUPPLY_LAYER) $(HANDOFF_UNTIMED) $(if $(filter 3.0 4.0,$(RELEASE)),--bumps bioko_dce_bumps.tsv)
 
 handoff-check:
 	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_CHECK_ARGS)
