@@ -13,8 +13,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the SRAMs have a typical view only, so they carry 10%
-set sram_cells [get_lib_cells */fakeram_256x128]
+# the SRAMs have a typical view only, so they carry 10%; the buffers are
+# 256x128 banks, or 256x256 macros in release 4.0
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_256x256}]
+if {[llength $sram_cells] == 0} {
+  error "constraints: no buffer macro among the libraries"
+}
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 

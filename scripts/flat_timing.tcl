@@ -72,7 +72,12 @@ if {$::clock_tree_built} {
 }
 # the top's SDC derates only its own SRAMs; the partition's have a typical
 # view only as well, and carry the same 10% as in the partition's SDC
-set partition_srams [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
+# (eight 256x128 banks, or four 256x256 in release 4.0)
+set partition_srams [concat [get_cells -quiet -hierarchical -filter "ref_name == fakeram_256x128"] \
+  [get_cells -quiet -hierarchical -filter "ref_name == fakeram7_256x256"]]
+if {[llength $partition_srams] == 0} {
+  error "flat timing: no buffer macro in the partition"
+}
 set_timing_derate -early 0.90 -cell_delay $partition_srams
 set_timing_derate -late 1.10 -cell_delay $partition_srams
 read_parasitics

@@ -25,7 +25,7 @@ CHECK_GROUP = 32
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)")
 MACRO = re.compile(r"^fakeram")
 OUTPUT_PINS = ("QN", "Q", "GCLK", "rd_out")
-MACRO_WORDS = {"fakeram_256x128": 256, "fakeram7_128x64": 128, "fakeram7_64x28": 64}
+MACRO_WORDS = {"fakeram_256x128": 256, "fakeram7_256x256": 256, "fakeram7_128x64": 128, "fakeram7_64x28": 64}
 VARIABLE_KINDS = ("reg", "wire", "integer", "logic", "bit", "int")
 IDENTIFIER = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*(\[\d+\])*$")
 
