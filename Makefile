@@ -135,7 +135,9 @@ endif
 # copied from release 2.3's, and a macro row of two pairs of 256x256 with a
 # cell column between the reference and the target pair
 ifeq ($(BANKS),wide)
-WIDE_PIN_DEF := build/grade_1200_spares_power/bioko_de/final.def
+# release 2.3's partition pins stand from its floorplan on, so its
+# floorplan serves as their source, also in CI
+WIDE_PIN_DEF := build/grade_1200_spares_power/bioko_de/2_floorplan.def
 # The kept even word and the window selects add about 130 um2 to the
 # partition, where 53% of the outline leaves 44 um2 over release 2.3's
 # contents; synthesis of both levels for area takes about 140 um2 off the top.
@@ -421,7 +423,7 @@ ci-early: $(foreach level,bioko_dce bioko_de,$(SIGNOFF_OUT)/early_$(level).pass)
 # the pass mark is apart from the run's folder, which keeps its report on a failure
 $(SIGNOFF_OUT)/early_%.pass: $(BUILD)/%/3_place.def FORCE
 	rm -f $@
-	signoff run signoff/$*$(if $(OUTLINE),_3_0).toml --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_$*
+	signoff run signoff/$*$(if $(OUTLINE),_3_0)$(if $(BANKS),_4_0).toml --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_$*
 	test -s $(SIGNOFF_OUT)/early_$*/report.json
 	touch $@
 
@@ -990,6 +992,92 @@ signoff-3.0:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# release 4.0
+# Release 2.3 with its buffers in four 256x256 macros, with GRADE=1200
+# SPARES=1 POWER=1 BANKS=wide: release 2.3's sources with the patch of
+# wide_4_0/, the partition laid out anew in release 2.3's box with its pins,
+# and the top laid out again on the new abstract with release 2.3's
+# floorplan, pins and bump map. It is a drop-in for release 2.3.
+HANDOFF_DIR_4_0 := build/handoff_4.0
+WIDE_MAKE = $(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 OUTLINE= BANKS=wide
+WIDE_DROPIN = DROPIN_REFERENCE_LEF=$(HANDOFF_DIR_2_3)/bioko_dce.lef DROPIN_REFERENCE_BUMPS=$(POWER_BUILD)/bioko_dce/bumps.tsv \
+  DROPIN_LEF=$(HANDOFF_DIR_4_0)/bioko_dce.lef DROPIN_BUMPS=$(BUILD)/bioko_dce/bumps.tsv
+WIDE_SIMS := sim-compare-4.0 sim-compare-4.0-test sim-mutants sim-mutants-test
+
+# release 2.3's partition floorplan, made in its own folder
+ifeq ($(BANKS),wide)
+$(BUILD)/bioko_de/2_floorplan.stamp: $(WIDE_PIN_DEF)
+$(WIDE_PIN_DEF): FORCE
+	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 OUTLINE= BANKS= $@
+endif
+
+# own checks of release 4.0: those of every release on its final layouts,
+# the floorplan check's fault test, flat timing on the mode and hand-off
+# constraints, the spare check after the tree and at the end with its fault
+# test, the drop-in check against release 2.3's abstract and bump map with
+# its fault test, the register-port reset sweeps on the RTL and the final
+# netlists, the comparison with release 2.3 and its fault run, and the
+# four-state mutant tests
+.PHONY: own-checks-4.0 signoff-4.0 power-breakdown-4.0
+own-checks-4.0: FLOORPLAN_TOP_DEF = $(BUILD)/bioko_dce/final.def
+own-checks-4.0: FLOORPLAN_DE_DEF = $(BUILD)/bioko_de/final.def
+own-checks-4.0:
+	@test "$(GRADE)$(SPARES)$(POWER)$(OUTLINE)$(BANKS)" = 120011wide || { echo "own-checks-4.0: give GRADE=1200 SPARES=1 POWER=1 BANKS=wide"; exit 1; }
+	@status=0; failed=""; \
+	$(MAKE) --no-print-directory own-checks FLAT_SDC_DIR=$(HANDOFF_DIR_4_0) \
+	  FLAT_DIR=$(CHECKS_BUILD)/flat_4.0 SCAN_DIR=$(CHECKS_BUILD)/scan_4.0 \
+	  FLOORPLAN_TOP_DEF=$(BUILD)/bioko_dce/final.def FLOORPLAN_DE_DEF=$(BUILD)/bioko_de/final.def \
+	  || { status=1; failed="$$failed own-checks"; }; \
+	python3 tests/floorplan/test_bad_floorplan.py $(CHECKS_BUILD)/tests/floorplan -- $(FLOORPLAN_CHECK_ARGS) \
+	  || { status=1; failed="$$failed floorplan-test"; }; \
+	$(MAKE) --no-print-directory check-flat-timing CHECK_STAGE=final FLAT_SDC_DIR=constraints/grade_1200 \
+	  FLAT_DIR=$(CHECKS_BUILD)/flat_modes_4.0 || { status=1; failed="$$failed flat-timing-modes"; }; \
+	for stage in 4_cts final; do \
+	  $(MAKE) --no-print-directory check-spares SPARES_STAGE=$$stage || { status=1; failed="$$failed spares-$$stage"; }; \
+	done; \
+	$(MAKE) --no-print-directory check-dropin $(WIDE_DROPIN) || { status=1; failed="$$failed dropin"; }; \
+	$(MAKE) --no-print-directory check-test-dropin $(WIDE_DROPIN) || { status=1; failed="$$failed dropin-test"; }; \
+	for period in $(REGPORT_RESET_PERIODS); do \
+	  $(MAKE) --no-print-directory sim-regport-reset PERIOD_NS=$$period \
+	    || { status=1; failed="$$failed regport-reset-rtl-$$period"; }; \
+	  $(MAKE) --no-print-directory sim-regport-reset PERIOD_NS=$$period $(GRADE_NETLISTS) \
+	    || { status=1; failed="$$failed regport-reset-netlist-$$period"; }; \
+	done; \
+	$(MAKE) --no-print-directory sim-regport-reset-fault || { status=1; failed="$$failed regport-reset-fault"; }; \
+	for target in $(WIDE_SIMS); do \
+	  $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "own checks 4.0: FAIL:$$failed"; else echo "own checks 4.0: PASS"; fi; \
+	exit $$status
+
+# the power by unit, group and SRAM of both levels from their sign-off
+# runs, then the same script on faulted copies of those runs
+power-breakdown-4.0:
+	python3 scripts/power_breakdown.py --top $(POWER_SIGNOFF)/bioko_dce_4_0 --partition $(POWER_SIGNOFF)/bioko_de_4_0 \
+	  --out $(POWER_SIGNOFF)/power_breakdown_4_0.rst
+	python3 tests/power_breakdown/test_bad_breakdown.py --work $(POWER_SIGNOFF)/power_breakdown_4_0_test -- \
+	  --top $(POWER_SIGNOFF)/bioko_dce_4_0 --partition $(POWER_SIGNOFF)/bioko_de_4_0 --out $(POWER_SIGNOFF)/power_breakdown_4_0_test.rst
+
+# release 4.0 from a clean checkout: releases 1.0 to 3.0 rebuilt and held
+# to their hashes, release 2.3's hand-off views (the drop-in reference),
+# then release 4.0's layouts, one sign-off run a level, the power
+# breakdown, its hand-off views and its own checks. Every part runs, and
+# the target fails if any part failed.
+signoff-4.0:
+	@status=0; failed=""; \
+	$(MAKE) --no-print-directory earlier-releases || { status=1; failed="$$failed earlier-releases"; }; \
+	$(POWER_MAKE) OUTLINE= BANKS= handoff RELEASE=2.3 || { status=1; failed="$$failed handoff-2.3"; }; \
+	$(WIDE_MAKE) final || { status=1; failed="$$failed layout"; }; \
+	signoff run signoff/bioko_de_4_0.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_de_4_0 \
+	  || { status=1; failed="$$failed bioko_de_4_0"; }; \
+	signoff run signoff/bioko_dce_4_0.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_dce_4_0 \
+	  || { status=1; failed="$$failed bioko_dce_4_0"; }; \
+	$(WIDE_MAKE) power-breakdown-4.0 || { status=1; failed="$$failed power-breakdown"; }; \
+	$(WIDE_MAKE) handoff RELEASE=4.0 || { status=1; failed="$$failed handoff"; }; \
+	$(WIDE_MAKE) own-checks-4.0 || { status=1; failed="$$failed own-checks"; }; \
+	if [ $$status -ne 0 ]; then echo "signoff-4.0: FAIL:$$failed"; else echo "signoff-4.0: PASS"; fi; \
+	exit $$status
 
 # earlier releases
 # Releases 1.0 to 3.0 rebuilt in this checkout, their synthesized and final
