@@ -13,7 +13,8 @@ SIM_DE_RTL ?= rtl/bioko_de.sv
 POPPY := poppy
 
 STDCELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
-MACRO_MODELS := $(sort $(wildcard tb/models/*.sv))
+# release 4.0 adds the 256x256 macro's model
+MACRO_MODELS := $(sort $(wildcard tb/models/*.sv)) $(if $(BANKS),$(WIDE_MODELS))
 SIM_RUN := $(if $(NETLIST),$(subst /,_,$(basename $(NETLIST))),rtl)
 POWER_CYCLE_DIR := $(SIM_BUILD)/power_cycle/$(SIM_RUN)
 XCHECK_DIR := $(SIM_BUILD)/xcheck/$(SIM_RUN)
