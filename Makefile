@@ -1083,18 +1083,19 @@ signoff-4.0:
 # Releases 1.0 to 3.0 rebuilt in this checkout, their synthesized and final
 # netlists and final DEFs held to the hashes of runs 37 and 41, then the same
 # check on a copy of the list with one hash changed, which it must refuse.
-# Each make call names its release's variables, as a caller's would reach it.
+# The target takes no release variable, since a sub-make would inherit it.
 RELEASE_HASHES := runs/earlier_releases.sha256
 .PHONY: earlier-releases check-earlier-releases
 earlier-releases:
+	@test -z "$(GRADE)$(SPARES)$(POWER)$(OUTLINE)$(BANKS)" || { echo "earlier-releases: give no release variable"; exit 1; }
 	@status=0; failed=""; \
-	$(MAKE) --no-print-directory GRADE= SPARES= POWER= OUTLINE= BANKS= route || { status=1; failed="$$failed 1.0"; }; \
-	$(MAKE) --no-print-directory GRADE= SPARES= POWER= OUTLINE= BANKS= eco || { status=1; failed="$$failed 1.1"; }; \
-	$(MAKE) --no-print-directory GRADE=1200 SPARES= POWER= OUTLINE= BANKS= route || { status=1; failed="$$failed 2.0"; }; \
-	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER= OUTLINE= BANKS= route || { status=1; failed="$$failed 2.1"; }; \
-	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER= OUTLINE= BANKS= keep-error || { status=1; failed="$$failed 2.2"; }; \
-	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 OUTLINE= BANKS= route || { status=1; failed="$$failed 2.3"; }; \
-	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 OUTLINE=square BANKS= route || { status=1; failed="$$failed 3.0"; }; \
+	$(MAKE) --no-print-directory route || { status=1; failed="$$failed 1.0"; }; \
+	$(MAKE) --no-print-directory eco || { status=1; failed="$$failed 1.1"; }; \
+	$(MAKE) --no-print-directory GRADE=1200 route || { status=1; failed="$$failed 2.0"; }; \
+	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 route || { status=1; failed="$$failed 2.1"; }; \
+	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 keep-error || { status=1; failed="$$failed 2.2"; }; \
+	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 route || { status=1; failed="$$failed 2.3"; }; \
+	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 OUTLINE=square route || { status=1; failed="$$failed 3.0"; }; \
 	$(MAKE) --no-print-directory check-earlier-releases || { status=1; failed="$$failed hashes"; }; \
 	if [ $$status -ne 0 ]; then echo "earlier-releases: FAIL:$$failed"; else echo "earlier-releases: PASS"; fi; \
 	exit $$status
