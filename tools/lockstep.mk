@@ -13,7 +13,8 @@ LOCKSTEP_POPPY = POPPY_OFF=link timeout $(SIM_TIME_LIMIT) $(POPPY) sim --threads
   --build-threads $(SIM_THREADS)
 
 .PHONY: lockstep-sources sim-lockstep-2.3 sim-lockstep-2.3-test sim-keep-error-lockstep \
-  sim-keep-error-lockstep-test sim-keep-error-clear-reset sim-keep-error-clear-reset-test
+  sim-keep-error-lockstep-test sim-keep-error-clear-reset sim-keep-error-clear-reset-test \
+  compare-4.0-sources sim-compare-4.0 sim-compare-4.0-test
 
 # POWER is set on each command line, as a caller's setting would reach both
 lockstep-sources:
@@ -158,3 +159,46 @@ sim-keep-error-clear-reset-test:
 	done; \
 	if [ -n "$$missed" ]; then echo "keep_error_clear_reset test: FAIL, not caught:$$missed"; exit 1; fi; \
 	echo "keep_error_clear_reset test: PASS, every fault caught"
+
+# release 4.0 against release 2.3, with BANKS=wide: record and sketch streams
+# beat for beat, each release with its own handshakes. BANKS is set on each
+# command line, as a caller's setting would reach both
+RELEASE_4_0_SRC := build/grade_1200_spares_power_wide/src
+COMPARE_4_0_DIR := $(SIM_BUILD)/compare_4_0
+COMPARE_4_0_FAULT_DIR := $(SIM_BUILD)/compare_4_0_fault
+COMPARE_4_0_BENCH := tests/compare_4_0/tb_compare_4_0.sv
+COMPARE_4_0_FAULTS := $(sort $(wildcard tests/compare_4_0/faults/*.patch))
+COMPARE_4_0_SEED ?= $(SIM_SEED)
+COMPARE_4_0_CYCLES ?= 300000
+COMPARE_4_0_COPIES := u_release_4_0:@newer/bioko_de.sv:bioko_de \
+  u_release_2_3:@older/release_2_3_bioko_de.sv:release_2_3_bioko_de
+
+compare-4.0-sources:
+	@$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 BANKS= grade-source
+	@$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 BANKS=wide grade-source
+
+sim-compare-4.0:
+	@test "$(GRADE)$(SPARES)$(POWER)$(BANKS)" = 120011wide || { echo "$@: give GRADE=1200 SPARES=1 POWER=1 BANKS=wide"; exit 1; }
+	@$(MAKE) --no-print-directory compare-4.0-sources
+	@$(call lockstep_copies,$(COMPARE_4_0_DIR),$(RELEASE_4_0_SRC),$(RELEASE_2_3_SRC),release_2_3_,)
+	@$(call lockstep_prepare,$(COMPARE_4_0_DIR),$(COMPARE_4_0_BENCH),$(COMPARE_4_0_COPIES))
+	@$(call lockstep_run,$(COMPARE_4_0_DIR),$(COMPARE_4_0_SEED),+cycles=$(COMPARE_4_0_CYCLES),compare_4_0); \
+	  test $$status -eq 0 && grep -q '^compare_4_0: PASS' $(COMPARE_4_0_DIR)/run.log
+
+# each fault patch is applied to a copy of release 4.0's sources, and the
+# test passes only when every run stops on a difference in a stream
+sim-compare-4.0-test:
+	@test "$(GRADE)$(SPARES)$(POWER)$(BANKS)" = 120011wide || { echo "$@: give GRADE=1200 SPARES=1 POWER=1 BANKS=wide"; exit 1; }
+	@test -n "$(COMPARE_4_0_FAULTS)" || { echo "compare_4_0 test: FAIL, no fault patch"; exit 1; }
+	@$(MAKE) --no-print-directory compare-4.0-sources
+	@missed=""; for patch in $(COMPARE_4_0_FAULTS); do \
+	  dir=$(COMPARE_4_0_FAULT_DIR)/$$(basename $$patch .patch); \
+	  $(call lockstep_copies,$$dir,$(RELEASE_4_0_SRC),$(RELEASE_2_3_SRC),release_2_3_,$$patch) || exit 1; \
+	  $(call lockstep_prepare,$$dir,$(COMPARE_4_0_BENCH),$(COMPARE_4_0_COPIES)); \
+	  $(call lockstep_run,$$dir,$(COMPARE_4_0_SEED),+cycles=$(COMPARE_4_0_CYCLES),compare_4_0); \
+	  if test $$status -ne 0 && grep -qE '^compare_4_0: FAIL (record beat|sketch word) [0-9]+ at cycle' $$dir/run.log; then \
+	    echo "compare_4_0 test: $$patch caught"; \
+	  else echo "compare_4_0 test: $$patch not caught"; missed="$$missed $$patch"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "compare_4_0 test: FAIL, not caught:$$missed"; exit 1; fi; \
+	echo "compare_4_0 test: PASS, every fault caught"
