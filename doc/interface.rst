@@ -602,6 +602,16 @@ Releases
    * - 2.2
      - 1.2 GHz
      - as release 1.1, with STATUS bit 4 KEEP_ERROR
+   * - 2.3
+     - 1.2 GHz
+     - as release 2.2, cycle for cycle
+   * - 3.0
+     - 1.2 GHz
+     - as release 2.3, cycle for cycle
+   * - 4.0
+     - 1.2 GHz
+     - as release 2.3, with the same records in the same order, which can
+       leave later (see below)
 
 Release 2.0 is a speed grade of release 1.1. Its ports, port behaviour,
 registers and counter rule are those of release 1.1, and every rule on this
@@ -612,3 +622,18 @@ specification, section Release 2.0, the 1.2 GHz grade). ``in_tready`` is
 still a register and takes the same value in every cycle as in release 1.1.
 Only data toward internal units differs, while its valid is low, and that is
 not part of this interface.
+
+Release 4.0 holds the buffers in four 256x256 macros, whose rows hold two
+words each (Bioko-DCE specification, section Release 4.0, the buffers in
+four 256x256 macros). Its ports, registers, counters and power handshake
+are release 2.3's, and for the same input it gives the same records and
+super-features in the same order. Only their timing can differ. The compare
+engine spends one more cycle on a direction of extension whose first window
+starts at an odd word of either chunk, at most 128 cycles in a pair, so a
+record beat can leave later than in release 2.3, and the side that holds the
+pair is freed as much later. ``in_tready`` is then held low for longer at
+the first beat of a reference whose side is still busy (see Buffering and
+pairing), and the sketch port's words follow the ingest as ever. A pair
+of 8 KB chunks still takes at most 2,150 cycles. The register port sees no
+change.
+
