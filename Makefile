@@ -178,6 +178,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 include tools/lockstep.mk
+include tools/pair_time.mk
 include tools/require.mk
 include tools/checks.mk
 include tools/handoff.mk
