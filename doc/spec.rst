@@ -3062,7 +3062,8 @@ have eleven. The sources are release 2.3's copy with the patch of
 holds), and ``bioko_dce_4_0``, with the grade's top limits and a power goal
 of 104.0 mW.
 
-A 256x256 has the area of two 256x128 (2,751.9 um2), the same timing tables
+A 256x256 has the Liberty area of two 256x128 (2,751.9 um2) and a footprint
+of 33.25 x 84 um (2,793.0 um2, against 2 x 1,404.5 um2), the same timing tables
 (218 ps from clock to read data at the typical corner, 50 ps of setup) and the
 same 1.345 pJ per clock edge. It has no write mask and 523 signal pins on its
 west edge, with the read data in the lower 37 um.
@@ -3153,7 +3154,46 @@ The compare bound of section Throughput becomes about
 ``512 + 128 x 6 = 1,280`` cycles a pair at worst: 512 windows, and 6
 cycles for each of 128 directions, one of them for a priming cycle. That is
 still under the 2,048 cycles of ingest, and the literal reads share the
-target macros as in release 2.3 and count with the emitter's time.
+target macros as in release 2.3 and count with the emitter's time. The bound
+counts the compare's own cycles. Where short copies leave long inserts, the
+compare also waits for the emitter's item queue, whose literal reads it
+blocks on its side, and its busy time then exceeds the bound in both
+releases while the pair stays within the ingest's time.
+
+.. list-table:: Pairs of the partition alone, 8 KB each (``sim-pair-time``)
+   :header-rows: 1
+
+   * - pair
+     - release 2.3: pair, compare's own, waits
+     - release 4.0: pair, compare's own, waits
+     - priming cycles
+   * - identical target
+     - 550, 523, 0
+     - 551, 524, 0
+     - 1
+   * - all different
+     - 1,181, 641, 0
+     - 1,245, 705, 0
+     - 64
+   * - dense, 64 copies
+     - 1,122, 1,090, 0
+     - 1,186, 1,154, 0
+     - 64
+   * - dense, every direction primed
+     - 1,121, 1,088, 0
+     - 1,249, 1,216, 0
+     - 128
+   * - short copies, every direction primed
+     - 1,243, 706, 465
+     - 1,371, 834, 465
+     - 128
+   * - the same, ``rec_tready`` high 70% of cycles
+     - 1,346, 706, 544
+     - 1,462, 834, 542
+     - 128
+
+Release 4.0 takes exactly one cycle more than release 2.3 for each direction
+whose first window starts at an odd word, as the read cadence states.
 
 Area of release 4.0
 ~~~~~~~~~~~~~~~~~~~
@@ -3162,14 +3202,38 @@ Release 2.3's outline is 232.416 x 166.050 um (38,592.7 um2), so 53% holds
 20,454 um2 of synthesized contents. Release 2.3's are 20,410 um2, which
 leaves 44 um2. The organization needs the kept word (128 flops) and its
 write select (128 selects), and the window registers' 3:1 selects replace the
-2:1 swap, together about 100 um2 more than release 2.3's banks. It drops
-four of the eight SRAM clock gates and half of the address selects. The
-difference is paid for in release 4.0's own build: the partition is
-synthesized for area where slack allows, and the result is held by the
-floorplan check's utilization line on 4.0's synthesized netlists. A row
-register for each stream (512 flops, about 190 um2 with its selects) would
-save about half of the compare's reads, some 3 mW of SRAM clock power in
-the window, but cannot be paid for in this way, so the window register is
+2:1 swap. It drops four of the eight SRAM clock gates and half of the address
+selects. Synthesized alone, the partition's cells grow from 2,726.8 to
+2,858.3 um2, 131.5 um2 more, so the difference is paid for in release 4.0's
+own build: both levels are synthesized for area, at the higher effort that
+keeps the better of two builds, which takes the top's cells from 5,637.4 to
+5,497.6 um2 and the partition's to 2,856.6 um2.
+
+.. list-table:: Synthesized contents, um2
+   :header-rows: 1
+
+   * - part
+     - release 2.3
+     - release 4.0
+   * - partition cells
+     - 2,726.8
+     - 2,856.6
+   * - buffer macros (LEF footprints)
+     - 11,235.8 (eight)
+     - 11,172.0 (four)
+   * - top cells
+     - 5,637.4
+     - 5,497.6
+   * - index SRAMs
+     - 810.1
+     - 810.1
+   * - all, and share of the outline
+     - 20,410.1 (52.89%)
+     - 20,336.3 (52.70%)
+
+A row register for each stream (512 flops, about 190 um2 with its selects)
+would save about half of the compare's reads, some 3 mW of SRAM clock power
+in the window, but cannot be paid for in this way, so the window register is
 reused instead.
 
 Expected power
