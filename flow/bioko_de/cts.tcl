@@ -17,7 +17,11 @@ set_wire_rc -clock -layer M5
 # tree
 # from the clock pin on the west edge above the macro row; the banks' clock
 # pins join the register leaves once the tree stands
-set macro_clocks [detach_macro_clocks fakeram_*]
+set macro_pattern fakeram_*
+if {[info exists ::env(BANKS)] && $::env(BANKS) eq "wide"} {
+  set macro_pattern fakeram7_256x256
+}
+set macro_clocks [detach_macro_clocks $macro_pattern]
 # strong LVT buffers and leaf clusters of 30 gave the shortest tree: 250 ps
 # mean and 269 ps at most at SS on placement wires, against 255 to 344 ps
 # mean with weaker cells, other cluster sizes or the defaults

@@ -129,8 +129,11 @@ proc attach_macro_clocks {detached buffer_cell} {
       [$gate findITerm CLK] connect $feed
       # In the square outline the bank rows stand 4 um apart, halo to halo,
       # and the north row's top meets the partition's edge, so the gate goes
-      # into the pair's channel in line with the pin instead.
-      if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "square"} {
+      # into the pair's channel in line with the pin instead. Release 4.0's
+      # partition puts its gates into its channels in the same way, and its
+      # top keeps release 2.3's places.
+      if {([info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "square")
+          || ([info exists ::env(BANKS)] && $::env(BANKS) eq "wide" && $::env(LEVEL) eq "bioko_de")} {
         set macro_box [$inst getBBox]
         set gate_width [ord::dbu_to_microns [[$gate getMaster] getWidth]]
         if {[$pin_box xMin] > ([$macro_box xMin] + [$macro_box xMax]) / 2} {

@@ -20,6 +20,9 @@ set width_grid 0.432
 proc snap {value grid} {
   expr {round(ceil($value / $grid - 1e-6)) * $grid}
 }
+proc snap_down {value grid} {
+  expr {round(floor($value / $grid + 1e-6)) * $grid}
+}
 
 # core of the top: 1.4:1 at 53% of cells, macros and the partition's contents
 set utilization 0.53
@@ -53,6 +56,20 @@ if {[info exists ::env(OUTLINE_UM)] && $::env(OUTLINE_UM) ne ""} {
 
 set de_x [expr {$core_width - $de_width}]
 set de_y 0.0
+
+# release 4.0 keeps the box and holds four 256x256 macros in two pairs,
+# each pair mirrored round a channel of WIDE_CHANNEL_UM, with a cell column
+# between the pairs (middle) or at the partition's west end (west)
+set wide [expr {[info exists ::env(BANKS)] && $::env(BANKS) eq "wide"}]
+if {$wide} {
+  set bank_width 33.250
+  set pin_channel $::env(WIDE_CHANNEL_UM)
+  set pair_width [expr {2 * $bank_width + $pin_channel}]
+  set wide_column $::env(WIDE_COLUMN)
+  if {$wide_column ni {middle west}} {
+    error "outline: WIDE_COLUMN is $wide_column, not middle or west"
+  }
+}
 
 # release 3.0's square outline has a floorplan of its own at both levels
 set square [expr {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "square"}]

@@ -60,7 +60,21 @@ proc group_slack {label from to} {
   puts [format "trial: paths %-20s worst %.1f ps, %s to %s" $label [sta::time_sta_ui [$end slack]] \
     [get_full_name $start] [get_full_name [$end pin]]]
 }
-if {$level eq "bioko_de"} {
+if {$level eq "bioko_de" && [info exists ::env(BANKS)] && $::env(BANKS) eq "wide"} {
+  # release 4.0: the read data of the macros into the window registers and
+  # into the literal register, the windows and the rotators' byte offsets
+  # into equal_q, the literal register into the emitter
+  set windows [get_cells {u_banks/ref_window* u_banks/tgt_window*}]
+  set equal [get_cells u_compare/equal_q*]
+  set literal [get_cells u_banks/lit_data*]
+  group_slack bank_read [get_cells u_banks/*/u_macro] $windows
+  group_slack window_compare $windows $equal
+  group_slack rotate_select [get_cells {u_compare/r_q* u_compare/t_q*}] $equal
+  group_slack literal_read [get_cells u_banks/u_tgt*/u_macro] $literal
+  group_slack literal_emit $literal [get_cells u_emit/*]
+  group_slack records_out * [get_ports {rec_* side_done*}]
+  group_slack all * *
+} elseif {$level eq "bioko_de"} {
   set macros [get_cells u_banks/*/u_macro]
   group_slack bank_read $macros *
   group_slack window_compare [get_cells {u_banks/ref_window* u_banks/tgt_window*}] *
