@@ -142,7 +142,10 @@ WIDE_PIN_DEF := build/grade_1200_spares_power/bioko_de/2_floorplan.def
 # partition, where 53% of the outline leaves 44 um2 over release 2.3's
 # contents; synthesis of both levels for area takes about 140 um2 off the top.
 SYNTH_FOR_AREA := 1
-WIDE_CHANNEL_UM ?= 12
+# the placement trial of run 43 chose 16 um channels, with the fewest
+# overflowed tracks of the widths that kept the compare paths, and the
+# column between the pairs, since at the west end the windows missed
+WIDE_CHANNEL_UM ?= 16
 WIDE_COLUMN ?= middle
 GRADE_LAYOUT_ENV += BANKS=wide DE_PIN_DEF=$(WIDE_PIN_DEF) WIDE_CHANNEL_UM=$(WIDE_CHANNEL_UM) WIDE_COLUMN=$(WIDE_COLUMN)
 GRADE_FLOORPLAN_INPUTS += wide $(WIDE_PIN_DEF) $(WIDE_CHANNEL_UM) $(WIDE_COLUMN)
@@ -435,7 +438,8 @@ FLOORPLAN_CHECK_ARGS = --top-def $(FLOORPLAN_TOP_DEF) --partition-def $(FLOORPLA
   $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,bioko_de) $(call macro_lefs,bioko_dce) $(BUILD)/bioko_de/abstract/bioko_de.lef) \
   --synth-json $(BUILD)/bioko_de/1_synth.json --synth-json $(BUILD)/bioko_dce/1_synth.json \
   --top-chains $(BUILD)/bioko_dce/scan_chains.tsv --partition-chains $(BUILD)/bioko_de/scan_chains.tsv \
-  --scan-top $(SCAN_TOP) --scan-de $(SCAN_DE) $(if $(OUTLINE),--outline square --bumps $(BUILD)/bioko_dce/bumps.tsv)
+  --scan-top $(SCAN_TOP) --scan-de $(SCAN_DE) $(if $(OUTLINE),--outline square --bumps $(BUILD)/bioko_dce/bumps.tsv) \
+  $(if $(BANKS),--banks wide --wide-channel $(WIDE_CHANNEL_UM) --wide-column $(WIDE_COLUMN) --pin-reference $(WIDE_PIN_DEF))
 
 ci-floorplan: place
 	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS)

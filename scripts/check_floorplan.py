@@ -4,7 +4,8 @@
 Reads the placed DEF of the top and of the partition, the LEF views, the
 synthesized areas, the flow's chain reports, the top's bump table and the
 flow's Tcl settings. The 1.4:1 outline of releases 1.0 to 2.3 and the square
-outline of release 3.0 each have their own floorplan rules.
+outline of release 3.0 each have their own floorplan rules, and so has the
+row of four 256x256 macros of release 4.0 in release 2.3's outline.
 Prints one line per check and exits 1 if any fails; a file that is missing or
 a line that cannot be read fails too.
 """
@@ -49,6 +50,18 @@ SOUTH_WEST_CEILING = 45.0
 
 PAD_SIZE = 16.0
 SUPPLY_BUMPS = 4
+
+# release 4.0: two pairs of 256x256 in one row, each mirrored round its own
+# channel, and a cell column between the pairs or west of both
+WIDE_MASTER = "fakeram7_256x256"
+WIDE_PAIRS = [("reference", ("u_ref0", "u_ref1")), ("target", ("u_tgt0", "u_tgt1"))]
+WIDE_CHANNEL_RANGE = (12.0, 20.0)
+# the column is what the two pairs leave of the partition's width, at least
+# the column of the widest channel
+WIDE_COLUMN_FLOOR = 16.0
+# the macros' origins are on the M4 pitch, so a pair can stand up to a pitch
+# off the edge it is placed against
+WIDE_EDGE_TOLERANCE = 0.05
 
 
 class Failure(Exception):
@@ -104,6 +117,39 @@ def statements(text, section):
     return [part.strip() for part in match.group(1).split(";") if part.strip()]
 
 
+def read_pins(path, text, scale):
+    pins = {}
+    for statement in statements(text, "PINS"):
+        match = re.match(r"- (\S+) \+ NET (\S+)", statement)
+        if not match:
+            raise Failure(f"{path}: unread pin: {statement[:80]}")
+        use = re.search(r"\+ USE (\S+)", statement)
+        if use and use.group(1) in ("POWER", "GROUND"):
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", statement)
+        if not layer or not place:
+            raise Failure(f"{path}: pin {match.group(1)} is not placed")
+        direction = re.search(r"\+ DIRECTION (\S+)", statement)
+        pins[unescape(match.group(1))] = {
+            "net": unescape(match.group(2)), "layer": layer.group(1),
+            "direction": direction.group(1) if direction else "INOUT",
+            "x": int(place.group(1)) / scale, "y": int(place.group(2)) / scale}
+    return pins
+
+
+def read_def_pins(path):
+    """The die and the signal pins of a DEF, whose components are not read."""
+    with open(path) as source:
+        text = source.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not units or not die:
+        raise Failure(f"{path}: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    return {"path": path, "die": [int(value) / scale for value in die.groups()], "pins": read_pins(path, text, scale)}
+
+
 def read_def(path, masters):
     with open(path) as source:
         text = source.read()
@@ -135,24 +181,7 @@ def read_def(path, masters):
         }
     design["components"] = components
 
-    pins = {}
-    for statement in statements(text, "PINS"):
-        match = re.match(r"- (\S+) \+ NET (\S+)", statement)
-        if not match:
-            raise Failure(f"{path}: unread pin: {statement[:80]}")
-        use = re.search(r"\+ USE (\S+)", statement)
-        if use and use.group(1) in ("POWER", "GROUND"):
-            continue
-        layer = re.search(r"\+ LAYER (\S+)", statement)
-        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", statement)
-        if not layer or not place:
-            raise Failure(f"{path}: pin {match.group(1)} is not placed")
-        direction = re.search(r"\+ DIRECTION (\S+)", statement)
-        pins[unescape(match.group(1))] = {
-            "net": unescape(match.group(2)), "layer": layer.group(1),
-            "direction": direction.group(1) if direction else "INOUT",
-            "x": int(place.group(1)) / scale, "y": int(place.group(2)) / scale}
-    design["pins"] = pins
+    design["pins"] = read_pins(path, text, scale)
 
     nets = {}
     wiring_layers = set()
@@ -349,20 +378,42 @@ def check_top_pins(report, top, masters, outline):
     report.check("pins_assigned", not others, "every port has a side" if not others else f"ports with no rule: {others[:5]}")
 
 
-def check_partition_pins(report, partition, masters, settings, outline):
+def check_partition_pins(report, partition, masters, settings, outline, wide=None):
     if outline == "square":
         check_square_partition_pins(report, partition, masters)
         return
     wrong = [name for name in partition["pins"] if pin_edge(partition, name) not in ("north", "west")]
-    report.check("partition_pins", bool(partition["pins"]) and not wrong,
-                 f"{len(partition['pins'])} pins on the north and west edges" if not wrong
-                 else f"{len(wrong)} pins elsewhere, such as {wrong[:3]}")
+    moved = []
+    if wide is not None:
+        moved = pins_moved(partition, wide["reference"])
+    report.check("partition_pins", bool(partition["pins"]) and not wrong and not moved,
+                 "; ".join(([f"{len(wrong)} pins elsewhere, such as {wrong[:3]}"] if wrong else []) + moved[:4])
+                 if wrong or moved else
+                 f"{len(partition['pins'])} pins on the north and west edges"
+                 + (f", each on the layer and at the place of {wide['reference']['path']}" if wide is not None else ""))
     macro_top = max(box(partition, name, masters)[3] for name, component in partition["components"].items()
                     if is_block(masters, component))
     clock = partition["pins"].get("clk")
     report.check("partition_clock_pin", clock is not None and pin_edge(partition, "clk") == "west" and clock["y"] > macro_top,
                  f"clk on the {pin_edge(partition, 'clk') if clock else 'missing'} edge at y = {clock['y'] if clock else 0:.3f}, "
                  f"above the macro row (top at {macro_top:.3f})")
+
+
+def pins_moved(partition, reference):
+    """Pins whose name, layer or place differ from the reference layout's, as release 4.0 keeps release 2.3's."""
+    faults = []
+    if partition["die"] != reference["die"]:
+        faults.append(f"die {partition['die']} differs from the reference's {reference['die']}")
+    for name in sorted(set(reference["pins"]) - set(partition["pins"])):
+        faults.append(f"{name} missing")
+    for name in sorted(set(partition["pins"]) - set(reference["pins"])):
+        faults.append(f"{name} not in the reference")
+    for name in sorted(set(partition["pins"]) & set(reference["pins"])):
+        pin, old = partition["pins"][name], reference["pins"][name]
+        if pin["layer"] != old["layer"] or abs(pin["x"] - old["x"]) > 1e-6 or abs(pin["y"] - old["y"]) > 1e-6:
+            faults.append(f"{name} on {pin['layer']} at ({pin['x']:.3f}, {pin['y']:.3f}), "
+                          f"the reference's on {old['layer']} at ({old['x']:.3f}, {old['y']:.3f})")
+    return faults
 
 
 def check_square_partition_pins(report, partition, masters):
@@ -444,7 +495,10 @@ def pin_side(partition, name, masters):
     return {"west": "east", "east": "west"}[native] if mirrored else native
 
 
-def check_pairs(report, partition, masters, settings, outline):
+def check_pairs(report, partition, masters, settings, outline, wide=None):
+    if wide is not None:
+        check_wide_row(report, partition, masters, settings, wide)
+        return
     if outline == "square":
         check_bank_rows(report, partition, masters, settings)
         return
@@ -453,6 +507,84 @@ def check_pairs(report, partition, masters, settings, outline):
     report.check("macro_orientation", not faults,
                  "; ".join(faults) if faults else "four bank pairs west to east, pin edges facing channels of "
                  f"{settings['pin_channel']} um")
+
+
+def check_wide_row(report, partition, masters, settings, wide):
+    """Release 4.0: the pairs' mirroring and channels, then the row, its order and the column."""
+    x0, y0, x1, y1 = partition["die"]
+    halo = settings["macro_halo"]
+    macros = {name: component for name, component in partition["components"].items() if is_block(masters, component)}
+    found = {}
+    for name, component in macros.items():
+        match = re.search(r"/(u_(?:ref|tgt)[01])/u_macro$", name)
+        if match and component["master"] == WIDE_MASTER:
+            found[match.group(1)] = name
+    others = sorted(name for name in macros if name not in found.values())
+
+    faults = []
+    low, high = WIDE_CHANNEL_RANGE
+    if not low <= wide["channel"] <= high:
+        faults.append(f"the chosen channel of {wide['channel']} um lies outside {low:.0f} to {high:.0f} um")
+    boxes = {}
+    for label, (side0, side1) in WIDE_PAIRS:
+        if side0 not in found or side1 not in found:
+            faults.append(f"the {label} pair {side0}/{side1} is not found as two {WIDE_MASTER}")
+            continue
+        west, east = box(partition, found[side0], masters), box(partition, found[side1], masters)
+        boxes[label] = (west, east)
+        if west[0] >= east[0]:
+            faults.append(f"{side0} (side 0) stands east of {side1}, not mirrored west of it")
+            continue
+        sides = (pin_side(partition, found[side0], masters), pin_side(partition, found[side1], masters))
+        if sides != ("east", "west"):
+            faults.append(f"{side0} pins {sides[0]}, {side1} pins {sides[1]}: they do not face the {label} channel")
+        channel = east[0] - west[2]
+        if abs(channel - wide["channel"]) > CHANNEL_TOLERANCE:
+            faults.append(f"the {label} channel is {channel:.3f} um, not {wide['channel']}")
+    report.check("macro_orientation", not faults,
+                 "; ".join(faults) if faults else
+                 "reference and target pairs each with side 0 mirrored west of side 1, pin edges facing channels of "
+                 + " and ".join(f"{east[0] - west[2]:.3f}" for west, east in boxes.values()) + " um")
+
+    faults = []
+    if others or len(found) != 4:
+        faults.append(f"the partition holds {len(found)} {WIDE_MASTER} of the four and other macros {others[:3]}")
+    placed = [item for pair in boxes.values() for item in pair]
+    if placed:
+        if max(item[1] for item in placed) - min(item[1] for item in placed) > ROW_TOLERANCE:
+            faults.append("the macros do not stand in one row")
+        south = min(item[1] for item in placed) - halo
+        if abs(south - y0) > ROW_TOLERANCE:
+            faults.append(f"the row starts at y {south:.3f} with its halo, not at the partition's south edge ({y0:.3f})")
+    column = None
+    if len(boxes) == 2:
+        reference, target = boxes["reference"], boxes["target"]
+        reference_west = min(item[0] for item in reference) - halo
+        reference_east = max(item[2] for item in reference) + halo
+        target_west = min(item[0] for item in target) - halo
+        target_east = max(item[2] for item in target) + halo
+        if reference_east > target_west + 1e-6:
+            faults.append("the reference pair does not stand west of the target pair")
+        if not 0 <= x1 - target_east <= WIDE_EDGE_TOLERANCE:
+            faults.append(f"the target pair ends at x {target_east:.3f} with its halo, not at the partition's east edge ({x1:.3f})")
+        if wide["column"] == "middle":
+            column = (reference_east, target_west)
+            if not 0 <= reference_west - x0 <= WIDE_EDGE_TOLERANCE:
+                faults.append(f"the reference pair starts at x {reference_west:.3f} with its halo, "
+                              f"not at the partition's west edge ({x0:.3f})")
+        else:
+            column = (x0, reference_west)
+            if not 0 <= target_west - reference_east <= WIDE_EDGE_TOLERANCE:
+                faults.append(f"the pairs stand {target_west - reference_east:.3f} um apart halo to halo, "
+                              "not side by side with the column west of them")
+        if column[1] - column[0] < WIDE_COLUMN_FLOOR:
+            faults.append(f"the {wide['column']} column is {column[1] - column[0]:.3f} um wide, "
+                          f"under {WIDE_COLUMN_FLOOR:.0f} um")
+    report.check("macro_row", not faults,
+                 "; ".join(faults) if faults else
+                 f"four {WIDE_MASTER} in one row on the partition's south edge, reference pair west of the target pair "
+                 f"against the east edge, the {wide['column']} column from x {column[0]:.3f} to {column[1]:.3f} um "
+                 f"({column[1] - column[0]:.3f} um)")
 
 
 def check_bank_rows(report, partition, masters, settings):
@@ -778,7 +910,15 @@ def main():
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--outline", choices=("1.4", "square"), default="1.4")
     parser.add_argument("--bumps", help="the top's bump table; the square outline needs it")
+    parser.add_argument("--banks", choices=("narrow", "wide"), default="narrow",
+                        help="wide: release 4.0's row of four 256x256 macros")
+    parser.add_argument("--wide-channel", type=float, help="the pair channel of release 4.0, um")
+    parser.add_argument("--wide-column", choices=("middle", "west"), help="the cell column of release 4.0")
+    parser.add_argument("--pin-reference", help="the partition DEF whose pins release 4.0 keeps (release 2.3's)")
     args = parser.parse_args()
+    if args.banks == "wide" and (args.wide_channel is None or args.wide_column is None or args.pin_reference is None
+                                 or args.outline != "1.4"):
+        parser.error("--banks wide needs --wide-channel, --wide-column and --pin-reference, in the 1.4:1 outline")
 
     report = Report()
     try:
@@ -794,12 +934,17 @@ def main():
             if name not in settings:
                 raise Failure(f"the flow sets no {name}")
 
+        wide = None
+        if args.banks == "wide":
+            wide = {"channel": args.wide_channel, "column": args.wide_column,
+                    "reference": read_def_pins(args.pin_reference)}
+
         check_outline(report, top, partition, masters, settings, synth, args.outline)
         check_halos(report, top, masters, settings["macro_halo"], "top")
         check_halos(report, partition, masters, settings["macro_halo"], "partition")
         check_top_pins(report, top, masters, args.outline)
-        check_partition_pins(report, partition, masters, settings, args.outline)
-        check_pairs(report, partition, masters, settings, args.outline)
+        check_partition_pins(report, partition, masters, settings, args.outline, wide)
+        check_pairs(report, partition, masters, settings, args.outline, wide)
         check_index_memories(report, top, partition, masters, settings, args.outline)
         check_chains(report, top, masters, read_chain_report(args.top_chains), "top", range(args.scan_top + 1),
                      through_block=range(args.scan_top + 1, args.scan_top + 1 + args.scan_de))
