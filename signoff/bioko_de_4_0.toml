@@ -28,6 +28,13 @@ sdc = ["constraints/grade_1200/bioko_de.shift.sdc"]
 name = "fakeram7_256x256"
 model = ["build/grade_1200_spares_power_wide/src/tb/models/fakeram7_256x256.sv"]
 
+# the views of release 2.3's banks, which the frozen start names; no
+# instance of it stands at this level
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+
 # port budgets, derived from the top's timing in the partition's SDC
 [[timing.port]]
 name = ["*"]
