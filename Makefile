@@ -311,8 +311,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 CI_PARTS := ci-bench-eco-mutants ci-bench-grade-mutants ci-layout ci-bench-mutants \
   ci-bench-eco-coverage ci-bench-grade-coverage ci-bench-coverage \
-  ci-bench-keep-coverage ci-bench-eco-checks ci-bench-grade-checks ci-bench-keep-checks ci-bench-square-checks \
-  ci-bench-checks ci-grade-sims ci-power-sims
+  ci-bench-keep-coverage ci-bench-eco-checks ci-bench-grade-checks ci-bench-keep-checks ci-bench-wide-checks \
+  ci-bench-checks ci-grade-sims ci-power-sims ci-wide-sims
 
 # The copies of the sources are made first, so that no part remakes one that
 # another reads. Each part is then a make call of its own, so that the parts
@@ -321,6 +321,7 @@ CI_PARTS := ci-bench-eco-mutants ci-bench-grade-mutants ci-layout ci-bench-mutan
 ci: tools-present
 	status=0; \
 	$(MAKE) --no-print-directory eco-source ci-grade-source ci-keep-source ci-spares-source ci-power-source ci-square-source \
+	  ci-wide-source \
 	  || status=1; \
 	$(MAKE) -k -j$(CI_JOBS) $(addprefix ci-part-,$(CI_PARTS)) THREADS=$(CI_THREADS) SIM_THREADS=$(CI_THREADS) \
 	  DE_ABSTRACT_STAGE=3_place || status=1; \
@@ -330,11 +331,11 @@ ci: tools-present
 $(addprefix ci-part-,$(CI_PARTS)): ci-part-%:
 	$(MAKE) --no-print-directory $*
 
-# both levels of the current release (3.0) placed, then the early runs,
+# both levels of the current release (4.0) placed, then the early runs,
 # the equivalence proofs and the floorplan check with its fault test, which
 # read the placements
 ci-layout:
-	$(SQUARE_MAKE) ci-early ci-equivalence ci-floorplan ci-flow
+	$(WIDE_MAKE) ci-early ci-equivalence ci-floorplan ci-flow
 
 # bench checks
 # Each release's are three sign-off runs: lock, design and bench, then
@@ -343,9 +344,9 @@ ci-layout:
 # beside the mutant runs of another.
 CI_BENCH_PARTS := checks coverage mutants
 CI_BENCH_RUNS := $(foreach release,ci-bench ci-bench-eco ci-bench-grade,$(addprefix $(release)-,$(CI_BENCH_PARTS))) \
-  ci-bench-keep-checks ci-bench-keep-coverage ci-bench-square-checks
+  ci-bench-keep-checks ci-bench-keep-coverage ci-bench-wide-checks
 .PHONY: $(CI_BENCH_RUNS) ci-grade-source ci-grade-sims ci-keep-source ci-spares-source ci-power-source ci-power-sims \
-  ci-square-source
+  ci-square-source ci-wide-source ci-wide-sims
 
 ci-%-checks: CI_ONLY := lock,design,bench
 ci-%-coverage: CI_ONLY := coverage
@@ -371,11 +372,11 @@ $(addprefix ci-bench-grade-,$(CI_BENCH_PARTS)): ci-grade-source
 $(addprefix ci-bench-keep-,checks coverage): CI_CONFIG = $(KEEP_CONFIG)
 $(addprefix ci-bench-keep-,checks coverage): ci-keep-source
 
-# release 3.0's copy, which is release 2.3's: lock, design and bench, then
-# its sources against 2.3's; coverage and mutants are judged by the
-# sign-off runs, for the same reason
-ci-bench-square-checks: CI_CONFIG = signoff/bioko_dce_3_0.toml
-ci-bench-square-checks: ci-square-source
+# release 4.0's copy: lock, design and bench; coverage and mutants are
+# judged by the sign-off runs, for the same reason. Release 3.0's copy is
+# release 2.3's, held to it file by file in ci-square-source.
+ci-bench-wide-checks: CI_CONFIG = signoff/bioko_dce_4_0.toml
+ci-bench-wide-checks: ci-wide-source
 
 $(CI_BENCH_RUNS): ci-%:
 	signoff run $(CI_CONFIG) --only $(CI_ONLY) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(subst -,_,$*)
@@ -396,6 +397,18 @@ ci-power-source:
 
 ci-square-source:
 	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 OUTLINE=square grade-source check-source-3.0
+
+ci-wide-source:
+	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 BANKS=wide grade-source
+
+# release 4.0 against release 2.3 and the partition's pair times, each with
+# its fault run
+ci-wide-sims: ci-wide-source ci-power-source
+	status=0; \
+	for target in sim-compare-4.0 sim-compare-4.0-test sim-pair-time sim-pair-time-test; do \
+	  $(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 BANKS=wide $$target || status=1; \
+	done; \
+	exit $$status
 
 # release 2.3's lockstep run against release 2.2, the two tests of release
 # 2.2's flag, each with its fault run, and the four-state mutant tests on
