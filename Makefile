@@ -277,7 +277,7 @@ $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
 
 # the small picture that the README shows: the placed cells of both levels
 # and the macros, without wires or grid
-DOC_PICTURES := doc/images/bioko_dce_layout$(if $(filter 1200,$(GRADE)),$(if $(SPARES),$(if $(POWER),$(if $(OUTLINE),_3_0,_2_3),_2_1),_2_0)).png
+DOC_PICTURES := doc/images/bioko_dce_layout$(if $(filter 1200,$(GRADE)),$(if $(SPARES),$(if $(POWER),$(if $(OUTLINE),_3_0,$(if $(BANKS),_4_0,_2_3)),_2_1),_2_0)).png
 doc-pictures: $(DOC_PICTURES)
 $(DOC_PICTURES): $(BUILD)/bioko_dce/final.def $(BUILD)/bioko_de/final.def scripts/layout_picture.py
 	@mkdir -p $(dir $@)
