@@ -362,7 +362,7 @@ def check_spef(report, path, level, ports, corner):
     report.check(name, not problems, "; ".join(problems) or f"{nets} nets, {len(spef_ports)} ports")
 
 
-def check_bumps(report, path, lef, supplies, layer, pitch, pad):
+def check_bumps(report, path, lef, supplies, layer, pitch, pad, centres_only=False):
     try:
         lines = open(path).read().splitlines()
     except (OSError, UnicodeDecodeError) as error:
@@ -427,12 +427,16 @@ def check_bumps(report, path, lef, supplies, layer, pitch, pad):
     shapes = {net: [shape for shape_layer, shape in pins[net]["shapes"] if shape_layer == layer]
               for net in supplies if net in pins}
     problems += [f"the abstract has no {net} pin" for net in supplies if size is not None and net not in pins]
+    # a map kept from an earlier release (4.0 keeps 2.3's) is held by its
+    # pads' centres, since its edge column's pads may reach past the outline
     for name, net, x, y, feeds in bumps:
         box = (x - pad / 2, y - pad / 2, x + pad / 2, y + pad / 2)
         corners = " ".join(f"{value:g}" for value in box)
-        if size is not None and (box[0] < -tolerance or box[1] < -tolerance or box[2] > size[0] + tolerance
-                                 or box[3] > size[1] + tolerance):
-            problems.append(f"pad of {name} ({corners}) reaches outside the outline, {size[0]:g} by {size[1]:g} um")
+        held = (x, y, x, y) if centres_only else box
+        if size is not None and (held[0] < -tolerance or held[1] < -tolerance or held[2] > size[0] + tolerance
+                                 or held[3] > size[1] + tolerance):
+            problems.append(f"{'centre' if centres_only else 'pad'} of {name} ({corners}) reaches outside the outline, "
+                            f"{size[0]:g} by {size[1]:g} um")
         if net not in shapes:
             continue
         if not any(x0 < box[2] and x1 > box[0] and y0 < box[3] and y1 > box[1] for x0, y0, x1, y1 in shapes[net]):
@@ -470,6 +474,8 @@ def main():
     parser.add_argument("--bumps", help="bump map, a file in --dir")
     parser.add_argument("--bump-pitch", type=float, default=50.0, help="um")
     parser.add_argument("--pad-size", type=float, default=16.0, help="um, the side of a square pad")
+    parser.add_argument("--pad-centres-inside", action="store_true",
+                        help="hold the pads' centres, not their whole squares, inside the outline")
     args = parser.parse_args()
     corners, modes, supplies, untimed = (value.split() for value in
                                          (args.corners, args.modes, args.supplies, args.untimed))
@@ -530,7 +536,7 @@ def main():
 
     if args.bumps:
         check_bumps(report, view(args.bumps), view(f"{top}.lef"), supplies, args.supply_layer, args.bump_pitch,
-                    args.pad_size)
+                    args.pad_size, args.pad_centres_inside)
 
     if report.failed:
         print(f"handoff check: FAIL ({', '.join(report.failed)})")
