@@ -257,7 +257,7 @@ handoff-read:
 HANDOFF_UNTIMED := --untimed "scan_mode scan_en scan_in scan_out$(if $(filter 2.2 2.3 3.0 4.0,$(RELEASE)),, in_tkeep[0])"
 HANDOFF_CHECK_ARGS = --dir $(HANDOFF_DIR) --top bioko_dce --partition bioko_de --instance u_de \
   --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" --supplies "VDD VDD_DE VSS" \
-  --supply-layer $(HANDOFF_SUPPLY_LAYER) $(HANDOFF_UNTIMED) $(if $(filter 3.0 4.0,$(RELEASE)),--bumps bioko_dce_bumps.tsv)
+  --supply-layer $(HANDOFF_SUPPLY_LAYER) $(HANDOFF_UNTIMED) $(if $(filter 3.0 4.0,$(RELEASE)),--bumps bioko_dce_bumps.tsv) $(if $(filter 4.0,$(RELEASE)),--pad-centres-inside)
 
 handoff-check:
 	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_CHECK_ARGS)
