@@ -393,6 +393,8 @@ module tb;
     #(DRIVE_DELAY);
     wr_valid = 1'b0;
     pair_valid = 1'b0;
+    // the write data counts only with its valid, so it changes in between
+    wr_data = {$urandom, $urandom, $urandom, $urandom};
   endtask
 
   // the first pair is written one word a cycle, later ones one word every
