@@ -135,9 +135,12 @@ endif
 # copied from release 2.3's, and a macro row of two pairs of 256x256 with a
 # cell column between the reference and the target pair
 ifeq ($(BANKS),wide)
-# release 2.3's partition pins stand from its floorplan on, so its
-# floorplan serves as their source, also in CI
-WIDE_PIN_DEF := build/grade_1200_spares_power/bioko_de/2_floorplan.def
+# release 2.3's outline and signal pins of both levels, written from its
+# routed DEFs by scripts/pin_def.py and held to them in the release run, so
+# that neither the layouts of release 2.3 nor those of 1.1 behind its top's
+# pins are built for 4.0's floorplans in CI
+WIDE_PIN_DEF := flow/bioko_de/pins_2_3.def
+WIDE_TOP_PIN_DEF := flow/bioko_dce/pins_2_3.def
 # The kept even word and the window selects add about 130 um2 to the
 # partition, where 53% of the outline leaves 44 um2 over release 2.3's
 # contents; synthesis of both levels for area takes about 140 um2 off the top.
@@ -147,8 +150,10 @@ SYNTH_FOR_AREA := 1
 # column between the pairs, since at the west end the windows missed
 WIDE_CHANNEL_UM ?= 16
 WIDE_COLUMN ?= middle
-GRADE_LAYOUT_ENV += BANKS=wide DE_PIN_DEF=$(WIDE_PIN_DEF) WIDE_CHANNEL_UM=$(WIDE_CHANNEL_UM) WIDE_COLUMN=$(WIDE_COLUMN)
-GRADE_FLOORPLAN_INPUTS += wide $(WIDE_PIN_DEF) $(WIDE_CHANNEL_UM) $(WIDE_COLUMN)
+GRADE_LAYOUT_ENV := $(patsubst PIN_DEF=%,PIN_DEF=$(WIDE_TOP_PIN_DEF),$(GRADE_LAYOUT_ENV)) \
+  BANKS=wide DE_PIN_DEF=$(WIDE_PIN_DEF) WIDE_CHANNEL_UM=$(WIDE_CHANNEL_UM) WIDE_COLUMN=$(WIDE_COLUMN)
+GRADE_FLOORPLAN_INPUTS := $(patsubst $(RELEASE_1_1_TOP_DEF),$(WIDE_TOP_PIN_DEF),$(GRADE_FLOORPLAN_INPUTS)) \
+  wide $(WIDE_PIN_DEF) $(WIDE_CHANNEL_UM) $(WIDE_COLUMN)
 endif
 # a shape of the partition's edge that touches two pins' metal stays an
 # obstruction; moved into one pin, it shorted two of the top's wires
@@ -1023,18 +1028,22 @@ WIDE_DROPIN = DROPIN_REFERENCE_LEF=$(HANDOFF_DIR_2_3)/bioko_dce.lef DROPIN_REFER
   DROPIN_LEF=$(HANDOFF_DIR_4_0)/bioko_dce.lef DROPIN_BUMPS=$(BUILD)/bioko_dce/bumps.tsv
 WIDE_SIMS := sim-compare-4.0 sim-compare-4.0-test sim-mutants sim-mutants-test
 
-# release 2.3's partition floorplan, made in its own folder
-ifeq ($(BANKS),wide)
-$(BUILD)/bioko_de/2_floorplan.stamp: $(WIDE_PIN_DEF)
-$(WIDE_PIN_DEF): FORCE
-	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 OUTLINE= BANKS= $@
-endif
+# the pin DEFs of both levels against release 2.3's routed DEFs, then
+# against a copy of the partition's with one pin moved, which must fail
+.PHONY: check-pin-defs
+check-pin-defs:
+	python3 scripts/pin_def.py check --def $(POWER_BUILD)/bioko_dce/final.def --pins $(WIDE_TOP_PIN_DEF)
+	python3 scripts/pin_def.py check --def $(POWER_BUILD)/bioko_de/final.def --pins $(WIDE_PIN_DEF)
+	@mkdir -p $(CHECKS_BUILD)/tests
+	sed '0,/+ PLACED ( \([0-9]*\)/s//+ PLACED ( 1\1/' $(WIDE_PIN_DEF) > $(CHECKS_BUILD)/tests/pins_2_3_moved.def
+	! python3 scripts/pin_def.py check --def $(POWER_BUILD)/bioko_de/final.def --pins $(CHECKS_BUILD)/tests/pins_2_3_moved.def
+	@echo "check-pin-defs: the check refused a pin DEF with one pin moved"
 
 # own checks of release 4.0: those of every release on its final layouts,
 # the floorplan check's fault test, flat timing on the mode and hand-off
 # constraints, the spare check after the tree and at the end with its fault
 # test, the drop-in check against release 2.3's abstract and bump map with
-# its fault test, the register-port reset sweeps on the RTL and the final
+# its fault test, the pin DEFs against release 2.3's layouts, the register-port reset sweeps on the RTL and the final
 # netlists, the comparison with release 2.3 and its fault run, and the
 # four-state mutant tests
 .PHONY: own-checks-4.0 signoff-4.0 power-breakdown-4.0
@@ -1056,6 +1065,7 @@ own-checks-4.0:
 	done; \
 	$(MAKE) --no-print-directory check-dropin $(WIDE_DROPIN) || { status=1; failed="$$failed dropin"; }; \
 	$(MAKE) --no-print-directory check-test-dropin $(WIDE_DROPIN) || { status=1; failed="$$failed dropin-test"; }; \
+	$(MAKE) --no-print-directory check-pin-defs || { status=1; failed="$$failed pin-defs"; }; \
 	for period in $(REGPORT_RESET_PERIODS); do \
 	  $(MAKE) --no-print-directory sim-regport-reset PERIOD_NS=$$period \
 	    || { status=1; failed="$$failed regport-reset-rtl-$$period"; }; \
