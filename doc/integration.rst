@@ -773,6 +773,107 @@ Release notes from 2.3 to 3.0
      - at most 114.2 mW, the same target; 108.6 mW for the top with the
        partition and 69.7 mW for the partition (run 41)
 
+Release 3.0's figures are from run 41, a clean checkout of commit 3d39dd5
+with an empty build folder on 8 threads, which ran ``make signoff-3.0``
+with ``SIGNOFF_FLAGS=--release`` and its record of run 40 committed
+(6268b97), then ``make recovery-power-3.0``. The runs are recorded in the
+release 3.0 run record (runs 39 to 41).
+
+.. list-table:: Release 3.0 against its targets (run 41)
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 3.0, run 41
+   * - outline, utilization
+     - 3.0: 196.56 x 196.29 um; 2.3: 232.416 x 166.050 um (1.4:1); 52%
+       to 53% synthesized, placed within 61%
+     - 196.56 x 196.29 um (38,583 um2, aspect 1.0014); 52.9% synthesized
+       (20,410 um2), 59.8% placed
+   * - floorplan
+     - partition in the south-east corner; ingest west, records east,
+       sketch north, register port and clock at the south-west corner
+     - partition 128.304 x 176.31 um at (68.256, 0), its banks in two
+       rows by stream against its east and south edges (run 38's trial);
+       index SRAMs in a column in the west strip; floorplan check with
+       the square outline's rules PASS, and its fault test (5 cases)
+   * - power at TT, sign-off's window (421.5 ns, 506 cycles)
+     - top with the partition at most 114.2 mW, 20% less beyond the 51.4
+       mW of locked SRAM budgets than release 2.2
+     - 108.6 mW (goal met): 57.2 mW beyond the budgets; partition 69.7
+       mW. The recovery stage saves 0.28 mW at TT with the sign-off
+       activity (partition 24.25 to 24.20 mW, top 33.90 to 33.67 mW
+       without the SRAM budgets)
+   * - function
+     - 3.0: release 2.3's; 2.3: release 2.2's, cycle-exact at every
+       output port
+     - 2.3's RTL and bench, copied unchanged (``check-source-3.0``, file
+       by file); the locked bench passes on the RTL and in sign-off's
+       gate runs; equivalence of both final netlists with the RTL proved
+   * - ``clk`` 0.833 ns, setup at SS
+     - slack at least 0 at both levels and flat
+     - top +19.8 ps, partition +11.3 ps (sign-off); flat +15.0 ps on the
+       hand-off and on the mode constraints; records paths flat on the
+       hand-off constraints: emitter through the clamps to the output
+       slice +129.6 ps, slice to the ``rec_`` ports +95.8 ps
+   * - hold at FF
+     - slack at least 0 at both levels and flat
+     - top +13.3 ps, partition +12.8 ps; flat +13.4 ps on both
+       constraint sets
+   * - insertion delay, skew (flat)
+     - at most 350 ps, 80 ps
+     - SS 244.5 to 278.3 ps, skew 33.8 ps (TT 28.4, FF 27.9), with SLVT
+       tree buffers at both levels
+   * - SLVT
+     - at most 28%
+     - 3.15%
+   * - static IR at 1.25 x peak
+     - 2.0% top, 0.4% partition
+     - top VDD 0.98%, VSS 1.22%, VDD_DE 0.35%; partition VDD_DE 0.27%,
+       VSS 0.30%
+   * - pins and bumps
+     - 3.0: ports on 2.3's edges, every bump pad over one domain, at
+       least four VDD and four VDD_DE bumps; 2.3: outline, pins, pin
+       order, bump map and supply pins equal to 2.2's
+     - 16 bumps from (30.0, 36.3) um: 4 VDD, 4 VDD_DE, 8 VSS, 415 feed
+       points, every pad over one domain; the floorplan check's pin and
+       bump lines PASS, and its faults (a pin off its edge, a pad over
+       two domains) fail it
+   * - spares
+     - 2.1's plan in both levels, with spare reset flops on ``reg_clk``
+       at the top
+     - top 44 groups, 756 cells (1.60%), 4 of them ``reg_clk`` flops
+       within 15.7 um of every ``reg_clk`` register; partition 45
+       groups, 765 cells (3.80%); spare check PASS after the tree and at
+       the end, and its fault tests
+   * - scan, four-state, reset sweeps
+     - pass on the final netlists
+     - 26 chains shift through 2,048 cycles; four-state reset and power-
+       cycle runs pass; register-port reset sweeps pass at 0.833 and
+       0.79 ns on RTL and final netlists, and their fault run fails
+   * - tests of 2.2's flag
+     - lockstep of 2.2 against 2.1 under flagged beats, and a CLEAR cut
+       by ``reg_rst_n``
+     - the RTL is 2.3's; CI runs these tests on 2.3's copy
+   * - hand-off views
+     - 3.0: 2.3's views for the new outline and the bump map; 2.3: those
+       of 2.2 and the spare list
+     - 17 views, ``bioko_dce_spares.tsv`` and ``bioko_dce_bumps.tsv``,
+       built by ``make handoff RELEASE=3.0 GRADE=1200 SPARES=1 POWER=1
+       OUTLINE=square`` and checked, the bump map against the abstract's
+       supply pins
+   * - earlier releases
+     - rebuild byte-equal
+     - releases 1.0 to 2.3: the final netlists and DEFs of all their
+       layouts and the synthesized netlists of 1.1, 2.1, 2.2 and 2.3,
+       equal to run 37's (25 files), rebuilt from a clean checkout of
+       7bade98
+   * - sign-off
+     - SIGNOFF PASS, then ``--release``
+     - SIGNOFF PASS ``bioko_de_3_0`` (26 checks) and ``bioko_dce_3_0``
+       (29 checks) with ``--release``; mutants 28 of 30 and 28 of 30,
+       coverage 100% of lines and branches
+
 Release 3.0 is not a drop-in for release 2.3. A chip that takes it must
 take the new abstract and bump map together with every other view of its
 hand-off folder, place the block in a square slot of 196.56 x 196.29 um,
