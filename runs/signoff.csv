@@ -95,6 +95,22 @@ bioko_dce_3_0,setup_slack_ns,0.019786
 bioko_dce_3_0,synth_cells,42372
 bioko_dce_3_0,timed_endpoints,41793
 bioko_dce_3_0,wire_length_um,398147
+bioko_dce_4_0,bench_busy_end_ns,9090.2
+bioko_dce_4_0,bench_busy_start_ns,8667.86
+bioko_dce_4_0,bench_pair_cycles,2048
+bioko_dce_4_0,cell_area_um2,6965.62
+bioko_dce_4_0,core_area_um2,38592.7
+bioko_dce_4_0,die_area_um2,38592.7
+bioko_dce_4_0,excepted_endpoints,1120
+bioko_dce_4_0,exceptions,20
+bioko_dce_4_0,hold_slack_ns,0.01182
+bioko_dce_4_0,max_delays_ns,15.833
+bioko_dce_4_0,period_ns,0.833
+bioko_dce_4_0,power_mw,101.453
+bioko_dce_4_0,setup_slack_ns,0.011113
+bioko_dce_4_0,synth_cells,40234
+bioko_dce_4_0,timed_endpoints,41809
+bioko_dce_4_0,wire_length_um,423431
 bioko_dce_eco,bench_busy_end_ns,10279.2
 bioko_dce_eco,bench_busy_start_ns,9802.04
 bioko_dce_eco,bench_pair_cycles,2048
@@ -186,3 +202,18 @@ bioko_de_3_0,setup_slack_ns,0.011261
 bioko_de_3_0,synth_cells,13986
 bioko_de_3_0,timed_endpoints,27385
 bioko_de_3_0,wire_length_um,280729
+bioko_de_4_0,bench_busy_end_ns,9090.2
+bioko_de_4_0,bench_busy_start_ns,8667.86
+bioko_de_4_0,bench_pair_cycles,2048
+bioko_de_4_0,cell_area_um2,3902.53
+bioko_de_4_0,core_area_um2,22597.1
+bioko_de_4_0,die_area_um2,22597.1
+bioko_de_4_0,excepted_endpoints,0
+bioko_de_4_0,exceptions,4
+bioko_de_4_0,hold_slack_ns,0.002884
+bioko_de_4_0,period_ns,0.833
+bioko_de_4_0,power_mw,62.4998
+bioko_de_4_0,setup_slack_ns,0.012315
+bioko_de_4_0,synth_cells,14985
+bioko_de_4_0,timed_endpoints,27892
+bioko_de_4_0,wire_length_um,246656
