@@ -3246,3 +3246,171 @@ registers' new selects and a new layout's spread are allowed about 1 mW, so
 the top with the partition is expected at about 102.8 mW against release
 2.3's 108.3 mW, and the partition at about 63.6 mW against 69.1 mW. The
 goal is 104.0 mW.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The macro row keeps release 2.3's place on the partition's south edge, its
+origins on the M4 pitch, with the band of 26.2 um above it. The reference
+pair (``u_ref0`` mirrored west of ``u_ref1``) stands against the west edge
+and the target pair (``u_tgt0`` mirrored west of ``u_tgt1``) against the
+east edge, each round a channel of 16 um that faces both macros' pins. The
+cell column between the pairs is 24.7 um wide, from x = 86.6 to 111.3 um.
+The placement trial of run 43 chose the width and the column's place from
+the compare read path at 0.833 ns and the first global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel, column
+     - window registers through the rotators to the compare
+     - worst path
+     - first global route, overflowed tracks
+   * - 12 um, between the pairs
+     - +57.0 ps
+     - +47.0 ps
+     - 22,639
+   * - 16 um, between the pairs
+     - +105.6 ps
+     - +72.0 ps
+     - 16,999
+   * - 20 um, between the pairs
+     - +96.2 ps
+     - +50.0 ps
+     - 15,843
+   * - 16 um, west
+     - -14.2 ps
+     - -14.2 ps
+     - 17,140
+
+At 12 um the placer pulls target window registers into the column, and
+both target macros' read buses cross ``u_tgt0`` on M6. From 16 um the
+window registers stay in their channels and the overflow falls no further
+than the trial's noise. With the column at the west end the compare engine
+moves into the band, 70 to 110 um from the window registers. Each stream's
+window registers, side select and half select stand in its own channel,
+and the compare engine in the column and the channels' north parts, 60 um
+or less from both.
+
+The partition's pins are release 2.3's, copied from a pin DEF that
+``scripts/pin_def.py`` wrote from release 2.3's routed partition
+(``flow/bioko_de/pins_2_3.def``); the top's pins come the same way from
+2.3's routed top. The release run holds both pin DEFs to release 2.3's
+rebuilt layouts, and the partition's sign-off holds its ports, pins, pin
+order and outline to 2.3's routed partition. Release 2.1's channel straps
+repeat at the 49.44 um pitch of 2.3's bank pairs and would fall on the wide
+macros, so each channel end that no strap of the grid already meets gets
+a pair of its own, ending at the top of the macro row. The SRAM clock gates
+stand in the channels beside each macro's clock pin and are fed two tree
+levels above the register leaves, as in release 3.0.
+
+Power of release 4.0
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of release 4.0's sign-off runs beside release 2.3's. The
+window is 507 cycles (422.3 ns), one cycle longer than 2.3's, since a
+direction of the busy pair starts at an odd word.
+
+.. list-table:: Power beyond the locked budgets, mW
+   :header-rows: 1
+
+   * - part
+     - release 2.3 (run 37)
+     - expected
+     - release 4.0 (run 47)
+   * - SRAM clock pins
+     - 14.79
+     - 8.3
+     - 8.33
+   * - rest of the SRAMs' Liberty power
+     - 1.57
+     - 1.6
+     - 1.10
+   * - flops behind a clock gate
+     - 1.70
+     - 1.7
+     - 1.44
+   * - flops without one
+     - 13.01
+     - 13.4
+     - 13.11
+   * - clock gates
+     - 0.33
+     - 0.3
+     - 0.31
+   * - clock trees
+     - 7.12
+     - 7.3
+     - 7.12
+   * - other logic
+     - 18.35
+     - 18.8
+     - 18.64
+   * - all
+     - 56.88
+     - 51.4
+     - 50.05
+   * - power_mw with the budgets
+     - 108.28
+     - 102.8
+     - 101.45
+   * - the partition's own power_mw
+     - 69.13
+     - 63.6
+     - 62.50
+
+Two macros are read in each cycle of the window where release 2.3 read four
+banks, and the target macro of the idle side is not clocked. That takes
+6.46 mW off the SRAM clock pins, as expected. The kept word and the window
+selects cost less than the 1 mW allowed: the partition's flops and other
+logic draw 0.09 and 0.29 mW more, and the gated flops 0.26 mW less, since
+the window registers are loaded only in cycles that read. The side that is
+written (``u_ref1`` in the window, half of its cycles) draws what a written
+bank drew.
+
+Checks of release 4.0
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+   * - ``bioko_de_4_0`` and ``bioko_dce_4_0`` sign-off
+     - the partition limits of the wide buffers and the grade's top
+       limits; power_mw of the top at most 104.0 mW; frozen tables: the
+       partition's ports, pins, pin order and outline against release
+       2.3's routed partition, the top's against release 2.3's routed top;
+       the locked bench and 2.3's power window; release 2.2's two bench
+       faults on 4.0's copy
+   * - comparison with release 2.3 (``sim-compare-4.0``)
+     - record and sketch streams equal beat for beat on the same chunks,
+       each release on its own handshakes, with events only where both are
+       idle; its faults (a window half swapped, the sketch queue's last
+       flag) must be caught
+   * - pair times (``sim-pair-time``)
+     - the partition alone on both releases: records equal to a model, the
+       compare's own cycles at most 1,280 and each 8 KB pair at most
+       2,048 cycles; four faults must be caught
+   * - earlier releases (``earlier-releases``)
+     - releases 1.0 to 3.0 rebuilt, 36 netlists and DEFs equal to the
+       hashes of runs 37 and 41, and the check seen to refuse a changed hash
+   * - pin DEFs (``check-pin-defs``)
+     - both levels' pin DEFs equal to release 2.3's rebuilt layouts, and
+       the check seen to refuse a moved pin
+   * - floorplan check with release 4.0's rules
+     - release 2.3's outline and partition box; synthesized contents 52% to
+       53%, placed within 61%; the four macros in one row on the south
+       edge, each pair mirrored round its channel, the column between the
+       pairs; every partition pin at release 2.3's place; its fault test
+       adds a swapped pair, a moved pin, and a wrong column and channel
+   * - drop-in check
+     - the abstract and bump map against release 2.3's hand-off, and its
+       fault test
+   * - hand-off check with the bump map
+     - as for release 3.0, the pads held by their centres, since release
+       2.3's map, which 4.0 keeps, has the east column's pads 0.584 um past
+       the outline
+   * - flat timing, clock tree, SLVT, scan, four-state runs, reset sweeps,
+       spare check, power breakdown
+     - as for release 2.3, on release 4.0's final layouts and netlists
