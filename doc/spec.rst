@@ -3324,27 +3324,27 @@ direction of the busy pair starts at an odd word.
      - 8.33
    * - rest of the SRAMs' Liberty power
      - 1.57
-     - 1.6
+     -
      - 1.10
    * - flops behind a clock gate
      - 1.70
-     - 1.7
+     -
      - 1.44
    * - flops without one
      - 13.01
-     - 13.4
+     -
      - 13.11
    * - clock gates
      - 0.33
-     - 0.3
+     -
      - 0.31
    * - clock trees
      - 7.12
-     - 7.3
+     -
      - 7.12
    * - other logic
      - 18.35
-     - 18.8
+     -
      - 18.64
    * - all
      - 56.88
@@ -3364,7 +3364,9 @@ banks, and the target macro of the idle side is not clocked. That takes
 6.46 mW off the SRAM clock pins, as expected. The kept word and the window
 selects cost less than the 1 mW allowed: the partition's flops and other
 logic draw 0.09 and 0.29 mW more, and the gated flops 0.26 mW less, since
-the window registers are loaded only in cycles that read. The side that is
+the window registers are loaded only in cycles that read. The expected
+figures are those of section Expected power: 6.5 mW off the SRAM clock pins
+and 1 mW allowed back. The side that is
 written (``u_ref1`` in the window, half of its cycles) draws what a written
 bank drew.
 
