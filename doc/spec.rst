@@ -3362,8 +3362,8 @@ direction of the busy pair starts at an odd word.
 Two macros are read in each cycle of the window where release 2.3 read four
 banks, and the target macro of the idle side is not clocked. That takes
 6.46 mW off the SRAM clock pins, as expected. The kept word and the window
-selects cost less than the 1 mW allowed: the partition's flops and other
-logic draw 0.09 and 0.29 mW more, and the gated flops 0.26 mW less, since
+selects cost less than the 1 mW allowed: both levels' ungated flops and
+other logic draw 0.10 and 0.29 mW more, and the gated flops 0.26 mW less, since
 the window registers are loaded only in cycles that read. The expected
 figures are those of section Expected power: 6.5 mW off the SRAM clock pins
 and 1 mW allowed back. The side that is
