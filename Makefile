@@ -1088,13 +1088,15 @@ power-breakdown-4.0:
 	  --top $(POWER_SIGNOFF)/bioko_dce_4_0 --partition $(POWER_SIGNOFF)/bioko_de_4_0 --out $(POWER_SIGNOFF)/power_breakdown_4_0_test.rst
 
 # release 4.0 from a clean checkout: releases 1.0 to 3.0 rebuilt and held
-# to their hashes, release 2.3's hand-off views (the drop-in reference),
+# to their hashes, release 2.3's streams and hand-off views (the drop-in
+# reference),
 # then release 4.0's layouts, one sign-off run a level, the power
 # breakdown, its hand-off views and its own checks. Every part runs, and
 # the target fails if any part failed.
 signoff-4.0:
 	@status=0; failed=""; \
 	$(MAKE) --no-print-directory earlier-releases || { status=1; failed="$$failed earlier-releases"; }; \
+	$(POWER_MAKE) OUTLINE= BANKS= final || { status=1; failed="$$failed streams-2.3"; }; \
 	$(POWER_MAKE) OUTLINE= BANKS= handoff RELEASE=2.3 || { status=1; failed="$$failed handoff-2.3"; }; \
 	$(WIDE_MAKE) final || { status=1; failed="$$failed layout"; }; \
 	signoff run signoff/bioko_de_4_0.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_de_4_0 \
