@@ -559,3 +559,88 @@ without a fault.
        emitter's flops to the ``rec_*`` ports: in run 41, on the hand-off
        constraints at SS, +129.6 ps from the emitter through the clamps
        to the output slice and +95.8 ps from the slice to the ports
+
+Review of release 4.0
+---------------------
+
+The plan of release 4.0, release 2.3 with its buffers in four 256x256
+macros, was read against the requirements, the whole plan and the kit's
+views of both macros, with the macro area, timing and power tables, the pin
+count, the floorplan widths, the read cadence and the power saving
+recomputed. The area of one 256x256 against two 256x128, its tables (218 ps
+read, 50 ps setup, 1.345 pJ a clock edge), the absence of a write mask, its
+523 pins with the read data in the lower 37 um, a pair width of 82.5 um and
+a column of 32.9 um, the 6.5 mW saving and the one-row-a-cycle cadence were
+worked through without a fault. Five faults were reported. Three were
+accepted and the plan was fixed; two were answered without a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The utilization target had been relaxed to 54%. Release 2.3's
+       outline is 38,592.7 um2, so 53% holds 20,454 um2, and release 2.3's
+       contents are 20,410 um2. The kept even word alone (128 flops and a
+       write select, about 48 um2 or more) gives 53.01%, and a row register
+       for each stream about 53.4%.
+     - serious
+     - The target stays 52% to 53%. The additions are paid for by area
+       taken out in release 4.0's own build, and a row register is kept
+       only if it is paid for in the same way. Both levels of release 4.0
+       are synthesized for area; no row register is kept.
+     - the floorplan check's ``utilization`` line on release 4.0's
+       synthesized netlists (52.7% in runs 45 and 48)
+   * - B2
+     - A comparison with release 2.3 cannot pass under resets or sleep. A
+       copy whose first forward window straddles two rows in both streams
+       leaves one cycle later than in release 2.3. ``rst_n`` at the edge
+       where release 2.3 sends its last beat clears that beat in release
+       4.0 only, and the record streams differ by one record on correct
+       RTL. A sleep request in the up to 128 cycles by which release 4.0
+       frees a side later finds release 2.3 idle and release 4.0 busy.
+     - serious
+     - The comparison runs beat for beat on traffic with ``rec_tready``
+       stalls and register accesses, each release on its own handshakes.
+       Resets, sleep and wake are applied in it only when both releases
+       are idle, and events in flight are left to the locked bench's
+       model.
+     - ``sim-compare-4.0`` and its fault run (a window half swapped);
+       the locked bench on release 4.0's RTL and final netlists
+   * - B3
+     - The top's configuration had no budget for the new macros. The top's
+       power counts the partition's macros, and the grade's top limits
+       budget only fakeram_256x128, so the top's power_mw would fail or
+       come out 45.6 mW low.
+     - not a fault
+     - None needed. The grade's top limits budget only the top's own
+       SRAMs, and the partition's power, its macro budgets included,
+       reaches the top through the partition's own sign-off report, as in
+       release 2.3 (69.1 mW with eight budgets of 5.7 mW). The 104.0 mW
+       target stands in release 4.0's own top configuration.
+     - power_mw of ``bioko_de_4_0`` (with four budgets of 11.4 mW) and of
+       ``bioko_dce_4_0`` against 104.0 mW
+   * - B4
+     - The compare bound did not recompute. Read against the plan's
+       earlier figure of 640 cycles a pair, one cycle more for each
+       direction gives 768, not 1,280.
+     - minor
+     - The bound is stated from the specification's own derivation: about
+       ``512 + 128 x 5 = 1,150`` cycles a pair becomes about
+       ``512 + 128 x 6 = 1,280``, with the literal reads counted with the
+       emitter's time as in release 2.3.
+     - the specification's compare bound; ``bench_pair_cycles`` at most
+       2,150 on the workload; the partition's pair-time bench, with the
+       slowest pair's compare time
+   * - B5
+     - The CI aim had been relaxed to 25 minutes. The requirements set 20
+       minutes, and release 3.0's CI took 20.4.
+     - minor
+     - The aim stays 20 minutes. The earlier releases' rebuild stays in the
+       release run, and an excess is recorded as a miss.
+     - the CI time of a clean clone on four cores in the run record

@@ -72,3 +72,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 40,2026-12-25,d692a88,bioko_dce_3_0,signoff,19.8,0,13.3,0,0,38583,"release 3.0 from a clean checkout: SIGNOFF PASS with --record, 108.6 mW; make signoff-3.0 FAIL on the source check's sub-make and the recovery measurement's folder, both own scripts"
 41,2026-12-25,3d39dd5,bioko_de_3_0,signoff,11.3,0,12.8,0,0,22621,"release 3.0's partition from a clean checkout: SIGNOFF PASS with --release, 69.7 mW"
 41,2026-12-25,3d39dd5,bioko_dce_3_0,signoff,19.8,0,13.3,0,0,38583,"release 3.0 from a clean checkout: make signoff-3.0 PASS in 83 min with --release (hand-off 3.0 and own checks 3.0 PASS), 108.6 mW; flat SS 244.5 to 278.3 ps, skew 33.8 ps; recovery saves 0.28 mW; 1.0 to 2.3 byte-equal to run 37"
+42,2026-12-25,0bac51c,earlier releases,route,,,,,,,"make earlier-releases from a clean clone: releases 1.0 to 3.0 rebuilt in 21.8 min on 8 threads, 36 netlists and DEFs equal to the hashes of runs 37 and 41, the check refused a changed hash; its first try failed on an empty SPARES setting"
+43,2026-12-25,a278dea,bioko_de_4_0,final,15.2,0,2.0,1,0,22597,"release 4.0 partition floorplan trial (channels 12 to 20 um, column between the pairs or west): 16 um between the pairs chosen, +72.0 ps placed and 16999 first-route overflow; the chosen partition routed with no marker"
+44,2026-12-25,3bb8891,ci,place,,,,,,,"CI from a clean clone: FAIL in the layout part, 4.0's partition pins needed 2.3's floorplan and 1.1's routed top; 17.3 min"
+45,2026-12-25,74222af,bioko_de_4_0,signoff,12.3,0,2.9,0,0,22597,"release 4.0 partition in the work tree: SIGNOFF PASS with --record (28 checks), 62.5 mW; frozen first failed for want of the 256x128 views of its start"
+45,2026-12-25,74222af,bioko_dce_4_0,signoff,11.1,0,11.8,0,0,38593,"release 4.0 in the work tree: SIGNOFF PASS with --record (31 checks), 101.45 mW against 104.0 mW; own checks 4.0 PASS; flat setup +15.0 ps, hold +11.8 ps, insertion SS 284.4 to 323.7 ps, skew 39.3 ps"
+46,2026-12-25,2450b15,ci,place,,,,,,,"CI from a clean clone with an empty home: PASS (exit 0) in 21.0 min on 4 cores, beside the release run; places 4.0, floorplan check with 4.0's rules and 8 faults"
+47,2026-12-25,f87efe0,release 4.0,route,,,,,,,"make signoff-4.0 from a clean checkout: earlier releases PASS (36 files byte-equal), then release 2.3's hand-off views FAIL for want of its streams; stopped"
