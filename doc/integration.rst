@@ -48,6 +48,11 @@ Releases
      - release 2.3 in a 196.56 x 196.29 um square outline, with new
        floorplans, pins, bump map, grid and clock trees; not a drop-in (see
        Release 3.0 below)
+   * - 4.0
+     - ``make signoff-4.0`` (run 48 from a clean checkout of commit 8433cb3)
+     - release 2.3 with its eight buffer banks in four 256x256 macros,
+       seven SRAMs in all, for less power; a drop-in for 2.3 (see Release
+       4.0 below)
 
 Release 1.1 is a functional ECO of release 1.0's routed top. The RTL change
 (the counters' clear in ``bioko_regport_regs``) and the bench's counter model
@@ -124,6 +129,21 @@ and layers, the bumps have a map of their own, and the clock trees are of
 SLVT buffers. It is not a drop-in for release 2.3. A chip that takes it
 takes its new abstract, bump map and hand-off views (see Release notes
 from 2.3 to 3.0).
+
+Release 4.0 is release 2.3 with its buffers in four fakeram7_256x256
+macros, one for each word stream and side, in place of eight
+fakeram_256x128 banks (Bioko-DCE specification, section Release 4.0, the
+buffers in four 256x256 macros). The block then holds seven SRAMs where
+releases 1.0 to 3.0 hold eleven, and the compare engine reads two macros a
+cycle instead of four, which takes 6.8 mW off the sign-off window. The
+ports, registers, clocks, port budgets, supplies and power intent are
+release 2.3's, and the records and super-features are the same, in the
+same order, for the same input. Record beats can leave later, by one cycle
+for each direction of extension that starts at an odd word (Bioko-DCE
+interface, section Releases). The outline, the partition's box and pins,
+the top's pins with their layers and order, the supply pins and the bump
+map are release 2.3's, so release 4.0 is a drop-in for 2.3 (see Release
+notes from 2.3 to 4.0).
 
 Releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~
@@ -936,6 +956,70 @@ on copies with one fault each, faults of the bump map among them.
        M9 straps under its pad (``sources``, each ``M9 x y``, separated by
        semicolons)
 
+Release notes from 2.3 to 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.3
+     - release 4.0
+   * - function, ports, registers, clocks
+     - as in the Bioko-DCE interface, with KEEP_ERROR, ``clk`` at 0.833 ns
+     - unchanged; the same records and super-features in the same order,
+       held beat for beat by the comparison with 2.3 (``sim-compare-4.0``)
+   * - record timing
+     - release 2.2's, cycle for cycle
+     - a record beat up to one cycle later for each direction of extension
+       that starts at an odd word, at most 128 cycles a pair; a side is
+       freed as much later, and a reference's first beat can wait as much
+       longer; 8 KB pairs still take 2,048 cycles in the workload
+   * - SRAMs
+     - eleven: eight fakeram_256x128 buffer banks, the two bucket tables
+       and the descriptor table
+     - seven: four fakeram7_256x256 (``u_de/u_banks/u_ref0``, ``u_ref1``,
+       ``u_tgt0``, ``u_tgt1``) and the three index SRAMs
+   * - outline, partition box, pins, supply pins, bump map
+     - 232.416 x 166.050 um, partition 197.856 x 114.210 um at x =
+       34.560 um, 15 bumps
+     - unchanged (frozen tables of both levels, drop-in check against 2.3's
+       abstract and bump map, run 48)
+   * - power at TT (sign-off's window)
+     - at most 114.2 mW; 108.3 mW for the top with the partition, 69.1 mW
+       for the partition (run 37)
+     - at most 104.0 mW; 101.45 mW and 62.50 mW (run 48)
+   * - static IR at 1.25 times the peak
+     - top VDD 1.01%, VSS 1.13%, VDD_DE 1.08%; partition VDD_DE 0.20%, VSS
+       0.23%
+     - top VDD 1.08%, VSS 1.12%, VDD_DE 0.98%; partition VDD_DE 0.27%, VSS
+       0.29% (run 48)
+   * - SRAM budgets of the partition
+     - 8 x 5.7 mW
+     - 4 x 11.4 mW, the same 45.6 mW
+   * - netlists, SPEF, Liberty, GDS, SDC, UPF
+     - release 2.3's
+     - new, from both levels' new layouts; the constraints and power intent
+       keep every budget, exception and mode, and the hand-off SDC's
+       reference pins name registers of the new trees
+   * - bump map file
+     - none; the map is given in this document
+     - ``bioko_dce_bumps.tsv`` in the hand-off folder, 2.3's map
+   * - spare cells
+     - 824 at the top (4 ``reg_clk`` flops), 612 in the partition
+     - the same plan on the new layouts: 824 at the top (4 ``reg_clk``
+       flops), 612 in the partition in 36 groups
+
+A chip built with release 2.3 takes release 4.0's views in place of 2.3's,
+with no change to its floorplan, bumps, supplies, constraints or software.
+Logic that counts on a record arriving in the cycle that release 2.3 sends
+it must allow for the later cycles above; the AXI4-Stream handshake already
+does. ``make handoff RELEASE=4.0 GRADE=1200 SPARES=1 POWER=1 BANKS=wide``
+writes the views into ``build/handoff_4.0``, the same views as release 3.0's
+(see Release notes from 2.3 to 3.0) for release 2.3's outline. The
+folder's check holds the bump map's pads by their centres, since the east
+column's pads of 2.3's map reach 0.584 um past the outline.
+
 Hand-off views
 --------------
 
@@ -1739,3 +1823,90 @@ the hand-off check. The isolation itself is checked by the four-state
 power-cycle simulation, which forces the partition unknown while VDD_DE is
 off and checks that no unknown reaches the always-on logic or the ports (the
 ``sim-power-cycle`` rule, on the RTL or on a netlist pair).
+
+Known weaknesses
+----------------
+
+The open items and weaknesses of earlier releases, as each release's record gives them. Those of release 4.0 are listed in the README.
+
+Open in release 3.0 (run 41):
+
+- Releases 1.0 to 2.3 were rebuilt byte-equal from a clean checkout of
+  7bade98 (run 41's record), not by ``make signoff-3.0``, which builds 3.0
+  alone.
+- Both levels' trees are of SLVT buffers, and the partition's clock gate
+  at the top is an ICGx5. Release 2.3's LVT trees put flat insertion at
+  about 420 ps in the square (run 38), and the tree builder's skew and
+  cluster settings did not bring the latest sinks down.
+- The records pins of the partition stand at x 38 to 70 um on its north
+  edge, where the pin placer put them within the region from its west end
+  to 70 um, and the emitter's cells stand in the north part of the column
+  and the west target pair's channel rather than in the column alone.
+- The ``reg_clk`` spare flops' groups are chosen within 40 um of the
+  register port's pins, where release 2.3's lay within 30 um, since the
+  square outline's grid of groups leaves only two groups within 30 um.
+- The recovery stage saves 0.28 mW. Run again with the activity, its
+  sizing chooses other cells, so the figure is taken on the release's
+  layout against the same route without the stage.
+- CI places release 3.0, where it placed release 1.0, and runs its bench
+  checks on 3.0's copy. At commit f9e24d5 it passed in 20.4 minutes on four
+  cores with an empty home, 0.4 minutes over its 20-minute aim.
+
+Known weaknesses of release 2.3 (run 37):
+
+- Flat setup on the hand-off constraints is +3.3 ps, from ``in_tready``'s
+  register to its port, where the top's own sign-off reads +18.5 ps, since
+  the recovery stage swapped that path's cells down to the flow's floor.
+- The recovery stage's power effect in run 37 is not measured apart.
+- The descriptor table's gate opens on every stage-2 lookup, hit or not,
+  since the hit comes too late for a gate's enable.
+- The target banks' gate enables have the least slack of the new gates,
+  +16 ps in the route stage's extraction at SS.
+- The ``reg_clk`` spare flops have their reset on the host's reset, where the
+  other spare flops hold theirs inactive, so a change that uses one cannot
+  give it another reset in metal alone.
+- The lockstep test compares the ``clk`` ports in every ``clk`` cycle and
+  ``reg_ack`` and ``reg_rdata`` in every ``reg_clk`` cycle, at the falling edges.
+- The power figures rest on the bench's one busy window and on SRAM
+  budgets and timing views that are estimates. The breakdown's split of
+  flop clock pins is an estimate from the cells' Liberty tables.
+
+Weaknesses of earlier releases, which hold for 2.3 and 3.0 unless a release
+is named:
+
+- SRAM timing and power rest on typical-only views and the specification's
+  power budgets, so slack, power and IR figures through the SRAMs are
+  estimates.
+- ASAP7 has no LVS deck. LVS traces metal to the cells' pins and extracts no
+  device.
+- The hand-off UPF is checked by name only, since no tool here reads its
+  isolation strategies.
+- The spare check follows ``scan_en``, the clocks and the scan inputs through
+  buffers and inverters and counts inversions, and counts a gate input on
+  its group's other tie as tied. It holds an unlisted input of a used gate
+  to one of its group's ties, not to the one it had before the change.
+- The hand-off folder's check does not read the spare list. The spare check
+  writes it only when it passes, and the hand-off views fail without it.
+- The drop-in check of releases 2.0 to 2.3 holds pins where they meet the
+  outline. Each pin's metal inside the outline follows the new routing and
+  is counted, not held.
+- Mutant survivors of the locked bench: ``order_first`` and ``write_q`` without
+  reset, the partition clock gate's enable held at 1 and the partition
+  clock's ``clock_on`` without reset show at no port and are reasoned
+  equivalent. The top's ``iso_en`` stuck at 0 in ``de_pass`` and the
+  partition's ``item_head_valid`` without reset are caught by the project's
+  four-state tests in ``make ci`` (tests/mutants).
+  The mutants of releases 2.2, 2.3 and 3.0, and the coverage of 2.3 and
+  3.0, are judged by their sign-off runs, not by CI.
+- Release 2.2: the paths of the change are timed in the change stage's
+  extraction and in flat timing, not in sign-off's, which reports the worst
+  path of each group only.
+- Release 2.0: the routing check of run 25 passed on a top whose run 26
+  check failed.
+  The abstract it read was lost with the machine, and the cause is not
+  known beyond that.
+- Release 1.1: the ECO's cell finder judges nets by 1,024 random values
+  each, and its last check was not seen to fail on a faulted input. The
+  sign-off equivalence check proves the result.
+- Releases 1.0 and 1.1: the flat skew is 67.9 ps against 80 ps at SS,
+  because the top's registers arrive well before the partition's.

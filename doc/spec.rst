@@ -3317,7 +3317,7 @@ direction of the busy pair starts at an odd word.
    * - part
      - release 2.3 (run 37)
      - expected
-     - release 4.0 (run 47)
+     - release 4.0 (run 48)
    * - SRAM clock pins
      - 14.79
      - 8.3
