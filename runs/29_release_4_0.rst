@@ -1,4 +1,4 @@
-Runs 42 to 48: release 4.0, the buffers in four 256x256 macros
+Runs 42 to 49: release 4.0, the buffers in four 256x256 macros
 ===============================================================
 
 Release 4.0 is release 2.3 with its buffers in four fakeram7_256x256 macros
@@ -6,8 +6,8 @@ Release 4.0 is release 2.3 with its buffers in four fakeram7_256x256 macros
 macros). Run 42 rebuilt the earlier releases through the new target, run 43
 chose the partition's floorplan (its own record), run 44 was the first CI
 run, run 45 laid out and signed off both levels in the work tree with
-``--record``, run 46 was CI again, run 47 the first release run, and run
-48 the release.
+``--record``, run 46 was CI again, run 47 the first release run, run 48
+the release, and run 49 CI on an idle machine.
 
 Area before layout
 ------------------
@@ -182,6 +182,18 @@ bench reached on release 2.3's RTL.
 ``make handoff-test RELEASE=4.0`` with the release's settings, on the work
 tree's hand-off folder of run 45 (byte-equal layouts), ended ``bad hand-off
 test: PASS (30 cases)``.
+
+CI
+--
+
+``.ci/run`` in a clean clone of 2450b15 with an empty home passed (exit 0)
+in 21.0 minutes on four cores, beside the first release run on eight
+(run 46). In a clean clone of 1f255d2 on an otherwise idle machine it
+passed in 19.5 minutes (run 49), within its 20-minute aim. CI now places
+release 4.0 with its pin DEFs, runs the floorplan check with 4.0's rules
+and its eight faulted inputs, the lock, design and bench checks on 4.0's
+copy in place of 3.0's, and the comparison with 2.3 and the pair times
+with their fault runs.
 
 What was not run
 ----------------

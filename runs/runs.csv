@@ -81,3 +81,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 47,2026-12-25,f87efe0,release 4.0,route,,,,,,,"make signoff-4.0 from a clean checkout: earlier releases PASS (36 files byte-equal), then release 2.3's hand-off views FAIL for want of its streams; stopped"
 48,2026-12-25,8433cb3,bioko_de_4_0,signoff,12.3,0,2.9,0,0,22597,"release 4.0's partition from a clean checkout: SIGNOFF PASS with --release (28 checks), 62.5 mW"
 48,2026-12-25,8433cb3,bioko_dce_4_0,signoff,11.1,0,11.8,0,0,38593,"release 4.0 from a clean checkout: make signoff-4.0 PASS in 104.7 min with --release (earlier releases byte-equal, hand-off 4.0 and own checks 4.0 PASS), 101.45 mW against 104.0 mW; flat SS 284.4 to 323.7 ps, skew 39.3 ps"
+49,2026-12-25,1f255d2,ci,place,,,,,,,"CI from a clean clone with an empty home on an otherwise idle machine: PASS (exit 0) in 19.5 min on 4 cores"

@@ -7,22 +7,23 @@ lanes, sends two 16-bit super-features per sub-chunk to the similarity index,
 pairs each target sub-chunk with a similar reference sub-chunk, extends the
 match 16 bytes a cycle in both directions, and sends copy and insert records on
 a second 128-bit AXI4-Stream. It is built in ASAP7 for a 1.2 GHz core clock,
-with the compare engine, the emitter and the eight buffer SRAMs in a switched
-VDD_DE partition (`bioko_de`) inside the always-on top (`bioko_dce`). Two
-releases are current, with the same function, clocks and ports. Release 3.0
-is release 2.3 laid out in a 196.56 x 196.29 um square outline, with new
-floorplans, pins, bump map and clock trees, for a square slot in the chip.
-Release 2.3 keeps the 1.4:1 outline of 232.416 x 166.050 um, and is release
-2.2's function laid out again to draw less power, with a clock gate ahead of
-each SRAM. Earlier releases ran at 1.06 GHz (1.0 and 1.1), brought the
-1.2 GHz grade (2.0), spare cells in both levels (2.1), and a status bit made
-from those spares in the metal layers alone (2.2).
+with the compare engine, the emitter and the buffer SRAMs in a switched
+VDD_DE partition (`bioko_de`) inside the always-on top (`bioko_dce`).
 
-![Placed cells of release 3.0: the always-on top (blue) and the VDD_DE partition (green), with the SRAMs in grey, the partition's outline in white and the spare groups in orange; wires and supply grid left out; drawn from the layouts of run 41](doc/images/bioko_dce_layout_3_0.png)
+Release 4.0 is current. It is release 2.3 with its buffers in four
+fakeram7_256x256 macros instead of eight fakeram_256x128 banks, so the block
+has seven SRAMs where releases 1.0 to 3.0 have eleven, and the compare reads
+two macros a cycle instead of four. Its ports, registers, outline, pins and
+bump map are release 2.3's, and it gives the same records in the same order,
+some of them a few cycles later. Release 3.0 is release 2.3 in a square
+outline, and release 2.3 is release 2.2's function laid out for lower power.
+Earlier releases ran at 1.06 GHz (1.0 and 1.1), brought the 1.2 GHz grade
+(2.0), spare cells in both levels (2.1), and a status bit made from those
+spares in the metal layers alone (2.2).
 
-Release 2.3's placement is drawn in
-[doc/images/bioko_dce_layout_2_3.png](doc/images/bioko_dce_layout_2_3.png)
-(run 37), and those of earlier releases in [doc/images](doc/images).
+![Placed cells of release 4.0: the always-on top (blue) and the VDD_DE partition (green) with its four 256x256 macros in one row, the SRAMs in grey, the partition's outline in white and the spare groups in orange; wires and supply grid left out; drawn from the layouts of run 48](doc/images/bioko_dce_layout_4_0.png)
+
+The placements of earlier releases are drawn in [doc/images](doc/images).
 
 ## Releases
 
@@ -35,145 +36,88 @@ Release 2.3's placement is drawn in
 | 2.2 | STATUS bit 4, KEEP_ERROR (Bioko-DCE interface, section Register port), in metal on 2.1's top, a drop-in for 2.1 | `make signoff-2.2`, a metal-only change of 2.1's routed top with 2.1's partition | 152fd46 | 35 | signed off |
 | 2.3 | 2.2's function laid out again for lower power, with a clock gate ahead of each SRAM, a drop-in for 2.2 | `make signoff-2.3`, new layouts of both levels | 3ad6287 | 37 | signed off |
 | 3.0 | release 2.3 in a 196.56 x 196.29 um square outline, not a drop-in | `make signoff-3.0`, new layouts of both levels in the square | 3d39dd5 | 41 | signed off |
+| 4.0 | release 2.3 with its eight buffer banks in four 256x256 macros (seven SRAMs in all), a drop-in for 2.3 | `make signoff-4.0`, new layouts of both levels, releases 1.0 to 3.0 rebuilt in the same run | 8433cb3 | 48 | signed off |
 
-The targets and results of releases 1.0 to 2.2 are given with their release
+The targets and results of releases 1.0 to 3.0 are given with their release
 notes in the Bioko-DCE integration notes, section Releases.
 
 ## Targets and results
 
-Release 3.0's figures are from run 41, a clean checkout of commit 3d39dd5
-with an empty build folder on 8 threads, which ran `make signoff-3.0` with
-`SIGNOFF_FLAGS=--release` and its record of run 40 committed (6268b97), then
-`make recovery-power-3.0`. Release 2.3's are from run 37, a clean checkout
-of commit 3ad6287 that ran `make signoff-2.3` and then `signoff run
---release`. The run records are
-[runs/27_release_3_0.rst](runs/27_release_3_0.rst) and
+Release 4.0's figures are from run 48, a clean checkout of commit 8433cb3
+with an empty build folder on 8 threads, which ran `make signoff-4.0` with
+`SIGNOFF_FLAGS=--release` and the record of run 45 committed. Release 2.3's
+are from run 37. The run records are
+[runs/29_release_4_0.rst](runs/29_release_4_0.rst),
+[runs/28_release_4_0_floorplan.rst](runs/28_release_4_0_floorplan.rst) and
 [runs/25_release_2_3.rst](runs/25_release_2_3.rst).
 
-| target | specification | release 3.0, run 41 | release 2.3, run 37 |
+| target | specification | release 4.0, run 48 | release 2.3, run 37 |
 |---|---|---|---|
-| outline, utilization | 3.0: 196.56 x 196.29 um; 2.3: 232.416 x 166.050 um (1.4:1); 52% to 53% synthesized, placed within 61% | 196.56 x 196.29 um (38,583 um2, aspect 1.0014); 52.9% synthesized (20,410 um2), 59.8% placed | 232.416 x 166.050 um; 52.9% synthesized (20,410 um2), 59.8% placed |
-| floorplan | partition in the south-east corner; ingest west, records east, sketch north, register port and clock at the south-west corner | partition 128.304 x 176.31 um at (68.256, 0), its banks in two rows by stream against its east and south edges (run 38's trial); index SRAMs in a column in the west strip; floorplan check with the square outline's rules PASS, and its fault test (5 cases) | partition 197.856 x 114.210 um at (34.560, 0), its banks in one row |
-| power at TT, sign-off's window (421.5 ns, 506 cycles) | top with the partition at most 114.2 mW, 20% less beyond the 51.4 mW of locked SRAM budgets than release 2.2 | 108.6 mW (goal met): 57.2 mW beyond the budgets; partition 69.7 mW. The recovery stage saves 0.28 mW at TT with the sign-off activity (partition 24.25 to 24.20 mW, top 33.90 to 33.67 mW without the SRAM budgets) | 108.3 mW (goal met): 56.9 mW beyond the budgets, 27.5% less; partition 69.1 mW |
-| function | 3.0: release 2.3's; 2.3: release 2.2's, cycle-exact at every output port | 2.3's RTL and bench, copied unchanged (`check-source-3.0`, file by file); the locked bench passes on the RTL and in sign-off's gate runs; equivalence of both final netlists with the RTL proved | the locked 2.2 bench passes on the RTL and in sign-off's gate runs; lockstep against 2.2 over 300,000 cycles (seed 1) shows no difference, and its two faulted copies differ at cycle 2,374; equivalence of both final netlists with 2.3's RTL proved |
-| `clk` 0.833 ns, setup at SS | slack at least 0 at both levels and flat | top +19.8 ps, partition +11.3 ps (sign-off); flat +15.0 ps on the hand-off and on the mode constraints; records paths flat on the hand-off constraints: emitter through the clamps to the output slice +129.6 ps, slice to the `rec_` ports +95.8 ps | top +18.5 ps, partition +11.6 ps (sign-off); flat +3.3 ps on the hand-off constraints, +3.6 ps on the mode constraints |
-| hold at FF | slack at least 0 at both levels and flat | top +13.3 ps, partition +12.8 ps; flat +13.4 ps on both constraint sets | top +9.5 ps, partition +11.0 ps; flat +11.4 ps and +10.8 ps |
-| insertion delay, skew (flat) | at most 350 ps, 80 ps | SS 244.5 to 278.3 ps, skew 33.8 ps (TT 28.4, FF 27.9), with SLVT tree buffers at both levels | SS 275.4 to 332.0 ps, skew 56.5 ps (TT 34.9, FF 30.7) |
-| SLVT | at most 28% | 3.15% | 2.60% |
-| static IR at 1.25 x peak | 2.0% top, 0.4% partition | top VDD 0.98%, VSS 1.22%, VDD_DE 0.35%; partition VDD_DE 0.27%, VSS 0.30% | top VDD 1.01%, VSS 1.13%, VDD_DE 1.08%; partition VDD_DE 0.20%, VSS 0.23% |
-| pins and bumps | 3.0: ports on 2.3's edges, every bump pad over one domain, at least four VDD and four VDD_DE bumps; 2.3: outline, pins, pin order, bump map and supply pins equal to 2.2's | 16 bumps from (30.0, 36.3) um: 4 VDD, 4 VDD_DE, 8 VSS, 415 feed points, every pad over one domain; the floorplan check's pin and bump lines PASS, and its faults (a pin off its edge, a pad over two domains) fail it | frozen tables PASS (top against 2.2's routed top, partition against 2.1's); drop-in check PASS against 2.2's abstract and bump map, and its fault run |
-| spares | 2.1's plan in both levels, with spare reset flops on `reg_clk` at the top | top 44 groups, 756 cells (1.60%), 4 of them `reg_clk` flops within 15.7 um of every `reg_clk` register; partition 45 groups, 765 cells (3.80%); spare check PASS after the tree and at the end, and its fault tests | top 48 groups, 824 cells (1.73%), 4 of them `reg_clk` flops within 17.1 um of every `reg_clk` register; partition 36 groups, 612 cells; spare check PASS after the tree and at the end, and its fault test with six `reg_clk` faults |
-| scan, four-state, reset sweeps | pass on the final netlists | 26 chains shift through 2,048 cycles; four-state reset and power-cycle runs pass; register-port reset sweeps pass at 0.833 and 0.79 ns on RTL and final netlists, and their fault run fails | 26 chains shift through 2,048 cycles (the `reg_clk` chain holds the new flops); four-state reset and power-cycle runs pass; register-port reset sweeps pass at 0.833 and 0.79 ns on RTL and final netlists, and their fault run fails |
-| tests of 2.2's flag | lockstep of 2.2 against 2.1 under flagged beats, and a CLEAR cut by `reg_rst_n` | the RTL is 2.3's; CI runs these tests on 2.3's copy | 300,000 cycles with 28,519 flagged beats and no difference but STATUS bit 4; CLEAR cut at 103 points on 2.2 and 2.3; each fault run caught |
-| hand-off views | 3.0: 2.3's views for the new outline and the bump map; 2.3: those of 2.2 and the spare list | 17 views, `bioko_dce_spares.tsv` and `bioko_dce_bumps.tsv`, built by `make handoff RELEASE=3.0 GRADE=1200 SPARES=1 POWER=1 OUTLINE=square` and checked, the bump map against the abstract's supply pins | 17 views and `bioko_dce_spares.tsv` with a `clock` column, built by `make handoff RELEASE=2.3 GRADE=1200 SPARES=1 POWER=1` and checked |
-| earlier releases | rebuild byte-equal | releases 1.0 to 2.3: the final netlists and DEFs of all their layouts and the synthesized netlists of 1.1, 2.1, 2.2 and 2.3, equal to run 37's (25 files), rebuilt from a clean checkout of 7bade98 | releases 1.0 to 2.2: the final netlists and DEFs of all their layouts, and the synthesized netlists of 1.1, 2.1 and 2.2, equal to run 35's (19 files) |
-| sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS `bioko_de_3_0` (26 checks) and `bioko_dce_3_0` (29 checks) with `--release`; mutants 28 of 30 and 28 of 30, coverage 100% of lines and branches | SIGNOFF PASS `bioko_de_2_3` (27 checks) and `bioko_dce_2_3` (30 checks) with `--record`, power goal met; `--release`: SIGNOFF PASS, 28 and 31 checks |
+| outline, utilization | 232.416 x 166.050 um (1.4:1); 52% to 53% synthesized, placed within 61% | 2.3's outline; 52.7% synthesized (20,336 um2, both levels synthesized for area), 59.6% placed | 52.9% synthesized (20,410 um2), 59.8% placed |
+| floorplan | 2.3's top floorplan and partition box; the macro row on the partition's south edge, pairs round their channels | four 256x256 in one row, reference pair west and target pair east of a 24.7 um column, 16 um channels (run 43's trial); floorplan check with 4.0's rules PASS, and its fault test (8 cases) | eight 256x128 in one row of four pairs |
+| power at TT, sign-off's window | top with the partition at most 104.0 mW | 101.45 mW (goal met): 50.05 mW beyond the 51.4 mW of budgets, SRAM clock pins 8.33 mW; partition 62.50 mW | 108.28 mW: 56.88 mW beyond the budgets, SRAM clock pins 14.79 mW; partition 69.13 mW |
+| function | 2.3's at the ports; records and super-features equal beat for beat | locked bench passes on the RTL and in sign-off's gate runs; `sim-compare-4.0` over 302,263 cycles, 16,734 record beats and 5,691 sketch words equal, its 2 faults caught; equivalence of both final netlists with 4.0's RTL proved | locked 2.2 bench passes; lockstep against 2.2 finds no difference; equivalence proved |
+| pair time | `bench_pair_cycles` at most 2,150; compare bound about 1,280 cycles | 2,048; partition alone: slowest compare of its own 1,216 cycles, slowest 8 KB pair 1,462 cycles (`sim-pair-time`, 4 faults caught) | 2,048 |
+| `clk` 0.833 ns, setup at SS | slack at least 0 at both levels and flat | top +11.1 ps, partition +12.3 ps; flat +15.0 ps on the hand-off and on the mode constraints | top +18.5 ps, partition +11.6 ps; flat +3.3 and +3.6 ps |
+| hold at FF | slack at least 0 at both levels and flat | top +11.8 ps, partition +2.9 ps; flat +11.8 ps on both constraint sets | top +9.5 ps, partition +11.0 ps; flat +11.4 and +10.8 ps |
+| insertion delay, skew (flat) | at most 350 ps, 80 ps | SS 284.4 to 323.7 ps, skew 39.3 ps (TT 41.1, FF 47.3) | SS 275.4 to 332.0 ps, skew 56.5 ps |
+| SLVT | at most 28% | 2.56% | 2.60% |
+| static IR at 1.25 x peak | 2.0% top, 0.4% partition | top VDD 1.08%, VSS 1.12%, VDD_DE 0.98%; partition VDD_DE 0.27%, VSS 0.29% | top VDD 1.01%, VSS 1.13%, VDD_DE 1.08%; partition VDD_DE 0.20%, VSS 0.23% |
+| drop-in | 2.3's outline, partition box and pins, pins, pin order and bump map | frozen tables of both levels PASS against 2.3's routed layouts; drop-in check PASS against 2.3's abstract and bump map, and its fault run; pin DEFs equal to 2.3's rebuilt layouts | frozen tables and drop-in check against 2.2 PASS |
+| spares | 2.1's plan in both levels, with spare reset flops on `reg_clk` | top 48 groups, 824 cells (1.61%), 4 `reg_clk` flops within 16.3 um of every `reg_clk` register; partition 36 groups, 612 cells (2.95%); spare check PASS after the tree and at the end, and its fault tests | top 48 groups, 824 cells; partition 36 groups, 612 cells |
+| scan, four-state, reset sweeps | pass on the final netlists | 26 chains shift through 2,048 cycles; four-state reset and power-cycle runs pass; register-port reset sweeps pass at 0.833 and 0.79 ns on RTL and final netlists, and their fault run fails | the same |
+| hand-off views | 2.3's views, the spare list and the bump map | 17 views, `bioko_dce_spares.tsv` and `bioko_dce_bumps.tsv` (2.3's map), built by `make handoff RELEASE=4.0 GRADE=1200 SPARES=1 POWER=1 BANKS=wide` and checked | 17 views and the spare list |
+| earlier releases | 1.0 to 3.0 rebuild byte-equal in the release run | 36 synthesized and final netlists and final DEFs equal to the hashes of runs 37 and 41 (`make earlier-releases`) | 1.0 to 2.2, 19 files equal to run 35's |
+| sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS `bioko_de_4_0` (28 checks) and `bioko_dce_4_0` (31 checks) with `--release`; mutants 27 of 30 and 28 of 30; coverage 100% of lines, 99.6% and 99.8% of branches | SIGNOFF PASS, 28 and 31 checks with `--release` |
 
 ## Status
 
-Release 2.3 is signed off. Run 37 ended `signoff-2.3: PASS`, `signoff run
---release` passed on `bioko_de_2_3` and `bioko_dce_2_3` with their record
-committed, and `signoff/pending` is empty. Almost all of its saving is the
-SRAM clock gates (Bioko-DCE specification, section Release 2.3, power
-recovery in the grade).
+Release 4.0 is signed off. Run 48, a clean checkout with an empty build
+folder, ended `signoff-4.0: PASS`: SIGNOFF PASS under `--release` on
+`bioko_de_4_0` and `bioko_dce_4_0`, releases 1.0 to 3.0 rebuilt byte-equal,
+the hand-off check and every own check passing, and `signoff/pending` is
+empty. The findings of its review (B1 to B5 in the design review) are held
+by the floorplan check's utilization line, the comparison with 2.3, the
+power goal of `bioko_dce_4_0`, the pair-time bench and CI's time (19.5
+minutes, run 49). Releases
+2.3 and 3.0 stay signed off (runs 37 and 41); their open items and the
+weaknesses of earlier releases are listed in the integration notes, section
+Known weaknesses, and hold for 4.0 unless named here.
 
-Release 3.0 is signed off. Run 41, a clean checkout with an empty build
-folder, ended `signoff-3.0: PASS` with SIGNOFF PASS under `--release` on
-`bioko_de_3_0` and `bioko_dce_3_0`, the hand-off check and every own check
-passing, and `signoff/pending` is empty. The findings of its review (Q1 to
-Q3 in the design review) are held by the die goals of `bioko_dce_3_0`, the
-floorplan check with the square outline's rules and the flat setup of the
-records paths. The findings of release 2.3's review are closed in 3.0:
-port paths keep their threshold through the recovery stage, which brings
-flat setup on the hand-off constraints from +3.3 ps to +15.0 ps; `make
-recovery-power-3.0` measures the stage's saving apart with the sign-off
-activity (0.28 mW); and the power breakdown refuses 39 faulted inputs in
-its fault test, where it had taken 6 of them silently.
+Open in release 4.0:
 
-Open in release 3.0:
-
-- Releases 1.0 to 2.3 were rebuilt byte-equal from a clean checkout of
-  7bade98 (run 41's record), not by `make signoff-3.0`, which builds 3.0
-  alone.
-- Both levels' trees are of SLVT buffers, and the partition's clock gate
-  at the top is an ICGx5. Release 2.3's LVT trees put flat insertion at
-  about 420 ps in the square (run 38), and the tree builder's skew and
-  cluster settings did not bring the latest sinks down.
-- The records pins of the partition stand at x 38 to 70 um on its north
-  edge, where the pin placer put them within the region from its west end
-  to 70 um, and the emitter's cells stand in the north part of the column
-  and the west target pair's channel rather than in the column alone.
-- The `reg_clk` spare flops' groups are chosen within 40 um of the
-  register port's pins, where release 2.3's lay within 30 um, since the
-  square outline's grid of groups leaves only two groups within 30 um.
-- The recovery stage saves 0.28 mW. Run again with the activity, its
-  sizing chooses other cells, so the figure is taken on the release's
-  layout against the same route without the stage.
-- CI places release 3.0, where it placed release 1.0, and runs its bench
-  checks on 3.0's copy. At commit f9e24d5 it passed in 20.4 minutes on four
-  cores with an empty home, 0.4 minutes over its 20-minute aim.
-
-Known weaknesses of release 2.3:
-
-- Flat setup on the hand-off constraints is +3.3 ps, from `in_tready`'s
-  register to its port, where the top's own sign-off reads +18.5 ps, since
-  the recovery stage swapped that path's cells down to the flow's floor.
-- The recovery stage's power effect in run 37 is not measured apart.
-- The descriptor table's gate opens on every stage-2 lookup, hit or not,
-  since the hit comes too late for a gate's enable.
-- The target banks' gate enables have the least slack of the new gates,
-  +16 ps in the route stage's extraction at SS.
-- The `reg_clk` spare flops have their reset on the host's reset, where the
-  other spare flops hold theirs inactive, so a change that uses one cannot
-  give it another reset in metal alone.
-- The lockstep test compares the `clk` ports in every `clk` cycle and
-  `reg_ack` and `reg_rdata` in every `reg_clk` cycle, at the falling edges.
-- The power figures rest on the bench's one busy window and on SRAM
-  budgets and timing views that are estimates. The breakdown's split of
-  flop clock pins is an estimate from the cells' Liberty tables.
-
-Weaknesses of earlier releases, which hold for 2.3 and 3.0 unless a release
-is named:
-
-- SRAM timing and power rest on typical-only views and the specification's
-  power budgets, so slack, power and IR figures through the SRAMs are
-  estimates.
-- ASAP7 has no LVS deck. LVS traces metal to the cells' pins and extracts no
-  device.
-- The hand-off UPF is checked by name only, since no tool here reads its
-  isolation strategies.
-- The spare check follows `scan_en`, the clocks and the scan inputs through
-  buffers and inverters and counts inversions, and counts a gate input on
-  its group's other tie as tied. It holds an unlisted input of a used gate
-  to one of its group's ties, not to the one it had before the change.
-- The hand-off folder's check does not read the spare list. The spare check
-  writes it only when it passes, and the hand-off views fail without it.
-- The drop-in check of releases 2.0 to 2.3 holds pins where they meet the
-  outline. Each pin's metal inside the outline follows the new routing and
-  is counted, not held.
-- Mutant survivors of the locked bench: `order_first` and `write_q` without
-  reset, the partition clock gate's enable held at 1 and the partition
-  clock's `clock_on` without reset show at no port and are reasoned
-  equivalent. The top's `iso_en` stuck at 0 in `de_pass` and the
-  partition's `item_head_valid` without reset are caught by the project's
-  four-state tests in `make ci` ([tests/mutants](tests/mutants/README.rst)).
-  The mutants of releases 2.2, 2.3 and 3.0, and the coverage of 2.3 and
-  3.0, are judged by their sign-off runs, not by CI.
-- Release 2.2: the paths of the change are timed in the change stage's
-  extraction and in flat timing, not in sign-off's, which reports the worst
-  path of each group only.
-- Release 2.0: the routing check of run 25 passed on a top whose run 26
-  check failed.
-  The abstract it read was lost with the machine, and the cause is not
-  known beyond that.
-- Release 1.1: the ECO's cell finder judges nets by 1,024 random values
-  each, and its last check was not seen to fail on a faulted input. The
-  sign-off equivalence check proves the result.
-- Releases 1.0 and 1.1: the flat skew is 67.9 ps against 80 ps at SS,
-  because the top's registers arrive well before the partition's.
+- The partition's hold slack is +2.9 ps at sign-off, on `scan_in[2]` into
+  the first flop of its chain, where release 2.3 kept +11.0 ps; flat hold
+  is +11.8 ps.
+- The top is synthesized for area (high effort) to pay for the kept word
+  and the window selects, so its netlist differs from 2.3's, where 3.0's
+  was equal to it.
+- The compare's busy time exceeds the 1,280-cycle bound on pairs of short
+  copies (1,299 and 1,376 cycles in `sim-pair-time`), since it waits for
+  the emitter's literal reads; its own cycles stay within 1,216, and the
+  bound was made to say so. Release 2.3 waits alike (1,171 against 1,150).
+- The comparison with 2.3 applies resets, sleeps and threshold writes only
+  where both releases are idle, so events in flight rest on the locked
+  bench. Two of its checks (beats that one release lacks, an unknown bit in
+  an accepted beat) have not been seen to fail, it does not compare
+  `reg_ack` timing, `in_tready` or `scan_out`, and about a third of its
+  cycles are spent draining.
+- The locked bench on 4.0's RTL leaves one emitter branch unreached (a
+  pair whose last copy ends at the target's end), which it reached on
+  2.3's; the pair-time bench's identical pair ends that way.
+- Mutant survivor `u_compare.primed` stuck at 1 is reasoned equivalent
+  ([tests/mutants](tests/mutants/README.rst)); the kept word loaded in every
+  cycle survives the locked bench and is caught by the pair-time bench.
+- The bump map is 2.3's, whose east column's pads reach 0.584 um past the
+  outline, so the hand-off check holds the pads by their centres.
+- CI places release 4.0 and runs its bench checks, the comparison with
+  2.3 and the pair times. A clean clone of 1f255d2 with an empty home
+  passed (exit 0) in 19.5 minutes on four cores of an otherwise idle
+  machine (run 49); beside a release run it took 21.0 minutes (run 46).
 
 RTL freeze: commit 2f1efa3. A later RTL change needs a reason from a report,
-a review or a failing test.
+a review or a failing test; release 4.0's change is the patch of `wide_4_0`,
+on a copy.
 
 ## Building and testing
 
@@ -182,17 +126,19 @@ it. It runs the lock, bench, mutant and coverage checks of the sign-off
 command on the sources of releases 1.0, 1.1 and 2.0 (release 1.1's as the
 patched copy in `build/eco/src`, the grade's in `build/grade_1200/src` at
 0.833 ns), the lock, bench and coverage checks on release 2.2's copy, and
-the lock, design and bench checks on release 3.0's copy, which it first
-holds to release 2.3's file by file. It places both levels of release 3.0
-with the flow's own checks, proves the placed netlists equal to the RTL,
+the lock, design and bench checks on release 4.0's copy; it holds release
+3.0's copy to release 2.3's file by file. It places both levels of release
+4.0 with the flow's own checks, proves the placed netlists equal to the RTL,
 and runs the early sign-off of each level and the floorplan and scan check
-with the square outline's rules and its faulted inputs. It also runs the
+with release 4.0's rules and its faulted inputs. It also runs the
 grade's mutant tests (`make GRADE=1200 sim-mutants sim-mutants-test`), the
 lockstep comparison of the grade's ingest with release 1.1's with its fault
 run (`make GRADE=1200 sim-ingest-lockstep sim-ingest-lockstep-test`), and
 on release 2.3's copy the lockstep against release 2.2, the two tests of
 release 2.2's flag and the four-state mutant tests, each with its fault run
-(`make ci-power-sims`). The parts run side by side on one thread each, as
+(`make ci-power-sims`), and the comparison of release 4.0 with 2.3 and the
+partition's pair times, each with its fault run (`make ci-wide-sims`). The
+parts run side by side on one thread each, as
 many as `THREADS` (the cores that the job may use).
 
 Each release is built from a clean checkout by its own target, which runs
@@ -212,6 +158,7 @@ the release.
 | `make signoff-2.2` | 2.2: the layouts of releases 1.0 to 2.1, the sign-off of 2.1's partition and its hand-off views, the change (`make keep-error GRADE=1200 SPARES=1`, into `build/grade_1200_spares/keep_error`), `bioko_dce_2_2`, the hand-off views (`make handoff RELEASE=2.2 GRADE=1200 SPARES=1`) and `make own-checks-2.2 GRADE=1200 SPARES=1`, which holds the spare check with the plan and the endpoint comparison with 2.1 | about 86 minutes on 7 threads |
 | `make signoff-2.3` | 2.3: the layouts of releases 1.0 to 2.2 and 2.2's hand-off views (its frozen start and drop-in reference), 2.3's layouts with `GRADE=1200 SPARES=1 POWER=1` in `build/grade_1200_spares_power`, `bioko_de_2_3` and `bioko_dce_2_3`, the power breakdown of both (`build/signoff/power_breakdown_2_3.rst`), the hand-off views (`make handoff RELEASE=2.3 GRADE=1200 SPARES=1 POWER=1`) and `make own-checks-2.3 GRADE=1200 SPARES=1 POWER=1` | about 88 minutes on 10 threads |
 | `make signoff-3.0` | 3.0: its layouts with `GRADE=1200 SPARES=1 POWER=1 OUTLINE=square` in `build/grade_1200_spares_power_square`, `bioko_de_3_0` and `bioko_dce_3_0`, the power breakdown with its fault test (`make power-breakdown-3.0`), the hand-off views with the spare list and the bump map (`make handoff RELEASE=3.0 GRADE=1200 SPARES=1 POWER=1 OUTLINE=square`, into `build/handoff_3.0`) and `make own-checks-3.0 GRADE=1200 SPARES=1 POWER=1 OUTLINE=square`; `make recovery-power-3.0` with the same settings then measures the recovery stage's saving | about 83 minutes on 8 threads |
+| `make signoff-4.0` | 4.0: releases 1.0 to 3.0 rebuilt and held to their hashes (`make earlier-releases`), 2.3's streams and hand-off views (the drop-in reference), 4.0's layouts with `GRADE=1200 SPARES=1 POWER=1 BANKS=wide` in `build/grade_1200_spares_power_wide`, `bioko_de_4_0` and `bioko_dce_4_0`, the power breakdown with its fault test, the hand-off views with the spare list and the bump map (`make handoff RELEASE=4.0 GRADE=1200 SPARES=1 POWER=1 BANKS=wide`, into `build/handoff_4.0`) and `make own-checks-4.0 GRADE=1200 SPARES=1 POWER=1 BANKS=wide` | about 105 minutes on 8 threads |
 
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `--release` applies
 the release bars. `make eco-test` shows the ECO's cell finder refusing
@@ -220,9 +167,9 @@ copies, and `make check-spares GRADE=1200 SPARES=1 SPARES_STAGE=4_cts` runs
 the spare check and its fault test on one stage. `make TRIAL=name` builds
 into a folder of its own beside the release's, and a level's
 `3_place.trial.txt` target runs the floorplan trial on its placement, as in
-run 38. `make doc-pictures` draws release 1.0's picture, and with
-`GRADE=1200`, `SPARES=1`, `POWER=1` and `OUTLINE=square` added in turn those
-of releases 2.0, 2.1, 2.3 and 3.0. `make ir-pictures` draws the IR drop maps
+runs 38 and 43. `make doc-pictures` draws release 1.0's picture, and with
+`GRADE=1200`, `SPARES=1`, `POWER=1` and then `OUTLINE=square` or
+`BANKS=wide` added in turn those of releases 2.0, 2.1, 2.3, 3.0 and 4.0. `make ir-pictures` draws the IR drop maps
 of the top's last sign-off run.
 
 The installed `signoff` command is required: it alone signs off, and only
@@ -245,5 +192,7 @@ is not committed.
 | `eco/keep_error/` | release 2.2: the RTL and bench patches, the plan and change stages, and the faults of its configuration |
 | `grade_1200/` | release 2.0: the grade's RTL patch and the faults of its top configurations (2.0 and 2.1) |
 | `power_2_3/` | release 2.3: the power patch of the RTL and the faults of its top configuration |
+| `square_3_0/` | release 3.0: the faults of its top configuration |
+| `wide_4_0/` | release 4.0: the RTL patch of the wide buffers, the 256x256 macro's model and the faults of its top configuration |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
