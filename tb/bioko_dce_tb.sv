@@ -285,6 +285,7 @@ module bioko_dce_tb;
   int sleep_epoch = 0;
   int claims = 0;
   longint pm_change_cycle = -100000;
+  longint pm_request_change_cycle = -100000;
   logic [31:0] cut_mask_model = CUT_MASK_RESET;
   logic [13:0] min_copy_model = MIN_COPY_RESET;
   bit core_in_reset = 1'b0;
@@ -406,7 +407,7 @@ module bioko_dce_tb;
     chunks[id].reference = reference;
     chunks[id].aligned = aligned;
     chunks[id].buffered = awake && aligned;
-    chunks[id].uncertain = aligned && (cycle - pm_change_cycle) < 12;
+    chunks[id].uncertain = aligned && (cycle - pm_request_change_cycle) < 12;
     chunks[id].complete = 1'b0;
     chunks[id].aborted = 1'b0;
     chunks[id].previous = previous;
@@ -811,7 +812,7 @@ module bioko_dce_tb;
                              sketch_fields(entry.word), sketch_fields(word)));
     end
     latency = int'(offered - entry.cycle);
-    if (latency_check && last_sk_stall < entry.cycle - 1024) begin
+    if (latency_check && last_sk_stall < entry.cycle) begin
       if (latency > max_latency) begin
         max_latency = latency;
       end
@@ -1261,6 +1262,9 @@ module bioko_dce_tb;
   always @(posedge clk) begin
     if (pm_sleep_req !== pm_previous_req || pm_sleep_ack !== pm_previous_ack) begin
       pm_change_cycle = cycle;
+    end
+    if (pm_sleep_req !== pm_previous_req) begin
+      pm_request_change_cycle = cycle;
     end
     if (pm_sleep_req === 1'b1 && pm_previous_req !== 1'b1) begin
       sleep_epoch++;
@@ -2575,6 +2579,7 @@ module bioko_dce_tb;
     bit done;
     real offset;
     real reset_time;
+    real release_time;
     cut_mask_now = CUT_MASK_RESET;
     min_copy_now = 32'(MIN_COPY_RESET);
     // reg_rst_n alone during a write
@@ -2643,6 +2648,7 @@ module bioko_dce_tb;
           repeat (CORE_RESET_CYCLES) @(posedge clk);
           @(negedge clk);
           rst_n = 1'b1;
+          release_time = $realtime;
         end
       join
       if (!done) begin
@@ -2653,13 +2659,17 @@ module bioko_dce_tb;
       end else begin
         cut_mask_now = CUT_MASK_RESET;
       end
-      if (done && reg_ack_time < reset_time) begin
+      if (done && reg_ack_rise_ns < reset_time) begin
         check_outcome(address, register_reset(address), register_reset(address),
                       "rst_n after an acknowledged write", step);
         outcome_first--;
         outcome_second++;
       end else begin
-        check_outcome(address, new_value, register_reset(address), "rst_n during a write", step);
+        if (done && reg_ack_rise_ns < release_time) begin
+          report_error($sformatf("rst_n during a write at step %0d: reg_ack rose at %0.3f ns, inside the reset",
+                                 step, reg_ack_rise_ns));
+        end
+        check_outcome(address, new_value, new_value, "rst_n during a write", step);
       end
     end
     sweep_covered("rst_n during a write", "new value", "reset value");
@@ -3169,7 +3179,6 @@ module bioko_dce_tb;
       end
       rec_ready_mode = random_below(2);
       sk_ready_mode = random_below(4) == 0 ? 1 : 0;
-      latency_check = sk_ready_mode == 0;
       wait_cycles(200 + random_below(3000));
       case (choice)
         0: begin
