@@ -43,7 +43,8 @@ First review
      - Two result slots per lane group, a beat accepted only when no earlier
        byte waits, and a stage budget of 9 cycles plus 1 for the second
        result.
-     - ``test=tiny``; the bench's 10-cycle check on every sketch word
+     - ``test=tiny``; the bench's 10-cycle check on every word whose beat
+       saw ``sk_ready`` high from its handshake on
    * - R4
      - An 8 KB reference, then a 300-byte reference: a target hits a way left
        by the first, descriptor 40, offset 5,120.

@@ -1486,7 +1486,8 @@ rules:
 
 * Every beat of a chunk but the last carries 16 bytes (``in_tkeep`` all ones).
   The last carries 1 to 16 bytes with ``in_tkeep`` ones from bit 0 upwards.
-  Any other ``in_tkeep`` makes the records unspecified.
+  Any other ``in_tkeep`` is a protocol error, whose outcome the Bioko-DCE
+  interface gives in section Ingest.
 * ``in_tuser`` is high on every beat of a reference and low on every beat of a
   target. A target is paired only with the reference sent immediately before
   it.
@@ -1504,14 +1505,12 @@ ingest.
 Sketch port
 -----------
 
-The similarity index takes one 64-bit word per sub-chunk. With ``sk_ready``
-high, the word of a sub-chunk is offered at most 10 cycles after the beat that
-holds its last byte is accepted, which fits the index's fixed slot. A word
-that arrives while the port is stalled waits in a queue of 16 behind the
-``sk_data`` register. From then on the engine takes no new lane group until
-the queue has drained, so ``in_tready`` falls within a few cycles, and the
-words of groups accepted afterwards meet the 10-cycle bound again. The sketch
-port runs in every power state.
+The similarity index takes one 64-bit word per sub-chunk. The 10-cycle bound
+of the Bioko-DCE interface, section Chunking and sketch, fits the index's
+fixed slot. A word that arrives while the port is stalled waits in a queue of
+16 behind the ``sk_data`` register. ``in_tready`` is held low until the queue
+has drained, so every word whose beat is taken with ``sk_ready`` high from its
+handshake on meets the bound. The sketch port runs in every power state.
 
 Two engines per controller
 --------------------------

@@ -187,7 +187,8 @@ The ingest port is an AXI4-Stream slave. A beat is transferred in a cycle where
 ending with ``in_tlast``. Every beat of a chunk except the last carries 16
 bytes (``in_tkeep`` all ones). The last beat carries 1 to 16 bytes, with
 ``in_tkeep`` ones from bit 0 upwards. Any other ``in_tkeep`` is a protocol
-error, after which the records are unspecified, but the engine keeps running.
+error, after which the sketch words of that chunk and the packet of its pair
+are unspecified. Later chunks are handled as normal.
 From release 2.2, STATUS bit 4 (KEEP_ERROR, see Register port) flags the two
 errors that change chunk lengths and byte counts: a transferred beat with
 ``in_tkeep[0]`` low, and a transferred beat with ``in_tlast`` low and
@@ -212,7 +213,8 @@ At LANES = 8 the engine accepts one full beat every second cycle. A last beat
 of at most eight bytes takes one cycle, and the first beat of the next chunk can
 be accepted in the cycle after ``in_tlast``. ``in_tready`` is also held low:
 
-* while ``rst_n`` is asserted and for the two cycles of its synchronizer,
+* while ``rst_n`` is asserted and until the third rising ``clk`` edge after
+  it rises,
 * at the first beat of a chunk that must claim a buffer side whose previous
   pair has not yet left the records port (see Buffering),
 * while the sketch port's queue holds words left by an ``sk_ready`` stall, or
@@ -233,7 +235,9 @@ first byte, when the first of these holds:
 #. ``L`` is at least 128 and ``h & CUT_MASK`` is zero after byte ``p``.
 
 The hash runs on across sub-chunk ends within a chunk. CUT_MASK is sampled at
-a chunk's first byte, so a register write changes the next chunk.
+a chunk's first byte, so a register write changes the next chunk. A write
+performed at the edge at which a chunk's first beat is transferred may apply
+to that chunk or from the next.
 
 Each byte position gives eight transformed values
 ``T_i = rotl32(h, 4 i) ^ K_i`` for i = 0 to 7, with the constants ``K_i`` of
@@ -264,10 +268,10 @@ Each sub-chunk gives one word on the sketch port, in input order:
    * - 63:58
      - number of the sub-chunk in its chunk, from 0
 
-``sk_data`` stays constant while ``sk_valid`` is high and ``sk_ready`` low.
-With ``sk_ready`` high, the word of a sub-chunk is offered at most 10 cycles
-after the beat that holds its last byte is accepted (the handshake cycle is
-cycle 0). The sketch port runs in every power state.
+Once ``sk_valid`` is high, it and ``sk_data`` stay unchanged until the word
+is taken. With ``sk_ready`` high from the handshake of the beat that holds a
+sub-chunk's last byte, its word is offered at most 10 cycles after it (the
+handshake cycle is cycle 0). The sketch port runs in every power state.
 
 Buffering and pairing
 ---------------------
@@ -278,10 +282,12 @@ until the last beat of its pair's records has left the partition for the
 records port's two-entry output register.
 
 A chunk is buffered only while the engine is awake (``pm_sleep_ack`` low, no
-sleep request pending) and aligned. The engine is not aligned after ``rst_n``
-until it has accepted a beat with ``in_tlast``. The front end must resend a
-chunk that a reset interrupted, from its first byte. At the first beat of a
-chunk the engine decides:
+sleep request pending) and aligned. A chunk whose first beat is transferred at
+the first ``clk`` edge that samples ``pm_sleep_req`` high, or up to three
+edges after it, may still be buffered. A later one is not. The engine is not
+aligned after ``rst_n`` until it has accepted a beat with ``in_tlast``. The
+front end must resend a chunk that a reset interrupted, from its first byte.
+At the first beat of a chunk the engine decides:
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +338,9 @@ from ``t`` and ``r`` equal, where TL and RL are the chunk lengths. If
 covers target bytes ``t - back`` to ``t + fwd - 1`` from reference offset
 ``r - back``, and ``end`` becomes ``t + fwd``. A copy can have ``fwd`` of 0
 when ``back`` alone reaches MIN_COPY. MIN_COPY is sampled when a pair starts
-compare.
+compare, after its target's last beat. A write performed before that beat is
+transferred applies to the pair, and a later one applies to it or to a later
+pair.
 
 Records
 -------
@@ -469,15 +477,18 @@ each other have no defined order.
      - any write clears counters 4 to 7 and, from release 2.2,
        KEEP_ERROR; reads 0
 
-Other addresses read 0 and ignore writes. Counters are 32 bits and wrap. A
-write to CUT_MASK or MIN_COPY while a chunk or pair is in progress applies
-from the next one.
+Other addresses read 0 and ignore writes. Bits that the table does not list
+read 0 and ignore writes (MIN_COPY bits 31:14, STATUS bits 31:5). STATUS bits
+1 to 3 can follow the events that change them (a claim, a side freed, the
+first beat with ``in_tlast`` after ``rst_n``) by up to two ``clk`` edges.
+Counters are 32 bits and wrap. A write to CUT_MASK while a chunk is in
+progress applies from the next one.
 
-A counter counts its event at the rising ``clk`` edge after the port
-handshake that makes it. That handshake is the beat that closes a chunk (its
-``in_tlast`` beat, or the beat that holds byte 8,192 of a split chunk) for
-CHUNKS, the beat that closes a split chunk for SPLITS, a word taken on the
-sketch port for SUBCHUNKS, and a records beat with ``rec_tlast`` for PAIRS.
+An event whose handshake is transferred at ``clk`` edge E is counted at edge
+E+1. That handshake is the beat that closes a chunk (its ``in_tlast`` beat, or
+the beat that holds byte 8,192 of a split chunk) for CHUNKS, the beat that
+closes a split chunk for SPLITS, a word taken on the sketch port for
+SUBCHUNKS, and a records beat with ``rec_tlast`` for PAIRS.
 A CLEAR performed at an edge sets each counter to 1 if an event of that
 counter is counted at the same edge, and to 0 otherwise, so no event is lost
 when the controller reads the counters and then clears them under traffic.
@@ -566,8 +577,11 @@ Requests that meet
    * - compare and literal read at a target bank
      - compare goes first, the literal read waits
    * - register write and counter update in one cycle
-     - CLEAR keeps the event of its own cycle, so the counter reads 1; a
-       threshold write applies from the next chunk or pair
+     - CLEAR keeps the event of its own cycle, so the counter reads 1. A
+       CUT_MASK write at the edge of a chunk's first beat applies to that
+       chunk or from the next. A MIN_COPY write performed before a target's
+       last beat is transferred applies to its pair, and a later one to that
+       pair or to a later pair.
    * - CLEAR and a flagged ingest beat at one edge (release 2.2)
      - KEEP_ERROR stays set
    * - STATUS read and a flagged ingest beat at one edge (release 2.2)

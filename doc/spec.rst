@@ -116,7 +116,8 @@ Module names
 Wrappers, each around one kit cell or macro: ``bioko_sram_256x128``,
 ``bioko_sram_128x64``, ``bioko_sram_64x28``, ``bioko_clock_gate`` (ICG,
 instance ``u_de_clock_gate``), ``bioko_clamp_and`` (isolation to 0, instances
-``u_clamp_*``), ``bioko_sync`` (two-flop synchronizer with a reset value) and
+``u_clamp_*``), ``bioko_clamp_or`` (isolation to 1, ``data_in`` OR
+``block``), ``bioko_sync`` (two-flop synchronizer with a reset value) and
 ``bioko_reset_sync`` (asynchronous assert, synchronous release, instances
 ``u_reset_sync`` and ``u_reg_reset_sync``) and ``bioko_reset_bypass`` (the
 port's reset in ``scan_mode``, an inverter and an AO22 of the kit, in each
@@ -1046,9 +1047,10 @@ The sketch bound is 10 cycles (see Sketch path). A lone result leaves at cycle
 results in the upper half of a beat, followed one cycle later by a 1-byte chunk.
 The group's results take cycles 9 and 10, and the next chunk's result, ready at
 its own cycle 9, leaves one cycle later at its cycle 10. The bound holds with
-``sk_ready`` high from the group's issue, and the testbench checks it on every
-sketch word. At fewer than 8 lanes a full beat would take three groups, and
-the bound would be 11 cycles.
+``sk_ready`` high from the handshake of the beat that holds the sub-chunk's
+last byte. The testbench checks it for every word whose beat saw ``sk_ready``
+high from its handshake on, in every round. At fewer than 8 lanes a full beat
+would take three groups, and the bound would be 11 cycles.
 
 The pairing bound is 7 cycles from ``res_valid``, which rises in the same
 cycle as ``sk_valid`` of the sub-chunk when ``sk_ready`` is high. The index
