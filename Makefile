@@ -187,6 +187,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/lockstep.mk
 include tools/pair_time.mk
+include tools/port_rules.mk
 include tools/require.mk
 include tools/checks.mk
 include tools/handoff.mk
