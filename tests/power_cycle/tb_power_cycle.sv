@@ -15,8 +15,9 @@ module tb;
   localparam int MAX_CHUNKS = 64;
   localparam int HANDSHAKE_TIMEOUT = 20000;
   localparam int RUN_TIMEOUT = 50000;
-  // a chunk that starts this close to a sleep transition has no defined outcome
-  localparam int TRANSITION_GUARD = 8;
+  // a chunk that starts this soon after pm_sleep_req changes is not modelled,
+  // since the request passes a synchronizer
+  localparam int REQUEST_WINDOW = 12;
 
   logic                   clk = 1'b0;
   logic                   reg_clk = 1'b0;
@@ -104,10 +105,8 @@ module tb;
   bit started = 1'b0;
   bit powered = 1'b1;
   bit isolated_window = 1'b1;
-  bit awake = 1'b0;
   bit aligned = 1'b0;
   longint request_changed = -1000;
-  longint ack_changed = -1000;
   int errors = 0;
   int words_seen = 0;
   int beats_taken = 0;
@@ -127,7 +126,6 @@ module tb;
   bit reset_done = 1'b0;
   bit first_beat = 1'b1;
   bit in_reset_first = 1'b1;
-  logic ack_seen = 1'bx;
   int word_chunk [MAX_WORDS + 1];
 
   task automatic fail(input string message);
@@ -297,15 +295,12 @@ module tb;
     request_changed = cycle;
     wait_ack(1'b0, "first wake");
     isolated_window = 1'b0;
-    awake = 1'b1;
-    clk_cycles(TRANSITION_GUARD);
     started = 1'b1;
 
     // sleep mid-target
     wait (beats_sent >= sleep_beat);
     pm_sleep_req = 1'b1;
     request_changed = cycle;
-    awake = 1'b0;
     $display("cycle %0d: pm_sleep_req raised at beat %0d", cycle, sleep_beat);
     wait_ack(1'b1, "sleep");
     isolated_window = 1'b1;
@@ -327,7 +322,6 @@ module tb;
     request_changed = cycle;
     wait_ack(1'b0, "wake after power-up");
     isolated_window = 1'b0;
-    awake = 1'b1;
     wake_done = 1'b1;
     $display("cycle %0d: pm_sleep_ack low, awake again", cycle);
     expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after wake");
@@ -361,10 +355,6 @@ module tb;
   always @(negedge clk) begin
     cycle++;
     if (!powered) off_cycles++;
-    if (pm_sleep_ack !== ack_seen) begin
-      ack_seen = pm_sleep_ack;
-      ack_changed = cycle;
-    end
     if (!in_reset_first) begin
       check_ports();
 `ifndef POWER_CYCLE_LIST
@@ -416,11 +406,11 @@ module tb;
         fail("more chunks than the plan holds");
         return;
       end
-      if (cycle - request_changed < TRANSITION_GUARD || cycle - ack_changed < TRANSITION_GUARD) begin
-        fail($sformatf("chunk %0d starts within %0d cycles of a sleep transition", chunk,
-                       TRANSITION_GUARD));
+      if (cycle - request_changed < REQUEST_WINDOW) begin
+        fail($sformatf("chunk %0d starts within %0d cycles of a change of pm_sleep_req, where it is not modelled",
+                       chunk, REQUEST_WINDOW));
       end
-      buffered = awake && pm_sleep_ack === 1'b0 && aligned;
+      buffered = pm_sleep_req === 1'b0 && pm_sleep_ack === 1'b0 && aligned;
       chunk_reference[chunk] = in_tuser;
       chunk_buffered[chunk] = buffered;
       if (buffered && !in_tuser) begin

@@ -203,6 +203,7 @@ module tb;
         ack_rises++;
         ack_rise_ns = $realtime;
         check(reg_rst_n === 1'b1, "reg_ack rose while reg_rst_n is asserted");
+        check(rst_n === 1'b1, $sformatf("reg_ack rose at %0.3f ns while rst_n is asserted", $realtime));
         check(reg_req === 1'b1, "reg_ack rose without reg_req");
         check(!request_acked, "reg_ack rose twice for one request");
         check($realtime == reg_clk_rise_ns, "reg_ack rose away from a reg_clk edge");
@@ -571,15 +572,15 @@ module tb;
       end
     end else if (kind == RESET_CORE) begin
       check(swept_ack >= 0.0, {what, ": the access held across rst_n was not acknowledged"});
-      if (swept_ack >= 0.0 && swept_ack < release_ns) begin
-        // performed before the reset, acknowledged by the done already in flight
+      if (swept_ack >= 0.0 && swept_ack < reset_ns) begin
+        // acknowledged before the reset
         allow[1] = 1'b0;
-        check(reset_ns > perform - EDGE_GUARD_NS,
-              $sformatf("%s: reg_ack at %0.3f ns, during rst_n, for an access not performed before it (%0.3f ns)",
-                        what, swept_ack, perform));
         check(close || same_time(swept_ack, nominal_ack),
               $sformatf("%s: reg_ack rose at %0.3f ns, expected %0.3f ns", what, swept_ack, nominal_ack));
         if (!close) timed_points++;
+      end else if (swept_ack >= 0.0 && swept_ack < release_ns) begin
+        // the access must still be performed after the reset
+        allow[0] = 1'b0;
       end else if (swept_ack >= 0.0) begin
         // held across the reset and performed after it
         allow[0] = 1'b0;
@@ -654,7 +655,7 @@ module tb;
     if (operation == OP_WRITE || operation == OP_CLEAR) begin
       if (outcome >= 0) outcome_points[outcome]++;
     end else if (kind == RESET_CORE && swept_ack >= 0.0) begin
-      outcome_points[swept_ack < release_ns ? 0 : 1]++;
+      outcome_points[swept_ack < reset_ns ? 0 : 1]++;
     end
     if (point % 2 == 1) begin
       expect_register(other, other_expected, {what, ", other register"});
