@@ -1025,7 +1025,9 @@ clean:
 # floorplan, pins and bump map. It is a drop-in for release 2.3.
 HANDOFF_DIR_4_0 := build/handoff_4.0
 WIDE_MAKE = $(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 OUTLINE= BANKS=wide
-WIDE_DROPIN = DROPIN_REFERENCE_LEF=$(HANDOFF_DIR_2_3)/bioko_dce.lef DROPIN_REFERENCE_BUMPS=$(POWER_BUILD)/bioko_dce/bumps.tsv \
+RELEASED_POWER_BUILD = $(RELEASED_BUILD)/grade_1200_spares_power
+RELEASED_HANDOFF_2_3 = $(RELEASED_BUILD)/handoff_2.3
+WIDE_DROPIN = DROPIN_REFERENCE_LEF=$(RELEASED_HANDOFF_2_3)/bioko_dce.lef DROPIN_REFERENCE_BUMPS=$(RELEASED_POWER_BUILD)/bioko_dce/bumps.tsv \
   DROPIN_LEF=$(HANDOFF_DIR_4_0)/bioko_dce.lef DROPIN_BUMPS=$(BUILD)/bioko_dce/bumps.tsv
 WIDE_SIMS := sim-compare-4.0 sim-compare-4.0-test sim-mutants sim-mutants-test
 
@@ -1033,11 +1035,11 @@ WIDE_SIMS := sim-compare-4.0 sim-compare-4.0-test sim-mutants sim-mutants-test
 # against a copy of the partition's with one pin moved, which must fail
 .PHONY: check-pin-defs
 check-pin-defs:
-	python3 scripts/pin_def.py check --def $(POWER_BUILD)/bioko_dce/final.def --pins $(WIDE_TOP_PIN_DEF)
-	python3 scripts/pin_def.py check --def $(POWER_BUILD)/bioko_de/final.def --pins $(WIDE_PIN_DEF)
+	python3 scripts/pin_def.py check --def $(RELEASED_POWER_BUILD)/bioko_dce/final.def --pins $(WIDE_TOP_PIN_DEF)
+	python3 scripts/pin_def.py check --def $(RELEASED_POWER_BUILD)/bioko_de/final.def --pins $(WIDE_PIN_DEF)
 	@mkdir -p $(CHECKS_BUILD)/tests
 	sed '0,/+ PLACED ( \([0-9]*\)/s//+ PLACED ( 1\1/' $(WIDE_PIN_DEF) > $(CHECKS_BUILD)/tests/pins_2_3_moved.def
-	! python3 scripts/pin_def.py check --def $(POWER_BUILD)/bioko_de/final.def --pins $(CHECKS_BUILD)/tests/pins_2_3_moved.def
+	! python3 scripts/pin_def.py check --def $(RELEASED_POWER_BUILD)/bioko_de/final.def --pins $(CHECKS_BUILD)/tests/pins_2_3_moved.def
 	@echo "check-pin-defs: the check refused a pin DEF with one pin moved"
 
 # own checks of release 4.0: those of every release on its final layouts,
@@ -1097,8 +1099,7 @@ power-breakdown-4.0:
 signoff-4.0:
 	@status=0; failed=""; \
 	$(MAKE) --no-print-directory earlier-releases || { status=1; failed="$$failed earlier-releases"; }; \
-	$(POWER_MAKE) OUTLINE= BANKS= final || { status=1; failed="$$failed streams-2.3"; }; \
-	$(POWER_MAKE) OUTLINE= BANKS= handoff RELEASE=2.3 || { status=1; failed="$$failed handoff-2.3"; }; \
+	$(MAKE) --no-print-directory released-2.3 || { status=1; failed="$$failed released-2.3"; }; \
 	$(WIDE_MAKE) final || { status=1; failed="$$failed layout"; }; \
 	signoff run signoff/bioko_de_4_0.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bioko_de_4_0 \
 	  || { status=1; failed="$$failed bioko_de_4_0"; }; \
@@ -1111,30 +1112,36 @@ signoff-4.0:
 	exit $$status
 
 # earlier releases
-# Releases 1.0 to 3.0 rebuilt in this checkout, their synthesized and final
-# netlists and final DEFs held to the hashes of runs 37 and 41, then the same
-# check on a copy of the list with one hash changed, which it must refuse.
-# The target takes no release variable, since a sub-make would inherit it.
+# Releases 1.0 to 3.0 as signed off are built from RELEASED_COMMIT, the last
+# commit before the port mends of the shared RTL, unpacked from the
+# repository into a folder of its own. There its own earlier-releases target
+# rebuilds them and holds their synthesized and final netlists and final DEFs
+# to the hashes of runs 37 and 41, and refuses a list with one hash changed.
+# The same tree builds release 2.3's streams and hand-off views, which
+# release 4.0 is held to as a drop-in. The targets of releases 1.0 to 3.0 in
+# this tree build them with the mends, which are not laid out or signed off.
+RELEASED_COMMIT := 1fec6fed205606d5227adffff6c822a1126514da
+RELEASED_SRC := build/released/src
+RELEASED_BUILD := $(RELEASED_SRC)/build
+RELEASED_MAKE = $(MAKE) --no-print-directory -C $(RELEASED_SRC) THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
 RELEASE_HASHES := runs/earlier_releases.sha256
-.PHONY: earlier-releases check-earlier-releases
-earlier-releases:
-	@test -z "$(GRADE)$(SPARES)$(POWER)$(OUTLINE)$(BANKS)" || { echo "earlier-releases: give no release variable"; exit 1; }
-	@status=0; failed=""; \
-	$(MAKE) --no-print-directory route || { status=1; failed="$$failed 1.0"; }; \
-	$(MAKE) --no-print-directory eco || { status=1; failed="$$failed 1.1"; }; \
-	$(MAKE) --no-print-directory GRADE=1200 route || { status=1; failed="$$failed 2.0"; }; \
-	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 route || { status=1; failed="$$failed 2.1"; }; \
-	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 keep-error || { status=1; failed="$$failed 2.2"; }; \
-	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 route || { status=1; failed="$$failed 2.3"; }; \
-	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 OUTLINE=square route || { status=1; failed="$$failed 3.0"; }; \
-	$(MAKE) --no-print-directory check-earlier-releases || { status=1; failed="$$failed hashes"; }; \
-	if [ $$status -ne 0 ]; then echo "earlier-releases: FAIL:$$failed"; else echo "earlier-releases: PASS"; fi; \
-	exit $$status
+.PHONY: released-source earlier-releases released-2.3 check-earlier-releases
+released-source:
+	@test -z "$(GRADE)$(SPARES)$(POWER)$(OUTLINE)$(BANKS)" || { echo "released-source: give no release variable"; exit 1; }
+	@mkdir -p $(RELEASED_SRC)
+	@if [ "$$(cat $(RELEASED_SRC)/.commit 2>/dev/null)" != "$(RELEASED_COMMIT)" ]; then \
+	  rm -rf $(RELEASED_SRC) && mkdir -p $(RELEASED_SRC) && \
+	  git archive --format=tar $(RELEASED_COMMIT) | tar -x -C $(RELEASED_SRC) && \
+	  echo $(RELEASED_COMMIT) > $(RELEASED_SRC)/.commit; \
+	fi
+	cmp $(RELEASE_HASHES) $(RELEASED_SRC)/$(RELEASE_HASHES)
 
-check-earlier-releases:
-	python3 scripts/release_hashes.py check --list $(RELEASE_HASHES)
-	@mkdir -p $(CHECKS_BUILD)/tests
-	awk 'NR == 2 {$$3 = "0000000000000000000000000000000000000000000000000000000000000000"} {print}' $(RELEASE_HASHES) \
-	  > $(CHECKS_BUILD)/tests/earlier_releases_bad.sha256
-	! python3 scripts/release_hashes.py check --list $(CHECKS_BUILD)/tests/earlier_releases_bad.sha256
-	@echo "check-earlier-releases: the check refused a list with one hash changed"
+earlier-releases: released-source
+	$(RELEASED_MAKE) earlier-releases
+
+released-2.3: released-source
+	$(RELEASED_MAKE) GRADE=1200 SPARES=1 POWER=1 final
+	$(RELEASED_MAKE) GRADE=1200 SPARES=1 POWER=1 handoff RELEASE=2.3
+
+check-earlier-releases: released-source
+	$(RELEASED_MAKE) check-earlier-releases

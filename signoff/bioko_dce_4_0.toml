@@ -12,7 +12,7 @@ gds = "build/grade_1200_spares_power_wide/bioko_dce/final.gds"
 # outline are release 2.3's routed top's. Everything inside is placed,
 # clocked and routed again on the new partition's abstract.
 [frozen]
-start = "build/grade_1200_spares_power/bioko_dce/final.def"
+start = "build/released/src/build/grade_1200_spares_power/bioko_dce/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 4.0 replaces release 2.3 in the chip without a change at its boundary"
 

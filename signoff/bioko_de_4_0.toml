@@ -7,7 +7,7 @@ design = "build/grade_1200_spares_power_wide/src/bioko_de.json"
 # The partition is a drop-in for release 2.3's: the same box, ports and
 # pins, so that the top's floorplan, pins and bump map stay 2.3's.
 [frozen]
-start = "build/grade_1200_spares_power/bioko_de/final.def"
+start = "build/released/src/build/grade_1200_spares_power/bioko_de/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the partition replaces release 2.3's inside release 2.3's top, whose wires meet its pins"
 
