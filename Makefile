@@ -408,12 +408,13 @@ ci-wide-source:
 	$(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 BANKS=wide grade-source
 
 # release 4.0 against release 2.3 and the partition's pair times, each with
-# its fault run
+# its fault run, and the port-rule tests on release 4.0's copy and 1.0's RTL
 ci-wide-sims: ci-wide-source ci-power-source
 	status=0; \
-	for target in sim-compare-4.0 sim-compare-4.0-test sim-pair-time sim-pair-time-test; do \
+	for target in sim-compare-4.0 sim-compare-4.0-test sim-pair-time sim-pair-time-test sim-port-rules; do \
 	  $(MAKE) --no-print-directory GRADE=1200 SPARES=1 POWER=1 BANKS=wide $$target || status=1; \
 	done; \
+	$(MAKE) --no-print-directory sim-port-rules || status=1; \
 	exit $$status
 
 # release 2.3's lockstep run against release 2.2, the two tests of release
@@ -581,7 +582,7 @@ $(GRADE_DESIGN): $(GRADE_SRC).stamp
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
 	cp -r rtl tb $(GRADE_SRC)/
-	for patch in $(GRADE_PATCHES); do patch -p1 -s --fuzz=0 -d $(GRADE_SRC) < $$patch || exit 1; done
+	for patch in $(GRADE_PATCHES); do patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || exit 1; done
 	$(if $(BANKS),cp $(WIDE_MODELS) $(GRADE_SRC)/tb/models/)
 	python3 scripts/eco_design.py --design design.json --copy $(GRADE_SRC) --period clk=0.833 \
 	  --sdc constraints/grade_1200/bioko_dce.func.sdc $(if $(POWER),--add rtl/bioko_clock_gate.sv:$(POWER_RTL_ADDED)) $(WIDE_DESIGN_ARGS) --out $@
@@ -1029,7 +1030,7 @@ RELEASED_POWER_BUILD = $(RELEASED_BUILD)/grade_1200_spares_power
 RELEASED_HANDOFF_2_3 = $(RELEASED_BUILD)/handoff_2.3
 WIDE_DROPIN = DROPIN_REFERENCE_LEF=$(RELEASED_HANDOFF_2_3)/bioko_dce.lef DROPIN_REFERENCE_BUMPS=$(RELEASED_POWER_BUILD)/bioko_dce/bumps.tsv \
   DROPIN_LEF=$(HANDOFF_DIR_4_0)/bioko_dce.lef DROPIN_BUMPS=$(BUILD)/bioko_dce/bumps.tsv
-WIDE_SIMS := sim-compare-4.0 sim-compare-4.0-test sim-mutants sim-mutants-test
+WIDE_SIMS := sim-compare-4.0 sim-compare-4.0-test sim-mutants sim-mutants-test sim-port-rules
 
 # the pin DEFs of both levels against release 2.3's routed DEFs, then
 # against a copy of the partition's with one pin moved, which must fail
@@ -1046,9 +1047,10 @@ check-pin-defs:
 # the floorplan check's fault test, flat timing on the mode and hand-off
 # constraints, the spare check after the tree and at the end with its fault
 # test, the drop-in check against release 2.3's abstract and bump map with
-# its fault test, the pin DEFs against release 2.3's layouts, the register-port reset sweeps on the RTL and the final
-# netlists, the comparison with release 2.3 and its fault run, and the
-# four-state mutant tests
+# its fault test, the pin DEFs against release 2.3's layouts, the
+# register-port reset sweeps on the RTL and the final netlists, the
+# comparison with release 2.3 and its fault run, the four-state mutant tests
+# and the port-rule tests
 .PHONY: own-checks-4.0 signoff-4.0 power-breakdown-4.0
 own-checks-4.0: FLOORPLAN_TOP_DEF = $(BUILD)/bioko_dce/final.def
 own-checks-4.0: FLOORPLAN_DE_DEF = $(BUILD)/bioko_de/final.def

@@ -119,7 +119,8 @@ instance ``u_de_clock_gate``), ``bioko_clamp_and`` (isolation to 0, instances
 ``u_clamp_*``), ``bioko_clamp_or`` (isolation to 1, ``data_in`` OR
 ``block``), ``bioko_sync`` (two-flop synchronizer with a reset value) and
 ``bioko_reset_sync`` (asynchronous assert, synchronous release, instances
-``u_reset_sync`` and ``u_reg_reset_sync``) and ``bioko_reset_bypass`` (the
+``u_reset_sync``, ``u_reg_reset_sync`` and ``u_clk_reset_sync``) and
+``bioko_reset_bypass`` (the
 port's reset in ``scan_mode``, an inverter and an AO22 of the kit, in each
 reset synchronizer and for the partition's reset). Every
 partition output clamps to 0, so ``bioko_clamp_or`` is not instantiated.
@@ -146,6 +147,10 @@ Ingest to chunker, one lane group a cycle:
    * - ``grp_ready``
      - 1
      - from the sketch unit: room for two results of every group in flight
+   * - ``grp_ready_next``
+     - 1
+     - from the sketch unit: the value that ``grp_ready`` takes at the next
+       edge
    * - ``grp_data``
      - 8 LANES
      - lane i holds the byte at the group's offset plus i
@@ -158,6 +163,10 @@ Ingest to chunker, one lane group a cycle:
    * - ``grp_last``
      - 1
      - last group of a chunk
+   * - ``grp_cut_mask``
+     - 32
+     - CUT_MASK as it was when the chunk's first beat was accepted, read with
+       ``grp_first``
    * - ``grp_target``
      - 1
      - the chunk is a target
@@ -393,17 +402,31 @@ current cycle, and the late ``in_tvalid`` only selects between them. A beat is
 accepted only when every earlier byte enters the lanes by the next cycle, so no
 byte waits behind another beat, and a beat of a new chunk never shares a
 stage with the last beat of the previous one, so a group never mixes two
-chunks. At 8 lanes a full beat takes two cycles, and a last beat of at most
-eight bytes takes one.
+chunks. ``in_tready`` also follows ``grp_ready_next``, so it is low in every
+cycle in which ``grp_ready`` is low, which includes every cycle in which the
+sketch queue holds words left by a stall. At 8 lanes a full beat takes two
+cycles, and a last beat of at most eight bytes takes one.
+
+The queue keeps one 32-bit copy of ``cfg_cut_mask``, loaded when a chunk's
+first beat may be accepted, and hands it to the chunker with the chunk's first
+group. One copy is enough, because a beat is offered only while ``grp_ready``
+is high and at most one beat is queued, so a chunk start that waits has its
+first group issued in any cycle in which another start can arrive. An
+assertion holds that rule. Above 8 lanes, where the queue has three stages,
+two starts could wait.
 
 At a chunk's first beat ingest decides its role and side as the Bioko-DCE
 interface gives in section Buffering and pairing. The state behind the
 decision is the held reference (``ref_held``, ``ref_side``, its length), the
 next side to claim, a busy flag per side, ``aligned`` and the power state.
 ``in_tready`` stays low at the first beat of a chunk whose side is busy. A
-side's busy flag is set at its claim and cleared by ``side_done``. While
-``pwr_drain`` is high, a held reference whose target has not started is
-dropped and its side freed, and a target in progress is finished.
+side's busy flag is set at its claim and cleared by ``side_done``. The power
+state is read from ``pwr_awake`` and ``pwr_drain`` as they come, without a
+register of their own. ``pwr_awake`` rises at the edge at which
+``pm_sleep_ack`` falls, so a chunk whose first beat is accepted at the next
+edge is buffered. While ``pwr_drain`` is high, a held reference whose target
+has not started is dropped and its side freed, and a target in progress is
+finished.
 
 A buffered beat is written into the partition in the cycle after its
 acceptance (``wr_*``), at its word number in the chunk. At the close of a
@@ -439,8 +462,9 @@ result A (up to the first cut, or the chunk end) and result B (from the cut to
 the chunk end). The chunker passes two lane masks (lanes up to and including
 the first cut, and lanes after it), the lengths, offsets and numbers, and it
 keeps the current length, group offset, start offset, sub-chunk number and
-mask. ``cfg_cut_mask`` is sampled when a chunk's first group is offered and
-held for the chunk.
+mask. The mask is taken from ``grp_cut_mask`` with a chunk's first group and
+held for the chunk, so a chunk is cut with CUT_MASK as it was when its first
+beat was accepted.
 
 Sketch unit
 -----------
@@ -473,7 +497,9 @@ and a word taken on the port returns one. ``grp_ready`` is high only when the
 reserved slots plus two for a group that may be offered in this cycle plus
 two for the next fit the 17 slots. It also stays low while the queue holds
 words left from an ``sk_ready`` stall, so a group accepted with ``sk_ready``
-high never queues behind older words and meets the 10-cycle bound.
+high never queues behind older words and meets the 10-cycle bound. Its next
+value leaves as ``grp_ready_next``, which ingest's ``in_tready`` follows, so
+no beat is taken in those cycles either.
 ``ev_subchunk`` pulses on every sketch port handshake.
 
 Index unit
@@ -562,8 +588,14 @@ The read data is held in flops without reset on both sides (``done_rdata`` and
 request changes only when a new access is accepted. A reset of one domain
 therefore never changes data that the other is sampling. Because ``done``
 resets to 1 on the ``reg_clk`` side, no access is accepted after
-``reg_rst_n`` until the ``clk`` side is idle. After ``rst_n`` alone a request
-still high is performed from its captured copy. The registers, counters and
+``reg_rst_n`` until the ``clk`` side is idle. ``rst_n`` clears ``done`` at
+once, while the acknowledge synchronizer can still hold the ``done`` of an
+access performed before the reset. ``u_clk_reset_sync``, a copy of the
+``clk`` domain's reset on ``reg_clk``, therefore holds the acknowledge off
+while ``rst_n`` is asserted and for two ``reg_clk`` edges after its release.
+A request still high is then performed again from its captured copy at the
+fifth rising ``clk`` edge after ``rst_n`` rises, and acknowledged, and a read
+returns the state after the reset. The registers, counters and
 CLEAR rule are those of the interface. An access takes about five ``reg_clk``
 cycles.
 
@@ -612,7 +644,7 @@ through a ``bioko_sync`` that resets to the requesting value.
      - released
      - running
      - low
-     - ``ingest_idle`` and ``out_idle``, read from its second cycle
+     - ``ingest_idle`` and ``out_idle``
    * - ISOLATED
      - on
      - released
@@ -636,9 +668,11 @@ Isolation and ``pm_sleep_ack`` drop in the same cycle, so a request seen before
 the acknowledge falls always finds isolation on. A request seen in WAKE stops
 the clock and returns to SLEEP. A request seen in RELEASED asserts the reset
 again and returns to SLEEP through RESET_ON and CLOCK_OFF. ``pwr_awake`` is
-high in AWAKE and ``pwr_drain`` in DRAIN. Ingest registers ``pwr_awake`` and
-can still claim a side in the first DRAIN cycle, so the idle flags are read
-from the second cycle on. In ``scan_mode`` isolation is off, the partition's
+high in AWAKE and ``pwr_drain`` in DRAIN. Ingest reads both without a
+register, so it claims no side from the first DRAIN cycle on, and the idle
+flags are read from that cycle. A chunk whose first beat is accepted at the
+second edge after the first edge that samples ``pm_sleep_req`` high, or
+earlier, can still be buffered. In ``scan_mode`` isolation is off, the partition's
 reset follows ``rst_n`` and its clock gate is enabled, whatever the state.
 
 Records output stage and clamps
@@ -725,6 +759,15 @@ whether ``back + fwd`` reaches MIN_COPY and forms the copy. One pairing
 therefore takes its backward windows plus its forward windows plus 8 cycles,
 at least one window each way. Start, copy and end items go to the emitter
 through a queue of four items, the oldest in a registered head.
+
+A pairing that cannot reach MIN_COPY is ended in BACK before its windows
+count, and no record changes. ``copy_t``, ``copy_r`` and ``new_end_q`` hold
+the run of the last extension, kept or rejected. A pairing on the same
+diagonal (``t - copy_t`` equal to ``r - copy_r``) whose target offset lies in
+that run or at its end can only find that run again, shortened by any later
+copy, so ``skip_q`` ends it after 3 cycles. A pairing whose backward and
+forward limits add up to less than MIN_COPY is ended by ``short_q`` after 5
+cycles. ``last_run_valid`` is cleared at each pair's start.
 
 Emitter
 ~~~~~~~
@@ -1070,11 +1113,23 @@ cycles. The slowest measured pair with ``rec_tready`` high (all different,
 1,163 cycles) frees its side about 880 cycles before that.
 
 The compare bound follows from the cost per pairing. A target has at most 64
-pairings, and the accepted copies cover each of its 512 words about once. Each
-pairing costs at least one window each way plus 8 cycles, 5 cycles for each of
-its 128 directions, so compare takes about ``512 + 128 x 5 = 1,150`` cycles a
-pair at worst. This holds for MIN_COPY up to about 48, where a rejected pairing
-reads only a few windows.
+pairings. A dropped pairing costs 1 cycle, a skipped one 3, one whose limits
+fall short of MIN_COPY 5, and an extended one its windows plus 8 cycles, at
+least one window each way. Where the pairings of a target lie on one
+diagonal, as in a target edited in place, each run is extended once and the
+extended runs do not overlap, so they cover each of the 512 words about once
+and compare takes about ``512 + 128 x 5 = 1,150`` cycles a pair at worst, for
+any MIN_COPY. Above 8,192 no pairing can reach MIN_COPY, and compare takes at
+most ``64 x 5 + 1 = 321`` cycles.
+
+Pairings that change diagonal can each extend a rejected run over words that
+an earlier one read, up to ``(MIN_COPY - 1) / 16`` windows each. For any
+contents the pair therefore stays within the ingest's 2,048 cycles only for
+MIN_COPY up to about 90 (about 58 in release 4.0). Beyond that, a reference of
+one 128-byte block repeated, against a target of the same block repeated with
+bytes 4,095 and 8,191 changed, at CUT_MASK 0 and MIN_COPY 4,096, pairs every
+target sub-chunk with reference offset 0 on 64 diagonals and takes 4,888
+cycles a pair, over the 2,150 cycles of the interface.
 
 IR drop
 ~~~~~~~
@@ -3153,10 +3208,12 @@ rule: the compare has priority on its side in every issue cycle, priming
 cycles included.
 
 The compare bound of section Throughput becomes about
-``512 + 128 x 6 = 1,280`` cycles a pair at worst: 512 windows, and 6
-cycles for each of 128 directions, one of them for a priming cycle. That is
-still under the 2,048 cycles of ingest, and the literal reads share the
-target macros as in release 2.3 and count with the emitter's time. The bound
+``512 + 128 x 6 = 1,280`` cycles a pair at worst on one diagonal: 512
+windows, and 6 cycles for each of 128 directions, one of them for a priming
+cycle. That is still under the 2,048 cycles of ingest, and the literal
+reads share the target macros as in release 2.3 and count with the emitter's
+time. The diagonal-changing case of that section takes 4,920 cycles a pair in
+release 4.0. The bound
 counts the compare's own cycles. Where short copies leave long inserts, the
 compare also waits for the emitter's item queue, whose literal reads it
 blocks on its side, and its busy time then exceeds the bound in both

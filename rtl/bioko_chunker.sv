@@ -3,7 +3,6 @@ module bioko_chunker
 (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic [31:0]                cfg_cut_mask,
   input  logic                       grp_valid,
   input  logic [8*LANES-1:0]         grp_data,
   input  logic [LANE_COUNT_BITS-1:0] grp_count,
@@ -13,6 +12,7 @@ module bioko_chunker
   input  logic                       grp_side,
   input  logic                       grp_buffered,
   input  logic                       grp_pair_ok,
+  input  logic [31:0]                grp_cut_mask,
   output logic                       chk_issue,
   output logic                       chk_hash_valid,
   output logic [32*LANES-1:0]        chk_hash,
@@ -94,7 +94,7 @@ module bioko_chunker
       s1_first <= grp_first;
       s1_last <= grp_last;
       s1_tags <= {grp_target, grp_side, grp_buffered, grp_pair_ok};
-      s1_mask <= grp_first ? cfg_cut_mask : s1_mask;
+      s1_mask <= grp_first ? grp_cut_mask : s1_mask;
     end
   end
 

@@ -117,6 +117,7 @@ module bioko_dce
     .reg_rdata    (reg_rdata),
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_mode    (scan_mode),
     .cfg_cut_mask (cfg_cut_mask),
     .cfg_min_copy (cfg_min_copy),
     .pm_sleep_ack (pm_sleep_ack),
@@ -131,6 +132,7 @@ module bioko_dce
   // ingest
   logic                       grp_valid;
   logic                       grp_ready;
+  logic                       grp_ready_next;
   logic [8*LANES-1:0]         grp_data;
   logic [LANE_COUNT_BITS-1:0] grp_count;
   logic                       grp_first;
@@ -139,6 +141,7 @@ module bioko_dce
   logic                       grp_side;
   logic                       grp_buffered;
   logic                       grp_pair_ok;
+  logic [31:0]                grp_cut_mask;
   logic                       wr_valid;
   logic                       wr_side;
   logic                       wr_target;
@@ -163,6 +166,8 @@ module bioko_dce
     .in_tready        (in_tready),
     .grp_valid        (grp_valid),
     .grp_ready        (grp_ready),
+    .grp_ready_next   (grp_ready_next),
+    .cfg_cut_mask     (cfg_cut_mask),
     .grp_data         (grp_data),
     .grp_count        (grp_count),
     .grp_first        (grp_first),
@@ -171,6 +176,7 @@ module bioko_dce
     .grp_side         (grp_side),
     .grp_buffered     (grp_buffered),
     .grp_pair_ok      (grp_pair_ok),
+    .grp_cut_mask     (grp_cut_mask),
     .wr_valid         (wr_valid),
     .wr_side          (wr_side),
     .wr_target        (wr_target),
@@ -216,7 +222,6 @@ module bioko_dce
   bioko_chunker u_chunker (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .cfg_cut_mask   (cfg_cut_mask),
     .grp_valid      (grp_valid),
     .grp_data       (grp_data),
     .grp_count      (grp_count),
@@ -226,6 +231,7 @@ module bioko_dce
     .grp_side       (grp_side),
     .grp_buffered   (grp_buffered),
     .grp_pair_ok    (grp_pair_ok),
+    .grp_cut_mask   (grp_cut_mask),
     .chk_issue      (chk_issue),
     .chk_hash_valid (chk_hash_valid),
     .chk_hash       (chk_hash),
@@ -283,6 +289,7 @@ module bioko_dce
     .chk_buffered   (chk_buffered),
     .chk_pair_ok    (chk_pair_ok),
     .grp_ready      (grp_ready),
+    .grp_ready_next (grp_ready_next),
     .res_valid      (res_valid),
     .res_sf0        (res_sf0),
     .res_sf1        (res_sf1),

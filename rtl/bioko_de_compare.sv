@@ -59,7 +59,7 @@ module bioko_de_compare (
   // pairing in extension
   logic [12:0] t_q;
   logic [12:0] r_q;
-  logic [1:0]  setup;
+  logic [2:0]  setup;
   logic [13:0] back_room;
   logic [13:0] fwd_room_t;
   logic [13:0] fwd_room_r;
@@ -79,6 +79,16 @@ module bioko_de_compare (
   logic [13:0] new_end_q;
   logic [12:0] copy_t;
   logic [12:0] copy_r;
+
+  // early end of a pairing that cannot reach MIN_COPY
+  logic        last_run_valid;
+  logic [13:0] run_target_step;
+  logic [13:0] run_reference_step;
+  logic        on_last_run;
+  logic        reach_short;
+  logic        skip_q;
+  logic        short_q;
+  logic        abandon;
 
   // read pipeline: issue, macro, window register, count
   logic        issuing;
@@ -188,6 +198,18 @@ module bioko_de_compare (
   assign back_limit = (back_room < {1'b0, r_q}) ? back_room : {1'b0, r_q};
   assign fwd_limit_next = (fwd_room_t < fwd_room_r) ? fwd_room_t : fwd_room_r;
 
+  // copy_t, copy_r and new_end_q hold the run of the last extension, kept or
+  // not. A pairing on its diagonal that starts inside that run, or at its
+  // end, can only find the same run again, shortened by any later copy, so
+  // it is rejected without its windows, as is a pairing whose limits add up
+  // to less than MIN_COPY
+  assign run_target_step = {1'b0, t_q} - {1'b0, copy_t};
+  assign run_reference_step = {1'b0, r_q} - {1'b0, copy_r};
+  assign on_last_run = last_run_valid && !run_target_step[13] && (run_target_step == run_reference_step)
+                       && ({1'b0, t_q} <= new_end_q);
+  assign reach_short = ({1'b0, remaining} + {1'b0, fwd_limit}) < {1'b0, min_copy_eff};
+  assign abandon = skip_q || short_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -195,14 +217,25 @@ module bioko_de_compare (
       tag_macro <= 1'b0;
       tag_window <= 1'b0;
       tag_count <= 1'b0;
-      setup <= 2'b00;
+      setup <= 3'b000;
       finish_pending <= 1'b0;
       keep_q <= 1'b0;
+      last_run_valid <= 1'b0;
+      skip_q <= 1'b0;
+      short_q <= 1'b0;
     end else begin
-      tag_macro <= issuing && !stop;
-      tag_window <= tag_macro && !stop;
-      tag_count <= tag_window && !stop;
-      setup <= {setup[0], accept};
+      tag_macro <= issuing && !stop && !abandon;
+      tag_window <= tag_macro && !stop && !abandon;
+      tag_count <= tag_window && !stop && !abandon;
+      setup <= {setup[1:0] & {2{!abandon}}, accept};
+      skip_q <= setup[0] && on_last_run;
+      short_q <= setup[2] && reach_short;
+
+      if (pair_start) begin
+        last_run_valid <= 1'b0;
+      end else if (state == SUM) begin
+        last_run_valid <= 1'b1;
+      end
 
       case (state)
         IDLE: begin
@@ -220,7 +253,10 @@ module bioko_de_compare (
           end
         end
         BACK: begin
-          if (stop) begin
+          if (abandon) begin
+            state <= NEXT;
+            issuing <= 1'b0;
+          end else if (stop) begin
             state <= FWD;
           end
         end
@@ -389,5 +425,6 @@ module bioko_de_compare (
   a_pairing_in_reference: assert property (@(posedge clk) disable iff (!rst_n) !(accept && ({1'b0, head_r} >= ref_len)));
   a_item_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(item_push && (item_count >= 3'(ITEM_DEPTH))));
   a_item_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(item_pop && !item_head_valid));
+  a_abandon_in_back: assert property (@(posedge clk) disable iff (!rst_n) !(abandon && (state != BACK)));
 
 endmodule

@@ -13,6 +13,8 @@ module bioko_ingest
   output logic                       in_tready,
   output logic                       grp_valid,
   input  logic                       grp_ready,
+  input  logic                       grp_ready_next,
+  input  logic [31:0]                cfg_cut_mask,
   output logic [8*LANES-1:0]         grp_data,
   output logic [LANE_COUNT_BITS-1:0] grp_count,
   output logic                       grp_first,
@@ -21,6 +23,7 @@ module bioko_ingest
   output logic                       grp_side,
   output logic                       grp_buffered,
   output logic                       grp_pair_ok,
+  output logic [31:0]                grp_cut_mask,
   output logic                       wr_valid,
   output logic                       wr_side,
   output logic                       wr_target,
@@ -51,8 +54,6 @@ module bioko_ingest
   logic        ref_held;
   logic        ref_side;
   logic [15:0] target_count;
-  logic        awake;
-  logic        drain;
 
   // chunk tags, qualified by chunk_open
   logic        chunk_target;
@@ -102,7 +103,9 @@ module bioko_ingest
   logic new_ref_present;
   logic drain_drop;
 
-  assign claim_allowed = awake && aligned;
+  // pwr_awake rises at the edge at which pm_sleep_ack falls, so it is read
+  // here as it comes, without a register of its own
+  assign claim_allowed = pwr_awake && aligned;
   assign follow = claim_allowed && ref_held;
   assign claim = claim_allowed && !ref_held && !busy[next_side];
   assign new_target = !in_tuser;
@@ -110,7 +113,7 @@ module bioko_ingest
   assign new_side = ref_held ? ref_side : next_side;
   assign new_pair_ok = new_target ? follow : new_buffered;
   assign new_ref_present = new_target && follow;
-  assign drain_drop = drain && ref_held;
+  assign drain_drop = pwr_drain && ref_held;
 
   // tags of the beat
   logic beat_target;
@@ -135,11 +138,8 @@ module bioko_ingest
   logic [1:0] busy_next [2];
   logic [1:0] next_side_next;
   logic [1:0] claim_wait_next;
-  logic       awake_next;
   logic       room_idle;
   logic       room_accept;
-
-  assign awake_next = pwr_awake && !pwr_drain;
 
   for (genvar take = 0; take < 2; take++) begin : g_next
     logic claim_taken;
@@ -166,7 +166,7 @@ module bioko_ingest
     end
 
     // hold the first beat of a chunk while the side it must claim is busy
-    assign claim_wait_next[take] = !chunk_open_next[take] && awake_next && aligned_next[take]
+    assign claim_wait_next[take] = !chunk_open_next[take] && pwr_awake && aligned_next[take]
                                    && !ref_held_next[take] && busy_next[take][next_side_next[take]];
   end
 
@@ -180,27 +180,26 @@ module bioko_ingest
       next_side <= 1'b0;
       ref_held <= 1'b0;
       target_count <= '0;
-      awake <= 1'b0;
-      drain <= 1'b0;
       aligned <= 1'b0;
       wr_valid <= 1'b0;
       pair_valid <= 1'b0;
       ev_chunk <= 1'b0;
       ev_split <= 1'b0;
     end else begin
+      // in_tready also follows grp_ready, so that no beat is taken while the
+      // sketch queue holds words from a stall and a waiting group is always
+      // issued in a cycle that can take a beat
       if (accept) begin
-        in_tready <= room_accept && !claim_wait_next[1];
+        in_tready <= room_accept && !claim_wait_next[1] && grp_ready_next;
         busy <= busy_next[1];
       end else begin
-        in_tready <= room_idle && !claim_wait_next[0];
+        in_tready <= room_idle && !claim_wait_next[0] && grp_ready_next;
         busy <= busy_next[0];
       end
       chunk_open <= chunk_open_next[accept];
       aligned <= aligned_next[accept];
       ref_held <= ref_held_next[accept];
       next_side <= next_side_next[accept];
-      awake <= awake_next;
-      drain <= pwr_drain;
       if (accept) begin
         beat_index <= close ? 9'd0 : beat_index_next[8:0];
         writing <= close ? 1'b0 : beat_writing;
@@ -253,6 +252,7 @@ module bioko_ingest
     .beat_first  (first),
     .beat_count  (beat_count),
     .beat_tags   ({beat_target, beat_side, beat_buffered, beat_pair_ok}),
+    .beat_mask   (cfg_cut_mask),
     .room_idle   (room_idle),
     .room_accept (room_accept),
     .newest_data (wr_data),
@@ -262,7 +262,8 @@ module bioko_ingest
     .grp_count   (grp_count),
     .grp_first   (grp_first),
     .grp_last    (grp_last),
-    .grp_tags    ({grp_target, grp_side, grp_buffered, grp_pair_ok})
+    .grp_tags    ({grp_target, grp_side, grp_buffered, grp_pair_ok}),
+    .grp_mask    (grp_cut_mask)
   );
 
   assign side_busy = busy;

@@ -14,6 +14,7 @@ module bioko_ingest_queue
   input  logic                       beat_first,
   input  logic [4:0]                 beat_count,
   input  logic [3:0]                 beat_tags,
+  input  logic [31:0]                beat_mask,
   output logic                       room_idle,
   output logic                       room_accept,
   output logic [127:0]               newest_data,
@@ -23,7 +24,8 @@ module bioko_ingest_queue
   output logic [LANE_COUNT_BITS-1:0] grp_count,
   output logic                       grp_first,
   output logic                       grp_last,
-  output logic [3:0]                 grp_tags
+  output logic [3:0]                 grp_tags,
+  output logic [31:0]                grp_mask
 );
 
   // group offsets within a chunk are multiples of the largest power of two dividing LANES
@@ -196,6 +198,20 @@ module bioko_ingest_queue
     end
   end
 
+  // cut mask of a chunk start, taken at its first beat. A beat is offered only
+  // while grp_ready is high and at most one beat is queued, so a start that
+  // waits issues its first group in any cycle in which another may arrive,
+  // and one slot holds every waiting start's mask.
+  logic [31:0] start_mask;
+
+  always_ff @(posedge clk) begin
+    if (beat_ready && beat_first) begin
+      start_mask <= beat_mask;
+    end
+  end
+
+  assign grp_mask = start_mask;
+
   // room for a beat in the next cycle; where room is possible at all, only the
   // newer stages can hold bytes, so only those are summed
   logic [5:0]  queued_idle;
@@ -260,5 +276,7 @@ module bioko_ingest_queue
   last_stage_free: assert property (@(posedge clk) disable iff (!rst_n) !(beat_ready && stage_valid[STAGES-1]));
   stage_overrun: assert property (@(posedge clk) disable iff (!rst_n) !(shift && valid_left[STAGES-1]));
   empty_group: assert property (@(posedge clk) disable iff (!rst_n) !grp_valid || grp_count != '0);
+  mask_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !(beat_ready && beat_first && |(stage_valid & first_left)));
 
 endmodule

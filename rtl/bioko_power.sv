@@ -46,7 +46,6 @@ module bioko_power
   logic                  isolate;
   logic                  partition_rst_n;
   logic                  clock_on;
-  logic                  drain_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,9 +57,7 @@ module bioko_power
       pm_sleep_ack <= 1'b1;
       pwr_awake <= 1'b0;
       pwr_drain <= 1'b0;
-      drain_seen <= 1'b0;
     end else begin
-      drain_seen <= (state == DRAIN);
       case (state)
         SLEEP: begin
           if (!request) begin
@@ -84,7 +81,9 @@ module bioko_power
         end
 
         // isolation and acknowledge drop together, so that a request seen
-        // before the acknowledge falls always finds isolation on
+        // before the acknowledge falls always finds isolation on. Ingest
+        // reads pwr_awake unregistered, so a chunk whose first beat is taken
+        // at the next edge is already buffered.
         RELEASED: begin
           if (request) begin
             partition_rst_n <= 1'b0;
@@ -105,10 +104,10 @@ module bioko_power
           end
         end
 
-        // ingest registers pwr_awake and may still claim a side in the
-        // first drain cycle, so its idle flag is read from the second on
+        // ingest claims no side from the first drain cycle on, so its idle
+        // flag holds from that cycle
         DRAIN: begin
-          if (drain_seen && ingest_idle && out_idle) begin
+          if (ingest_idle && out_idle) begin
             isolate <= 1'b1;
             pwr_drain <= 1'b0;
             state <= ISOLATED;

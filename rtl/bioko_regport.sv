@@ -9,6 +9,7 @@ module bioko_regport (
   output logic [31:0] reg_rdata,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   output logic [31:0] cfg_cut_mask,
   output logic [13:0] cfg_min_copy,
   input  logic        pm_sleep_ack,
@@ -30,6 +31,8 @@ module bioko_regport (
   bioko_regport_host u_host (
     .reg_clk       (reg_clk),
     .reg_rst_n     (reg_rst_n),
+    .clk_rst_n     (rst_n),
+    .scan_mode     (scan_mode),
     .reg_req       (reg_req),
     .reg_wr        (reg_wr),
     .reg_addr      (reg_addr),

@@ -1,6 +1,8 @@
 module bioko_regport_host (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        clk_rst_n,
+  input  logic        scan_mode,
   input  logic        reg_req,
   input  logic        reg_wr,
   input  logic [3:0]  reg_addr,
@@ -28,11 +30,23 @@ module bioko_regport_host (
     .data_out (done_sync)
   );
 
+  // the clk domain's reset on reg_clk. rst_n clears done at once while
+  // done_sync still holds the value from before, so no access finishes until
+  // this copy is released, and a held request is then performed again.
+  logic clk_running;
+
+  bioko_reset_sync u_clk_reset_sync (
+    .clk       (reg_clk),
+    .rst_n_in  (clk_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (clk_running)
+  );
+
   logic accept;
   logic finish;
 
   assign accept = reg_req && !request && !reg_ack && !done_sync;
-  assign finish = request && done_sync;
+  assign finish = request && done_sync && clk_running;
 
   // handshake state
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin

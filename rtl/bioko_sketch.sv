@@ -23,6 +23,7 @@ module bioko_sketch
   input  logic                       chk_buffered,
   input  logic                       chk_pair_ok,
   output logic                       grp_ready,
+  output logic                       grp_ready_next,
   output logic                       res_valid,
   output logic [15:0]                res_sf0,
   output logic [15:0]                res_sf1,
@@ -359,7 +360,7 @@ module bioko_sketch
   // grp_ready covers a group that may be offered in this cycle, which is not
   // seen yet, and one in the next. It also stays low while the queue holds a
   // backlog from a stall, so that a group accepted with sk_ready high is never
-  // queued behind older words.
+  // queued behind older words. Ingest holds in_tready to grp_ready_next.
 
   logic [5:0] reserved_q;
   logic [5:0] reserved_stalled;
@@ -376,6 +377,7 @@ module bioko_sketch
   assign ahead = (grp_ready ? 6'd2 : 6'd0) + 6'd2;
   assign ready_if_stalled = (reserved_stalled + ahead <= 6'(CAPACITY)) && !backlog_if_stalled;
   assign ready_if_ready = (reserved_ready + ahead <= 6'(CAPACITY)) && !backlog_if_ready;
+  assign grp_ready_next = sk_ready ? ready_if_ready : ready_if_stalled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -383,7 +385,7 @@ module bioko_sketch
       grp_ready <= 1'b0;
     end else begin
       reserved_q <= sk_ready ? reserved_ready : reserved_stalled;
-      grp_ready <= sk_ready ? ready_if_ready : ready_if_stalled;
+      grp_ready <= grp_ready_next;
     end
   end
 

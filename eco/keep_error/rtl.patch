@@ -11,7 +11,7 @@
  
    bioko_regport u_regport (
      .reg_clk      (reg_clk),
-@@ -125,7 +129,8 @@
+@@ -126,7 +130,8 @@
      .ev_chunk     (ev_chunk),
      .ev_split     (ev_split),
      .ev_subchunk  (ev_subchunk),
@@ -23,7 +23,7 @@
    // ingest
 --- a/rtl/bioko_regport.sv
 +++ b/rtl/bioko_regport.sv
-@@ -17,7 +17,8 @@
+@@ -18,7 +18,8 @@
    input  logic        ev_chunk,
    input  logic        ev_split,
    input  logic        ev_subchunk,
@@ -33,7 +33,7 @@
  );
  
    logic        request;
-@@ -61,7 +62,8 @@
+@@ -64,7 +65,8 @@
      .ev_chunk      (ev_chunk),
      .ev_split      (ev_split),
      .ev_subchunk   (ev_subchunk),

@@ -23,6 +23,7 @@ module tb;
     logic                       grp_side;
     logic                       grp_buffered;
     logic                       grp_pair_ok;
+    logic [31:0]                grp_cut_mask;
     logic                       wr_valid;
     logic                       wr_side;
     logic                       wr_target;
@@ -49,6 +50,8 @@ module tb;
   logic            in_tlast = 1'b0;
   logic            in_tvalid = 1'b0;
   logic            grp_ready = 1'b0;
+  logic            grp_ready_next = 1'b0;
+  logic [31:0]     cut_mask = '0;
   logic [1:0]      side_done = '0;
   logic            pwr_awake = 1'b0;
   logic            pwr_drain = 1'b0;
@@ -69,6 +72,8 @@ module tb;
     .in_tready        (grade.in_tready),
     .grp_valid        (grade.grp_valid),
     .grp_ready        (grp_ready),
+    .grp_ready_next   (grp_ready_next),
+    .cfg_cut_mask     (cut_mask),
     .grp_data         (grade.grp_data),
     .grp_count        (grade.grp_count),
     .grp_first        (grade.grp_first),
@@ -77,6 +82,7 @@ module tb;
     .grp_side         (grade.grp_side),
     .grp_buffered     (grade.grp_buffered),
     .grp_pair_ok      (grade.grp_pair_ok),
+    .grp_cut_mask     (grade.grp_cut_mask),
     .wr_valid         (grade.wr_valid),
     .wr_side          (grade.wr_side),
     .wr_target        (grade.wr_target),
@@ -110,6 +116,8 @@ module tb;
     .in_tready        (base.in_tready),
     .grp_valid        (base.grp_valid),
     .grp_ready        (grp_ready),
+    .grp_ready_next   (grp_ready_next),
+    .cfg_cut_mask     (cut_mask),
     .grp_data         (base.grp_data),
     .grp_count        (base.grp_count),
     .grp_first        (base.grp_first),
@@ -118,6 +126,7 @@ module tb;
     .grp_side         (base.grp_side),
     .grp_buffered     (base.grp_buffered),
     .grp_pair_ok      (base.grp_pair_ok),
+    .grp_cut_mask     (base.grp_cut_mask),
     .wr_valid         (base.wr_valid),
     .wr_side          (base.wr_side),
     .wr_target        (base.wr_target),
@@ -178,6 +187,9 @@ module tb;
       `LOCKSTEP_COMPARE(grp_side)
       `LOCKSTEP_COMPARE(grp_buffered)
       `LOCKSTEP_COMPARE(grp_pair_ok)
+      if (base.grp_first) begin
+        `LOCKSTEP_COMPARE(grp_cut_mask)
+      end
     end
     if (base.wr_valid) begin
       `LOCKSTEP_COMPARE(wr_side)
@@ -349,20 +361,24 @@ module tb;
     end
   endtask
 
+  // grp_ready_next is the value that grp_ready takes at the next edge, as
+  // the sketch unit gives it
   task automatic drive_group_ready();
+    grp_ready = grp_ready_next;
     case (ready_mode)
-      0: grp_ready = 1'b1;
-      1: grp_ready = $urandom_range(0, 9) < 7;
-      2: grp_ready = $urandom_range(0, 3) == 0;
+      0: grp_ready_next = 1'b1;
+      1: grp_ready_next = $urandom_range(0, 9) < 7;
+      2: grp_ready_next = $urandom_range(0, 3) == 0;
       default: begin
         if (ready_hold == 0) begin
-          grp_ready = !grp_ready;
-          ready_hold = grp_ready ? $urandom_range(1, 30) : $urandom_range(1, 40);
+          grp_ready_next = !grp_ready_next;
+          ready_hold = grp_ready_next ? $urandom_range(1, 30) : $urandom_range(1, 40);
         end else begin
           ready_hold--;
         end
       end
     endcase
+    if ($urandom_range(0, 99) == 0) cut_mask = $urandom;
   endtask
 
   // AXI4-Stream source: a beat is held until it is taken, and the other
@@ -414,10 +430,10 @@ module tb;
     if (fired && in_tlast) last_beats++;
     if (fired && !pwr_awake) sleeping_beats++;
     if (in_tvalid && !base.in_tready) input_stalls++;
-    if (in_tvalid && !base.in_tready && !u_base.chunk_open && u_base.awake && u_base.aligned
+    if (in_tvalid && !base.in_tready && !u_base.chunk_open && pwr_awake && u_base.aligned
         && !u_base.ref_held && u_base.busy[u_base.next_side]) side_busy_waits++;
     if (!grp_ready && (|u_base.u_queue.stage_valid)) group_stalls++;
-    if (u_base.drain && u_base.ref_held) dropped_references++;
+    if (pwr_drain && u_base.ref_held) dropped_references++;
     if (base.ev_chunk) chunk_ends++;
     if (base.ev_split) splits++;
     if (base.wr_valid) writes++;
