@@ -14,6 +14,8 @@ CLOCKED_COLUMNS = COLUMNS + ["clock"]
 CLOCKS = {"clk", "reg_clk"}
 # the register port's host side, whose reset the reg_clk spare flops take
 HOST = "u_regport/u_host/"
+# the reg_clk copy of the clk reset, reset by the clk domain
+HOST_CLK_RESET = HOST + "u_clk_reset_sync/"
 PLAN_COLUMNS = ["instance", "cell", "pin", "before", "after", "function"]
 KINDS = {"tie", "gate", "flop", "mux"}
 DOMAINS = {"bioko_dce": "VDD", "bioko_de": "VDD_DE"}
@@ -353,11 +355,13 @@ def read_inputs(args):
 
 def host_reset(design):
     """The source of the register port host's reset and its parity: the one end, through buffers and inverters, of
-    the reset and set pins of the host's reset flops that no tie holds."""
+    the reset and set pins of the host's reset flops, but for the copy of the clk reset, that no tie holds."""
     connections, cells = design["connections"], design["module"].cells
     found = set()
     for name, cell in cells.items():
         if not name.startswith(HOST) or not KIT_SUFFIX.sub("", cell).startswith("DFFASR"):
+            continue
+        if name.startswith(HOST_CLK_RESET):
             continue
         for pin in ("RESETN", "SETN"):
             source, inst, count = connections.source(name, pin)

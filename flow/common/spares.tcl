@@ -374,8 +374,12 @@ if {[dict size $reg_slots]} {
   }
   set reg_clock_net [$reg_clock_port getNet]
   set reg_resets {}
+  # the reg_clk copy of the clk reset is reset by the clk domain itself
   foreach inst [$block getInsts] {
     if {![string match u_regport/u_host/* [$inst getName]] || ![string match DFFASRHQN* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match u_regport/u_host/u_clk_reset_sync/* [$inst getName]]} {
       continue
     }
     foreach pin {RESETN SETN} {
