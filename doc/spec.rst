@@ -1127,9 +1127,10 @@ an earlier one read, up to ``(MIN_COPY - 1) / 16`` windows each. For any
 contents the pair therefore stays within the ingest's 2,048 cycles only for
 MIN_COPY up to about 90 (about 58 in release 4.0). Beyond that, a reference of
 one 128-byte block repeated, against a target of the same block repeated with
-bytes 4,095 and 8,191 changed, at CUT_MASK 0 and MIN_COPY 4,096, pairs every
-target sub-chunk with reference offset 0 on 64 diagonals and takes 4,888
-cycles a pair, over the 2,150 cycles of the interface.
+bytes 4,095 and 8,191 changed, at CUT_MASK 0 and MIN_COPY 4,096, pairs most
+target sub-chunks with one reference sub-chunk, each on a diagonal of its
+own, and takes up to 4,888 cycles a pair (``sim-port-rules`` test
+``pair_time_diagonal``), over the 2,150 cycles of the interface.
 
 IR drop
 ~~~~~~~

@@ -772,9 +772,13 @@ module tb;
     end
   endtask
 
-  // pair_time_min_copy
+  // pair_time_min_copy and pair_time_diagonal
 
-  task automatic pair_run(input int min_copy, input int pairs, input bit changed, input string what);
+  // each side is a random block repeated to 8 KB, and the target inverts the
+  // last byte of every changed_every bytes (none with 0)
+  task automatic pair_run(input int min_copy, input int pairs, input int fill_pairs, input int block_bytes,
+                          input int changed_every, input string what);
+    byte_queue_t block;
     byte_queue_t reference;
     byte_queue_t target;
     int starts [$];
@@ -782,10 +786,12 @@ module tb;
     int worst;
     write_register(REG_MIN_COPY, 32'(min_copy));
     for (int p = 0; p < pairs; p++) begin
-      reference = random_bytes(MAX_CHUNK);
+      block = random_bytes(block_bytes);
+      reference = {};
+      for (int i = 0; i < MAX_CHUNK; i++) reference.push_back(block[i % block_bytes]);
       target = reference;
-      if (changed) begin
-        for (int i = 511; i < MAX_CHUNK; i += 512) target[i] = ~target[i];
+      if (changed_every > 0) begin
+        for (int i = changed_every - 1; i < MAX_CHUNK; i += changed_every) target[i] = ~target[i];
       end
       expect_insert_packet(targets_since_reset, target, MAX_CHUNK);
       starts.push_back(first_beat_edges.size());
@@ -794,10 +800,12 @@ module tb;
     end
     drain(what);
 
-    // a pair is timed from its reference's first beat to the next one's;
-    // the first two fill the two sides
+    // a pair is timed from its reference's first beat to the next one's.
+    // The first two fill the two sides. Where compare outlasts ingest, the
+    // third is fill too. The second reference waits for no compare, so the
+    // gap after it holds the first pair's compare with its latency.
     worst = 0;
-    for (int p = 2; p < pairs; p++) begin
+    for (int p = fill_pairs; p < pairs; p++) begin
       cycles = int'(first_beat_edges[starts[p]] - first_beat_edges[starts[p - 1]]);
       $display("port_rules: %s, pair %0d: %0d cycles", what, p - 1, cycles);
       if (cycles > worst) worst = cycles;
@@ -806,15 +814,26 @@ module tb;
     $display("port_rules: %s: longest steady pair %0d cycles", what, worst);
   endtask
 
-  task automatic test_pair_time_min_copy();
+  task automatic pairs_awake();
     power_up();
     write_register(REG_CUT_MASK, 32'd0);
     pm_sleep_req = 1'b0;
     clk_cycles(40);
     send_chunk(random_bytes(16), 1'b0);
     drain("aligning chunk");
-    pair_run(512, 6, 1'b1, "MIN_COPY 512, a byte changed every 512");
-    pair_run(16383, 4, 1'b0, "MIN_COPY 16383, target equal to reference");
+  endtask
+
+  task automatic test_pair_time_min_copy();
+    pairs_awake();
+    pair_run(512, 6, 2, MAX_CHUNK, 512, "MIN_COPY 512, a byte changed every 512");
+    pair_run(16383, 4, 2, MAX_CHUNK, 0, "MIN_COPY 16383, target equal to reference");
+  endtask
+
+  // the target's sub-chunks pair on diagonals of their own, and no run
+  // reaches MIN_COPY
+  task automatic test_pair_time_diagonal();
+    pairs_awake();
+    pair_run(4096, 7, 3, 128, 4096, "MIN_COPY 4096, a 128-byte block repeated, bytes 4095 and 8191 changed");
   endtask
 
   // cut_mask_sample
@@ -893,6 +912,7 @@ module tb;
       "reset_write": test_reset_write();
       "sketch_stall": test_sketch_stall();
       "pair_time_min_copy": test_pair_time_min_copy();
+      "pair_time_diagonal": test_pair_time_diagonal();
       "cut_mask_sample": test_cut_mask_sample();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
