@@ -60,6 +60,12 @@ from = ["u_regport.u_regs.done"]
 reason = "register acknowledge level from clk, into u_regport.u_host.u_done_sync"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage2"]
+modes = ["func", "sketch"]
+reason = "the clk domain's reset into u_regport.u_host.u_clk_reset_sync, a bioko_reset_sync on reg_clk that asserts at once and releases after two reg_clk edges; it holds the register port's acknowledge off while the clk domain is in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regport.u_host.request_wr", "u_regport.u_host.request_addr", "u_regport.u_host.request_wdata"]
 reason = "captured request, held from acceptance until the acknowledge, read only after the request synchronizer"
