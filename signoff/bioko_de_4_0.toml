@@ -57,6 +57,46 @@ workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
+# port-rule tests of the whole engine, on the rest of the copy's RTL
+[[extra_bench]]
+top = "tb"
+timescale = "1ns/1ps"
+files = [
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_gear_pkg.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_sync.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_reset_bypass.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_reset_sync.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_clock_gate.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_clamp_and.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_clamp_or.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_sram_128x64.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_sram_64x28.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_ingest_queue.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_ingest.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_chunker.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_sketch_max.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_sketch_queue.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_sketch.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_index.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_regport_host.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_regport_regs.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_regport.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_power.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_rec_out.sv",
+  "build/grade_1200_spares_power_wide/src/rtl/bioko_dce.sv",
+  "build/grade_1200_spares_power_wide/src/tb/models/fakeram7_128x64.sv",
+  "build/grade_1200_spares_power_wide/src/tb/models/fakeram7_64x28.sv",
+  "tests/port_rules/tb_port_rules.sv"
+]
+plusargs = [
+  "+test=wake_first_beat",
+  "+test=reset_write",
+  "+test=sketch_stall",
+  "+test=pair_time_min_copy",
+  "+test=cut_mask_sample",
+  "+test=pair_time_short_reach"
+]
+
 # coverage exclusions
 [[coverage.exclude]]
 module = "bioko_de_compare"

@@ -107,9 +107,15 @@ module tb;
     if (errors <= 30) $display("ERROR %0.3f ns: %s", $realtime, text);
   endfunction
 
+  // the port_rules line is read by make, the BENCH line by the sign-off
   task automatic finish_run();
-    if (errors == 0) $display("port_rules: PASS %s", test_name);
-    else $display("port_rules: FAIL %s, %0d errors, first: %s", test_name, errors, first_error);
+    if (errors == 0) begin
+      $display("port_rules: PASS %s", test_name);
+      $display("BENCH PASS");
+    end else begin
+      $display("port_rules: FAIL %s, %0d errors, first: %s", test_name, errors, first_error);
+      $display("BENCH FAIL %s, %0d errors, first: %s", test_name, errors, first_error);
+    end
     $finish;
   endtask
 
@@ -772,12 +778,13 @@ module tb;
     end
   endtask
 
-  // pair_time_min_copy and pair_time_diagonal
+  // pair_time_min_copy, pair_time_diagonal and pair_time_short_reach
 
-  // each side is a random block repeated to 8 KB, and the target inverts the
-  // last byte of every changed_every bytes (none with 0)
+  // the target is a random block repeated to 8 KB, and inverts the last byte
+  // of every changed_every bytes (none with 0); the reference is the same
+  // block repeated to reference_bytes
   task automatic pair_run(input int min_copy, input int pairs, input int fill_pairs, input int block_bytes,
-                          input int changed_every, input string what);
+                          input int reference_bytes, input int changed_every, input string what);
     byte_queue_t block;
     byte_queue_t reference;
     byte_queue_t target;
@@ -788,12 +795,13 @@ module tb;
     for (int p = 0; p < pairs; p++) begin
       block = random_bytes(block_bytes);
       reference = {};
-      for (int i = 0; i < MAX_CHUNK; i++) reference.push_back(block[i % block_bytes]);
-      target = reference;
+      target = {};
+      for (int i = 0; i < MAX_CHUNK; i++) target.push_back(block[i % block_bytes]);
+      for (int i = 0; i < reference_bytes; i++) reference.push_back(block[i % block_bytes]);
       if (changed_every > 0) begin
         for (int i = changed_every - 1; i < MAX_CHUNK; i += changed_every) target[i] = ~target[i];
       end
-      expect_insert_packet(targets_since_reset, target, MAX_CHUNK);
+      expect_insert_packet(targets_since_reset, target, reference_bytes);
       starts.push_back(first_beat_edges.size());
       send_chunk(reference, 1'b1);
       send_chunk(target, 1'b0);
@@ -825,15 +833,23 @@ module tb;
 
   task automatic test_pair_time_min_copy();
     pairs_awake();
-    pair_run(512, 6, 2, MAX_CHUNK, 512, "MIN_COPY 512, a byte changed every 512");
-    pair_run(16383, 4, 2, MAX_CHUNK, 0, "MIN_COPY 16383, target equal to reference");
+    pair_run(512, 6, 2, MAX_CHUNK, MAX_CHUNK, 512, "MIN_COPY 512, a byte changed every 512");
+    pair_run(16383, 4, 2, MAX_CHUNK, MAX_CHUNK, 0, "MIN_COPY 16383, target equal to reference");
   endtask
 
   // the target's sub-chunks pair on diagonals of their own, and no run
   // reaches MIN_COPY
   task automatic test_pair_time_diagonal();
     pairs_awake();
-    pair_run(4096, 7, 3, 128, 4096, "MIN_COPY 4096, a 128-byte block repeated, bytes 4095 and 8191 changed");
+    pair_run(4096, 7, 3, 128, MAX_CHUNK, 4096, "MIN_COPY 4096, a 128-byte block repeated, bytes 4095 and 8191 changed");
+  endtask
+
+  // a target sub-chunk up to offset 7,168 pairs with a reference sub-chunk
+  // j, whose limits, 128 j back and 1,024 - 128 j forward, add up to one byte
+  // short of MIN_COPY
+  task automatic test_pair_time_short_reach();
+    pairs_awake();
+    pair_run(1025, 5, 2, 128, 1024, 0, "MIN_COPY 1025, a 128-byte block repeated in a 1 KB reference and an 8 KB target");
   endtask
 
   // cut_mask_sample
@@ -903,6 +919,7 @@ module tb;
   initial begin : sequencer
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("port_rules: FAIL, no +test= given");
+      $display("BENCH FAIL no +test= given");
       $finish;
     end
     $display("port_rules: %s, clk period %0.3f ns, reg_clk period %0.3f ns", test_name, period_ns, REG_PERIOD_NS);
@@ -913,6 +930,7 @@ module tb;
       "sketch_stall": test_sketch_stall();
       "pair_time_min_copy": test_pair_time_min_copy();
       "pair_time_diagonal": test_pair_time_diagonal();
+      "pair_time_short_reach": test_pair_time_short_reach();
       "cut_mask_sample": test_cut_mask_sample();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
