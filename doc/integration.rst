@@ -49,10 +49,13 @@ Releases
        floorplans, pins, bump map, grid and clock trees; not a drop-in (see
        Release 3.0 below)
    * - 4.0
-     - ``make signoff-4.0`` (run 48 from a clean checkout of commit 8433cb3)
+     - ``make signoff-4.0`` (run 53 from a clean checkout of commit
+       ff5e80f, moved to 2886749 during its layout; first signed off in
+       run 48 at commit 8433cb3 without the port mends)
      - release 2.3 with its eight buffer banks in four 256x256 macros,
-       seven SRAMs in all, for less power; a drop-in for 2.3 (see Release
-       4.0 below)
+       seven SRAMs in all, for less power, and the five port departures of
+       the earlier releases mended; a drop-in for 2.3 (see Release notes
+       from 2.3 to 4.0)
 
 Release 1.1 is a functional ECO of release 1.0's routed top. The RTL change
 (the counters' clear in ``bioko_regport_regs``) and the bench's counter model
@@ -966,9 +969,23 @@ Release notes from 2.3 to 4.0
      - release 2.3
      - release 4.0
    * - function, ports, registers, clocks
-     - as in the Bioko-DCE interface, with KEEP_ERROR, ``clk`` at 0.833 ns
-     - unchanged; the same records and super-features in the same order,
-       held beat for beat by the comparison with 2.3 (``sim-compare-4.0``)
+     - as in the Bioko-DCE interface, with KEEP_ERROR, ``clk`` at 0.833 ns,
+       but for the five port departures below
+     - the same records and super-features in the same order as release
+       2.3 with the same mends, held beat for beat by the comparison with
+       2.3's mended RTL (``sim-compare-4.0``)
+   * - port departures (Bioko-DCE interface, sections Buffering and
+       pairing, Resets, Ingest, Throughput and Chunking and sketch)
+     - a chunk whose first beat is taken at the first edge after
+       ``pm_sleep_ack`` falls is not buffered; a register access performed
+       just before ``rst_n`` is acknowledged inside the reset and lost;
+       beats are taken while the sketch queue holds stalled words, whose
+       successors then miss the 10-cycle bound; a pair with a large MIN_COPY
+       takes up to 33,817 cycles; a CUT_MASK write can reach a chunk whose
+       first beat was taken before it
+     - mended; the port-rule tests (``sim-port-rules``) hold each case, and
+       pairings whose diagonal changes can still exceed 2,150 cycles with a
+       MIN_COPY above about 58 (see Known weaknesses)
    * - record timing
      - release 2.2's, cycle for cycle
      - a record beat up to one cycle later for each direction of extension
@@ -984,16 +1001,16 @@ Release notes from 2.3 to 4.0
      - 232.416 x 166.050 um, partition 197.856 x 114.210 um at x =
        34.560 um, 15 bumps
      - unchanged (frozen tables of both levels, drop-in check against 2.3's
-       abstract and bump map, run 48)
+       abstract and bump map, run 53)
    * - power at TT (sign-off's window)
      - at most 114.2 mW; 108.3 mW for the top with the partition, 69.1 mW
        for the partition (run 37)
-     - at most 104.0 mW; 101.45 mW and 62.50 mW (run 48)
+     - at most 104.0 mW; 101.54 mW and 62.53 mW (run 53)
    * - static IR at 1.25 times the peak
      - top VDD 1.01%, VSS 1.13%, VDD_DE 1.08%; partition VDD_DE 0.20%, VSS
        0.23%
-     - top VDD 1.08%, VSS 1.12%, VDD_DE 0.98%; partition VDD_DE 0.27%, VSS
-       0.29% (run 48)
+     - top VDD 1.08%, VSS 1.15%, VDD_DE 0.98%; partition VDD_DE 0.27%, VSS
+       0.26% (run 53)
    * - SRAM budgets of the partition
      - 8 x 5.7 mW
      - 4 x 11.4 mW, the same 45.6 mW
@@ -1827,6 +1844,16 @@ Known weaknesses
 ----------------
 
 The open items and weaknesses of earlier releases, as each release's record gives them. Those of release 4.0 are listed in the README.
+
+Releases 1.0 to 3.0, and release 4.0 as first signed off in run 48, depart
+from the Bioko-DCE interface at the ports in five cases, which release 4.0
+mends (see Release notes from 2.3 to 4.0). The shared RTL and every
+release's patches now carry the mends, so this tree's targets of releases
+1.0 to 3.0 build RTL that is not laid out or signed off. The releases as
+signed off, with release 1.1's ECO and release 2.2's metal change, are
+built at commit 1fec6fe: ``make earlier-releases`` unpacks that commit into
+``build/released/src`` and rebuilds them there, and a release's own target
+can be run in that folder.
 
 Open in release 3.0 (run 41):
 

@@ -3444,7 +3444,9 @@ Checks of release 4.0
        partition's ports, pins, pin order and outline against release
        2.3's routed partition, the top's against release 2.3's routed top;
        the locked bench and 2.3's power window; release 2.2's two bench
-       faults on 4.0's copy
+       faults on 4.0's copy; the port-rule testbench as the partition's
+       extra bench, which counts for its coverage and mutants outside a
+       release
    * - comparison with release 2.3 (``sim-compare-4.0``)
      - record and sketch streams equal beat for beat on the same chunks,
        each release on its own handshakes, with events only where both are
@@ -3454,9 +3456,19 @@ Checks of release 4.0
      - the partition alone on both releases: records equal to a model, the
        compare's own cycles at most 1,280 and each 8 KB pair at most
        2,048 cycles; four faults must be caught
+   * - port rules (``sim-port-rules``)
+     - on release 4.0's copy and on release 1.0's RTL: a chunk at the first
+       edge after ``pm_sleep_ack`` falls is buffered, a register access held
+       across ``rst_n`` is not acknowledged inside the reset and is
+       performed after it, no beat is taken behind stalled sketch words and
+       every word meets the 10-cycle bound, pairs with MIN_COPY 512 and
+       16,383 and pairs whose pairings fall one byte short of MIN_COPY take
+       at most 2,150 cycles, and CUT_MASK is the one of a chunk's first
+       beat; ``pair_time_diagonal`` is run apart, a listed miss
    * - earlier releases (``earlier-releases``)
-     - releases 1.0 to 3.0 rebuilt, 36 netlists and DEFs equal to the
-       hashes of runs 37 and 41, and the check seen to refuse a changed hash
+     - releases 1.0 to 3.0 rebuilt at commit 1fec6fe, 36 netlists and DEFs
+       equal to the hashes of runs 37 and 41, and the check seen to refuse
+       a changed hash
    * - pin DEFs (``check-pin-defs``)
      - both levels' pin DEFs equal to release 2.3's rebuilt layouts, and
        the check seen to refuse a moved pin

@@ -82,3 +82,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 48,2026-12-25,8433cb3,bioko_de_4_0,signoff,12.3,0,2.9,0,0,22597,"release 4.0's partition from a clean checkout: SIGNOFF PASS with --release (28 checks), 62.5 mW"
 48,2026-12-25,8433cb3,bioko_dce_4_0,signoff,11.1,0,11.8,0,0,38593,"release 4.0 from a clean checkout: make signoff-4.0 PASS in 104.7 min with --release (earlier releases byte-equal, hand-off 4.0 and own checks 4.0 PASS), 101.45 mW against 104.0 mW; flat SS 284.4 to 323.7 ps, skew 39.3 ps"
 49,2026-12-25,1f255d2,ci,place,,,,,,,"CI from a clean clone with an empty home on an otherwise idle machine: PASS (exit 0) in 19.5 min on 4 cores"
+50,2026-12-25,8b97df6,releases 1.0 to 3.0,route,,,,,,,"earlier releases built at commit 1fec6fe unpacked into build/released: 36 files byte-equal to runs 37 and 41 in 28 min on 3 threads, release 2.3's hand-off views PASS"
+51,2026-12-25,e2fa63e,bioko_dce_4_0,floorplan,,,,,,,"first layout of the mended RTL and CI at e2fa63e: the top's floorplan stopped at 2 reset nets at the register port host's flops (the new reg_clk copy of the clk reset); every other CI part passed, 21.8 min on 6 threads"
+52,2026-12-25,5eeba9b,bioko_de_4_0,signoff,18.3,0,12.2,0,0,22597,"mended release 4.0's partition in the work tree with --record: SIGNOFF FAIL on mutants only, 25 of 30 (83.3%); flow setup +15.1 ps; 62.53 mW"
+52,2026-12-25,5eeba9b,bioko_dce_4_0,signoff,17.4,0,12.9,0,0,38593,"mended release 4.0 in the work tree with --record: SIGNOFF FAIL on crossings (the new reset crossing unlisted) and levels; 101.54 mW against 104.0 mW; 52.8% synthesized (20,362 um2)"
+53,2026-12-25,2886749,bioko_de_4_0,signoff,18.3,0,12.2,0,0,22597,"mended release 4.0's partition from a clean checkout of ff5e80f moved to 2886749 during layout: SIGNOFF PASS with --record (27 checks), mutants 27 of 30 with the port-rule extra bench (locked bench alone 25), 62.53 mW"
+53,2026-12-25,2886749,bioko_dce_4_0,signoff,17.4,0,12.9,0,0,38593,"mended release 4.0: make signoff-4.0 PASS in 100.8 min on 10 threads with --record (earlier releases byte-equal at 1fec6fe, hand-off 4.0 and own checks 4.0 PASS), 101.54 mW against 104.0 mW; flat setup +15.0 ps, hold +12.2 ps, SS 276.6 to 334.7 ps, skew 58.1 ps; --release not applied"
+54,2026-12-25,2886749,ci,place,,,,,,,"CI from a clean clone with an empty home beside run 53: PASS (exit 0) in 22.0 min on 4 cores, over the 20-minute aim"

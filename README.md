@@ -14,14 +14,17 @@ Release 4.0 is current. It is release 2.3 with its buffers in four
 fakeram7_256x256 macros instead of eight fakeram_256x128 banks, so the block
 has seven SRAMs where releases 1.0 to 3.0 have eleven, and the compare reads
 two macros a cycle instead of four. Its ports, registers, outline, pins and
-bump map are release 2.3's, and it gives the same records in the same order,
-some of them a few cycles later. Release 3.0 is release 2.3 in a square
-outline, and release 2.3 is release 2.2's function laid out for lower power.
+bump map are release 2.3's, and it gives release 2.3's records in the same
+order, some of them a few cycles later, except where it mends five
+departures from the Bioko-DCE interface at the ports that releases 1.0 to
+3.0 have, as release 4.0 had when it was first signed off (run 48; see
+Status). Release 3.0 is release 2.3 in a square outline, and release 2.3
+is release 2.2's function laid out for lower power.
 Earlier releases ran at 1.06 GHz (1.0 and 1.1), brought the 1.2 GHz grade
 (2.0), spare cells in both levels (2.1), and a status bit made from those
 spares in the metal layers alone (2.2).
 
-![Placed cells of release 4.0: the always-on top (blue) and the VDD_DE partition (green) with its four 256x256 macros in one row, the SRAMs in grey, the partition's outline in white and the spare groups in orange; wires and supply grid left out; drawn from the layouts of run 48](doc/images/bioko_dce_layout_4_0.png)
+![Placed cells of release 4.0: the always-on top (blue) and the VDD_DE partition (green) with its four 256x256 macros in one row, the SRAMs in grey, the partition's outline in white and the spare groups in orange; wires and supply grid left out; drawn from the layouts of run 53](doc/images/bioko_dce_layout_4_0.png)
 
 The placements of earlier releases are drawn in [doc/images](doc/images).
 
@@ -36,88 +39,124 @@ The placements of earlier releases are drawn in [doc/images](doc/images).
 | 2.2 | STATUS bit 4, KEEP_ERROR (Bioko-DCE interface, section Register port), in metal on 2.1's top, a drop-in for 2.1 | `make signoff-2.2`, a metal-only change of 2.1's routed top with 2.1's partition | 152fd46 | 35 | signed off |
 | 2.3 | 2.2's function laid out again for lower power, with a clock gate ahead of each SRAM, a drop-in for 2.2 | `make signoff-2.3`, new layouts of both levels | 3ad6287 | 37 | signed off |
 | 3.0 | release 2.3 in a 196.56 x 196.29 um square outline, not a drop-in | `make signoff-3.0`, new layouts of both levels in the square | 3d39dd5 | 41 | signed off |
-| 4.0 | release 2.3 with its eight buffer banks in four 256x256 macros (seven SRAMs in all), a drop-in for 2.3 | `make signoff-4.0`, new layouts of both levels, releases 1.0 to 3.0 rebuilt in the same run | 8433cb3 | 48 | signed off |
+| 4.0 | release 2.3 with its eight buffer banks in four 256x256 macros (seven SRAMs in all), a drop-in for 2.3, with the port mends | `make signoff-4.0`, new layouts of both levels, releases 1.0 to 3.0 rebuilt in the same run at commit 1fec6fe | 2886749 | 53; first signed off without the mends at 8433cb3 in run 48 | signed off, without the release bars (see Status) |
 
 The targets and results of releases 1.0 to 3.0 are given with their release
-notes in the Bioko-DCE integration notes, section Releases.
+notes in the Bioko-DCE integration notes, section Releases. Releases 1.0 to
+3.0 as signed off are built at commit 1fec6fe, the last before the port
+mends: `make earlier-releases` unpacks it into `build/released/src` and
+rebuilds them there, where each release's own target, release 1.1's ECO and
+release 2.2's metal change included, can also be run. In this tree their
+targets build the mended RTL, which is not laid out or signed off.
 
 ## Targets and results
 
-Release 4.0's figures are from run 48, a clean checkout of commit 8433cb3
-with an empty build folder on 8 threads, which ran `make signoff-4.0` with
-`SIGNOFF_FLAGS=--release` and the record of run 45 committed. Release 2.3's
-are from run 37. The run records are
+Release 4.0's figures are from run 53, a clean checkout of commit ff5e80f
+with an empty build folder on 10 threads, which ran `make signoff-4.0` with
+`SIGNOFF_FLAGS=--record`. Commit 2886749 (the port-rule testbench as the
+partition's extra bench and its default list, an empty pending list) was
+pulled into that checkout while it laid out release 4.0, before any step
+read those files. Release 2.3's figures are from run 37. The run records are
+[runs/30_port_mends.rst](runs/30_port_mends.rst),
 [runs/29_release_4_0.rst](runs/29_release_4_0.rst),
 [runs/28_release_4_0_floorplan.rst](runs/28_release_4_0_floorplan.rst) and
 [runs/25_release_2_3.rst](runs/25_release_2_3.rst).
 
-| target | specification | release 4.0, run 48 | release 2.3, run 37 |
+| target | specification | release 4.0, run 53 | release 2.3, run 37 |
 |---|---|---|---|
-| outline, utilization | 232.416 x 166.050 um (1.4:1); 52% to 53% synthesized, placed within 61% | 2.3's outline; 52.7% synthesized (20,336 um2, both levels synthesized for area), 59.6% placed | 52.9% synthesized (20,410 um2), 59.8% placed |
+| outline, utilization | 232.416 x 166.050 um (1.4:1); 52% to 53% synthesized, placed within 61% | 2.3's outline; 52.8% synthesized (20,362 um2, both levels synthesized for area); floorplan check PASS | 52.9% synthesized (20,410 um2), 59.8% placed |
 | floorplan | 2.3's top floorplan and partition box; the macro row on the partition's south edge, pairs round their channels | four 256x256 in one row, reference pair west and target pair east of a 24.7 um column, 16 um channels (run 43's trial); floorplan check with 4.0's rules PASS, and its fault test (8 cases) | eight 256x128 in one row of four pairs |
-| power at TT, sign-off's window | top with the partition at most 104.0 mW | 101.45 mW (goal met): 50.05 mW beyond the 51.4 mW of budgets, SRAM clock pins 8.33 mW; partition 62.50 mW | 108.28 mW: 56.88 mW beyond the budgets, SRAM clock pins 14.79 mW; partition 69.13 mW |
-| function | 2.3's at the ports; records and super-features equal beat for beat | locked bench passes on the RTL and in sign-off's gate runs; `sim-compare-4.0` over 302,263 cycles, 16,734 record beats and 5,691 sketch words equal, its 2 faults caught; equivalence of both final netlists with 4.0's RTL proved | locked 2.2 bench passes; lockstep against 2.2 finds no difference; equivalence proved |
-| pair time | `bench_pair_cycles` at most 2,150; compare bound about 1,280 cycles | 2,048; partition alone: slowest compare of its own 1,216 cycles, slowest 8 KB pair 1,462 cycles (`sim-pair-time`, 4 faults caught) | 2,048 |
-| `clk` 0.833 ns, setup at SS | slack at least 0 at both levels and flat | top +11.1 ps, partition +12.3 ps; flat +15.0 ps on the hand-off and on the mode constraints | top +18.5 ps, partition +11.6 ps; flat +3.3 and +3.6 ps |
-| hold at FF | slack at least 0 at both levels and flat | top +11.8 ps, partition +2.9 ps; flat +11.8 ps on both constraint sets | top +9.5 ps, partition +11.0 ps; flat +11.4 and +10.8 ps |
-| insertion delay, skew (flat) | at most 350 ps, 80 ps | SS 284.4 to 323.7 ps, skew 39.3 ps (TT 41.1, FF 47.3) | SS 275.4 to 332.0 ps, skew 56.5 ps |
-| SLVT | at most 28% | 2.56% | 2.60% |
-| static IR at 1.25 x peak | 2.0% top, 0.4% partition | top VDD 1.08%, VSS 1.12%, VDD_DE 0.98%; partition VDD_DE 0.27%, VSS 0.29% | top VDD 1.01%, VSS 1.13%, VDD_DE 1.08%; partition VDD_DE 0.20%, VSS 0.23% |
-| drop-in | 2.3's outline, partition box and pins, pins, pin order and bump map | frozen tables of both levels PASS against 2.3's routed layouts; drop-in check PASS against 2.3's abstract and bump map, and its fault run; pin DEFs equal to 2.3's rebuilt layouts | frozen tables and drop-in check against 2.2 PASS |
-| spares | 2.1's plan in both levels, with spare reset flops on `reg_clk` | top 48 groups, 824 cells (1.61%), 4 `reg_clk` flops within 16.3 um of every `reg_clk` register; partition 36 groups, 612 cells (2.95%); spare check PASS after the tree and at the end, and its fault tests | top 48 groups, 824 cells; partition 36 groups, 612 cells |
-| scan, four-state, reset sweeps | pass on the final netlists | 26 chains shift through 2,048 cycles; four-state reset and power-cycle runs pass; register-port reset sweeps pass at 0.833 and 0.79 ns on RTL and final netlists, and their fault run fails | the same |
-| hand-off views | 2.3's views, the spare list and the bump map | 17 views, `bioko_dce_spares.tsv` and `bioko_dce_bumps.tsv` (2.3's map), built by `make handoff RELEASE=4.0 GRADE=1200 SPARES=1 POWER=1 BANKS=wide` and checked | 17 views and the spare list |
-| earlier releases | 1.0 to 3.0 rebuild byte-equal in the release run | 36 synthesized and final netlists and final DEFs equal to the hashes of runs 37 and 41 (`make earlier-releases`) | 1.0 to 2.2, 19 files equal to run 35's |
-| sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS `bioko_de_4_0` (28 checks) and `bioko_dce_4_0` (31 checks) with `--release`; mutants 27 of 30 and 28 of 30; coverage 100% of lines, 99.6% and 99.8% of branches | SIGNOFF PASS, 28 and 31 checks with `--release` |
+| power at TT, sign-off's window | top with the partition at most 104.0 mW | 101.54 mW (goal met); partition 62.53 mW | 108.28 mW; partition 69.13 mW |
+| function | the Bioko-DCE interface at the ports; 2.3's records and super-features | locked bench passes on the RTL (16 runs) and in sign-off's gate runs; port-rule tests pass on 4.0's copy and 1.0's RTL (`sim-port-rules`, 6 tests); `sim-compare-4.0` equal to 2.3's mended RTL beat for beat, its faults caught; equivalence of both final netlists with 4.0's RTL proved | locked 2.2 bench passes; lockstep against 2.2 finds no difference; equivalence proved |
+| pair time | `bench_pair_cycles` and every pair at most 2,150 | 2,048 in the workload; 2,048 with MIN_COPY 512 and 16,383 and 1,152 with a 1,024-byte reference one byte short of MIN_COPY (`sim-port-rules`); 4,920 on pairings that change diagonal with MIN_COPY 4,096 (`pair_time_diagonal`, a listed miss) | 2,048 in the workload; up to 2,664 with MIN_COPY 512 and 33,817 with MIN_COPY 16,383 (release 1.0's RTL, run 51's tests) |
+| `clk` 0.833 ns, setup at SS | slack at least 0 at both levels and flat | top +17.4 ps, partition +18.3 ps; flat +15.0 ps on the hand-off constraints | top +18.5 ps, partition +11.6 ps; flat +3.3 and +3.6 ps |
+| hold at FF | slack at least 0 at both levels and flat | top +12.9 ps, partition +12.2 ps; flat +12.2 ps on the hand-off constraints | top +9.5 ps, partition +11.0 ps; flat +11.4 and +10.8 ps |
+| insertion delay, skew (flat) | at most 350 ps, 80 ps | SS 276.6 to 334.7 ps, skew 58.1 ps (TT 44.8, FF 39.0) | SS 275.4 to 332.0 ps, skew 56.5 ps |
+| SLVT | at most 28% | 2.19% | 2.60% |
+| static IR at 1.25 x peak | 2.0% top, 0.4% partition | top VDD 1.08%, VSS 1.15%, VDD_DE 0.98%; partition VDD_DE 0.27%, VSS 0.26% | top VDD 1.01%, VSS 1.13%, VDD_DE 1.08%; partition VDD_DE 0.20%, VSS 0.23% |
+| drop-in | 2.3's outline, partition box and pins, pins, pin order and bump map | frozen tables of both levels PASS against 2.3's routed layouts (built at 1fec6fe); drop-in check against 2.3's abstract and bump map | frozen tables and drop-in check against 2.2 PASS |
+| spares | 2.1's plan in both levels, with spare reset flops on `reg_clk` | top 48 groups, 824 cells (1.82%), 4 `reg_clk` flops within 16.3 um of every `reg_clk` register; partition 36 groups, 612 cells (2.91%); spare check PASS after the tree and at the end, and its fault tests | top 48 groups, 824 cells; partition 36 groups, 612 cells |
+| scan, four-state, reset sweeps | pass on the final netlists | 26 chains shift through 2,048 cycles | the same |
+| hand-off views | 2.3's views, the spare list and the bump map | built by `make handoff RELEASE=4.0 GRADE=1200 SPARES=1 POWER=1 BANKS=wide` and checked (PASS) | 17 views and the spare list |
+| earlier releases | 1.0 to 3.0 rebuild byte-equal in the release run | 36 synthesized and final netlists and final DEFs equal to the hashes of runs 37 and 41, built at commit 1fec6fe (`make earlier-releases`) | 1.0 to 2.2, 19 files equal to run 35's |
+| sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS `bioko_de_4_0` (27 checks) and `bioko_dce_4_0` (30 checks) with `--record`; mutants 27 of 30 (the locked bench alone 83.3%) and 28 of 30; coverage of lines 100% and 98.9%, of branches 99.6% and 98.9%; `--release` not met (see Status) | SIGNOFF PASS, 28 and 31 checks with `--release` |
 
 ## Status
 
-Release 4.0 is signed off. Run 48, a clean checkout with an empty build
-folder, ended `signoff-4.0: PASS`: SIGNOFF PASS under `--release` on
-`bioko_de_4_0` and `bioko_dce_4_0`, releases 1.0 to 3.0 rebuilt byte-equal,
-the hand-off check and every own check passing, and `signoff/pending` is
-empty. The findings of its review (B1 to B5 in the design review) are held
-by the floorplan check's utilization line, the comparison with 2.3, the
-power goal of `bioko_dce_4_0`, the pair-time bench and CI's time (19.5
-minutes, run 49). Releases
-2.3 and 3.0 stay signed off (runs 37 and 41); their open items and the
-weaknesses of earlier releases are listed in the integration notes, section
-Known weaknesses, and hold for 4.0 unless named here.
+Release 4.0 with the port mends is signed off without the release bars.
+Run 53, a clean checkout with an empty build folder, ended
+`signoff-4.0: PASS`: SIGNOFF PASS on `bioko_de_4_0` and `bioko_dce_4_0`,
+releases 1.0 to 3.0 rebuilt byte-equal, the hand-off check and every own
+check passing, and `signoff/pending` is empty. `--release` was not applied,
+since its bars count the locked bench alone, which catches 25 of the
+partition's 30 mutants (83.3% against 85%). Release 4.0 as first signed off
+(run 48, commit 8433cb3, with `--release`) and releases 2.3 and 3.0 (runs
+37 and 41) stay signed off as built at their commits; their open items and
+the weaknesses of earlier releases are listed in the integration notes,
+section Known weaknesses, and hold for 4.0 unless named here.
+
+The port mends remove five departures from the Bioko-DCE interface that
+releases 1.0 to 3.0 and release 4.0 as first signed off have: a chunk whose
+first beat is taken at the first edge after `pm_sleep_ack` falls was not
+buffered, a register access performed just before `rst_n` was acknowledged
+inside the reset and lost, beats were taken while the sketch queue held
+stalled words, a pair with a large MIN_COPY took up to 33,817 cycles, and a
+CUT_MASK write could reach a chunk whose first beat came before it. They
+are in the shared RTL and every release's patches, so this tree's targets
+of releases 1.0 to 3.0 build mended RTL that is not laid out or signed off.
+No ECO was needed: both levels of release 4.0 were laid out again. Release
+1.1's ECO (`eco/`) and release 2.2's metal change (`eco/keep_error/`) run on
+the layouts of releases 1.0 and 2.1 as signed off, at commit 1fec6fe, inside
+`make earlier-releases`, and nowhere in this tree's build or CI.
 
 Open in release 4.0:
 
-- The partition's hold slack is +2.9 ps at sign-off, on `scan_in[2]` into
-  the first flop of its chain, where release 2.3 kept +11.0 ps; flat hold
-  is +11.8 ps.
+- The release bars: the partition's locked bench catches 25 of 30 mutants.
+  Two survivors lie in the compare's early end and change no record:
+  `fwd_limit[3]` stuck at 1 in `reach_short` (only the pair time; the
+  port-rule test `pair_time_short_reach` catches it, 4,731 cycles against
+  2,150) and `setup` without reset (nothing after a reset; proved
+  equivalent by the command in some runs and undecided in others). The
+  others are `order_first` and `item_head_valid` without reset and
+  `primed` stuck at 1, as in run 48
+  ([tests/mutants](tests/mutants/README.rst)).
+- Pairings that change diagonal can still extend a rejected run again: a
+  128-byte block repeated in reference and target with MIN_COPY 4,096
+  takes 4,920 cycles a pair on release 4.0 and 4,888 on release 1.0
+  (`sim-port-rules PORT_RULES_TESTS=pair_time_diagonal`, a listed miss).
+  For any contents the pair time holds for MIN_COPY up to about 58 (90
+  before release 4.0), and for any MIN_COPY when the pairings keep one
+  diagonal (Bioko-DCE specification, section Throughput).
+- At 8 lanes the ingest queue's second stage is no longer reached, since
+  `in_tready` now follows `grp_ready`: its shift and stage-1 paths are
+  eight of the nine points that the top's coverage leaves (the ninth is
+  the emitter branch below), and its flops serve no function at 8 lanes.
+  The queue is written for every LANES, and above 8 lanes a group still
+  spans two stages.
 - The top is synthesized for area (high effort) to pay for the kept word
-  and the window selects, so its netlist differs from 2.3's, where 3.0's
-  was equal to it.
-- The compare's busy time exceeds the 1,280-cycle bound on pairs of short
-  copies (1,299 and 1,376 cycles in `sim-pair-time`), since it waits for
-  the emitter's literal reads; its own cycles stay within 1,216, and the
-  bound was made to say so. Release 2.3 waits alike (1,171 against 1,150).
+  and the window selects, so its netlist differs from 2.3's.
+- The compare's busy time can exceed its bound on pairs of short copies,
+  since it waits for the emitter's literal reads; its own cycles stay
+  within the bound (`sim-pair-time`).
 - The comparison with 2.3 applies resets, sleeps and threshold writes only
   where both releases are idle, so events in flight rest on the locked
-  bench. Two of its checks (beats that one release lacks, an unknown bit in
-  an accepted beat) have not been seen to fail, it does not compare
-  `reg_ack` timing, `in_tready` or `scan_out`, and about a third of its
-  cycles are spent draining.
+  bench and the port-rule tests. Two of its checks (beats that one release
+  lacks, an unknown bit in an accepted beat) have not been seen to fail,
+  and it does not compare `reg_ack` timing, `in_tready` or `scan_out`.
 - The locked bench on 4.0's RTL leaves one emitter branch unreached (a
-  pair whose last copy ends at the target's end), which it reached on
-  2.3's; the pair-time bench's identical pair ends that way.
-- Mutant survivor `u_compare.primed` stuck at 1 is reasoned equivalent
-  ([tests/mutants](tests/mutants/README.rst)); the kept word loaded in every
-  cycle survives the locked bench and is caught by the pair-time bench.
+  pair whose last copy ends at the target's end); the pair-time bench's
+  identical pair ends that way.
 - The bump map is 2.3's, whose east column's pads reach 0.584 um past the
   outline, so the hand-off check holds the pads by their centres.
-- CI places release 4.0 and runs its bench checks, the comparison with
-  2.3 and the pair times. A clean clone of 1f255d2 with an empty home
-  passed (exit 0) in 19.5 minutes on four cores of an otherwise idle
-  machine (run 49); beside a release run it took 21.0 minutes (run 46).
+- CI: a clean clone of 2886749 with an empty home passed (exit 0) in 22.0
+  minutes on four cores beside the release run (run 54), over the
+  20-minute aim. On an idle machine, CI of release 4.0 before the mends
+  took 19.5 minutes (run 49).
 
 RTL freeze: commit 2f1efa3. A later RTL change needs a reason from a report,
 a review or a failing test; release 4.0's change is the patch of `wide_4_0`,
-on a copy.
+on a copy, and the port mends of the shared RTL (e0fd161) answer the
+port-rule tests, which failed before them (812ae23).
 
 ## Building and testing
 
@@ -137,7 +176,8 @@ run (`make GRADE=1200 sim-ingest-lockstep sim-ingest-lockstep-test`), and
 on release 2.3's copy the lockstep against release 2.2, the two tests of
 release 2.2's flag and the four-state mutant tests, each with its fault run
 (`make ci-power-sims`), and the comparison of release 4.0 with 2.3 and the
-partition's pair times, each with its fault run (`make ci-wide-sims`). The
+partition's pair times, each with its fault run, and the port-rule tests
+on release 4.0's copy and release 1.0's RTL (`make ci-wide-sims`). The
 parts run side by side on one thread each, as
 many as `THREADS` (the cores that the job may use).
 
@@ -158,7 +198,7 @@ the release.
 | `make signoff-2.2` | 2.2: the layouts of releases 1.0 to 2.1, the sign-off of 2.1's partition and its hand-off views, the change (`make keep-error GRADE=1200 SPARES=1`, into `build/grade_1200_spares/keep_error`), `bioko_dce_2_2`, the hand-off views (`make handoff RELEASE=2.2 GRADE=1200 SPARES=1`) and `make own-checks-2.2 GRADE=1200 SPARES=1`, which holds the spare check with the plan and the endpoint comparison with 2.1 | about 86 minutes on 7 threads |
 | `make signoff-2.3` | 2.3: the layouts of releases 1.0 to 2.2 and 2.2's hand-off views (its frozen start and drop-in reference), 2.3's layouts with `GRADE=1200 SPARES=1 POWER=1` in `build/grade_1200_spares_power`, `bioko_de_2_3` and `bioko_dce_2_3`, the power breakdown of both (`build/signoff/power_breakdown_2_3.rst`), the hand-off views (`make handoff RELEASE=2.3 GRADE=1200 SPARES=1 POWER=1`) and `make own-checks-2.3 GRADE=1200 SPARES=1 POWER=1` | about 88 minutes on 10 threads |
 | `make signoff-3.0` | 3.0: its layouts with `GRADE=1200 SPARES=1 POWER=1 OUTLINE=square` in `build/grade_1200_spares_power_square`, `bioko_de_3_0` and `bioko_dce_3_0`, the power breakdown with its fault test (`make power-breakdown-3.0`), the hand-off views with the spare list and the bump map (`make handoff RELEASE=3.0 GRADE=1200 SPARES=1 POWER=1 OUTLINE=square`, into `build/handoff_3.0`) and `make own-checks-3.0 GRADE=1200 SPARES=1 POWER=1 OUTLINE=square`; `make recovery-power-3.0` with the same settings then measures the recovery stage's saving | about 83 minutes on 8 threads |
-| `make signoff-4.0` | 4.0: releases 1.0 to 3.0 rebuilt and held to their hashes (`make earlier-releases`), 2.3's streams and hand-off views (the drop-in reference), 4.0's layouts with `GRADE=1200 SPARES=1 POWER=1 BANKS=wide` in `build/grade_1200_spares_power_wide`, `bioko_de_4_0` and `bioko_dce_4_0`, the power breakdown with its fault test, the hand-off views with the spare list and the bump map (`make handoff RELEASE=4.0 GRADE=1200 SPARES=1 POWER=1 BANKS=wide`, into `build/handoff_4.0`) and `make own-checks-4.0 GRADE=1200 SPARES=1 POWER=1 BANKS=wide` | about 105 minutes on 8 threads |
+| `make signoff-4.0` | 4.0: releases 1.0 to 3.0 rebuilt at commit 1fec6fe and held to their hashes (`make earlier-releases`), 2.3's streams and hand-off views there (the drop-in reference, `make released-2.3`), 4.0's layouts with `GRADE=1200 SPARES=1 POWER=1 BANKS=wide` in `build/grade_1200_spares_power_wide`, `bioko_de_4_0` and `bioko_dce_4_0`, the power breakdown with its fault test, the hand-off views with the spare list and the bump map (`make handoff RELEASE=4.0 GRADE=1200 SPARES=1 POWER=1 BANKS=wide`, into `build/handoff_4.0`) and `make own-checks-4.0 GRADE=1200 SPARES=1 POWER=1 BANKS=wide` | about 101 minutes on 10 threads |
 
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `--release` applies
 the release bars. `make eco-test` shows the ECO's cell finder refusing
