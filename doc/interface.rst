@@ -220,6 +220,9 @@ be accepted in the cycle after ``in_tlast``. ``in_tready`` is also held low:
 * while the sketch port's queue holds words left by an ``sk_ready`` stall, or
   has no room for the results of the groups already accepted.
 
+The first beat after ``rst_n`` can therefore be transferred at the fourth
+rising ``clk`` edge after it rises.
+
 Chunking and sketch
 -------------------
 
