@@ -1,4 +1,4 @@
-Runs 50 to 54: the port mends in release 4.0
+Runs 50 to 55: the port mends in release 4.0
 ============================================
 
 Five departures from the Bioko-DCE interface at the ports were found in
@@ -12,7 +12,7 @@ RTL and every release's patches (commit e0fd161), and release 4.0 was laid
 out and signed off again. Run 50 rebuilt the earlier releases from the
 commit before the mends, run 51 was the first layout and CI of the mended
 RTL, run 52 laid out and signed off both levels in the work tree, run 53
-was the release run and run 54 CI.
+was the release run, and runs 54 and 55 were CI.
 
 Tests before the mends
 ----------------------
@@ -207,8 +207,12 @@ points it lists are in the ingest queue's second stage, which ``in_tready``
 following ``grp_ready`` no longer lets a beat reach at 8 lanes; the ninth
 is the emitter branch that the locked bench has not reached on 4.0.
 
-Run 54: CI
-----------
+Runs 54 and 55: CI
+------------------
 
-``.ci/run`` in a clean clone of 2886749 with an empty home, on four cores
-beside run 53, passed (exit 0) in 22.0 minutes, over the 20-minute aim.
+``.ci/run`` in a clean clone with an empty home on four cores passed (exit
+0) both times, over the 20-minute aim: 22.0 minutes for 2886749 beside run
+53 (run 54), and 20.5 minutes for f4502ca on an otherwise idle machine (run
+55), where release 4.0's CI took 19.5 minutes before the mends (run 49).
+The port-rule tests and the ingest lockstep's new stimulus are the parts
+that were added; their share of the time was not measured apart.

@@ -89,3 +89,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 53,2026-12-25,2886749,bioko_de_4_0,signoff,18.3,0,12.2,0,0,22597,"mended release 4.0's partition from a clean checkout of ff5e80f moved to 2886749 during layout: SIGNOFF PASS with --record (27 checks), mutants 27 of 30 with the port-rule extra bench (locked bench alone 25), 62.53 mW"
 53,2026-12-25,2886749,bioko_dce_4_0,signoff,17.4,0,12.9,0,0,38593,"mended release 4.0: make signoff-4.0 PASS in 100.8 min on 10 threads with --record (earlier releases byte-equal at 1fec6fe, hand-off 4.0 and own checks 4.0 PASS), 101.54 mW against 104.0 mW; flat setup +15.0 ps, hold +12.2 ps, SS 276.6 to 334.7 ps, skew 58.1 ps; --release not applied"
 54,2026-12-25,2886749,ci,place,,,,,,,"CI from a clean clone with an empty home beside run 53: PASS (exit 0) in 22.0 min on 4 cores, over the 20-minute aim"
+55,2026-12-25,f4502ca,ci,place,,,,,,,"CI from a clean clone with an empty home on an otherwise idle machine: PASS (exit 0) in 20.5 min on 4 cores, 0.5 min over the 20-minute aim"

@@ -148,10 +148,10 @@ Open in release 4.0:
   identical pair ends that way.
 - The bump map is 2.3's, whose east column's pads reach 0.584 um past the
   outline, so the hand-off check holds the pads by their centres.
-- CI: a clean clone of 2886749 with an empty home passed (exit 0) in 22.0
-  minutes on four cores beside the release run (run 54), over the
-  20-minute aim. On an idle machine, CI of release 4.0 before the mends
-  took 19.5 minutes (run 49).
+- CI takes 20.5 minutes, over its 20-minute aim: a clean clone of f4502ca
+  with an empty home passed (exit 0) on four cores of an otherwise idle
+  machine (run 55), and one of 2886749 took 22.0 minutes beside the
+  release run (run 54). Before the mends it took 19.5 minutes (run 49).
 
 RTL freeze: commit 2f1efa3. A later RTL change needs a reason from a report,
 a review or a failing test; release 4.0's change is the patch of `wide_4_0`,
