@@ -76,7 +76,7 @@ read those files. Release 2.3's figures are from run 37. The run records are
 | static IR at 1.25 x peak | 2.0% top, 0.4% partition | top VDD 1.08%, VSS 1.15%, VDD_DE 0.98%; partition VDD_DE 0.27%, VSS 0.26% | top VDD 1.01%, VSS 1.13%, VDD_DE 1.08%; partition VDD_DE 0.20%, VSS 0.23% |
 | drop-in | 2.3's outline, partition box and pins, pins, pin order and bump map | frozen tables of both levels PASS against 2.3's routed layouts (built at 1fec6fe); drop-in check against 2.3's abstract and bump map | frozen tables and drop-in check against 2.2 PASS |
 | spares | 2.1's plan in both levels, with spare reset flops on `reg_clk` | top 48 groups, 824 cells (1.82%), 4 `reg_clk` flops within 16.3 um of every `reg_clk` register; partition 36 groups, 612 cells (2.91%); spare check PASS after the tree and at the end, and its fault tests | top 48 groups, 824 cells; partition 36 groups, 612 cells |
-| scan, four-state, reset sweeps | pass on the final netlists | 26 chains shift through 2,048 cycles | the same |
+| scan, four-state, reset sweeps | pass on the final netlists | 26 chains shift through 2,048 cycles; four-state reset and power-cycle runs pass; register-port reset sweeps pass at 0.833 and 0.79 ns on RTL and final netlists, with no `reg_ack` inside `rst_n`, and their fault run fails | the same |
 | hand-off views | 2.3's views, the spare list and the bump map | built by `make handoff RELEASE=4.0 GRADE=1200 SPARES=1 POWER=1 BANKS=wide` and checked (PASS) | 17 views and the spare list |
 | earlier releases | 1.0 to 3.0 rebuild byte-equal in the release run | 36 synthesized and final netlists and final DEFs equal to the hashes of runs 37 and 41, built at commit 1fec6fe (`make earlier-releases`) | 1.0 to 2.2, 19 files equal to run 35's |
 | sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS `bioko_de_4_0` (27 checks) and `bioko_dce_4_0` (30 checks) with `--record`; mutants 27 of 30 (the locked bench alone 83.3%) and 28 of 30; coverage of lines 100% and 98.9%, of branches 99.6% and 98.9%; `--release` not met (see Status) | SIGNOFF PASS, 28 and 31 checks with `--release` |
