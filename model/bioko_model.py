@@ -23,6 +23,7 @@ MIN_COPY_RESET = 32
 MIN_COPY_BITS = 0x3FFF
 TABLE_ROWS = 128
 TABLE_WAYS = 3
+EFFORT_WINDOWS = 768
 
 REC_PAIR = 1
 REC_COPY = 2
@@ -231,18 +232,37 @@ def match_backward(a, i, b, j, limit):
     return count
 
 
+def windows_examined(length, limit):
+    """16-byte windows that one direction reads: up to the one that stops it."""
+    last = max((limit + 15) // 16 - 1, 0)
+    return min(length // 16, last) + 1
+
+
 def compare_extend(target, reference, pairings, min_copy):
     """Copies (target offset, reference offset, length) and rejected pairings."""
     threshold = max(min_copy & MIN_COPY_BITS, 1)
     copies = []
     rejected = []
     end = 0
+    spent = 0
+    last_run = None
     for t, r in pairings:
         if t < end:
             continue
-        back = match_backward(target, t, reference, r, min(t - end, r))
-        fwd = match_forward(target, t, reference, r,
-                            min(len(target) - t, len(reference) - r))
+        back_limit = min(t - end, r)
+        fwd_limit = min(len(target) - t, len(reference) - r)
+        back = match_backward(target, t, reference, r, back_limit)
+        fwd = match_forward(target, t, reference, r, fwd_limit)
+        on_last_run = (last_run is not None and t - last_run[0] == r - last_run[1]
+                       and last_run[0] <= t <= last_run[2])
+        if spent >= EFFORT_WINDOWS or on_last_run or back_limit + fwd_limit < threshold:
+            rejected.append((t, r, back + fwd))
+            continue
+        spent += windows_examined(back, back_limit) + windows_examined(fwd, fwd_limit)
+        if spent > EFFORT_WINDOWS:
+            rejected.append((t, r, back + fwd))
+            continue
+        last_run = (t - back, r - back, t + fwd)
         if back + fwd >= threshold:
             copies.append((t - back, r - back, back + fwd))
             end = t + fwd

@@ -34,6 +34,7 @@ module bioko_de_compare (
 );
 
   localparam int ITEM_DEPTH = 4;
+  localparam logic [9:0] EFFORT_WINDOWS = 10'd768;
   localparam logic [1:0] ITEM_START = 2'd0;
   localparam logic [1:0] ITEM_COPY = 2'd1;
   localparam logic [1:0] ITEM_END = 2'd2;
@@ -90,6 +91,13 @@ module bioko_de_compare (
   logic        short_q;
   logic        abandon;
 
+  // window budget of a target
+  logic [9:0]  effort_left;
+  logic        effort_last;
+  logic        effort_spent;
+  logic        window_counted;
+  logic        effort_out;
+
   // read pipeline: issue, macro, window register, count
   logic        issuing;
   logic [12:0] issue_t;
@@ -133,7 +141,7 @@ module bioko_de_compare (
 
   assign finish_push = finish_pending && keep_q;
   assign end_next = finish_push ? new_end_q : end_offset;
-  assign drop = !ref_present || ({1'b0, head_t} < end_next);
+  assign drop = !ref_present || ({1'b0, head_t} < end_next) || effort_spent;
   assign room_for_copy = finish_push ? (item_count < 3'(ITEM_DEPTH - 1)) : (item_count < 3'(ITEM_DEPTH));
   assign pop_head = (state == NEXT) && head_here && (drop || room_for_copy);
   assign accept = pop_head && !drop;
@@ -208,7 +216,13 @@ module bioko_de_compare (
   assign on_last_run = last_run_valid && !run_target_step[13] && (run_target_step == run_reference_step)
                        && ({1'b0, t_q} <= new_end_q);
   assign reach_short = ({1'b0, remaining} + {1'b0, fwd_limit}) < {1'b0, min_copy_eff};
-  assign abandon = skip_q || short_q;
+
+  // a pairing that still needs a window when the target's budget is spent
+  // is rejected there, and the target's later pairings are dropped, so that
+  // rejected runs on many diagonals cannot hold the side past the next pair
+  assign window_counted = tag_count && !skip_q && !short_q;
+  assign effort_out = window_counted && effort_last && !((state == FWD) && stop);
+  assign abandon = skip_q || short_q || effort_out;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,6 +237,7 @@ module bioko_de_compare (
       last_run_valid <= 1'b0;
       skip_q <= 1'b0;
       short_q <= 1'b0;
+      effort_spent <= 1'b0;
     end else begin
       tag_macro <= issuing && !stop && !abandon;
       tag_window <= tag_macro && !stop && !abandon;
@@ -235,6 +250,12 @@ module bioko_de_compare (
         last_run_valid <= 1'b0;
       end else if (state == SUM) begin
         last_run_valid <= 1'b1;
+      end
+
+      if (pair_start) begin
+        effort_spent <= 1'b0;
+      end else if (window_counted && effort_last) begin
+        effort_spent <= 1'b1;
       end
 
       case (state)
@@ -261,7 +282,10 @@ module bioko_de_compare (
           end
         end
         FWD: begin
-          if (stop) begin
+          if (effort_out) begin
+            state <= NEXT;
+            issuing <= 1'b0;
+          end else if (stop) begin
             state <= SUM;
             issuing <= 1'b0;
           end
@@ -288,6 +312,14 @@ module bioko_de_compare (
       end_offset <= 14'd0;
     end else if (state == NEXT) begin
       end_offset <= end_next;
+    end
+
+    if (pair_start) begin
+      effort_left <= EFFORT_WINDOWS;
+      effort_last <= 1'b0;
+    end else if (window_counted) begin
+      effort_left <= effort_left - 10'd1;
+      effort_last <= effort_left == 10'd2;
     end
 
     if (accept) begin
@@ -425,6 +457,7 @@ module bioko_de_compare (
   a_pairing_in_reference: assert property (@(posedge clk) disable iff (!rst_n) !(accept && ({1'b0, head_r} >= ref_len)));
   a_item_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(item_push && (item_count >= 3'(ITEM_DEPTH))));
   a_item_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(item_pop && !item_head_valid));
-  a_abandon_in_back: assert property (@(posedge clk) disable iff (!rst_n) !(abandon && (state != BACK)));
+  a_abandon_in_back: assert property (@(posedge clk) disable iff (!rst_n) !((skip_q || short_q) && (state != BACK)));
+  a_effort_in_extension: assert property (@(posedge clk) disable iff (!rst_n) !(effort_out && (state != BACK) && (state != FWD)));
 
 endmodule

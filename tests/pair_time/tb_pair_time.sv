@@ -11,17 +11,24 @@ module tb;
   localparam int CHUNK_BYTES = 8192;
   localparam int CHUNK_WORDS = 512;
   localparam int PAIRINGS = 64;
-  localparam int PAIR_COUNT = 8;
+  localparam int PAIR_COUNT = 11;
   localparam int RUN_LIMIT = 40000;
 
   // super-features at most 10 cycles after a sub-chunk's last byte, its
   // pairing at most 7 after them
   localparam int INDEX_DELAY = 17;
 
-  // the specification's bounds: the compare's own cycles in release 4.0,
-  // without the cycles in which it waits for the emitter's item queue, and
-  // the ingest of the next 8 KB pair at eight lanes
-  localparam int COMPARE_BOUND = 1280;
+  // the specification's bounds: the compare's own cycles, without the
+  // cycles in which it waits for the emitter's item queue (the window budget,
+  // 8 cycles for each of 64 pairings, 2 to end a pair, and in release 4.0 two
+  // priming cycles a pairing), and the ingest of the next 8 KB pair at eight
+  // lanes
+  localparam int EFFORT_WINDOWS = 768;
+`ifdef WIDE_BANKS
+  localparam int COMPARE_BOUND = EFFORT_WINDOWS + 64 * 10 + 2;
+`else
+  localparam int COMPARE_BOUND = EFFORT_WINDOWS + 64 * 8 + 2;
+`endif
   localparam int PAIR_BOUND = 2048;
 
   localparam int IDENTICAL = 0;
@@ -29,6 +36,9 @@ module tb;
   localparam int DENSE = 2;
   localparam int PRIMING = 3;
   localparam int DENSE_PRIMED = 4;
+  localparam int NEAR_MIN_COPY = 5;
+  localparam int BUDGET_KEPT = 6;
+  localparam int BUDGET_CUT = 7;
 
   localparam int READY_PERCENT = 70;
 
@@ -48,9 +58,12 @@ module tb;
   } expected_t;
 
   string pair_names [PAIR_COUNT] = '{"identical", "different", "dense", "dense_stalled", "priming",
-                                     "dense_primed", "different_stalled", "priming_stalled"};
-  int    pair_kinds [PAIR_COUNT] = '{IDENTICAL, DIFFERENT, DENSE, DENSE, PRIMING, DENSE_PRIMED, DIFFERENT, PRIMING};
-  bit    pair_stalled [PAIR_COUNT] = '{0, 0, 0, 1, 0, 0, 1, 1};
+                                     "dense_primed", "different_stalled", "priming_stalled", "near_min_copy",
+                                     "budget_kept", "budget_cut"};
+  int    pair_kinds [PAIR_COUNT] = '{IDENTICAL, DIFFERENT, DENSE, DENSE, PRIMING, DENSE_PRIMED, DIFFERENT, PRIMING,
+                                     NEAR_MIN_COPY, BUDGET_KEPT, BUDGET_CUT};
+  bit    pair_stalled [PAIR_COUNT] = '{0, 0, 0, 1, 0, 0, 1, 1, 0, 0, 0};
+  int    pair_min_copy [PAIR_COUNT] = '{32, 32, 32, 32, 32, 32, 32, 32, 192, 1000, 1000};
 
   logic                clk = 1'b0;
   logic                rst_n = 1'b0;
@@ -143,6 +156,8 @@ module tb;
   int          copies [PAIR_COUNT];
   int          primed_directions [PAIR_COUNT];
   int          compare_work [PAIR_COUNT];
+  int          budget_spent [PAIR_COUNT];
+  int          budget_pairing [PAIR_COUNT];
 
   function automatic logic [7:0] noise(input int pair, input int stream, input int offset);
     logic [31:0] value;
@@ -214,6 +229,38 @@ module tb;
           add_pairing(pair, 128 * i + 16, 128 * i + 32);
         end
       end
+      // a 128-byte block repeated in both chunks, so that a pairing whose
+      // offsets agree modulo 128 matches up to the nearest changed target
+      // byte. One reference offset for every pairing puts each on a diagonal
+      // of its own. Every run is one byte short of MIN_COPY 192
+      NEAR_MIN_COPY: begin
+        for (int x = 0; x < CHUNK_BYTES; x++) begin
+          reference[pair][x] = noise(pair, 0, x % 128);
+          target[pair][x] = ((x % 191) == 190) ? ~reference[pair][x] : reference[pair][x];
+        end
+        for (int i = 0; i < PAIRINGS; i++) begin
+          add_pairing(pair, 128 * i + 16, 4096 + 16);
+        end
+      end
+      // eight rejected pairings in bytes 0 to 998 read 505 windows, and a
+      // copy from 1,024 reads 263 more up to the change at 5,184, exactly the
+      // budget, so it is kept; moved to 5,200 it needs one window past the
+      // budget and is rejected. Either way the pairing from 5,248, which
+      // matches to the chunk's end, is dropped
+      BUDGET_KEPT, BUDGET_CUT: begin
+        for (int x = 0; x < CHUNK_BYTES; x++) begin
+          reference[pair][x] = noise(pair, 0, x % 128);
+          target[pair][x] = reference[pair][x];
+        end
+        target[pair][999] = ~reference[pair][999];
+        toff = (pair_kinds[pair] == BUDGET_KEPT) ? 5184 : 5200;
+        target[pair][toff] = ~reference[pair][toff];
+        for (int i = 0; i < 8; i++) begin
+          add_pairing(pair, 128 * i, 4096);
+        end
+        add_pairing(pair, 1024, 1024);
+        add_pairing(pair, 5248, 5248);
+      end
       default: begin
       end
     endcase
@@ -277,8 +324,12 @@ module tb;
     int forward;
     int forward_limit;
     int threshold;
+    int back_windows;
+    int forward_windows;
+    int left;
     logic last_kept;
-    threshold = (min_copy == 0) ? 1 : int'(min_copy);
+    logic spent;
+    threshold = (pair_min_copy[pair] == 0) ? 1 : pair_min_copy[pair];
     expect_beat(pair, {REC_PAIR, 76'd0, 16'(pair), 1'b0, 1'b1, 14'(CHUNK_BYTES), 2'd0, 14'(CHUNK_BYTES)},
                 16'hFFFF, 1'b0);
     copy_end = 0;
@@ -287,17 +338,19 @@ module tb;
     copies[pair] = 0;
     primed_directions[pair] = 0;
     compare_work[pair] = 0;
+    budget_spent[pair] = 0;
+    budget_pairing[pair] = -1;
     last_kept = 1'b0;
+    spent = 1'b0;
     for (int i = 0; i < pairing_count[pair]; i++) begin
       toff = int'(pairing_toff[pair][i]);
       roff = int'(pairing_roff[pair][i]);
       last_kept = 1'b0;
-      if (toff < copy_end) begin
+      if ((toff < copy_end) || spent) begin
         compare_work[pair]++;
         continue;
       end
       accepted[pair]++;
-      primed_directions[pair] += int'(starts_odd(toff, roff, 1'b1)) + int'(starts_odd(toff, roff, 1'b0));
       back_limit = (toff - copy_end < roff) ? toff - copy_end : roff;
       back = 0;
       while ((back < back_limit) && (target[pair][toff - 1 - back] == reference[pair][roff - 1 - back])) begin
@@ -308,7 +361,32 @@ module tb;
       while ((forward < forward_limit) && (target[pair][toff + forward] == reference[pair][roff + forward])) begin
         forward++;
       end
-      compare_work[pair] += windows_read(back, back_limit) + windows_read(forward, forward_limit) + 8;
+      back_windows = windows_read(back, back_limit);
+      forward_windows = windows_read(forward, forward_limit);
+
+      // a pairing that needs a window past the budget ends at the budget's
+      // last window, in either direction, and later pairings are dropped
+      if (budget_spent[pair] + back_windows + forward_windows > EFFORT_WINDOWS) begin
+        left = EFFORT_WINDOWS - budget_spent[pair];
+        if (left <= back_windows) begin
+          compare_work[pair] += left + 4;
+          primed_directions[pair] += int'(starts_odd(toff, roff, 1'b1));
+        end else begin
+          compare_work[pair] += left + 7;
+          primed_directions[pair] += int'(starts_odd(toff, roff, 1'b1)) + int'(starts_odd(toff, roff, 1'b0));
+        end
+        budget_spent[pair] = EFFORT_WINDOWS;
+        budget_pairing[pair] = i;
+        spent = 1'b1;
+        continue;
+      end
+      budget_spent[pair] += back_windows + forward_windows;
+      if (budget_spent[pair] == EFFORT_WINDOWS) begin
+        budget_pairing[pair] = i;
+        spent = 1'b1;
+      end
+      primed_directions[pair] += int'(starts_odd(toff, roff, 1'b1)) + int'(starts_odd(toff, roff, 1'b0));
+      compare_work[pair] += back_windows + forward_windows + 8;
       if (back + forward >= threshold) begin
         last_kept = 1'b1;
         if (toff - back > position) begin
@@ -419,6 +497,9 @@ module tb;
         #(DRIVE_DELAY);
       end
     end
+    // the compare samples MIN_COPY when it takes a pair, and has taken the
+    // pair before this one by the time the reference is written
+    min_copy = 14'(pair_min_copy[pair]);
     next_pairing = 0;
     for (int word = 0; word < CHUNK_WORDS; word++) begin
       if (word == CHUNK_WORDS - 1) begin
@@ -511,6 +592,10 @@ module tb;
         compare_started++;
         if (int'(dut.u_compare.offer_side) != compare_pair % 2) begin
           fail($sformatf("compare took side %0d for pair %0d", dut.u_compare.offer_side, compare_pair));
+        end
+        if (int'(dut.u_compare.min_copy) != pair_min_copy[compare_pair]) begin
+          fail($sformatf("compare took pair %0d with MIN_COPY %0d, not %0d", compare_pair, dut.u_compare.min_copy,
+                         pair_min_copy[compare_pair]));
         end
       end
       if ((dut.u_compare.state != COMPARE_IDLE) && (compare_pair >= 0)) begin
@@ -611,8 +696,18 @@ module tb;
     for (int pair = 0; pair < PAIR_COUNT; pair++) begin
       build_pair(pair);
       expect_pair(pair);
-      $display("pair_time %s: %0d pairings, %0d accepted, %0d copies", pair_names[pair], pairing_count[pair],
-               accepted[pair], copies[pair]);
+      $display("pair_time %s: %0d pairings, %0d accepted, %0d copies, %0d windows, budget spent at pairing %0d",
+               pair_names[pair], pairing_count[pair], accepted[pair], copies[pair], budget_spent[pair],
+               budget_pairing[pair]);
+      // the budget pairs must meet the budget where their construction says
+      if ((pair_kinds[pair] == NEAR_MIN_COPY) && ((budget_pairing[pair] < 0) || (copies[pair] != 0))) begin
+        fail($sformatf("%s does not spend the budget without copies", pair_names[pair]));
+      end
+      if (((pair_kinds[pair] == BUDGET_KEPT) || (pair_kinds[pair] == BUDGET_CUT))
+          && ((budget_pairing[pair] != 8) || (copies[pair] != int'(pair_kinds[pair] == BUDGET_KEPT)))) begin
+        fail($sformatf("%s spends the budget at pairing %0d with %0d copies", pair_names[pair], budget_pairing[pair],
+                       copies[pair]));
+      end
     end
 
     repeat (RESET_CYCLES) @(posedge clk);

@@ -780,11 +780,12 @@ module tb;
 
   // pair_time_min_copy, pair_time_diagonal and pair_time_short_reach
 
-  // the target is a random block repeated to 8 KB, and inverts the last byte
-  // of every changed_every bytes (none with 0); the reference is the same
-  // block repeated to reference_bytes
+  // the target is a random block repeated to 8 KB, with the last byte of
+  // every changed_every bytes XORed with flip (none with 0); the reference is
+  // the same block repeated to reference_bytes
   task automatic pair_run(input int min_copy, input int pairs, input int fill_pairs, input int block_bytes,
-                          input int reference_bytes, input int changed_every, input string what);
+                          input int reference_bytes, input int changed_every, input logic [7:0] flip,
+                          input string what);
     byte_queue_t block;
     byte_queue_t reference;
     byte_queue_t target;
@@ -799,7 +800,7 @@ module tb;
       for (int i = 0; i < MAX_CHUNK; i++) target.push_back(block[i % block_bytes]);
       for (int i = 0; i < reference_bytes; i++) reference.push_back(block[i % block_bytes]);
       if (changed_every > 0) begin
-        for (int i = changed_every - 1; i < MAX_CHUNK; i += changed_every) target[i] = ~target[i];
+        for (int i = changed_every - 1; i < MAX_CHUNK; i += changed_every) target[i] = target[i] ^ flip;
       end
       expect_insert_packet(targets_since_reset, target, reference_bytes);
       starts.push_back(first_beat_edges.size());
@@ -833,15 +834,26 @@ module tb;
 
   task automatic test_pair_time_min_copy();
     pairs_awake();
-    pair_run(512, 6, 2, MAX_CHUNK, MAX_CHUNK, 512, "MIN_COPY 512, a byte changed every 512");
-    pair_run(16383, 4, 2, MAX_CHUNK, MAX_CHUNK, 0, "MIN_COPY 16383, target equal to reference");
+    pair_run(512, 6, 2, MAX_CHUNK, MAX_CHUNK, 512, 8'hff, "MIN_COPY 512, a byte changed every 512");
+    pair_run(16383, 4, 2, MAX_CHUNK, MAX_CHUNK, 0, 8'hff, "MIN_COPY 16383, target equal to reference");
   endtask
 
   // the target's sub-chunks pair on diagonals of their own, and no run
   // reaches MIN_COPY
   task automatic test_pair_time_diagonal();
     pairs_awake();
-    pair_run(4096, 7, 3, 128, MAX_CHUNK, 4096, "MIN_COPY 4096, a 128-byte block repeated, bytes 4095 and 8191 changed");
+    pair_run(4096, 7, 3, 128, MAX_CHUNK, 4096, 8'hff, "MIN_COPY 4096, a 128-byte block repeated, bytes 4095 and 8191 changed");
+  endtask
+
+  // every run is one byte short of MIN_COPY and lies on a diagonal of its
+  // own, so each target pairing is extended and rejected
+  task automatic test_pair_time_near_min_copy();
+    int rows [6] = '{4096, 1024, 512, 256, 192, 128};
+    pairs_awake();
+    foreach (rows[row]) begin
+      pair_run(rows[row], 6, 2, 128, MAX_CHUNK, rows[row] - 1, 8'h3c,
+               $sformatf("MIN_COPY %0d, a 128-byte block repeated, a byte changed every %0d", rows[row], rows[row] - 1));
+    end
   endtask
 
   // a target sub-chunk up to offset 7,168 pairs with a reference sub-chunk
@@ -849,7 +861,7 @@ module tb;
   // short of MIN_COPY
   task automatic test_pair_time_short_reach();
     pairs_awake();
-    pair_run(1025, 5, 2, 128, 1024, 0, "MIN_COPY 1025, a 128-byte block repeated in a 1 KB reference and an 8 KB target");
+    pair_run(1025, 5, 2, 128, 1024, 0, 8'hff, "MIN_COPY 1025, a 128-byte block repeated in a 1 KB reference and an 8 KB target");
   endtask
 
   // cut_mask_sample
@@ -930,6 +942,7 @@ module tb;
       "sketch_stall": test_sketch_stall();
       "pair_time_min_copy": test_pair_time_min_copy();
       "pair_time_diagonal": test_pair_time_diagonal();
+      "pair_time_near_min_copy": test_pair_time_near_min_copy();
       "pair_time_short_reach": test_pair_time_short_reach();
       "cut_mask_sample": test_cut_mask_sample();
       default: fail($sformatf("unknown test %s", test_name));
