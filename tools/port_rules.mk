@@ -1,7 +1,8 @@
 # directed tests of the interface's port rules in poppy, on release 1.0's RTL,
 # or on the copy that GRADE, SPARES, POWER and BANKS select (release 4.0 with
 # GRADE=1200 SPARES=1 POWER=1 BANKS=wide) at its clk period
-PORT_RULES_TESTS ?= wake_first_beat reset_write sketch_stall pair_time_min_copy cut_mask_sample pair_time_short_reach
+PORT_RULES_TESTS ?= wake_first_beat reset_write sketch_stall pair_time_min_copy pair_time_diagonal pair_time_near_min_copy \
+  cut_mask_sample pair_time_short_reach
 PORT_RULES_DIR := $(SIM_BUILD)/port_rules
 PORT_RULES_BENCH := tests/port_rules/tb_port_rules.sv
 PORT_RULES_PERIOD_NS ?= $(or $(SIM_PERIOD_NS),0.943)
