@@ -93,6 +93,9 @@ plusargs = [
   "+test=reset_write",
   "+test=sketch_stall",
   "+test=pair_time_min_copy",
+  "+test=pair_time_diagonal",
+  "+test=pair_time_near_min_copy",
+  "+test=effort_budget",
   "+test=cut_mask_sample",
   "+test=pair_time_short_reach"
 ]

@@ -371,6 +371,42 @@ module tb;
     expect_record(beat, '1, 1'b1);
   endfunction
 
+  // an insert of target bytes offset to offset + length - 1, with its words
+  function automatic void expect_insert(input byte_queue_t target, input int offset, input int length, input bit last);
+    logic [127:0] beat = '0;
+    logic [127:0] word;
+    logic [15:0] keep;
+    beat[127:124] = REC_INSERT;
+    beat[28:16] = 13'(offset);
+    beat[13:0] = 14'(length);
+    expect_record(beat, '1, 1'b0);
+    for (int w = offset / 16; w <= (offset + length - 1) / 16; w++) begin
+      word = '0;
+      keep = '0;
+      for (int i = 0; i < 16; i++) begin
+        if (16 * w + i >= offset && 16 * w + i < offset + length) begin
+          word[8 * i +: 8] = target[16 * w + i];
+          keep[i] = 1'b1;
+        end
+      end
+      expect_record(word, keep, last && w == (offset + length - 1) / 16);
+    end
+  endfunction
+
+  // one copy with an insert on each side
+  function automatic void expect_one_copy_packet(input int number, input byte_queue_t target, input int reference_length,
+                                                 input int copy_target, input int copy_reference, input int copy_length);
+    logic [127:0] beat = '0;
+    expect_record(header(number, target.size(), reference_length), '1, 1'b0);
+    expect_insert(target, 0, copy_target, 1'b0);
+    beat[127:124] = REC_COPY;
+    beat[44:32] = 13'(copy_reference);
+    beat[28:16] = 13'(copy_target);
+    beat[13:0] = 14'(copy_length);
+    expect_record(beat, '1, 1'b0);
+    expect_insert(target, copy_target + copy_length, target.size() - copy_target - copy_length, 1'b1);
+  endfunction
+
   function automatic void expect_insert_packet(input int number, input byte_queue_t target, input int reference_length);
     logic [127:0] beat = '0;
     logic [127:0] word;
@@ -785,7 +821,7 @@ module tb;
   // the same block repeated to reference_bytes
   task automatic pair_run(input int min_copy, input int pairs, input int fill_pairs, input int block_bytes,
                           input int reference_bytes, input int changed_every, input logic [7:0] flip,
-                          input string what);
+                          input int bound, input string what);
     byte_queue_t block;
     byte_queue_t reference;
     byte_queue_t target;
@@ -818,7 +854,7 @@ module tb;
       cycles = int'(first_beat_edges[starts[p]] - first_beat_edges[starts[p - 1]]);
       $display("port_rules: %s, pair %0d: %0d cycles", what, p - 1, cycles);
       if (cycles > worst) worst = cycles;
-      if (cycles > PAIR_BOUND) fail($sformatf("%s: pair %0d took %0d cycles (bound %0d)", what, p - 1, cycles, PAIR_BOUND));
+      if (cycles > bound) fail($sformatf("%s: pair %0d took %0d cycles (bound %0d)", what, p - 1, cycles, bound));
     end
     $display("port_rules: %s: longest steady pair %0d cycles", what, worst);
   endtask
@@ -834,15 +870,15 @@ module tb;
 
   task automatic test_pair_time_min_copy();
     pairs_awake();
-    pair_run(512, 6, 2, MAX_CHUNK, MAX_CHUNK, 512, 8'hff, "MIN_COPY 512, a byte changed every 512");
-    pair_run(16383, 4, 2, MAX_CHUNK, MAX_CHUNK, 0, 8'hff, "MIN_COPY 16383, target equal to reference");
+    pair_run(512, 6, 2, MAX_CHUNK, MAX_CHUNK, 512, 8'hff, PAIR_BOUND, "MIN_COPY 512, a byte changed every 512");
+    pair_run(16383, 4, 2, MAX_CHUNK, MAX_CHUNK, 0, 8'hff, PAIR_BOUND, "MIN_COPY 16383, target equal to reference");
   endtask
 
   // the target's sub-chunks pair on diagonals of their own, and no run
   // reaches MIN_COPY
   task automatic test_pair_time_diagonal();
     pairs_awake();
-    pair_run(4096, 7, 3, 128, MAX_CHUNK, 4096, 8'hff, "MIN_COPY 4096, a 128-byte block repeated, bytes 4095 and 8191 changed");
+    pair_run(4096, 7, 3, 128, MAX_CHUNK, 4096, 8'hff, PAIR_BOUND, "MIN_COPY 4096, a 128-byte block repeated, bytes 4095 and 8191 changed");
   endtask
 
   // every run is one byte short of MIN_COPY and lies on a diagonal of its
@@ -851,17 +887,68 @@ module tb;
     int rows [6] = '{4096, 1024, 512, 256, 192, 128};
     pairs_awake();
     foreach (rows[row]) begin
-      pair_run(rows[row], 6, 2, 128, MAX_CHUNK, rows[row] - 1, 8'h3c,
+      pair_run(rows[row], 6, 2, 128, MAX_CHUNK, rows[row] - 1, 8'h3c, PAIR_BOUND,
                $sformatf("MIN_COPY %0d, a 128-byte block repeated, a byte changed every %0d", rows[row], rows[row] - 1));
     end
   endtask
 
   // a target sub-chunk up to offset 7,168 pairs with a reference sub-chunk
   // j, whose limits, 128 j back and 1,024 - 128 j forward, add up to one byte
-  // short of MIN_COPY
+  // short of MIN_COPY. Such pairings read no window, so compare and emission
+  // fit in the pair's ingest, which then sets its time
   task automatic test_pair_time_short_reach();
     pairs_awake();
-    pair_run(1025, 5, 2, 128, 1024, 0, 8'hff, "MIN_COPY 1025, a 128-byte block repeated in a 1 KB reference and an 8 KB target");
+    pair_run(1025, 5, 2, 128, 1024, 0, 8'hff, (1024 + MAX_CHUNK) / 8, "MIN_COPY 1025, a 128-byte block repeated in a 1 KB reference and an 8 KB target");
+  endtask
+
+  // effort_budget
+
+  // written by tests/port_rules/gen_budget.py from the reference model, and
+  // checked against it before every run
+  localparam int BUDGET_MIN_COPY = 2000;
+  localparam int BUDGET_FIRST_CHANGE = 1500;
+  localparam int BUDGET_KEPT_CHANGE = 4479;
+  localparam int BUDGET_CUT_CHANGE = 4480;
+  localparam int BUDGET_COPY_TARGET = 1501;
+  localparam int BUDGET_COPY_REFERENCE = 93;
+  localparam int BUDGET_COPY_LENGTH = 2978;
+
+  function automatic logic [7:0] budget_byte(input int x);
+    logic [31:0] value;
+    value = 32'(x) * 32'h9E37_79B1 + 32'h85EB_CA6B;
+    value ^= value >> 15;
+    value *= 32'h85EB_CA6B;
+    value ^= value >> 13;
+    return value[7:0];
+  endfunction
+
+  // the rejected pairings before the first change and the copy after it read
+  // exactly the target's 768 windows, or one more with the second change a
+  // byte later; the pairing after the copy, a copy without the budget, is
+  // dropped in both
+  task automatic test_effort_budget();
+    byte_queue_t reference;
+    byte_queue_t target;
+    pairs_awake();
+    write_register(REG_MIN_COPY, 32'(BUDGET_MIN_COPY));
+    reference = {};
+    for (int i = 0; i < MAX_CHUNK; i++) reference.push_back(budget_byte(i % 128));
+
+    target = reference;
+    target[BUDGET_FIRST_CHANGE] = target[BUDGET_FIRST_CHANGE] ^ 8'h3c;
+    target[BUDGET_KEPT_CHANGE] = target[BUDGET_KEPT_CHANGE] ^ 8'h3c;
+    expect_one_copy_packet(targets_since_reset, target, MAX_CHUNK, BUDGET_COPY_TARGET, BUDGET_COPY_REFERENCE,
+                           BUDGET_COPY_LENGTH);
+    send_chunk(reference, 1'b1);
+    send_chunk(target, 1'b0);
+
+    target = reference;
+    target[BUDGET_FIRST_CHANGE] = target[BUDGET_FIRST_CHANGE] ^ 8'h3c;
+    target[BUDGET_CUT_CHANGE] = target[BUDGET_CUT_CHANGE] ^ 8'h3c;
+    expect_insert_packet(targets_since_reset, target, MAX_CHUNK);
+    send_chunk(reference, 1'b1);
+    send_chunk(target, 1'b0);
+    drain("effort budget");
   endtask
 
   // cut_mask_sample
@@ -943,6 +1030,7 @@ module tb;
       "pair_time_min_copy": test_pair_time_min_copy();
       "pair_time_diagonal": test_pair_time_diagonal();
       "pair_time_near_min_copy": test_pair_time_near_min_copy();
+      "effort_budget": test_effort_budget();
       "pair_time_short_reach": test_pair_time_short_reach();
       "cut_mask_sample": test_cut_mask_sample();
       default: fail($sformatf("unknown test %s", test_name));
