@@ -2,7 +2,7 @@
 # or on the copy that GRADE, SPARES, POWER and BANKS select (release 4.0 with
 # GRADE=1200 SPARES=1 POWER=1 BANKS=wide) at its clk period
 PORT_RULES_TESTS ?= wake_first_beat reset_write sketch_stall pair_time_min_copy pair_time_diagonal pair_time_near_min_copy \
-  cut_mask_sample pair_time_short_reach
+  effort_budget cut_mask_sample pair_time_short_reach
 PORT_RULES_DIR := $(SIM_BUILD)/port_rules
 PORT_RULES_BENCH := tests/port_rules/tb_port_rules.sv
 PORT_RULES_PERIOD_NS ?= $(or $(SIM_PERIOD_NS),0.943)
@@ -22,7 +22,8 @@ port_rules_sim = mkdir -p $(1) && printf '%s\n' $(SIM_DESIGN) $(PORT_RULES_BENCH
 
 # every test runs, and the target fails at the end if any failed
 sim-port-rules: $(PORT_RULES_SOURCE)
-	@failed=""; for test in $(PORT_RULES_TESTS); do \
+	@failed=""; python3 tests/port_rules/gen_budget.py --check $(PORT_RULES_BENCH) || failed=" gen_budget"; \
+	for test in $(PORT_RULES_TESTS); do \
 	  $(call port_rules_sim,$(PORT_RULES_DIR)/$$test,$$test); \
 	  test $$status -eq 0 && grep -q "^port_rules: PASS $$test" $(PORT_RULES_DIR)/$$test/run.log || failed="$$failed $$test"; \
 	done; \
