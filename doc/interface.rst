@@ -345,6 +345,18 @@ compare, after its target's last beat. A write performed before that beat is
 transferred applies to the pair, and a later one applies to it or to a later
 pair.
 
+The engine reads both chunks in 16-byte windows, and a target's pairings read
+at most 768 windows together. Counting ``back`` reads ``w(back, min(t - end,
+r))`` windows and counting ``fwd`` reads ``w(fwd, min(TL - t, RL - r))``,
+where ``w(k, L)`` is ``min(floor(k / 16), max(ceil(L / 16) - 1, 0)) + 1``. Two
+kinds of pairing read no window and give no copy: one whose two limits add up
+to less than MIN_COPY, and one on the diagonal of the last pairing that read
+windows (the same ``t - r``) with ``t`` from that pairing's ``t - back`` up to
+its ``t + fwd``. A pairing whose windows would take the target's count past
+768 gives no copy, and the target's later pairings are dropped. A pairing that
+brings the count to exactly 768 is decided as above, and the later pairings
+are dropped. The count cannot pass 768 while MIN_COPY is at most 48.
+
 Records
 -------
 
@@ -389,8 +401,10 @@ Throughput
 At LANES = 8 the engine takes eight bytes a cycle, so a pair of two 8 KB
 chunks is ingested in ``16,384 / 8 = 2,048`` cycles while both output ports
 are ready. A pair takes at most 2,150 cycles, which leaves 102 cycles for
-chunk boundaries. Rates below count the bytes of both chunks taken on the
-ingest port.
+chunk boundaries. This holds for any contents and any MIN_COPY, since the
+window budget of section Compare and extend bounds compare and emission of a
+pair to less than the next pair's ingest. Rates below count the bytes of both
+chunks taken on the ingest port.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +460,8 @@ each other have no defined order.
      - MIN_COPY
      - read, write
      - 32
-     - bits 13:0, shortest copy in bytes
+     - bits 13:0, shortest copy in bytes; every value is accepted and keeps
+       the pair time of section Throughput
    * - 3
      - STATUS
      - read

@@ -769,6 +769,16 @@ copy, so ``skip_q`` ends it after 3 cycles. A pairing whose backward and
 forward limits add up to less than MIN_COPY is ended by ``short_q`` after 5
 cycles. ``last_run_valid`` is cleared at each pair's start.
 
+The windows of a pair are counted against the budget of 768 that the interface
+gives in section Compare and extend. ``effort_left`` is loaded with 768 when a
+pair starts and counts down at every window that a decision takes, and
+``effort_last`` marks the last one. Skipped and short pairings count no
+window. A pairing that still needs a window after the last one, which is every
+window of BACK and every one of FWD but its stop, is ended there
+(``effort_out``) and gives no copy, and ``effort_spent`` then drops every later
+pairing of the pair in one cycle. Such a pairing takes its counted windows plus
+4 cycles when it ends in BACK, and plus 7 when it ends in FWD.
+
 Emitter
 ~~~~~~~
 
@@ -1109,28 +1119,35 @@ first beat of each chunk is accepted in the cycle after the previous
 ``in_tlast``. Against the pair time of 2,150 cycles this leaves 102 cycles for
 chunk boundaries. Compare and emission of pair N run while pair N+1 is
 ingested, and pair N+2's reference needs pair N's side only after those 2,048
-cycles. The slowest measured pair with ``rec_tready`` high (all different,
-1,163 cycles) frees its side about 880 cycles before that.
+cycles.
 
-The compare bound follows from the cost per pairing. A target has at most 64
-pairings. A dropped pairing costs 1 cycle, a skipped one 3, one whose limits
-fall short of MIN_COPY 5, and an extended one its windows plus 8 cycles, at
-least one window each way. Where the pairings of a target lie on one
-diagonal, as in a target edited in place, each run is extended once and the
-extended runs do not overlap, so they cover each of the 512 words about once
-and compare takes about ``512 + 128 x 5 = 1,150`` cycles a pair at worst, for
-any MIN_COPY. Above 8,192 no pairing can reach MIN_COPY, and compare takes at
-most ``64 x 5 + 1 = 321`` cycles.
+The compare bound follows from the cost per pairing and the window budget. A
+target has at most 64 pairings. A dropped pairing costs 1 cycle, a skipped one
+3, one whose limits fall short of MIN_COPY 5, and an extended one its windows
+plus 8 cycles, at least one window each way. The windows of a pair add up to
+at most 768, so compare takes at most ``768 + 64 x 8 + 2 = 1,282`` cycles of
+its own a pair (the last 2 end the pair and push its last copy), for any
+contents and any MIN_COPY. Rejected runs on diagonals of their own would
+otherwise cost up to ``(MIN_COPY - 1) / 16`` windows each, 64 times a target.
+The budget is never reached while MIN_COPY is at most 48: copies do not
+overlap, so their windows add up to at most 512 plus 2 a copy, and a rejected
+run of at most 47 bytes reads at most 4 windows, which gives at most
+``512 + 2 + 63 x 4 = 766``. Every run of the locked testbench reads at most
+513 windows a target.
 
-Pairings that change diagonal can each extend a rejected run over words that
-an earlier one read, up to ``(MIN_COPY - 1) / 16`` windows each. For any
-contents the pair therefore stays within the ingest's 2,048 cycles only for
-MIN_COPY up to about 90 (about 58 in release 4.0). Beyond that, a reference of
-one 128-byte block repeated, against a target of the same block repeated with
-bytes 4,095 and 8,191 changed, at CUT_MASK 0 and MIN_COPY 4,096, pairs most
-target sub-chunks with one reference sub-chunk, each on a diagonal of its
-own, and takes up to 4,888 cycles a pair (``sim-port-rules`` test
-``pair_time_diagonal``), over the 2,150 cycles of the interface.
+The emitter's literal reads wait only for the compare's issue cycles on the
+side, and the compare waits only while the emitter has work. A target has at
+most ``512 + 2`` literal words when the budget is reached (each insert adds at
+most two partial words and each copy of at least 49 bytes takes three or more
+away), and the item queue holds at most four items when compare ends. A
+pair's side is therefore free at most about ``17 + 1,282 + 514 + 12 = 1,825``
+cycles after its pair event, within the 2,048 cycles of the next pair's
+ingest. The slowest measured pair of the partition alone, ``near_min_copy``
+(``sim-pair-time``: runs one byte short of MIN_COPY 192 on diagonals of their
+own, the budget spent at the 60th pairing), frees its side after 1,790 cycles.
+At the ports the pairs of ``sim-port-rules`` test ``pair_time_near_min_copy``,
+whose runs fall one byte short of MIN_COPY 4,096 to 128, take 2,048 cycles
+each.
 
 IR drop
 ~~~~~~~
@@ -3208,17 +3225,16 @@ target macro and registers its half ``w & 1``. It keeps release 2.3's grant
 rule: the compare has priority on its side in every issue cycle, priming
 cycles included.
 
-The compare bound of section Throughput becomes about
-``512 + 128 x 6 = 1,280`` cycles a pair at worst on one diagonal: 512
-windows, and 6 cycles for each of 128 directions, one of them for a priming
-cycle. That is still under the 2,048 cycles of ingest, and the literal
-reads share the target macros as in release 2.3 and count with the emitter's
-time. The diagonal-changing case of that section takes 4,920 cycles a pair in
-release 4.0. The bound
-counts the compare's own cycles. Where short copies leave long inserts, the
-compare also waits for the emitter's item queue, whose literal reads it
-blocks on its side, and its busy time then exceeds the bound in both
-releases while the pair stays within the ingest's time.
+The compare bound of section Throughput becomes
+``768 + 64 x 10 + 2 = 1,410`` cycles a pair: the 768 windows of the budget,
+and 10 cycles for each of 64 pairings, two of them for priming cycles. The
+literal reads share the target macros as in release 2.3 and count with the
+emitter's time, so a side is free at most about ``17 + 1,410 + 514 + 12 =
+1,953`` cycles after its pair event. The bound counts the compare's own
+cycles. Where short copies leave long inserts, the compare also waits for the
+emitter's item queue, whose literal reads it blocks on its side, and its busy
+time then exceeds the bound in both releases while the pair stays within the
+ingest's time.
 
 .. list-table:: Pairs of the partition alone, 8 KB each (``sim-pair-time``)
    :header-rows: 1
@@ -3251,6 +3267,18 @@ releases while the pair stays within the ingest's time.
      - 1,346, 706, 544
      - 1,462, 834, 542
      - 128
+   * - runs one byte short of MIN_COPY 192, each on its own diagonal
+     - 1,790, 1,249, 0
+     - 1,849, 1,308, 0
+     - 59
+   * - MIN_COPY 1,000, a copy that reads the budget's last window
+     - 1,123, 842, 0
+     - 1,132, 851, 0
+     - 9
+   * - the same, with the copy one window past the budget
+     - 1,381, 841, 0
+     - 1,390, 850, 0
+     - 9
 
 Release 4.0 takes exactly one cycle more than release 2.3 for each direction
 whose first window starts at an odd word, as the read cadence states.
@@ -3454,17 +3482,21 @@ Checks of release 4.0
        flag) must be caught
    * - pair times (``sim-pair-time``)
      - the partition alone on both releases: records equal to a model, the
-       compare's own cycles at most 1,280 and each 8 KB pair at most
-       2,048 cycles; four faults must be caught
+       compare's own cycles at most 1,410 (1,282 in release 2.3) and each
+       8 KB pair at most 2,048 cycles; seven faults must be caught, three of
+       them in the window budget
    * - port rules (``sim-port-rules``)
      - on release 4.0's copy and on release 1.0's RTL: a chunk at the first
        edge after ``pm_sleep_ack`` falls is buffered, a register access held
        across ``rst_n`` is not acknowledged inside the reset and is
        performed after it, no beat is taken behind stalled sketch words and
        every word meets the 10-cycle bound, pairs with MIN_COPY 512 and
-       16,383 and pairs whose pairings fall one byte short of MIN_COPY take
-       at most 2,150 cycles, and CUT_MASK is the one of a chunk's first
-       beat; ``pair_time_diagonal`` is run apart, a listed miss
+       16,383, pairs whose runs fall one byte short of MIN_COPY on one
+       diagonal or on diagonals of their own take at most 2,150 cycles,
+       pairs whose limits fall short of MIN_COPY take their ingest time, a
+       copy that reads the window budget's last window is kept and one that
+       needs one more is not, and CUT_MASK is the one of a chunk's first
+       beat
    * - earlier releases (``earlier-releases``)
      - releases 1.0 to 3.0 rebuilt at commit 1fec6fe, 36 netlists and DEFs
        equal to the hashes of runs 37 and 41, and the check seen to refuse
