@@ -983,9 +983,12 @@ Release notes from 2.3 to 4.0
        successors then miss the 10-cycle bound; a pair with a large MIN_COPY
        takes up to 33,817 cycles; a CUT_MASK write can reach a chunk whose
        first beat was taken before it
-     - mended; the port-rule tests (``sim-port-rules``) hold each case, and
-       pairings whose diagonal changes can still exceed 2,150 cycles with a
-       MIN_COPY above about 58 (see Known weaknesses)
+     - mended; the port-rule tests (``sim-port-rules``) hold each case. A
+       target's pairings read at most 768 windows (Bioko-DCE interface,
+       section Compare and extend), so every pair keeps 2,150 cycles at any
+       contents and MIN_COPY. The records differ from the plain rule only
+       for a target whose pairings would read more, which no MIN_COPY of 48
+       or less gives
    * - record timing
      - release 2.2's, cycle for cycle
      - a record beat up to one cycle later for each direction of extension

@@ -878,7 +878,7 @@ module tb;
   // reaches MIN_COPY
   task automatic test_pair_time_diagonal();
     pairs_awake();
-    pair_run(4096, 7, 3, 128, MAX_CHUNK, 4096, 8'hff, PAIR_BOUND, "MIN_COPY 4096, a 128-byte block repeated, bytes 4095 and 8191 changed");
+    pair_run(4096, 7, 2, 128, MAX_CHUNK, 4096, 8'hff, PAIR_BOUND, "MIN_COPY 4096, a 128-byte block repeated, bytes 4095 and 8191 changed");
   endtask
 
   // every run is one byte short of MIN_COPY and lies on a diagonal of its
