@@ -33,10 +33,14 @@ if {[info exists ::env(DE_CHANNEL_STRAPS)] && $::env(DE_CHANNEL_STRAPS) && !$wid
 }
 # Release 4.0's channels do not repeat on the strap pitch. Each end of each
 # channel's rows gets a pair 0.1 um inside it, unless a pair of the grid
-# stands within 0.5 um of that place; a pair that would come within 0.2 um
-# of a grid pair moves inwards on the M5 pitch. These pairs end at the top
-# of the macro row: an M5 obstruction over the band above each, taken away
-# once the grid stands, keeps them clear of release 2.3's north pins.
+# stands within 0.5 um of that place and at least as far inside; a pair that
+# would come within 0.2 um of a grid pair moves inwards on the M5 pitch.
+# A grid pair only 0.01 um inside the target channel's rows got M2 vias on
+# 35 of its 159 ground rails, and a leaf clock buffer beside it dropped VSS
+# by 3.2 mV, 0.46% against the partition's 0.4%.
+# These pairs end at the top of the macro row: an M5 obstruction over the
+# band above each, taken away once the grid stands, keeps them clear of
+# release 2.3's north pins.
 set channel_obstructions {}
 if {[info exists ::env(DE_CHANNEL_STRAPS)] && $::env(DE_CHANNEL_STRAPS) && $wide} {
   set strap_pitch 2.06
@@ -55,7 +59,7 @@ if {[info exists ::env(DE_CHANNEL_STRAPS)] && $::env(DE_CHANNEL_STRAPS) && $wide
     foreach end {west east} wanted [list [expr {$rows_west + 0.1}] [expr {$rows_east - 0.1 - $pair_span}]] \
         step [list $m4_pitch [expr {-$m4_pitch}]] {
       set grid_x [grid_pair_near $wanted]
-      if {abs($grid_x - $wanted) <= 0.5 && $grid_x >= $rows_west && $grid_x + $pair_span <= $rows_east} {
+      if {abs($grid_x - $wanted) <= 0.5 && $grid_x >= $rows_west + 0.1 && $grid_x + $pair_span <= $rows_east - 0.1} {
         puts [format "floorplan: channel rows %.3f to %.3f um, %s end on the grid's pair at %.3f um" \
           $rows_west $rows_east $end $grid_x]
         continue
