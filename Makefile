@@ -150,8 +150,13 @@ SYNTH_FOR_AREA := 1
 # column between the pairs, since at the west end the windows missed
 WIDE_CHANNEL_UM ?= 16
 WIDE_COLUMN ?= middle
+# The recovery stage keeps the thresholds of port paths, as in release 3.0:
+# in the layouts of commit 58abf88 it swapped rec_tready's path to ev_pair
+# down to the flow's 15 ps floor, and sign-off, whose port budgets count
+# from another reference register, read -0.13 ps (run 60).
 GRADE_LAYOUT_ENV := $(patsubst PIN_DEF=%,PIN_DEF=$(WIDE_TOP_PIN_DEF),$(GRADE_LAYOUT_ENV)) \
-  BANKS=wide DE_PIN_DEF=$(WIDE_PIN_DEF) WIDE_CHANNEL_UM=$(WIDE_CHANNEL_UM) WIDE_COLUMN=$(WIDE_COLUMN)
+  BANKS=wide DE_PIN_DEF=$(WIDE_PIN_DEF) WIDE_CHANNEL_UM=$(WIDE_CHANNEL_UM) WIDE_COLUMN=$(WIDE_COLUMN) \
+  RECOVERY_KEEP_PORT_PATHS=1
 GRADE_FLOORPLAN_INPUTS := $(patsubst $(RELEASE_1_1_TOP_DEF),$(WIDE_TOP_PIN_DEF),$(GRADE_FLOORPLAN_INPUTS)) \
   wide $(WIDE_PIN_DEF) $(WIDE_CHANNEL_UM) $(WIDE_COLUMN)
 endif
@@ -248,7 +253,8 @@ $(BUILD)/%/5_1_global_route.stamp: $(BUILD)/%/4_cts.odb FORCE
 # power report; it is left empty in the releases' builds
 $(BUILD)/%/final.stamp: $(BUILD)/%/5_1_global_route.odb FORCE
 	@$(STAMP) $@ $< $(call layout_sdc_files,$*) flow/common/*.tcl flow/$*/route.tcl $(POWER_ACTIVITY_$*) -- "$(DONT_USE)" "$(LAYOUT_VT)" \
-	  $(if $(SPARES),edge-keepout setup-margin-15) $(if $(OUTLINE),keep-port-paths north-pin-keepout)
+	  $(if $(SPARES),edge-keepout setup-margin-15) $(if $(OUTLINE),keep-port-paths north-pin-keepout) \
+	  $(if $(BANKS),keep-port-paths)
 
 # the top's later stages also time the partition by its fast view
 $(BUILD)/bioko_dce/4_cts.stamp $(BUILD)/bioko_dce/5_1_global_route.stamp $(BUILD)/bioko_dce/final.stamp: \
