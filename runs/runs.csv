@@ -90,3 +90,16 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 53,2026-12-25,2886749,bioko_dce_4_0,signoff,17.4,0,12.9,0,0,38593,"mended release 4.0: make signoff-4.0 PASS in 100.8 min on 10 threads with --record (earlier releases byte-equal at 1fec6fe, hand-off 4.0 and own checks 4.0 PASS), 101.54 mW against 104.0 mW; flat setup +15.0 ps, hold +12.2 ps, SS 276.6 to 334.7 ps, skew 58.1 ps; --release not applied"
 54,2026-12-25,2886749,ci,place,,,,,,,"CI from a clean clone with an empty home beside run 53: PASS (exit 0) in 22.0 min on 4 cores, over the 20-minute aim"
 55,2026-12-25,f4502ca,ci,place,,,,,,,"CI from a clean clone with an empty home on an otherwise idle machine: PASS (exit 0) in 20.5 min on 4 cores, 0.5 min over the 20-minute aim"
+56,2026-12-25,8a0a386,bioko_de_4_0,route,15.3,0,13.1,0,0,22597,"work-tree layout of the window budget, both levels in 8.7 min on 10 threads; flow figures"
+56,2026-12-25,8a0a386,bioko_dce_4_0,route,15.0,0,13.4,0,0,38593,"work-tree layout of the window budget; 52.8% synthesized"
+57,2026-12-25,a264364,bioko_de_4_0,signoff,21.3,0,12.7,0,0,22597,"release run of 90f7ddf moved to a264364, layouts byte-equal to run 56: SIGNOFF FAIL on ir only, VSS 0.458% (3.2 mV at a leaf clock buffer by the target channel's west grid pair); mutants 27 of 30 (locked bench 26)"
+57,2026-12-25,a264364,bioko_dce_4_0,signoff,1.8,0,13.2,0,2,38593,"release run: SIGNOFF FAIL on routing (2 M5 end-of-line keep-outs by the partition's north edge) and levels; stopped in the own checks"
+58,2026-12-25,90f7ddf,ci,place,,,,,,,"CI from a clean clone with an empty home beside run 57: PASS (exit 0) in 21.3 min on 4 cores"
+59,2026-12-25,58abf88,bioko_de_4_0,route,15.2,0,13.8,0,0,22597,"work-tree layout with the channel ends' own strap pairs, 4 threads: ir check VSS 1.81 mV and VDD_DE 1.91 mV (0.27%)"
+59,2026-12-25,58abf88,bioko_dce_4_0,route,15.0,0,13.8,0,0,38593,"work-tree layout on 4 threads: the top's routing check clean"
+60,2026-12-25,58abf88,bioko_de_4_0,signoff,16.9,0,13.4,0,0,22597,"release run of 58abf88, layouts byte-equal to run 59's: SIGNOFF PASS with --record (27 checks), 62.65 mW, IR 0.27%"
+60,2026-12-25,58abf88,bioko_dce_4_0,signoff,-0.13,-0.13,13.7,0,0,38593,"release run: SIGNOFF FAIL on slack, rec_tready to u_rec_out/ev_pair -0.13 ps at SS in func and sketch after the recovery stage's swaps; stopped in the own checks"
+61,2026-12-25,58abf88,ci,place,,,,,,,"CI from a clean clone with an empty home beside run 60: PASS (exit 0) in 19.9 min on 4 cores"
+62,2026-12-26,e75579a,bioko_de_4_0,signoff,16.9,0,13.4,0,0,22597,"release run of e75579a: SIGNOFF PASS with --record (27 checks), mutants 27 of 30 (locked bench alone 26, 86.7%), 62.65 mW, IR 0.27%"
+62,2026-12-26,e75579a,bioko_dce_4_0,signoff,16.6,0,10.3,0,0,38593,"release run: make signoff-4.0 PASS on 10 threads with --record (earlier releases byte-equal at 1fec6fe, hand-off 4.0 and own checks 4.0 PASS), 101.33 mW against 104.0 mW; flat setup +13.8 ps, hold +10.7 ps, SS 263.6 to 322.9 ps, skew 59.3 ps; --release not applied"
+63,2026-12-26,e75579a,bioko_de_4_0,signoff,16.9,0,13.4,0,0,22597,"--release on run 62's partition layout in the work tree, before run 62's record was committed: every check passed but record (wire length 2.2% over run 53's)"

@@ -98,19 +98,19 @@ bioko_dce_3_0,wire_length_um,398147
 bioko_dce_4_0,bench_busy_end_ns,9090.2
 bioko_dce_4_0,bench_busy_start_ns,8667.86
 bioko_dce_4_0,bench_pair_cycles,2048
-bioko_dce_4_0,cell_area_um2,6934.1
+bioko_dce_4_0,cell_area_um2,6881.6
 bioko_dce_4_0,core_area_um2,38592.7
 bioko_dce_4_0,die_area_um2,38592.7
 bioko_dce_4_0,excepted_endpoints,1128
 bioko_dce_4_0,exceptions,20
-bioko_dce_4_0,hold_slack_ns,0.012912
+bioko_dce_4_0,hold_slack_ns,0.010306
 bioko_dce_4_0,max_delays_ns,15.833
 bioko_dce_4_0,period_ns,0.833
-bioko_dce_4_0,power_mw,101.544
-bioko_dce_4_0,setup_slack_ns,0.017383
+bioko_dce_4_0,power_mw,101.328
+bioko_dce_4_0,setup_slack_ns,0.016599
 bioko_dce_4_0,synth_cells,40160
-bioko_dce_4_0,timed_endpoints,41985
-bioko_dce_4_0,wire_length_um,429872
+bioko_dce_4_0,timed_endpoints,41987
+bioko_dce_4_0,wire_length_um,418946
 bioko_dce_eco,bench_busy_end_ns,10279.2
 bioko_dce_eco,bench_busy_start_ns,9802.04
 bioko_dce_eco,bench_pair_cycles,2048
@@ -205,15 +205,15 @@ bioko_de_3_0,wire_length_um,280729
 bioko_de_4_0,bench_busy_end_ns,9090.2
 bioko_de_4_0,bench_busy_start_ns,8667.86
 bioko_de_4_0,bench_pair_cycles,2048
-bioko_de_4_0,cell_area_um2,3922.46
+bioko_de_4_0,cell_area_um2,3950.36
 bioko_de_4_0,core_area_um2,22597.1
 bioko_de_4_0,die_area_um2,22597.1
 bioko_de_4_0,excepted_endpoints,0
 bioko_de_4_0,exceptions,4
-bioko_de_4_0,hold_slack_ns,0.012154
+bioko_de_4_0,hold_slack_ns,0.01339
 bioko_de_4_0,period_ns,0.833
-bioko_de_4_0,power_mw,62.5316
-bioko_de_4_0,setup_slack_ns,0.018292
-bioko_de_4_0,synth_cells,15114
-bioko_de_4_0,timed_endpoints,27908
-bioko_de_4_0,wire_length_um,249505
+bioko_de_4_0,power_mw,62.647
+bioko_de_4_0,setup_slack_ns,0.016861
+bioko_de_4_0,synth_cells,15182
+bioko_de_4_0,timed_endpoints,27956
+bioko_de_4_0,wire_length_um,254949

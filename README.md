@@ -15,16 +15,15 @@ fakeram7_256x256 macros instead of eight fakeram_256x128 banks, so the block
 has seven SRAMs where releases 1.0 to 3.0 have eleven, and the compare reads
 two macros a cycle instead of four. Its ports, registers, outline, pins and
 bump map are release 2.3's, and it gives release 2.3's records in the same
-order, some of them a few cycles later, except where it mends five
-departures from the Bioko-DCE interface at the ports that releases 1.0 to
-3.0 have, as release 4.0 had when it was first signed off (run 48; see
-Status). Release 3.0 is release 2.3 in a square outline, and release 2.3
+order, some of them a few cycles later, except where it mends departures
+from the Bioko-DCE interface at the ports that releases 1.0 to 3.0 have, as
+release 4.0 had when it was first signed off (run 48; see Status). Release 3.0 is release 2.3 in a square outline, and release 2.3
 is release 2.2's function laid out for lower power.
 Earlier releases ran at 1.06 GHz (1.0 and 1.1), brought the 1.2 GHz grade
 (2.0), spare cells in both levels (2.1), and a status bit made from those
 spares in the metal layers alone (2.2).
 
-![Placed cells of release 4.0: the always-on top (blue) and the VDD_DE partition (green) with its four 256x256 macros in one row, the SRAMs in grey, the partition's outline in white and the spare groups in orange; wires and supply grid left out; drawn from the layouts of run 53](doc/images/bioko_dce_layout_4_0.png)
+![Placed cells of release 4.0: the always-on top (blue) and the VDD_DE partition (green) with its four 256x256 macros in one row, the SRAMs in grey, the partition's outline in white and the spare groups in orange; wires and supply grid left out; drawn from the layouts of run 62](doc/images/bioko_dce_layout_4_0.png)
 
 The placements of earlier releases are drawn in [doc/images](doc/images).
 
@@ -39,7 +38,7 @@ The placements of earlier releases are drawn in [doc/images](doc/images).
 | 2.2 | STATUS bit 4, KEEP_ERROR (Bioko-DCE interface, section Register port), in metal on 2.1's top, a drop-in for 2.1 | `make signoff-2.2`, a metal-only change of 2.1's routed top with 2.1's partition | 152fd46 | 35 | signed off |
 | 2.3 | 2.2's function laid out again for lower power, with a clock gate ahead of each SRAM, a drop-in for 2.2 | `make signoff-2.3`, new layouts of both levels | 3ad6287 | 37 | signed off |
 | 3.0 | release 2.3 in a 196.56 x 196.29 um square outline, not a drop-in | `make signoff-3.0`, new layouts of both levels in the square | 3d39dd5 | 41 | signed off |
-| 4.0 | release 2.3 with its eight buffer banks in four 256x256 macros (seven SRAMs in all), a drop-in for 2.3, with the port mends | `make signoff-4.0`, new layouts of both levels, releases 1.0 to 3.0 rebuilt in the same run at commit 1fec6fe | 2886749 | 53; first signed off without the mends at 8433cb3 in run 48 | signed off, without the release bars (see Status) |
+| 4.0 | release 2.3 with its eight buffer banks in four 256x256 macros (seven SRAMs in all), a drop-in for 2.3, with the port mends and the compare's window budget | `make signoff-4.0`, new layouts of both levels, releases 1.0 to 3.0 rebuilt in the same run at commit 1fec6fe | e75579a | 62; first signed off without the mends at 8433cb3 in run 48, with the port mends but without the budget at 2886749 in run 53 | signed off, without the release bars (see Status) |
 
 The targets and results of releases 1.0 to 3.0 are given with their release
 notes in the Bioko-DCE integration notes, section Releases. Releases 1.0 to
@@ -51,49 +50,47 @@ targets build the mended RTL, which is not laid out or signed off.
 
 ## Targets and results
 
-Release 4.0's figures are from run 53, a clean checkout of commit ff5e80f
+Release 4.0's figures are from run 62, a clean checkout of commit e75579a
 with an empty build folder on 10 threads, which ran `make signoff-4.0` with
-`SIGNOFF_FLAGS=--record`. Commit 2886749 (the port-rule testbench as the
-partition's extra bench and its default list, an empty pending list) was
-pulled into that checkout while it laid out release 4.0, before any step
-read those files. Release 2.3's figures are from run 37. The run records are
+`SIGNOFF_FLAGS=--record`. Release 2.3's figures are from run 37. The run
+records are [runs/31_window_budget.rst](runs/31_window_budget.rst),
 [runs/30_port_mends.rst](runs/30_port_mends.rst),
 [runs/29_release_4_0.rst](runs/29_release_4_0.rst),
 [runs/28_release_4_0_floorplan.rst](runs/28_release_4_0_floorplan.rst) and
 [runs/25_release_2_3.rst](runs/25_release_2_3.rst).
 
-| target | specification | release 4.0, run 53 | release 2.3, run 37 |
+| target | specification | release 4.0, run 62 | release 2.3, run 37 |
 |---|---|---|---|
-| outline, utilization | 232.416 x 166.050 um (1.4:1); 52% to 53% synthesized, placed within 61% | 2.3's outline; 52.8% synthesized (20,362 um2, both levels synthesized for area); floorplan check PASS | 52.9% synthesized (20,410 um2), 59.8% placed |
+| outline, utilization | 232.416 x 166.050 um (1.4:1); 52% to 53% synthesized, placed within 61% | 2.3's outline; 52.8% synthesized (20,371 um2, both levels synthesized for area); floorplan check PASS | 52.9% synthesized (20,410 um2), 59.8% placed |
 | floorplan | 2.3's top floorplan and partition box; the macro row on the partition's south edge, pairs round their channels | four 256x256 in one row, reference pair west and target pair east of a 24.7 um column, 16 um channels (run 43's trial); floorplan check with 4.0's rules PASS, and its fault test (8 cases) | eight 256x128 in one row of four pairs |
-| power at TT, sign-off's window | top with the partition at most 104.0 mW | 101.54 mW (goal met); partition 62.53 mW | 108.28 mW; partition 69.13 mW |
-| function | the Bioko-DCE interface at the ports; 2.3's records and super-features | locked bench passes on the RTL (16 runs) and in sign-off's gate runs; port-rule tests pass on 4.0's copy and 1.0's RTL (`sim-port-rules`, 6 tests); `sim-compare-4.0` equal to 2.3's mended RTL beat for beat, its faults caught; equivalence of both final netlists with 4.0's RTL proved | locked 2.2 bench passes; lockstep against 2.2 finds no difference; equivalence proved |
-| pair time | `bench_pair_cycles` and every pair at most 2,150 | 2,048 in the workload; 2,048 with MIN_COPY 512 and 16,383 and 1,152 with a 1,024-byte reference one byte short of MIN_COPY (`sim-port-rules`); 4,920 on pairings that change diagonal with MIN_COPY 4,096 (`pair_time_diagonal`, a listed miss) | 2,048 in the workload; up to 2,664 with MIN_COPY 512 and 33,817 with MIN_COPY 16,383 (release 1.0's RTL, run 51's tests) |
-| `clk` 0.833 ns, setup at SS | slack at least 0 at both levels and flat | top +17.4 ps, partition +18.3 ps; flat +15.0 ps on the hand-off constraints | top +18.5 ps, partition +11.6 ps; flat +3.3 and +3.6 ps |
-| hold at FF | slack at least 0 at both levels and flat | top +12.9 ps, partition +12.2 ps; flat +12.2 ps on the hand-off constraints | top +9.5 ps, partition +11.0 ps; flat +11.4 and +10.8 ps |
-| insertion delay, skew (flat) | at most 350 ps, 80 ps | SS 276.6 to 334.7 ps, skew 58.1 ps (TT 44.8, FF 39.0) | SS 275.4 to 332.0 ps, skew 56.5 ps |
-| SLVT | at most 28% | 2.19% | 2.60% |
-| static IR at 1.25 x peak | 2.0% top, 0.4% partition | top VDD 1.08%, VSS 1.15%, VDD_DE 0.98%; partition VDD_DE 0.27%, VSS 0.26% | top VDD 1.01%, VSS 1.13%, VDD_DE 1.08%; partition VDD_DE 0.20%, VSS 0.23% |
+| power at TT, sign-off's window | top with the partition at most 104.0 mW | 101.33 mW (goal met); partition 62.65 mW | 108.28 mW; partition 69.13 mW |
+| function | the Bioko-DCE interface at the ports; 2.3's records and super-features | locked bench passes on the RTL (16 runs) and in sign-off's gate runs; port-rule tests pass on 4.0's copy and 1.0's RTL (`sim-port-rules`, 9 tests); `sim-compare-4.0` equal to 2.3's RTL beat for beat, its faults caught; the partition's pair-time bench equal to its model with the window budget, its 7 faults caught; equivalence of both final netlists with 4.0's RTL proved | locked 2.2 bench passes; lockstep against 2.2 finds no difference; equivalence proved |
+| pair time | `bench_pair_cycles` and every pair at most 2,150 | 2,048 in the workload; 2,048 with MIN_COPY 512 and 16,383, and with runs one byte short of MIN_COPY 4,096 to 128 on diagonals of their own; 1,152, the ingest time, with a 1,024-byte reference (`sim-port-rules`); a side free at most 1,849 cycles after its pair event in the partition alone (`sim-pair-time`), against about 1,953 for any contents by the specification | 2,048 in the workload; up to 2,664 with MIN_COPY 512 and 33,817 with MIN_COPY 16,383 (release 1.0's RTL, run 51's tests) |
+| `clk` 0.833 ns, setup at SS | slack at least 0 at both levels and flat | top +16.6 ps, partition +16.9 ps; flat +13.8 ps on the hand-off constraints | top +18.5 ps, partition +11.6 ps; flat +3.3 and +3.6 ps |
+| hold at FF | slack at least 0 at both levels and flat | top +10.3 ps, partition +13.4 ps; flat +10.7 ps on the hand-off constraints | top +9.5 ps, partition +11.0 ps; flat +11.4 and +10.8 ps |
+| insertion delay, skew (flat) | at most 350 ps, 80 ps | SS 263.6 to 322.9 ps, skew 59.3 ps (TT 46.9, FF 40.1) | SS 275.4 to 332.0 ps, skew 56.5 ps |
+| SLVT | at most 28% | 2.10% | 2.60% |
+| static IR at 1.25 x peak | 2.0% top, 0.4% partition | top VDD 1.01%, VSS 1.12%, VDD_DE 0.98%; partition VDD_DE 0.27%, VSS 0.26% | top VDD 1.01%, VSS 1.13%, VDD_DE 1.08%; partition VDD_DE 0.20%, VSS 0.23% |
 | drop-in | 2.3's outline, partition box and pins, pins, pin order and bump map | frozen tables of both levels PASS against 2.3's routed layouts (built at 1fec6fe); drop-in check against 2.3's abstract and bump map | frozen tables and drop-in check against 2.2 PASS |
 | spares | 2.1's plan in both levels, with spare reset flops on `reg_clk` | top 48 groups, 824 cells (1.82%), 4 `reg_clk` flops within 16.3 um of every `reg_clk` register; partition 36 groups, 612 cells (2.91%); spare check PASS after the tree and at the end, and its fault tests | top 48 groups, 824 cells; partition 36 groups, 612 cells |
 | scan, four-state, reset sweeps | pass on the final netlists | 26 chains shift through 2,048 cycles; four-state reset and power-cycle runs pass; register-port reset sweeps pass at 0.833 and 0.79 ns on RTL and final netlists, with no `reg_ack` inside `rst_n`, and their fault run fails | the same |
 | hand-off views | 2.3's views, the spare list and the bump map | built by `make handoff RELEASE=4.0 GRADE=1200 SPARES=1 POWER=1 BANKS=wide` and checked (PASS) | 17 views and the spare list |
 | earlier releases | 1.0 to 3.0 rebuild byte-equal in the release run | 36 synthesized and final netlists and final DEFs equal to the hashes of runs 37 and 41, built at commit 1fec6fe (`make earlier-releases`) | 1.0 to 2.2, 19 files equal to run 35's |
-| sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS `bioko_de_4_0` (27 checks) and `bioko_dce_4_0` (30 checks) with `--record`; mutants 27 of 30 (the locked bench alone 83.3%) and 28 of 30; coverage of lines 100% and 98.9%, of branches 99.6% and 98.9%; `--release` not met (see Status) | SIGNOFF PASS, 28 and 31 checks with `--release` |
+| sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS `bioko_de_4_0` (27 checks) and `bioko_dce_4_0` (30 checks) with `--record`; mutants 27 of 30 (the locked bench alone 26, 86.7%) and 29 of 30; coverage of lines 100% and 98.5%, of branches 99.6% and 98.6%; `--release` not applied (see Status) | SIGNOFF PASS, 28 and 31 checks with `--release` |
 
 ## Status
 
-Release 4.0 with the port mends is signed off without the release bars.
-Run 53, a clean checkout with an empty build folder, ended
-`signoff-4.0: PASS`: SIGNOFF PASS on `bioko_de_4_0` and `bioko_dce_4_0`,
-releases 1.0 to 3.0 rebuilt byte-equal, the hand-off check and every own
-check passing, and `signoff/pending` is empty. `--release` was not applied,
-since its bars count the locked bench alone, which catches 25 of the
-partition's 30 mutants (83.3% against 85%). Release 4.0 as first signed off
-(run 48, commit 8433cb3, with `--release`) and releases 2.3 and 3.0 (runs
-37 and 41) stay signed off as built at their commits; their open items and
-the weaknesses of earlier releases are listed in the integration notes,
-section Known weaknesses, and hold for 4.0 unless named here.
+Release 4.0 with the port mends and the compare's window budget is signed
+off without the release bars. Run 62, a clean checkout with an empty build
+folder, ended `signoff-4.0: PASS`: SIGNOFF PASS on `bioko_de_4_0` and
+`bioko_dce_4_0`, releases 1.0 to 3.0 rebuilt byte-equal, the hand-off check
+and every own check passing, and `signoff/pending` is empty. `--release`
+was not applied in that run (see below). Release 4.0 as first signed off
+(run 48, commit 8433cb3, with `--release`), release 4.0 with the port mends
+(run 53, commit 2886749) and releases 2.3 and 3.0 (runs 37 and 41) stay
+signed off as built at their commits; their open items and the weaknesses
+of earlier releases are listed in the integration notes, section Known
+weaknesses, and hold for 4.0 unless named here.
 
 The port mends remove five departures from the Bioko-DCE interface that
 releases 1.0 to 3.0 and release 4.0 as first signed off have: a chunk whose
@@ -101,32 +98,36 @@ first beat is taken at the first edge after `pm_sleep_ack` falls was not
 buffered, a register access performed just before `rst_n` was acknowledged
 inside the reset and lost, beats were taken while the sketch queue held
 stalled words, a pair with a large MIN_COPY took up to 33,817 cycles, and a
-CUT_MASK write could reach a chunk whose first beat came before it. They
-are in the shared RTL and every release's patches, so this tree's targets
-of releases 1.0 to 3.0 build mended RTL that is not laid out or signed off.
-No ECO was needed: both levels of release 4.0 were laid out again. Release
-1.1's ECO (`eco/`) and release 2.2's metal change (`eco/keep_error/`) run on
-the layouts of releases 1.0 and 2.1 as signed off, at commit 1fec6fe, inside
-`make earlier-releases`, and nowhere in this tree's build or CI.
+CUT_MASK write could reach a chunk whose first beat came before it. The
+window budget (commit 8a0a386) removes the rest of the fourth: a target
+whose pairings lay on diagonals of their own, each with a rejected run just
+short of MIN_COPY, still took up to 5,450 cycles a pair at MIN_COPY 4,096
+(5,418 on release 1.0). A target's pairings now read at most 768 windows
+(Bioko-DCE interface, section Compare and extend), and every pair takes at
+most 2,150 cycles at any contents and MIN_COPY. Both are in the shared RTL
+and every release's patches, so this tree's targets of releases 1.0 to 3.0
+build RTL that is not laid out or signed off. No ECO was needed: both
+levels of release 4.0 were laid out again. Release 1.1's ECO (`eco/`) and
+release 2.2's metal change (`eco/keep_error/`) run on the layouts of
+releases 1.0 and 2.1 as signed off, at commit 1fec6fe, inside `make
+earlier-releases`, and nowhere in this tree's build or CI.
 
 Open in release 4.0:
 
-- The release bars: the partition's locked bench catches 25 of 30 mutants.
-  Two survivors lie in the compare's early end and change no record:
-  `fwd_limit[3]` stuck at 1 in `reach_short` (only the pair time; the
-  port-rule test `pair_time_short_reach` catches it, 4,731 cycles against
-  2,150) and `setup` without reset (nothing after a reset; proved
-  equivalent by the command in some runs and undecided in others). The
-  others are `order_first` and `item_head_valid` without reset and
-  `primed` stuck at 1, as in run 48
-  ([tests/mutants](tests/mutants/README.rst)).
-- Pairings that change diagonal can still extend a rejected run again: a
-  128-byte block repeated in reference and target with MIN_COPY 4,096
-  takes 4,920 cycles a pair on release 4.0 and 4,888 on release 1.0
-  (`sim-port-rules PORT_RULES_TESTS=pair_time_diagonal`, a listed miss).
-  For any contents the pair time holds for MIN_COPY up to about 58 (90
-  before release 4.0), and for any MIN_COPY when the pairings keep one
-  diagonal (Bioko-DCE specification, section Throughput).
+- The release bars were not applied by run 62. The partition's locked
+  bench now catches 26 of its 30 mutants (86.7%, at least 85% at a
+  release); the survivors are `order_first` and `item_head_valid` without
+  reset, `primed` stuck at 1, and `fwd_limit[3]` stuck at 1 in
+  `reach_short`, which changes only the compare's time and which the
+  port-rule test `pair_time_short_reach` catches (1,465 cycles a pair
+  against the 1,152 of ingest). The figures that `--release` compares with
+  `runs/signoff.csv` were recorded by run 62.
+- A target whose pairings would read more than 768 windows gives fewer
+  copies than the rule without a budget, since its later pairings are
+  dropped. No MIN_COPY of 48 or less can reach the budget, and no run of
+  the locked bench does (at most 513 windows a target); only the port-rule
+  tests reach it, so the top's coverage, which counts the locked bench,
+  leaves the budget's lines (98.5% of lines).
 - At 8 lanes the ingest queue's second stage is no longer reached, since
   `in_tready` now follows `grp_ready`: its shift and stage-1 paths are
   eight of the nine points that the top's coverage leaves (the ninth is
@@ -148,15 +149,16 @@ Open in release 4.0:
   identical pair ends that way.
 - The bump map is 2.3's, whose east column's pads reach 0.584 um past the
   outline, so the hand-off check holds the pads by their centres.
-- CI takes 20.5 minutes, over its 20-minute aim: a clean clone of f4502ca
-  with an empty home passed (exit 0) on four cores of an otherwise idle
-  machine (run 55), and one of 2886749 took 22.0 minutes beside the
-  release run (run 54). Before the mends it took 19.5 minutes (run 49).
+- CI took 19.9 minutes for 58abf88, a clean clone with an empty home on
+  four cores beside the release run 60 (run 61, exit 0), within its
+  20-minute aim, and 21.3 minutes for 90f7ddf beside run 57 (run 58). The
+  figure moves by about a minute with what else the machine runs.
 
 RTL freeze: commit 2f1efa3. A later RTL change needs a reason from a report,
 a review or a failing test; release 4.0's change is the patch of `wide_4_0`,
-on a copy, and the port mends of the shared RTL (e0fd161) answer the
-port-rule tests, which failed before them (812ae23).
+on a copy, the port mends of the shared RTL (e0fd161) answer the port-rule
+tests, which failed before them (812ae23), and the window budget (8a0a386)
+answers `pair_time_near_min_copy`, which failed before it.
 
 ## Building and testing
 
