@@ -168,7 +168,16 @@ it was. ``--release`` was not applied, since the figures that it compares
 with ``runs/signoff.csv`` were those of run 53 until this run recorded its
 own. A ``--release`` run of the partition on the same layouts in the work
 tree (run 63), before the new record, passed every check but ``record``
-(``wire_length_um: 2.5495e+05, recorded as 2.495e+05``).
+(``wire_length_um: 2.5495e+05, recorded as 2.495e+05``). With run 62's
+figures in ``runs/signoff.csv`` run 63 then applied ``--release`` to both
+levels on the same layouts::
+
+  SIGNOFF PASS bioko_de_4_0: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS bioko_dce_4_0: 32 passed; not applicable: antenna, rebuilt
+
+The first try of the top ran beside the partition's and errored in power and
+ir, which read the partition's report while that run was rewriting it; the
+top was then run again alone.
 
 .. list-table:: Release 4.0, run 53 against run 62
    :header-rows: 1

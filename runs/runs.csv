@@ -102,4 +102,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 61,2026-12-25,58abf88,ci,place,,,,,,,"CI from a clean clone with an empty home beside run 60: PASS (exit 0) in 19.9 min on 4 cores"
 62,2026-12-26,e75579a,bioko_de_4_0,signoff,16.9,0,13.4,0,0,22597,"release run of e75579a: SIGNOFF PASS with --record (27 checks), mutants 27 of 30 (locked bench alone 26, 86.7%), 62.65 mW, IR 0.27%"
 62,2026-12-26,e75579a,bioko_dce_4_0,signoff,16.6,0,10.3,0,0,38593,"release run: make signoff-4.0 PASS on 10 threads with --record (earlier releases byte-equal at 1fec6fe, hand-off 4.0 and own checks 4.0 PASS), 101.33 mW against 104.0 mW; flat setup +13.8 ps, hold +10.7 ps, SS 263.6 to 322.9 ps, skew 59.3 ps; --release not applied"
-63,2026-12-26,e75579a,bioko_de_4_0,signoff,16.9,0,13.4,0,0,22597,"--release on run 62's partition layout in the work tree, before run 62's record was committed: every check passed but record (wire length 2.2% over run 53's)"
+63,2026-12-26,e75579a,bioko_de_4_0,signoff,16.9,0,13.4,0,0,22597,"--release on run 62's layouts in the work tree: first every check passed but record (wire length 2.2% over run 53's figure); with run 62's figures recorded, SIGNOFF PASS (29 checks)"
+63,2026-12-26,e75579a,bioko_dce_4_0,signoff,16.6,0,10.3,0,0,38593,"--release on run 62's layouts in the work tree: SIGNOFF PASS (32 checks), after a first try beside the partition's run errored in power and ir on the partition's report being rewritten"

@@ -38,7 +38,7 @@ The placements of earlier releases are drawn in [doc/images](doc/images).
 | 2.2 | STATUS bit 4, KEEP_ERROR (Bioko-DCE interface, section Register port), in metal on 2.1's top, a drop-in for 2.1 | `make signoff-2.2`, a metal-only change of 2.1's routed top with 2.1's partition | 152fd46 | 35 | signed off |
 | 2.3 | 2.2's function laid out again for lower power, with a clock gate ahead of each SRAM, a drop-in for 2.2 | `make signoff-2.3`, new layouts of both levels | 3ad6287 | 37 | signed off |
 | 3.0 | release 2.3 in a 196.56 x 196.29 um square outline, not a drop-in | `make signoff-3.0`, new layouts of both levels in the square | 3d39dd5 | 41 | signed off |
-| 4.0 | release 2.3 with its eight buffer banks in four 256x256 macros (seven SRAMs in all), a drop-in for 2.3, with the port mends and the compare's window budget | `make signoff-4.0`, new layouts of both levels, releases 1.0 to 3.0 rebuilt in the same run at commit 1fec6fe | e75579a | 62; first signed off without the mends at 8433cb3 in run 48, with the port mends but without the budget at 2886749 in run 53 | signed off, without the release bars (see Status) |
+| 4.0 | release 2.3 with its eight buffer banks in four 256x256 macros (seven SRAMs in all), a drop-in for 2.3, with the port mends and the compare's window budget | `make signoff-4.0`, new layouts of both levels, releases 1.0 to 3.0 rebuilt in the same run at commit 1fec6fe | e75579a | 62, and 63 with the release bars; first signed off without the mends at 8433cb3 in run 48, with the port mends but without the budget at 2886749 in run 53 | signed off, with the release bars |
 
 The targets and results of releases 1.0 to 3.0 are given with their release
 notes in the Bioko-DCE integration notes, section Releases. Releases 1.0 to
@@ -76,16 +76,17 @@ records are [runs/31_window_budget.rst](runs/31_window_budget.rst),
 | scan, four-state, reset sweeps | pass on the final netlists | 26 chains shift through 2,048 cycles; four-state reset and power-cycle runs pass; register-port reset sweeps pass at 0.833 and 0.79 ns on RTL and final netlists, with no `reg_ack` inside `rst_n`, and their fault run fails | the same |
 | hand-off views | 2.3's views, the spare list and the bump map | built by `make handoff RELEASE=4.0 GRADE=1200 SPARES=1 POWER=1 BANKS=wide` and checked (PASS) | 17 views and the spare list |
 | earlier releases | 1.0 to 3.0 rebuild byte-equal in the release run | 36 synthesized and final netlists and final DEFs equal to the hashes of runs 37 and 41, built at commit 1fec6fe (`make earlier-releases`) | 1.0 to 2.2, 19 files equal to run 35's |
-| sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS `bioko_de_4_0` (27 checks) and `bioko_dce_4_0` (30 checks) with `--record`; mutants 27 of 30 (the locked bench alone 26, 86.7%) and 29 of 30; coverage of lines 100% and 98.5%, of branches 99.6% and 98.6%; `--release` not applied (see Status) | SIGNOFF PASS, 28 and 31 checks with `--release` |
+| sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS `bioko_de_4_0` (27 checks) and `bioko_dce_4_0` (30 checks) with `--record`; mutants 27 of 30 (the locked bench alone 26, 86.7%) and 29 of 30; coverage of lines 100% and 98.5%, of branches 99.6% and 98.6%; SIGNOFF PASS with `--release` on both levels (run 63, same layouts, work tree) | SIGNOFF PASS, 28 and 31 checks with `--release` |
 
 ## Status
 
 Release 4.0 with the port mends and the compare's window budget is signed
-off without the release bars. Run 62, a clean checkout with an empty build
+off with the release bars. Run 62, a clean checkout with an empty build
 folder, ended `signoff-4.0: PASS`: SIGNOFF PASS on `bioko_de_4_0` and
 `bioko_dce_4_0`, releases 1.0 to 3.0 rebuilt byte-equal, the hand-off check
-and every own check passing, and `signoff/pending` is empty. `--release`
-was not applied in that run (see below). Release 4.0 as first signed off
+and every own check passing, and `signoff/pending` is empty. Run 63 then ran
+the command with `--release` on the same layouts in the work tree, against
+run 62's recorded figures: SIGNOFF PASS on both levels. Release 4.0 as first signed off
 (run 48, commit 8433cb3, with `--release`), release 4.0 with the port mends
 (run 53, commit 2886749) and releases 2.3 and 3.0 (runs 37 and 41) stay
 signed off as built at their commits; their open items and the weaknesses
@@ -114,14 +115,12 @@ earlier-releases`, and nowhere in this tree's build or CI.
 
 Open in release 4.0:
 
-- The release bars were not applied by run 62. The partition's locked
-  bench now catches 26 of its 30 mutants (86.7%, at least 85% at a
-  release); the survivors are `order_first` and `item_head_valid` without
+- The partition's locked bench catches 26 of its 30 mutants (86.7%, at
+  least 85% at a release); the survivors are `order_first` and `item_head_valid` without
   reset, `primed` stuck at 1, and `fwd_limit[3]` stuck at 1 in
   `reach_short`, which changes only the compare's time and which the
   port-rule test `pair_time_short_reach` catches (1,465 cycles a pair
-  against the 1,152 of ingest). The figures that `--release` compares with
-  `runs/signoff.csv` were recorded by run 62.
+  against the 1,152 of ingest).
 - A target whose pairings would read more than 768 windows gives fewer
   copies than the rule without a budget, since its later pairings are
   dropped. No MIN_COPY of 48 or less can reach the budget, and no run of
