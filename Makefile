@@ -70,6 +70,18 @@ RTL_FILES := $(foreach file,$(RTL_FILES),$(wildcard $(file)))
 RTL_FILES_bioko_de := $(RTL_FILES)
 RTL_FILES_bioko_dce := $(RTL_FILES)
 
+# release 1.0
+# The outline and partition box are those of the frozen RTL, which every
+# release of the grade keeps as well. With the default synthesis both
+# levels' contents are 20,459 um2, over 53% of that outline (20,454 um2), so
+# release 1.0 is synthesized for area, as release 4.0 is.
+FREEZE_OUTLINE_UM := 232.416 166.050 197.856 114.210
+ifeq ($(GRADE),)
+SYNTH_FOR_AREA := 1
+GRADE_LAYOUT_ENV = OUTLINE_UM="$(FREEZE_OUTLINE_UM)"
+GRADE_FLOORPLAN_INPUTS = -- "$(FREEZE_OUTLINE_UM)"
+endif
+
 # release 2.0 sources and constraints
 # The grade builds from release 1.1's sources (the patches in eco/ applied to
 # a copy) and its own patches in grade_1200/, each named for the timing
@@ -107,7 +119,7 @@ LAYOUT_SDC_bioko_de := constraints/grade_1200/bioko_de.func.sdc
 LAYOUT_SDC_bioko_dce := constraints/grade_1200/bioko_dce.func.sdc constraints/bioko_dce.async.sdc
 # the outline and partition box of release 1.x, and release 1.1's top pins
 RELEASE_1_1_TOP_DEF := build/eco/bioko_dce/final.def
-GRADE_OUTLINE_UM := 232.416 166.050 197.856 114.210
+GRADE_OUTLINE_UM := $(FREEZE_OUTLINE_UM)
 # and the isolation clamps kept from repair, which renamed two of them
 GRADE_LAYOUT_ENV = OUTLINE_UM="$(GRADE_OUTLINE_UM)" PIN_DEF=$(RELEASE_1_1_TOP_DEF) KEEP_CLAMPS=1 \
   $(if $(SPARES),SPARES=1 ROUTE_EDGE_KEEPOUT=1 ROUTE_SETUP_MARGIN_PS=15 DE_CHANNEL_STRAPS=1) \
