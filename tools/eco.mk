@@ -3,13 +3,13 @@
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES_bioko_dce))
 
 $(ECO_DIR)/bioko_dce/1_synth.stamp: $(ECO_DESIGN) FORCE
-	@$(STAMP) $@ $(ECO_RTL_FILES) $(call sdc_files,bioko_dce) tools/synth.tcl -- "$(VT)" "$(SYNTH_DONT_USE)" "$(CLOCK_GATE)"
+	@$(STAMP) $@ $(ECO_RTL_FILES) $(call sdc_files,bioko_dce) tools/synth.tcl -- "$(VT)" "$(SYNTH_DONT_USE)" "$(CLOCK_GATE)" $(if $(SYNTH_OPTIONS),"$(SYNTH_OPTIONS)")
 
 $(ECO_DIR)/bioko_dce/1_synth.v: $(ECO_DIR)/bioko_dce/1_synth.stamp
 	mkdir -p $(@D)
 	SYNTH_TOP=bioko_dce SYNTH_OUT=$(@D) SYNTH_LIBS="$(SYNTH_SS_LIBS) $(call macro_libs,bioko_dce)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_BLACKBOX=bioko_de \
-	  SYNTH_SDC=$(SDC_bioko_dce) SYNTH_SOURCES="$(ECO_RTL_FILES)" THREADS=$(THREADS) \
+	  SYNTH_SDC=$(SDC_bioko_dce) SYNTH_SOURCES="$(ECO_RTL_FILES)" SYNTH_OPTIONS="$(SYNTH_OPTIONS)" THREADS=$(THREADS) \
 	  $(GATESYN) tools/synth.tcl > $(@D)/1_synth.log 2>&1 || (tail -40 $(@D)/1_synth.log; exit 1)
 	grep -E 'FLOW-04[0-6]|PROOF-001|SEQ-011' $(@D)/1_synth.log || true
 
