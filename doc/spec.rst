@@ -1069,7 +1069,7 @@ The macros take 11,235.8 um2 in the partition (eight of 16.72 x 84 um) and
 Outline
 ~~~~~~~
 
-The flow derives the outline from the two synthesized netlists
+The outline follows from the two synthesized netlists of the frozen RTL
 (``flow/common/outline.tcl``). The contents are the cell and macro areas of
 both levels. The core area is the contents over 0.53. The width is
 ``sqrt(1.4 x area)`` rounded up to 0.432 um (a multiple of the site and of the
@@ -1080,6 +1080,13 @@ At the frozen RTL the flow printed ``core 232.416 x 166.050 um (38593 um2 for
 20387 um2 of contents), partition 197.856 x 114.210 um at x 34.560``. The
 aspect ratio is 1.400 and the contents fill 52.8% of the core; the rounding
 to the grids can only lower the utilization.
+
+The Makefile gives the flow this outline and partition box
+(``OUTLINE_UM``) for release 1.0 and every later release but 3.0, so a later
+RTL change must fit in 53% of 38,592.7 um2, which is 20,454 um2 of contents.
+This tree's RTL, with the port mends and the window budget, gives 20,459 um2
+at the default synthesis and 20,295 um2 (52.6%) synthesized for area, which
+release 1.0's build uses.
 
 Partition region
 ~~~~~~~~~~~~~~~~

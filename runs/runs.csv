@@ -104,3 +104,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 62,2026-12-26,e75579a,bioko_dce_4_0,signoff,16.6,0,10.3,0,0,38593,"release run: make signoff-4.0 PASS on 10 threads with --record (earlier releases byte-equal at 1fec6fe, hand-off 4.0 and own checks 4.0 PASS), 101.33 mW against 104.0 mW; flat setup +13.8 ps, hold +10.7 ps, SS 263.6 to 322.9 ps, skew 59.3 ps; --release not applied"
 63,2026-12-26,e75579a,bioko_de_4_0,signoff,16.9,0,13.4,0,0,22597,"--release on run 62's layouts in the work tree: first every check passed but record (wire length 2.2% over run 53's figure); with run 62's figures recorded, SIGNOFF PASS (29 checks)"
 63,2026-12-26,e75579a,bioko_dce_4_0,signoff,16.6,0,10.3,0,0,38593,"--release on run 62's layouts in the work tree: SIGNOFF PASS (32 checks), after a first try beside the partition's run errored in power and ir on the partition's report being rewritten"
+64,2026-12-26,26079b6,bioko_dce,final,,,,,,38727,"make final in the work tree at 26079b6's sources: the floorplan took 232.848 x 166.320 um from 20459 um2 of synthesized contents, over the 38600 um2 die goal; later figures of this layout not kept"
+65,2026-12-26,51eddfe,bioko_de,signoff,23.5,0,13.3,0,0,22597,"make signoff on a clean checkout with --record, release 1.0 with the mended RTL synthesized for area: SIGNOFF PASS (26 checks), mutants 26 of 30, 71.08 mW, IR 0.26%"
+65,2026-12-26,51eddfe,bioko_dce,signoff,33.6,0,8.0,0,0,38593,"make signoff PASS in 41.2 min on 8 threads with --record, in the frozen RTL's outline: SIGNOFF PASS (28 checks, die 38593 um2, 1124 excepted endpoints), hand-off and own checks PASS; flat setup +24.5 ps, hold +10.1 ps; SS insertion 294.5 to 344.2 ps, skew 49.7 ps; 114.2 mW"

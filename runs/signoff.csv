@@ -2,19 +2,19 @@ name,figure,value
 bioko_dce,bench_busy_end_ns,10279.2
 bioko_dce,bench_busy_start_ns,9802.04
 bioko_dce,bench_pair_cycles,2048
-bioko_dce,cell_area_um2,7017.03
+bioko_dce,cell_area_um2,6997.51
 bioko_dce,core_area_um2,38592.7
 bioko_dce,die_area_um2,38592.7
-bioko_dce,excepted_endpoints,1116
+bioko_dce,excepted_endpoints,1124
 bioko_dce,exceptions,20
-bioko_dce,hold_slack_ns,0.011768
+bioko_dce,hold_slack_ns,0.008033
 bioko_dce,max_delays_ns,15.943
 bioko_dce,period_ns,0.943
-bioko_dce,power_mw,113.672
-bioko_dce,setup_slack_ns,0.016685
-bioko_dce,synth_cells,41968
-bioko_dce,timed_endpoints,41522
-bioko_dce,wire_length_um,446121
+bioko_dce,power_mw,114.217
+bioko_dce,setup_slack_ns,0.033554
+bioko_dce,synth_cells,40349
+bioko_dce,timed_endpoints,41702
+bioko_dce,wire_length_um,428157
 bioko_dce_1200,bench_busy_end_ns,9089.36
 bioko_dce_1200,bench_busy_start_ns,8667.86
 bioko_dce_1200,bench_pair_cycles,2048
@@ -130,18 +130,18 @@ bioko_dce_eco,wire_length_um,446122
 bioko_de,bench_busy_end_ns,10279.2
 bioko_de,bench_busy_start_ns,9802.04
 bioko_de,bench_pair_cycles,2048
-bioko_de,cell_area_um2,3727.87
+bioko_de,cell_area_um2,3697.07
 bioko_de,core_area_um2,22597.1
 bioko_de,die_area_um2,22597.1
 bioko_de,excepted_endpoints,0
 bioko_de,exceptions,4
-bioko_de,hold_slack_ns,0.011636
+bioko_de,hold_slack_ns,0.013336
 bioko_de,period_ns,0.943
-bioko_de,power_mw,70.621
-bioko_de,setup_slack_ns,0.044524
-bioko_de,synth_cells,13982
-bioko_de,timed_endpoints,27234
-bioko_de,wire_length_um,239523
+bioko_de,power_mw,71.0753
+bioko_de,setup_slack_ns,0.023501
+bioko_de,synth_cells,14138
+bioko_de,timed_endpoints,27298
+bioko_de,wire_length_um,250829
 bioko_de_1200,bench_busy_end_ns,9089.36
 bioko_de_1200,bench_busy_start_ns,8667.86
 bioko_de_1200,bench_pair_cycles,2048

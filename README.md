@@ -46,14 +46,19 @@ notes in the Bioko-DCE integration notes, section Releases. Releases 1.0 to
 mends: `make earlier-releases` unpacks it into `build/released/src` and
 rebuilds them there, where each release's own target, release 1.1's ECO and
 release 2.2's metal change included, can also be run. In this tree their
-targets build the mended RTL, which is not laid out or signed off.
+targets build the mended RTL. `make signoff` builds release 1.0's levels
+from it, in release 1.0's outline with both levels synthesized for area, and
+is signed off (run 65, commit 51eddfe). The targets of releases 1.1 to 3.0
+with the mended RTL have not been signed off.
 
 ## Targets and results
 
 Release 4.0's figures are from run 62, a clean checkout of commit e75579a
 with an empty build folder on 10 threads, which ran `make signoff-4.0` with
-`SIGNOFF_FLAGS=--record`. Release 2.3's figures are from run 37. The run
-records are [runs/31_window_budget.rst](runs/31_window_budget.rst),
+`SIGNOFF_FLAGS=--record`. Release 2.3's figures are from run 37, and those
+of release 1.0 with the mended RTL from run 65. The run records are
+[runs/32_release_1_0_outline.rst](runs/32_release_1_0_outline.rst),
+[runs/31_window_budget.rst](runs/31_window_budget.rst),
 [runs/30_port_mends.rst](runs/30_port_mends.rst),
 [runs/29_release_4_0.rst](runs/29_release_4_0.rst),
 [runs/28_release_4_0_floorplan.rst](runs/28_release_4_0_floorplan.rst) and
@@ -107,7 +112,8 @@ short of MIN_COPY, still took up to 5,450 cycles a pair at MIN_COPY 4,096
 (Bioko-DCE interface, section Compare and extend), and every pair takes at
 most 2,150 cycles at any contents and MIN_COPY. Both are in the shared RTL
 and every release's patches, so this tree's targets of releases 1.0 to 3.0
-build RTL that is not laid out or signed off. No ECO was needed: both
+build the mended RTL, of which only `make signoff` (release 1.0's levels)
+is signed off (run 65). No ECO was needed: both
 levels of release 4.0 were laid out again. Release 1.1's ECO (`eco/`) and
 release 2.2's metal change (`eco/keep_error/`) run on the layouts of
 releases 1.0 and 2.1 as signed off, at commit 1fec6fe, inside `make
@@ -192,7 +198,7 @@ the release.
 
 | target | release and what it adds | time |
 |---|---|---|
-| `make signoff` | 1.0: every level to GDS (about 4 minutes on 8 threads), the hand-off views (`make handoff`, into `build/handoff`) and the own checks (`make own-checks`) | about 35 minutes |
+| `make signoff` | 1.0 with this tree's RTL, in release 1.0's outline with both levels synthesized for area: every level to GDS (about 4 minutes on 8 threads), the hand-off views (`make handoff`, into `build/handoff`) and the own checks (`make own-checks`) | about 41 minutes on 8 threads |
 | `make signoff-eco` | 1.1 on 1.0's layouts: the patched copy and its synthesis, the ECO stage (`make eco`, into `build/eco`), the hand-off views (`make handoff RELEASE=1.1`, into `build/handoff_1.1`) and the own checks on the ECO's top | about 45 minutes |
 | `make signoff-2.0` | 2.0: release 1.1's layouts and hand-off views, which the grade is held to, the grade's layouts with `GRADE=1200` in `build/grade_1200` (about 10 minutes on 12 threads), `bioko_de_1200` and `bioko_dce_1200`, the hand-off views (`make handoff RELEASE=2.0 GRADE=1200`, into `build/handoff_2.0`) and `make own-checks-2.0 GRADE=1200` | about 52 minutes on 12 threads |
 | `make signoff-2.1` | 2.1: release 1.1's top, release 2.0's layouts and hand-off views, 2.1's layouts with `GRADE=1200 SPARES=1` in `build/grade_1200_spares`, `bioko_de_2_1` and `bioko_dce_2_1`, the hand-off views with the spare list (`make handoff RELEASE=2.1 GRADE=1200 SPARES=1`, into `build/handoff_2.1`) and `make own-checks-2.1 GRADE=1200 SPARES=1` | about 68 minutes on 12 threads |
