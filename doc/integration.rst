@@ -1854,7 +1854,7 @@ mends (see Release notes from 2.3 to 4.0). The shared RTL and every
 release's patches now carry the mends, so this tree's targets of releases
 1.0 to 3.0 build the mended RTL. ``make signoff`` lays out release 1.0's
 levels from it, in release 1.0's outline with both levels synthesized for
-area, and signs them off (run 65). The other targets' builds with the
+area, and signs them off (runs 65 and 66). The other targets' builds with the
 mended RTL have not been signed off. The releases as
 signed off, with release 1.1's ECO and release 2.2's metal change, are
 built at commit 1fec6fe: ``make earlier-releases`` unpacks that commit into

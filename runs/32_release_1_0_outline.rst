@@ -1,5 +1,5 @@
-Runs 64 and 65: release 1.0's outline with the mended RTL
-==========================================================
+Runs 64 to 67: release 1.0's outline with the mended RTL
+========================================================
 
 ``make signoff`` builds release 1.0's two levels from this tree's RTL, which
 carries the port mends and the compare's window budget. On a clean checkout
@@ -17,7 +17,10 @@ floorplan printed the grown outline::
 
 Run 65 ran ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a clean
 checkout of commit 51eddfe with an empty build folder on 8 threads. It ended
-``signoff: PASS`` in 41.2 minutes.
+``signoff: PASS`` in 41.2 minutes. Run 66 ran ``make signoff`` without
+flags on a clean checkout of commit 9ae82c6, which holds run 65's record,
+and ended ``signoff: PASS`` in 41.0 minutes with the record compared. Run
+67 was CI.
 
 Cause
 -----
@@ -108,10 +111,23 @@ The goals were ``die_area_um2`` at 38,593 (at most 38,600) and
 ``bench_pair_cycles`` at 2,048 (at most 2,150). The partition gave SIGNOFF
 PASS with 26 checks, and the hand-off check and every own check passed.
 
-Not run or not compared
------------------------
+Run 66 compared every recorded figure::
 
-Run 65 wrote the record and did not compare it, and the lock check was not
-applicable in the clean checkout. The targets of releases 1.1 to 3.0 with
-the mended RTL were not run. The SS insertion delay of 344.2 ps leaves
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS bioko_de: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS bioko_dce: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  signoff: PASS
+
+Its final DEFs of both levels are byte-equal to run 65's and to the work
+tree's layouts. CI (run 67, a clean clone of 9ae82c6 with an empty home on
+4 cores beside run 66) passed in 19.7 minutes.
+
+Not run
+-------
+
+The lock check is not applicable in a clean checkout; ``signoff lock`` in
+the work tree at 9ae82c6 gave LOCK PASS. The targets of releases 1.1 to 3.0
+with the mended RTL were not run. The SS insertion delay of 344.2 ps leaves
 5.8 ps below the 350 ps target.

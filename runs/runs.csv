@@ -107,3 +107,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 64,2026-12-26,26079b6,bioko_dce,final,,,,,,38727,"make final in the work tree at 26079b6's sources: the floorplan took 232.848 x 166.320 um from 20459 um2 of synthesized contents, over the 38600 um2 die goal; later figures of this layout not kept"
 65,2026-12-26,51eddfe,bioko_de,signoff,23.5,0,13.3,0,0,22597,"make signoff on a clean checkout with --record, release 1.0 with the mended RTL synthesized for area: SIGNOFF PASS (26 checks), mutants 26 of 30, 71.08 mW, IR 0.26%"
 65,2026-12-26,51eddfe,bioko_dce,signoff,33.6,0,8.0,0,0,38593,"make signoff PASS in 41.2 min on 8 threads with --record, in the frozen RTL's outline: SIGNOFF PASS (28 checks, die 38593 um2, 1124 excepted endpoints), hand-off and own checks PASS; flat setup +24.5 ps, hold +10.1 ps; SS insertion 294.5 to 344.2 ps, skew 49.7 ps; 114.2 mW"
+66,2026-12-26,9ae82c6,bioko_de,signoff,23.5,0,13.3,0,0,22597,"make signoff on a clean checkout with run 65's record: SIGNOFF PASS (27 checks, record 17 of 17); DEFs byte-equal to run 65"
+66,2026-12-26,9ae82c6,bioko_dce,signoff,33.6,0,8.0,0,0,38593,"make signoff PASS in 41.0 min on 8 threads: SIGNOFF PASS (29 checks, goals 2 of 2, record 18 of 18), hand-off and own checks PASS"
+67,2026-12-26,9ae82c6,ci,place,,,,,,,"CI from a clean clone with an empty home beside run 66: PASS (exit 0) in 19.7 min on 4 cores"

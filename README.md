@@ -48,15 +48,16 @@ rebuilds them there, where each release's own target, release 1.1's ECO and
 release 2.2's metal change included, can also be run. In this tree their
 targets build the mended RTL. `make signoff` builds release 1.0's levels
 from it, in release 1.0's outline with both levels synthesized for area, and
-is signed off (run 65, commit 51eddfe). The targets of releases 1.1 to 3.0
-with the mended RTL have not been signed off.
+is signed off: run 66, a clean checkout of commit 9ae82c6, ended `signoff:
+PASS` with the figures that run 65 recorded. The targets of releases 1.1 to
+3.0 with the mended RTL have not been signed off.
 
 ## Targets and results
 
 Release 4.0's figures are from run 62, a clean checkout of commit e75579a
 with an empty build folder on 10 threads, which ran `make signoff-4.0` with
 `SIGNOFF_FLAGS=--record`. Release 2.3's figures are from run 37, and those
-of release 1.0 with the mended RTL from run 65. The run records are
+of release 1.0 with the mended RTL from runs 65 and 66. The run records are
 [runs/32_release_1_0_outline.rst](runs/32_release_1_0_outline.rst),
 [runs/31_window_budget.rst](runs/31_window_budget.rst),
 [runs/30_port_mends.rst](runs/30_port_mends.rst),
@@ -113,7 +114,7 @@ short of MIN_COPY, still took up to 5,450 cycles a pair at MIN_COPY 4,096
 most 2,150 cycles at any contents and MIN_COPY. Both are in the shared RTL
 and every release's patches, so this tree's targets of releases 1.0 to 3.0
 build the mended RTL, of which only `make signoff` (release 1.0's levels)
-is signed off (run 65). No ECO was needed: both
+is signed off (run 66). No ECO was needed: both
 levels of release 4.0 were laid out again. Release 1.1's ECO (`eco/`) and
 release 2.2's metal change (`eco/keep_error/`) run on the layouts of
 releases 1.0 and 2.1 as signed off, at commit 1fec6fe, inside `make
@@ -154,10 +155,10 @@ Open in release 4.0:
   identical pair ends that way.
 - The bump map is 2.3's, whose east column's pads reach 0.584 um past the
   outline, so the hand-off check holds the pads by their centres.
-- CI took 19.9 minutes for 58abf88, a clean clone with an empty home on
-  four cores beside the release run 60 (run 61, exit 0), within its
-  20-minute aim, and 21.3 minutes for 90f7ddf beside run 57 (run 58). The
-  figure moves by about a minute with what else the machine runs.
+- CI took 19.7 minutes for 9ae82c6, a clean clone with an empty home on
+  four cores beside run 66 (run 67, exit 0), within its 20-minute aim, and
+  21.3 minutes for 90f7ddf beside run 57 (run 58). The figure moves by
+  about a minute with what else the machine runs.
 
 RTL freeze: commit 2f1efa3. A later RTL change needs a reason from a report,
 a review or a failing test; release 4.0's change is the patch of `wide_4_0`,
