@@ -56,8 +56,9 @@ PASS` with the figures that run 65 recorded. The targets of releases 1.1 to
 
 Release 4.0's figures are from run 62, a clean checkout of commit e75579a
 with an empty build folder on 10 threads, which ran `make signoff-4.0` with
-`SIGNOFF_FLAGS=--record`. Release 2.3's figures are from run 37, and those
-of release 1.0 with the mended RTL from runs 65 and 66. The run records are
+`SIGNOFF_FLAGS=--record`. Release 2.3's figures are from run 37. Those of
+release 1.0 with the mended RTL, from runs 65 and 66, are in the first of
+the run records:
 [runs/32_release_1_0_outline.rst](runs/32_release_1_0_outline.rst),
 [runs/31_window_budget.rst](runs/31_window_budget.rst),
 [runs/30_port_mends.rst](runs/30_port_mends.rst),
